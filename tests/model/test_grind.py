@@ -50,10 +50,13 @@ def test_hash_nonce_is_sha3_of_digest_and_little_endian_nonce():
     assert grind.hash_nonce(DIGEST, nonce) == expected
 
 
-def test_sha3_256_known_answer():
-    # Pins the library hash to the published SHA3-256 of the empty message.
-    assert hashlib.sha3_256(b"").hexdigest() == \
-        "a7ffc6f8bf1ed76651c14756a061d662f580ff4de43b49fa82d80a4b80f8434a"
+def test_permutation_known_answer():
+    # SHA3-256 of the empty message, from the published test vectors.
+    lanes = [0] * 25
+    lanes[0] = 0x06
+    lanes[16] = 0x80 << 56
+    digest = grind.lanes_to_bytes(grind.keccak_f1600(lanes), 32)
+    assert digest.hex() == "a7ffc6f8bf1ed76651c14756a061d662f580ff4de43b49fa82d80a4b80f8434a"
 
 
 @pytest.mark.parametrize("nonce", [0, 1, 0x0102030405060708, TOP])
@@ -215,7 +218,7 @@ def test_bad_command_result():
 def test_grind_rejects_invalid_difficulty():
     for d in (0, 41):
         with pytest.raises(ValueError):
-            grind.grind(DIGEST, 0, d)
+            grind.grind(DIGEST, 0, d, max_batches=4)
 
 
 # TIMING
@@ -251,7 +254,7 @@ def test_find_first_hit_is_seeded():
 
 def test_find_first_hit_near_top():
     case = grind.find_first_hit(1, 2, 0, scan_from=TOP - 5000)
-    assert case.result.nonce <= TOP
+    assert TOP - 5000 <= case.start < case.result.nonce <= TOP
     assert first_passing_nonce(case.digest_bytes, case.start, case.difficulty) == case.result.nonce
 
 
