@@ -1,21 +1,29 @@
 Madrone-FRI specification
 =========================
 
-Madrone-FRI is a hard macro that holds two engines of a STARK prover. The FRI
-final-layer engine takes the last codeword of a proof, runs an inverse NTT over
-it, checks that its degree is below 32 and streams out the 32 low coefficients.
-The grinder searches for the smallest nonce whose SHA3-256 hash, taken with the
-transcript digest, has d leading zero bits. The block runs at 1.125 GHz
-(888.8 ps) at SS, 0.63 V, 100 C. The prover ASIC holds four copies.
+Madrone-FRI is a hard macro in ASAP7 that holds two engines of a STARK prover.
+The FRI final-layer engine takes the last codeword of a proof, runs an inverse
+NTT over it, checks that its degree is below 32 and streams out the 32 low
+coefficients. The grinder searches for the smallest nonce whose SHA3-256 hash,
+taken with the transcript digest, has d leading zero bits. The block runs at
+1.125 GHz (888.8 ps) at SS, 0.63 V, 100 C. The prover ASIC holds four copies,
+one for each proof pipeline.
 
 The block is built at two levels. ``grind_tile`` holds ``LANES_PER_TILE`` (L)
 Keccak lanes and is hardened once and placed eight times. ``madrone_fri`` is
 the top, with its own logic, five SRAMs and the eight tiles in two columns of
-four. L is 2, set in ``madrone_pkg``.
+four. L is 2, set in ``madrone_pkg``. The first synthesis keeps the value of L
+whose tile count lies nearest 26,000 cells, and one lane is accepted if two put
+the tile over its budget.
 
-Ports and registers are listed in the interface specification. This document
-gives the function, the cycle-exact behaviour that the testbench checks, the
-floorplan, clocking, reset, test and power.
+We plan about 26,000 cells a tile and 16,000 cells of the top's own logic, so
+the placed total is 8 x 26,000 + 16,000 = 224,000 cells and the unique logic is
+26,000 + 16,000 = 42,000 cells. These counts are estimates. The cell ceilings
+are twice each level's estimate (52,000 for the tile and 32,000 for the top),
+because synthesis settings alone move the count by half.
+
+Ports, registers, stream rules, reset timing and the result timing are given
+in the interface specification.
 
 Arithmetic
 ----------
@@ -29,8 +37,8 @@ On every 128-bit stream word, limb j occupies bits 32j+30 to 32j and bit
 
 Montgomery form uses R = 2^32. The multiplier computes
 mont(a, b) = a * b * R^-1 mod p, with a canonical result. The table holds
-twiddles and scale factors in Montgomery form (x * R mod p), so a product of a
-normal-form value with a table entry is in normal form.
+twiddles and scale factors in Montgomery form (x * R mod p), so the product of
+a normal-form value with a table entry is in normal form.
 
 FRI final-layer engine
 ----------------------
@@ -38,22 +46,25 @@ FRI final-layer engine
 Codeword load
 ~~~~~~~~~~~~~
 
-A frame on ``cw_`` is 256 beats, one extension element c_j a beat in natural
-coset order (j = 0 to 255), with ``cw_tlast`` on beat 256. The loader writes it
-into the first SRAM of a free ping-pong pair. There are two pairs (four
-256 x 128 SRAMs), so one proof loads while the other transforms.
-``cw_tready`` is low while both pairs hold proofs whose output frame has not
-left.
+A codeword frame is 256 beats, one extension element c_j a beat in natural
+coset order (j = 0 to 255), with TLAST on beat 256. The loader writes it in
+natural order into the first SRAM of a free ping-pong pair. There are two
+pairs (four 256 x 128 SRAMs), so one proof loads while the other transforms.
+The loader fills the pairs in turn, starting with pair 0 after a core reset.
+
+A pair is taken when the first beat of a frame is written into it, and it is
+freed when the last beat of that frame's output has been accepted. The loader
+takes no new frame while both pairs are taken.
 
 Every input frame gives exactly one output frame, in input order. A frame is
 malformed when its TLAST is not on beat 256 (early, or missing so that the
 frame runs past 256 beats). A frame that ends early stops at its TLAST beat.
 A frame that runs long has its beats after the 256th consumed and dropped up
 to and including its TLAST. A limb is non-canonical when its 31-bit value is p
-or more, or bit 32j+31 is set. A malformed frame, or one with a non-canonical
-limb, still gives its 32-beat output frame, with the pass flag low and the
-matching bit set in the ERROR register. The coefficient data of such a frame
-is not specified.
+or more, or when bit 32j+31 is set. A malformed frame, or one with a
+non-canonical limb, still gives its 32-beat output frame, with the pass flag
+low and the matching bit set in the ERROR register. The coefficient data of
+such a frame is not specified.
 
 Inverse NTT
 ~~~~~~~~~~~
@@ -62,25 +73,73 @@ The codeword holds the evaluations c_j = P(g w^j) of a polynomial P of degree
 below 256 on a coset of the subgroup of order 256, with w a primitive 256th
 root of unity and g the coset shift. Its coefficients are
 
-a_i = s_i * b_i,  b_i = sum over j of c_j * w^(-ij),  s_i = 256^-1 * g^-i.
+    a_i = s_i * b_i,  b_i = sum over j of c_j * w^(-ij),  s_i = 256^-1 * g^-i.
 
 The transform is a 256-point Gentleman-Sande inverse NTT, natural order in and
 bit-reversed order out. Stage s (s = 1 to 8) has half-size h = 256 / 2^s and
 pairs the positions k and k + h within each block of 2h. With
 t = w^(-(k mod h) * 2^(s-1)) the butterfly is
 
-(x, y) -> (x + y, (x - y) * t).
+    (x, y) -> (x + y, (x - y) * t).
 
-Because the twiddles lie in the base field, the four limbs are four
-independent base-field transforms that share twiddles. After stage 8,
-position k holds b_bitrev8(k). The low coefficients b_0 to b_31 sit at the
-positions that are multiples of 8.
+The twiddle exponent (k mod h) * 2^(s-1) is at most 128 - 2^(s-1), so the
+engine needs only w^0 to w^-127. Because the twiddles lie in the base field,
+the four limbs are four independent base-field transforms that share
+twiddles. After stage 8, position k holds b_bitrev8(k), so the low
+coefficients b_0 to b_31 sit at the positions that are multiples of 8.
+
+The block does not fix w and g. Software chooses them when it loads the
+table.
+
+Schedule
+~~~~~~~~
+
+Each stage reads both operands from one SRAM of the pair and writes both
+results to the other, so each SRAM sees at most one access a cycle. A
+butterfly on a pair of extension elements takes four cycles of the single
+pipelined multiplier, one limb a cycle, so the multiplier and not the memory
+sets the pace in stages 1 to 7.
+
+In stage 8 every twiddle is one. No multiply is needed, and the stage is bound
+by the memory at two reads a butterfly. The 32 low coefficients come out of
+that stage at every eighth bit-reversed position, and the multiplier scales
+them by s_i in its shadow (32 elements of four limbs, 128 multiplies). The
+degree check ORs the other 224 outputs as they pass. The scaled low
+coefficients are written back in natural order and streamed as 32 beats.
+
+The final-layer count runs from the last input beat to the last output beat
+(exact definition in the interface specification, section Final-layer count).
+We budget it as follows:
+
+=============================================  ======================
+step                                           cycles
+=============================================  ======================
+stages 1 to 7, 128 butterflies x 4 cycles      7 x 512 = 3,584
+stage 8, 128 butterflies x 2 cycles            256
+scaling of the low coefficients                0, in stage 8's shadow
+drain at 8 stage boundaries, about 8 each      64
+output, 32 beats                               32
+start and write-back (estimate)                about 20
+total                                          about 3,960
+=============================================  ======================
+
+The limit is 4,499 cycles, so the margin is about 540 cycles (12%). A final
+layer takes about 3.5 us at 1.125 GHz. The drain and start figures are
+estimates, and the measured count is stated in the interface specification.
+
+Multiplier
+~~~~~~~~~~
+
+The multiplier forms a 31 x 31 product and reduces it by Montgomery's method
+with R = 2^32. The special form of p turns the reduction's multiply by p into
+shifts and adds (m * p = (m << 31) - (m << 27) + m). It is pipelined to about
+six stages so that every stage fits 0.89 ns at SS.
 
 Table
 ~~~~~
 
-The table SRAM (256 x 64) is written and read over the register port in
-32-bit halves. Word i holds:
+The table SRAM (256 x 64) holds the inverse twiddles and the scale factors. It
+is written and read over the register port in 32-bit halves. Word i holds:
 
 ============  ==========================================================
 bits          content
@@ -92,22 +151,18 @@ bits          content
 The engine reads the twiddles of words 0 to 127 and the scale factors of
 words 0 to 31. The other scale factors are held for software and not used.
 
+The macro has no write mask, so each half-write is a read-modify-write of the
+64-bit word. No half is staged in a register, so none can go stale or be lost
+in a reset. The table keeps its contents through a core reset. It is not
+initialized at power-up, and software loads it before the first proof.
+
 Degree check and output
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The proof passes when b_32 to b_255 are all zero in every limb (so a_32 to
 a_255 are zero) and the frame was well formed and canonical. The output frame
-on ``cf_`` is 32 beats, a_0 to a_31 in order, in the stream word format, with
-``cf_tlast`` on beat 32 and ``cf_tuser`` equal to the pass flag on every beat.
-
-Final-layer latency
-~~~~~~~~~~~~~~~~~~~
-
-The final-layer count runs from the clock edge that accepts the last input
-beat of a frame to the edge that accepts the last output beat, with the engine
-idle when the frame completes and ``cf_tready`` held high. Its limit is
-4,499 cycles; the design's exact value is stated in the interface
-specification and the testbench checks it.
+is 32 beats, a_0 to a_31 in order, in the stream word format, with TLAST on
+beat 32 and the pass flag on every beat.
 
 Grinder
 -------
@@ -115,19 +170,17 @@ Grinder
 Command
 ~~~~~~~
 
-A command is six beats on ``gc_``: four beats of digest (beat k holds bytes
-8k to 8k+7, byte 8k in bits 7 to 0), the start nonce, and the difficulty d as
-the whole sixth beat, with TLAST on the sixth. Every frame is consumed up to
-its TLAST and gives exactly one result. A frame that is not six beats long, or
-whose sixth beat is outside 1 to 40, returns a status-only result
-(GRIND_BAD_COMMAND). ``gc_tready`` is low from the cycle after a TLAST beat is
-accepted until the result of that frame has been accepted on ``gr_`` and the
-array is idle again.
+A grind command is one six-beat frame on ``gc_``. It carries the 256-bit
+transcript digest, a 64-bit start nonce and the difficulty d, from 1 to 40
+(beat format in the interface specification, section Grind command). The
+feeder checks the frame, and a frame that is not six beats long, or whose
+difficulty is out of range, returns a status-only result without starting the
+array. A valid command is broadcast up both columns as a series of batches.
 
 Hash and pass rule
 ~~~~~~~~~~~~~~~~~~
 
-For nonce n the lane hashes one SHA3-256 block of 136 bytes: the 32 digest
+For nonce n a lane hashes one SHA3-256 block of 136 bytes: the 32 digest
 bytes, the 8 bytes of n in little-endian order (bytes 32 to 39), the padding
 byte 0x06 at byte 40 and 0x80 at byte 135, and zeros elsewhere. The capacity
 is zero. The block is absorbed into the zero state, so Keccak lanes 0 to 3 are
@@ -141,147 +194,358 @@ Nonce order
 
 The array holds 8L lanes. Batch b tests the nonces start + 8Lb to
 start + 8Lb + 8L - 1. The lane in column c, row r (0 at the south) and lane
-position l has offset k = 4Lc + Lr + l. Nonces above 2^64 - 1 are never
-tested or reported. The result is the smallest passing nonce at or above the
-start nonce. If none up to 2^64 - 1 passes, the result has status
-GRIND_EXHAUSTED.
+position l has offset k = 4Lc + Lr + l. With L = 2, batch 0 gives column 0
+the nonces start to start + 7 (row 0 takes start and start + 1) and column 1
+the nonces start + 8 to start + 15.
 
-Result
-~~~~~~
+Nonces above 2^64 - 1 are never tested or reported. The result is the
+smallest passing nonce at or above the start nonce. If none up to 2^64 - 1
+passes, the result has status GRIND_EXHAUSTED.
 
-A result is one beat on ``gr_`` with ``gr_tlast`` high. ``gr_tdata`` holds the
-nonce for GRIND_FOUND and zero otherwise. ``gr_tuser`` holds the status:
+Lanes
+~~~~~
 
-=====  ==================  ==============================================
-code   name                meaning
-=====  ==================  ==============================================
-0      GRIND_FOUND         ``gr_tdata`` is the smallest passing nonce
-1      GRIND_EXHAUSTED     no nonce from start to 2^64 - 1 passes
-2      GRIND_BAD_COMMAND   the frame length or the difficulty is invalid
-=====  ==================  ==============================================
+Each lane is one 1,600-bit state register and one Keccak-f[1600] round. The
+round's input is a multiplexer between the state and the next nonce's initial
+state, so round 0 of the next hash runs in the same cycle that the last state
+is read out, and a hash takes exactly 24 cycles. One round counter serves the
+tile's lanes.
 
-Result timing
-~~~~~~~~~~~~~
+The final state of a hash stays in the state register for the one cycle in
+which round 0 of the next hash runs (the compare cycle). In that cycle the
+output lane is compared with the difficulty mask and merged into the result
+slot, straight from the state register and off the round loop.
 
-Let E be the clock edge that accepts the sixth (TLAST) beat of a valid
-command, and let ``gr_tready`` be high. The pipeline is:
-
-=================  =========================================================
-edge               event
-=================  =========================================================
-E + 1              the feeder takes the last beat from the input skid buffer
-E + 2 + 24b        the feeder loads batch b into both column registers
-E + 3 + 24b        row 0 registers batch b, so its round 0 runs in the next cycle
-E + 3 + r + 24b    row r registers batch b
-E + 27 + r + 24b   row r stores round 23 of batch b
-E + 28 + r + 24b   row r's result register holds its merged slot for batch b
-E + 32 + 24b       the arbiter's slot registers hold batch b of both columns
-E + 33 + 24b       ``gr_tvalid`` rises with the result
-=================  =========================================================
-
-So a first hit in batch b gives ``gr_tvalid`` high from edge E + 33 + 24b, six
-cycles after row 0 stores its last round (limit: eight). An exhausted search
-whose last batch is b gives its result at the same edge. The testbench checks
-this edge exactly for hits in rows 0 and 3 of both columns.
-
-Throughput is 8L nonces every 24 cycles, 666.7 per thousand cycles for L = 2.
-The testbench measures it from two grinds whose winning batches b1 and b2 lie
-at least 100 apart, as 8,000 * L * (b2 - b1) / (cycle difference of their
-results).
+Each lane has its own clock gate, enabled only while the tile grinds.
 
 Chains and tiles
 ~~~~~~~~~~~~~~~~
 
 The feeder, at the south end of both columns, drives one command word into
 row 0 of each column. Each tile registers the word exactly once and passes it
-north. The command word is: valid, stop, digest (256), base nonce (65 bits,
-bit 64 the overflow bit), difficulty (6). Column c's word for batch b carries
-base start + 8Lb + 4Lc. Each tile uses base to base + L - 1 for its lanes and
-forwards base + L, with the overflow bit sticky. A lane whose nonce has the
-overflow bit set is never reported. The valid bit is high for exactly one
-cycle a batch. The digest and difficulty stay constant through a grind.
+north. Column c's word for batch b carries the base nonce
+start + 8Lb + 4Lc. Each tile uses base to base + L - 1 for its lanes and
+forwards base + L, with the overflow bit sticky. A tile therefore learns its
+nonces from the chain, and all eight tiles are identical and need no position
+pins. A lane whose nonce has the overflow bit set is never reported. The valid
+bit is high for exactly one cycle a batch. The digest and difficulty stay
+constant through a grind.
 
 When a tile registers a valid word, round 0 of each lane's new hash runs in
-the next cycle, from the initial state built from the registered word. One
-round counter serves the tile's lanes. The final state of a hash is held in the
-state register for one cycle (the compare cycle), in which the output lane is
-compared with the difficulty mask and merged into the result slot. A stop bit
-in a registered word ends any hash in flight, and an ended hash reports
+the next cycle, from the initial state built from the registered word. A stop
+bit in a registered word ends any hash in flight, and an ended hash reports
 nothing.
 
-The result chain runs north in step with the command chain: valid, hit, nonce
-(64). In the compare cycle the tile registers valid = 1 and the merged slot:
-the incoming slot if it holds a hit (it always holds smaller nonces of the
-same batch), else the lowest passing lane of this tile. Row 0's result input
-is tied to zero by the feeder. The chains also carry the core reset (one flop
-a tile) and four scan chains.
+The result chain runs north in step with the command chain. In the compare
+cycle the tile registers valid = 1 and the merged slot. The merged slot is
+the incoming slot if that holds a hit, because it always holds smaller nonces
+of the same batch, and otherwise the lowest passing lane of this tile. Row 0's
+result input is tied to zero by the feeder.
+
+=========  =================================================  =====
+chain      bits                                               width
+=========  =================================================  =====
+command    valid, stop, digest 256, base 65, difficulty 6     329
+result     valid, hit, nonce 64                               66
+reset      the core reset, one flop a tile                    1
+scan       four chains                                        4
+total                                                         400
+=========  =================================================  =====
 
 Arbiter and stop
 ~~~~~~~~~~~~~~~~
 
 The arbiter at the north end registers both column slots, takes the first
-batch with a hit, prefers column 0, and loads the result into the ``gr_``
-output register. It then sends stop to the feeder over a registered path. The
-feeder stops issuing batches, sends one word with the stop bit up both columns,
-drops results that arrive after the hit, and waits for the chains to drain
-before it takes another command.
+batch with a hit, prefers column 0 (whose nonces are the smaller ones of a
+batch), and loads the result into the ``gr_`` output register. It then sends
+stop to the feeder over a registered path. The feeder stops issuing batches,
+sends one word with the stop bit up both columns, drops results that arrive
+after the hit, and waits for the chains to drain before it takes another
+command. No register may sit between the column tops and the output register
+other than the arbiter's slot registers.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+The farthest lane is in row 0. A hit must reach the result port at most 8
+cycles after that lane stores its last round. From that edge the hit passes:
+
+#. row 0's result register, in the compare cycle,
+#. the result registers of rows 1, 2 and 3,
+#. the arbiter's slot register,
+#. the ``gr_`` output register, which raises ``gr_tvalid``.
+
+That is six cycles, two under the limit. The exact edges are in the interface
+specification, section Result timing. A lane in row r stores its last round r
+cycles later than row 0, and its result joins the chain in step, so every row
+of a column reaches the arbiter in the same cycle.
+
+The array tests 8L nonces every 24 cycles. For L = 2 that is 16 / 24 =
+0.6667 nonces a cycle, 666.7 per thousand cycles, or 750 million nonces a
+second at 1.125 GHz. The testbench measures it from two grinds whose winning
+batches b1 and b2 lie at least 100 apart, as 8,000 * L * (b2 - b1) divided by
+the difference of their result latencies in cycles. The locked goal of 666 is
+for two lanes, and it is locked again at 333 if the first synthesis sets one
+lane.
 
 Register port
 -------------
 
 The register port is a four-phase request and acknowledge on ``reg_clk``
-(200 MHz, asynchronous to ``clk``). The master holds ``reg_addr``, ``reg_we``
-and ``reg_wdata`` stable and raises ``reg_req``. The block raises ``reg_ack``
-when the access is done, with ``reg_rdata`` valid for a read while ``reg_ack``
-is high. The master then drops ``reg_req``, the block drops ``reg_ack``, and
-the master may raise ``reg_req`` again only after ``reg_ack`` is low.
+(200 MHz, asynchronous to ``clk``). The registers and the table live in the
+core domain. The front end, in the ``reg_clk`` domain, captures address, data
+and direction and raises a level request, which a two-stage synchronizer
+brings into the core. Address, data and direction cross as qualified data,
+held stable while the request is high.
 
-The front end captures address, data and direction, and raises a level
-request that is synchronized into the core domain. The core latches address,
-data and direction in the cycle that it accepts the request, performs the
-access exactly once, and holds its acknowledge and read data until the
-synchronized request falls. The acknowledge is synchronized back. Registers
-and the table live in the core domain.
+The core latches address, data and direction in the cycle that it accepts the
+request, performs the access exactly once, and holds its acknowledge and read
+data until the synchronized request falls. The acknowledge is synchronized
+back into the ``reg_clk`` domain, and the read data crosses as qualified data,
+held stable while the acknowledge is high.
 
-A table access is accepted only while no transform runs, and a transform does
-not start while a table access is accepted. When a waiting table access and a
-transform start become possible in the same cycle, the table access wins.
-Each table half-write is a read-modify-write of the 64-bit word.
+The core's access logic keeps its state through a core reset, since an
+accepted access must complete and its acknowledge must not be cut short. Only
+the acceptance of a new access waits for the core reset to end. At power-up
+the access logic reaches idle because the register domain, held in reset,
+keeps the request low.
+
+A table access waits while a transform runs. The arbitration between table
+accesses and transforms is given in the interface specification, section
+Where requests meet.
+
+Clocking
+--------
+
+The block has two clocks, ``clk`` (1.125 GHz, period 888.8 ps) and
+``reg_clk`` (200 MHz, 5 ns), asynchronous to each other. The SDC names exactly
+these two clocks in every mode and uses no virtual clock, because port delays
+are written against the mean clock arrival at the port registers.
+
+==========  ======================  ========================================
+mode        clocks                  use
+==========  ======================  ========================================
+func        clk 888.8 ps,           normal operation
+            reg_clk 5 ns
+shift       both at 10 ns           scan shift, ``scan_en`` high
+==========  ======================  ========================================
+
+Setup is met at SS (0.63 V, 100 C) and hold at SS and FF, with 27 ps of setup
+uncertainty, 10 ps of hold uncertainty and 5% OCV. The SRAMs have only a
+typical view, which is derated by 10%, so their figures are estimates.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at mid-height on the west edge. A trunk runs east over the
+free M6 bands of column 0 to the centre channel, and from a root at the
+columns' mid-height it branches to the eight tile clock pins at equal
+lengths. Column 1 is mirrored east to west, so every tile's clock pin faces
+the centre channel. The top's own registers are balanced against the tiles'
+internal insertion delay, which the tile's timing models carry. ``reg_clk`` enters on
+the south edge and has a small tree of its own at the register front end.
+
+Skew across the tiles and the top must stay within 100 ps. We aim for 30 ps
+between tiles, because the abutted chains see it as hold. A chain register in
+tile r launches to tile r + 1, whose clock may arrive later by the skew. Hold
+then needs the clock-to-output of the launching flop plus the wire to exceed
+the skew, the 10 ps of hold uncertainty and the capturing flop's hold time. A
+scan flop gives 37 to 47 ps at FF. With 30 ps of skew about 40 ps plus the
+hold time is needed, which the flop and the wire of the crossing nearly cover,
+so the crossings need few hold buffers (estimate). At the full 100 ps about
+110 ps would be needed on each of the 400 bits of every crossing.
+
+SRAM clocks
+~~~~~~~~~~~
+
+The fakeram inputs need 50 ps of hold, 55 ps with the 10% derate of their
+typical-only view, and with 10 ps of uncertainty 65 ps in all. A scan flop's
+clock-to-output at FF is 37 to 47 ps, so without help all 626 SRAM inputs
+would miss by up to 28 ps. The SRAM clock pins are therefore clocked about
+30 ps ahead of their interface registers, which leaves 2 to 12 ps of margin.
+The pin channels leave room for hold buffers to cover the rest across
+corners. The write path gives up the 30 ps, and the read path (240 ps
+clock-to-output with the derate, plus multiplexer and wire, under 400 ps)
+gains it.
+
+Crossings
+~~~~~~~~~
+
+Only the register port crosses between the clocks. The request and the
+acknowledge pass two-stage synchronizers (``sync_bit``). Address, data,
+direction and read data are qualified data and are bounded by a maximum delay
+of one period of the receiving clock, without clock latency. The reset pins
+enter reset synchronizers (``reset_sync``).
 
 Reset
 -----
 
 ``rst_n`` (core) and ``reg_rst_n`` (register port) are active low and
 asynchronous at the pins. Each enters a synchronizer that asserts at once and
-releases on the clock. Its output gates every handshake output of its domain
-(``cw_tready``, ``gc_tready``, ``cf_tvalid``, ``gr_tvalid``, ``reg_ack``), so no
-port accepts or offers a transfer once its reset pin is low. Two more stages
-give a version that also asserts on the clock, and all other control registers
-reset synchronously from it. Datapath registers carry no reset and are
-qualified by reset valid bits.
+releases on the clock, built from flops with an asynchronous clear behind the
+``reset_sync`` wrapper. Its first output (``rst_async_n``) gates every
+handshake output of its domain (``cw_tready``, ``gc_tready``, ``cf_tvalid``,
+``gr_tvalid``, ``reg_ack``), so no port accepts or offers a transfer once its
+reset pin is low.
 
-A core reset alone ends every frame and grind in flight, frees both pairs,
-clears the status, error and count registers, and keeps the table contents.
-A register access that the core has accepted completes exactly once, and its
-acknowledge is held until the synchronized request falls; while the core is in
-reset no new access is accepted, and a pending request is accepted after the
-reset ends.
+Two more stages give a second output (``rst_sync_n``) that also asserts on
+the clock. All other control registers reset synchronously from it, and it
+alone gates the acceptance of register accesses. The asynchronously asserted
+output drives no D input. Logic that must survive a reset, such as the
+register access, would otherwise see the reset arrive between edges and
+could latch a mixed address. ASAP7's scan flops have no asynchronous reset,
+which is why the other registers reset synchronously.
 
-A register reset alone returns the front end to idle with ``reg_ack`` low. An
-access that the core accepted still completes in the core. After the reset the
-front end raises no request until it has seen the synchronized acknowledge
-low.
+Only control registers are reset. Datapath registers (lane states, chain data,
+SRAM data paths) carry no reset and are qualified by valid bits that are
+reset. This saves about 3,700 gates a tile and a gate level on the round path.
 
-Minimum reset lengths are stated in the interface specification.
+Within the tiles the core reset travels north on the chain, one flop a tile,
+in step with the command chain. The first batch after a reset therefore
+always reaches a row after that row has left reset.
+
+What each reset alone does, its minimum length and the power-up sequence are
+given in the interface specification, section Resets.
 
 Test
 ----
 
-Full scan with the kit's scan flops, the synchronizers' own flops aside. Each
-tile has four chains that run south to north with the command chain, with a
-lockup latch at each scan output, so a column forms four chains. The top's own
-core flops form two chains and the ``reg_clk`` flops one. ``scan_in[7:0]`` and
-``scan_out[7:0]`` are the column chains (column c, chain k at index 4c + k),
-``[9:8]`` the top's core chains and ``[10]`` the register-port chain. In
-``shift`` mode the clock gates are held open by ``scan_en``, and ``test_mode``
-bypasses the reset synchronizers.
+The design has full scan with the kit's scan flops, the synchronizers' own
+flops aside. Each tile has four chains that run south to north with the
+command chain, with a lockup latch at each scan output, so a column forms four
+chains of about 3,700 flops. The top's own core flops form two chains of
+similar length and the ``reg_clk`` flops one.
+
+=================  ===============================================
+scan index         chain
+=================  ===============================================
+4c + k (0 to 7)    column c, tile chain k
+8 and 9            the top's own core flops
+10                 the ``reg_clk`` flops
+=================  ===============================================
+
+In ``shift`` mode the clock gates are held open by ``scan_en``, and
+``test_mode`` bypasses the reset synchronizers so that the reset pins drive
+the resets directly. A chain does not end on a synchronizer's first stage.
+
+Power
+-----
+
+Grid
+~~~~
+
+The tile has M1 and M2 rails and M5 and M6 straps, with the M6 straps as its
+supply pins. The top has M1 and M2 rails and M5 and M6 straps in its own cell
+areas, and an M8 and M9 mesh over everything, which reaches the tiles' M6 pins
+and the SRAMs by stacked vias. The top's M9 straps are its supply pins, and
+the drop is measured from them.
+
+IR drop
+~~~~~~~
+
+The static drop limit of 3% per rail is split between the two levels, since
+their drops add:
+
+* The tile gets 1% (7 mV of the typical corner's 0.7 V), measured from ideal
+  M6 straps, that is, with every M6 supply pin fed.
+* The top gets 2% (14 mV), measured from its M9 supply pins. Its share
+  includes the drop in the tiles' M6 straps between the top's via stacks.
+
+The top's drop analysis takes each tile's power from the tile's own sign-off
+run, drawn at the tile's M6 supply pins, so the top's run carries the grind
+current as well as its own logic and the SRAMs. The SRAMs count as 3 mW each
+and the table SRAM as 2 mW, 14 mW in all. The prover ASIC's own drop from its
+bumps to the M9 pins lies outside the block's 3%.
+
+Clock gating and Vt mix
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every lane is clock-gated and runs only while its tile grinds, so an idle
+tile draws its leakage and the clock up to its gates.
+
+The Keccak round path is about 690 ps at SS with LVT flops and about 800 ps
+with RVT, OCV and uncertainty included (estimates from the SS Liberty).
+Against the 888.8 ps cycle, RVT would leave about 90 ps for a wire-bound path
+and LVT about 200 ps, and the loop cannot be split because it is fixed at one
+round a cycle. LVT is therefore the main flavour, and SLVT goes only where a
+path needs it, at most 25% of the cells (6,500 of a 26,000-cell tile).
+
+Tile floorplan
+--------------
+
+The tile is a rectangle of about 3:2, long side east-west, at 52% starting
+utilization. The lanes' flops, XORs and multiplexers alone come to about
+3,200 um2 with scan flops, so we size it from at least 3,600 um2 of cells
+(estimate). At 52% that is a core of 3,600 / 0.52 = 6,920 um2, and at 3:2 a
+width of sqrt(6,920 x 1.5) = 102 um and a height of 68 um. The outline is set
+again from the first synthesis and recorded under Figures from the runs.
+
+The chain registers and the result merge sit in a vertical spine in the
+middle, with one lane on each side. The chain pins take the middle of the
+south and north edges on M3 and M5, and every north pin lies exactly above
+its south pin. The 400 pins of an edge split over the two layers and fit in
+about 40 um of the 102 um edge at four tracks a pin (M3 pitch 36 nm, M5 pitch
+48 nm). The clock, ``scan_en`` and ``test_mode`` pins sit at mid-height on
+the east edge.
+
+A chain register in one tile reaches its twin in the next across one tile
+height and one channel, at most 68 + 10 = 78 um, in one cycle. The chain bits
+cross the tile on M3 and M5 beside the two round permutations, which are
+wire-bound themselves.
+
+The tile routes on M1 to M6. M6 runs east-west at a 64 nm pitch, so the tile
+has 68 / 0.064 = 1,062 M6 tracks, and a third of them (about 354) are kept
+free in bands. The tile's abstract shows the bands as unobstructed, and the
+top uses them for its clock trunk and east-west nets.
+
+Hold buffers must stay under 8% of the tile's cell area, 288 um2 at
+3,600 um2, or about 4,900 of the smallest hold buffer (0.058 um2).
+
+Top floorplan
+-------------
+
+From south to north:
+
+* the five SRAMs, upright along the south edge, with the two SRAMs of each
+  pair facing each other across a pin channel and the table SRAM near the
+  register port
+* the engine, loader and coefficient output beside and above them, with
+  ``cw_`` entering on the west and ``cf_`` leaving on the east
+* the feeder strip, next to ``gc_``
+* the two columns of four tiles, column 1 mirrored
+* the arbiter strip at the north edge, next to ``gr_``
+
+The register port and its synchronizers sit at the south edge, near the table
+SRAM. The fakeram pins all lie on one edge, so the second SRAM of a pair is
+mirrored and the engine's data path sits in the channel between them, where it
+reads one SRAM and writes the other.
+
+The top routes signals on M1 to M7 and uses M8 and M9 for power. Over the
+tiles it has the free M6 bands and all of M7.
+
+The die is about 230 by 420 um (estimate). Its width holds two tiles of
+102 um, a centre channel of about 16 um for the clock branches, ``scan_en``
+and ``test_mode``, and about 5 um at each side, so 2 x 102 + 16 + 2 x 5 =
+230 um. Its height holds four tiles and three channels of at most 10 um
+(4 x 68 + 3 x 10 = 302 um), the SRAM band (the 256 x 128 macro is 84 um tall)
+and about 34 um for the feeder and arbiter strips and the margins, so
+302 + 84 + 34 = 420 um.
+
+The top's own logic, at about 0.14 um2 a cell as in the tile, needs about
+2,200 um2, which fits beside the SRAMs with room to spare, so the die is set
+by the tiles and the SRAMs. The outline is set from the tile and the first
+top synthesis, recorded under Figures from the runs, and joins the locked
+limits at RTL freeze.
+
+Figures from the runs
+---------------------
+
+=======================================  =======================
+figure                                   value
+=======================================  =======================
+tile cells at the first synthesis        (measured: see runs)
+top own cells at the first synthesis     (measured: see runs)
+L chosen at the first synthesis          (measured: see runs)
+tile outline                             (measured: see runs)
+die outline                              (measured: see runs)
+=======================================  =======================
