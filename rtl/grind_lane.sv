@@ -3,7 +3,7 @@ module grind_lane (
   input  logic         clk,
   input  logic         scan_en,
   input  logic         enable,           // lane clock runs for a new hash and rounds 1 to 23
-  input  logic         load,             // round input takes the initial state
+  input  logic         load_next,        // round input takes the initial state in the next cycle
   input  logic [255:0] digest,
   input  logic [64:0]  nonce,            // bit 64 is the overflow bit
   input  logic [63:0]  round_constant,
@@ -13,6 +13,7 @@ module grind_lane (
 );
 
   logic         lane_clk;
+  logic [24:0]  load_q;                  // one copy for each Keccak lane
   logic [1599:0] initial_state;
   logic [1599:0] round_in;
   logic [1599:0] round_out;
@@ -29,6 +30,12 @@ module grind_lane (
   );
 
   // INITIAL STATE
+  // The select is registered once for each Keccak lane, because a single flop driving 1600 mux
+  // inputs would put a deep buffer tree in front of the round.
+  always_ff @(posedge clk) begin
+    load_q <= {25{load_next}};
+  end
+
   // One block absorbed into the zero state, so all lanes but 0 to 5 and 16 are constant zero.
   always_comb begin
     initial_state = '0;
@@ -38,7 +45,9 @@ module grind_lane (
     initial_state[16 * 64 +: 64] = 64'h8000_0000_0000_0000;
   end
 
-  assign round_in = load ? initial_state : state_q;
+  for (genvar i = 0; i < 25; i++) begin : g_select
+    assign round_in[64 * i +: 64] = load_q[i] ? initial_state[64 * i +: 64] : state_q[64 * i +: 64];
+  end
 
   // ROUND
   keccak_round u_round (
@@ -53,7 +62,7 @@ module grind_lane (
   end
 
   always_ff @(posedge lane_clk) begin
-    if (load) begin
+    if (load_q[4]) begin
       nonce_q <= nonce;
     end
   end

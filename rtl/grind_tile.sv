@@ -36,12 +36,14 @@ module grind_tile
   logic                       rst_q;
   logic                       control_rst_n;
 
+  logic                       load_next;
   logic                       cmd_q_valid;
   logic                       cmd_q_stop;
   logic [DIGEST_BITS-1:0]     cmd_q_digest;
   logic [DIFFICULTY_BITS-1:0] cmd_q_difficulty;
   logic [BASE_BITS-1:0]       lane_base_d [LANES];
   logic [BASE_BITS-1:0]       lane_base_q [LANES];   // lane l starts at base + l
+  logic [NONCE_BITS:0]        next_sum;
   logic [BASE_BITS-1:0]       next_base_d;
   logic [BASE_BITS-1:0]       next_base_q;
 
@@ -73,7 +75,7 @@ module grind_tile
   assign rst_out_n = control_rst_n;
 
   // COMMAND CHAIN
-  // Each lane's nonce and the forwarded base are added before the register, to keep adders out of the round path.
+  // The lane nonces and the forwarded base are summed ahead of the register, to keep adders out of the round.
   for (genvar l = 0; l < LANES; l++) begin : g_lane_base
     logic [NONCE_BITS:0] sum;
 
@@ -81,10 +83,10 @@ module grind_tile
     assign lane_base_d[l] = {cmd_in_base[NONCE_BITS] | sum[NONCE_BITS], sum[NONCE_BITS-1:0]};
   end
 
-  logic [NONCE_BITS:0] next_sum;
-
   assign next_sum = {1'b0, cmd_in_base[NONCE_BITS-1:0]} + (NONCE_BITS + 1)'(LANES);
   assign next_base_d = {cmd_in_base[NONCE_BITS] | next_sum[NONCE_BITS], next_sum[NONCE_BITS-1:0]};
+
+  assign load_next = control_rst_n & cmd_in_valid;
 
   always_ff @(posedge clk) begin
     if (!control_rst_n) begin
@@ -163,7 +165,7 @@ module grind_tile
       .clk(clk),
       .scan_en(scan_en),
       .enable(lane_enable),
-      .load(cmd_q_valid),
+      .load_next(load_next),
       .digest(cmd_q_digest),
       .nonce(lane_base_q[l]),
       .round_constant(round_constant),

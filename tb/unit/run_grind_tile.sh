@@ -7,7 +7,7 @@ cd "$root"
 
 python3 tests/cases/gen_tile_vectors.py
 mkdir -p "$build"
-verilator --binary --timing -j 4 -Wno-fatal --top-module grind_tile_tb -Mdir "$build" \
+verilator --binary --timing -j 4 --top-module grind_tile_tb -Mdir "$build" \
   rtl/madrone_pkg.sv tb/models/asap7_cells.sv rtl/clock_gate.sv \
   rtl/keccak_round_constant.sv rtl/keccak_round.sv rtl/grind_lane.sv rtl/grind_tile.sv \
   tb/unit/grind_tile_tb.sv
