@@ -390,7 +390,9 @@ reset pin is low.
 
 Two more stages give a second output (``rst_sync_n``) that also asserts on
 the clock. All other control registers reset synchronously from it, and it
-alone gates the acceptance of register accesses. The asynchronously asserted
+alone gates the acceptance of register accesses. A handshake output opens
+again only once ``rst_sync_n`` has released too, because the logic behind
+the port is in reset until then. The asynchronously asserted
 output drives no D input. Logic that must survive a reset, such as the
 register access, would otherwise see the reset arrive between edges and
 could latch a mixed address. ASAP7's scan flops have no asynchronous reset,
