@@ -1,0 +1,177 @@
+Integration notes
+=================
+
+Madrone-FRI is a hard macro of about 230 by 420 um (estimate) in ASAP7. It
+takes the final codeword of a proof and returns its 32 low coefficients with a
+pass flag, and it searches grind nonces for the transcript. The prover ASIC
+holds four copies, one for each proof pipeline. Each copy runs on a 1.125 GHz
+core clock and a 200 MHz register clock, and is powered from M9 straps.
+
+The function, ports and registers are given in the specification and the
+interface specification.
+
+Pins by edge
+------------
+
+=====  ==========================================  ==================================
+edge   pins                                        placement
+=====  ==========================================  ==================================
+west   ``clk``                                     mid-height
+west   ``cw_*``                                    south part, beside the loader
+east   ``cf_*``                                    south part, beside the engine
+east   ``gc_*``                                    south part, above ``cf_*``
+east   ``gr_*``                                    north part, beside the arbiter
+south  ``reg_clk``, ``reg_rst_n``, ``reg_*``       near the table SRAM
+south  ``rst_n``, ``scan_en``, ``test_mode``,      beside the register port
+       ``scan_in[10:0]``, ``scan_out[10:0]``
+M9     VDD, VSS                                    straps over the whole die
+=====  ==========================================  ==================================
+
+The north edge carries no pins. The pin layers and exact offsets are those of
+the block's LEF.
+
+Clocks
+------
+
+==========  ==============  ============================================================
+clock       frequency       source and notes
+==========  ==============  ============================================================
+clk         1.125 GHz       the ASIC's core clock
+reg_clk     200 MHz         the ASIC's register bus clock, asynchronous to ``clk``
+both        100 MHz         the tester's shift clock in scan shift
+==========  ==============  ============================================================
+
+The block's Liberty carries the insertion delay from each clock pin to the
+registers, and the ASIC's tree is balanced against it. The port budgets are
+written against the mean clock arrival at the block's port registers, so the
+ASIC's own logic on each port may take at most the delay in the table below,
+at SS with 5% OCV. The budgets hold for input and output alike.
+
+==========  ======  ===============================
+ports       edge    outside delay, max
+==========  ======  ===============================
+``cw_*``    west    356 ps
+``cf_*``    east    445 ps
+``gc_*``    east    400 ps
+``gr_*``    east    400 ps
+``reg_*``   south   2.5 ns, against ``reg_clk``
+==========  ======  ===============================
+
+Every stream port is registered inside the block, ``tready`` included, so no
+port path passes through logic that another interface shares.
+
+Resets and power-up
+-------------------
+
+``rst_n`` and ``reg_rst_n`` are active low and asynchronous at the pins, and
+each is synchronized inside the block. At power-up:
+
+#. Start both clocks.
+#. Hold both resets low together, ``rst_n`` for at least 16 ``clk`` cycles
+   and ``reg_rst_n`` for at least 4 ``reg_clk`` cycles, with ``reg_req``,
+   ``scan_en`` and ``test_mode`` low.
+#. Release the resets in either order.
+
+Each reset can also be used alone. A core reset ends the frames and grinds in
+flight, clears the status, error and count registers and keeps the table. A
+register reset affects only the register front end. The exact effects, and
+the first access after each reset, are given in the interface
+specification, section Resets. A source whose frame a core reset cut resends
+it from its first beat.
+
+Register programming
+--------------------
+
+The register port is a four-phase request and acknowledge, one access at a
+time. A bring-up sequence is:
+
+#. Read ID (0x000) and expect 0x4D465249.
+#. Load the table before the first proof. For i = 0 to 255, write
+   s_i = 256^-1 g^-i in Montgomery form (x * 2^32 mod p) to 0x200 + 2i, and
+   w^-i in Montgomery form to 0x201 + 2i for i below 128, or zero above. That
+   is 512 writes. The coset shift g and the root w are the prover's choice.
+#. Read the table back if the bring-up needs it.
+#. Clear ERROR by writing 0x7 to 0x002.
+#. Start the codeword and grind streams.
+
+A table write that arrives during a transform waits until that transform
+ends, and it holds the register port meanwhile. To change g or w, stop the
+codeword stream and wait for STATUS[2:0] to read zero, or a proof in flight
+sees a table that is partly old and partly new. Grinds do not use the table.
+
+While the block runs, STATUS shows the transform and the two ping-pong pairs
+(bits 0 to 2) and the grinder (bit 3). FRAMES and GRINDS count completed
+frames and results, modulo 2^16. ERROR keeps a malformed frame, a
+non-canonical limb and a bad grind command until software clears them.
+
+Stream rules
+------------
+
+All four streams are AXI4-Stream on ``clk``. A source holds ``tvalid`` and its
+data until the transfer.
+
+* A codeword frame is 256 beats with TLAST on the last. Two frames can be in
+  the block at once, one loading and one transforming. A third waits with
+  ``cw_tready`` low until the oldest output frame has left.
+* Each codeword frame gives one 32-beat coefficient frame, in input order.
+  A final layer takes about 3.5 us with ``cf_tready`` held high (estimate,
+  specification, section Schedule). A slow ``cf_tready`` lengthens it and in
+  the end stalls ``cw_``.
+* A grind command is six beats. ``gc_tready`` stays low from the cycle after
+  its TLAST until its result has been accepted and the array is idle, so one
+  command runs at a time.
+* A grind result is one beat. Its exact cycle is given in the interface
+  specification, section Result timing. The array tests 16 nonces every 24
+  cycles, 750 million a second.
+
+Power
+-----
+
+VDD and VSS are M9 straps over the whole die, and they are the block's only
+supply pins. The ASIC's grid connects to them. The block's static drop limit
+is 3% from these straps, 1% inside the tiles and 2% in the top's grid, and
+the drop from the ASIC's bumps to the straps lies outside it and belongs to
+the ASIC's budget. The block's power comes from the top's sign-off run on the
+testbench's workload, (measured: see runs). It assumes 3 mW for each
+256 x 128 SRAM and 2 mW for the table SRAM.
+
+Every lane is clock-gated and runs only during a grind, so the grinder's
+power follows the grind load.
+
+Hand-off views
+--------------
+
+The Makefile builds every view from the routed databases. None is committed,
+and none has been built yet.
+
+=============  ===============================================================
+view           content
+=============  ===============================================================
+GDS            the top and the tile, merged with the kit's cells and SRAMs
+LEF            the top's abstract (pins, M1 to M7 blockages, M9 supply
+               straps) and the tile's abstract
+Liberty        timing models of the top and the tile at SS and at FF, written
+               separately for each corner
+netlist        gate-level Verilog of the top, with the tile as a module of its
+               own
+SPEF           parasitics of the top and the tile at each corner
+SDC            one file for each mode, ``func`` and ``shift``
+=============  ===============================================================
+
+The hand-off also holds the flat top-level timing report, in which every
+tile-to-tile path meets setup and hold, and the report showing that the north
+and south pin offsets match on every tile.
+
+Four copies in the prover ASIC
+------------------------------
+
+Each proof pipeline has its own copy. A copy's ``cw_`` stream comes from the
+pipeline's folding stage on the west, its ``cf_``, ``gc_`` and ``gr_``
+streams face the transcript hasher on the east, and its register port joins
+the ASIC's register bus on the south. We place each copy with its west edge
+toward its folding stage.
+
+The four copies can share ``clk`` and ``reg_clk``, and each has its own
+resets, register port and streams, so one copy can be reset or idle while the others
+run. In scan the ASIC's test controller drives ``scan_en``, ``test_mode`` and
+the eleven chains of each copy. The column chains are about 3,700 flops long.
