@@ -131,8 +131,8 @@ VDD and VSS are M9 straps over the whole die, and they are the block's only
 supply pins. The ASIC's grid connects to them. The block's static drop limit
 is 3% from these straps, 1% inside the tiles and 2% in the top's grid, and
 the drop from the ASIC's bumps to the straps lies outside it and belongs to
-the ASIC's budget. The block's power comes from the top's sign-off run on the
-testbench's workload, (measured: see runs). It assumes 3 mW for each
+the ASIC's budget. The block's power in the top's sign-off run on the
+testbench's workload is (measured: see runs). That run assumes 3 mW for each
 256 x 128 SRAM and 2 mW for the table SRAM.
 
 Every lane is clock-gated and runs only during a grind, so the grinder's

@@ -1,0 +1,230 @@
+Verification plan
+=================
+
+Madrone-FRI is verified against its specification at three levels. A Python
+reference model computes what every port must show. Unit testbenches check
+the tile, the grinder's feeder and arbiter, and the register port on their
+own. A self-checking top-level testbench, written from the specification by
+someone other than the RTL's author, checks the whole block, measures the two
+goals and gives the activity for power. The sign-off command then runs the
+testbench on the RTL and the netlists, with coverage and mutants, and checks
+equivalence, crossings, timing and layout. A few scripts of our own cover
+what it does not measure.
+
+Items marked "planned" do not exist yet. Nothing in this plan has been run to
+sign-off yet.
+
+Reference model
+---------------
+
+The model is written in Python from the specification. It holds the BabyBear
+field and its quartic extension with Montgomery multiplication, the final
+layer (frame checks, the inverse NTT stage by stage, the degree check and the
+scaled low coefficients), the table layout, and the grinder (lane hash, pass
+rule, nonce order for L lanes, the smallest passing nonce, exhaustion and
+bad commands, the result edge and the throughput).
+
+Its own tests check it against independent results:
+
+* Montgomery products against plain products, and the extension product
+  against schoolbook multiplication modulo X^4 - 11.
+* The inverse NTT against direct evaluation on the coset and a naive inverse
+  DFT, for random and low-degree codewords and for another shift and root.
+* The positions after stage 8 against bit reversal.
+* The lane hash against Python's SHA3-256 and the permutation against the
+  published hash of the empty message.
+* Nonce offsets and batches for one and two lanes, hits on the last nonce,
+  exhaustion near 2^64 - 1, and every bad difficulty and frame length.
+
+A script generates the testbench's case files from the model (codeword
+frames with their coefficients, tables and table patches, and grind commands
+with their results and batches). The inputs that the project writes itself
+are kept with the tests, and no outside data set is used.
+
+Unit testbenches
+----------------
+
+==================  =========================================================  ===========
+bench               what it checks                                             status
+==================  =========================================================  ===========
+tile                ``grind_tile`` against model vectors: base forwarding,     exists
+                    overflow, the compare cycle, the merge with an incoming
+                    slot and the stop bit
+feeder and arbiter  command checks, batch issue, column preference, stop and   exists
+                    drain, bad and exhausted results
+register port       the four-phase handshake across both clocks, the table     planned
+                    arbitration and each reset in each cycle of an access
+==================  =========================================================  ===========
+
+They run in Verilator from the scripts beside them. They support the RTL's
+authors and do not replace the top-level testbench.
+
+Top-level testbench
+-------------------
+
+The testbench drives every port from the case files, checks every output
+beat and register read against the model's results, and has a watchdog on
+every wait. A run ends with BENCH PASS, and all runs together stay under 40
+seconds, because gate-level simulation and the mutants repeat them. It runs
+in Verilator for the sign-off and in the project's four-state simulator.
+
+All runs are planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - what it checks
+   * - ``+test=power_on``
+     - Both resets asserted together at their minimum lengths from a random
+       start state, with every port busy from the first cycle after. The
+       first beats are taken as first beats, and no handshake completes in
+       reset.
+   * - ``+test=fri``
+     - Well-formed frames against the model's coefficients and pass flags.
+       Frames that end early, run long or lack a TLAST, non-canonical limbs
+       (value p, bit 31 set), degree 32 and above, and the ERROR bits after
+       each. Gaps on ``cw_``, random ``cf_tready``, and ``cw_tready`` while
+       both pairs are taken.
+   * - ``+test=grind``
+     - The exact result edge for hits in rows 0 and 3 of both columns and in
+       several batches, the smallest nonce when several lanes pass, overflow
+       lanes and exhaustion near 2^64 - 1, ``gr_tready`` held low, and
+       ``gc_tready`` from TLAST to the idle array. Difficulties of 0, 41,
+       0x41 and 0x68 and frames of 5, 7 and 12 beats, each giving exactly one
+       status-only result.
+   * - ``+test=registers``
+     - ID, reset values, unmapped addresses, read-only registers, ERROR write
+       1 to clear, FRAMES and GRINDS read while they count, a table load and
+       read-back, and a high half written alone.
+   * - ``+test=table_race``
+     - Table half-writes issued during back-to-back transforms, with STATUS
+       read behind them. Every access completes and no transform is lost.
+   * - ``+test=core_reset``
+     - ``rst_n`` alone in mid-traffic on every stream and in each core cycle
+       of a register access, a core reset between two half-writes, and an
+       access and a beat in the first cycle after the reset. The table is
+       kept and the registers are cleared.
+   * - ``+test=reg_reset``
+     - ``reg_rst_n`` alone during a table write that waits behind a
+       transform and in each ``reg_clk`` cycle of an access, then an access
+       in the first ``reg_clk`` cycle after the reset. No stale acknowledge
+       or data is taken.
+   * - ``+test=workload``
+     - Proofs back to back and grinds throughout. It prints
+       ``FIGURE final_layer_cycles`` and ``FIGURE grind_nonces_per_kcycle``
+       and gives the activity for the power and drop checks.
+
+Each reset is tested at its minimum length, alone and together with the
+other, and in each cycle of a transfer between the clocks. The final-layer
+count is checked against the interface specification's value once that is
+measured. The rate is measured from two grinds whose winning batches lie at
+least 100 apart, as the specification describes.
+
+Goals
+~~~~~
+
+==================================  ========  ===================================
+figure                              goal      from
+==================================  ========  ===================================
+bench_final_layer_cycles            at most   ``FIGURE final_layer_cycles``
+                                    4,499
+bench_grind_nonces_per_kcycle       at least  ``FIGURE grind_nonces_per_kcycle``
+                                    666
+==================================  ========  ===================================
+
+Mutants, coverage and gate-level runs
+-------------------------------------
+
+The sign-off command draws mutants over all modules and over the control
+logic, and the testbench must catch 26 of 30 and 14 of 20. This starts with
+the first landing whose testbench passes, and a survivor is answered with a
+better test. Line and branch coverage of 90% is required from RTL freeze, and
+every exclusion carries a reason. The same runs are repeated on the
+synthesized and the final netlists from random start states. All of this is
+planned.
+
+Equivalence
+-----------
+
+In CI, equivalence checking proves the last netlist of the flow (the tile
+through global placement) equal to the RTL. The sign-off command compares the
+final netlists with the synthesized ones and with the RTL at each level. Scan
+is compared in functional mode, and the scan flush below covers shift mode.
+
+Own scripts
+-----------
+
+These scripts measure what the sign-off command does not. Each one must be
+seen to fail once on a bad input before it is trusted, and each miss stands
+in the pending list with its figure until it passes. All are planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - script
+     - what it checks
+   * - scan flush
+     - Shifts a pattern through every chain of the final netlists (eleven at
+       the top, four in each tile) in ``shift`` mode and checks that it
+       arrives after the chain's length.
+   * - four-state reset run
+     - A short run in the four-state simulator from an unknown state, with
+       both resets at their minimum lengths. No control output (``cw_tready``,
+       ``gc_tready``, ``cf_tvalid``, ``gr_tvalid``, ``reg_ack``) is unknown
+       after the reset.
+   * - flat timing
+     - Reads the top's and the tile's final netlists with each copy's
+       parasitics and checks that every tile-to-tile path meets setup and
+       hold at SS and at FF.
+   * - skew
+     - From the flat run, the clock arrivals at the registers of all tiles
+       and the top lie within 100 ps. The spread between tiles is reported
+       against the aim of 30 ps.
+   * - utilization
+     - The tile's starting utilization is 52%, and the placed utilization of
+       each level is reported.
+   * - hold-buffer area
+     - The hold buffers of the routed tile are under 8% of its cell area.
+   * - Vt mix
+     - SLVT cells are at most 25% of the cells at each level.
+   * - pin offsets
+     - Every north chain pin of the tile lies exactly above its south pin,
+       and the placed tiles of each column line up. This is the hand-off's
+       pin offset report.
+   * - floorplan check
+     - Run in CI on the placed design and the flow's settings. It checks
+       utilization, keep-outs, pin sides, macro orientation, scan chains and
+       routing layers against the specification's floorplan.
+
+Sign-off checks
+---------------
+
+The sign-off command is configured for the tile and for the top. It checks
+the testbench on RTL and netlists, coverage and mutants, equivalence,
+clock-domain crossings, setup and hold in both modes at SS and FF with
+extracted parasitics and 5% OCV, port budgets and skew at the port
+registers, slew, capacitance and fanout, placement, routing, antennas, the
+power grid, static drop, DRC and LVS. CI runs its lock, design and bench
+checks on every landing and its early check on each level. The project
+writes no copy or test of these checks.
+
+What is not verified
+--------------------
+
+* Hits at high difficulty are not simulated, because a hit needs about 2^d
+  nonces. The bench uses small difficulties, and the compare at large d is
+  covered by the model's tests and the exhausted searches.
+* The nonce space is not searched beyond a few hundred batches, and
+  exhaustion is tested only near 2^64 - 1.
+* The SRAMs are simulated from behavioural models, and their timing rests on
+  typical-only views with a 10% derate, so SRAM timing figures are
+  estimates.
+* No metastability rate is computed for the synchronizers.
+* No test patterns are generated and no fault coverage is measured. The
+  scan flush checks only that every chain shifts.
+* Current density is not checked, since the kit gives no limits.
+* The static drop is computed at the typical corner, and the prover ASIC's
+  drop from its bumps to the block's M9 straps is left to the ASIC.
