@@ -42,23 +42,12 @@ both        100 MHz         the tester's shift clock in scan shift
 ==========  ==============  ============================================================
 
 The block's Liberty carries the insertion delay from each clock pin to the
-registers, and the ASIC's tree is balanced against it. The port budgets are
-written against the mean clock arrival at the block's port registers, so the
-ASIC's own logic on each port may take at most the delay in the table below,
-at SS with 5% OCV. The budgets hold for input and output alike.
-
-==========  ======  ===============================
-ports       edge    outside delay, max
-==========  ======  ===============================
-``cw_*``    west    356 ps
-``cf_*``    east    445 ps
-``gc_*``    east    400 ps
-``gr_*``    east    400 ps
-``reg_*``   south   2.5 ns, against ``reg_clk``
-==========  ======  ===============================
-
-Every stream port is registered inside the block, ``tready`` included, so no
-port path passes through logic that another interface shares.
+registers, and the ASIC's tree is balanced against it. The ASIC's own logic on
+each port may take at most the outside delay that the specification gives
+under Port budgets (356 ps on ``cw_``, 445 ps on ``cf_``, 400 ps on ``gc_``
+and ``gr_``, and 2.5 ns on the register port), counted from the mean clock
+arrival at the block's port registers, at SS with 5% OCV. Every stream port
+is registered inside the block, ``tready`` included.
 
 Resets and power-up
 -------------------

@@ -4,7 +4,8 @@ Madrone-FRI interface specification
 ``madrone_fri`` has four AXI4-Stream ports on ``clk``, a register port on its
 own clock ``reg_clk``, two resets and the scan pins. ``grind_tile`` connects to
 its neighbours in a column through the command, result, reset and scan chains,
-and takes its clock and test pins from the top. The function behind these ports is given in the specification.
+and takes its clock and test pins from the top. The function behind these
+ports is given in the specification.
 
 Top-level ports
 ---------------

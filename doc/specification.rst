@@ -355,6 +355,32 @@ hold time is needed, which the flop and the wire of the crossing nearly cover,
 so the crossings need few hold buffers (estimate). At the full 100 ps about
 110 ps would be needed on each of the 400 bits of every crossing.
 
+Port budgets
+~~~~~~~~~~~~
+
+Every stream port is registered at the boundary, ``tready`` included (a skid
+buffer on each input), so no port path passes through logic that another
+interface shares. The outside delays are written against the mean clock
+arrival at the port registers, and the same budget holds for inputs and
+outputs. The time left inside the block is the period less the outside delay
+and the 27 ps of setup uncertainty, before OCV:
+
+==============  ======  =============  ==========================================
+ports           edge    outside delay  inside the block
+==============  ======  =============  ==========================================
+``cw_*``        west    356 ps         888.8 - 356 - 27 = 505.8 ps
+``cf_*``        east    445 ps         888.8 - 445 - 27 = 416.8 ps
+``gc_*``        east    400 ps         888.8 - 400 - 27 = 461.8 ps
+``gr_*``        east    400 ps         888.8 - 400 - 27 = 461.8 ps
+``reg_*``       south   2.5 ns         5,000 - 2,500 - 27 = 2,473 ps on reg_clk
+==============  ======  =============  ==========================================
+
+Each inside path is one register's clock-to-output or setup plus the wire to
+the pin, which fits with room to spare. The minimum outside delay is zero, so
+each input's path must cover its register's hold time and the 10 ps of hold
+uncertainty. The port registers are kept close to the mean clock arrival,
+because the sign-off checks their skew.
+
 SRAM clocks
 ~~~~~~~~~~~
 
