@@ -36,7 +36,6 @@ module grind_tile
   logic                       rst_q;
   logic                       control_rst_n;
 
-  logic                       load_next;
   logic                       cmd_q_valid;
   logic                       cmd_q_stop;
   logic [DIGEST_BITS-1:0]     cmd_q_digest;
@@ -86,8 +85,6 @@ module grind_tile
   assign next_sum = {1'b0, cmd_in_base[NONCE_BITS-1:0]} + (NONCE_BITS + 1)'(LANES);
   assign next_base_d = {cmd_in_base[NONCE_BITS] | next_sum[NONCE_BITS], next_sum[NONCE_BITS-1:0]};
 
-  assign load_next = control_rst_n & cmd_in_valid;
-
   always_ff @(posedge clk) begin
     if (!control_rst_n) begin
       cmd_q_valid <= 1'b0;
@@ -113,8 +110,9 @@ module grind_tile
 
   // ROUND CONTROL
   // A stop word ends the hash in flight, including one in its compare cycle, and starts nothing.
+  // A valid word that arrives while a hash runs abandons that hash and starts from round 0.
   assign start = cmd_q_valid & ~cmd_q_stop;
-  assign lane_enable = start | (busy_q & ~cmd_q_stop);
+  assign lane_enable = cmd_q_valid | busy_q;
   assign compare_valid = final_q & ~cmd_q_stop;
 
   always_ff @(posedge clk) begin
@@ -165,7 +163,7 @@ module grind_tile
       .clk(clk),
       .scan_en(scan_en),
       .enable(lane_enable),
-      .load_next(load_next),
+      .load_next(cmd_in_valid),
       .digest(cmd_q_digest),
       .nonce(lane_base_q[l]),
       .round_constant(round_constant),

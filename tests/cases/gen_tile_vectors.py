@@ -241,6 +241,13 @@ def build(seed):
         schedule.batch(t + 2 * ROUNDS, schedule.find_base((False, True)), (1, 0, 0))
     schedule.idle(4)
 
+    # A WORD IN MID-HASH RESTARTS THE LANES
+    t = schedule.end() + 2
+    schedule.batch(t, schedule.find_base((True, True)), (1, 0, 0), reported=False)
+    schedule.batch(t + 12, schedule.find_base((False, True)), (1, 0, 0))
+    schedule.batch(t + 12 + ROUNDS, schedule.find_base((True, False)), (1, 0, 0))
+    schedule.idle(4)
+
     # RESET IN MID-HASH, THEN A WORD IN THE FIRST CYCLE THE TILE ACCEPTS
     t = schedule.end()
     schedule.batch(t, schedule.find_base((True, False)), (1, 0, 0), reported=False)
