@@ -1,5 +1,4 @@
 #!/bin/sh
-# Generates the tile vectors and runs the tile unit testbench in Verilator.
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/tile_unit}

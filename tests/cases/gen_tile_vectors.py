@@ -1,13 +1,4 @@
 #!/usr/bin/env python3
-"""Cycle-by-cycle stimulus and expected outputs for the grinder tile unit testbench.
-
-The expected hashes come from hashlib.sha3_256, not from the RTL. Each output
-line is one clock cycle. Inputs on line t are driven during cycle t, and the
-expected values on line t are the tile's registered outputs during cycle t.
-A word registered at the end of cycle t has its result on res_out in cycle
-t + 26 and its final state in the lane registers in cycle t + 25.
-"""
-
 import hashlib
 import random
 import sys
@@ -16,6 +7,9 @@ from pathlib import Path
 LANES = 2
 ROUNDS = 24
 NONCE_MASK = (1 << 64) - 1
+
+# A word driven in cycle t is registered at the end of it, so its final state
+# sits in the lanes in cycle t + 25 and its slot on res_out in cycle t + 26.
 COMPARE_DELAY = ROUNDS + 1
 RESULT_DELAY = ROUNDS + 2
 
