@@ -50,7 +50,7 @@ bench               what it checks                                             s
 tile                ``grind_tile`` against model vectors: base forwarding,     exists
                     overflow, the compare cycle, the merge with an incoming
                     slot and the stop bit
-feeder and arbiter  command checks, batch issue, column preference, stop and   exists
+feeder and arbiter  command checks, batch timing, column preference, stop and  exists
                     drain, bad and exhausted results
 register port       the four-phase handshake across both clocks, the table     planned
                     arbitration and each reset in each cycle of an access
@@ -99,7 +99,7 @@ All runs are planned.
        1 to clear, FRAMES and GRINDS read while they count, a table load and
        read-back, and a high half written alone.
    * - ``+test=table_race``
-     - Table half-writes issued during back-to-back transforms, with STATUS
+     - Table half-writes sent during back-to-back transforms, with STATUS
        read behind them. Every access completes and no transform is lost.
    * - ``+test=core_reset``
      - ``rst_n`` alone in mid-traffic on every stream and in each core cycle
