@@ -1,0 +1,403 @@
+// Unit testbench of the FRI final-layer engine, with a behavioural table and arbiter.
+module fri_engine_tb;
+
+  localparam int FINAL_LAYER_CYCLES = 3908;
+  localparam int MAX_FRAMES = 64;
+  localparam int MAX_BEATS = 16384;
+  localparam int TIMEOUT_CYCLES = 200000;
+  localparam int IDLE_FRAMES = 2;          // frames sent one at a time into an idle engine
+  localparam int RANDOM_READY_FRAME = 11;  // from this output frame on, cf_tready is random
+  localparam int STALL_FRAME = 16;         // from this output frame on, cf_tready has long stalls
+  localparam int GRANT_HOLD_FRAME = 13;    // the transform of this frame waits for its grant
+  localparam int GRANT_HOLD_CYCLES = 600;
+
+  // VECTORS
+  logic [131:0] frame_beats [MAX_BEATS];
+  logic [31:0]  frame_info [MAX_FRAMES];
+  logic [127:0] expected [MAX_FRAMES * 32];
+  logic [63:0]  table_words [256];
+  int           frame_start [MAX_FRAMES];
+  int           frame_count;
+
+  // DUT PORTS
+  logic         clk;
+  logic         rst_n;
+  logic [127:0] cw_tdata;
+  logic         cw_tvalid;
+  logic         cw_tready;
+  logic         cw_tlast;
+  logic [127:0] cf_tdata;
+  logic         cf_tvalid;
+  logic         cf_tready;
+  logic         cf_tlast;
+  logic         cf_tuser;
+  logic         transform_request;
+  logic         transform_grant;
+  logic         table_read;
+  logic [7:0]   table_address;
+  logic [63:0]  table_data;
+  logic         transform_running;
+  logic [1:0]   pair_full;
+  logic         frame_length_error;
+  logic         frame_canonical_error;
+  logic         frame_done;
+
+  // TABLE
+  logic         table_load;
+  logic [7:0]   table_load_address;
+  logic         table_enable;
+  logic         hold_grant;
+
+  // BENCH STATE
+  int cycle;
+  int errors;
+  int in_frame;
+  int in_beat;
+  int out_frame;
+  int out_beat;
+  int length_pulses;
+  int canonical_pulses;
+  int loaded_frames;
+  int done_pulses;
+  int both_full_cycles;
+  int blocked_cycles;
+  int stalled_beats;
+  int hold_cycles;
+  int hold_count;
+  int last_in_edge [MAX_FRAMES];
+  int last_out_edge [MAX_FRAMES];
+  int finish_cycle;
+  logic [1:0]   full_previous;
+  logic         cf_held;
+  logic [129:0] cf_previous;
+  logic         running_previous;
+  logic         grant_previous;
+  logic         accept_previous;
+  logic         finished;
+
+  fri_engine dut (.*);
+
+  // CLOCK
+  initial begin
+    clk = 1'b0;
+    forever #5 clk = ~clk;
+  end
+
+  // TABLE AND ARBITER
+  // Grant follows the engine's request one cycle later unless the bench holds it off.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      transform_grant <= 1'b0;
+    end else begin
+      transform_grant <= transform_request & (transform_grant | ~hold_grant);
+    end
+  end
+
+  assign table_enable = table_load | (transform_grant & table_read);
+
+  sram_256x64 u_table (
+    .clk(clk),
+    .enable(table_enable),
+    .write(table_load),
+    .address(table_load ? table_load_address : table_address),
+    .write_data(table_words[table_load_address]),
+    .read_data(table_data)
+  );
+
+  task automatic fail(input string what);
+    errors++;
+    $display("FAIL cycle %0d: %s", cycle, what);
+  endtask
+
+  function automatic logic info_pass(input int f);
+    return frame_info[f][12];
+  endfunction
+
+  function automatic logic info_length(input int f);
+    return frame_info[f][8];
+  endfunction
+
+  function automatic logic info_canonical(input int f);
+    return frame_info[f][4];
+  endfunction
+
+  function automatic logic info_checked(input int f);
+    return frame_info[f][0];
+  endfunction
+
+  function automatic int info_beats(input int f);
+    return int'(frame_info[f][31:16]);
+  endfunction
+
+  // SETUP
+  initial begin
+    for (int f = 0; f < MAX_FRAMES; f++) begin
+      frame_info[f] = '0;
+    end
+    $readmemh("tests/cases/fri_table.hex", table_words);
+    $readmemh("tests/cases/fri_frames.hex", frame_beats);
+    $readmemh("tests/cases/fri_info.hex", frame_info);
+    $readmemh("tests/cases/fri_expected.hex", expected);
+    frame_count = 0;
+    for (int f = 0; f < MAX_FRAMES; f++) begin
+      if (frame_info[f] !== '0 && frame_count == f) begin
+        frame_start[f] = f == 0 ? 0 : frame_start[f - 1] + info_beats(f - 1);
+        frame_count++;
+      end
+    end
+    if (frame_count == 0) begin
+      $fatal(1, "no frames in tests/cases/fri_info.hex");
+    end
+    $display("%0d frames", frame_count);
+  end
+
+  // STIMULUS AND CHECKS
+  // One block samples every output before the edge and drives the inputs after it.
+  always @(posedge clk) begin
+    logic accept_in;
+    logic accept_out;
+    int   next_frame;
+    logic may_send;
+
+    cycle++;
+    accept_in = rst_n & cw_tvalid & cw_tready;
+    accept_out = rst_n & cf_tvalid & cf_tready;
+
+    // RESET AND TABLE LOAD
+    if (cycle < 8) begin
+      rst_n <= 1'b0;
+    end else begin
+      rst_n <= 1'b1;
+    end
+    if (cycle >= 10 && cycle < 10 + 256) begin
+      table_load <= 1'b1;
+      table_load_address <= 8'(cycle - 10);
+    end else begin
+      table_load <= 1'b0;
+    end
+
+    if (rst_n) begin
+      // UNKNOWN CONTROLS
+      if ($isunknown({cw_tready, cf_tvalid, cf_tlast, cf_tuser, transform_request, table_read,
+                      transform_running, pair_full, frame_length_error, frame_canonical_error,
+                      frame_done})) begin
+        fail("unknown control output");
+      end
+      if (table_read && $isunknown(table_address)) begin
+        fail("unknown table address");
+      end
+
+      // OWNERSHIP
+      if (table_read && !transform_grant) begin
+        fail("table read without grant");
+      end
+      if (transform_running && !running_previous && !grant_previous) begin
+        fail("transform started without grant");
+      end
+      if (hold_grant && transform_running && !running_previous) begin
+        fail("transform started while the grant was held off");
+      end
+
+      // INPUT FLOW CONTROL
+      if (pair_full == 2'b11) begin
+        both_full_cycles++;
+        if (cw_tready) begin
+          fail("cw_tready high while both pairs hold proofs");
+        end
+        if (cw_tvalid) begin
+          blocked_cycles++;
+        end
+      end
+
+      // OUTPUT STABILITY
+      if (cf_held && (!cf_tvalid || {cf_tdata, cf_tlast, cf_tuser} !== cf_previous)) begin
+        fail("output beat changed before it was accepted");
+      end
+      cf_held = cf_tvalid & ~cf_tready;
+      cf_previous = {cf_tdata, cf_tlast, cf_tuser};
+      if (cf_tvalid && !cf_tready) begin
+        stalled_beats++;
+      end
+
+      // ERROR AND DONE PULSES
+      // A pair fills at the same edge that registers the frame's error pulses.
+      length_pulses += int'(frame_length_error);
+      canonical_pulses += int'(frame_canonical_error);
+      done_pulses += int'(frame_done);
+      if (pair_full & ~full_previous) begin
+        if (frame_length_error !== info_length(loaded_frames)
+            || frame_canonical_error !== info_canonical(loaded_frames)) begin
+          fail($sformatf("frame %0d error pulses %b/%b, expected %b/%b", loaded_frames, frame_length_error,
+                         frame_canonical_error, info_length(loaded_frames), info_canonical(loaded_frames)));
+        end
+        loaded_frames++;
+      end else if (frame_length_error || frame_canonical_error) begin
+        fail("error pulse without a frame end");
+      end
+      if (frame_done !== accept_previous) begin
+        fail("frame_done is not the cycle after the last output beat");
+      end
+      accept_previous = accept_out & cf_tlast;
+    end
+    full_previous = rst_n ? pair_full : 2'b00;
+    running_previous = transform_running;
+    grant_previous = transform_grant;
+
+    // INPUT STREAM
+    if (accept_in) begin
+      if (cw_tlast) begin
+        last_in_edge[in_frame] = cycle;
+        in_frame++;
+        in_beat = 0;
+      end else begin
+        in_beat++;
+      end
+    end
+
+    // OUTPUT STREAM
+    if (accept_out) begin
+      if (out_frame >= frame_count) begin
+        fail("output frame without an input frame");
+      end else begin
+        if (cf_tuser !== info_pass(out_frame)) begin
+          fail($sformatf("frame %0d pass flag %b, expected %b", out_frame, cf_tuser, info_pass(out_frame)));
+        end
+        if (cf_tlast !== (out_beat == 31)) begin
+          fail($sformatf("frame %0d beat %0d tlast %b", out_frame, out_beat, cf_tlast));
+        end
+        if (info_checked(out_frame) && cf_tdata !== expected[out_frame * 32 + out_beat]) begin
+          fail($sformatf("frame %0d coefficient %0d is %h, expected %h", out_frame, out_beat, cf_tdata,
+                         expected[out_frame * 32 + out_beat]));
+        end
+      end
+      if (out_beat == 31) begin
+        last_out_edge[out_frame] = cycle;
+        out_frame++;
+        out_beat = 0;
+      end else begin
+        out_beat++;
+      end
+    end
+
+    // NEXT INPUT BEAT
+    next_frame = in_frame;
+    may_send = rst_n && cycle > 300 && next_frame < frame_count
+               && (next_frame >= IDLE_FRAMES + 1 || out_frame == next_frame || in_beat > 0);
+    if (accept_in && cw_tlast && next_frame <= IDLE_FRAMES) begin
+      may_send = 1'b0;
+    end
+    if (may_send && (next_frame < IDLE_FRAMES || next_frame == IDLE_FRAMES || $urandom_range(7) != 0)) begin
+      cw_tvalid <= 1'b1;
+      cw_tdata <= frame_beats[frame_start[next_frame] + in_beat][127:0];
+      cw_tlast <= frame_beats[frame_start[next_frame] + in_beat][128];
+    end else if (may_send || accept_in || !cw_tvalid) begin
+      cw_tvalid <= 1'b0;
+      cw_tdata <= 'x;
+      cw_tlast <= 1'bx;
+    end
+
+    // OUTPUT READY
+    if (out_frame >= STALL_FRAME) begin
+      cf_tready <= ($urandom_range(99) < 3) ? ~cf_tready : cf_tready;
+    end else if (out_frame >= RANDOM_READY_FRAME) begin
+      cf_tready <= $urandom_range(1) == 1;
+    end else begin
+      cf_tready <= 1'b1;
+    end
+
+    // GRANT HOLD
+    // The hold is set while a transform runs, so the next pair's request finds the grant low.
+    if (!hold_grant && hold_count == 0 && in_frame > GRANT_HOLD_FRAME && transform_running) begin
+      hold_grant <= 1'b1;
+      hold_count = 1;
+    end else if (hold_grant && transform_request && !transform_running) begin
+      hold_cycles++;
+      if (hold_cycles == GRANT_HOLD_CYCLES) begin
+        hold_grant <= 1'b0;
+      end
+    end else if (hold_grant && hold_cycles > 0) begin
+      fail("transform request dropped while waiting for the grant");
+    end
+
+    // END
+    if (!finished && out_frame == frame_count) begin
+      finished = 1'b1;
+      finish_cycle = cycle + 8;
+    end
+    if (finished && cycle == finish_cycle) begin
+      finish_run();
+    end
+    if (cycle == TIMEOUT_CYCLES) begin
+      fail($sformatf("timeout with %0d of %0d frames in and %0d out", in_frame, frame_count, out_frame));
+      finish_run();
+    end
+  end
+
+  task automatic finish_run();
+    for (int f = 0; f < IDLE_FRAMES; f++) begin
+      $display("FIGURE fri_final_layer_cycles %0d (frame %0d)", last_out_edge[f] - last_in_edge[f], f);
+      if (last_out_edge[f] - last_in_edge[f] != FINAL_LAYER_CYCLES) begin
+        fail($sformatf("final layer of frame %0d took %0d cycles, expected %0d", f,
+                       last_out_edge[f] - last_in_edge[f], FINAL_LAYER_CYCLES));
+      end
+    end
+    if (done_pulses != frame_count) begin
+      fail($sformatf("%0d frame_done pulses for %0d frames", done_pulses, frame_count));
+    end
+    if (loaded_frames != frame_count) begin
+      fail($sformatf("%0d frames loaded of %0d", loaded_frames, frame_count));
+    end
+    if (both_full_cycles == 0 || blocked_cycles == 0) begin
+      fail("both pairs were never full with input waiting");
+    end
+    if (stalled_beats == 0) begin
+      fail("cf_tready never held an output beat");
+    end
+    if (hold_count == 0) begin
+      fail("the grant was never held off");
+    end
+    $display("%0d frames, %0d length and %0d limb error pulses, %0d cycles with both pairs full",
+             out_frame, length_pulses, canonical_pulses, both_full_cycles);
+    $display("%0d stalled output beats, grant held off %0d cycles", stalled_beats, hold_cycles);
+    if (errors == 0) begin
+      $display("PASS fri_engine_tb");
+      $finish;
+    end else begin
+      $fatal(1, "FAIL fri_engine_tb: %0d errors", errors);
+    end
+  endtask
+
+  initial begin
+    cycle = 0;
+    errors = 0;
+    in_frame = 0;
+    in_beat = 0;
+    out_frame = 0;
+    out_beat = 0;
+    length_pulses = 0;
+    canonical_pulses = 0;
+    loaded_frames = 0;
+    finish_cycle = 0;
+    full_previous = 2'b00;
+    done_pulses = 0;
+    both_full_cycles = 0;
+    blocked_cycles = 0;
+    stalled_beats = 0;
+    hold_cycles = 0;
+    hold_count = 0;
+    cf_held = 1'b0;
+    running_previous = 1'b0;
+    grant_previous = 1'b0;
+    accept_previous = 1'b0;
+    finished = 1'b0;
+    rst_n = 1'b0;
+    cw_tvalid = 1'b0;
+    cw_tdata = '0;
+    cw_tlast = 1'b0;
+    cf_tready = 1'b1;
+    table_load = 1'b0;
+    table_load_address = '0;
+    hold_grant = 1'b0;
+  end
+
+endmodule
