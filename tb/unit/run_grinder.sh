@@ -1,5 +1,4 @@
 #!/bin/sh
-# Runs the feeder and arbiter unit testbench in Verilator.
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/grinder_unit}
