@@ -7,8 +7,7 @@ module fri_mont_mul (
 );
   import madrone_pkg::*;
 
-  logic [46:0] partial_low_q;    // a * b[15:0]
-  logic [45:0] partial_high_q;   // a * b[30:16]
+  logic [38:0] partial_q [4];    // a times one byte of b
   logic [61:0] full_q;
   logic [61:0] full_delay_q;
   logic [31:0] quotient;
@@ -19,14 +18,19 @@ module fri_mont_mul (
   logic [32:0] corrected;
 
   // PARTIAL PRODUCTS
+  // Four narrow products keep the first stage inside the period, where two 31 x 16 products left
+  // a few picoseconds.
   always_ff @(posedge clk) begin
-    partial_low_q <= a * b[15:0];
-    partial_high_q <= a * b[30:16];
+    partial_q[0] <= a * b[7:0];
+    partial_q[1] <= a * b[15:8];
+    partial_q[2] <= a * b[23:16];
+    partial_q[3] <= a * {1'b0, b[30:24]};
   end
 
   // FULL PRODUCT
   always_ff @(posedge clk) begin
-    full_q <= {15'd0, partial_low_q} + {partial_high_q, 16'd0};
+    full_q <= {23'd0, partial_q[0]} + {15'd0, partial_q[1], 8'd0} + {7'd0, partial_q[2], 16'd0}
+      + {partial_q[3][37:0], 24'd0};
   end
 
   // MONTGOMERY QUOTIENT

@@ -67,6 +67,7 @@ module fri_ntt_control (
   logic        stage_end;
   logic        issue_active;
   logic [6:0]  index;
+  logic [7:0]  half;
   logic [7:0]  top;
   logic [7:0]  bottom;
   logic [4:0]  coefficient;
@@ -132,19 +133,10 @@ module fri_ntt_control (
   end
 
   // The top position puts a zero into the butterfly index at bit 7 - stage, the bottom a one.
-  always_comb begin
-    for (int bit_index = 0; bit_index < 8; bit_index++) begin
-      if (bit_index < 7 - int'(stage_q)) begin
-        top[bit_index] = index[bit_index];
-      end else if (bit_index == 7 - int'(stage_q)) begin
-        top[bit_index] = 1'b0;
-      end else begin
-        top[bit_index] = index[bit_index - 1];
-      end
-    end
-  end
+  assign half = 8'd128 >> stage_q;
+  assign top = ({1'b0, index} & (half - 8'd1)) | (({1'b0, index} & ~(half - 8'd1)) << 1);
 
-  assign bottom = top | (8'd128 >> stage_q);
+  assign bottom = top | half;
 
   always_comb begin
     for (int bit_index = 0; bit_index < 5; bit_index++) begin

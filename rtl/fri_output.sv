@@ -30,10 +30,11 @@ module fri_output (
   logic       flush;
 
   // A beat that arrives while the output register is held cannot wait, because the SRAM output is
-  // valid for one cycle only. It and the read behind it are dropped and read again.
+  // valid for one cycle only. It and the read behind it are dropped and read again. Reads do not
+  // look at cf_tready, which arrives late in the cycle.
   assign stall = cf_tvalid & ~cf_tready;
   assign flush = stall & data_valid_q;
-  assign read_valid = busy_q & ~issue_q[5] & ~stall;
+  assign read_valid = busy_q & ~issue_q[5];
   assign read_address = issue_q[4:0];
   assign last_accept = cf_tvalid & cf_tready & cf_tlast;
   assign busy = busy_q;

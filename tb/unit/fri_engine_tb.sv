@@ -4,12 +4,14 @@ module fri_engine_tb;
   localparam int FINAL_LAYER_CYCLES = 3908;
   localparam int MAX_FRAMES = 64;
   localparam int MAX_BEATS = 16384;
-  localparam int TIMEOUT_CYCLES = 200000;
+  localparam int TIMEOUT_CYCLES = 250000;
+  localparam int RESET_CYCLES = 16;
   localparam int IDLE_FRAMES = 2;          // frames sent one at a time into an idle engine
   localparam int RANDOM_READY_FRAME = 11;  // from this output frame on, cf_tready is random
   localparam int STALL_FRAME = 16;         // from this output frame on, cf_tready has long stalls
   localparam int GRANT_HOLD_FRAME = 13;    // the transform of this frame waits for its grant
   localparam int GRANT_HOLD_CYCLES = 600;
+  localparam int ABORT_BEAT = 100;         // beat of the second aborted frame at which reset asserts
 
   // VECTORS
   logic [131:0] frame_beats [MAX_BEATS];
@@ -18,6 +20,16 @@ module fri_engine_tb;
   logic [63:0]  table_words [256];
   int           frame_start [MAX_FRAMES];
   int           frame_count;
+
+  // SEQUENCE
+  // Every generated frame is sent once. Two more frames are then cut off by a core reset in the
+  // middle of a transform and of a load, and the first frame is sent again into the idle engine.
+  int in_order [MAX_FRAMES + 3];
+  int out_order [MAX_FRAMES + 1];
+  int in_total;
+  int out_total;
+  int abort_position;
+  int repeat_position;
 
   // DUT PORTS
   logic         clk;
@@ -49,30 +61,32 @@ module fri_engine_tb;
   logic         hold_grant;
 
   // BENCH STATE
-  int cycle;
-  int errors;
-  int in_frame;
-  int in_beat;
-  int out_frame;
-  int out_beat;
-  int length_pulses;
-  int canonical_pulses;
-  int loaded_frames;
-  int done_pulses;
-  int both_full_cycles;
-  int blocked_cycles;
-  int stalled_beats;
-  int hold_cycles;
-  int hold_count;
-  int last_in_edge [MAX_FRAMES];
-  int last_out_edge [MAX_FRAMES];
-  int finish_cycle;
+  int   cycle;
+  int   errors;
+  int   in_position;
+  int   in_beat;
+  int   out_position;
+  int   out_beat;
+  int   loaded_position;
+  int   length_pulses;
+  int   canonical_pulses;
+  int   done_pulses;
+  int   both_full_cycles;
+  int   blocked_cycles;
+  int   stalled_beats;
+  int   hold_cycles;
+  int   hold_count;
+  int   reset_start;
+  int   finish_cycle;
+  int   last_in_edge [MAX_FRAMES + 3];
+  int   last_out_edge [MAX_FRAMES + 1];
   logic [1:0]   full_previous;
   logic         cf_held;
   logic [129:0] cf_previous;
   logic         running_previous;
   logic         grant_previous;
   logic         accept_previous;
+  logic         reset_previous;
   logic         finished;
 
   fri_engine dut (.*);
@@ -109,6 +123,7 @@ module fri_engine_tb;
     $display("FAIL cycle %0d: %s", cycle, what);
   endtask
 
+  // FRAME INFORMATION
   function automatic logic info_pass(input int f);
     return frame_info[f][12];
   endfunction
@@ -145,9 +160,21 @@ module fri_engine_tb;
         frame_count++;
       end
     end
-    if (frame_count == 0) begin
-      $fatal(1, "no frames in tests/cases/fri_info.hex");
+    if (frame_count <= GRANT_HOLD_FRAME + 1) begin
+      $fatal(1, "tests/cases/fri_info.hex holds %0d frames, too few", frame_count);
     end
+    for (int f = 0; f < frame_count; f++) begin
+      in_order[f] = f;
+      out_order[f] = f;
+    end
+    abort_position = frame_count;
+    repeat_position = frame_count + 2;
+    in_order[frame_count] = frame_count - 2;
+    in_order[frame_count + 1] = frame_count - 1;
+    in_order[frame_count + 2] = 0;
+    out_order[frame_count] = 0;
+    in_total = frame_count + 3;
+    out_total = frame_count + 1;
     $display("%0d frames", frame_count);
   end
 
@@ -156,25 +183,30 @@ module fri_engine_tb;
   always @(posedge clk) begin
     logic accept_in;
     logic accept_out;
-    int   next_frame;
     logic may_send;
+    logic reset_now;
+    int   frame;
+    int   out_frame;
 
     cycle++;
     accept_in = rst_n & cw_tvalid & cw_tready;
     accept_out = rst_n & cf_tvalid & cf_tready;
 
     // RESET AND TABLE LOAD
-    if (cycle < 8) begin
-      rst_n <= 1'b0;
-    end else begin
-      rst_n <= 1'b1;
-    end
+    reset_now = cycle < 8 || (reset_start > 0 && cycle < reset_start + RESET_CYCLES);
+    rst_n <= ~reset_now;
     if (cycle >= 10 && cycle < 10 + 256) begin
       table_load <= 1'b1;
       table_load_address <= 8'(cycle - 10);
     end else begin
       table_load <= 1'b0;
     end
+
+    // FIRST CYCLE AFTER A RESET
+    if (rst_n && !reset_previous && (pair_full != 2'b00 || transform_running || cf_tvalid)) begin
+      fail("engine not idle after reset");
+    end
+    reset_previous = rst_n;
 
     if (rst_n) begin
       // UNKNOWN CONTROLS
@@ -224,13 +256,13 @@ module fri_engine_tb;
       length_pulses += int'(frame_length_error);
       canonical_pulses += int'(frame_canonical_error);
       done_pulses += int'(frame_done);
-      if (pair_full & ~full_previous) begin
-        if (frame_length_error !== info_length(loaded_frames)
-            || frame_canonical_error !== info_canonical(loaded_frames)) begin
-          fail($sformatf("frame %0d error pulses %b/%b, expected %b/%b", loaded_frames, frame_length_error,
-                         frame_canonical_error, info_length(loaded_frames), info_canonical(loaded_frames)));
+      if ((pair_full & ~full_previous) != 2'b00) begin
+        frame = in_order[loaded_position];
+        if (frame_length_error !== info_length(frame) || frame_canonical_error !== info_canonical(frame)) begin
+          fail($sformatf("frame %0d error pulses %b/%b, expected %b/%b", frame, frame_length_error,
+                         frame_canonical_error, info_length(frame), info_canonical(frame)));
         end
-        loaded_frames++;
+        loaded_position++;
       end else if (frame_length_error || frame_canonical_error) begin
         fail("error pulse without a frame end");
       end
@@ -238,6 +270,9 @@ module fri_engine_tb;
         fail("frame_done is not the cycle after the last output beat");
       end
       accept_previous = accept_out & cf_tlast;
+    end else begin
+      cf_held = 1'b0;
+      accept_previous = 1'b0;
     end
     full_previous = rst_n ? pair_full : 2'b00;
     running_previous = transform_running;
@@ -246,19 +281,35 @@ module fri_engine_tb;
     // INPUT STREAM
     if (accept_in) begin
       if (cw_tlast) begin
-        last_in_edge[in_frame] = cycle;
-        in_frame++;
+        last_in_edge[in_position] = cycle;
+        in_position++;
         in_beat = 0;
       end else begin
         in_beat++;
       end
     end
 
+    // CORE RESET IN MID-TRAFFIC
+    if (reset_start == 0 && in_position == abort_position + 1 && in_beat == ABORT_BEAT) begin
+      if (!transform_running) begin
+        fail("the reset does not meet a running transform");
+      end
+      reset_start = cycle;
+      in_position = repeat_position;
+      in_beat = 0;
+      loaded_position = repeat_position;
+    end
+    if (reset_start > 0 && cycle < reset_start + RESET_CYCLES) begin
+      reset_now = 1'b1;
+      rst_n <= 1'b0;
+    end
+
     // OUTPUT STREAM
     if (accept_out) begin
-      if (out_frame >= frame_count) begin
+      if (out_position >= out_total) begin
         fail("output frame without an input frame");
       end else begin
+        out_frame = out_order[out_position];
         if (cf_tuser !== info_pass(out_frame)) begin
           fail($sformatf("frame %0d pass flag %b, expected %b", out_frame, cf_tuser, info_pass(out_frame)));
         end
@@ -271,8 +322,8 @@ module fri_engine_tb;
         end
       end
       if (out_beat == 31) begin
-        last_out_edge[out_frame] = cycle;
-        out_frame++;
+        last_out_edge[out_position] = cycle;
+        out_position++;
         out_beat = 0;
       end else begin
         out_beat++;
@@ -280,26 +331,30 @@ module fri_engine_tb;
     end
 
     // NEXT INPUT BEAT
-    next_frame = in_frame;
-    may_send = rst_n && cycle > 300 && next_frame < frame_count
-               && (next_frame >= IDLE_FRAMES + 1 || out_frame == next_frame || in_beat > 0);
-    if (accept_in && cw_tlast && next_frame <= IDLE_FRAMES) begin
-      may_send = 1'b0;
+    // The first frames, the first aborted frame and the repeated frame start only when every
+    // earlier output frame has left, so the engine is idle.
+    may_send = !reset_now && cycle > 300 && in_position < in_total && !(reset_start > 0 && in_position < repeat_position);
+    if (in_beat == 0 && (in_position <= IDLE_FRAMES || in_position == abort_position || in_position == repeat_position)) begin
+      may_send = may_send && out_position == (in_position > abort_position ? abort_position : in_position)
+                 && !(accept_in && cw_tlast);
     end
-    if (may_send && (next_frame < IDLE_FRAMES || next_frame == IDLE_FRAMES || $urandom_range(7) != 0)) begin
+    if (may_send && (in_position <= IDLE_FRAMES || in_position >= abort_position || $urandom_range(7) != 0)) begin
+      frame = in_order[in_position];
       cw_tvalid <= 1'b1;
-      cw_tdata <= frame_beats[frame_start[next_frame] + in_beat][127:0];
-      cw_tlast <= frame_beats[frame_start[next_frame] + in_beat][128];
-    end else if (may_send || accept_in || !cw_tvalid) begin
+      cw_tdata <= frame_beats[frame_start[frame] + in_beat][127:0];
+      cw_tlast <= frame_beats[frame_start[frame] + in_beat][128];
+    end else begin
       cw_tvalid <= 1'b0;
       cw_tdata <= 'x;
       cw_tlast <= 1'bx;
     end
 
     // OUTPUT READY
-    if (out_frame >= STALL_FRAME) begin
+    if (reset_now) begin
+      cf_tready <= 1'b0;
+    end else if (out_position >= STALL_FRAME && out_position < frame_count) begin
       cf_tready <= ($urandom_range(99) < 3) ? ~cf_tready : cf_tready;
-    end else if (out_frame >= RANDOM_READY_FRAME) begin
+    end else if (out_position >= RANDOM_READY_FRAME && out_position < frame_count) begin
       cf_tready <= $urandom_range(1) == 1;
     end else begin
       cf_tready <= 1'b1;
@@ -307,7 +362,7 @@ module fri_engine_tb;
 
     // GRANT HOLD
     // The hold is set while a transform runs, so the next pair's request finds the grant low.
-    if (!hold_grant && hold_count == 0 && in_frame > GRANT_HOLD_FRAME && transform_running) begin
+    if (!hold_grant && hold_count == 0 && in_position > GRANT_HOLD_FRAME && transform_running) begin
       hold_grant <= 1'b1;
       hold_count = 1;
     end else if (hold_grant && transform_request && !transform_running) begin
@@ -320,7 +375,7 @@ module fri_engine_tb;
     end
 
     // END
-    if (!finished && out_frame == frame_count) begin
+    if (!finished && out_position == out_total) begin
       finished = 1'b1;
       finish_cycle = cycle + 8;
     end
@@ -328,24 +383,30 @@ module fri_engine_tb;
       finish_run();
     end
     if (cycle == TIMEOUT_CYCLES) begin
-      fail($sformatf("timeout with %0d of %0d frames in and %0d out", in_frame, frame_count, out_frame));
+      fail($sformatf("timeout with %0d of %0d frames in and %0d of %0d out", in_position, in_total,
+                     out_position, out_total));
       finish_run();
     end
   end
 
   task automatic finish_run();
-    for (int f = 0; f < IDLE_FRAMES; f++) begin
-      $display("FIGURE fri_final_layer_cycles %0d (frame %0d)", last_out_edge[f] - last_in_edge[f], f);
-      if (last_out_edge[f] - last_in_edge[f] != FINAL_LAYER_CYCLES) begin
-        fail($sformatf("final layer of frame %0d took %0d cycles, expected %0d", f,
-                       last_out_edge[f] - last_in_edge[f], FINAL_LAYER_CYCLES));
+    int count;
+
+    for (int position = 0; position < out_total; position++) begin
+      if (position < IDLE_FRAMES || position == abort_position) begin
+        count = last_out_edge[position] - last_in_edge[position == abort_position ? repeat_position : position];
+        $display("FIGURE fri_final_layer_cycles %0d (output frame %0d)", count, position);
+        if (count != FINAL_LAYER_CYCLES) begin
+          fail($sformatf("final layer of output frame %0d took %0d cycles, expected %0d", position, count,
+                         FINAL_LAYER_CYCLES));
+        end
       end
     end
-    if (done_pulses != frame_count) begin
-      fail($sformatf("%0d frame_done pulses for %0d frames", done_pulses, frame_count));
+    if (done_pulses != out_total) begin
+      fail($sformatf("%0d frame_done pulses for %0d output frames", done_pulses, out_total));
     end
-    if (loaded_frames != frame_count) begin
-      fail($sformatf("%0d frames loaded of %0d", loaded_frames, frame_count));
+    if (loaded_position != in_total) begin
+      fail($sformatf("%0d frames loaded of %0d", loaded_position, in_total));
     end
     if (both_full_cycles == 0 || blocked_cycles == 0) begin
       fail("both pairs were never full with input waiting");
@@ -356,9 +417,13 @@ module fri_engine_tb;
     if (hold_count == 0) begin
       fail("the grant was never held off");
     end
-    $display("%0d frames, %0d length and %0d limb error pulses, %0d cycles with both pairs full",
-             out_frame, length_pulses, canonical_pulses, both_full_cycles);
-    $display("%0d stalled output beats, grant held off %0d cycles", stalled_beats, hold_cycles);
+    if (reset_start == 0) begin
+      fail("the reset in mid-traffic never happened");
+    end
+    $display("%0d output frames, %0d length and %0d limb error pulses, %0d cycles with both pairs full",
+             out_position, length_pulses, canonical_pulses, both_full_cycles);
+    $display("%0d stalled output beats, grant held off %0d cycles, reset at cycle %0d", stalled_beats,
+             hold_cycles, reset_start);
     if (errors == 0) begin
       $display("PASS fri_engine_tb");
       $finish;
@@ -370,25 +435,27 @@ module fri_engine_tb;
   initial begin
     cycle = 0;
     errors = 0;
-    in_frame = 0;
+    in_position = 0;
     in_beat = 0;
-    out_frame = 0;
+    out_position = 0;
     out_beat = 0;
+    loaded_position = 0;
     length_pulses = 0;
     canonical_pulses = 0;
-    loaded_frames = 0;
-    finish_cycle = 0;
-    full_previous = 2'b00;
     done_pulses = 0;
     both_full_cycles = 0;
     blocked_cycles = 0;
     stalled_beats = 0;
     hold_cycles = 0;
     hold_count = 0;
+    reset_start = 0;
+    finish_cycle = 0;
+    full_previous = 2'b00;
     cf_held = 1'b0;
     running_previous = 1'b0;
     grant_previous = 1'b0;
     accept_previous = 1'b0;
+    reset_previous = 1'b0;
     finished = 1'b0;
     rst_n = 1'b0;
     cw_tvalid = 1'b0;
