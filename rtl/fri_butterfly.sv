@@ -93,13 +93,19 @@ module fri_butterfly (
   assign product_word = {1'b0, product, collect_q[127:32]};
 
   // DEGREE CHECK
+  // For canonical limbs x - y is zero exactly when x = y, and x + y and x - y are both zero exactly
+  // when x = y = 0, so the check compares the operands and leaves the adders off its path.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       nonzero_q <= 1'b0;
     end else if (check_clear) begin
       nonzero_q <= 1'b0;
     end else if (check) begin
-      nonzero_q <= nonzero_q | (|difference_word) | (check_sum & (|sum_word));
+      if (check_sum) begin
+        nonzero_q <= nonzero_q | (|first_q) | (|read_q);
+      end else begin
+        nonzero_q <= nonzero_q | (first_q != read_q);
+      end
     end
   end
 
