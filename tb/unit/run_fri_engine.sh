@@ -1,5 +1,4 @@
 #!/bin/sh
-# Generates the FRI vectors and runs the engine unit testbench in Verilator.
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/fri_unit}

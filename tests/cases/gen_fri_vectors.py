@@ -1,17 +1,4 @@
 #!/usr/bin/env python3
-"""Table, codeword frames and expected coefficients for the FRI engine unit testbench.
-
-Codewords are made by evaluating known polynomials on the coset g * <w>, and the
-expected coefficients are checked against a naive inverse DFT of the same codeword,
-so neither depends on the butterfly order of the RTL.
-
-Files written next to this script:
-  fri_table.hex     256 table words (64 bits)
-  fri_frames.hex    every input beat as {tlast, data}, 33 hex digits
-  fri_info.hex      one line a frame: beats, pass, length fault, limb fault, data checked
-  fri_expected.hex  32 coefficient words a frame
-"""
-
 import random
 from pathlib import Path
 
@@ -51,8 +38,10 @@ def evaluate(coefficients):
     return values
 
 
+# The expected coefficients are the polynomial's own, and each codeword is also checked against this
+# naive inverse DFT, so nothing here follows the butterfly order of the RTL.
 def interpolate(values):
-    """Naive inverse DFT on the coset: a_i = 256^-1 g^-i sum_j c_j w^-ij."""
+    """a_i = 256^-1 g^-i sum_j c_j w^-ij."""
     n_inverse = inverse(N)
     g_inverse = inverse(SHIFT)
     w_inverse = inverse(OMEGA)
@@ -168,15 +157,18 @@ def main():
     with open(here / "fri_table.hex", "w") as f:
         for word in make_table():
             f.write(f"{word:016x}\n")
+    # One beat a line: {tlast, data}, 33 hex digits.
     with open(here / "fri_frames.hex", "w") as f:
         for _, beats, _, _, _, _ in frames:
             for k, word in enumerate(beats):
                 last = 1 if k == len(beats) - 1 else 0
                 f.write(f"{last << 128 | word:033x}\n")
+    # One frame a line: beats, pass, length fault, limb fault, data checked.
     with open(here / "fri_info.hex", "w") as f:
         for _, beats, expected, passed, length_fault, limb_fault in frames:
             checked = expected is not None
             f.write(f"{len(beats):04x}{int(passed)}{int(length_fault)}{int(limb_fault)}{int(checked)}\n")
+    # 32 coefficient words a frame, zero where the data is not specified.
     with open(here / "fri_expected.hex", "w") as f:
         for _, _, expected, _, _, _ in frames:
             for word in expected or [0] * LOW:
