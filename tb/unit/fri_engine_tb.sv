@@ -87,6 +87,7 @@ module fri_engine_tb;
   logic         grant_previous;
   logic         accept_previous;
   logic         reset_previous;
+  logic         request_dropped;     // the request fell since the last transform start
   logic         finished;
 
   fri_engine dut (.*);
@@ -229,6 +230,17 @@ module fri_engine_tb;
       if (hold_grant && transform_running && !running_previous) begin
         fail("transform started while the grant was held off");
       end
+      if (table_read && !transform_request) begin
+        fail("table read after the request dropped");
+      end
+      if (transform_running && !running_previous) begin
+        if (!request_dropped) begin
+          fail("transform started without a new request");
+        end
+        request_dropped = 1'b0;
+      end else if (!transform_request) begin
+        request_dropped = 1'b1;
+      end
 
       // INPUT FLOW CONTROL
       if (pair_full == 2'b11) begin
@@ -273,6 +285,7 @@ module fri_engine_tb;
     end else begin
       cf_held = 1'b0;
       accept_previous = 1'b0;
+      request_dropped = 1'b1;
     end
     full_previous = rst_n ? pair_full : 2'b00;
     running_previous = transform_running;
@@ -456,6 +469,7 @@ module fri_engine_tb;
     grant_previous = 1'b0;
     accept_previous = 1'b0;
     reset_previous = 1'b0;
+    request_dropped = 1'b1;
     finished = 1'b0;
     rst_n = 1'b0;
     cw_tvalid = 1'b0;
