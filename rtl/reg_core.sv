@@ -159,7 +159,7 @@ module reg_core
   end
 
   // READ DATA
-  // A write returns zero, and the value stays put while the acknowledge is high.
+  // A write returns zero.
   always_ff @(posedge clk) begin
     if (state == DECODE && !table_window) begin
       acknowledge_rdata <= write_q ? 32'd0 : read_value;

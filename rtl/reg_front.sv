@@ -82,10 +82,10 @@ module reg_front (
   end
 
   // RESET GATING
-  // The request is gated like the acknowledge, so it falls as soon as reg_rst_n does and the
-  // core sees a defined level from power-up. It cannot glitch, because request_q is low
-  // whenever rst_async_n rises.
+  // The request is gated by the synchronous reset, one edge before request_q clears, so at
+  // power-up the core sees it low in time for its own reset to idle the access logic.
+  // request_q is always low when rst_sync_n rises, so the gate cannot glitch.
   assign reg_ack = acknowledge_q & rst_async_n;
-  assign request_level = request_q & rst_async_n;
+  assign request_level = request_q & rst_sync_n;
 
 endmodule

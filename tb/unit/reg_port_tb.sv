@@ -14,6 +14,7 @@ module reg_port_tb;
 
   // CLOCKS AND RESET PINS
   logic clk = 1'b0;
+  logic clk_running = 1'b1;
   logic reg_clk = 1'b0;
   logic rst_pin_n;
   logic reg_rst_n;
@@ -152,7 +153,7 @@ module reg_port_tb;
   initial begin
     forever begin
       #(CLK_PERIOD / 2.0);
-      clk = ~clk;
+      clk = clk_running ? ~clk : 1'b0;
     end
   end
 
@@ -217,6 +218,13 @@ module reg_port_tb;
     end
   end
 
+  // no access is taken while the core is in reset
+  always @(negedge clk) begin
+    if (core_rst_n === 1'b0) begin
+      check(u_core.capture !== 1'b1 && u_core.table_accept !== 1'b1, "access taken during a core reset");
+    end
+  end
+
   // a request held through a core reset is taken in the first cycle after it
   logic last_core_rst_n = 1'b0;
   int first_cycle_accepts;
@@ -227,6 +235,23 @@ module reg_port_tb;
       first_cycle_accepts++;
     end
     last_core_rst_n = core_rst_n;
+  end
+
+  // cycle marks for the arbitration
+  int core_cycle = 0;
+  int last_done_cycle = 0;
+  int last_grant_rise_cycle = 0;
+  logic last_transform_grant = 1'b0;
+
+  always @(negedge clk) begin
+    core_cycle++;
+    if (access_done === 1'b1) begin
+      last_done_cycle = core_cycle;
+    end
+    if (last_transform_grant === 1'b0 && transform_grant === 1'b1) begin
+      last_grant_rise_cycle = core_cycle;
+    end
+    last_transform_grant = transform_grant;
   end
 
   // table wins a tie with a transform start
@@ -263,6 +288,7 @@ module reg_port_tb;
   end
 
   always @(negedge reg_clk) begin
+    #1;
     if (reg_rst_n === 1'b0) begin
       check(reg_ack === 1'b0, "reg_ack high while reg_rst_n is low");
     end
@@ -279,6 +305,19 @@ module reg_port_tb;
     @(posedge reg_clk);
     #1;
   endtask
+
+  // counts of frame_done pulses at the handshake edges
+  int frames_issued;
+  int counter_at_request;
+  int counter_at_acknowledge;
+
+  always @(posedge reg_req) begin
+    counter_at_request = frames_issued;
+  end
+
+  always @(posedge reg_ack) begin
+    counter_at_acknowledge = frames_issued;
+  end
 
   // REGISTER MASTER
   task automatic reg_access(input logic write, input logic [11:0] address, input logic [31:0] wdata, output logic [31:0] rdata);
@@ -419,6 +458,7 @@ module reg_port_tb;
 
   // TESTS
   task automatic test_registers();
+
     reg_expect(REG_ID, BLOCK_ID);
 
     for (int pattern = 0; pattern < 16; pattern++) begin
@@ -502,6 +542,25 @@ module reg_port_tb;
     frame_done <= 1'b0;
     reg_expect(REG_FRAMES, 32'd4);
 
+    // a counter read while it counts lies between its values at reg_req and at reg_ack
+    frames_issued = 4;
+    fork
+      begin
+        repeat (6000) begin
+          frame_done <= 1'($urandom_range(1, 0));
+          next_clk();
+          frames_issued += frame_done;
+        end
+        frame_done <= 1'b0;
+      end
+      begin
+        repeat (10) begin
+          reg_access(1'b0, REG_FRAMES, 32'd0, read_word);
+          check(read_word >= counter_at_request && read_word <= counter_at_acknowledge, $sformatf("FRAMES read %0d outside %0d to %0d", read_word, counter_at_request, counter_at_acknowledge));
+        end
+      end
+    join
+
     // a core reset clears them all
     next_clk();
     frame_length_error <= 1'b1;
@@ -584,6 +643,7 @@ module reg_port_tb;
       end
     join
     check(collisions > collisions_before, "no tie of a table access and a transform start was seen");
+    check(last_grant_rise_cycle > last_done_cycle && last_grant_rise_cycle <= last_done_cycle + 2, $sformatf("transform granted %0d cycles after the table access", last_grant_rise_cycle - last_done_cycle));
     check(table_requests == requests_before + 1, "table access not performed exactly once");
     table_expect({8'd85, 1'b1});
     table_expect({8'd85, 1'b0});
@@ -652,6 +712,42 @@ module reg_port_tb;
     next_reg_clk();
     reg_expect(REG_ERROR, 32'd0);
     reg_expect(REG_ID, BLOCK_ID);
+  endtask
+
+  // reg_rst_n alone while a stopped core clock holds an old acknowledge high
+  task automatic test_reg_reset_with_core_clock_stopped();
+    int waited;
+    bit early_acknowledge;
+
+    next_clk();
+    frame_length_error <= 1'b1;
+    next_clk();
+    frame_length_error <= 1'b0;
+    next_reg_clk();
+    reg_we <= 1'b0;
+    reg_addr <= REG_ID;
+    reg_req <= 1'b1;
+    waited = 0;
+    do begin
+      next_clk();
+      waited++;
+    end while (acknowledge_level !== 1'b1 && waited < 1000);
+    clk_running = 1'b0;
+    pulse_reg_reset();
+    next_reg_clk();
+    early_acknowledge = 1'b0;
+    fork
+      reg_expect(REG_ERROR, 32'd1);
+      begin
+        repeat (40) begin
+          next_reg_clk();
+          early_acknowledge |= reg_ack === 1'b1;
+        end
+        clk_running = 1'b1;
+      end
+    join
+    check(!early_acknowledge, "a new access took the acknowledge of an old one");
+    reg_write(REG_ERROR, 32'd1);
   endtask
 
   // rst_n alone, asserted in each core cycle of an access
@@ -797,6 +893,7 @@ module reg_port_tb;
     repeat (5) begin
       test_reg_reset_during_acknowledge();
     end
+    test_reg_reset_with_core_clock_stopped();
     test_core_reset_sweep(0);
     test_core_reset_sweep(1);
     test_core_reset_sweep(2);

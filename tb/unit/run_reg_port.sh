@@ -23,7 +23,7 @@ check_log() {
 
 # VERILATOR
 verilator --binary --timing --timescale 1ps/100fs -j 4 \
-  --x-assign unique --x-initial unique -Wno-INITIALDLY -Wno-ZERODLY \
+  --x-assign unique --x-initial unique -Wno-INITIALDLY -Wno-ZERODLY --output-split-cfuncs 0 \
   -Mdir "$build/obj" --top-module reg_port_tb -f "$build/files.f" > "$build/verilate.log" 2>&1 \
   || { tail -n 20 "$build/verilate.log"; exit 1; }
 
