@@ -37,9 +37,9 @@ module fri_ntt_control (
   localparam int MULTIPLY_LATENCY = 5;
   localparam int PRODUCT_DELAY = MULTIPLY_LATENCY + 4;
 
-  // Stages 1 to 6 hand over to the next stage 514 cycles after their start, two cycles after the
-  // last source read, so that the next stage's reads fall between this stage's last writes to the
-  // same SRAM. Stage 8 reads every cycle and waits for all writes of stage 7.
+  // Stages 1 to 6 last 514 cycles, two more than their issue slots, so that the next stage's reads
+  // fall between this stage's last writes to the same SRAM. Stage 8 reads every cycle, so it waits
+  // for the last write of stage 7.
   localparam logic [9:0] STAGE_LAST = 10'd513;
   localparam logic [9:0] STAGE_SEVEN_LAST = 10'd521;
   localparam logic [9:0] STAGE_EIGHT_LAST = 10'd261;
@@ -50,7 +50,7 @@ module fri_ntt_control (
     logic       low;
     logic       from_b;
     logic [7:0] top;
-    logic [7:0] bottom;
+    logic [7:0] product_address;   // bottom position, or in stage 8 the coefficient index
     logic       table_valid;
     logic [7:0] table_index;
   } butterfly_t;
@@ -138,6 +138,7 @@ module fri_ntt_control (
 
   assign bottom = top | half;
 
+  // Stage 8 butterfly 4n leaves b_i at position 8n, with i the 5-bit reversal of n.
   always_comb begin
     for (int bit_index = 0; bit_index < 5; bit_index++) begin
       coefficient[bit_index] = index[6 - bit_index];
@@ -153,11 +154,11 @@ module fri_ntt_control (
     launched.from_b = stage_q[0];
     launched.top = top;
     if (final_stage) begin
-      launched.bottom = {3'd0, coefficient};
+      launched.product_address = {3'd0, coefficient};
       launched.table_valid = index[1:0] == 2'd0;
       launched.table_index = {3'd0, coefficient};
     end else begin
-      launched.bottom = bottom;
+      launched.product_address = bottom;
       launched.table_valid = 1'b1;
       launched.table_index = {1'b0, 7'(index << stage_q)};
     end
@@ -187,7 +188,7 @@ module fri_ntt_control (
       line_q[k] <= line_q[k - 1];
     end
     product_q[0].to_b <= ~line_q[3].from_b & ~line_q[3].final_stage;
-    product_q[0].address <= line_q[3].bottom;
+    product_q[0].address <= line_q[3].product_address;
     for (int k = 1; k < PRODUCT_DELAY; k++) begin
       product_q[k] <= product_q[k - 1];
     end
