@@ -3,6 +3,7 @@ set -eu
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/reg_port}
 seeds=${SEEDS:-"1 2 3 4 5 6 7 8"}
+tools_mk=${TOOLS_MK:-$root/tools/tools.mk}
 mkdir -p "$build"
 
 for file in rtl/madrone_pkg.sv rtl/reset_sync.sv rtl/sync_bit.sv rtl/sram_256x64.sv \
@@ -35,18 +36,18 @@ done
 
 # FOUR-STATE SIMULATOR
 # Each seed runs once from unknown state and once from a random state of the three units.
-if ! make -s -n -f "$root/tools/tools.mk" sim-four-state > /dev/null 2>&1; then
-  echo "reg_port: FAIL (tools/tools.mk has no sim-four-state target, so the four-state runs did not run)"
+if ! make -s -n -f "$tools_mk" sim-four-state > /dev/null 2>&1; then
+  echo "reg_port: FAIL ($tools_mk has no sim-four-state target, so the four-state runs did not run)"
   exit 1
 fi
 
 for seed in $seeds; do
-  make -s -f "$root/tools/tools.mk" sim-four-state SIM_FILES="$build/files.f" SIM_TOP=reg_port_tb \
+  make -s -f "$tools_mk" sim-four-state SIM_FILES="$build/files.f" SIM_TOP=reg_port_tb \
     SIM_SEED="$seed" SIM_ARGS="+seed=$seed" SIM_RANDOM_START= \
     > "$build/four_state_$seed.log" 2>&1 && status=0 || status=$?
   check_log "$build/four_state_$seed.log" "$status"
 
-  make -s -f "$root/tools/tools.mk" sim-four-state SIM_FILES="$build/files.f" SIM_TOP=reg_port_tb \
+  make -s -f "$tools_mk" sim-four-state SIM_FILES="$build/files.f" SIM_TOP=reg_port_tb \
     SIM_SEED="$seed" SIM_ARGS="+seed=$seed" SIM_RANDOM_START="reg_front reg_core fri_table" \
     > "$build/random_start_$seed.log" 2>&1 && status=0 || status=$?
   check_log "$build/random_start_$seed.log" "$status"
