@@ -145,9 +145,13 @@ beat of a frame to the edge that accepts the last output beat of its output
 frame. It is defined with the engine idle when the input frame completes and
 with ``cf_tready`` held high. Its limit is 4,499 cycles.
 
-The design's count is (measured: see runs). The specification's schedule
-estimates about 3,960 cycles. The testbench checks the count of every
-well-formed frame of its workload run against this value.
+The design's count is exactly 3,908 cycles: 4 from the last input beat to
+the start of the transform (loader, request, grant, start), 3,868 of
+transform (stages 1 to 6 take 514 cycles each, stage 7 takes 522 and stage 8
+takes 262) and 36 of output (5 to the first accepted beat and 31 more). The
+specification's schedule estimated about 3,960. The testbench checks the
+count of every well-formed frame that meets these conditions against
+3,908.
 
 Register port
 -------------
