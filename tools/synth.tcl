@@ -1,0 +1,54 @@
+source $::env(FLOW_SETTINGS)
+
+set out_dir $::env(SYNTH_DIR)
+file mkdir $out_dir
+
+# LIBRARIES
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+set_dont_use $dont_use
+set_thread_count $threads
+
+# SOURCES
+set rtl_options {}
+foreach parameter [split [expr {[info exists ::env(SYNTH_PARAMETERS)] ? $::env(SYNTH_PARAMETERS) : ""}]] {
+  if {$parameter ne ""} {
+    lappend rtl_options -parameter $parameter
+  }
+}
+read_rtl -top $design -ignore_assertions {*}$rtl_options {*}$::env(RTL_FILES)
+
+# REGISTERS
+# Registers keep their names and polarity, so the RTL check at sign-off and the
+# scan swap can follow them one to one.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# CONSTRAINTS
+# Synthesis times with 5% more late derate than the constraints, as room for the wires
+# and resizing that placement adds.
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+set_timing_derate -late 1.10 -cell_delay
+set_timing_derate -late 1.10 -net_delay
+
+# KEPT CELLS
+set kept [get_cells -quiet -hierarchical -filter {ref_name =~ ICG* || ref_name =~ DFFASRHQN*}]
+if {[llength $kept] > 0} {
+  set_dont_touch $kept
+}
+
+# BUILD
+synthesize -stages $out_dir/stages
+
+# RESULTS
+write_netlist $out_dir/$design.v
+report_results > $out_dir/results.rpt
+report_cell_usage -flat > $out_dir/cells.rpt
+report_design_area > $out_dir/area.rpt
+report_checks -path_count 20 > $out_dir/paths.rpt

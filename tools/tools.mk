@@ -1,0 +1,45 @@
+# SYNTHESIS
+# $(call synthesize,out_dir,sdc,rtl_files)
+define synthesize
+mkdir -p $(1)
+SYNTH_DIR=$(1) SYNTH_SDC=$(2) RTL_FILES="$(3)" \
+  gatesyn --run-record $(1)/run.json tools/synth.tcl > $(1)/synth.log 2>&1 \
+  || { tail -20 $(1)/synth.log; exit 1; }
+grep -h "FLOW-040" $(1)/synth.log
+endef
+
+# LAYOUT
+# Every stage runs under --no-guess, so a constraint that matches nothing, or any step
+# that would drop or guess something, stops the stage with a non-zero exit.
+LAYOUT_THREADS ?= 8
+
+# $(call layout_stage,script,log)
+define layout_stage
+mkdir -p $(dir $(2))
+FLOW_HOOKS=tools/hooks laypnr --no-guess -threads $(LAYOUT_THREADS) -exit $(1) > $(2) 2>&1 \
+  || { grep -E "ERROR|FLOW ERROR" $(2) | tail -20; tail -5 $(2); exit 1; }
+endef
+
+# EQUIVALENCE
+# The checker refuses a path through a link and inputs in its working folder, so it
+# runs in the real build folder with its inputs one folder below.
+# $(call equivalence,work_dir,netlist,stages,rtl_files,job_template)
+define equivalence
+rm -rf $(1) && mkdir -p $(1)/in
+gatesyn ref --top $(DESIGN) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
+  --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(4) > $(1)/ref.log 2>&1 \
+  || { tail -20 $(1)/ref.log; exit 1; }
+python3 tools/eqcheck/remove_ports.py $(2) $(1)/in/net.v scan_out
+cp -r $(3) $(1)/in/stages
+sed -e 's|@DESIGN@|$(DESIGN)|g' -e 's|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))|g' \
+  $(5) > $(1)/job.yaml
+cd $$(realpath $(1)) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+  tail -5 eqcheck.log; exit $$status
+endef
+
+# SIMULATION
+SIMULATOR = poppy sim
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
