@@ -1,0 +1,88 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := tile-place
+
+DESIGN := grind_tile
+TILE_BUILD := build/$(DESIGN)
+TILE_RTL := rtl/madrone_pkg.sv rtl/clock_gate.sv rtl/keccak_round_constant.sv \
+  rtl/keccak_round.sv rtl/grind_lane.sv rtl/grind_tile.sv
+FUNC_SDC := constraints/$(DESIGN).func.sdc
+SHIFT_SDC := constraints/$(DESIGN).shift.sdc
+SETTINGS := flow/$(DESIGN)/settings.tcl
+
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_LIBS := $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz \
+  INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+  SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(LIB_DIR)/asap7sc7p5t_$(group)))
+
+export FLOW_SETTINGS := $(SETTINGS)
+export BUILD_DIR := $(TILE_BUILD)
+export FUNC_SDC
+export SHIFT_SDC
+
+include tools/tools.mk
+
+# CONTENT STAMPS
+# A stage runs again only when the content of one of its inputs has changed. Each
+# stamp holds the md5 of every input and is rewritten only when that list changes.
+.PHONY: FORCE
+FORCE:
+
+define stamp
+$(1): FORCE $(2)
+	@mkdir -p $$(@D)
+	@md5sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+FLOW_COMMON := flow/common.tcl $(SETTINGS) $(FUNC_SDC) $(wildcard tools/hooks/*.tcl)
+
+SYNTH_INPUTS := $(TILE_RTL) tools/synth.tcl $(SETTINGS) $(FUNC_SDC)
+FLOORPLAN_INPUTS := $(TILE_BUILD)/synth/$(DESIGN).v flow/floorplan.tcl $(FLOW_COMMON) \
+  flow/$(DESIGN)/pins.tcl flow/$(DESIGN)/power.tcl flow/$(DESIGN)/regions.tcl
+SCAN_INPUTS := $(TILE_BUILD)/floorplan/$(DESIGN).odb flow/scan.tcl $(wildcard flow/scan/*.tcl) $(FLOW_COMMON)
+PLACE_INPUTS := $(TILE_BUILD)/scan/$(DESIGN).odb flow/place.tcl $(FLOW_COMMON)
+
+$(eval $(call stamp,$(TILE_BUILD)/synth/inputs.md5,$(SYNTH_INPUTS)))
+$(eval $(call stamp,$(TILE_BUILD)/floorplan/inputs.md5,$(FLOORPLAN_INPUTS)))
+$(eval $(call stamp,$(TILE_BUILD)/scan/inputs.md5,$(SCAN_INPUTS)))
+$(eval $(call stamp,$(TILE_BUILD)/place/inputs.md5,$(PLACE_INPUTS)))
+
+# TILE STAGES
+.PHONY: tile-synth tile-floorplan tile-scan tile-place tile-eqcheck tile-early tile-check-floorplan
+
+tile-synth: $(TILE_BUILD)/synth/$(DESIGN).v
+tile-floorplan: $(TILE_BUILD)/floorplan/$(DESIGN).odb
+tile-scan: $(TILE_BUILD)/scan/$(DESIGN).odb
+tile-place: $(TILE_BUILD)/place/$(DESIGN).odb $(TILE_BUILD)/place/$(DESIGN).png
+
+$(TILE_BUILD)/synth/$(DESIGN).v: $(TILE_BUILD)/synth/inputs.md5
+	$(call synthesize,$(TILE_BUILD)/synth,$(FUNC_SDC),$(TILE_RTL))
+
+$(TILE_BUILD)/floorplan/$(DESIGN).odb: $(TILE_BUILD)/floorplan/inputs.md5
+	$(call layout_stage,flow/floorplan.tcl,$(TILE_BUILD)/floorplan/floorplan.log)
+
+$(TILE_BUILD)/scan/$(DESIGN).odb: $(TILE_BUILD)/scan/inputs.md5
+	$(call layout_stage,flow/scan.tcl,$(TILE_BUILD)/scan/scan.log)
+
+$(TILE_BUILD)/place/$(DESIGN).odb: $(TILE_BUILD)/place/inputs.md5
+	$(call layout_stage,flow/place.tcl,$(TILE_BUILD)/place/place.log)
+	@cat $(TILE_BUILD)/place/summary.rpt
+
+$(TILE_BUILD)/place/$(DESIGN).png: $(TILE_BUILD)/place/$(DESIGN).odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=place openroad -no_init -exit flow/image.tcl \
+	  > $(TILE_BUILD)/place/image.log 2>&1 || { tail -20 $(TILE_BUILD)/place/image.log; exit 1; }
+
+# CHECKS
+tile-eqcheck: $(TILE_BUILD)/place/$(DESIGN).odb
+	$(call equivalence,$(TILE_BUILD)/equivalence,$(TILE_BUILD)/place/$(DESIGN).v,$(TILE_BUILD)/synth/stages,$(TILE_RTL),tools/eqcheck/$(DESIGN).yaml)
+
+tile-early: $(TILE_BUILD)/place/$(DESIGN).odb
+	signoff run signoff/$(DESIGN).toml --early $(TILE_BUILD)/place/$(DESIGN).def --out $(TILE_BUILD)/early
+
+tile-check-floorplan: $(TILE_BUILD)/place/$(DESIGN).odb
+	python3 scripts/check_floorplan.py --def $(TILE_BUILD)/place/$(DESIGN).def \
+	  --settings $(SETTINGS) --chains $(TILE_BUILD)/scan/$(DESIGN).chains \
+	  --lef $(foreach vt,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# TOP LEVEL
+-include flow/madrone_fri/targets.mk

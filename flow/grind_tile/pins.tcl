@@ -1,0 +1,121 @@
+# CHAIN PIN ORDER
+# Each input bit gets a slot on the south edge and its output twin the same slot on
+# the north edge. The scan pins are spread over the row, one chain to each quarter.
+set chain_groups {
+  cmd_in_valid cmd_in_stop cmd_in_difficulty cmd_in_base cmd_in_digest
+  res_in_valid res_in_hit res_in_nonce rst_in_n
+}
+
+proc port_bits {block name} {
+  set bits {}
+  foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    if {$port eq $name} {
+      lappend bits [list -1 $port]
+    } elseif {[regexp "^$name\\\[(\\d+)\\\]\$" $port -> index]} {
+      lappend bits [list $index $port]
+    }
+  }
+  return [lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}]
+}
+
+set data_bits {}
+foreach group $chain_groups {
+  lappend data_bits {*}[port_bits $block $group]
+}
+set scan_bits [port_bits $block scan_in]
+
+set inputs {}
+set quarter [expr {int(ceil([llength $data_bits] / double([llength $scan_bits] - 1)))}]
+for {set k 0} {$k < [llength $scan_bits]} {incr k} {
+  lappend inputs [lindex $scan_bits $k]
+  lappend inputs {*}[lrange $data_bits [expr {$k * $quarter}] [expr {($k + 1) * $quarter - 1}]]
+}
+
+proc output_twin {port} {
+  regsub {^(cmd|res)_in_} $port {\1_out_} port
+  regsub {^rst_in_n$} $port {rst_out_n} port
+  regsub {^scan_in\[} $port {scan_out[} port
+  return $port
+}
+
+# CHAIN PIN SLOTS
+# Slots alternate between M3 and M5 on a common pitch. An M5 slot over a supply strap
+# is skipped, so that the pin's wire can leave it on its own layer.
+proc layer_track {layer x} {
+  set grid [[[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer $layer]] getGridX]
+  set best [lindex $grid 0]
+  foreach track $grid {
+    if {abs($track - $x) < abs($best - $x)} {
+      set best $track
+    }
+  }
+  return $best
+}
+
+set strap_spans {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+        lappend strap_spans [list [microns [$box xMin]] [microns [$box xMax]]]
+      }
+    }
+  }
+}
+
+proc over_strap {x} {
+  foreach span $::strap_spans {
+    if {$x > [lindex $span 0] - 0.1 && $x < [lindex $span 1] + 0.1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc chain_slots {count start} {
+  set slots {}
+  set step [expr {$::chain_pin_pitch / 2.0}]
+  for {set k 0} {[llength $slots] < $count} {incr k} {
+    set layer [lindex $::chain_pin_layers [expr {$k % 2}]]
+    set x [microns [layer_track $layer [dbu [expr {$start + $k * $step}]]]]
+    if {$layer eq "M5" && [over_strap $x]} {
+      continue
+    }
+    lappend slots [list $layer $x]
+  }
+  return $slots
+}
+
+set die [$block getDieArea]
+set die_width [microns [$die xMax]]
+set die_height [microns [$die yMax]]
+
+set slots [chain_slots [llength $inputs] 0]
+set span [expr {[lindex $slots end 1] - [lindex $slots 0 1]}]
+set slots [chain_slots [llength $inputs] [expr {($die_width - $span) / 2}]]
+
+# CHAIN PINS
+set pin_length 0.27
+foreach port $inputs slot $slots {
+  lassign $slot layer x
+  set width [expr {[microns [[[[ord::get_db] getTech] findLayer $layer] getWidth]]}]
+  place_pin -pin_name $port -layer $layer -location [list $x [expr {$pin_length / 2}]] \
+    -pin_size [list $width $pin_length]
+  place_pin -pin_name [output_twin $port] -layer $layer \
+    -location [list $x [expr {$die_height - $pin_length / 2}]] -pin_size [list $width $pin_length]
+}
+
+# CLOCK AND TEST PINS
+# They sit at mid-height on the east edge, the clock in the middle.
+set width [microns [[[[ord::get_db] getTech] findLayer $side_pin_layer] getWidth]]
+set middle [expr {$die_height / 2}]
+set offsets {0 1 -1}
+foreach port $side_pins offset $offsets {
+  set y [expr {$middle + $offset * $side_pin_pitch}]
+  place_pin -pin_name $port -layer $side_pin_layer \
+    -location [list [expr {$die_width - $pin_length / 2}] $y] -pin_size [list $pin_length $width]
+}

@@ -1,0 +1,75 @@
+# SYNTHESIS
+set design grind_tile
+set clock_port clk
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
+
+# LVT comes first, so it gives the units and the default flops. RVT is left out:
+# synthesis takes it wherever its estimate shows slack, which leaves the layout none.
+set slow_libs {}
+foreach vt {LVT SLVT} {
+  lappend slow_libs \
+    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
+  $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef]
+
+# DFFHQx4 has no scan twin. The weak xp cells are barred as in the platform.
+# Scan flops and clock gates come only from the scan step and the RTL.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF* ICG* DLL* DHL*}
+set threads 8
+
+# FLOORPLAN
+set utilization 0.52
+set utilization_band {0.47 0.58}
+set aspect_ratio 1.5
+set aspect_tolerance 0.03
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set min_routing_layer M1
+set max_routing_layer M6
+set signal_min_layer M2
+
+# CHAIN PINS
+set chain_pin_layers {M3 M5}
+set chain_pin_pitch 0.288
+set side_pin_layer M4
+set side_pin_pitch 0.192
+set side_pins {clk scan_en test_mode}
+
+# POWER GRID
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4}
+
+# M6 BANDS
+set m6_band_share 0.333
+set m6_band_count 3
+
+# SPINE
+set region_gap 1.08
+set spine_pattern {rst_q* cmd_q_* lane_base_q* next_base_q* busy_q* round_q* final_q* hash_difficulty_q* res_out_*}
+set west_lane_pattern {{g_lane\[0\].*}}
+set east_lane_pattern {{g_lane\[1\].*}}
+
+# SCAN
+set scan_chains 4
+set scan_band_height 1.08
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set lockup_cell DLLx1_ASAP7_75t_L
+set scan_buffer BUFx4_ASAP7_75t_L
+
+# PLACEMENT
+set clock_latency_estimate 150
+set clock_slew_estimate 30
+set place_density uniform
+set max_fanout 24
