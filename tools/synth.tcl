@@ -31,11 +31,12 @@ set_register_policy keep
 set_keep_registers
 
 # CONSTRAINTS
-# Synthesis times with 5% more late derate than the constraints, as room for the wires
-# and resizing that placement adds.
+# Synthesis times with 10% more late derate than the constraints, as room for the
+# wires and resizing that placement adds. With 5% the chain input adders came out as
+# long AND chains that missed by 15 ps after placement.
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
-set_timing_derate -late 1.10 -cell_delay
-set_timing_derate -late 1.10 -net_delay
+set_timing_derate -late 1.15 -cell_delay
+set_timing_derate -late 1.15 -net_delay
 
 # KEPT CELLS
 set kept [get_cells -quiet -hierarchical -filter {ref_name =~ ICG* || ref_name =~ DFFASRHQN*}]
