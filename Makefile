@@ -1,5 +1,6 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := tile-place
+.DELETE_ON_ERROR:
 
 DESIGN := grind_tile
 TILE_BUILD := build/$(DESIGN)
