@@ -15,15 +15,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
 # PORT ELECTRICAL
-# The chain inputs are driven by the port buffer of the tile to the south, across a
-# channel of 10 um at most. Timing views are written without drivers, because the
+# Every input is driven by a BUFx4, as the port buffer of the tile to the south across
+# a channel of 10 um at most. Timing views are written without drivers, because the
 # model would count the driver into every arc.
-set chain_inputs [get_ports {cmd_in_* res_in_* rst_in_n scan_in[*]}]
 set chain_outputs [get_ports {cmd_out_* res_out_* rst_out_n scan_out[*]}]
 
 if {![info exists ::timing_views] || !$::timing_views} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $chain_inputs
-  set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports {clk scan_en test_mode}]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
 
 # 10 um of channel wire (1.8 fF) and the port buffer of the next tile with its stub.

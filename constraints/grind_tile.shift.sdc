@@ -17,14 +17,10 @@ set_timing_derate -late 1.05 -net_delay
 
 # PORT ELECTRICAL
 # Drivers and loads are those of the functional mode.
-set data_inputs [get_ports {cmd_in_* res_in_*}]
-set data_outputs [get_ports {cmd_out_* res_out_*}]
-set chain_inputs [get_ports {cmd_in_* res_in_* rst_in_n scan_in[*]}]
 set chain_outputs [get_ports {cmd_out_* res_out_* rst_out_n scan_out[*]}]
 
 if {![info exists ::timing_views] || !$::timing_views} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $chain_inputs
-  set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports {clk scan_en test_mode}]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
 
 set_load 4.0 $chain_outputs
@@ -33,8 +29,10 @@ set_load 4.0 $chain_outputs
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Command and result bits split the period as in functional mode:
+# Command and result bits split the period by the same rule as in functional mode:
 # 5010 + 5010 >= 10000 - 27 + 2 + 30.
+set data_inputs [get_ports {cmd_in_* res_in_*}]
+set data_outputs [get_ports {cmd_out_* res_out_*}]
 set_input_delay {*}$outside -max 5010 $data_inputs
 set_input_delay {*}$outside -min 10 $data_inputs
 set_output_delay {*}$outside -max 5010 $data_outputs
