@@ -14,6 +14,8 @@ module madrone_fri_tb;
   localparam real REG_PHASE_NS = 1.37;    // keeps reg_clk edges off the clk grid
   localparam real REG_DRIVE_NS = 1.0;
   localparam int MAX_FAILURES = 40;
+  localparam int REG_WAIT_CYCLES = 16;     // reg_clk cycles for an access that waits for no other unit
+  localparam int REG_TABLE_WAIT_CYCLES = 1000;    // one transform and the crossing
 
   // VECTOR FILES
   localparam int TABLE_WORDS = 256;
@@ -668,7 +670,7 @@ module madrone_fri_tb;
   end
 
   // REGISTER MASTER
-  int reg_wait_limit = 200;    // reg_clk cycles before an access counts as hung
+  int reg_wait_limit = REG_WAIT_CYCLES;
   bit reg_port_owned = 1'b0;
 
   task automatic reg_access(input logic write, input logic [11:0] address, input logic [31:0] data,

@@ -442,9 +442,9 @@
         else if (status[0] !== 1'b1) fail($sformatf("STATUS 0x%08h during a transform", status));
       end
     join
-    reg_wait_limit = 2000;
+    reg_wait_limit = REG_TABLE_WAIT_CYCLES;
     table_write(201, 0, random32());
-    reg_wait_limit = 200;
+    reg_wait_limit = REG_WAIT_CYCLES;
     table_check(200, 1);
     table_check(201, 0);
     wait_frames(1, 7000);
@@ -459,9 +459,9 @@
       begin
         #45;
         reg_reset_pulse();
-        reg_wait_limit = 2000;
+        reg_wait_limit = REG_TABLE_WAIT_CYCLES;
         reg_access(1'b0, table_address(203, 1), random32(), seen_half, done_after, 1'b1);
-        reg_wait_limit = 200;
+        reg_wait_limit = REG_WAIT_CYCLES;
         if (!done_after) fail("table read after the register reset: no acknowledge");
         else check32("table word 203 half 1 read after a register reset", seen_half, shadow_half(203, 1));
       end
@@ -537,6 +537,7 @@
 
   // RESETS IN MID-TRAFFIC
   task automatic core_reset_then(input int frame, input int command, input string what);
+    logic [31:0] status;
     if (frame >= 0) cw_queue.push_back(frame);
     if (command >= 0) gc_queue.push_back(command);
     fork
@@ -546,7 +547,14 @@
         reg_expect(REG_FRAMES, 32'h0, {"FRAMES in the first register cycle after a core reset ", what});
       end
     join
-    if (frame >= 0) wait_frames(1, 7000);
+    if (frame >= 0) begin
+      // the first frame after a core reset goes to pair 0
+      wait_frame_loaded(0, 2000);
+      wait_cycles(500);
+      read_status(status);
+      if (status[2:0] !== 3'b011) fail($sformatf("STATUS 0x%08h in the first transform after a core reset %s", status, what));
+      wait_frames(1, 7000);
+    end
     if (command >= 0) wait_grinds(1, 3000);
     check_counts({"after a core reset ", what});
   endtask
@@ -673,7 +681,7 @@
       wait_frame_loaded(patch + 1, 9000);
       polls = 0;
       do begin
-        reg_wait_limit = 12;
+        reg_wait_limit = REG_WAIT_CYCLES;
         read_status(status);
         polls = polls + 1;
       end while (status[0] !== 1'b1 && polls < 200);
@@ -682,7 +690,7 @@
       // the half-write waits for the transform and must land before the next one starts
       patch_word = int'(table_patches[patch][40:33]);
       patch_half = int'(table_patches[patch][32]);
-      reg_wait_limit = 2000;
+      reg_wait_limit = REG_TABLE_WAIT_CYCLES;
       reg_access(1'b1, table_patches[patch][43:32], table_patches[patch][31:0], data, done);
       if (!done) fail($sformatf("table patch %0d never acknowledged", patch));
       if (patch_half) table_shadow[patch_word][63:32] = table_patches[patch][31:0];
@@ -690,15 +698,15 @@
       if (frames_started < patch + 2) fail("race frames did not arrive back to back");
 
       // status reads go through at once
-      reg_wait_limit = 12;
+      reg_wait_limit = REG_WAIT_CYCLES;
       read_status(status);
-      reg_wait_limit = 200;
+      reg_wait_limit = REG_WAIT_CYCLES;
     end
 
     // a table read waiting behind the last transform
-    reg_wait_limit = 2000;
+    reg_wait_limit = REG_TABLE_WAIT_CYCLES;
     table_check(int'(table_patches[0][40:33]), int'(table_patches[0][32]));
-    reg_wait_limit = 200;
+    reg_wait_limit = REG_WAIT_CYCLES;
     wait_frames(frames_in_group(FRAME_RACE), 3 * 7000);
     table_check(int'(table_patches[1][40:33]), int'(table_patches[1][32]));
     check_counts("after the race frames");
