@@ -35,7 +35,8 @@ $(1): FORCE $(2)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-FLOW_COMMON := flow/common.tcl $(SETTINGS) $(FUNC_SDC) $(wildcard tools/hooks/*.tcl)
+FLOW_COMMON := flow/common.tcl $(SETTINGS) $(FUNC_SDC) \
+  $(wildcard tools/hooks/floorplan_*.tcl tools/hooks/scan_*.tcl tools/hooks/place_*.tcl)
 
 SYNTH_INPUTS := $(TILE_RTL) tools/synth.tcl $(SETTINGS) $(FUNC_SDC)
 FLOORPLAN_INPUTS := $(TILE_BUILD)/synth/$(DESIGN).v flow/floorplan.tcl $(FLOW_COMMON) \
