@@ -1,6 +1,5 @@
 # SYNTHESIS
 set design grind_tile
-set clock_port clk
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
 
@@ -23,7 +22,7 @@ set cell_lefs [list \
   $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef]
 
 # DFFHQx4 has no scan twin. The weak xp cells are barred as in the platform.
-# Scan flops and clock gates come only from the scan step and the RTL.
+# Scan flops, latches and clock gates come only from the scan step and the RTL.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF* ICG* DLL* DHL*}
 set threads 8
 
@@ -66,7 +65,6 @@ set scan_chains 4
 set scan_band_height 1.08
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set lockup_cell DLLx1_ASAP7_75t_L
-set scan_buffer BUFx4_ASAP7_75t_L
 
 # PLACEMENT
 set clock_latency_estimate 150
