@@ -1,6 +1,7 @@
 # CHAIN PIN ORDER
 # Each input bit gets a slot on the south edge and its output twin the same slot on
-# the north edge. The scan pins are spread over the row, one chain to each quarter.
+# the north edge. The scan pins are spread evenly over the row from west to east, in
+# the order of the chains' columns.
 set chain_groups {
   cmd_in_valid cmd_in_stop cmd_in_difficulty cmd_in_base cmd_in_digest
   res_in_valid res_in_hit res_in_nonce rst_in_n
@@ -26,10 +27,10 @@ foreach group $chain_groups {
 set scan_bits [port_bits $block scan_in]
 
 set inputs {}
-set quarter [expr {int(ceil([llength $data_bits] / double([llength $scan_bits] - 1)))}]
+set between [expr {int(ceil([llength $data_bits] / double([llength $scan_bits] - 1)))}]
 for {set k 0} {$k < [llength $scan_bits]} {incr k} {
   lappend inputs [lindex $scan_bits $k]
-  lappend inputs {*}[lrange $data_bits [expr {$k * $quarter}] [expr {($k + 1) * $quarter - 1}]]
+  lappend inputs {*}[lrange $data_bits [expr {$k * $between}] [expr {($k + 1) * $between - 1}]]
 }
 
 proc output_twin {port} {
