@@ -19,3 +19,53 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and their lockup latches are stitched after placement"
+
+# Chain budgets between stacked tiles, split 400 ps in and 500 ps out of the
+# period; scan ports are launched by the lockup latches half a cycle late.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.01, 0.4]
+output_ns = [-0.03, 0.3]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+against = "mean"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.01, 0.6]
+
+[[timing.port]]
+name = ["cmd_out_*", "res_out_*", "rst_out_n"]
+modes = ["func"]
+output_ns = [-0.03, 0.5]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.01, 3.75]
+output_ns = [-0.03, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+against = "mean"
+
+[[timing.port]]
+name = ["cmd_in_*", "res_in_*"]
+modes = ["shift"]
+input_ns = [0.01, 5.01]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.01, 7.1]
+
+[[timing.port]]
+name = ["cmd_out_*", "res_out_*"]
+modes = ["shift"]
+output_ns = [-0.03, 5.01]
+
+[[timing.port]]
+name = "rst_out_n"
+modes = ["shift"]
+output_ns = [-0.03, 3.75]
