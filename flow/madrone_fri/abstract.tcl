@@ -1,0 +1,84 @@
+source [file join [file dirname [info script]] .. common.tcl]
+
+set corner $::env(ABSTRACT_CORNER)
+set out_dir [stage_dir abstract]
+
+read_lef $tech_lef
+foreach lef $std_cell_lefs {
+  read_lef $lef
+}
+foreach lib [cell_libs [string toupper $corner]] {
+  read_liberty $lib
+}
+read_db $::env(TILE_DB)
+set block [ord::get_db_block]
+if {[$block getName] ne $tile} {
+  fail "[$::env(TILE_DB)] holds [$block getName], not $tile"
+}
+
+# TIMING VIEW
+# One corner a session, so that each view gets its own clock-to-output. The tile's
+# constraints leave out the port drivers here, because the model would count the
+# driver into every arc.
+set ::timing_views 1
+read_sdc $::env(TILE_SDC)
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+write_timing_model -library_name ${tile}_$corner -cell_name $tile \
+  [file join $out_dir ${tile}_$corner.lib]
+
+if {$corner ne "ss"} {
+  exit
+}
+
+# LEF
+# Every used layer is closed over the die, then the M6 bands that the tile keeps free
+# are opened again for the top's clock and east-west nets.
+set raw [file join $out_dir $tile.full.lef]
+write_abstract_lef -bloat_occupied_layers $raw
+
+set open_layer [[[ord::get_db] getTech] findLayer $abstract_open_layer]
+set bands {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] eq $open_layer} {
+    lappend bands [list [microns [$box yMin]] [microns [$box yMax]]]
+  }
+}
+if {[llength $bands] == 0} {
+  fail "the tile has no $abstract_open_layer bands to open"
+}
+
+set die [$block getDieArea]
+set width [microns [$die xMax]]
+set height [microns [$die yMax]]
+set rects {}
+set bottom 0.0
+foreach band [lsort -real -index 0 $bands] {
+  lassign $band low high
+  if {$low > $bottom} {
+    lappend rects [format "     RECT  0 %.3f %.3f %.3f ;" $bottom $width $low]
+  }
+  set bottom $high
+}
+if {$bottom < $height} {
+  lappend rects [format "     RECT  0 %.3f %.3f %.3f ;" $bottom $width $height]
+}
+
+set handle [open $raw]
+set text [read $handle]
+close $handle
+set closed [format "    LAYER %s ;\n     RECT  0 0 %s %s ;\n" $abstract_open_layer \
+  [string trimright [string trimright [format %.3f $width] 0] .] \
+  [string trimright [string trimright [format %.3f $height] 0] .]]
+set opened "    LAYER $abstract_open_layer ;\n[join $rects \n]\n"
+if {[string first $closed $text] < 0} {
+  fail "no closed $abstract_open_layer blockage in $raw"
+}
+set text [string map [list $closed $opened] $text]
+
+set handle [open [file join $out_dir $tile.lef] w]
+puts -nonewline $handle $text
+close $handle
+file delete $raw
+puts "abstract: $tile [format %.3f $width] x [format %.3f $height] um, [llength $bands] $abstract_open_layer bands open"

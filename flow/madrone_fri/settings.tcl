@@ -1,0 +1,111 @@
+# LIBRARIES
+# The top follows the tile's synthesis rules: LVT first, so it gives the units and the
+# flops, SLVT where a path needs it, and the same cells barred.
+set design madrone_fri
+set tile grind_tile
+set platform_lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set platform_lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
+set abstract_dir [file join $::env(BUILD_DIR) abstract]
+
+proc cell_libs {corner} {
+  set libs {}
+  foreach vt {LVT SLVT} {
+    lappend libs \
+      $::platform_lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+      $::platform_lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+      $::platform_lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+      $::platform_lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+      $::platform_lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  return $libs
+}
+
+# The SRAMs have one typical view, which serves both corners.
+set sram_masters {fakeram_256x128 fakeram_256x64}
+set sram_libs [lmap ram $sram_masters {file join $platform_lib_dir $ram.lib}]
+set sram_lefs [lmap ram $sram_masters {file join $platform_lef_dir $ram.lef}]
+
+set tile_lef [file join $abstract_dir $tile.lef]
+set tile_slow_lib [file join $abstract_dir ${tile}_ss.lib]
+
+# Macros come last, after the library that sets the units.
+set slow_libs [concat [cell_libs SS] $sram_libs [list $tile_slow_lib]]
+
+set tech_lef $platform_lef_dir/asap7_tech_1x_201209.lef
+set std_cell_lefs [list \
+  $platform_lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform_lef_dir/asap7sc7p5t_28_R_1x_220121a.lef]
+set cell_lefs [concat $std_cell_lefs $sram_lefs [list $tile_lef]]
+
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF* ICG* DLL* DHL*}
+set threads 8
+
+# TILE ABSTRACT
+# The top routes over the tile's free M6 bands, so the abstract leaves them open.
+set abstract_open_layer M6
+
+# FLOORPLAN
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set signal_min_layer M2
+set max_routing_layer M7
+
+set edge_margin 5.4            ;# die edge to the tile columns
+set centre_channel 16.2        ;# between the columns, for the clock branches
+set tile_channel 8.1           ;# between stacked tiles
+set tile_channel_limit 10.0
+set arbiter_strip 10.8         ;# north edge to row 3
+set feeder_strip 10.8          ;# engine band to row 0
+set engine_above_min 8.1       ;# logic above the SRAMs, at the least
+set engine_utilization 0.55
+
+set sram_edge_gap 5.4          ;# south edge to the SRAM row
+set sram_west_room 21.6        ;# codeword input logic west of the SRAMs
+set sram_pair_channel 10.8     ;# pin channel inside a pair
+set sram_gap 4.32              ;# between pairs, and to the table SRAM
+set macro_halo 1.08
+
+# SRAM ROW
+# From west to east. The first SRAM of each pair is mirrored so that its pins face
+# the channel, and the table SRAM turns its pins toward the register port.
+set sram_row {
+  u_fri.u_pair0_a.u_macro MY
+  u_fri.u_pair0_b.u_macro R0
+  u_fri.u_pair1_a.u_macro MY
+  u_fri.u_pair1_b.u_macro R0
+  u_table.u_sram.u_macro  MY
+}
+
+# PINS
+set pin_length 0.27
+set stream_pin_layers {M4 M6}
+set south_pin_layers {M5 M7}
+set pin_pitch 0.384
+
+# POWER GRID
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4}
+set m8_strap {width 1.6 spacing 1.0 pitch 21.6 offset 2.0}
+set m9_strap {width 1.6 spacing 1.0 pitch 21.6 offset 2.0}
+set stack_cut_pitch 0.114
+
+# REGIONS
+set feeder_pattern {u_feeder.*}
+set arbiter_pattern {u_arbiter.*}
+set register_port_pattern {u_reg_front.* u_reg_core.u_request_sync.* u_core_reset.*}
+
+# SCAN
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_exclude {u_core_reset.* u_reg_front.u_reset_sync.* *u_request_sync.* *u_acknowledge_sync.*}
+set core_scan_chains {8 9}
+set register_scan_chain 10
+set scan_band_height 2.16
+set scan_buffer BUFx4_ASAP7_75t_L
+
+# PLACEMENT
+set asynchronous_inputs {rst_n reg_rst_n}
+set place_density 0.60
+set max_fanout 24
