@@ -1,0 +1,125 @@
+source [file join [file dirname [info script]] .. common.tcl]
+
+set report_dir [stage_dir place]
+
+load_stage scan
+read_sdc $::env(FUNC_SDC)
+source $platform_dir/setRC.tcl
+set block [ord::get_db_block]
+set_max_fanout $max_fanout [current_design]
+run_hook place_start
+run_hook madrone_fri/checks
+
+# RELEASE GUIDES
+# The strips have held the feeder, arbiter and register port in the scan placement.
+# Repair buffers join no region, so the regions go before repair.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -incremental -density $place_density
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# CHECKS
+# The reset pins are asynchronous and bounded by set_max_delay alone, so they alone
+# may lack an input delay. Every other finding stops the stage.
+set report [file join $report_dir check_setup.rpt]
+check_setup -verbose > $report
+set handle [open $report]
+set lines [split [read $handle] "\n"]
+close $handle
+set findings {}
+set section ""
+foreach line $lines {
+  if {[regexp {^Warning: (.*)$} $line -> finding]} {
+    set section $finding
+    if {![string match "*input ports missing set_input_delay*" $finding]} {
+      lappend findings $finding
+    }
+  } elseif {[regexp {^\s+(\S+)$} $line -> port] && [string match "*missing set_input_delay*" $section]} {
+    if {$port ni $asynchronous_inputs} {
+      lappend findings "$port has no input delay"
+    }
+  }
+}
+if {[llength $findings] > 0} {
+  fail "constraints incomplete, see $report: [join $findings {; }]"
+}
+check_supplies
+
+set scan_tree_loads 0
+foreach net [$block getNets] {
+  set loads 0
+  set enable 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+    if {[[$iterm getMTerm] getName] eq "SE"} {
+      set enable 1
+    }
+  }
+  if {$enable && $loads > $scan_tree_loads} {
+    set scan_tree_loads $loads
+  }
+}
+puts "scan enable tree: at most $scan_tree_loads loads on one net"
+if {$scan_tree_loads > $max_fanout} {
+  fail "scan enable net drives $scan_tree_loads loads"
+}
+
+# REPORTS
+# Timing is at SS with the derates and uncertainty of the constraints, on ideal clocks.
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > [file join $report_dir setup.rpt]
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
+  -digits 1 > [file join $report_dir hold.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $report_dir limits.rpt]
+
+set setup_wns [sta::worst_slack -max]
+set hold_wns [sta::worst_slack -min]
+set setup_tns [sta::total_negative_slack -max]
+set hold_tns [sta::total_negative_slack -min]
+
+# Utilization counts the top's own cells against the rows left beside the macros.
+set cell_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  incr cells
+}
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
+}
+set utilization [expr {$cell_area / $row_area}]
+
+set handle [open [file join $report_dir summary.rpt] w]
+foreach {name value} [list setup_wns $setup_wns setup_tns $setup_tns hold_wns $hold_wns \
+  hold_tns $hold_tns cell_area_um2 $cell_area row_area_um2 $row_area utilization $utilization \
+  instances $cells] {
+  puts $handle [format "%-16s %s" $name $value]
+}
+close $handle
+puts [format "placed: setup WNS %.1f TNS %.1f, hold WNS %.1f, own cells %d of %.1f um2, utilization %.3f" \
+  $setup_wns $setup_tns $hold_wns $cells $cell_area $utilization]
+
+run_hook place_end
+save_stage place
