@@ -26,7 +26,9 @@ $(TOP_TARGETS): private export BUILD_DIR := $(TOP_BUILD)
 $(TOP_TARGETS): private export FUNC_SDC := $(TOP_FUNC_SDC)
 $(TOP_TARGETS): private export SHIFT_SDC := $(TOP_SHIFT_SDC)
 
-TOP_COMMON := flow/common.tcl $(TOP_SETTINGS) $(TOP_FUNC_SDC) $(wildcard tools/hooks/*.tcl tools/hooks/$(TOP)/*.tcl)
+TOP_HOOKS := $(wildcard $(foreach stage,floorplan scan place,tools/hooks/$(stage)_start.tcl \
+  tools/hooks/$(stage)_end.tcl) tools/hooks/$(TOP)/*.tcl)
+TOP_COMMON := flow/common.tcl $(TOP_SETTINGS) $(TOP_FUNC_SDC) $(TOP_HOOKS)
 TOP_ABSTRACT_INPUTS := $(TILE_ABSTRACT_DB) flow/$(TOP)/abstract.tcl flow/common.tcl $(TOP_SETTINGS) $(TILE_FUNC_SDC)
 TOP_SYNTH_INPUTS := $(TOP_RTL) tools/synth.tcl $(TOP_SETTINGS) $(TOP_FUNC_SDC) $(TILE_VIEWS)
 TOP_FLOORPLAN_INPUTS := $(TOP_BUILD)/synth/$(TOP).v $(TOP_COMMON) $(TILE_VIEWS) \
