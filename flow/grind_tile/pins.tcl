@@ -111,9 +111,22 @@ foreach port $inputs slot $slots {
 }
 
 # CLOCK AND TEST PINS
-# They sit at mid-height on the east edge, the clock in the middle.
+# They sit at mid-height on the east edge, the clock in the middle. The middle is
+# moved onto a track of the pin layer, since the router leaves a pin off its tracks
+# with a violation.
+proc layer_row {layer y} {
+  set grid [[[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer $layer]] getGridY]
+  set best [lindex $grid 0]
+  foreach track $grid {
+    if {abs($track - $y) < abs($best - $y)} {
+      set best $track
+    }
+  }
+  return $best
+}
+
 set width [microns [[[[ord::get_db] getTech] findLayer $side_pin_layer] getWidth]]
-set middle [expr {$die_height / 2}]
+set middle [microns [layer_row $side_pin_layer [dbu [expr {$die_height / 2}]]]]
 set offsets {0 1 -1}
 foreach port $side_pins offset $offsets {
   set y [expr {$middle + $offset * $side_pin_pitch}]
