@@ -43,19 +43,28 @@ FLOORPLAN_INPUTS := $(TILE_BUILD)/synth/$(DESIGN).v flow/floorplan.tcl $(FLOW_CO
   flow/$(DESIGN)/pins.tcl flow/$(DESIGN)/power.tcl flow/$(DESIGN)/regions.tcl
 SCAN_INPUTS := $(TILE_BUILD)/floorplan/$(DESIGN).odb flow/scan.tcl $(wildcard flow/scan/*.tcl) $(FLOW_COMMON)
 PLACE_INPUTS := $(TILE_BUILD)/scan/$(DESIGN).odb flow/place.tcl $(FLOW_COMMON)
+CORNER_COMMON := $(FLOW_COMMON) flow/corners.tcl flow/clocks.tcl
+CTS_INPUTS := $(TILE_BUILD)/place/$(DESIGN).odb flow/cts.tcl $(CORNER_COMMON) $(wildcard tools/hooks/cts_*.tcl)
+ROUTE_INPUTS := $(TILE_BUILD)/cts/$(DESIGN).odb flow/route.tcl $(CORNER_COMMON) \
+  $(wildcard tools/hooks/route_*.tcl tools/hooks/global_route_*.tcl)
 
 $(eval $(call stamp,$(TILE_BUILD)/synth/inputs.md5,$(SYNTH_INPUTS)))
 $(eval $(call stamp,$(TILE_BUILD)/floorplan/inputs.md5,$(FLOORPLAN_INPUTS)))
 $(eval $(call stamp,$(TILE_BUILD)/scan/inputs.md5,$(SCAN_INPUTS)))
 $(eval $(call stamp,$(TILE_BUILD)/place/inputs.md5,$(PLACE_INPUTS)))
+$(eval $(call stamp,$(TILE_BUILD)/cts/inputs.md5,$(CTS_INPUTS)))
+$(eval $(call stamp,$(TILE_BUILD)/route/inputs.md5,$(ROUTE_INPUTS)))
 
 # TILE STAGES
 .PHONY: tile-synth tile-floorplan tile-scan tile-place tile-eqcheck tile-early tile-check-floorplan
+.PHONY: tile-cts tile-route
 
 tile-synth: $(TILE_BUILD)/synth/$(DESIGN).v
 tile-floorplan: $(TILE_BUILD)/floorplan/$(DESIGN).odb
 tile-scan: $(TILE_BUILD)/scan/$(DESIGN).odb
 tile-place: $(TILE_BUILD)/place/$(DESIGN).odb $(TILE_BUILD)/place/$(DESIGN).png
+tile-cts: $(TILE_BUILD)/cts/$(DESIGN).odb
+tile-route: $(TILE_BUILD)/route/$(DESIGN).odb
 
 $(TILE_BUILD)/synth/$(DESIGN).v: $(TILE_BUILD)/synth/inputs.md5
 	$(call synthesize,$(TILE_BUILD)/synth,$(FUNC_SDC),$(TILE_RTL))
@@ -69,6 +78,14 @@ $(TILE_BUILD)/scan/$(DESIGN).odb: $(TILE_BUILD)/scan/inputs.md5
 $(TILE_BUILD)/place/$(DESIGN).odb: $(TILE_BUILD)/place/inputs.md5
 	$(call layout_stage,flow/place.tcl,$(TILE_BUILD)/place/place.log)
 	@cat $(TILE_BUILD)/place/summary.rpt
+
+$(TILE_BUILD)/cts/$(DESIGN).odb: $(TILE_BUILD)/cts/inputs.md5
+	$(call layout_stage,flow/cts.tcl,$(TILE_BUILD)/cts/cts.log)
+	@cat $(TILE_BUILD)/cts/summary.rpt
+
+$(TILE_BUILD)/route/$(DESIGN).odb: $(TILE_BUILD)/route/inputs.md5
+	$(call layout_stage,flow/route.tcl,$(TILE_BUILD)/route/route.log)
+	@cat $(TILE_BUILD)/route/summary.rpt
 
 $(TILE_BUILD)/place/$(DESIGN).png: $(TILE_BUILD)/place/$(DESIGN).odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=place openroad -no_init -exit flow/image.tcl \

@@ -71,3 +71,27 @@ set clock_latency_estimate 150
 set clock_slew_estimate 30
 set place_density uniform
 set max_fanout 24
+
+# CORNERS
+# Repair after the tree sees both corners: SS for setup, FF for hold.
+set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
+
+# CLOCK TREE
+# The tree is timed with M5's resistance, the layer that its trunks take, in place of
+# the platform's estimate for all clock wires.
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_gate_pattern ICG*
+set setup_margin 10
+set hold_margin 10
+set hold_area_limit 0.08
+set slvt_share_limit 0.25
+
+# ROUTING
+set clock_min_layer M4
+set routing_adjustment {M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15}
+set route_threads 8
+
+# FINISH
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
