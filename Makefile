@@ -47,6 +47,8 @@ CORNER_COMMON := $(FLOW_COMMON) flow/corners.tcl flow/clocks.tcl
 CTS_INPUTS := $(TILE_BUILD)/place/$(DESIGN).odb flow/cts.tcl $(CORNER_COMMON) $(wildcard tools/hooks/cts_*.tcl)
 ROUTE_INPUTS := $(TILE_BUILD)/cts/$(DESIGN).odb flow/route.tcl $(CORNER_COMMON) \
   $(wildcard tools/hooks/route_*.tcl tools/hooks/global_route_*.tcl)
+ECO_INPUTS := $(TILE_BUILD)/route/$(DESIGN).odb flow/eco.tcl $(CORNER_COMMON) $(wildcard tools/hooks/eco_*.tcl)
+FINAL_INPUTS := $(TILE_BUILD)/eco/$(DESIGN).odb flow/finish.tcl $(FLOW_COMMON) $(wildcard tools/hooks/finish_*.tcl)
 
 $(eval $(call stamp,$(TILE_BUILD)/synth/inputs.md5,$(SYNTH_INPUTS)))
 $(eval $(call stamp,$(TILE_BUILD)/floorplan/inputs.md5,$(FLOORPLAN_INPUTS)))
@@ -54,10 +56,12 @@ $(eval $(call stamp,$(TILE_BUILD)/scan/inputs.md5,$(SCAN_INPUTS)))
 $(eval $(call stamp,$(TILE_BUILD)/place/inputs.md5,$(PLACE_INPUTS)))
 $(eval $(call stamp,$(TILE_BUILD)/cts/inputs.md5,$(CTS_INPUTS)))
 $(eval $(call stamp,$(TILE_BUILD)/route/inputs.md5,$(ROUTE_INPUTS)))
+$(eval $(call stamp,$(TILE_BUILD)/eco/inputs.md5,$(ECO_INPUTS)))
+$(eval $(call stamp,$(TILE_BUILD)/final/inputs.md5,$(FINAL_INPUTS)))
 
 # TILE STAGES
 .PHONY: tile-synth tile-floorplan tile-scan tile-place tile-eqcheck tile-early tile-check-floorplan
-.PHONY: tile-cts tile-route
+.PHONY: tile-cts tile-route tile-eco tile-final
 
 tile-synth: $(TILE_BUILD)/synth/$(DESIGN).v
 tile-floorplan: $(TILE_BUILD)/floorplan/$(DESIGN).odb
@@ -65,6 +69,8 @@ tile-scan: $(TILE_BUILD)/scan/$(DESIGN).odb
 tile-place: $(TILE_BUILD)/place/$(DESIGN).odb $(TILE_BUILD)/place/$(DESIGN).png
 tile-cts: $(TILE_BUILD)/cts/$(DESIGN).odb
 tile-route: $(TILE_BUILD)/route/$(DESIGN).odb
+tile-eco: $(TILE_BUILD)/eco/$(DESIGN).odb
+tile-final: $(TILE_BUILD)/final/$(DESIGN).gds $(TILE_BUILD)/final/$(DESIGN).png
 
 $(TILE_BUILD)/synth/$(DESIGN).v: $(TILE_BUILD)/synth/inputs.md5
 	$(call synthesize,$(TILE_BUILD)/synth,$(FUNC_SDC),$(TILE_RTL))
@@ -86,6 +92,23 @@ $(TILE_BUILD)/cts/$(DESIGN).odb: $(TILE_BUILD)/cts/inputs.md5
 $(TILE_BUILD)/route/$(DESIGN).odb: $(TILE_BUILD)/route/inputs.md5
 	$(call layout_stage,flow/route.tcl,$(TILE_BUILD)/route/route.log)
 	@cat $(TILE_BUILD)/route/summary.rpt
+
+$(TILE_BUILD)/eco/$(DESIGN).odb: $(TILE_BUILD)/eco/inputs.md5
+	$(call layout_stage,flow/eco.tcl,$(TILE_BUILD)/eco/eco.log)
+	@grep -E "^(before ECO|after ECO|ECO)" $(TILE_BUILD)/eco/eco.log
+
+$(TILE_BUILD)/final/$(DESIGN).odb: $(TILE_BUILD)/final/inputs.md5
+	$(call layout_stage,flow/finish.tcl,$(TILE_BUILD)/final/finish.log)
+
+# The cells keep their own layout from the kit's GDS, merged by KLayout.
+$(TILE_BUILD)/final/$(DESIGN).gds: $(TILE_BUILD)/final/$(DESIGN).odb flow/gds.py
+	DESIGN=$(DESIGN) $(PYTHON_EXE) flow/gds.py > $(TILE_BUILD)/final/gds.log 2>&1 \
+	  || { tail -20 $(TILE_BUILD)/final/gds.log; exit 1; }
+	@cat $(TILE_BUILD)/final/gds.log
+
+$(TILE_BUILD)/final/$(DESIGN).png: $(TILE_BUILD)/final/$(DESIGN).odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=final openroad -no_init -exit flow/image.tcl \
+	  > $(TILE_BUILD)/final/image.log 2>&1 || { tail -20 $(TILE_BUILD)/final/image.log; exit 1; }
 
 $(TILE_BUILD)/place/$(DESIGN).png: $(TILE_BUILD)/place/$(DESIGN).odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=place openroad -no_init -exit flow/image.tcl \

@@ -94,4 +94,13 @@ set routing_adjustment {M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15}
 set route_threads 8
 
 # FINISH
-set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each threshold voltage has its own implant, so each gets fillers of its own.
+set filler_cells {}
+foreach vt {L SL R} {
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# ECO
+set eco_rounds 2
+set eco_setup_margin 5
+set eco_hold_margin 5
