@@ -397,6 +397,7 @@ module madrone_fri_tb;
   longint sequence_ready_lows [SEQUENCE_SLOTS];
   int frames_started = 0;
   int frames_done = 0;
+  int frames_seen = 0;    // over the whole run, resets included
   int cf_beat = 0;
   longint cf_ready_lows = 0;
   int final_layer_max = 0;
@@ -410,6 +411,7 @@ module madrone_fri_tb;
   bit grind_ready_low = 1'b0;
   int gc_frame_beats = 0;
   int grinds_done = 0;
+  int grinds_seen = 0;
   int grinds_checked_edge = 0;
   longint rate_latency [3];
   longint rate_batch [3];
@@ -536,6 +538,7 @@ module madrone_fri_tb;
         if (cf_beat == COEFFICIENTS_OUT) begin
           cf_beat = 0;
           frames_done = frames_done + 1;
+          frames_seen = frames_seen + 1;
           error_expected = error_expected | frame_errors(frame);
           if (sequence_idle[slot] && sequence_ready_lows[slot] == cf_ready_lows) begin
             latency = cycle - sequence_last_in[slot];
@@ -572,6 +575,9 @@ module madrone_fri_tb;
         end
       end
 
+      // gc_tready stays low up to and including the edge that takes the result
+      if (grind_pending && gc_tready !== 1'b0) fail("gc_tready high before the pending result was accepted");
+
       // grind result stability
       if (gr_hold) begin
         if (gr_tvalid !== 1'b1) fail("gr_tvalid fell before the result was accepted");
@@ -607,6 +613,7 @@ module madrone_fri_tb;
         if (grind_status(grind_record) == GRIND_BAD_COMMAND) error_expected[2] = 1'b1;
         grind_pending = 1'b0;
         grinds_done = grinds_done + 1;
+        grinds_seen = grinds_seen + 1;
       end
       gr_hold = (gr_tvalid === 1'b1) && (gr_tready !== 1'b1);
       gr_held_data = gr_tdata;
@@ -614,7 +621,6 @@ module madrone_fri_tb;
       gr_held_user = gr_tuser;
 
       // command beats
-      if (grind_pending && gc_tready !== 1'b0) fail("gc_tready high before the pending result was accepted");
       if (gc_tvalid && gc_tready === 1'b1) begin
         gc_frame_beats = gc_frame_beats + 1;
         if (gc_tlast) begin
@@ -963,9 +969,10 @@ module madrone_fri_tb;
       "registers": return 150000.0;
       "core_reset": return 150000.0;
       "reg_reset": return 250000.0;
-      "stream_reset": return 250000.0;
+      "stream_reset": return 400000.0;
       "table_race": return 80000.0;
       "workload": return 120000.0;
+      "random": return 600000.0;
       default: return 1000.0;
     endcase
   endfunction
@@ -997,6 +1004,7 @@ module madrone_fri_tb;
       "stream_reset": test_stream_reset();
       "table_race": test_table_race();
       "workload": test_workload();
+      "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);

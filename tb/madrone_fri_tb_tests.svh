@@ -612,6 +612,30 @@
     gc_gap_percent = 0;
     core_reset_then(-1, nth_command(GRIND_TIMED, 0), "mid-command on gc_");
 
+    stage = "core reset across a transform";
+    begin
+      int offsets [10];
+      int order;
+      offsets = '{2, 20, 200, 700, 1500, 2500, 3300, 3700, 3890, 3905};
+      foreach (offsets[i]) begin
+        order = frames_started;
+        cw_queue.push_back(nth_frame(FRAME_RESET, i % 8));
+        wait_frame_loaded(order, 2000);
+        wait_cycles(offsets[i]);
+        random_phase();
+        core_reset_then(nth_frame(FRAME_RESET, (i + 3) % 8), -1, $sformatf("%0d cycles after a frame", offsets[i]));
+      end
+    end
+
+    stage = "core reset across the grind pipeline";
+    for (int offset = 0; offset < 40; offset += 3) begin
+      gc_queue.push_back(nth_command(GRIND_RESET, offset % 6));
+      wait_command_taken(200);
+      wait_cycles(offset);
+      random_phase();
+      core_reset_then(-1, nth_command(GRIND_TIMED, offset % 16), $sformatf("%0d cycles into a search", offset));
+    end
+
     stage = "register access through a core reset";
     // a register access raised during the core reset waits for it
     fork
@@ -769,4 +793,99 @@
     end
     $display("workload: %0d frames, %0d grinds, %0d result edges checked", frames_done, grinds_done,
              grinds_checked_edge);
+  endtask
+
+  // RANDOM TRAFFIC
+  function automatic int random_frame();
+    int frame;
+    do frame = random32() % frame_count;
+    while (frame_group(frame) == FRAME_RACE);
+    return frame;
+  endfunction
+
+  function automatic int random_command();
+    int record;
+    do record = random32() % grind_count;
+    while (grind_group(record) == GRIND_WORKLOAD);
+    return record;
+  endfunction
+
+  function automatic int random_percent();
+    int choices [5];
+    choices = '{100, 100, 80, 30, 0};
+    return choices[random32() % 5];
+  endfunction
+
+  task automatic random_register_access();
+    logic [31:0] data;
+    logic [2:0] errors;
+    int word;
+    int half;
+    reg_wait_limit = REG_TABLE_WAIT_CYCLES;
+    word = random32() % TABLE_WORDS;
+    half = random32() % 2;
+    case (random32() % 7)
+      0: reg_expect(REG_ID, BLOCK_ID, "ID");
+      1: check_counter_read(REG_FRAMES);
+      2: check_counter_read(REG_GRINDS);
+      3: begin
+        read_status(data);
+      end
+      4: begin
+        // bits of frames and commands still in flight may already be set
+        errors = error_expected;
+        reg_read(REG_ERROR, data);
+        if (data[31:3] != '0 || (data[2:0] & errors) != errors)
+          fail($sformatf("ERROR read 0x%08h, expected at least 0x%0h", data, errors));
+      end
+      5: table_check(word, half);
+      6: table_write(word, half, shadow_half(word, half));
+    endcase
+    reg_wait_limit = REG_WAIT_CYCLES;
+  endtask
+
+  task automatic test_random();
+    longint deadline;
+    int pending_frames;
+    load_table_all();
+
+    for (int step = 0; step < 300; step++) begin
+      stage = $sformatf("random step %0d", step);
+      case (random32() % 40)
+        0, 1: cw_queue.push_back(random_frame());
+        2, 3, 4, 5, 6, 7, 8, 9: gc_queue.push_back(random_command());
+        10, 11, 12: cf_ready_percent = random_percent();
+        13, 14, 15: gr_ready_percent = random_percent();
+        16: cw_gap_percent = random32() % 2 ? 0 : 30;
+        17: gc_gap_percent = random32() % 2 ? 0 : 50;
+        18, 19, 20, 21, 22, 23, 24, 25, 26, 27: random_register_access();
+        28: begin
+          random_phase();
+          core_reset_pulse();
+        end
+        29: begin
+          #(real'(random32() % 500) / 100.0);
+          reg_reset_pulse();
+          reg_expect(REG_ID, BLOCK_ID, "ID in the first cycle after a register reset");
+        end
+        default: wait_cycles(random32() % 400);
+      endcase
+    end
+
+    // drain
+    stage = "random drain";
+    cf_ready_percent = 100;
+    gr_ready_percent = 100;
+    cw_gap_percent = 0;
+    gc_gap_percent = 0;
+    pending_frames = cw_queue.size() + 2;
+    deadline = cycle + 5000 * pending_frames + 400 * BATCH_CYCLES * (gc_queue.size() + 1);
+    while ((cw_queue.size() != 0 || cw_busy || gc_queue.size() != 0 || gc_busy || grind_pending ||
+            frames_done != frames_started) && cycle < deadline)
+      @(posedge clk);
+    #(drive_ns);
+    if (cycle >= deadline) fail("random traffic did not drain");
+    check_counts("after random traffic");
+    $display("random: %0d frames, %0d results, %0d core resets, %0d register resets", frames_seen, grinds_seen,
+             core_resets, reg_resets);
   endtask

@@ -15,6 +15,8 @@ runs=(
   "+test=stream_reset"
   "+test=table_race"
   "+test=workload"
+  "+test=random +seed=1"
+  "+test=random +seed=2"
 )
 
 mkdir -p "$build" "$logs"

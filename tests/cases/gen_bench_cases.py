@@ -214,9 +214,10 @@ def build_commands(rng, lanes):
         result = grind.grind(digest, start, d, lanes)
         return result.nonce if result.status == grind.GRIND_FOUND else None
 
-    # hits placed in rows 0 and 3 of both columns
+    # hits placed in rows 0 and 3 of both columns, then every other lane
     placements = [(0, 0, 0, 0), (1, 3, 0, 1), (2, 0, 1, 0), (0, 3, 1, 1), (3, 3, 0, 0),
-                  (1, 0, 1, 1), (0, 0, 0, 1), (2, 3, 1, 0), (4, 1, 0, 1), (5, 2, 1, 0)]
+                  (1, 0, 1, 1), (0, 0, 0, 1), (2, 3, 1, 0), (4, 1, 0, 1), (5, 2, 1, 0),
+                  (1, 1, 0, 0), (2, 2, 0, 0), (3, 2, 0, 1), (1, 1, 1, 0), (2, 1, 1, 1), (4, 2, 1, 1)]
     for seed, (b, row, column, lane) in enumerate(placements):
         case = grind.find_first_hit(b, row, column, lane, lanes, seed=seed)
         commands.add_case(GRIND_TIMED, case)
