@@ -49,6 +49,7 @@ ROUTE_INPUTS := $(TILE_BUILD)/cts/$(DESIGN).odb flow/route.tcl $(CORNER_COMMON) 
   $(wildcard tools/hooks/route_*.tcl tools/hooks/global_route_*.tcl)
 ECO_INPUTS := $(TILE_BUILD)/route/$(DESIGN).odb flow/eco.tcl $(CORNER_COMMON) $(wildcard tools/hooks/eco_*.tcl)
 FINAL_INPUTS := $(TILE_BUILD)/eco/$(DESIGN).odb flow/finish.tcl $(FLOW_COMMON) $(wildcard tools/hooks/finish_*.tcl)
+VIEWS_INPUTS := $(TILE_BUILD)/final/$(DESIGN).odb flow/views.tcl $(CORNER_COMMON) $(wildcard tools/hooks/views_*.tcl)
 
 $(eval $(call stamp,$(TILE_BUILD)/synth/inputs.md5,$(SYNTH_INPUTS)))
 $(eval $(call stamp,$(TILE_BUILD)/floorplan/inputs.md5,$(FLOORPLAN_INPUTS)))
@@ -58,10 +59,11 @@ $(eval $(call stamp,$(TILE_BUILD)/cts/inputs.md5,$(CTS_INPUTS)))
 $(eval $(call stamp,$(TILE_BUILD)/route/inputs.md5,$(ROUTE_INPUTS)))
 $(eval $(call stamp,$(TILE_BUILD)/eco/inputs.md5,$(ECO_INPUTS)))
 $(eval $(call stamp,$(TILE_BUILD)/final/inputs.md5,$(FINAL_INPUTS)))
+$(eval $(call stamp,$(TILE_BUILD)/views/inputs.md5,$(VIEWS_INPUTS)))
 
 # TILE STAGES
 .PHONY: tile-synth tile-floorplan tile-scan tile-place tile-eqcheck tile-early tile-check-floorplan
-.PHONY: tile-cts tile-route tile-eco tile-final
+.PHONY: tile-cts tile-route tile-eco tile-final tile-views
 
 tile-synth: $(TILE_BUILD)/synth/$(DESIGN).v
 tile-floorplan: $(TILE_BUILD)/floorplan/$(DESIGN).odb
@@ -71,6 +73,7 @@ tile-cts: $(TILE_BUILD)/cts/$(DESIGN).odb
 tile-route: $(TILE_BUILD)/route/$(DESIGN).odb
 tile-eco: $(TILE_BUILD)/eco/$(DESIGN).odb
 tile-final: $(TILE_BUILD)/final/$(DESIGN).gds $(TILE_BUILD)/final/$(DESIGN).png
+tile-views: $(TILE_BUILD)/views/$(DESIGN).lef $(TILE_BUILD)/views/$(DESIGN)_ss.lib $(TILE_BUILD)/views/$(DESIGN)_ff.lib
 
 $(TILE_BUILD)/synth/$(DESIGN).v: $(TILE_BUILD)/synth/inputs.md5
 	$(call synthesize,$(TILE_BUILD)/synth,$(FUNC_SDC),$(TILE_RTL))
@@ -106,6 +109,15 @@ $(TILE_BUILD)/final/$(DESIGN).gds: $(TILE_BUILD)/final/$(DESIGN).odb flow/gds.py
 	  || { tail -20 $(TILE_BUILD)/final/gds.log; exit 1; }
 	@cat $(TILE_BUILD)/final/gds.log
 
+# VIEWS
+# One session for each corner. The slow session also writes the abstract.
+$(TILE_BUILD)/views/$(DESIGN)_ss.lib: export VIEW_CORNER := ss
+$(TILE_BUILD)/views/$(DESIGN)_ff.lib: export VIEW_CORNER := ff
+$(TILE_BUILD)/views/$(DESIGN).lef: $(TILE_BUILD)/views/$(DESIGN)_ss.lib
+
+$(TILE_BUILD)/views/$(DESIGN)_ss.lib $(TILE_BUILD)/views/$(DESIGN)_ff.lib: $(TILE_BUILD)/views/inputs.md5
+	$(call layout_stage,flow/views.tcl,$(basename $@).log)
+
 $(TILE_BUILD)/final/$(DESIGN).png: $(TILE_BUILD)/final/$(DESIGN).odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=final openroad -no_init -exit flow/image.tcl \
 	  > $(TILE_BUILD)/final/image.log 2>&1 || { tail -20 $(TILE_BUILD)/final/image.log; exit 1; }
@@ -128,3 +140,4 @@ tile-check-floorplan: $(TILE_BUILD)/place/$(DESIGN).odb
 
 # TOP LEVEL
 -include flow/madrone_fri/targets.mk
+-include flow/checks.mk
