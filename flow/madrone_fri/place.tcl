@@ -24,8 +24,11 @@ foreach region [$block getRegions] {
 global_placement -timing_driven -incremental -density $place_density
 
 # REPAIR
+# Setup is repaired once on ideal clocks. Without it the reset paths to the far ports
+# and the butterfly's adders swung from -100 to -12 ps between placements.
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 
 # DETAILED PLACEMENT
 detailed_placement
@@ -93,16 +96,22 @@ set hold_wns [sta::worst_slack -min]
 set setup_tns [sta::total_negative_slack -max]
 set hold_tns [sta::total_negative_slack -min]
 
-# Utilization counts the top's own cells against the rows left beside the macros.
+# Utilization counts the top's own cells, taps included, against the rows left
+# beside the macros.
 set cell_area 0.0
 set cells 0
+set taps 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     continue
   }
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-  incr cells
+  if {[$master getType] eq "CORE_WELLTAP"} {
+    incr taps
+  } else {
+    incr cells
+  }
 }
 set row_area 0.0
 foreach row [$block getRows] {
@@ -114,12 +123,12 @@ set utilization [expr {$cell_area / $row_area}]
 set handle [open [file join $report_dir summary.rpt] w]
 foreach {name value} [list setup_wns $setup_wns setup_tns $setup_tns hold_wns $hold_wns \
   hold_tns $hold_tns cell_area_um2 $cell_area row_area_um2 $row_area utilization $utilization \
-  instances $cells] {
+  own_cells $cells taps $taps] {
   puts $handle [format "%-16s %s" $name $value]
 }
 close $handle
-puts [format "placed: setup WNS %.1f TNS %.1f, hold WNS %.1f, own cells %d of %.1f um2, utilization %.3f" \
-  $setup_wns $setup_tns $hold_wns $cells $cell_area $utilization]
+puts [format "placed: setup WNS %.1f TNS %.1f, hold WNS %.1f, %d own cells and %d taps of %.1f um2, utilization %.3f" \
+  $setup_wns $setup_tns $hold_wns $cells $taps $cell_area $utilization]
 
 run_hook place_end
 save_stage place
