@@ -39,6 +39,17 @@ endef
 
 # SIMULATION
 SIMULATOR = poppy sim
+SIM_THREADS ?= 4
+
+# Every run is four-state and starts with all registers unknown. Netlists run with the
+# cells' specify blocks off, since the checks are functional and use no delays.
+# $(call simulate,log,file_list,top,extra_options)
+define simulate
+$(SIMULATOR) -f $(2) --top $(3) --seed 1 --threads $(SIM_THREADS) $(4) > $(1) 2>&1 \
+  || { tail -20 $(1); exit 1; }
+endef
+
+NETLIST_SIM_OPTIONS := -nospecify
 
 empty :=
 space := $(empty) $(empty)
