@@ -20,8 +20,7 @@ proc port_net {name} {
   }
   set net [$bterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] "scan_port_$name"]
-    $bterm connect $net
+    fail "port $name has no net"
   }
   return $net
 }
