@@ -7,9 +7,9 @@ SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram
 SRAM_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv
 TILE_ABSTRACT_LEF := build/madrone_fri/abstract/grind_tile.lef
 
-.PHONY: own-checks check-xreset check-tests
+.PHONY: own-checks check-xreset check-scan-tile check-scan-top check-tests
 
-own-checks: check-xreset
+own-checks: check-xreset check-scan-tile check-scan-top
 
 # The latest layout of a level: routed when it exists, else placed.
 # $(call latest_layout,level,extension)
@@ -54,6 +54,32 @@ ifneq ($(XRESET_NETLIST),)
 else
 	@echo "four-state reset run: no synthesized top yet, RTL only"
 endif
+
+# SCAN FLUSH
+# The top's column chains run through four tiles, so their lengths come from the tile's
+# chain description.
+SCAN_TILE_NETLIST ?= $(call latest_layout,grind_tile,v)
+SCAN_TILE_CHAINS ?= build/grind_tile/scan/grind_tile.chains
+SCAN_TOP_NETLIST ?= $(call latest_layout,madrone_fri,v)
+SCAN_TOP_CHAINS ?= build/madrone_fri/scan/madrone_fri.chains
+
+# $(call scan_flush,top,netlist,other_files,chain_options)
+define scan_flush
+@mkdir -p $(CHECK_BUILD)/scan_$(1)
+python3 scripts/scan_flush.py --netlist $(2) --top $(1) $(4) --out $(CHECK_BUILD)/scan_$(1)/scan_flush_dut.sv
+printf '%s\n' $(CELL_MODELS) $(2) $(3) $(CHECK_BUILD)/scan_$(1)/scan_flush_dut.sv tb/scan_flush_tb.sv \
+  > $(CHECK_BUILD)/scan_$(1)/files.f
+$(call simulate,$(CHECK_BUILD)/scan_$(1)/sim.log,$(CHECK_BUILD)/scan_$(1)/files.f,scan_flush_tb,$(NETLIST_SIM_OPTIONS))
+@grep -E '^chain [0-9]+:' $(CHECK_BUILD)/scan_$(1)/sim.log
+$(call verdict,$(CHECK_BUILD)/scan_$(1)/sim.log,SCAN FLUSH PASS)
+endef
+
+check-scan-tile: $(CELL_MODELS)
+	$(call scan_flush,grind_tile,$(SCAN_TILE_NETLIST),,--chains $(SCAN_TILE_CHAINS))
+
+check-scan-top: $(CELL_MODELS)
+	$(call scan_flush,madrone_fri,$(SCAN_TOP_NETLIST),$(SCAN_TILE_NETLIST) $(SRAM_MODELS),\
+	  --chains $(SCAN_TOP_CHAINS) --tile-chains $(SCAN_TILE_CHAINS) --tile-rows 4)
 
 # TESTS OF THE CHECKS
 check-tests:
