@@ -7,9 +7,11 @@ SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram
 SRAM_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv
 TILE_ABSTRACT_LEF := build/madrone_fri/abstract/grind_tile.lef
 
-.PHONY: own-checks check-xreset check-scan-tile check-scan-top check-tests
+.PHONY: own-checks check-xreset check-scan-tile check-scan-top check-cells check-tests
 
 own-checks: check-xreset check-scan-tile check-scan-top
+	$(MAKE) --no-print-directory check-cells LEVEL=grind_tile
+	$(MAKE) --no-print-directory check-cells LEVEL=madrone_fri
 
 # The latest layout of a level: routed when it exists, else placed.
 # $(call latest_layout,level,extension)
@@ -80,6 +82,17 @@ check-scan-tile: $(CELL_MODELS)
 check-scan-top: $(CELL_MODELS)
 	$(call scan_flush,madrone_fri,$(SCAN_TOP_NETLIST),$(SCAN_TILE_NETLIST) $(SRAM_MODELS),\
 	  --chains $(SCAN_TOP_CHAINS) --tile-chains $(SCAN_TILE_CHAINS) --tile-rows 4)
+
+# UTILIZATION, HOLD BUFFERS AND VT MIX
+# The hold-buffer limit is the tile's. At the top the share is only reported.
+LEVEL ?= grind_tile
+CELLS_DEF ?= $(call latest_layout,$(LEVEL),def)
+CELLS_LEFS = $(CELL_LEFS) $(if $(filter madrone_fri,$(LEVEL)),$(SRAM_LEFS) $(TILE_ABSTRACT_LEF))
+
+check-cells:
+	python3 scripts/check_cells.py --def $(CELLS_DEF) --lef $(CELLS_LEFS) \
+	  $(if $(filter grind_tile,$(LEVEL)),--hold-limit 0.08) --slvt-limit 0.25 \
+	  --report $(REPORT_DIR)/cells_$(LEVEL).rpt
 
 # TESTS OF THE CHECKS
 check-tests:
