@@ -7,9 +7,9 @@ SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram
 SRAM_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv
 TILE_ABSTRACT_LEF := build/madrone_fri/abstract/grind_tile.lef
 
-.PHONY: own-checks check-xreset check-scan-tile check-scan-top check-cells check-tests
+.PHONY: own-checks check-xreset check-scan-tile check-scan-top check-cells check-pins check-tests
 
-own-checks: check-xreset check-scan-tile check-scan-top
+own-checks: check-xreset check-scan-tile check-scan-top check-pins
 	$(MAKE) --no-print-directory check-cells LEVEL=grind_tile
 	$(MAKE) --no-print-directory check-cells LEVEL=madrone_fri
 
@@ -93,6 +93,14 @@ check-cells:
 	python3 scripts/check_cells.py --def $(CELLS_DEF) --lef $(CELLS_LEFS) \
 	  $(if $(filter grind_tile,$(LEVEL)),--hold-limit 0.08) --slvt-limit 0.25 \
 	  --report $(REPORT_DIR)/cells_$(LEVEL).rpt
+
+# PIN OFFSETS
+PINS_TILE_DEF ?= $(call latest_layout,grind_tile,def)
+PINS_TOP_DEF ?= $(firstword $(wildcard build/madrone_fri/final/madrone_fri.def build/madrone_fri/place/madrone_fri.def))
+
+check-pins:
+	python3 scripts/check_pins.py --tile-def $(PINS_TILE_DEF) $(if $(PINS_TOP_DEF),--top-def $(PINS_TOP_DEF)) \
+	  --channel-limit 10 --report $(REPORT_DIR)/pin_offsets.rpt
 
 # TESTS OF THE CHECKS
 check-tests:
