@@ -7,9 +7,10 @@ SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram
 SRAM_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv
 TILE_ABSTRACT_LEF := build/madrone_fri/abstract/grind_tile.lef
 
-.PHONY: own-checks check-xreset check-scan-tile check-scan-top check-cells check-pins check-tests
+.PHONY: own-checks check-xreset check-scan-tile check-scan-top check-cells check-pins \
+  check-skew check-skew-tile check-flat check-tests
 
-own-checks: check-xreset check-scan-tile check-scan-top check-pins
+own-checks: check-xreset check-scan-tile check-scan-top check-pins check-skew check-flat
 	$(MAKE) --no-print-directory check-cells LEVEL=grind_tile
 	$(MAKE) --no-print-directory check-cells LEVEL=madrone_fri
 
@@ -101,6 +102,91 @@ PINS_TOP_DEF ?= $(firstword $(wildcard build/madrone_fri/final/madrone_fri.def b
 check-pins:
 	python3 scripts/check_pins.py --tile-def $(PINS_TILE_DEF) $(if $(PINS_TOP_DEF),--top-def $(PINS_TOP_DEF)) \
 	  --channel-limit 10 --report $(REPORT_DIR)/pin_offsets.rpt
+
+# FLAT TIMING
+# The routed top with every tile instance linked to the tile's final netlist, each level
+# annotated with the parasitics that the sign-off run extracted from it, one session a
+# corner. The flat run uses the top's functional constraints alone.
+FLAT_DIR := $(CHECK_BUILD)/flat
+FLAT_SPEF_ROOT ?= build/signoff
+FLAT_TILE_NETLIST ?= build/grind_tile/final/grind_tile.v
+FLAT_TOP_NETLIST ?= build/madrone_fri/final/madrone_fri.v
+FLAT_TOP_SDC ?= constraints/madrone_fri.func.sdc
+flat_spef = $(FLAT_SPEF_ROOT)/$(1)/parasitics/$(2).spef
+
+# $(call cell_libs,SS|FF)
+cell_libs = $(foreach vt,LVT SLVT RVT,$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
+SRAM_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Each run writes its table beside the run target. The tables are judged even where a
+# run fails, because the router also fails a run on the negative slack that the report
+# must show; the target fails then all the same.
+$(FLAT_DIR)/%_SS.run: export FLAT_CORNER := SS
+$(FLAT_DIR)/%_FF.run: export FLAT_CORNER := FF
+$(FLAT_DIR)/paths_SS.run: export FLAT_CHECKS := max min
+$(FLAT_DIR)/paths_FF.run: export FLAT_CHECKS := min
+$(FLAT_DIR)/skew_%.run: FLAT_SCRIPT := scripts/clock_skew.tcl
+$(FLAT_DIR)/paths_%.run: FLAT_SCRIPT := scripts/flat_timing.tcl
+$(FLAT_DIR)/%.run: export FLAT_LIBS = $(call cell_libs,$(FLAT_CORNER)) $(SRAM_LIBS)
+$(FLAT_DIR)/%.run: export FLAT_NETLISTS := $(FLAT_TILE_NETLIST) $(FLAT_TOP_NETLIST)
+$(FLAT_DIR)/%.run: export FLAT_TOP := madrone_fri
+$(FLAT_DIR)/%.run: export FLAT_SDC := $(FLAT_TOP_SDC)
+$(FLAT_DIR)/%.run: export FLAT_SPEF = $(call flat_spef,madrone_fri,$(FLAT_CORNER))
+$(FLAT_DIR)/%.run: export FLAT_BLOCK_SPEFS = grind_tile $(call flat_spef,grind_tile,$(FLAT_CORNER))
+$(FLAT_DIR)/%.run: export FLAT_CLOCK := clk
+
+$(CHECK_BUILD)/%.run: export FLAT_OUT = $(@:.run=.txt)
+$(CHECK_BUILD)/%.run: LAYOUT_THREADS := 4
+
+$(CHECK_BUILD)/%.run: FORCE
+	@rm -f $(@:.run=.txt)
+	$(call layout_stage,$(FLAT_SCRIPT),$(@:.run=.log))
+
+# $(call judge,run_targets,report_command)
+define judge
+@status=0; \
+$(MAKE) --no-print-directory -k $(1) || status=1; \
+$(2) || status=1; \
+exit $$status
+endef
+
+check-skew:
+	$(call judge,$(FLAT_DIR)/skew_SS.run $(FLAT_DIR)/skew_FF.run,python3 scripts/flat_report.py skew \
+	  --tables $(FLAT_DIR)/skew_SS.txt $(FLAT_DIR)/skew_FF.txt --limit 100 --aim 30 --report $(REPORT_DIR)/clock_skew.rpt)
+
+check-flat:
+	$(call judge,$(FLAT_DIR)/paths_SS.run $(FLAT_DIR)/paths_FF.run,python3 scripts/flat_report.py paths \
+	  --tables $(FLAT_DIR)/paths_SS.txt $(FLAT_DIR)/paths_FF.txt --expect SS:max SS:min FF:min \
+	  --tile-report $(REPORT_DIR)/flat_tile_to_tile.rpt --report $(REPORT_DIR)/flat_top_to_tile.rpt)
+
+# Skew inside the tile alone: the routed tile with its extracted wires when it exists,
+# else the clock tree or placed database with wires estimated from the placement.
+TILE_SKEW_RUN := $(CHECK_BUILD)/skew_tile/skew_SS.run
+SKEW_TILE_NETLIST ?= $(wildcard build/grind_tile/final/grind_tile.v)
+SKEW_TILE_SPEF ?= $(firstword $(wildcard $(call flat_spef,grind_tile,SS) build/grind_tile/eco/grind_tile.spef))
+SKEW_TILE_SDC ?= constraints/grind_tile.func.sdc
+SKEW_TILE_DEF ?= $(firstword $(wildcard build/grind_tile/cts/grind_tile.def) build/grind_tile/place/grind_tile.def)
+
+$(TILE_SKEW_RUN): FLAT_SCRIPT := scripts/clock_skew.tcl
+$(TILE_SKEW_RUN): export FLAT_CORNER := SS
+$(TILE_SKEW_RUN): export FLAT_LIBS := $(call cell_libs,SS)
+$(TILE_SKEW_RUN): export FLAT_SDC := $(SKEW_TILE_SDC)
+$(TILE_SKEW_RUN): export FLAT_CLOCK := clk
+ifneq ($(and $(SKEW_TILE_NETLIST),$(SKEW_TILE_SPEF)),)
+$(TILE_SKEW_RUN): export FLAT_NETLISTS := $(SKEW_TILE_NETLIST)
+$(TILE_SKEW_RUN): export FLAT_TOP := grind_tile
+$(TILE_SKEW_RUN): export FLAT_SPEF := $(SKEW_TILE_SPEF)
+else
+$(TILE_SKEW_RUN): export FLAT_DEF := $(SKEW_TILE_DEF)
+$(TILE_SKEW_RUN): export FLAT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)
+$(TILE_SKEW_RUN): export FLAT_RC_SCRIPT := $(PLATFORM_DIR)/setRC.tcl
+endif
+
+check-skew-tile:
+	$(call judge,$(TILE_SKEW_RUN),python3 scripts/flat_report.py skew --tables $(TILE_SKEW_RUN:.run=.txt) \
+	  --limit 100 --aim 30 --report $(REPORT_DIR)/clock_skew_tile.rpt)
 
 # TESTS OF THE CHECKS
 check-tests:
