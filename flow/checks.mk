@@ -10,9 +10,11 @@ TILE_ABSTRACT_LEF := build/madrone_fri/abstract/grind_tile.lef
 .PHONY: own-checks check-xreset check-scan-tile check-scan-top check-cells check-pins \
   check-skew check-skew-tile check-flat check-tests
 
-own-checks: check-xreset check-scan-tile check-scan-top check-pins check-skew check-flat
-	$(MAKE) --no-print-directory check-cells LEVEL=grind_tile
-	$(MAKE) --no-print-directory check-cells LEVEL=madrone_fri
+own-checks: check-xreset check-scan-tile check-scan-top check-cells-grind_tile check-cells-madrone_fri \
+  check-pins check-skew check-flat
+
+check-cells-%:
+	$(MAKE) --no-print-directory check-cells LEVEL=$*
 
 # The latest layout of a level: routed when it exists, else placed.
 # $(call latest_layout,level,extension)
