@@ -32,10 +32,12 @@ if {$corner ne "ss"} {
 }
 
 # LEF
-# Every used layer is closed over the die, then the M6 bands that the tile keeps free
-# are opened again for the top's clock and east-west nets.
+# The layers below M6 are closed inside the tile and drawn as they are along its
+# edges, so the top can reach the pins. M6 is closed over the whole tile but for the
+# bands that the tile keeps free for the top's clock and east-west nets, whatever the
+# tile's own M6 wiring.
 set raw [file join $out_dir $tile.full.lef]
-write_abstract_lef -bloat_occupied_layers $raw
+write_abstract_lef -edge_detail $abstract_edge_detail $raw
 
 set open_layer [[[ord::get_db] getTech] findLayer $abstract_open_layer]
 set bands {}
@@ -65,20 +67,38 @@ if {$bottom < $height} {
   lappend rects [format "     RECT  0 %.3f %.3f %.3f ;" $bottom $width $height]
 }
 
+# The layer's blockages written by the router give way to these.
 set handle [open $raw]
-set text [read $handle]
+set lines [split [read $handle] "\n"]
 close $handle
-set closed [format "    LAYER %s ;\n     RECT  0 0 %s %s ;\n" $abstract_open_layer \
-  [string trimright [string trimright [format %.3f $width] 0] .] \
-  [string trimright [string trimright [format %.3f $height] 0] .]]
-set opened "    LAYER $abstract_open_layer ;\n[join $rects \n]\n"
-if {[string first $closed $text] < 0} {
-  fail "no closed $abstract_open_layer blockage in $raw"
+set text {}
+set in_obstructions 0
+set in_layer 0
+set replaced 0
+foreach line $lines {
+  if {[regexp {^\s+OBS\s*$} $line]} {
+    set in_obstructions 1
+  } elseif {$in_obstructions && [regexp {^\s+END\s*$} $line]} {
+    set in_obstructions 0
+    set in_layer 0
+  } elseif {$in_obstructions && [regexp {^\s+LAYER (\S+) ;} $line -> layer]} {
+    set in_layer [expr {$layer eq $abstract_open_layer}]
+    if {$in_layer} {
+      lappend text $line {*}$rects
+      incr replaced
+      continue
+    }
+  }
+  if {!$in_layer} {
+    lappend text $line
+  }
 }
-set text [string map [list $closed $opened] $text]
+if {$replaced != 1} {
+  fail "$raw has $replaced $abstract_open_layer blockage sections, not one"
+}
 
 set handle [open [file join $out_dir $tile.lef] w]
-puts -nonewline $handle $text
+puts -nonewline $handle [join $text "\n"]
 close $handle
 file delete $raw
 puts "abstract: $tile [format %.3f $width] x [format %.3f $height] um, [llength $bands] $abstract_open_layer bands open"

@@ -44,6 +44,7 @@ set threads 8
 # TILE ABSTRACT
 # The top routes over the tile's free M6 bands, so the abstract leaves them open.
 set abstract_open_layer M6
+set abstract_edge_detail 1.0   ;# um of real shapes kept along the tile's edges
 
 # FLOORPLAN
 set site asap7sc7p5t
