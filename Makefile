@@ -141,3 +141,26 @@ tile-check-floorplan: $(TILE_BUILD)/place/$(DESIGN).odb
 # TOP LEVEL
 -include flow/madrone_fri/targets.mk
 -include flow/checks.mk
+
+# CONTINUOUS INTEGRATION
+# The landing test: model and own check tests, the sign-off's lock, design, bench and
+# mutant checks, the tile's flow through placement with its equivalence and floorplan
+# checks, and the early sign-off of both levels.
+CI_DIR := build/ci
+SIGNOFF_JOBS ?= 8
+
+.PHONY: test test-python test-function test-tile test-early
+
+test: test-python test-function test-tile test-early
+
+test-python:
+	python3 -m pytest -q tests/model tests/flow tests/checks
+
+test-function:
+	signoff run signoff/madrone_fri.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function
+
+test-tile: tile-place tile-eqcheck tile-check-floorplan
+
+test-early: tile-place top-synth
+	signoff run signoff/grind_tile.toml --early $(TILE_BUILD)/place/$(DESIGN).def -j $(SIGNOFF_JOBS) --out $(CI_DIR)/tile_early
+	signoff run signoff/madrone_fri.toml --early $(TOP_BUILD)/synth/$(TOP).v -j $(SIGNOFF_JOBS) --out $(CI_DIR)/top_early

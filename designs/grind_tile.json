@@ -53,7 +53,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=power_on",
+      "+test=grind",
+      "+test=fri",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=stream_reset",
+      "+test=table_race"
     ],
     "instance": "dut.u_tile_c0_r0"
   },

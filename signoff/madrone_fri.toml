@@ -22,12 +22,30 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "grind_tile"
-lef = "build/grind_tile/views/grind_tile.lef"
+lef = "build/madrone_fri/abstract/grind_tile.lef"
 gds = "build/grind_tile/final/grind_tile.gds"
-lib = { slow = "build/grind_tile/views/grind_tile_ss.lib", fast = "build/grind_tile/views/grind_tile_ff.lib" }
+lib = { slow = "build/madrone_fri/abstract/grind_tile_ss.lib", typical = "build/madrone_fri/abstract/grind_tile_tt.lib", fast = "build/madrone_fri/abstract/grind_tile_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and their lockup latches are stitched after placement"
+
+# Drivers and loads of every port. The locked budgets of the stream and register
+# ports bind first; the scan and test pins have no budget in func mode.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
