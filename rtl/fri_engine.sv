@@ -33,6 +33,9 @@ module fri_engine (
   logic [1:0] transformed_q;
   logic [1:0] pass_q;
   logic       block_q;
+  logic [1:0] frames_in_q;        // frames whose TLAST the port took and whose output has not left
+  logic [1:0] frames_in_next;
+  logic       port_frame_end;
   logic       request_q;
   logic       waiting;
   logic       start;
@@ -127,6 +130,21 @@ module fri_engine (
     end
   end
 
+  // PORT FRAME COUNT
+  // The input closes at the edge that takes the TLAST which leaves both pairs taken, because the
+  // skid buffer would otherwise accept a beat of a third frame.
+  assign port_frame_end = cw_tvalid & cw_tready & cw_tlast;
+
+  always_comb begin
+    frames_in_next = frames_in_q;
+    if (port_frame_end && !last_accept) begin
+      frames_in_next = frames_in_q + 2'd1;
+    end
+    if (last_accept && !port_frame_end) begin
+      frames_in_next = frames_in_q - 2'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       load_pair_q <= 1'b0;
@@ -137,10 +155,12 @@ module fri_engine (
       transformed_q <= '0;
       pass_q <= '0;
       block_q <= 1'b0;
+      frames_in_q <= '0;
       request_q <= 1'b0;
     end else begin
       full_q <= full_next;
-      block_q <= &full_next;
+      block_q <= frames_in_next[1];
+      frames_in_q <= frames_in_next;
       if (frame_end) begin
         load_pair_q <= ~load_pair_q;
         fault_q[load_pair_q] <= length_fault | canonical_fault;
