@@ -822,13 +822,6 @@ module madrone_fri_tb;
     reg_rst_n = 1'b1;
   endtask
 
-  task automatic both_reset_pulse();
-    fork
-      core_reset_pulse();
-      reg_reset_pulse();
-    join
-  endtask
-
   task automatic power_on_reset();
     #0.05;
     rst_n = 1'b0;
@@ -865,14 +858,6 @@ module madrone_fri_tb;
     #(drive_ns);
     if (grinds_done < count)
       fail($sformatf("%0d of %0d grind results after %0d cycles", grinds_done, count, limit_cycles));
-  endtask
-
-  task automatic wait_frames_started(input int count, input int limit_cycles);
-    longint deadline;
-    deadline = cycle + limit_cycles;
-    while (frames_started < count && cycle < deadline) @(posedge clk);
-    #(drive_ns);
-    if (frames_started < count) fail($sformatf("input frame %0d not taken after %0d cycles", count, limit_cycles));
   endtask
 
   task automatic wait_frame_loaded(input int order, input int limit_cycles);
