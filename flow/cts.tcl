@@ -12,6 +12,53 @@ set block [ord::get_db_block]
 set clock_tree_options {}
 run_hook cts_start
 
+# PORT BUFFERS
+# Sign-off wants a buffer at every port that switches, so that the top sees one known
+# load or driver there. Ports that placement left on logic or register pins get one.
+# The port nets and their buffers are then kept as they are, since timing repair
+# would otherwise take such buffers out again or hang logic on the port.
+proc is_buffer {inst} {
+  return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
+}
+
+proc facing_iterms {bterm} {
+  set facing {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
+      lappend facing $iterm
+    }
+  }
+  return $facing
+}
+
+set port_buffers 0
+set port_nets {}
+set port_cells {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} {
+    continue
+  }
+  set bare 0
+  foreach iterm [facing_iterms $bterm] {
+    if {![is_buffer [$iterm getInst]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_net
+    incr port_buffers
+  }
+  lappend port_nets [[$bterm getNet] getName]
+  foreach iterm [facing_iterms $bterm] {
+    lappend port_cells [[$iterm getInst] getName]
+  }
+}
+set_dont_touch [get_nets $port_nets]
+set_dont_touch [get_cells $port_cells]
+puts "port buffers: $port_buffers added, [llength $port_nets] port nets kept"
+detailed_placement
+
 # CLOCK TREE
 # The tree is built at the slow corner from the clk pin. Each lane clock gate gets a
 # subtree of its own, balanced against the free branch.

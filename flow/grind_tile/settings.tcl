@@ -83,6 +83,7 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_gate_pattern ICG*
+set port_buffer BUFx2_ASAP7_75t_L
 set setup_margin 10
 set hold_margin 10
 set hold_area_limit 0.08
