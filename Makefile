@@ -48,7 +48,7 @@ CTS_INPUTS := $(TILE_BUILD)/place/$(DESIGN).odb flow/cts.tcl $(CORNER_COMMON) $(
 ROUTE_INPUTS := $(TILE_BUILD)/cts/$(DESIGN).odb flow/route.tcl $(CORNER_COMMON) \
   $(wildcard tools/hooks/route_*.tcl tools/hooks/global_route_*.tcl)
 ECO_INPUTS := $(TILE_BUILD)/route/$(DESIGN).odb flow/eco.tcl $(CORNER_COMMON) $(wildcard tools/hooks/eco_*.tcl)
-FINAL_INPUTS := $(TILE_BUILD)/eco/$(DESIGN).odb flow/finish.tcl $(FLOW_COMMON) $(wildcard tools/hooks/finish_*.tcl)
+FINAL_INPUTS := $(TILE_BUILD)/eco/$(DESIGN).odb flow/finish.tcl $(CORNER_COMMON) $(wildcard tools/hooks/finish_*.tcl)
 VIEWS_INPUTS := $(TILE_BUILD)/final/$(DESIGN).odb flow/views.tcl $(CORNER_COMMON) $(wildcard tools/hooks/views_*.tcl)
 
 $(eval $(call stamp,$(TILE_BUILD)/synth/inputs.md5,$(SYNTH_INPUTS)))
@@ -102,6 +102,7 @@ $(TILE_BUILD)/eco/$(DESIGN).odb: $(TILE_BUILD)/eco/inputs.md5
 
 $(TILE_BUILD)/final/$(DESIGN).odb: $(TILE_BUILD)/final/inputs.md5
 	$(call layout_stage,flow/finish.tcl,$(TILE_BUILD)/final/finish.log)
+	@cat $(TILE_BUILD)/final/summary.rpt
 
 # The cells keep their own layout from the kit's GDS, merged by KLayout.
 $(TILE_BUILD)/final/$(DESIGN).gds: $(TILE_BUILD)/final/$(DESIGN).odb flow/gds.py

@@ -74,3 +74,25 @@ proc slvt_share {} {
   }
   return [expr {double($slvt) / $logic}]
 }
+
+# HOLD REPAIR
+# The hold cells are counted as the instances that the repair adds. Returns their
+# count and area in um2.
+proc repair_hold {margin} {
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  repair_timing -hold -hold_margin $margin
+  set cells 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      set master [$inst getMaster]
+      set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+      incr cells
+    }
+  }
+  return [list $cells $area]
+}

@@ -70,24 +70,10 @@ read_built_constraints $::env(FUNC_SDC)
 estimate_parasitics -placement
 
 # REPAIR
-# Setup goes first, then hold at both corners. The hold cells are counted by name,
-# as the instances that the hold repair adds.
+# Setup goes first, then hold at both corners.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
-}
-repair_timing -hold -hold_margin $hold_margin
-set hold_area 0.0
-set hold_cells 0
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    set master [$inst getMaster]
-    set hold_area [expr {$hold_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-    incr hold_cells
-  }
-}
+lassign [repair_hold $hold_margin] hold_cells hold_area
 
 # DETAILED PLACEMENT
 detailed_placement

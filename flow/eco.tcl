@@ -58,6 +58,8 @@ puts "before ECO: $found"
 # Cells that stay as they are keep their places. Only new and resized cells move,
 # and only the nets on their pins are routed again.
 set rounds 0
+set hold_cells 0
+set hold_area 0.0
 while {[failing $found] && $rounds < $eco_rounds} {
   incr rounds
   set placed [dict create]
@@ -75,7 +77,9 @@ while {[failing $found] && $rounds < $eco_rounds} {
     repair_timing -setup -setup_margin $eco_setup_margin
   }
   if {[dict get $found hold_ss] || [dict get $found hold_ff]} {
-    repair_timing -hold -hold_margin $eco_hold_margin
+    lassign [repair_hold $eco_hold_margin] cells area
+    incr hold_cells $cells
+    set hold_area [expr {$hold_area + $area}]
   }
 
   set kept {}
@@ -127,7 +131,7 @@ report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clo
   -digits 1 > [file join $report_dir hold.rpt]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $report_dir limits.rpt]
 set clock_figures [report_clock_tree [file join $report_dir clock_tree.rpt]]
-lappend figures eco_rounds $rounds
+lappend figures eco_rounds $rounds hold_cells $hold_cells hold_area_um2 $hold_area
 foreach {kind count} $found {
   lappend figures failing_$kind $count
 }

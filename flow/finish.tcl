@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corners.tcl]
 
 set final_dir [stage_dir final]
 
@@ -7,6 +8,15 @@ read_sdc $::env(FUNC_SDC)
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 run_hook finish_start
+
+# CELL FIGURES
+# Taken before fill, which the areas leave out.
+set core [$block getCoreArea]
+set area [expr {[rsz::design_area] * 1e12}]
+set figures [list cell_area_um2 $area \
+  utilization [expr {$area / ([microns [$core dx]] * [microns [$core dy]])}] \
+  instances [llength [$block getInsts]] slvt_share [slvt_share]]
+write_summary [file join $final_dir summary.rpt] $figures
 
 # FILL
 # Every gap in the rows is filled, as the DRC deck asks, and the fillers join the

@@ -29,7 +29,7 @@ puts [format "global route: setup WNS %.1f ps at SS, hold WNS %.1f at FF" \
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+lassign [repair_hold $hold_margin] hold_cells hold_area
 detailed_placement
 check_placement
 global_route -end_incremental
@@ -67,7 +67,8 @@ if {[file exists $drc_report]} {
   set violations [regexp -all -line {^\s*violation type:} [read $handle]]
   close $handle
 }
-lappend figures route_violations $violations antenna_violations $antennas {*}$clock_figures
+lappend figures route_violations $violations antenna_violations $antennas \
+  hold_cells $hold_cells hold_area_um2 $hold_area {*}$clock_figures
 write_summary [file join $report_dir summary.rpt] $figures
 puts [format "routed: setup WNS %.1f ps TNS %.1f at SS, hold WNS %.1f at SS and %.1f at FF, %d route violations" \
   [dict get $figures setup_wns_ss] [dict get $figures setup_tns_ss] \
