@@ -12,11 +12,12 @@ run_hook eco_start
 
 # PARASITICS
 # The sign-off run's own SPEF files are read where ECO_SPEF_DIR names them. They
-# must be of this layout, so the default is a fresh extraction.
-proc read_parasitics {} {
-  if {[info exists ::env(ECO_SPEF_DIR)]} {
-    foreach corner {slow fast} {
-      set spef [file join $::env(ECO_SPEF_DIR) $corner.spef]
+# must be of this layout, so the default is a fresh extraction, and every round
+# extracts its own result.
+proc read_parasitics {from_signoff} {
+  if {$from_signoff} {
+    foreach {corner name} {slow SS fast FF} {
+      set spef [file join $::env(ECO_SPEF_DIR) $name.spef]
       if {![file exists $spef]} {
         fail "no parasitics for the $corner corner at $spef"
       }
@@ -49,7 +50,7 @@ proc failing {found} {
   return 0
 }
 
-read_parasitics
+read_parasitics [info exists ::env(ECO_SPEF_DIR)]
 set before_figures [timing_figures]
 set found [violations]
 puts "before ECO: $found"
@@ -118,7 +119,7 @@ while {[failing $found] && $rounds < $eco_rounds} {
   global_route -end_incremental
   detailed_route -output_drc [file join $report_dir drc.rpt] -verbose 1
 
-  read_parasitics
+  read_parasitics 0
   set found [violations]
   puts "after ECO round $rounds: $found"
 }
