@@ -63,7 +63,7 @@ $(eval $(call stamp,$(TILE_BUILD)/views/inputs.md5,$(VIEWS_INPUTS)))
 
 # TILE STAGES
 .PHONY: tile-synth tile-floorplan tile-scan tile-place tile-eqcheck tile-early tile-check-floorplan
-.PHONY: tile-cts tile-route tile-eco tile-final tile-views
+.PHONY: tile-cts tile-route tile-eco tile-final tile-views tile-signoff
 
 tile-synth: $(TILE_BUILD)/synth/$(DESIGN).v
 tile-floorplan: $(TILE_BUILD)/floorplan/$(DESIGN).odb
@@ -130,6 +130,11 @@ $(TILE_BUILD)/place/$(DESIGN).png: $(TILE_BUILD)/place/$(DESIGN).odb flow/image.
 # CHECKS
 tile-eqcheck: $(TILE_BUILD)/place/$(DESIGN).odb
 	$(call equivalence,$(TILE_BUILD)/equivalence,$(TILE_BUILD)/place/$(DESIGN).v,$(TILE_BUILD)/synth/stages,$(TILE_RTL),tools/eqcheck/$(DESIGN).yaml)
+
+# A whole run takes many minutes and up to 30 GB. Only one runs at a time.
+SIGNOFF_JOBS ?= 8
+tile-signoff: $(TILE_BUILD)/final/$(DESIGN).gds $(TILE_BUILD)/final/$(DESIGN).png tile-views
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(SIGNOFF_JOBS)
 
 tile-early: $(TILE_BUILD)/place/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml --early $(TILE_BUILD)/place/$(DESIGN).def --out $(TILE_BUILD)/early
