@@ -44,19 +44,59 @@ proc spread {values} {
   return [list [llength $values] $low $mean $high [expr {$high - $low}]]
 }
 
+# CHAIN REGISTERS
+# The registers behind the chain inputs and ahead of the chain outputs, found by
+# walking the netlist from the ports through logic up to the first register.
+proc is_register {inst} {
+  return [expr {[$inst findITerm CLK] ne "NULL"}]
+}
+
+proc chain_registers {block} {
+  set found [dict create]
+  set forward {}
+  set backward {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[regexp {^(cmd_in_|res_in_|rst_in_n)} $name]} {
+      lappend forward [$bterm getNet]
+    } elseif {[regexp {^(cmd_out_|res_out_|rst_out_n)} $name]} {
+      lappend backward [$bterm getNet]
+    }
+  }
+  foreach {nets direction} [list $forward input $backward output] {
+    set seen [dict create]
+    while {[llength $nets] > 0} {
+      set nets [lassign $nets net]
+      if {$net eq "NULL" || [dict exists $seen $net]} {
+        continue
+      }
+      dict set seen $net 1
+      foreach iterm [$net getITerms] {
+        if {$direction eq "input" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[is_register $inst]} {
+          dict set found [$inst getName] 1
+          continue
+        }
+        foreach next [$inst getITerms] {
+          if {$direction eq "input" ? [$next isOutputSignal] : [$next isInputSignal]} {
+            lappend nets [$next getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
 # CLOCK TREE REPORT
 # Arrivals by branch at both corners, and at the registers that launch or capture the
 # chains to the next tile, whose insertion delay the top's skew budget must match.
 proc report_clock_tree {path} {
   set block [ord::get_db_block]
-  set chain_registers [dict create]
-  foreach cell [concat \
-    [get_fanout -from [get_ports {cmd_in_* res_in_* rst_in_n}] -endpoints_only -only_cells] \
-    [get_fanin -to [get_ports {cmd_out_* res_out_* rst_out_n}] -startpoints_only -only_cells]] {
-    if {[get_full_name $cell] ne ""} {
-      dict set chain_registers [get_full_name $cell] 1
-    }
-  }
+  set chain_registers [chain_registers $block]
 
   set arrivals [dict create]
   foreach pin [all_registers -clock_pins] {
@@ -71,7 +111,7 @@ proc report_clock_tree {path} {
       }
       dict lappend arrivals $corner,$branch $time
       dict lappend arrivals $corner,all $time
-      if {[dict exists $chain_registers $inst_name]} {
+      if {[dict exists $chain_registers [$inst getName]]} {
         dict lappend arrivals $corner,chain $time
       }
     }
