@@ -6,6 +6,7 @@ module madrone_fri_tb;
 
   // LIMITS AND TIMING
   localparam int FINAL_LAYER_LIMIT = 4499;
+  localparam int FINAL_LAYER_CYCLES = 3908;    // the design's stated count for a well-formed frame
   localparam int CORE_RESET_CYCLES = 16;
   localparam int REG_RESET_CYCLES = 4;
   localparam int RESULT_LATENCY = 33;
@@ -547,6 +548,8 @@ module madrone_fri_tb;
             $display("frame %0d: final layer %0d cycles", frame, latency);
             if (latency > FINAL_LAYER_LIMIT)
               fail($sformatf("frame %0d: final layer took %0d cycles, limit %0d", frame, latency, FINAL_LAYER_LIMIT));
+            if (!frame_errors(frame)[0] && latency != FINAL_LAYER_CYCLES)
+              fail($sformatf("frame %0d: final layer took %0d cycles, stated %0d", frame, latency, FINAL_LAYER_CYCLES));
           end
         end
       end
