@@ -172,14 +172,14 @@ class CommandSet:
         self.lanes = lanes
         self.words = []
 
-    def add(self, group, beats, timed=True, rate_role=0):
+    def add(self, group, beats, rate_role=0):
         if not 1 <= len(beats) <= MAX_COMMAND_BEATS:
             raise ValueError("command record holds 1 to 12 beats")
         command = grind.parse_command(beats, [False] * (len(beats) - 1) + [True])
         result = grind.run_command(command, self.lanes)
         valid = result.status != grind.GRIND_BAD_COMMAND
         start = command.start if valid else 0
-        meta = group << 56 | len(beats) << 48 | int(timed and valid) << 40
+        meta = group << 56 | len(beats) << 48 | int(valid) << 40
         meta |= rate_role << 36 | result.status << 32
         record = [meta, result.nonce, start, self.lanes] + list(beats)
         record += [0] * (RECORD_WORDS - len(record))
@@ -194,7 +194,7 @@ class CommandSet:
         return result
 
 
-def search_top(rng, start, d, want):
+def search_top(rng, want):
     """A digest for which the nonces from start to 2^64 - 1 give the wanted outcome."""
     for _ in range(20000):
         digest = rng.randbytes(32)
@@ -238,11 +238,11 @@ def build_commands(rng, lanes):
 
     # near 2^64 - 1: a hit just below it, a hit on it, and exhausted searches
     start = TOP - 8
-    digest = search_top(rng, start, 4, lambda dg: first_pass(dg, start, 4) == TOP - 1)
+    digest = search_top(rng, lambda dg: first_pass(dg, start, 4) == TOP - 1)
     commands.add(GRIND_TIMED, beats_of(digest, start, 4))
 
     start = TOP - (3 * batch - 1)
-    digest = search_top(rng, start, 5, lambda dg: first_pass(dg, start, 5) == TOP)
+    digest = search_top(rng, lambda dg: first_pass(dg, start, 5) == TOP)
     commands.add(GRIND_TIMED, beats_of(digest, start, 5))
 
     result = commands.add(GRIND_TIMED, beats_of(rng.randbytes(32), TOP - 36, 40))
@@ -258,13 +258,13 @@ def build_commands(rng, lanes):
             any(grind.passes(dg, n, d) for n in range(lanes_past))
 
     start = TOP - 4
-    digest = search_top(rng, start, 3, lambda dg: wrapped_pass_only(dg, start, 3))
+    digest = search_top(rng, lambda dg: wrapped_pass_only(dg, start, 3))
     commands.add(GRIND_TIMED, beats_of(digest, start, 3))
 
     start = TOP
-    digest = search_top(rng, start, 2, lambda dg: wrapped_pass_only(dg, start, 2))
+    digest = search_top(rng, lambda dg: wrapped_pass_only(dg, start, 2))
     commands.add(GRIND_TIMED, beats_of(digest, start, 2))
-    digest = search_top(rng, start, 1, lambda dg: first_pass(dg, start, 1) == TOP)
+    digest = search_top(rng, lambda dg: first_pass(dg, start, 1) == TOP)
     commands.add(GRIND_TIMED, beats_of(digest, start, 1))
 
     # a longer search, followed straight away by a short one
