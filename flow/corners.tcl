@@ -1,5 +1,4 @@
-# Both corners in one session: slow for setup, fast for hold. A view of a single
-# corner must be written in a session of its own.
+# BOTH CORNERS
 proc read_corner_libraries {} {
   read_lef $::tech_lef
   foreach lef $::cell_lefs {
@@ -58,7 +57,7 @@ proc timing_figures {} {
 }
 
 # CELL MIX
-# Share of SLVT cells among the logic, taps and fill left out.
+# Taps and fill are left out of the count.
 proc slvt_share {} {
   set logic 0
   set slvt 0
