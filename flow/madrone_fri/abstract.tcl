@@ -21,9 +21,26 @@ if {[$block getName] ne $tile} {
 # constraints leave out the port drivers here, because the model would count the
 # driver into every arc.
 set ::timing_views 1
-read_sdc $::env(TILE_SDC)
+set stage $::env(TILE_ABSTRACT_STAGE)
+if {$stage eq "place"} {
+  read_sdc $::env(TILE_SDC)
+} else {
+  set ::clock_tree_built 1
+  read_sdc $::env(TILE_SDC)
+  set_propagated_clock [all_clocks]
+}
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+
+# A routed tile is extracted, so the model carries the insertion delay of its real
+# tree, against which the top's tree is balanced.
+if {$stage in {route eco final}} {
+  set spef [file join $out_dir ${tile}_$corner.spef]
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${tile}_$corner -cell_name $tile \
   [file join $out_dir ${tile}_$corner.lib]
 

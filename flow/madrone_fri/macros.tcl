@@ -1,7 +1,8 @@
 # TRACK ALIGNMENT
-# A macro may only move in whole sites and rows. It is moved on until every signal pin
-# of its master crosses a routing track of its layer, so the router can reach each pin
-# of a mirrored tile as well as of a plain one.
+# A macro may only move in whole sites and rows. It is moved on until a track of its
+# layer runs through every signal pin of its master with a wire of the layer's width
+# inside the pin. The router finds no access to a pin of wire width whose centre lies
+# off the track, so such pins must be centred exactly.
 proc track_line {layer axis} {
   set tech_layer [[[ord::get_db] getTech] findLayer $layer]
   set grid [[ord::get_db_block] findTrackGrid $tech_layer]
@@ -11,8 +12,10 @@ proc track_line {layer axis} {
 
 proc crosses_track {layer axis low high} {
   lassign [track_line $layer $axis] origin step
-  set first [expr {int(ceil(double($low - $origin) / $step)) * $step + $origin}]
-  return [expr {$first <= $high}]
+  set width [[[[ord::get_db] getTech] findLayer $layer] getWidth]
+  set offset [expr {($low + $high - 2 * $origin) % (2 * $step)}]
+  set distance [expr {min($offset, 2 * $step - $offset)}]
+  return [expr {$distance <= $high - $low - $width}]
 }
 
 # Pin spans across their layer's direction, in the master's own frame:
@@ -40,10 +43,10 @@ proc pin_spans {master} {
   return $spans
 }
 
-proc aligned {spans axis origin extent mirrored} {
+proc aligned {spans axis origin extent mirrored skipped} {
   foreach span $spans {
     lassign $span layer span_axis low high
-    if {$span_axis ne $axis} {
+    if {$span_axis ne $axis || $layer in $skipped} {
       continue
     }
     if {$mirrored} {
@@ -57,14 +60,14 @@ proc aligned {spans axis origin extent mirrored} {
 }
 
 # The position nearest to target, in whole steps of the site or row, where the pins
-# line up; in database units.
-proc track_position {master axis target step mirrored} {
+# line up, those on skipped layers aside; in database units.
+proc track_position {master axis target step mirrored {skipped {}}} {
   set spans [pin_spans $master]
   set extent [expr {$axis eq "x" ? [$master getWidth] : [$master getHeight]}]
   set start [expr {round(double($target) / $step) * $step}]
   for {set k 0} {$k < 200} {incr k} {
     foreach origin [list [expr {$start + $k * $step}] [expr {$start - $k * $step}]] {
-      if {[aligned $spans $axis $origin $extent $mirrored]} {
+      if {[aligned $spans $axis $origin $extent $mirrored $skipped]} {
         return $origin
       }
     }
@@ -102,7 +105,8 @@ if {[llength $tiles] != 8} {
 
 set column_x [list \
   [track_position $tile_master x [dbu $edge_margin] $site_step 0] \
-  [track_position $tile_master x [dbu [expr {$edge_margin + $tile_width + $centre_channel}]] $site_step 1]]
+  [track_position $tile_master x [dbu [expr {$edge_margin + $tile_width + $centre_channel}]] $site_step 1 \
+    $mirrored_track_layers]]
 set row_y {}
 set target [dbu [expr {$engine_band + $feeder_strip}]]
 for {set row 0} {$row < 4} {incr row} {
@@ -122,6 +126,34 @@ foreach entry $tiles {
   place_at $inst [lindex $column_x $column] [lindex $row_y $row] [lindex {R0 MY} $column]
 }
 set columns_top [expr {[lindex $row_y 3] + [$tile_master getHeight]}]
+
+# TRACKS OF THE MIRRORED COLUMN
+# With the platform's tracks (M3 at 9 nm on a 36 nm pitch, M5 at 12 nm on 48), no
+# mirrored copy of the tile can have its M3 and its M5 pins both centred, and on these
+# layers the router reaches a pin of wire width only from a track through its centre.
+# Column 1 is centred on M3, and M5 gets a second set of tracks across column 1,
+# through the centres of its pins.
+set column_west [lindex $column_x 1]
+set column_east [expr {$column_west + [$tile_master getWidth]}]
+foreach layer_name $mirrored_track_layers {
+  set layer [[$db getTech] findLayer $layer_name]
+  set centre {}
+  foreach span [pin_spans $tile_master] {
+    lassign $span name axis low high
+    if {$name eq $layer_name && $axis eq "x"} {
+      set centre [expr {$column_east - ($low + $high) / 2}]
+      break
+    }
+  }
+  if {$centre eq ""} {
+    fail "the tile has no upright $layer_name pin"
+  }
+  lassign [track_line $layer_name x] origin step
+  set first [expr {$centre - (($centre - $column_west) / $step) * $step}]
+  set count [expr {($column_east - $first) / $step + 1}]
+  [$block findTrackGrid $layer] addGridPatternX $first $count $step
+  puts "tracks: $count more $layer_name tracks across column 1 from [microns $first] um"
+}
 # Track alignment may move each row by about a micron, which the arbiter strip absorbs.
 set arbiter_room [expr {$die_height - [microns $columns_top]}]
 if {$arbiter_room < 0.75 * $arbiter_strip} {

@@ -57,6 +57,7 @@ set edge_margin 5.4            ;# die edge to the tile columns
 set centre_channel 16.2        ;# between the columns, for the clock branches
 set tile_channel 8.1           ;# between stacked tiles
 set tile_channel_limit 10.0
+set mirrored_track_layers M5     ;# with tracks of their own across the mirrored column
 set arbiter_strip 10.8         ;# north edge to row 3
 set feeder_strip 10.8          ;# engine band to row 0
 set engine_above_min 8.1       ;# logic above the SRAMs, at the least
@@ -110,3 +111,45 @@ set scan_buffer BUFx4_ASAP7_75t_L
 set asynchronous_inputs {rst_n reg_rst_n}
 set place_density 0.60
 set max_fanout 24
+
+# CORNERS
+# Repair after the tree sees both corners. The SRAMs' typical view stands in for
+# the fast corner too.
+set fast_libs [concat [cell_libs FF] $sram_libs [list [file join $abstract_dir ${tile}_ff.lib]]]
+
+# CLOCK TREE
+# The tile branches are built by hand in the centre channel. Their cells are sized
+# for the wire that they drive: the entry buffer drives the trunk over column 0, the
+# others about 76 um, 38 um and the two tile pins of a row.
+set clock_wire_layer M5
+set clock_min_layer M4
+set clock_entry_buffer BUFx12_ASAP7_75t_L
+set clock_branch_buffer BUFx12_ASAP7_75t_L
+set clock_row_buffer BUFx8_ASAP7_75t_L
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+set sram_clock_lead 30          ;# ps that the SRAM clock pins lead their registers at FF
+set setup_margin 10
+set hold_margin 10
+set slvt_share_limit 0.25
+
+# ROUTING
+set routing_adjustment {M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.1}
+set route_threads 8
+
+# FINISH
+set filler_cells {}
+foreach vt {L SL R} {
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+# M8 and M9 carry no resistance in the platform's RC script. These are the extraction
+# rules' values, for the flow's own drop estimate.
+set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+set slow_supply 0.63            ;# V; the SRAMs' typical view gives 0.7
+
+# ECO
+set eco_rounds 2
+set eco_setup_margin 5
+set eco_hold_margin 5

@@ -9,9 +9,12 @@ TOP_RTL := rtl/madrone_pkg.sv rtl/reset_sync.sv rtl/sync_bit.sv rtl/axis_skid.sv
   rtl/fri_output.sv rtl/fri_engine.sv rtl/fri_table.sv rtl/grind_feeder.sv \
   rtl/grind_arbiter.sv rtl/reg_front.sv rtl/reg_core.sv rtl/madrone_fri.sv
 
-# The tile's views come from its placed database until the tile is routed, so the
-# top's timing against them is an estimate.
-TILE_ABSTRACT_STAGE ?= place
+# The tile's views come from its placed database up to the top's placement, so the
+# top's timing against them is an estimate there. The top's clock tree is balanced
+# against the insertion delay of the tile's own tree, so the routed top takes its
+# views from the routed tile.
+TOP_ROUTED_GOALS := top-cts top-route top-eco top-final top-signoff top-quick
+TILE_ABSTRACT_STAGE ?= $(if $(filter $(TOP_ROUTED_GOALS),$(MAKECMDGOALS)),final,place)
 TILE_ABSTRACT_DB := $(TILE_BUILD)/$(TILE_ABSTRACT_STAGE)/$(DESIGN).odb
 TILE_FUNC_SDC := constraints/$(DESIGN).func.sdc
 TILE_LIBS := $(foreach corner,ss tt ff,$(TOP_BUILD)/abstract/$(DESIGN)_$(corner).lib)
@@ -20,7 +23,9 @@ TILE_VIEWS := $(TOP_BUILD)/abstract/$(DESIGN).lef $(TILE_LIBS)
 # Every top stage runs with the top's settings. The variables are private, so that a
 # tile stage that make builds on the way keeps the tile's own.
 TOP_TARGETS := $(TILE_LIBS) $(TOP_BUILD)/synth/$(TOP).v $(TOP_BUILD)/floorplan/$(TOP).odb $(TOP_BUILD)/scan/$(TOP).odb \
-  $(TOP_BUILD)/place/$(TOP).odb $(TOP_BUILD)/place/$(TOP).png
+  $(TOP_BUILD)/place/$(TOP).odb $(TOP_BUILD)/place/$(TOP).png $(TOP_BUILD)/cts/$(TOP).odb \
+  $(TOP_BUILD)/route/$(TOP).odb $(TOP_BUILD)/eco/$(TOP).odb $(TOP_BUILD)/final/$(TOP).odb \
+  $(TOP_BUILD)/final/$(TOP).gds $(TOP_BUILD)/final/$(TOP).png
 $(TOP_TARGETS): private export FLOW_SETTINGS := $(TOP_SETTINGS)
 $(TOP_TARGETS): private export BUILD_DIR := $(TOP_BUILD)
 $(TOP_TARGETS): private export FUNC_SDC := $(TOP_FUNC_SDC)
@@ -35,20 +40,34 @@ TOP_FLOORPLAN_INPUTS := $(TOP_BUILD)/synth/$(TOP).v $(TOP_COMMON) $(TILE_VIEWS) 
   $(addprefix flow/$(TOP)/,floorplan.tcl macros.tcl power.tcl pins.tcl regions.tcl)
 TOP_SCAN_INPUTS := $(TOP_BUILD)/floorplan/$(TOP).odb flow/$(TOP)/scan.tcl $(TOP_COMMON)
 TOP_PLACE_INPUTS := $(TOP_BUILD)/scan/$(TOP).odb flow/$(TOP)/place.tcl $(TOP_COMMON)
+TOP_CORNER_COMMON := $(TOP_COMMON) flow/corners.tcl flow/clocks.tcl flow/$(TOP)/reports.tcl
+TOP_CTS_INPUTS := $(TOP_BUILD)/place/$(TOP).odb flow/$(TOP)/cts.tcl $(TOP_CORNER_COMMON)
+TOP_ROUTE_INPUTS := $(TOP_BUILD)/cts/$(TOP).odb flow/$(TOP)/route.tcl $(TOP_CORNER_COMMON)
+TOP_ECO_INPUTS := $(TOP_BUILD)/route/$(TOP).odb flow/$(TOP)/eco.tcl $(TOP_CORNER_COMMON)
+TOP_FINAL_INPUTS := $(TOP_BUILD)/eco/$(TOP).odb flow/$(TOP)/finish.tcl $(TOP_CORNER_COMMON)
 
 $(eval $(call stamp,$(TOP_BUILD)/abstract/inputs.md5,$(TOP_ABSTRACT_INPUTS)))
 $(eval $(call stamp,$(TOP_BUILD)/synth/inputs.md5,$(TOP_SYNTH_INPUTS)))
 $(eval $(call stamp,$(TOP_BUILD)/floorplan/inputs.md5,$(TOP_FLOORPLAN_INPUTS)))
 $(eval $(call stamp,$(TOP_BUILD)/scan/inputs.md5,$(TOP_SCAN_INPUTS)))
 $(eval $(call stamp,$(TOP_BUILD)/place/inputs.md5,$(TOP_PLACE_INPUTS)))
+$(eval $(call stamp,$(TOP_BUILD)/cts/inputs.md5,$(TOP_CTS_INPUTS)))
+$(eval $(call stamp,$(TOP_BUILD)/route/inputs.md5,$(TOP_ROUTE_INPUTS)))
+$(eval $(call stamp,$(TOP_BUILD)/eco/inputs.md5,$(TOP_ECO_INPUTS)))
+$(eval $(call stamp,$(TOP_BUILD)/final/inputs.md5,$(TOP_FINAL_INPUTS)))
 
 .PHONY: top-abstract top-synth top-floorplan top-scan top-place top-check-floorplan
+.PHONY: top-cts top-route top-eco top-final top-signoff top-quick
 
 top-abstract: $(TILE_VIEWS)
 top-synth: $(TOP_BUILD)/synth/$(TOP).v
 top-floorplan: $(TOP_BUILD)/floorplan/$(TOP).odb
 top-scan: $(TOP_BUILD)/scan/$(TOP).odb
 top-place: $(TOP_BUILD)/place/$(TOP).odb $(TOP_BUILD)/place/$(TOP).png
+top-cts: $(TOP_BUILD)/cts/$(TOP).odb
+top-route: $(TOP_BUILD)/route/$(TOP).odb
+top-eco: $(TOP_BUILD)/eco/$(TOP).odb
+top-final: $(TOP_BUILD)/final/$(TOP).gds $(TOP_BUILD)/final/$(TOP).png
 
 # TILE ABSTRACT
 # One session for each corner. The slow session also writes the LEF. Sign-off times
@@ -56,6 +75,7 @@ top-place: $(TOP_BUILD)/place/$(TOP).odb $(TOP_BUILD)/place/$(TOP).png
 $(foreach corner,ss tt ff,$(eval $(TOP_BUILD)/abstract/$(DESIGN)_$(corner).lib: private export ABSTRACT_CORNER := $(corner)))
 $(TILE_LIBS): private export TILE_DB := $(TILE_ABSTRACT_DB)
 $(TILE_LIBS): private export TILE_SDC := $(TILE_FUNC_SDC)
+$(TILE_LIBS): private export TILE_ABSTRACT_STAGE := $(TILE_ABSTRACT_STAGE)
 
 $(TOP_BUILD)/abstract/$(DESIGN).lef: $(TOP_BUILD)/abstract/$(DESIGN)_ss.lib
 
@@ -81,6 +101,44 @@ $(TOP_BUILD)/place/$(TOP).odb: $(TOP_BUILD)/place/inputs.md5
 $(TOP_BUILD)/place/$(TOP).png: $(TOP_BUILD)/place/$(TOP).odb flow/$(TOP)/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=place openroad -no_init -exit flow/$(TOP)/image.tcl \
 	  > $(TOP_BUILD)/place/image.log 2>&1 || { tail -20 $(TOP_BUILD)/place/image.log; exit 1; }
+
+$(TOP_BUILD)/cts/$(TOP).odb: $(TOP_BUILD)/cts/inputs.md5
+	$(call layout_stage,flow/$(TOP)/cts.tcl,$(TOP_BUILD)/cts/cts.log)
+	@cat $(TOP_BUILD)/cts/summary.rpt
+
+$(TOP_BUILD)/route/$(TOP).odb: $(TOP_BUILD)/route/inputs.md5
+	$(call layout_stage,flow/$(TOP)/route.tcl,$(TOP_BUILD)/route/route.log)
+	@cat $(TOP_BUILD)/route/summary.rpt
+
+$(TOP_BUILD)/eco/$(TOP).odb: $(TOP_BUILD)/eco/inputs.md5
+	$(call layout_stage,flow/$(TOP)/eco.tcl,$(TOP_BUILD)/eco/eco.log)
+	@grep -E "^(before ECO|after ECO|ECO)" $(TOP_BUILD)/eco/eco.log
+
+$(TOP_BUILD)/final/$(TOP).odb: $(TOP_BUILD)/final/inputs.md5
+	$(call layout_stage,flow/$(TOP)/finish.tcl,$(TOP_BUILD)/final/finish.log)
+	@cat $(TOP_BUILD)/final/summary.rpt
+
+# The tiles and the kit's cells keep their own layout, merged by KLayout. The kit has
+# no layout of the fakeram macros, so they stay empty cells.
+$(TOP_BUILD)/final/$(TOP).gds: $(TOP_BUILD)/final/$(TOP).odb flow/$(TOP)/gds.py $(TILE_BUILD)/final/$(DESIGN).gds
+	$(PYTHON_EXE) flow/$(TOP)/gds.py > $(TOP_BUILD)/final/gds.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/final/gds.log; exit 1; }
+	@cat $(TOP_BUILD)/final/gds.log
+
+$(TOP_BUILD)/final/$(TOP).png: $(TOP_BUILD)/final/$(TOP).odb flow/$(TOP)/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=final openroad -no_init -exit flow/$(TOP)/image.tcl \
+	  > $(TOP_BUILD)/final/image.log 2>&1 || { tail -20 $(TOP_BUILD)/final/image.log; exit 1; }
+
+# SIGN-OFF
+# The whole run needs the tile's own whole run under build/signoff/grind_tile, which
+# its levels check reads. The quick run times the layout alone.
+SIGNOFF_DIR := build/signoff
+
+top-signoff: $(TOP_BUILD)/final/$(TOP).gds
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_DIR)/$(TOP) -j $(SIGNOFF_JOBS)
+
+top-quick: $(TOP_BUILD)/final/$(TOP).gds
+	signoff run signoff/$(TOP).toml --only slack,electrical,clocks --out $(SIGNOFF_DIR)/$(TOP)_quick -j $(SIGNOFF_JOBS)
 
 # CHECKS
 top-check-floorplan: $(TOP_BUILD)/place/$(TOP).odb

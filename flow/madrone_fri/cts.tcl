@@ -1,0 +1,264 @@
+source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] .. corners.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+
+set report_dir [stage_dir cts]
+
+set clock_tree_options {}
+run_hook madrone_fri/cts_start
+run_hook madrone_fri/checks
+
+load_corner_stage place
+read_sdc $::env(FUNC_SDC)
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set block [ord::get_db_block]
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc port_centre {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Hand-built cells keep their size and place through repair.
+set fixed_cells {}
+proc clock_buffer {cell name loads location} {
+  set inst [insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
+    -buffer_name $name -net_name $name]
+  set name [get_full_name $inst]
+  lappend ::fixed_cells $name
+  foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getNet] setSigType CLOCK
+    }
+  }
+  return $name
+}
+
+proc output_net {name} {
+  return [[[[ord::get_db_block] findInst $name] findITerm Y] getNet]
+}
+
+# SRAM CLOCK PINS
+# The SRAMs leave the clock net until the tree stands. The tree builder would otherwise
+# balance them as macros, and they are to be clocked ahead of their registers.
+set sram_pins {}
+foreach {name orient} $sram_row {
+  set iterm [[$block findInst $name] findITerm clk]
+  if {[$iterm getNet] ne [[$block findBTerm clk] getNet]} {
+    fail "$name/clk is not on the clk net"
+  }
+  $iterm disconnect
+  lappend sram_pins $name
+}
+
+# TILE BRANCHES
+# Every tile turns its clock pin to the centre channel, so a buffer in the channel at
+# each row's pin height feeds both tiles of the row over equal stubs. Two branch
+# buffers halfway between rows 0 and 1 and rows 2 and 3 feed the rows, and the root
+# at the columns' mid-height feeds the branches.
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tile && [regexp {_c(\d+)_r(\d+)$} [$inst getName] -> column row]} {
+    dict lappend rows $row [$inst findITerm clk]
+  }
+}
+set channel_x [expr {([microns [[[$block findInst u_tile_c0_r0] getBBox] xMax]] + \
+  [microns [[[$block findInst u_tile_c1_r0] getBBox] xMin]]) / 2}]
+
+set row_y {}
+set row_buffers {}
+foreach row [lsort -integer [dict keys $rows]] {
+  set pins [dict get $rows $row]
+  if {[llength $pins] != 2} {
+    fail "row $row has [llength $pins] tiles"
+  }
+  set y [mean [lmap iterm $pins {lindex [pin_centre $iterm] 1}]]
+  lappend row_y $y
+  lappend row_buffers [clock_buffer $clock_row_buffer clock_row \
+    [get_pins [lmap iterm $pins {string cat [[$iterm getInst] getName] /clk}]] [list $channel_x $y]]
+}
+
+set south_y [expr {([lindex $row_y 0] + [lindex $row_y 1]) / 2}]
+set north_y [expr {([lindex $row_y 2] + [lindex $row_y 3]) / 2}]
+set south [clock_buffer $clock_branch_buffer clock_branch [get_pins [lmap name [lrange $row_buffers 0 1] {string cat $name /A}]] \
+  [list $channel_x $south_y]]
+set north [clock_buffer $clock_branch_buffer clock_branch [get_pins [lmap name [lrange $row_buffers 2 3] {string cat $name /A}]] \
+  [list $channel_x $north_y]]
+set root_y [expr {($south_y + $north_y) / 2}]
+set root [clock_buffer $clock_root_buffer clock_root [get_pins [list $south/A $north/A]] [list $channel_x $root_y]]
+
+# TOP REGISTERS
+# The top's registers hang on a tap beside the root, from which the tree builder
+# makes their tree. The tap is delayed below so that they meet the tiles' registers.
+set top_tap [clock_buffer $clock_root_buffer clock_top_tap [top_register_pins clk] \
+  [list $channel_x [expr {$root_y + 1.0}]]]
+set top_tap_net [[output_net $top_tap] getName]
+
+# TRUNK
+# The entry buffer sits at the clk pin on the west edge. Its trunk runs east over the
+# free M6 band of column 0 to the root and the tap.
+lassign [port_centre clk] pin_x pin_y
+set core_west [microns [[$block getCoreArea] xMin]]
+clock_buffer $clock_entry_buffer clock_entry [get_pins [list $root/A $top_tap/A]] \
+  [list [expr {$core_west + 0.5}] $pin_y]
+
+# The register port clock gets a buffer at its pin too.
+lassign [port_centre reg_clk] pin_x pin_y
+set core_south [microns [[$block getCoreArea] yMin]]
+set register_entry [clock_buffer $clock_entry_buffer reg_clock_entry [top_register_pins reg_clk] \
+  [list $pin_x [expr {$core_south + 0.5}]]]
+set register_tap_net [[output_net $register_entry] getName]
+detailed_placement
+set_dont_touch [get_cells $fixed_cells]
+
+# CLOCK TREE
+set_routing_layers -signal $signal_min_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+clock_tree_synthesis -clk_nets [list $top_tap_net $register_tap_net] -root_buf $clock_root_buffer \
+  -buf_list $clock_buffers {*}$clock_tree_options
+report_cts -out_file [file join $report_dir cts.rpt]
+
+read_built_constraints $::env(FUNC_SDC)
+estimate_parasitics -placement
+
+# TOP DELAY
+# The tile branches carry the tiles' own insertion delay behind their pins. The top's
+# tap is delayed by buffers ahead of it until its registers' mean arrival at SS lies
+# within half a buffer of the tiles' registers.
+proc top_gap {} {
+  return [expr {[mean [arrivals [tile_clock_pins] slow tile]] - [mean [arrivals [top_register_pins clk] slow]]}]
+}
+
+set step 15.0
+set first_gap [top_gap]
+set gap $first_gap
+set delay_buffers 0
+unset_dont_touch [get_cells $top_tap]
+puts [format "top delay: tiles %.1f ps after the top" $gap]
+while {$gap > $step / 2} {
+  if {$delay_buffers >= 16} {
+    fail [format "the top's registers are still %.1f ps ahead of the tiles'" $gap]
+  }
+  incr delay_buffers
+  clock_buffer $clock_delay_buffer clock_top_delay [get_pins $top_tap/A] \
+    [list $channel_x [expr {$root_y + 1.0 + 0.27 * $delay_buffers}]]
+  detailed_placement
+  estimate_parasitics -placement
+  set gap [top_gap]
+  set step [expr {max(5.0, ($first_gap - $gap) / $delay_buffers)}]
+  puts [format "top delay: %d buffers, tiles %.1f ps after the top" $delay_buffers $gap]
+}
+set_dont_touch [get_cells $fixed_cells]
+
+# SRAM CLOCKS
+# Each SRAM clock pin gets a buffer of its own beside the pin, so that its load stays
+# off the tree. The buffer's input joins the net, up the tree from the leaf buffer of
+# the SRAM's input registers, at which the pin leads those registers at FF by the
+# amount closest to sram_clock_lead. The fakeram inputs need more hold than a
+# register's clock-to-output gives, and the lead covers the difference.
+proc input_net {inst} {
+  return [get_nets -of_objects [get_pins $inst/A]]
+}
+
+proc net_driver {net} {
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    return [get_full_name [get_property $driver instance]]
+  }
+  return ""
+}
+
+proc sram_lead {name corner} {
+  set registers [arrivals [sram_registers $name] $corner]
+  return [expr {[mean $registers] - [rise_arrival [get_pins $name/clk] $corner]}]
+}
+
+foreach name $sram_pins {
+  set leaves [dict create]
+  foreach pin [sram_registers $name] {
+    set driver [net_driver [get_nets -of_objects $pin]]
+    if {$driver ne ""} {
+      dict incr leaves $driver
+    }
+  }
+  if {[dict size $leaves] == 0} {
+    fail "no clocked input registers found for $name"
+  }
+  set driver [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
+  set candidates {}
+  while {$driver ne "" && $driver ni $fixed_cells} {
+    set net [input_net $driver]
+    lappend candidates [$block findNet [get_full_name $net]]
+    set driver [net_driver $net]
+  }
+
+  set sram_clock [[$block findInst $name] findITerm clk]
+  $sram_clock connect [lindex $candidates 0]
+  set buffer [clock_buffer $sram_clock_buffer clock_sram [get_pins $name/clk] [pin_centre $sram_clock]]
+  set buffer_input [[$block findInst $buffer] findITerm A]
+  set best {}
+  foreach net $candidates {
+    $buffer_input disconnect
+    $buffer_input connect $net
+    estimate_parasitics -placement
+    set lead [sram_lead $name fast]
+    if {$best eq "" || abs($lead - $sram_clock_lead) < abs([lindex $best 1] - $sram_clock_lead)} {
+      set best [list $net $lead]
+    }
+  }
+  $buffer_input disconnect
+  $buffer_input connect [lindex $best 0]
+  puts [format "sram clock: %s on %s, %.1f ps ahead at FF" $name [[lindex $best 0] getName] [lindex $best 1]]
+}
+detailed_placement
+estimate_parasitics -placement
+set_dont_touch [get_cells $fixed_cells]
+
+# REPAIR
+# Setup goes first, then hold at both corners. The hold cells are counted as the
+# instances that the hold repair adds.
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+repair_timing -hold -hold_margin $hold_margin
+set hold_area 0.0
+set hold_cells 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    set master [$inst getMaster]
+    set hold_area [expr {$hold_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    incr hold_cells
+  }
+}
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement
+estimate_parasitics -placement
+check_supplies
+
+# REPORTS
+report_clock_skew -digits 1 > [file join $report_dir skew.rpt]
+set clock_figures [report_top_clocks [file join $report_dir clock_tree.rpt]]
+write_timing_reports $report_dir
+
+set figures [top_figures]
+lappend figures delay_buffers $delay_buffers hold_cells $hold_cells hold_area_um2 $hold_area \
+  slvt_share [slvt_share] {*}$clock_figures
+write_summary [file join $report_dir summary.rpt] $figures
+puts [format "clock tree: setup WNS %.1f ps at SS, hold WNS %.1f at SS and %.1f at FF, %d hold cells, SLVT %.1f%%" \
+  [dict get $figures setup_wns_ss] [dict get $figures hold_wns_ss] [dict get $figures hold_wns_ff] \
+  $hold_cells [expr {100 * [slvt_share]}]]
+
+if {[slvt_share] > $slvt_share_limit} {
+  fail [format "SLVT cells are %.1f%% of the logic" [expr {100 * [slvt_share]}]]
+}
+
+run_hook madrone_fri/cts_end
+save_stage cts

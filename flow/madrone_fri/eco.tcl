@@ -1,0 +1,142 @@
+source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] .. corners.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+
+set report_dir [stage_dir eco]
+
+run_hook madrone_fri/checks
+
+load_corner_stage route
+read_built_constraints $::env(FUNC_SDC)
+source $platform_dir/setRC.tcl
+set block [ord::get_db_block]
+run_hook madrone_fri/eco_start
+
+# PARASITICS
+# The sign-off run's own SPEF files are read where ECO_SPEF_DIR names them. They
+# must be of this layout, so the default is a fresh extraction.
+proc read_parasitics {} {
+  if {[info exists ::env(ECO_SPEF_DIR)]} {
+    foreach corner {slow fast} spef_corner {SS FF} {
+      set spef [file join $::env(ECO_SPEF_DIR) $spef_corner.spef]
+      if {![file exists $spef]} {
+        fail "no parasitics for the $corner corner at $spef"
+      }
+      read_spef -corner $corner $spef
+    }
+    return
+  }
+  set spef [file join $::report_dir $::design.spef]
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc violations {} {
+  return [list \
+    setup [expr {[corner_slack slow max] < 0}] \
+    hold_ss [expr {[corner_slack slow min] < 0}] \
+    hold_ff [expr {[corner_slack fast min] < 0}] \
+    slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count] \
+    fanout [sta::max_fanout_violation_count]]
+}
+
+proc failing {found} {
+  foreach {kind count} $found {
+    if {$count > 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+read_parasitics
+set before_figures [top_figures]
+set found [violations]
+puts "before ECO: $found"
+
+# ROUND
+# Cells that stay as they are keep their places. Only new and resized cells move, and
+# only the nets on their pins are routed again. Nothing is done while nothing fails.
+set rounds 0
+while {[failing $found] && $rounds < $eco_rounds} {
+  incr rounds
+  set placed [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+  }
+
+  global_route -start_incremental
+  if {[dict get $found slew] + [dict get $found capacitance] + [dict get $found fanout] > 0} {
+    repair_design
+  }
+  if {[dict get $found setup]} {
+    repair_timing -setup -setup_margin $eco_setup_margin
+  }
+  if {[dict get $found hold_ss] || [dict get $found hold_ff]} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+  }
+
+  set kept {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend kept $inst
+    }
+  }
+  detailed_placement
+  foreach inst $kept {
+    $inst setPlacementStatus PLACED
+  }
+
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched $net 1
+      }
+    }
+  }
+  foreach net [dict keys $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO round $rounds: [dict size $touched] nets routed again"
+  global_route -end_incremental
+  set_thread_count $route_threads
+  detailed_route -output_drc [file join $report_dir drc.rpt] -verbose 1
+
+  read_parasitics
+  set found [violations]
+  puts "after ECO round $rounds: $found"
+}
+
+# REPORTS
+set figures [top_figures]
+write_timing_reports $report_dir
+set clock_figures [report_top_clocks [file join $report_dir clock_tree.rpt]]
+lappend figures eco_rounds $rounds
+foreach {kind count} $found {
+  lappend figures failing_$kind $count
+}
+lappend figures {*}$clock_figures
+write_summary [file join $report_dir summary.rpt] $figures
+puts [format "ECO: %d rounds, setup WNS %.1f ps at SS (%.1f before), hold WNS %.1f at FF (%.1f before)" \
+  $rounds [dict get $figures setup_wns_ss] [dict get $before_figures setup_wns_ss] \
+  [dict get $figures hold_wns_ff] [dict get $before_figures hold_wns_ff]]
+
+run_hook madrone_fri/eco_end
+save_stage eco

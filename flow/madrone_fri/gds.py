@@ -1,0 +1,71 @@
+import os
+import sys
+
+import klayout.db as db
+
+design = "madrone_fri"
+tile = "grind_tile"
+build_dir = os.path.join("build", design)
+final_dir = os.path.join(build_dir, "final")
+tile_gds = os.path.join("build", tile, "final", tile + ".gds")
+platform_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+lef_dir = os.path.join(platform_dir, "lef")
+gds_dir = os.path.join(platform_dir, "gds")
+
+# The kit has no layout of the fakeram macros, so they stay empty cells.
+no_layout = ("fakeram_256x128", "fakeram_256x64")
+
+# READ OPTIONS
+# The layer map is the platform's. LEF paths are given in full, because the .lyt
+# counts its own from the DEF's folder.
+technology = db.Technology()
+technology.load(os.path.join(platform_dir, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+lefdef = options.lefdef_config
+lefdef.read_lef_with_def = False
+lefdef.lef_files = [os.path.join(lef_dir, name) for name in (
+    "asap7_tech_1x_201209.lef",
+    "asap7sc7p5t_28_L_1x_220121a.lef",
+    "asap7sc7p5t_28_SL_1x_220121a.lef",
+    "asap7sc7p5t_28_R_1x_220121a.lef",
+    "fakeram_256x128.lef",
+    "fakeram_256x64.lef",
+)] + [os.path.abspath(os.path.join(build_dir, "abstract", tile + ".lef"))]
+# Cells and macros are left as empty placeholders and take their layout from GDS.
+lefdef.macro_resolution_mode = 2
+
+layout = db.Layout()
+layout.read(os.path.join(final_dir, design + ".def"), options)
+top = layout.cell(design)
+
+# CELL LAYOUTS
+for name in ("asap7sc7p5t_28_L_220121a.gds", "asap7sc7p5t_28_SL_220121a.gds",
+             "asap7sc7p5t_28_R_220121a.gds"):
+    layout.read(os.path.join(gds_dir, name))
+
+# The tile's layout replaces its placeholder. Its own copies of the kit's cells are
+# the same cells and replace them too.
+tile_options = db.LoadLayoutOptions()
+tile_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+layout.read(tile_gds, tile_options)
+
+empty = []
+for index in top.called_cells():
+    child = layout.cell(index)
+    if child.is_empty() and not child.name.upper().startswith("VIA") and child.name not in no_layout:
+        empty.append(child.name)
+if empty:
+    sys.exit("cells without layout: " + " ".join(sorted(empty)[:20]))
+tile_cell = layout.cell(tile)
+if tile_cell is None or tile_cell.is_empty():
+    sys.exit("the tile has no layout in " + tile_gds)
+
+# Cells that the kit's files bring but the design does not use are dropped.
+for index in [cell.cell_index() for cell in layout.each_cell()]:
+    cell = layout.cell(index)
+    if cell is not None and cell.is_top() and cell.name != design:
+        layout.delete_cell_rec(index)
+
+layout.write(os.path.join(final_dir, design + ".gds"))
+print("gds: %d cells under %s, tile %s from %s, %s without layout" % (
+    len(top.called_cells()), design, tile, tile_gds, " and ".join(no_layout)))
