@@ -10,3 +10,8 @@ check_run -allow STA-3793
 # which the router's setup check reports (STA-9760). The placement stage reads that
 # report and stops on any other port without a delay.
 check_run -allow STA-9760
+
+# SRAM VIEWS
+# The SRAMs have one typical view, which is read for both corners, and the router
+# notes that its library was read before (STA-1140).
+check_run -allow STA-1140
