@@ -545,6 +545,9 @@
       begin
         wait (rst_n === 1'b1);
         reg_expect(REG_FRAMES, 32'h0, {"FRAMES in the first register cycle after a core reset ", what});
+
+        // no transform runs after the reset, so a table access goes through at once
+        table_check(5, 1);
       end
     join
     if (frame >= 0) begin

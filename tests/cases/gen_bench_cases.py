@@ -153,9 +153,10 @@ def build_frames(rng):
     patched[3] = patched[3] & ~0xFFFFFFFF | scale
     race_patches.append((0x200 + 2 * 3, scale))
     frames.add_polynomial(FRAME_RACE, random_coefficients(rng, 32), list(patched))
+    # the first twiddle that a transform reads
     twiddle = babybear.to_mont(rng.randrange(1, P))
-    patched[64] = patched[64] & 0xFFFFFFFF | twiddle << 32
-    race_patches.append((0x200 + 2 * 64 + 1, twiddle))
+    patched[0] = patched[0] & 0xFFFFFFFF | twiddle << 32
+    race_patches.append((0x200 + 1, twiddle))
     frames.add_polynomial(FRAME_RACE, random_coefficients(rng, 32), list(patched))
 
     # traffic around resets
