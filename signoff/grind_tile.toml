@@ -69,3 +69,15 @@ output_ns = [-0.03, 5.01]
 name = "rst_out_n"
 modes = ["shift"]
 output_ns = [-0.03, 3.75]
+
+# The tile is tested where it stands in the top's bench, whose SRAMs need their models.
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches at the scan outputs hold each chain's last bit for half a cycle across the tile boundary"
