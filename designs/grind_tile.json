@@ -61,7 +61,9 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=stream_reset",
-      "+test=table_race"
+      "+test=table_race",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ],
     "instance": "dut.u_tile_c0_r0"
   },

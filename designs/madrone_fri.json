@@ -73,7 +73,9 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=stream_reset",
-      "+test=table_race"
+      "+test=table_race",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

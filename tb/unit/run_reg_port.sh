@@ -3,7 +3,7 @@ set -eu
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/reg_port}
 seeds=${SEEDS:-"1 2 3 4 5 6 7 8"}
-tools_mk=${TOOLS_MK:-$root/tools/tools.mk}
+tools_mk=${TOOLS_MK:-$root/tools/sim.mk}
 mkdir -p "$build"
 
 for file in rtl/madrone_pkg.sv rtl/reset_sync.sv rtl/sync_bit.sv rtl/sram_256x64.sv \
