@@ -155,12 +155,19 @@ tile-check-floorplan: $(TILE_BUILD)/place/$(DESIGN).odb
 CI_DIR := build/ci
 SIGNOFF_JOBS ?= 8
 
-.PHONY: test test-python test-function test-tile test-early
+.PHONY: test test-python test-benches test-function test-tile test-early
 
-test: test-python test-function test-tile test-early
+test: test-python test-benches test-function test-tile test-early
 
 test-python:
 	python3 -m pytest -q tests/model tests/flow tests/checks
+
+test-benches:
+	bash tb/run_bench.sh
+	bash tb/unit/run_grind_tile.sh
+	bash tb/unit/run_grinder.sh
+	bash tb/unit/run_fri_engine.sh
+	bash tb/unit/run_reg_port.sh
 
 test-function:
 	signoff run signoff/madrone_fri.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function
