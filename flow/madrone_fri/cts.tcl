@@ -43,6 +43,53 @@ proc output_net {name} {
   return [[[[ord::get_db_block] findInst $name] findITerm Y] getNet]
 }
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own beside its pin, so that the parent
+# sees one known driver or load there. The port nets and their buffers are then kept
+# as they are, since repair would otherwise take the buffers out again.
+proc port_facing {bterm} {
+  set facing {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
+      lappend facing $iterm
+    }
+  }
+  return $facing
+}
+
+set port_buffers 0
+set port_nets {}
+set port_cells {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk reg_clk}} {
+    continue
+  }
+  set bare 0
+  foreach iterm [port_facing $bterm] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set core [$block getCoreArea]
+    lassign [port_centre [$bterm getName]] x y
+    set x [expr {min(max($x, [microns [$core xMin]] + 0.5), [microns [$core xMax]] - 1.0)}]
+    set y [expr {min(max($y, [microns [$core yMin]] + 0.5), [microns [$core yMax]] - 0.5)}]
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer -location [list $x $y] \
+      -buffer_name port_buffer -net_name port_net
+    incr port_buffers
+  }
+  lappend port_nets [[$bterm getNet] getName]
+  foreach iterm [port_facing $bterm] {
+    lappend port_cells [[$iterm getInst] getName]
+  }
+}
+detailed_placement
+set_dont_touch [get_nets $port_nets]
+set_dont_touch [get_cells $port_cells]
+puts "port buffers: $port_buffers added, [llength $port_nets] port nets kept"
+
 # SRAM CLOCK PINS
 # The SRAMs leave the clock net until the tree stands. The tree builder would otherwise
 # balance them as macros, and they are to be clocked ahead of their registers.

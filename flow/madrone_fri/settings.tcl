@@ -130,6 +130,7 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set sram_clock_buffer BUFx4_ASAP7_75t_L
+set port_buffer BUFx2_ASAP7_75t_L
 set sram_clock_lead 30          ;# ps that the SRAM clock pins lead their registers at FF
 set setup_margin 10
 set hold_margin 10
