@@ -4,3 +4,6 @@ date,level,run,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflo
 2026-12-25,tile,port buffers,sign-off (slack and electrical),+24.0,0,+8.9,0,0,3663,2026-12-25-tile-port-buffers.rst
 2026-12-25,tile,ECO on an 850 ps clock,ECO,+0.5,0,+9.1,0,0,,2026-12-25-tile-eco-check.rst
 2026-12-25,tile,whole sign-off,sign-off,+24.0,0,+8.9,0,0,3638,2026-12-25-tile-signoff.rst
+2026-12-25,tile,first synthesis (two lanes),synthesis,,,,,,3098,2026-12-25-first-synthesis.rst
+2026-12-25,tile,placement,placement (ideal clocks),+24.4,0,-9.6,,,3521,2026-12-25-first-synthesis.rst
+2026-12-25,top,placement,placement (ideal clocks),+23,0,+3.7,0,,3465,2026-12-25-first-synthesis.rst
