@@ -95,7 +95,7 @@ set_routing_layers -signal $signal_min_layer-$max_routing_layer
 # MACROS, TAPS, GRID, PINS AND REGIONS
 source [file join $design_dir macros.tcl]
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
+  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 source [file join $design_dir power.tcl]
 source [file join $design_dir pins.tcl]
 source [file join $design_dir regions.tcl]

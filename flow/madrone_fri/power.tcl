@@ -57,13 +57,12 @@ add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $stack_cut_pitch
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $stack_cut_pitch
 
 # TILES
-# Each tile's M6 supply pins are reached from the M9 straps by stacked vias. The
-# tile grid carries the M8 straps over the tile, which pdngen leaves out of the core
-# grid there.
+# Each tile's M6 supply pins are reached from the M9 straps by stacked vias at every
+# crossing. The tiles get no M8 straps, because a stack cannot pass beside a wide M8
+# strap, and with the mesh's M8 over them half of each tile's M6 straps had no via.
+# The tiles' own M6 straps spread the supply east and west between the M9 straps.
 define_pdn_grid -name tiles -macro -cells $tile -voltage_domains CORE
-stripe tiles M8 $m8_strap
 add_pdn_connect -grid tiles -layers {M6 M9} -cut_pitch $stack_cut_pitch
-add_pdn_connect -grid tiles -layers {M8 M9} -cut_pitch $stack_cut_pitch
 
 # SRAMS
 # The SRAMs' M4 supply rows meet the core's M5 straps, which run over them.

@@ -69,6 +69,11 @@ set sram_pair_channel 10.8     ;# pin channel inside a pair
 set sram_gap 4.32              ;# between pairs, and to the table SRAM
 set macro_halo 1.08
 
+# The 2.2 um of rows left between neighbouring SRAMs may get no M5 strap, and the
+# drop estimate found its worst point on their cells. Shorter row pieces are removed.
+# The 3.2 um beside the tile columns stay, for the clock entry buffer among others.
+set row_min_width 3.0
+
 # SRAM ROW
 # From west to east. The first SRAM of each pair is mirrored so that its pins face
 # the channel, and the table SRAM turns its pins toward the register port.
