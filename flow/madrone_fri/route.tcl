@@ -20,12 +20,22 @@ set_routing_layers -signal $signal_min_layer-$max_routing_layer -clock $clock_mi
 foreach {layer share} $routing_adjustment {
   set_global_routing_layer_adjustment $layer $share
 }
-global_route -congestion_report_file [file join $report_dir congestion.rpt]
+set congestion_report [file join $report_dir congestion.rpt]
+file delete $congestion_report
+global_route -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
 
+# The report is written only where some gcell edge is over its capacity.
+set overflow_edges 0
+if {[file exists $congestion_report]} {
+  set handle [open $congestion_report]
+  set overflow_edges [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+}
+
 set figures [top_figures]
-puts [format "global route: setup WNS %.1f ps at SS, hold WNS %.1f at FF" \
-  [dict get $figures setup_wns_ss] [dict get $figures hold_wns_ff]]
+puts [format "global route: %d gcell edges over capacity, setup WNS %.1f ps at SS, hold WNS %.1f at FF" \
+  $overflow_edges [dict get $figures setup_wns_ss] [dict get $figures hold_wns_ff]]
 
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
@@ -69,7 +79,8 @@ if {[file exists $drc_report]} {
   set violations [regexp -all -line {^\s*violation type:} [read $handle]]
   close $handle
 }
-lappend figures route_violations $violations antenna_violations $antennas {*}$clock_figures
+lappend figures overflow_edges $overflow_edges route_violations $violations antenna_violations $antennas \
+  {*}$clock_figures
 write_summary [file join $report_dir summary.rpt] $figures
 puts [format "routed: setup WNS %.1f ps TNS %.1f at SS, hold WNS %.1f at SS and %.1f at FF, %d route violations" \
   [dict get $figures setup_wns_ss] [dict get $figures setup_tns_ss] \
