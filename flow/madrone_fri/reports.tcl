@@ -161,16 +161,23 @@ proc report_top_clocks {path} {
 }
 
 # TIMING FIGURES
-# Utilization counts the top's own cells, taps included, against its rows.
+# The cell area leaves out macros, taps and fill. Utilization counts the taps too,
+# against the top's rows.
 proc top_figures {} {
   set block [ord::get_db_block]
   set cell_area 0.0
+  set tap_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} {
       continue
     }
-    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master getType] eq "CORE_WELLTAP"} {
+      set tap_area [expr {$tap_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+    }
   }
   set row_area 0.0
   foreach row [$block getRows] {
@@ -184,7 +191,7 @@ proc top_figures {} {
     hold_wns_ff [corner_slack fast min] \
     hold_tns_ff [sta::total_negative_slack -min -scene fast] \
     cell_area_um2 $cell_area \
-    utilization [expr {$cell_area / $row_area}] \
+    utilization [expr {($cell_area + $tap_area) / $row_area}] \
     instances [llength [$block getInsts]]]
 }
 
