@@ -7,3 +7,8 @@ date,level,run,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflo
 2026-12-25,tile,first synthesis (two lanes),synthesis,,,,,,3098,2026-12-25-first-synthesis.rst
 2026-12-25,tile,placement,placement (ideal clocks),+24.4,0,-9.6,,,3521,2026-12-25-first-synthesis.rst
 2026-12-25,top,placement,placement (ideal clocks),+23,0,+3.7,0,,3465,2026-12-25-first-synthesis.rst
+2026-12-25,top,first route,detailed route (stopped),+40.2,0,+10.0,512,,3387,2026-12-25-top-pin-access.rst
+2026-12-25,top,pins centred on tracks,ECO,+34.5,0,+6.4,96,0,3387,2026-12-25-top-pin-access.rst
+2026-12-25,top,first layout,sign-off (slack electrical clocks),+41.2,0,+1.4,96,0,3387,2026-12-25-top-first-route.rst
+2026-12-25,top,port buffers,sign-off (slack electrical clocks),+87.9,0,+4.1,96,0,3410,2026-12-25-top-first-route.rst
+2026-12-25,top,grid and adjustments,ECO,+48.7,0,+9.5,0,0,3431,2026-12-25-top-first-route.rst
