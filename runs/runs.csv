@@ -12,3 +12,4 @@ date,level,run,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflo
 2026-12-25,top,first layout,sign-off (slack electrical clocks),+41.2,0,+1.4,96,0,3387,2026-12-25-top-first-route.rst
 2026-12-25,top,port buffers,sign-off (slack electrical clocks),+87.9,0,+4.1,96,0,3410,2026-12-25-top-first-route.rst
 2026-12-25,top,grid and adjustments,ECO,+48.7,0,+9.5,0,0,3431,2026-12-25-top-first-route.rst
+2026-12-25,tile,clean sign-off,sign-off (PASS),+24.0,0,+8.9,0,0,3638,2026-12-25-tile-signoff-pass.rst
