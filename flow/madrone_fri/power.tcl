@@ -20,33 +20,32 @@ stripe core M5 $m5_strap
 stripe core M8 $m8_strap
 stripe core M9 $m9_strap
 
-# M6 ZONES
-# M6 straps fill the zones between the tile rows only. Over the tiles the free M6
-# bands stay open for the clock trunk and the east-west nets.
-set core_bottom [microns [[$block getCoreArea] yMin]]
-set core_top [microns [[$block getCoreArea] yMax]]
-set zones [list [list $core_bottom [expr {[microns [lindex $row_y 0]] - $macro_halo}]]]
-for {set row 1} {$row < 4} {incr row} {
-  set below_top [microns [expr {[lindex $row_y [expr {$row - 1}]] + [$tile_master getHeight]}]]
-  lappend zones [list [expr {$below_top + $macro_halo}] [expr {[microns [lindex $row_y $row]] - $macro_halo}]]
-}
-lappend zones [list [expr {[microns $columns_top] + $macro_halo}] $core_top]
-
-set strap_width [dict get $m6_strap width]
-set strap_pitch [dict get $m6_strap pitch]
-set pair_height [expr {2 * $strap_width + [dict get $m6_strap spacing]}]
-foreach zone $zones {
-  lassign $zone zone_bottom zone_top
-  set room [expr {$zone_top - $zone_bottom - $pair_height}]
-  if {$room < 0} {
-    fail "no room for an M6 strap pair between $zone_bottom and $zone_top um"
+# M6 STRAPS
+# M6 straps run wherever the top has cells: between the tile rows, in the centre
+# channel and at the die's edges. Over the tiles the free M6 bands stay open for the
+# clock trunk and the east-west nets, so each tile is covered by an M6 obstruction
+# while the grid is built, and the obstructions go again afterwards.
+set m6 [[$db getTech] findLayer M6]
+set covers {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $tile_master} {
+    set box [$inst getBBox]
+    set halo [dbu $macro_halo]
+    lappend covers [odb::dbObstruction_create $block $m6 [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   }
-  set count [expr {int($room / $strap_pitch) + 1}]
-  set used [expr {($count - 1) * $strap_pitch + $pair_height}]
-  set offset [expr {$zone_bottom + ($zone_top - $zone_bottom - $used) / 2 - $core_bottom}]
-  add_pdn_stripe -grid core -layer M6 -width $strap_width -spacing [dict get $m6_strap spacing] \
-    -pitch $strap_pitch -offset $offset -number_of_straps $count
 }
+
+# The strip under the SRAM row carries the SRAM pins east to the register port, so
+# the straps start at the row's lower edge and leave the strip's M6 to the router.
+set sram_bottom [microns [[$block getCoreArea] yMax]]
+foreach {name orient} $sram_row {
+  set sram_bottom [expr {min($sram_bottom, [microns [[[$block findInst $name] getBBox] yMin]])}]
+}
+set core_bottom [microns [[$block getCoreArea] yMin]]
+set m6_offset [expr {fmod($sram_bottom - $core_bottom, [dict get $m6_strap pitch])}]
+add_pdn_stripe -grid core -layer M6 -width [dict get $m6_strap width] -spacing [dict get $m6_strap spacing] \
+  -pitch [dict get $m6_strap pitch] -offset $m6_offset
 
 # Stacks from M6 to M9 pass M7 and M8, whose cuts need a wider pitch than pdngen's
 # default arrays to keep the deck's via spacing.
@@ -70,3 +69,6 @@ define_pdn_grid -name srams -macro -cells $sram_masters -voltage_domains CORE
 add_pdn_connect -grid srams -layers {M4 M5}
 
 pdngen
+foreach cover $covers {
+  odb::dbObstruction_destroy $cover
+}

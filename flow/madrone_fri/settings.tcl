@@ -143,9 +143,10 @@ set slvt_share_limit 0.25
 
 # ROUTING
 # With the tile's shares the strip under the SRAM row, which carries the SRAM pins
-# east to the register port, was 37 gcell edges over its reduced capacity. These
-# lower shares leave none, and detailed routing stays clean.
-set routing_adjustment {M2 0.4 M3 0.2 M4 0.15 M5 0.1 M6 0.1 M7 0.05}
+# east to the register port, was 37 gcell edges over its reduced capacity, and the
+# M4 pins at the SRAM edges one more. These lower shares leave none, and detailed
+# routing stays clean.
+set routing_adjustment {M2 0.4 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.05}
 set route_threads 8
 
 # FINISH
