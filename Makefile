@@ -149,8 +149,8 @@ tile-check-floorplan: $(TILE_BUILD)/place/$(DESIGN).odb
 -include flow/checks.mk
 
 # CONTINUOUS INTEGRATION
-# The landing test: model and own check tests, the sign-off's lock, design, bench and
-# mutant checks, the tile's flow through placement with its equivalence and floorplan
+# The landing test: model and own check tests, the benches, the sign-off's lock, design,
+# bench, coverage and mutant checks, the tile's flow through placement with its equivalence and floorplan
 # checks, and the early sign-off of both levels.
 CI_DIR := build/ci
 SIGNOFF_JOBS ?= 8
@@ -170,7 +170,7 @@ test-benches:
 	bash tb/unit/run_reg_port.sh
 
 test-function:
-	signoff run signoff/madrone_fri.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function
+	signoff run signoff/madrone_fri.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function
 
 test-tile: tile-place tile-eqcheck tile-check-floorplan
 
