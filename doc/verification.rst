@@ -145,6 +145,50 @@ every exclusion carries a reason. The same runs are repeated on the
 synthesized and the final netlists from random start states. All of this is
 planned.
 
+Mutants that no port test can see
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant check left the survivors below, with its default draw and with
+seed 2. We ran each of them beside the unchanged RTL through every testbench
+run and compared the ports. None of them changes what the specification
+defines at the ports, so they are answered here and not with a test.
+
+* The first stage of the request synchronizer in ``reg_core``, clocked on the
+  falling edge of ``clk``, moves ``reg_ack`` by at most one ``reg_clk`` cycle,
+  and the latency from ``reg_req`` to ``reg_ack`` is not fixed.
+* The second stage of the acknowledge synchronizer in ``reg_front``, clocked
+  on the falling edge of ``reg_clk``, raises and drops ``reg_ack`` one
+  ``reg_clk`` cycle sooner, which the same rule leaves open.
+* A front end that copies the core's read data on every ``reg_clk`` edge, not
+  only when an access completes, changes ``reg_rdata`` only while ``reg_ack``
+  is low, because the core holds its read data from before its acknowledge
+  rises until after it falls.
+* A loader that also writes the beats after the 256th of a long frame puts
+  them over word 0 of that frame's own first SRAM, whose coefficients are not
+  specified, and every well-formed frame rewrites all 256 words before its
+  transform.
+* A codeword skid register that never captures is never read, because the
+  loader stalls only while both pairs are taken, and the input is closed from
+  the edge that takes the TLAST which leaves both pairs taken.
+* Delay-line valid bits of the transform sequencer (``line_valid_q``) that
+  miss the core reset are empty four ``clk`` edges after the first reset edge,
+  and the SRAM enables, the product line and the degree check that they drive
+  are held in reset until well after that.
+* A table grant (``transform_grant``) that misses the core reset falls one
+  edge after the transform request, which is reset, long before the minimum
+  reset ends.
+* A transform start that ignores the table's idle state starts a transform
+  one or two ``clk`` cycles sooner when it meets a table access, but its first
+  table read still follows the access's write-back, and the ports cannot show
+  when the core accepted the access.
+* A lane nonce register (``nonce_q``) that reloads on every lane clock edge
+  holds the same nonce in every compare cycle, because the lane's base changes
+  only at the edge that registers a new batch.
+* An inverted scan enable at one lane's clock gate keeps that lane's clock
+  running while the tile is idle in functional mode, which changes only the
+  power, because the lane's state is read only in the compare cycle after its
+  24 rounds.
+
 Equivalence
 -----------
 
