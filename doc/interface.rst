@@ -142,8 +142,10 @@ Final-layer count
 
 The final-layer count runs from the clock edge that accepts the last input
 beat of a frame to the edge that accepts the last output beat of its output
-frame. It is defined with the engine idle when the input frame completes and
-with ``cf_tready`` held high. Its limit is 4,499 cycles.
+frame. It is defined with the engine idle when the input frame completes, with
+``cf_tready`` held high, and with no table access waiting or accepted in that
+time (a table access that meets the transform start wins and delays it by a few
+cycles). Its limit is 4,499 cycles.
 
 The design's count is exactly 3,908 cycles: 4 from the last input beat to
 the start of the transform (loader, request, grant, start), 3,868 of
