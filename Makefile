@@ -177,3 +177,16 @@ test-tile: tile-place tile-eqcheck tile-check-floorplan
 test-early: tile-place top-synth
 	signoff run signoff/grind_tile.toml --early $(TILE_BUILD)/place/$(DESIGN).def -j $(SIGNOFF_JOBS) --out $(CI_DIR)/tile_early
 	signoff run signoff/madrone_fri.toml --early $(TOP_BUILD)/synth/$(TOP).v -j $(SIGNOFF_JOBS) --out $(CI_DIR)/top_early
+
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off of the tile and then the top
+# (whose levels check reads the tile's run), and the project's own checks. Each part
+# runs even when an earlier one fails, and the target fails if any did.
+.PHONY: signoff
+
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory tile-signoff || status=1; \
+	$(MAKE) --no-print-directory top-signoff || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
