@@ -9,8 +9,9 @@ with a failing case. Each finding was checked against the plan and the ASAP7
 views, and the plan was fixed before the RTL was written. A second review of
 the fixed plan followed, and its three held cases are listed as S1 to S3.
 
-Runs and records marked "planned" do not exist yet. The bench runs are named
-by their plusargs.
+The bench runs are named by their plusargs and pass in the landing test.
+Runs marked "in progress" belong to the top's sign-off, which has not
+finished yet.
 
 First review
 ------------
@@ -34,8 +35,8 @@ First review
        column tops and the output register other than the arbiter slot. This
        gives six cycles from row 0, and the interface specification states
        the exact result edge.
-     - ``+test=grind`` (planned) checks the result edge for hits in rows 0
-       and 3 of both columns.
+     - ``+test=grind`` checks the result edge for hits in rows 0 and 3 of
+       both columns.
    * - R2
      - With one lane a tile, which the requirements accept, the nonce rules
        written for two lanes skipped start + 1, and the rate goal of 666
@@ -44,8 +45,9 @@ First review
      - The nonce rules are written for L lanes (batch of 8L, offset
        4Lc + Lr + l, forward base + L). L is set at the first synthesis, and
        the rate goal is locked again at 333 if one lane is chosen.
-     - The model and the testbench take L from the package. The first
-       synthesis record in runs/ (planned) gives the count and the choice.
+     - The model and the testbench take L from ``madrone_pkg``. The runs
+       record "First synthesis and the lane count" gives 20,167 cells with
+       two lanes and 11,331 with one, so L stays 2 and the goal 666.
    * - R3
      - A register reset while a table access waited for a transform let the
        late core acknowledge count for the next access, which then returned
@@ -55,7 +57,7 @@ First review
        accepts a table access only while no transform runs. After
        ``reg_rst_n`` the front end raises no request until it has seen the
        acknowledge low. The minimum reset length covers both synchronizers.
-     - ``+test=reg_reset`` (planned) cuts a table write that waits behind a
+     - ``+test=reg_reset`` cuts a table write that waits behind a
        transform, then starts an access in the first ``reg_clk`` cycle after
        the reset.
    * - R4
@@ -67,8 +69,8 @@ First review
      - The core holds its acknowledge and read data until the synchronized
        request falls and performs each access exactly once. A core reset
        does not cut an acknowledge short.
-     - ``+test=core_reset`` (planned) asserts ``rst_n`` in each core cycle of
-       a register access.
+     - ``+test=core_reset`` asserts ``rst_n`` in each core cycle of a
+       register access.
    * - R5
      - With a synchronous-only reset behind a two-stage synchronizer, the
        handshake outputs stayed high for up to three cycles after the reset
@@ -77,8 +79,9 @@ First review
      - The reset synchronizers assert at once and release on the clock, and
        their outputs gate every handshake output of their domain. Other
        registers reset synchronously.
-     - ``+test=core_reset`` and ``+test=reg_reset`` (planned) assert each
-       reset alone in mid-traffic on every port and check that no handshake
+     - ``+test=stream_reset`` asserts each reset alone and both together in
+       mid-traffic on every port, and ``+test=power_on`` both at their
+       minimum lengths with every port busy. Both check that no handshake
        completes once the pin is low.
    * - R6
      - A difficulty beat of 0x41 was read as d = 1 from its low six bits, and
@@ -87,8 +90,8 @@ First review
      - medium
      - The difficulty is the whole sixth beat and only 1 to 40 is valid.
        Every frame is consumed up to its TLAST and gives exactly one result.
-     - ``+test=grind`` (planned) sends d of 0, 41, 0x41 and 0x68 and frames
-       of 5, 7 and 12 beats, and expects one status-only result for each.
+     - ``+test=grind`` sends d of 0, 41, 0x41 and 0x68 and frames of 5, 7
+       and 12 beats, and expects one status-only result for each.
    * - R7
      - A staged low half of a table word was committed with another word's
        high half when only a high half was written, and a core reset between
@@ -96,9 +99,8 @@ First review
      - medium
      - Each half-write is a read-modify-write of the 64-bit word, so no half
        is staged.
-     - ``+test=registers`` and ``+test=core_reset`` (planned) write a high
-       half alone and reset the core between two half-writes, then read the
-       table back.
+     - ``+test=registers`` writes a high half alone and resets the core
+       between two half-writes, then reads the table back.
    * - R8
      - Every SRAM input failed hold at FF. The fakeram inputs need 50 ps
        (55 ps with the typical-only derate) plus 10 ps of uncertainty, while
@@ -108,8 +110,9 @@ First review
      - The SRAMs are clocked about 30 ps ahead of their interface registers,
        which the write path can spare, and the pin channels leave room for
        hold buffers.
-     - Hold at FF in the routed top's sign-off run, with a record in runs/
-       (planned).
+     - Hold at FF in the top's sign-off (in progress). The first routed
+       layout already leads the SRAM clocks by 15.5 to 36.7 ps at FF, runs
+       record "Top: first routed layout".
    * - R9
      - The tile was sized from 3,200 um2, which the lanes' flops, XORs and
        multiplexers alone reach. With adders, compare, clock gates, tree and
@@ -118,8 +121,8 @@ First review
      - The tile is sized from at least 3,600 um2 (about 102 by 68 um), and
        datapath registers carry no reset, which saves about 3,700 gates a
        tile.
-     - The first synthesis area and the outline derived from it at 52%, in
-       runs/ (planned).
+     - The runs record "First synthesis and the lane count": 3,098 um2 of
+       cells and an outline of 101.68 x 67.77 um derived at 52%.
    * - R10
      - The top's drop was to be fed from a bump grid that the requirements do
        not give, so the 2% share would have been measured against an
@@ -130,7 +133,9 @@ First review
        of 0.5% and 2.5% was suggested from an estimate of about 1.9 W/mm2,
        and the split stays at 1% and 2% until the first power run shows each
        level's drop.
-     - The sign-off drop check at both levels (planned).
+     - The tile's sign-off drop check passed at 0.58% of its 1% (runs
+       record "Tile: first clean sign-off"). The top's drop check is in
+       progress.
    * - R11
      - The tile's cell ceiling, twice the estimate, lets 78,000 synthesized
        cells pass the size check and would not show a tile over its
@@ -139,7 +144,8 @@ First review
      - No change. Synthesis settings alone move the count by half, so the
        ceiling stays at twice each level's estimate. The lane decision is
        taken on the first synthesis count against 26,000, as in R2.
-     - The first synthesis count in runs/ (planned).
+     - The runs record "First synthesis and the lane count": 20,167 tile
+       cells against 26,000.
 
 The review also corrected one budget that was not a fault. The Keccak round
 path is about 690 ps at SS with LVT flops and 800 ps with RVT, not 500 ps, so
@@ -168,7 +174,7 @@ All three cases held for the plan as it stood after the first review.
      - The table access wins. One transform may start before the next access
        is granted, so neither side starves. The interface specification
        states the rule under Where requests meet.
-     - ``+test=table_race`` (planned) writes table halves during back-to-back
+     - ``+test=table_race`` writes table halves during back-to-back
        transforms and reads STATUS behind them.
    * - S2
      - The asynchronously asserted core reset fed D inputs of the register
@@ -180,9 +186,9 @@ All three cases held for the plan as it stood after the first review.
        synchronous resets and the acceptance of accesses, and the
        asynchronously asserted version only gates handshake outputs. The
        minimum reset length covers the extra stages.
-     - ``+test=core_reset`` (planned) asserts ``rst_n`` in each core cycle
-       of a register access. The four-state reset run (planned) checks the
-       control outputs after reset.
+     - ``+test=core_reset`` asserts ``rst_n`` in each core cycle of a
+       register access. The four-state reset run checks the control outputs
+       after reset.
    * - S3
      - The top's drop budget left out the tiles' current, since only the
        SRAMs had macro loads in the locked limits.
@@ -192,4 +198,4 @@ All three cases held for the plan as it stood after the first review.
        carries the grind current. The tile's 1% is measured from ideal M6
        straps, and the drop in the M6 straps between the top's via stacks
        falls to the top's 2%.
-     - The top's sign-off drop check (planned).
+     - The top's sign-off drop check (in progress).

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Madrone-FRI is a hard macro of about 230 by 420 um (estimate) in ASAP7. It
+Madrone-FRI is a hard macro of 230.364 by 414.720 um in ASAP7. It
 takes the final codeword of a proof and returns its 32 low coefficients with a
 pass flag, and it searches grind nonces for the transcript. The prover ASIC
 holds four copies, one for each proof pipeline. Each copy runs on a 1.125 GHz
@@ -16,7 +16,7 @@ Pins by edge
 =====  ==========================================  ==================================
 edge   pins                                        placement
 =====  ==========================================  ==================================
-west   ``clk``                                     mid-height
+west   ``clk``                                     the tile columns' mid-height
 west   ``cw_*``                                    south part, beside the loader
 east   ``cf_*``                                    south part, beside the engine
 east   ``gc_*``                                    south part, above ``cf_*``
@@ -103,9 +103,9 @@ data until the transfer.
   the block at once, one loading and one transforming. A third waits with
   ``cw_tready`` low until the oldest output frame has left.
 * Each codeword frame gives one 32-beat coefficient frame, in input order.
-  A final layer takes about 3.5 us with ``cf_tready`` held high (estimate,
-  specification, section Schedule). A slow ``cf_tready`` lengthens it and in
-  the end stalls ``cw_``.
+  A final layer takes exactly 3,908 cycles (3.47 us) with ``cf_tready`` held
+  high, as the interface specification defines it under Final-layer count.
+  A slow ``cf_tready`` lengthens it and in the end stalls ``cw_``.
 * A grind command is six beats. ``gc_tready`` stays low from the cycle after
   its TLAST until its result has been accepted and the array is idle, so one
   command runs at a time.
@@ -120,9 +120,11 @@ VDD and VSS are M9 straps over the whole die, and they are the block's only
 supply pins. The ASIC's grid connects to them. The block's static drop limit
 is 3% from these straps, 1% inside the tiles and 2% in the top's grid, and
 the drop from the ASIC's bumps to the straps lies outside it and belongs to
-the ASIC's budget. The block's power in the top's sign-off run on the
-testbench's workload is (measured: see runs). That run assumes 3 mW for each
-256 x 128 SRAM and 2 mW for the table SRAM.
+the ASIC's budget. Each tile draws 23.55 mW on the testbench's workload at
+TT, with a static drop of 0.58% inside the tile (runs record "Tile: first
+clean sign-off"). The block's power and drop in the top's sign-off run are in
+progress (see runs). That run assumes 3 mW for each 256 x 128 SRAM and 2 mW
+for the table SRAM.
 
 Every lane is clock-gated and runs only during a grind, so the grinder's
 power follows the grind load.
@@ -130,8 +132,12 @@ power follows the grind load.
 Hand-off views
 --------------
 
-The Makefile builds every view from the routed databases. None is committed,
-and none has been built yet.
+The Makefile builds the views from the routed databases, and none is
+committed. The tile's GDS, LEF, Liberty at SS and FF, netlist and SPEF are
+built from its signed-off layout. The top's GDS, DEF, netlist and the
+router's own SPEF are built from its routed layout, whose sign-off is in
+progress. The top's LEF and Liberty have no make target yet. The SDC files
+are kept in ``constraints/``.
 
 =============  ===============================================================
 view           content
@@ -149,7 +155,8 @@ SDC            one file for each mode, ``func`` and ``shift``
 
 The hand-off also holds the flat top-level timing report, in which every
 tile-to-tile path meets setup and hold, and the report showing that the north
-and south pin offsets match on every tile.
+and south pin offsets match on every tile. The pin offset report passes on
+the routed top. The flat report waits for the top's sign-off.
 
 Four copies in the prover ASIC
 ------------------------------
@@ -163,4 +170,5 @@ toward its folding stage.
 The four copies can share ``clk`` and ``reg_clk``, and each has its own
 resets, register port and streams, so one copy can be reset or idle while the others
 run. In scan the ASIC's test controller drives ``scan_en``, ``test_mode`` and
-the eleven chains of each copy. The column chains are about 3,700 flops long.
+the eleven chains of each copy. The column chains are about 3,920 flops long,
+the top's core chains 1,442 and 1,441 and the ``reg_clk`` chain 79.

@@ -12,13 +12,14 @@ one for each proof pipeline.
 The block is built at two levels. ``grind_tile`` holds ``LANES_PER_TILE`` (L)
 Keccak lanes and is hardened once and placed eight times. ``madrone_fri`` is
 the top, with its own logic, five SRAMs and the eight tiles in two columns of
-four. L is 2, set in ``madrone_pkg``. The first synthesis keeps the value of L
-whose tile count lies nearest 26,000 cells, and one lane is accepted if two put
-the tile over its budget.
+four. L is 2, set in ``madrone_pkg``. The first synthesis kept the value of L
+whose tile count lies nearest 26,000 cells. Two lanes gave 20,167 cells and one
+lane 11,331 (runs record "First synthesis and the lane count"), so L stays 2.
 
-We plan about 26,000 cells a tile and 16,000 cells of the top's own logic, so
-the placed total is 8 x 26,000 + 16,000 = 224,000 cells and the unique logic is
-26,000 + 16,000 = 42,000 cells. These counts are estimates. The cell ceilings
+We planned about 26,000 cells a tile and 16,000 cells of the top's own logic,
+so the placed total is 8 x 26,000 + 16,000 = 224,000 cells and the unique
+logic is 26,000 + 16,000 = 42,000 cells. These counts are estimates, and the
+same synthesis gave 14,804 cells for the top's own logic. The cell ceilings
 are twice each level's estimate (52,000 for the tile and 32,000 for the top),
 because synthesis settings alone move the count by half.
 
@@ -123,9 +124,10 @@ start and write-back (estimate)                about 20
 total                                          about 3,960
 =============================================  ======================
 
-The limit is 4,499 cycles, so the margin is about 540 cycles (12%). A final
-layer takes about 3.5 us at 1.125 GHz. The drain and start figures are
-estimates, and the measured count is stated in the interface specification.
+The limit is 4,499 cycles. The design's count is exactly 3,908 cycles, which
+the interface specification breaks down by stage, so the margin is 591 cycles
+(13%) and a final layer takes 3.47 us at 1.125 GHz. The testbench's workload
+run reports 3,908 (``FIGURE final_layer_cycles``).
 
 Multiplier
 ~~~~~~~~~~
@@ -284,9 +286,9 @@ The array tests 8L nonces every 24 cycles. For L = 2 that is 16 / 24 =
 0.6667 nonces a cycle, 666.7 per thousand cycles, or 750 million nonces a
 second at 1.125 GHz. The testbench measures it from two grinds whose winning
 batches b1 and b2 lie at least 100 apart, as 8,000 * L * (b2 - b1) divided by
-the difference of their result latencies in cycles. The locked goal of 666 is
-for two lanes, and it is locked again at 333 if the first synthesis sets one
-lane.
+the difference of their result latencies in cycles. The first synthesis kept two
+lanes, so the goal stays at 666. The workload run measures 666.7
+(``FIGURE grind_nonces_per_kcycle``, winning batches 2 and 112).
 
 Register port
 -------------
@@ -337,13 +339,25 @@ typical view, which is derated by 10%, so their figures are estimates.
 Clock tree
 ~~~~~~~~~~
 
-``clk`` enters at mid-height on the west edge. A trunk runs east over the
-free M6 bands of column 0 to the centre channel, and from a root at the
-columns' mid-height it branches to the eight tile clock pins at equal
-lengths. Column 1 is mirrored east to west, so every tile's clock pin faces
-the centre channel. The top's own registers are balanced against the tiles'
-internal insertion delay, which the tile's timing models carry. ``reg_clk`` enters on
-the south edge and has a small tree of its own at the register front end.
+``clk`` enters on the west edge, on the free M6 band of column 0 nearest the
+columns' mid-height. An entry buffer at the pin drives the trunk east over
+that band to a root in the centre channel. Column 1 is mirrored east to west,
+so every tile's clock pin faces the centre channel. The tile branches are
+built by hand in the channel: two branch buffers, halfway between rows 0 and 1
+and between rows 2 and 3, each feed one buffer a row, and that buffer drives
+the two tile pins of its row over equal stubs.
+
+The top's own registers hang on a tap beside the root, below which the tree
+builder makes their tree. A delay buffer ahead of the tap brings their mean
+arrival to that of the tiles' registers, whose insertion delay (176 to 189 ps
+at SS) the tile's timing models carry. ``reg_clk`` enters on the south edge
+and has a buffer at its pin and a small tree of its own at the register front
+end.
+
+Inside the tile the tree is built with a skew bound of 30 ps, and the tile's
+sign-off measured a mean latency of 183.7 ps at SS and 107.4 ps at FF with
+9.2 ps of skew (runs record "Tile: whole sign-off of the buffered layout").
+The top's figures are in the runs records of its layout.
 
 Skew across the tiles and the top must stay within 100 ps. We aim for 30 ps
 between tiles, because the abutted chains see it as hold. A chain register in
@@ -394,6 +408,10 @@ corners. The write path gives up the 30 ps, and the read path (240 ps
 clock-to-output with the derate, plus multiplexer and wire, under 400 ps)
 gains it.
 
+In the layout each SRAM clock pin is taken off the net before the tree is
+built and gets a buffer of its own beside the pin. The buffer's input joins
+the tree at the point that gives the lead closest to 30 ps at FF.
+
 Crossings
 ~~~~~~~~~
 
@@ -440,9 +458,10 @@ Test
 
 The design has full scan with the kit's scan flops, the synchronizers' own
 flops aside. Each tile has four chains that run south to north with the
-command chain, with a lockup latch at each scan output, so a column forms four
-chains of about 3,700 flops. The top's own core flops form two chains of
-similar length and the ``reg_clk`` flops one.
+command chain, with a lockup latch at each scan output. The tile's chains
+hold 980, 980, 980 and 979 flops, so a column forms four chains of about
+3,920 flops. The top's own core flops form two chains (1,442 and 1,441 flops)
+and the ``reg_clk`` flops one (79 flops).
 
 =================  ===============================================
 scan index         chain
@@ -463,10 +482,19 @@ Grid
 ~~~~
 
 The tile has M1 and M2 rails and M5 and M6 straps, with the M6 straps as its
-supply pins. The top has M1 and M2 rails and M5 and M6 straps in its own cell
-areas, and an M8 and M9 mesh over everything, which reaches the tiles' M6 pins
-and the SRAMs by stacked vias. The top's M9 straps are its supply pins, and
-the drop is measured from them.
+supply pins. The top has M1 and M2 rails and M5 straps on a 5.4 um pitch. Its
+M6 straps run wherever it has cells: between the tile rows, in the centre
+channel and at the die's edges. They start at the lower edge of the SRAM row,
+because the strip under that row carries the SRAM pins east to the register
+port. Over the tiles the free M6 bands stay open.
+
+M8 and M9 straps on a 21.6 um pitch form a mesh over the die, except that the
+tiles get no M8 straps. A stack from M6 to M9 cannot pass beside a wide M8
+strap, and with M8 over them half of each tile's M6 straps had no via. Every
+M6 strap of every tile is now reached from the M9 straps by stacked vias at
+each crossing, and the SRAMs' M4 supply rows meet the M5 straps that run over
+them. The top's M9 straps are its supply pins, and the drop is measured from
+them.
 
 IR drop
 ~~~~~~~
@@ -496,7 +524,8 @@ with RVT, OCV and uncertainty included (estimates from the SS Liberty).
 Against the 888.8 ps cycle, RVT would leave about 90 ps for a wire-bound path
 and LVT about 200 ps, and the loop cannot be split because it is fixed at one
 round a cycle. LVT is therefore the main flavour, and SLVT goes only where a
-path needs it, at most 25% of the cells (6,500 of a 26,000-cell tile).
+path needs it, at most 25% of the cells (6,500 of a 26,000-cell tile). The
+signed-off tile has 3.2% SLVT cells.
 
 Tile floorplan
 --------------
@@ -505,8 +534,14 @@ The tile is a rectangle of about 3:2, long side east-west, at 52% starting
 utilization. The lanes' flops, XORs and multiplexers alone come to about
 3,200 um2 with scan flops, so we size it from at least 3,600 um2 of cells
 (estimate). At 52% that is a core of 3,600 / 0.52 = 6,920 um2, and at 3:2 a
-width of sqrt(6,920 x 1.5) = 102 um and a height of 68 um. The outline is set
-again from the first synthesis and recorded under Figures from the runs.
+width of sqrt(6,920 x 1.5) = 102 um and a height of 68 um.
+
+The floorplan sets the outline from the synthesized netlist. Its 3,098 um2 of
+cells come to 3,384 um2 with the scan flops' larger area, and at 52% that is
+6,508 um2 of core. Rounded to whole sites and rows at 3:2, the core is
+99.52 x 65.61 um (6,530 um2), and with a margin of 1.08 um on each side the
+tile is 101.68 x 67.77 um. After routing the tile stands at 56.1%, because the
+clock tree, the port buffers and the hold cells are added.
 
 The chain registers and the result merge sit in a vertical spine in the
 middle, with one lane on each side. The chain pins take the middle of the
@@ -527,7 +562,8 @@ free in bands. The tile's abstract shows the bands as unobstructed, and the
 top uses them for its clock trunk and east-west nets.
 
 Hold buffers must stay under 8% of the tile's cell area, 288 um2 at
-3,600 um2, or about 4,900 of the smallest hold buffer (0.058 um2).
+3,600 um2, or about 4,900 of the smallest hold buffer (0.058 um2). The
+signed-off tile has 1,356 hold cells, 2.97% of its cell area.
 
 Top floorplan
 -------------
@@ -551,29 +587,64 @@ reads one SRAM and writes the other.
 The top routes signals on M1 to M7 and uses M8 and M9 for power. Over the
 tiles it has the free M6 bands and all of M7.
 
-The die is about 230 by 420 um (estimate). Its width holds two tiles of
-102 um, a centre channel of about 16 um for the clock branches, ``scan_en``
-and ``test_mode``, and about 5 um at each side, so 2 x 102 + 16 + 2 x 5 =
-230 um. Its height holds four tiles and three channels of at most 10 um
-(4 x 68 + 3 x 10 = 302 um), the SRAM band (the 256 x 128 macro is 84 um tall)
-and about 34 um for the feeder and arbiter strips and the margins, so
-302 + 84 + 34 = 420 um.
+The floorplan derives the die from the tile and the top's synthesis. Its
+width holds two tiles of 101.682 um, a centre channel of 16.2 um for the clock
+branches, ``scan_en`` and ``test_mode``, and 5.4 um at each side, so
+2 x 101.682 + 16.2 + 2 x 5.4 = 230.364 um. Its height stacks the engine band
+(97.74 um: 5.4 um under the SRAMs, the 84 um macros and the engine logic
+above them), the feeder strip (10.8 um), four tiles with three channels
+(4 x 67.77 + 3 x 8.1 = 295.38 um) and the arbiter strip (10.8 um), so the die
+is 230.364 x 414.720 um.
 
-The top's own logic, at about 0.14 um2 a cell as in the tile, needs about
-2,200 um2, which fits beside the SRAMs with room to spare, so the die is set
-by the tiles and the SRAMs. The outline is set from the tile and the first
-top synthesis, recorded under Figures from the runs, and joins the locked
-limits at RTL freeze.
+The top's own logic (14,804 cells, 2,260 um2 with scan flops at the first
+synthesis) fits beside and above the SRAMs, so the die is set by the tiles
+and the SRAMs. The macros are then moved until each pin's centre lies on a
+track of its layer, because every routing layer of the kit is rect-only and
+the router can enter a pin one wire wide only along its centre. The tile rows
+therefore stand 75.6 um apart, with channels of 7.83 um (limit 10 um), and
+column 1 gets a second set of M5 tracks through the centres of its M5 pins
+(runs record "Top: tile and SRAM pins off their tracks").
 
 Figures from the runs
 ---------------------
 
-=======================================  =======================
-figure                                   value
-=======================================  =======================
-tile cells at the first synthesis        (measured: see runs)
-top own cells at the first synthesis     (measured: see runs)
-L chosen at the first synthesis          (measured: see runs)
-tile outline                             (measured: see runs)
-die outline                              (measured: see runs)
-=======================================  =======================
+The tile's figures come from its clean sign-off (runs record "Tile: first
+clean sign-off", SIGNOFF PASS) unless the table names another run. The top's
+layout and sign-off are in progress, and its figures stand in the runs
+records of its layout.
+
+=======================================  ===================  ==============================
+figure                                   value                run
+=======================================  ===================  ==============================
+tile cells at the first synthesis        20,167 (2 lanes)     First synthesis and the lane
+                                         11,331 (1 lane)      count
+top own cells at the first synthesis     14,804               First synthesis and the lane
+                                                              count
+L chosen at the first synthesis          2                    First synthesis and the lane
+                                                              count
+tile outline                             101.68 x 67.77 um    First synthesis and the lane
+                                                              count
+tile core                                99.52 x 65.61 um     tile floorplan
+tile utilization after routing           56.1%                Tile: whole sign-off of the
+                                                              buffered layout
+die outline                              230.364 x            First synthesis and the lane
+                                         414.720 um           count
+tile channels                            7.83 um              Top: tile and SRAM pins off
+                                                              their tracks
+final-layer count                        3,908 cycles         testbench, ``+test=workload``
+grind rate                               666.7 per            testbench, ``+test=workload``
+                                         1,000 cycles
+tile setup slack at SS                   +24.0 ps             Tile: first clean sign-off
+tile hold slack at FF                    +8.9 ps              Tile: first clean sign-off
+tile power on the workload at TT         23.55 mW             Tile: first clean sign-off
+tile static IR drop                      0.58% (limit 1%)     Tile: first clean sign-off
+tile clock latency                       183.7 ps SS,         Tile: whole sign-off of the
+                                         107.4 ps FF          buffered layout
+tile clock skew                          9.2 ps               Tile: whole sign-off of the
+                                                              buffered layout
+tile hold cells                          2.97% of cell area   cell check on the signed-off
+                                                              tile
+tile SLVT share                          3.2% of cells        cell check on the signed-off
+                                                              tile
+top sign-off                             (see runs)           in progress
+=======================================  ===================  ==============================

@@ -11,8 +11,10 @@ testbench on the RTL and the netlists, with coverage and mutants, and checks
 equivalence, crossings, timing and layout. A few scripts of our own cover
 what it does not measure.
 
-Items marked "planned" do not exist yet. Nothing in this plan has been run to
-sign-off yet.
+Everything below exists and runs in the landing test (``make test``, which CI
+calls) or in ``make signoff``. The tile has passed a whole sign-off (runs
+record "Tile: first clean sign-off"). The top's sign-off is in progress, and
+the checks that need the top's final layout are marked so.
 
 Reference model
 ---------------
@@ -44,20 +46,24 @@ are kept with the tests, and no outside data set is used.
 Unit testbenches
 ----------------
 
-==================  =========================================================  ===========
-bench               what it checks                                             status
-==================  =========================================================  ===========
-tile                ``grind_tile`` against model vectors: base forwarding,     exists
+==================  =========================================================
+bench               what it checks
+==================  =========================================================
+tile                ``grind_tile`` against model vectors: base forwarding,
                     overflow, the compare cycle, the merge with an incoming
                     slot and the stop bit
-feeder and arbiter  command checks, batch timing, column preference, stop and  exists
-                    drain, bad and exhausted results
-register port       the four-phase handshake across both clocks, the table     planned
+feeder and arbiter  command checks, batch timing, column preference, stop and
+                    drain, bad and exhausted results, against a cycle model
+                    of the two columns
+FRI engine          the final layer with a behavioural table and arbiter,
+                    and the count of 3,908 cycles
+register port       the four-phase handshake across both clocks, the table
                     arbitration and each reset in each cycle of an access
-==================  =========================================================  ===========
+==================  =========================================================
 
-They run in Verilator from the scripts beside them. They support the RTL's
-authors and do not replace the top-level testbench.
+They run in Verilator from the scripts beside them, and the register port
+bench also runs in the four-state simulator with seeds 1 to 8. They support
+the RTL's authors and do not replace the top-level testbench.
 
 Top-level testbench
 -------------------
@@ -65,10 +71,8 @@ Top-level testbench
 The testbench drives every port from the case files, checks every output
 beat and register read against the model's results, and has a watchdog on
 every wait. A run ends with BENCH PASS, and all runs together stay under 40
-seconds, because gate-level simulation and the mutants repeat them. It runs
-in Verilator for the sign-off and in the project's four-state simulator.
-
-All runs are planned.
+seconds, because gate-level simulation and the mutants repeat them. Every
+run below passes in Verilator, in the landing test and in sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -111,39 +115,69 @@ All runs are planned.
        transform and in each ``reg_clk`` cycle of an access, then an access
        in the first ``reg_clk`` cycle after the reset. No stale acknowledge
        or data is taken.
+   * - ``+test=stream_reset``
+     - ``rst_n`` mid-frame on ``cw_`` and ``cf_``, with beats held, mid-command,
+       across a transform and across the grind pipeline, then a register
+       access through a core reset and both resets in mid-traffic. The frame
+       or command that the reset cut is sent again and checked.
+   * - ``+test=random +seed=1`` and ``+seed=2``
+     - 300 steps of random frames, commands, ``tready`` rates, gaps,
+       register accesses and resets of either domain, then a drain. The two
+       seeds gave 7 and 10 core resets and 11 and 10 register resets.
    * - ``+test=workload``
      - Proofs back to back and grinds throughout. It prints
        ``FIGURE final_layer_cycles`` and ``FIGURE grind_nonces_per_kcycle``
        and gives the activity for the power and drop checks.
 
 Each reset is tested at its minimum length, alone and together with the
-other, and in each cycle of a transfer between the clocks. The final-layer
-count is checked against the interface specification's value once that is
-measured. The rate is measured from two grinds whose winning batches lie at
-least 100 apart, as the specification describes.
+other, and in each cycle of a transfer between the clocks. Every well-formed
+frame's final-layer count is checked against the interface specification's
+3,908 cycles. The rate is measured from two grinds whose winning batches lie
+at least 100 apart, as the specification describes (batches 2 and 112 in
+the workload run).
+
+The same script also runs ``+test=power_on`` in the four-state simulator, from
+all registers unknown, and fails unless it ends with BENCH PASS.
 
 Goals
 ~~~~~
 
-==================================  ========  ===================================
-figure                              goal      from
-==================================  ========  ===================================
-bench_final_layer_cycles            at most   ``FIGURE final_layer_cycles``
+==================================  ========  ========  ===================================
+figure                              goal      measured  from
+==================================  ========  ========  ===================================
+bench_final_layer_cycles            at most   3,908     ``FIGURE final_layer_cycles``
                                     4,499
-bench_grind_nonces_per_kcycle       at least  ``FIGURE grind_nonces_per_kcycle``
+bench_grind_nonces_per_kcycle       at least  666.7     ``FIGURE grind_nonces_per_kcycle``
                                     666
-==================================  ========  ===================================
+==================================  ========  ========  ===================================
+
+Both figures come from ``+test=workload`` and were recorded by the tile's
+clean sign-off.
 
 Mutants, coverage and gate-level runs
 -------------------------------------
 
 The sign-off command draws mutants over all modules and over the control
-logic, and the testbench must catch 26 of 30 and 14 of 20. This starts with
-the first landing whose testbench passes, and a survivor is answered with a
-better test. Line and branch coverage of 90% is required from RTL freeze, and
-every exclusion carries a reason. The same runs are repeated on the
-synthesized and the final netlists from random start states. All of this is
-planned.
+logic, and the testbench must catch 26 of 30 and 14 of 20. A survivor is
+answered with a better test. Line and branch coverage of 90% is required, and
+every exclusion carries a reason. Both run in the landing test. The sign-off
+runs of 2026-12-25 gave:
+
+=======================  ==============  ==================
+run                      figure          result
+=======================  ==============  ==================
+mutants, default draw    all modules     29 of 30
+mutants, default draw    control logic   16 of 20
+mutants, seed 2          all modules     27 of 30
+mutants, seed 2          control logic   18 of 20
+coverage                 lines           97.6% (608 of 623)
+coverage                 branches        95.3% (302 of 317)
+=======================  ==============  ==================
+
+Nothing is excluded from coverage. The same runs are repeated on the
+synthesized and the final netlists from random start states. On the tile this
+passed in its clean sign-off (18 of 18 items), and on the top it is in
+progress.
 
 Mutants that no port test can see
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -194,15 +228,20 @@ Equivalence
 
 In CI, equivalence checking proves the last netlist of the flow (the tile
 through global placement) equal to the RTL. The sign-off command compares the
-final netlists with the synthesized ones and with the RTL at each level. Scan
-is compared in functional mode, and the scan flush below covers shift mode.
+final netlists with the synthesized ones and with the RTL at each level, and
+these checks passed in the tile's clean sign-off. Scan is compared in
+functional mode, and the scan flush below covers shift mode.
 
 Own scripts
 -----------
 
 These scripts measure what the sign-off command does not. Each one must be
 seen to fail once on a bad input before it is trusted, and each miss stands
-in the pending list with its figure until it passes. All are planned.
+in the pending list with its figure until it passes. ``make own-checks`` runs
+them as the last part of ``make signoff``. The tests in ``tests/checks`` and
+``tests/flow`` show each of them failing on a bad input, except the top's
+floorplan check, which has no test yet. The make target of each is given in
+parentheses.
 
 .. list-table::
    :header-rows: 1
@@ -210,38 +249,42 @@ in the pending list with its figure until it passes. All are planned.
 
    * - script
      - what it checks
-   * - scan flush
+   * - scan flush (``check-scan-tile``, ``check-scan-top``)
      - Shifts a pattern through every chain of the final netlists (eleven at
        the top, four in each tile) in ``shift`` mode and checks that it
-       arrives after the chain's length.
-   * - four-state reset run
+       arrives after the chain's length. It passes on the tile's four
+       chains. The top's run is in progress.
+   * - four-state reset run (``check-xreset``)
      - A short run in the four-state simulator from an unknown state, with
-       both resets at their minimum lengths. No control output (``cw_tready``,
-       ``gc_tready``, ``cf_tvalid``, ``gr_tvalid``, ``reg_ack``) is unknown
-       after the reset.
-   * - flat timing
+       both resets at their minimum lengths, on the RTL and on the
+       synthesized top with the tile's netlist. No control output
+       (``cw_tready``, ``gc_tready``, ``cf_tvalid``, ``gr_tvalid``,
+       ``reg_ack``) is unknown after the reset. Both runs pass.
+   * - flat timing (``check-flat``)
      - Reads the top's and the tile's final netlists with each copy's
-       parasitics and checks that every tile-to-tile path meets setup and
-       hold at SS and at FF.
-   * - skew
+       parasitics from sign-off and checks that every tile-to-tile path and
+       every path between the top and the tiles meets setup and hold at SS
+       and at FF. In progress, since it needs the top's sign-off.
+   * - skew (``check-skew``, ``check-skew-tile``)
      - From the flat run, the clock arrivals at the registers of all tiles
        and the top lie within 100 ps. The spread between tiles is reported
-       against the aim of 30 ps.
-   * - utilization
-     - The tile's starting utilization is 52%, and the placed utilization of
-       each level is reported.
-   * - hold-buffer area
-     - The hold buffers of the routed tile are under 8% of its cell area.
-   * - Vt mix
-     - SLVT cells are at most 25% of the cells at each level.
-   * - pin offsets
+       against the aim of 30 ps. The top's run is in progress, and the tile
+       alone gives 8.3 ps at SS.
+   * - utilization, hold cells, Vt mix (``check-cells``)
+     - The utilization of each level, the tile's hold cells under 8% of its
+       cell area, and SLVT at most 25% of the cells at each level. The
+       signed-off tile has 56.1%, 2.97% and 3.2%.
+   * - pin offsets (``check-pins``)
      - Every north chain pin of the tile lies exactly above its south pin,
-       and the placed tiles of each column line up. This is the hand-off's
-       pin offset report.
-   * - floorplan check
-     - Run in CI on the placed design and the flow's settings. It checks
-       utilization, keep-outs, pin sides, macro orientation, scan chains and
-       routing layers against the specification's floorplan.
+       the tiles of each column line up, and every channel is under 10 um.
+       This is the hand-off's pin offset report. It passes on the routed top,
+       with offsets of 0.000 um and channels of 7.83 um.
+   * - floorplan checks (``tile-check-floorplan``, ``top-check-floorplan``)
+     - Run on the placed design and the flow's settings, the tile's in CI.
+       They check utilization, keep-outs, pin sides, macro orientation, scan
+       chains and routing layers against the specification's floorplan, and
+       at the top also the tile columns, the chain pins across the channels
+       and the SRAM pairs.
 
 Sign-off checks
 ---------------
@@ -251,9 +294,14 @@ the testbench on RTL and netlists, coverage and mutants, equivalence,
 clock-domain crossings, setup and hold in both modes at SS and FF with
 extracted parasitics and 5% OCV, port budgets and skew at the port
 registers, slew, capacitance and fanout, placement, routing, antennas, the
-power grid, static drop, DRC and LVS. CI runs its lock, design and bench
-checks on every landing and its early check on each level. The project
-writes no copy or test of these checks.
+power grid, static drop, DRC and LVS. CI runs its lock, design, bench,
+coverage and mutant checks on every landing and its early check on each
+level. The project writes no copy or test of these checks.
+
+The tile passed the whole command (SIGNOFF PASS, runs record "Tile: first
+clean sign-off"), with +24.0 ps of setup slack at SS, +8.9 ps of hold slack
+at FF, 23.55 mW on the workload at TT and a static drop of 0.58% of its 1%.
+The top's whole run is in progress (see runs).
 
 What is not verified
 --------------------
