@@ -9,6 +9,7 @@ module reset_sync (
 
   logic first_qn;
   logic second_qn;
+  logic functional_mode;
   logic release_n;
   logic late_first_q;
   logic late_second_q;
@@ -31,7 +32,23 @@ module reset_sync (
     .QN(second_qn)
   );
 
-  assign release_n = test_mode ? rst_pin_n : second_qn;
+  // TEST BYPASS
+  // The bypass multiplexers are kit cells, kept through synthesis, so that case analysis on
+  // test_mode stops the raw reset at them. Merged into the logic below, the reset pin
+  // reached every synchronously reset register in the timing graph.
+  INVx1_ASAP7_75t_L u_bypass_select (
+    .A(test_mode),
+    .Y(functional_mode)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass_async (
+    .A1(test_mode),
+    .A2(rst_pin_n),
+    .B1(functional_mode),
+    .B2(second_qn),
+    .Y(release_n)
+  );
+
   assign rst_async_n = release_n;
 
   // SYNCHRONOUS ASSERTION
@@ -42,6 +59,12 @@ module reset_sync (
     late_second_q <= late_first_q;
   end
 
-  assign rst_sync_n = test_mode ? rst_pin_n : late_second_q;
+  AO22x1_ASAP7_75t_L u_bypass_sync (
+    .A1(test_mode),
+    .A2(rst_pin_n),
+    .B1(functional_mode),
+    .B2(late_second_q),
+    .Y(rst_sync_n)
+  );
 
 endmodule
