@@ -44,6 +44,13 @@ if {[llength $kept] > 0} {
   set_dont_touch $kept
 }
 
+# The reset synchronizers' test bypass cells stay apart, so that case analysis on
+# test_mode cuts the raw reset pin off at them.
+set bypass [get_cells -quiet -hierarchical *u_bypass_*]
+if {[llength $bypass] > 0} {
+  set_dont_touch $bypass
+}
+
 # BUILD
 synthesize -stages $out_dir/stages
 
