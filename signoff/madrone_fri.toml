@@ -49,3 +49,45 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
+
+# CLOCK DOMAIN CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously into its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+modes = ["func"]
+reason = "register port reset pin, asserted asynchronously into its synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_front.request_q", "u_reg_core.acknowledge_level"]
+gated_by = ["u_reg_front.u_reset_sync.late_second_q"]
+reason = "four-phase request and acknowledge levels; the request is gated by the register domain's synchronous reset, which is high whenever the request is"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reg_front.u_reset_sync.late_second_q"]
+to = ["u_reg_core.u_request_sync.u_first"]
+modes = ["func"]
+reason = "the register domain's synchronous reset clears the request level, which the core's request synchronizer then samples"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_front.request_address", "u_reg_front.request_write", "u_reg_front.request_wdata"]
+reason = "held while the request level is high; the core captures them only after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_core.acknowledge_rdata"]
+reason = "held while the acknowledge level is high; the front end captures it only after the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan inputs feed only the scan multiplexers, which scan_en holds off in functional mode"
