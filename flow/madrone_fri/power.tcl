@@ -18,7 +18,37 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 stripe core M5 $m5_strap
 stripe core M8 $m8_strap
-stripe core M9 $m9_strap
+
+# M9 OVER THE TILES
+# Sign-off feeds the grid at the M9 pins and draws each tile's current at the middle
+# of the tile's M6 supply straps, so the drop grows with the distance from there to
+# the nearest stack. The M9 pairs are laid out from one centred over column 0, at a
+# pitch that puts another over column 1 too.
+set pair_offset [expr {([dict get $m9_strap width] + [dict get $m9_strap spacing]) / 2}]
+set core_west [microns [[$block getCoreArea] xMin]]
+set centres [lmap x $column_x {expr {[microns $x] + $tile_width / 2}}]
+set span [expr {[lindex $centres 1] - [lindex $centres 0]}]
+set m9_pitch [expr {$span / round($span / [dict get $m9_strap pitch])}]
+set m9_offset [expr {fmod([lindex $centres 0] - $pair_offset - $core_west, $m9_pitch)}]
+add_pdn_stripe -grid core -layer M9 -width [dict get $m9_strap width] -spacing [dict get $m9_strap spacing] \
+  -pitch $m9_pitch -offset $m9_offset
+puts [format "M9 pairs: pitch %.3f um, centred on the tile columns at %.3f and %.3f um" $m9_pitch {*}$centres]
+
+# Sign-off draws each tile's current at the middle of its M6 supply straps, so the
+# drop in those straps grows with the distance from the middle to the nearest stack.
+# The M9 pairs are laid out from one centred over column 0, and column 1, whose
+# middle falls between two pairs, gets a pair of its own.
+set pair_offset [expr {([dict get $m9_strap width] + [dict get $m9_strap spacing]) / 2}]
+set core_west [microns [[$block getCoreArea] xMin]]
+set centres [lmap x $column_x {expr {[microns $x] + $tile_width / 2}}]
+set m9_offset [expr {fmod([lindex $centres 0] - $pair_offset - $core_west, [dict get $m9_strap pitch])}]
+add_pdn_stripe -grid core -layer M9 -width [dict get $m9_strap width] -spacing [dict get $m9_strap spacing] \
+  -pitch [dict get $m9_strap pitch] -offset $m9_offset
+set column_gap [expr {fmod([lindex $centres 1] - [lindex $centres 0], [dict get $m9_strap pitch])}]
+if {$column_gap > 2 * $pair_offset + 2.0 && [dict get $m9_strap pitch] - $column_gap > 2 * $pair_offset + 2.0} {
+  add_pdn_stripe -grid core -layer M9 -width [dict get $m9_strap width] -spacing [dict get $m9_strap spacing] \
+    -pitch [dict get $m9_strap pitch] -number_of_straps 1 -offset [expr {[lindex $centres 1] - $pair_offset - $core_west}]
+}
 
 # M6 STRAPS
 # M6 straps run wherever the top has cells: between the tile rows, in the centre
@@ -47,13 +77,14 @@ set m6_offset [expr {fmod($sram_bottom - $core_bottom, [dict get $m6_strap pitch
 add_pdn_stripe -grid core -layer M6 -width [dict get $m6_strap width] -spacing [dict get $m6_strap spacing] \
   -pitch [dict get $m6_strap pitch] -offset $m6_offset
 
-# Stacks from M6 to M9 pass M7 and M8, whose cuts need a wider pitch than pdngen's
-# default arrays to keep the deck's via spacing.
+# Stacks from M6 to M9 cut V6 as bars, whose default pitch leaves 34 nm between them
+# where the deck asks for 45. Each stack also leaves an M7 piece as wide as the M9
+# strap, and the deck allows M7 no wider than 0.64 um, so the M9 straps are 0.6 um.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $stack_cut_pitch
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $upper_cut_pitch
 
 # TILES
 # Each tile's M6 supply pins are reached from the M9 straps by stacked vias at every
