@@ -9,12 +9,15 @@ TOP_RTL := rtl/madrone_pkg.sv rtl/reset_sync.sv rtl/sync_bit.sv rtl/axis_skid.sv
   rtl/fri_output.sv rtl/fri_engine.sv rtl/fri_table.sv rtl/grind_feeder.sv \
   rtl/grind_arbiter.sv rtl/reg_front.sv rtl/reg_core.sv rtl/madrone_fri.sv
 
-# The tile's views come from its placed database up to the top's placement, so the
-# top's timing against them is an estimate there. The top's clock tree is balanced
-# against the insertion delay of the tile's own tree, so the routed top takes its
-# views from the routed tile.
+# The top's clock tree is balanced against the insertion delay of the tile's own
+# tree, so the routed top takes its views from the routed tile. Where the tile is not
+# routed yet, as in a fresh checkout's landing test, the views come from its placed
+# database and the top's timing against them is an estimate. Every target takes the
+# same views while the routed tile exists, so that runs of different targets do not
+# rebuild the top over each other's.
 TOP_ROUTED_GOALS := top-cts top-route top-eco top-final top-signoff top-quick
-TILE_ABSTRACT_STAGE ?= $(if $(filter $(TOP_ROUTED_GOALS),$(MAKECMDGOALS)),final,place)
+TILE_ABSTRACT_STAGE ?= $(if $(or $(filter $(TOP_ROUTED_GOALS),$(MAKECMDGOALS)),\
+  $(wildcard $(TILE_BUILD)/final/$(DESIGN).odb)),final,place)
 TILE_ABSTRACT_DB := $(TILE_BUILD)/$(TILE_ABSTRACT_STAGE)/$(DESIGN).odb
 TILE_FUNC_SDC := constraints/$(DESIGN).func.sdc
 TILE_LIBS := $(foreach corner,ss tt ff,$(TOP_BUILD)/abstract/$(DESIGN)_$(corner).lib)
@@ -135,7 +138,7 @@ $(TOP_BUILD)/final/$(TOP).png: $(TOP_BUILD)/final/$(TOP).odb flow/$(TOP)/image.t
 SIGNOFF_DIR := build/signoff
 
 top-signoff: $(TOP_BUILD)/final/$(TOP).gds
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_DIR)/$(TOP) -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(TOP).toml --record --out $(SIGNOFF_DIR)/$(TOP) -j $(SIGNOFF_JOBS)
 
 top-quick: $(TOP_BUILD)/final/$(TOP).gds
 	signoff run signoff/$(TOP).toml --only slack,electrical,clocks --out $(SIGNOFF_DIR)/$(TOP)_quick -j $(SIGNOFF_JOBS)
