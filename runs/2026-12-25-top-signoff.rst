@@ -64,5 +64,30 @@ run can pass ``levels``. The top's views were written from the routed tile
 (``TILE_ABSTRACT_STAGE=final``), and the tile's GDS is the one that its last run
 signed off.
 
-Not checked here: the flat timing and skew across the levels (``check-flat`` and
-``check-skew``), which need both whole runs' parasitics on the same layout.
+Flat checks
+-----------
+
+``make check-skew`` and ``make check-flat`` were run on the second run's parasitics
+and the tile's last run:
+
+=============================  ==============  ==============
+figure (flat, extracted)       SS              FF
+=============================  ==============  ==============
+skew over all levels           81.7 ps         55.9 ps
+top's registers                297.7 to 379.4  181.5 to 237.4
+tiles' mean arrivals, spread   1.5 ps          1.2 ps
+tile to tile, worst hold       +157.1 ps       +75.4 ps
+top to tile, worst hold        +86.3 ps        +40.9 ps
+tile to top, worst hold        +101.9 ps       +44.8 ps
+=============================  ==============  ==============
+
+Setup between the levels has at least +169 ps. The skew passes its limit of 100 ps,
+but the flat figure for the top's own registers is twice the router's estimate
+(38 ps), so it is the one to watch.
+
+``check-flat`` passes its tables and still fails, because its flat session ends
+with 201 setup and 610 hold misses (worst -258.8 and -274.0 ps) at the top's ports,
+for example ``cf_tdata[32]`` and ``u_feeder.u_skid.main_data[62]``. The flat setup
+script reads the constraints without ``clock_tree_built``, so the port budgets
+count from the ideal clock edge instead of the mean arrival (about 340 ps at SS).
+Sign-off, which reads them after the tree, passes these ports.
