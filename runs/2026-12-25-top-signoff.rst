@@ -59,8 +59,15 @@ under 12 GB) passed 28 checks and failed one:
    FAIL  levels       fail grind_tile: build/signoff/grind_tile/report.json says PASS,
                       but changed since: rtl/reset_sync.sv
 
-The tile's whole run must be made again on the current RTL, after which the top's
-run can pass ``levels``. The top's views were written from the routed tile
+Once the tile's whole run had been made again on the current RTL (PASS, same GDS),
+a third run of the unchanged top passed every check (24 minutes):
+
+.. code-block:: text
+
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS madrone_fri: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures equal the second run's. The top's views were written from the routed tile
 (``TILE_ABSTRACT_STAGE=final``), and the tile's GDS is the one that its last run
 signed off.
 
