@@ -43,6 +43,11 @@ if {$placed_def ne ""} {
   link_design -hier [setting FLAT_TOP]
 }
 
+# A routed design is read as the sign-off reads it, with the tree built, so that the
+# port budgets count from the mean clock arrival and not from the ideal edge.
+if {$placed_def eq ""} {
+  set ::clock_tree_built 1
+}
 read_sdc [need_file [setting FLAT_SDC]]
 set_cmd_units -time ps
 set_propagated_clock [all_clocks]
