@@ -10,8 +10,8 @@ views, and the plan was fixed before the RTL was written. A second review of
 the fixed plan followed, and its three held cases are listed as S1 to S3.
 
 The bench runs are named by their plusargs and pass in the landing test.
-Runs marked "in progress" belong to the top's sign-off, which has not
-finished yet.
+The sign-off figures come from the whole runs of both levels that gave
+SIGNOFF PASS.
 
 First review
 ------------
@@ -110,9 +110,9 @@ First review
      - The SRAMs are clocked about 30 ps ahead of their interface registers,
        which the write path can spare, and the pin channels leave room for
        hold buffers.
-     - Hold at FF in the top's sign-off (in progress). The first routed
-       layout already leads the SRAM clocks by 15.5 to 36.7 ps at FF, runs
-       record "Top: first routed layout".
+     - The top's sign-off slack check: hold +8.3 ps at FF with the SRAM
+       clocks leading their registers by 21 to 43 ps, runs record "Top:
+       first whole sign-off, the M9 grid and the stack vias".
    * - R9
      - The tile was sized from 3,200 um2, which the lanes' flops, XORs and
        multiplexers alone reach. With adders, compare, clock gates, tree and
@@ -134,8 +134,8 @@ First review
        and the split stays at 1% and 2% until the first power run shows each
        level's drop.
      - The tile's sign-off drop check passed at 0.58% of its 1% (runs
-       record "Tile: first clean sign-off"). The top's drop check is in
-       progress.
+       record "Tile: first clean sign-off"). The top's drop check passed at
+       1.72% of its 2%.
    * - R11
      - The tile's cell ceiling, twice the estimate, lets 78,000 synthesized
        cells pass the size check and would not show a tile over its
@@ -198,4 +198,7 @@ All three cases held for the plan as it stood after the first review.
        carries the grind current. The tile's 1% is measured from ideal M6
        straps, and the drop in the M6 straps between the top's via stacks
        falls to the top's 2%.
-     - The top's sign-off drop check (in progress).
+     - The top's sign-off drop check, with the tiles' current drawn at their
+       M6 pins: 3.9% on the first grid, 1.72% after the M9 straps were
+       centred over the tile columns (runs record "Top: first whole
+       sign-off, the M9 grid and the stack vias").

@@ -610,8 +610,9 @@ Figures from the runs
 
 The tile's figures come from its clean sign-off (runs record "Tile: first
 clean sign-off", SIGNOFF PASS) unless the table names another run. The top's
-layout and sign-off are in progress, and its figures stand in the runs
-records of its layout.
+come from its passing whole run (runs record "Top: first whole sign-off, the
+M9 grid and the stack vias") and the own checks on it (runs record "Own
+checks on the signed-off layouts").
 
 =======================================  ===================  ==============================
 figure                                   value                run
@@ -646,5 +647,12 @@ tile hold cells                          2.97% of cell area   cell check on the 
                                                               tile
 tile SLVT share                          3.2% of cells        cell check on the signed-off
                                                               tile
-top sign-off                             (see runs)           in progress
+top setup slack at SS                    +49.7 ps             Top: first whole sign-off
+top hold slack at FF                     +8.3 ps              Top: first whole sign-off
+top static IR drop                       1.72% (limit 2%)     Top: first whole sign-off
+block power on the workload at TT        227.4 mW             Top: first whole sign-off
+skew across tiles and top, flat          81.7 ps SS,          Own checks on the signed-off
+                                         55.9 ps FF           layouts
+tile-to-tile hold, flat, at FF           +75.4 ps             Own checks on the signed-off
+                                                              layouts
 =======================================  ===================  ==============================

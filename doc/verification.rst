@@ -13,8 +13,9 @@ what it does not measure.
 
 Everything below exists and runs in the landing test (``make test``, which CI
 calls) or in ``make signoff``. The tile has passed a whole sign-off (runs
-record "Tile: first clean sign-off"). The top's sign-off is in progress, and
-the checks that need the top's final layout are marked so.
+record "Tile: first clean sign-off"), and so has the top (runs record "Top:
+first whole sign-off, the M9 grid and the stack vias"). The own checks pass on
+both layouts (runs record "Own checks on the signed-off layouts").
 
 Reference model
 ---------------
@@ -253,7 +254,7 @@ parentheses.
      - Shifts a pattern through every chain of the final netlists (eleven at
        the top, four in each tile) in ``shift`` mode and checks that it
        arrives after the chain's length. It passes on the tile's four
-       chains. The top's run is in progress.
+       chains and on the top's eleven.
    * - four-state reset run (``check-xreset``)
      - A short run in the four-state simulator from an unknown state, with
        both resets at their minimum lengths, on the RTL and on the
@@ -264,12 +265,12 @@ parentheses.
      - Reads the top's and the tile's final netlists with each copy's
        parasitics from sign-off and checks that every tile-to-tile path and
        every path between the top and the tiles meets setup and hold at SS
-       and at FF. In progress, since it needs the top's sign-off.
+       and at FF. It passes: tile to tile +184.5 ps setup, +75.4 ps hold at FF.
    * - skew (``check-skew``, ``check-skew-tile``)
      - From the flat run, the clock arrivals at the registers of all tiles
        and the top lie within 100 ps. The spread between tiles is reported
-       against the aim of 30 ps. The top's run is in progress, and the tile
-       alone gives 8.3 ps at SS.
+       against the aim of 30 ps. It passes at 81.7 ps (SS) and 55.9 ps (FF)
+       with 1.5 ps between the tiles, and the tile alone gives 8.3 ps at SS.
    * - utilization, hold cells, Vt mix (``check-cells``)
      - The utilization of each level, the tile's hold cells under 8% of its
        cell area, and SLVT at most 25% of the cells at each level. The
@@ -301,7 +302,9 @@ level. The project writes no copy or test of these checks.
 The tile passed the whole command (SIGNOFF PASS, runs record "Tile: first
 clean sign-off"), with +24.0 ps of setup slack at SS, +8.9 ps of hold slack
 at FF, 23.55 mW on the workload at TT and a static drop of 0.58% of its 1%.
-The top's whole run is in progress (see runs).
+The top then passed the whole command too (SIGNOFF PASS), with +49.7 ps of
+setup slack at SS, +8.3 ps of hold slack at FF, 227.4 mW on the workload at TT
+and a static drop of 1.72% of its 2%.
 
 What is not verified
 --------------------

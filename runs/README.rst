@@ -7,10 +7,9 @@ sign-off where the stage reached it and from the router's own extraction before.
 The DRC count is the router's own, and the cell area leaves out fill and taps.
 
 ``signoff.csv`` holds the figures that a whole sign-off run writes when it is
-run with ``--record``. Only the tile has a row so far, from its clean sign-off
-(SIGNOFF PASS, record "Tile: first clean sign-off"). The top has been routed,
-and its whole sign-off is in progress. ``images/`` holds the layout picture of
-each level.
+run with ``--record``. Both levels have rows from their passing runs (records
+"Tile: first clean sign-off" and "Top: first whole sign-off, the M9 grid and
+the stack vias"). ``images/`` holds the layout picture of each level.
 
 .. csv-table::
    :file: runs.csv
