@@ -62,7 +62,7 @@ $(eval $(call stamp,$(TILE_BUILD)/final/inputs.md5,$(FINAL_INPUTS)))
 $(eval $(call stamp,$(TILE_BUILD)/views/inputs.md5,$(VIEWS_INPUTS)))
 
 # TILE STAGES
-.PHONY: tile-synth tile-floorplan tile-scan tile-place tile-eqcheck tile-early tile-check-floorplan
+.PHONY: tile-synth tile-floorplan tile-scan tile-place tile-equivalence tile-early tile-check-floorplan
 .PHONY: tile-cts tile-route tile-eco tile-final tile-views tile-signoff
 
 tile-synth: $(TILE_BUILD)/synth/$(DESIGN).v
@@ -128,7 +128,7 @@ $(TILE_BUILD)/place/$(DESIGN).png: $(TILE_BUILD)/place/$(DESIGN).odb flow/image.
 	  > $(TILE_BUILD)/place/image.log 2>&1 || { tail -20 $(TILE_BUILD)/place/image.log; exit 1; }
 
 # CHECKS
-tile-eqcheck: $(TILE_BUILD)/place/$(DESIGN).odb
+tile-equivalence: $(TILE_BUILD)/place/$(DESIGN).odb
 	$(call equivalence,$(TILE_BUILD)/equivalence,$(TILE_BUILD)/place/$(DESIGN).v,$(TILE_BUILD)/synth/stages,$(TILE_RTL),tools/eqcheck/$(DESIGN).yaml)
 
 # A whole run takes many minutes and up to 30 GB. Only one runs at a time.
@@ -172,7 +172,7 @@ test-benches:
 test-function:
 	signoff run signoff/madrone_fri.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function
 
-test-tile: tile-place tile-eqcheck tile-check-floorplan
+test-tile: tile-place tile-equivalence tile-check-floorplan
 
 test-early: tile-place top-synth
 	signoff run signoff/grind_tile.toml --early $(TILE_BUILD)/place/$(DESIGN).def -j $(SIGNOFF_JOBS) --out $(CI_DIR)/tile_early
