@@ -21,6 +21,8 @@ FLOW_HOOKS=tools/hooks laypnr --no-guess -threads $(LAYOUT_THREADS) -exit $(1) >
 endef
 
 # EQUIVALENCE
+EQUIVALENCE_JOBS := tools/eqcheck
+
 # The checker refuses a path through a link and inputs in its working folder, so it
 # runs in the real build folder with its inputs one folder below.
 # $(call equivalence,work_dir,netlist,stages,rtl_files,job_template)
