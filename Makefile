@@ -129,7 +129,7 @@ $(TILE_BUILD)/place/$(DESIGN).png: $(TILE_BUILD)/place/$(DESIGN).odb flow/image.
 
 # CHECKS
 tile-equivalence: $(TILE_BUILD)/place/$(DESIGN).odb
-	$(call equivalence,$(TILE_BUILD)/equivalence,$(TILE_BUILD)/place/$(DESIGN).v,$(TILE_BUILD)/synth/stages,$(TILE_RTL),tools/eqcheck/$(DESIGN).yaml)
+	$(call equivalence,$(TILE_BUILD)/equivalence,$(TILE_BUILD)/place/$(DESIGN).v,$(TILE_BUILD)/synth/stages,$(TILE_RTL),$(EQUIVALENCE_JOBS)/$(DESIGN).yaml)
 
 # A whole run takes many minutes and up to 30 GB. Only one runs at a time.
 SIGNOFF_JOBS ?= 8
