@@ -54,7 +54,8 @@ that view with a 10% derate and is an estimate.
 
 Both levels have reached GDS, and each has given SIGNOFF PASS in a whole run of the
 sign-off command (tile first, then the top, whose levels check reads the tile's
-run). The own checks pass on the same layouts: the four-state reset run on RTL and
+run). `make signoff` in a fresh clone repeats this in 31 minutes with the same
+figures (record "Clean rebuild and sign-off of both levels"). The own checks pass on the same layouts: the four-state reset run on RTL and
 netlist, the scan flush of every chain, utilization, hold buffers, Vt mix, pin
 offsets, flat skew and flat timing across the levels.
 
