@@ -21,8 +21,8 @@ times) and the top `madrone_fri`. The specification is in
 Figures come from the whole sign-off runs of 2026-12-25 that gave SIGNOFF PASS at
 both levels (records "Tile: first clean sign-off" and "Top: first whole sign-off,
 the M9 grid and the stack vias" in runs/, with the RTL of commit bd9ac04 and the
-flow of commit bf7e2b0) and from the project's own checks on those layouts (record "Own
-checks on the signed-off layouts").
+flow of commit bf7e2b0) and from the project's own checks on those layouts
+(record "Own checks on the signed-off layouts").
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
@@ -41,7 +41,7 @@ checks on the signed-off layouts").
 | tile outline | about 3:2 | 101.68 x 67.77 um (1.500) | floorplan |
 | channel between stacked tiles | 10 um | 7.83 um, pin offsets 0.000 um | own pin check |
 | starting utilization of the tile | 52% | 53.9% placed, 56.1% routed | floorplan, cell check |
-| tile layers, M6 share kept free | M1 to M6, a third of M6 | M1 to M6, three bands of 22.6 um of 67.77 um | sign-off routing |
+| tile layers, M6 share kept free | M1 to M6, a third of M6 | M1 to M6, three bands that together keep 22.6 um of the 67.77 um height free | sign-off routing |
 | top layers | M1 to M7, M8 and M9 for power | as stated, 0 DRC markers judged | sign-off routing, drc |
 | cells | tile 52,000, top 32,000 (ceilings) | 20,264 and 14,545 synthesized | sign-off size |
 
@@ -55,9 +55,10 @@ that view with a 10% derate and is an estimate.
 Both levels have reached GDS, and each has given SIGNOFF PASS in a whole run of the
 sign-off command (tile first, then the top, whose levels check reads the tile's
 run). `make signoff` in a fresh clone repeats this in 31 minutes with the same
-figures (record "Clean rebuild and sign-off of both levels"). The own checks pass on the same layouts: the four-state reset run on RTL and
-netlist, the scan flush of every chain, utilization, hold buffers, Vt mix, pin
-offsets, flat skew and flat timing across the levels.
+figures (record "Clean rebuild and sign-off of both levels"). The own checks pass
+on the same layouts: the four-state reset run on RTL and netlist, the scan flush
+of every chain, utilization, hold buffers, Vt mix, pin offsets, flat skew and
+flat timing across the levels.
 
 RTL freeze is declared at commit bd9ac04. From there on an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
