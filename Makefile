@@ -190,3 +190,21 @@ signoff:
 	$(MAKE) --no-print-directory top-signoff || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
+
+# HAND-OFF
+# Each level's layout, abstract, timing views, netlist, parasitics and constraints of
+# both modes, with their checksums in MANIFEST.txt.
+HANDOFF_DIR := build/handoff
+HANDOFF_LEVELS := $(DESIGN) $(TOP)
+
+handoff_files = build/$(1)/final/$(1).gds build/$(1)/final/$(1).v \
+  $(addprefix build/$(1)/views/$(1),.lef _ss.lib _ff.lib _ss.spef _ff.spef) \
+  constraints/$(1).func.sdc constraints/$(1).shift.sdc
+
+.PHONY: handoff
+
+handoff: tile-views tile-final top-final top-views
+	rm -rf $(HANDOFF_DIR)
+	$(foreach level,$(HANDOFF_LEVELS),mkdir -p $(HANDOFF_DIR)/$(level) && cp $(call handoff_files,$(level)) $(HANDOFF_DIR)/$(level)/ &&) true
+	cd $(HANDOFF_DIR) && md5sum $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)/,$(notdir $(call handoff_files,$(level))))) > MANIFEST.txt
+	@cat $(HANDOFF_DIR)/MANIFEST.txt

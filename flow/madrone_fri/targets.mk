@@ -15,7 +15,7 @@ TOP_RTL := rtl/madrone_pkg.sv rtl/reset_sync.sv rtl/sync_bit.sv rtl/axis_skid.sv
 # database and the top's timing against them is an estimate. Every target takes the
 # same views while the routed tile exists, so that runs of different targets do not
 # rebuild the top over each other's.
-TOP_ROUTED_GOALS := top-cts top-route top-eco top-final top-signoff top-quick
+TOP_ROUTED_GOALS := top-cts top-route top-eco top-final top-signoff top-quick top-views handoff
 TILE_ABSTRACT_STAGE ?= $(if $(or $(filter $(TOP_ROUTED_GOALS),$(MAKECMDGOALS)),\
   $(wildcard $(TILE_BUILD)/final/$(DESIGN).odb)),final,place)
 TILE_ABSTRACT_DB := $(TILE_BUILD)/$(TILE_ABSTRACT_STAGE)/$(DESIGN).odb
@@ -131,6 +131,30 @@ $(TOP_BUILD)/final/$(TOP).gds: $(TOP_BUILD)/final/$(TOP).odb flow/$(TOP)/gds.py 
 $(TOP_BUILD)/final/$(TOP).png: $(TOP_BUILD)/final/$(TOP).odb flow/$(TOP)/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=final openroad -no_init -exit flow/$(TOP)/image.tcl \
 	  > $(TOP_BUILD)/final/image.log 2>&1 || { tail -20 $(TOP_BUILD)/final/image.log; exit 1; }
+
+# TOP VIEWS
+# One session for each corner. The slow session also writes the abstract.
+TOP_VIEW_LIBS := $(TOP_BUILD)/views/$(TOP)_ss.lib $(TOP_BUILD)/views/$(TOP)_ff.lib
+TOP_VIEWS_INPUTS := $(TOP_BUILD)/final/$(TOP).odb flow/$(TOP)/views.tcl $(TOP_CORNER_COMMON) \
+  $(addprefix $(TOP_BUILD)/abstract/$(DESIGN),.lef _ss.lib _ff.lib) $(wildcard tools/hooks/$(TOP)_views/*.tcl)
+
+$(eval $(call stamp,$(TOP_BUILD)/views/inputs.md5,$(TOP_VIEWS_INPUTS)))
+
+.PHONY: top-views
+
+top-views: $(TOP_BUILD)/views/$(TOP).lef $(TOP_VIEW_LIBS)
+
+$(TOP_BUILD)/views/$(TOP)_ss.lib: private export VIEW_CORNER := ss
+$(TOP_BUILD)/views/$(TOP)_ff.lib: private export VIEW_CORNER := ff
+$(TOP_VIEW_LIBS): private export FLOW_SETTINGS := $(TOP_SETTINGS)
+$(TOP_VIEW_LIBS): private export BUILD_DIR := $(TOP_BUILD)
+$(TOP_VIEW_LIBS): private export FUNC_SDC := $(TOP_FUNC_SDC)
+$(TOP_VIEW_LIBS): private export SHIFT_SDC := $(TOP_SHIFT_SDC)
+
+$(TOP_BUILD)/views/$(TOP).lef: $(TOP_BUILD)/views/$(TOP)_ss.lib
+
+$(TOP_VIEW_LIBS): $(TOP_BUILD)/views/inputs.md5
+	$(call layout_stage,flow/$(TOP)/views.tcl,$(basename $@).log)
 
 # SIGN-OFF
 # The whole run needs the tile's own whole run under build/signoff/grind_tile, which

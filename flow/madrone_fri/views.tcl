@@ -1,0 +1,56 @@
+source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] .. corners.tcl]
+
+set corner $::env(VIEW_CORNER)
+set views_dir [stage_dir views]
+
+run_hook madrone_fri/checks
+
+# One corner a session. With both corners loaded, the fast view would take the slow
+# clock-to-output and hide hold misses in the chip above.
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+foreach lib [dict get [list ss $slow_libs ff $fast_libs] $corner] {
+  read_liberty $lib
+}
+read_db [file join $build_dir final $design.odb]
+
+# CONSTRAINTS
+# The views are written without port drivers, since the model would count a driver
+# into every arc.
+set ::timing_views 1
+read_built_constraints $::env(FUNC_SDC)
+source $platform_dir/setRC.tcl
+run_hook madrone_fri_views/start
+
+# PARASITICS
+set spef [file join $views_dir ${design}_$corner.spef]
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+
+# TIMING VIEW
+write_timing_model -library_name ${design}_$corner -cell_name $design \
+  [file join $views_dir ${design}_$corner.lib]
+
+if {$corner ne "ss"} {
+  exit
+}
+
+# ABSTRACT
+# The top leaves no routing room to the chip above, so every used layer is closed
+# over the whole die. The supply pins are the M9 straps.
+set lef [file join $views_dir $design.lef]
+write_abstract_lef -bloat_occupied_layers $lef
+
+set handle [open $lef]
+set text [read $handle]
+close $handle
+foreach net {VDD VSS} {
+  if {![regexp "PIN $net\\s.*?USE \[A-Z\]+ ;.*?LAYER M9 ;.*?END $net" $text]} {
+    fail "the abstract has no M9 shape for $net"
+  }
+}
+puts "abstract: [llength [regexp -all -inline {\n  PIN } $text]] pins"
