@@ -132,12 +132,11 @@ power follows the grind load.
 Hand-off views
 --------------
 
-The Makefile builds the views from the routed databases, and none is
-committed. The tile's GDS, LEF, Liberty at SS and FF, netlist and SPEF are
-built from its signed-off layout. The top's GDS, DEF, netlist and the
-router's own SPEF are built from its routed layout, whose sign-off is in
-progress. The top's LEF and Liberty have no make target yet. The SDC files
-are kept in ``constraints/``.
+The Makefile builds the views from the signed-off layouts of both levels, and
+none is committed. ``make handoff`` gathers them in ``build/handoff`` with a
+manifest of checksums. Each Liberty file is written in a session of its own
+corner, and the top's SPEF comes from the same extraction rules at both
+corners. The SDC files are kept in ``constraints/``.
 
 =============  ===============================================================
 view           content
@@ -155,8 +154,10 @@ SDC            one file for each mode, ``func`` and ``shift``
 
 The hand-off also holds the flat top-level timing report, in which every
 tile-to-tile path meets setup and hold, and the report showing that the north
-and south pin offsets match on every tile. The pin offset report passes on
-the routed top. The flat report waits for the top's sign-off.
+and south pin offsets match on every tile. Both are written by the own
+checks (``build/reports/flat_tile_to_tile.rpt`` and ``pin_offsets.rpt``) and
+pass on the signed-off layouts (runs record "Own checks on the signed-off
+layouts").
 
 Four copies in the prover ASIC
 ------------------------------
