@@ -122,9 +122,10 @@ is 3% from these straps, 1% inside the tiles and 2% in the top's grid, and
 the drop from the ASIC's bumps to the straps lies outside it and belongs to
 the ASIC's budget. Each tile draws 23.55 mW on the testbench's workload at
 TT, with a static drop of 0.58% inside the tile (runs record "Tile: first
-clean sign-off"). The block's power and drop in the top's sign-off run are in
-progress (see runs). That run assumes 3 mW for each 256 x 128 SRAM and 2 mW
-for the table SRAM.
+clean sign-off"). The whole block draws 227.4 mW on the same workload, with
+a static drop of 1.72% in the top's grid (runs record "Top: first whole
+sign-off, the M9 grid and the stack vias"). That run counts 3 mW for each
+256 x 128 SRAM and 2 mW for the table SRAM.
 
 Every lane is clock-gated and runs only during a grind, so the grinder's
 power follows the grind load.
