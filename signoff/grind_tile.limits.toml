@@ -20,3 +20,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.027]
+
+# Outline at RTL freeze: the synthesized tile with scan flops at 52% starting
+# utilization, 3:2, rounded to whole sites and rows.
+[[goal]]
+figure = "die_area_um2"
+max = 6900

@@ -68,3 +68,9 @@ max = 4499
 [[goal]]
 figure = "bench_grind_nonces_per_kcycle"
 min = 666
+
+# Outline at RTL freeze: two columns of four tiles with their channels, the SRAM
+# row with the engine band, and the feeder and arbiter strips.
+[[goal]]
+figure = "die_area_um2"
+max = 95600
