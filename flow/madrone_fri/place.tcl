@@ -7,6 +7,17 @@ read_sdc $::env(FUNC_SDC)
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 set_max_fanout $max_fanout [current_design]
+
+# IDEAL CLOCK MODEL
+# The built tree balances the top's registers against the tiles' registers, and the
+# timer already takes the tile model's own insertion off at the tile pins of an ideal
+# clock. Only the SRAM clock pins, which the tree leads on purpose, get a latency of
+# their own, and every sink gets the leaf slew that the tree will give.
+set_clock_latency $sram_clock_lead [get_clocks clk]
+foreach {name orient} $sram_row {
+  set_clock_latency 0 [get_pins $name/clk]
+}
+set_clock_transition $clock_slew_estimate [get_clocks clk]
 run_hook place_start
 run_hook madrone_fri/checks
 
@@ -20,15 +31,35 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+proc own_cell_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master getType] ne "CORE_WELLTAP"} {
+      set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+  }
+  return $area
+}
+
 # GLOBAL PLACEMENT
+# The global placer leaves a few hundred cells over the SRAMs, the tiles and the
+# rowless gaps between SRAM backs, and legalization moves some by up to 35 um. The
+# cells are legalized before repair, so that repair sees the wires they will have.
 global_placement -timing_driven -incremental -density $place_density
+detailed_placement
+estimate_parasitics -placement
 
 # REPAIR
 # Setup is repaired once on ideal clocks. Without it the reset paths to the far ports
 # and the butterfly's adders swung from -100 to -12 ps between placements.
-estimate_parasitics -placement
+set area_before [own_cell_area]
 repair_design
+set area_design [own_cell_area]
 repair_timing -setup
+set area_setup [own_cell_area]
+puts [format "placement repair: %.1f um2 for design rules, %.1f um2 for setup" \
+  [expr {$area_design - $area_before}] [expr {$area_setup - $area_design}]]
 
 # DETAILED PLACEMENT
 detailed_placement
@@ -123,7 +154,8 @@ set utilization [expr {$cell_area / $row_area}]
 set handle [open [file join $report_dir summary.rpt] w]
 foreach {name value} [list setup_wns $setup_wns setup_tns $setup_tns hold_wns $hold_wns \
   hold_tns $hold_tns cell_area_um2 $cell_area row_area_um2 $row_area utilization $utilization \
-  own_cells $cells taps $taps] {
+  own_cells $cells taps $taps \
+  repair_design_um2 [expr {$area_design - $area_before}] repair_setup_um2 [expr {$area_setup - $area_design}]] {
   puts $handle [format "%-16s %s" $name $value]
 }
 close $handle
