@@ -246,19 +246,49 @@ foreach name $sram_pins {
   $sram_clock connect [lindex $candidates 0]
   set buffer [clock_buffer $sram_clock_buffer clock_sram [get_pins $name/clk] [pin_centre $sram_clock]]
   set buffer_input [[$block findInst $buffer] findITerm A]
-  set best {}
+
+  # Each tap is tried straight and behind one delay buffer of each size. The buffer's
+  # delay is close to the steps between taps, so the sizes fill the steps in.
+  set options {}
   foreach net $candidates {
     $buffer_input disconnect
     $buffer_input connect $net
     estimate_parasitics -placement
-    set lead [sram_lead $name fast]
-    if {$best eq "" || abs($lead - $sram_clock_lead) < abs([lindex $best 1] - $sram_clock_lead)} {
-      set best [list $net $lead]
+    lappend options [list $net {} [sram_lead $name fast]]
+  }
+  set delay [clock_buffer [lindex $sram_delay_buffers 0] clock_sram_delay [get_pins $buffer/A] [pin_centre $sram_clock]]
+  set delay_inst [$block findInst $delay]
+  set delay_input [$delay_inst findITerm A]
+  foreach net $candidates {
+    $delay_input disconnect
+    $delay_input connect $net
+    foreach cell $sram_delay_buffers {
+      replace_cell $delay $cell
+      estimate_parasitics -placement
+      lappend options [list $net $cell [sram_lead $name fast]]
     }
   }
-  $buffer_input disconnect
-  $buffer_input connect [lindex $best 0]
-  puts [format "sram clock: %s on %s, %.1f ps ahead at FF" $name [[lindex $best 0] getName] [lindex $best 1]]
+  set best [lindex [lsort -real -index 0 [lmap option $options {
+    list [expr {abs([lindex $option 2] - $sram_clock_lead)}] {*}$option}]] 0]
+  lassign $best miss net cell lead
+
+  $delay_input disconnect
+  if {$cell eq ""} {
+    set delay_output [[$delay_inst findITerm Y] getNet]
+    $buffer_input disconnect
+    [$delay_inst findITerm Y] disconnect
+    odb::dbInst_destroy $delay_inst
+    odb::dbNet_destroy $delay_output
+    set ::fixed_cells [lsearch -all -inline -not -exact $::fixed_cells $delay]
+    $buffer_input connect $net
+  } else {
+    $delay_input connect $net
+    replace_cell $delay $cell
+  }
+  estimate_parasitics -placement
+  set lead [sram_lead $name fast]
+  puts [format "sram clock: %s on %s%s, %.1f ps ahead at FF" $name [$net getName] \
+    [expr {$cell eq "" ? "" : " behind $cell"}] $lead]
 }
 detailed_placement
 estimate_parasitics -placement

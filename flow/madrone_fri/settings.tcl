@@ -116,6 +116,7 @@ set scan_buffer BUFx4_ASAP7_75t_L
 # PLACEMENT
 set asynchronous_inputs {rst_n reg_rst_n}
 set place_density 0.60
+set clock_slew_estimate 30     ;# ps at every sink until the tree is built
 set max_fanout 24
 
 # CORNERS
@@ -138,6 +139,7 @@ set clock_delay_buffer BUFx4_ASAP7_75t_L
 set sram_clock_buffer BUFx4_ASAP7_75t_L
 set port_buffer BUFx2_ASAP7_75t_L
 set sram_clock_lead 30          ;# ps that the SRAM clock pins lead their registers at FF
+set sram_delay_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set setup_margin 10
 set hold_margin 10
 set slvt_share_limit 0.25
