@@ -40,8 +40,14 @@ def skew(args):
     for path in args.tables:
         corner, rows = read_table(path, 3)
         arrivals = defaultdict(list)
-        for level, _pin, arrival in rows:
-            arrivals[level].append(float(arrival))
+        macros = []
+        for level, pin, arrival in rows:
+            if level == "macro":
+                macros.append((pin, float(arrival)))
+            else:
+                arrivals[level].append(float(arrival))
+        if not arrivals:
+            raise InputError(f"{path} holds no flops")
         lines += [f"corner {corner} ({path})",
                   f"  {'level':<16} {'flops':>6} {'earliest ps':>12} {'latest ps':>10} {'mean ps':>8}"]
         for level in sorted(arrivals):
@@ -51,6 +57,13 @@ def skew(args):
         every = [value for values in arrivals.values() for value in values]
         spread = max(every) - min(every)
         lines.append(f"  skew over all levels {spread:.1f} ps, limit under {args.limit:.0f} ps")
+        if macros:
+            top = arrivals.get("top", every)
+            mean = sum(top) / len(top)
+            lines.append(f"  macro clock pins, led on purpose and not counted above "
+                         f"(ahead of the top's mean flop arrival of {mean:.1f} ps):")
+            for pin, arrival in sorted(macros):
+                lines.append(f"    {pin:<40} {arrival:>8.1f} ps, {mean - arrival:>5.1f} ps ahead")
         tiles = [sum(values) / len(values) for level, values in arrivals.items() if level != "top"]
         if len(tiles) > 1:
             lines.append(f"  spread of the tiles' mean arrivals {max(tiles) - min(tiles):.1f} ps, "

@@ -188,3 +188,18 @@ def test_skew_between_tiles_fails(tmp_path):
     assert result.returncode == 1
     assert "spread of the tiles' mean arrivals 60.5 ps, aim 30 ps" in result.stdout
     assert "FAIL skew at SS is 100.5 ps" in result.stdout
+
+
+def test_macro_clock_pins_listed_apart(tmp_path):
+    result = judge_skew(tmp_path, ["top a/CLK 200.0", "top b/CLK 240.0",
+                                   "macro u_fri.u_pair0_a.u_macro/clk 150.0"])
+    assert result.returncode == 0
+    assert "skew over all levels 40.0 ps, limit under 100 ps" in result.stdout
+    assert "u_fri.u_pair0_a.u_macro/clk" in result.stdout
+    assert "150.0 ps,  70.0 ps ahead" in result.stdout
+
+
+def test_table_of_macros_alone_fails(tmp_path):
+    result = judge_skew(tmp_path, ["macro u_fri.u_pair0_a.u_macro/clk 150.0"])
+    assert result.returncode == 1
+    assert "holds no flops" in result.stdout
