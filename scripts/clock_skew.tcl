@@ -3,12 +3,13 @@ source [file join [file dirname [info script]] flat_setup.tcl]
 # CLOCK ARRIVALS
 # The late rising arrival at the clock pin of every flop on the core clock. Latches
 # (the lockup latches) are left out. The SRAM clock pins are clocked early on purpose,
-# so they are written as macros, which the report lists apart from the flops.
+# so they are written as macros, which the report lists apart from the flops. The
+# netlist run reads no LEF, so the SRAMs are known by their Liberty memory group.
 set clock [get_clocks [setting FLAT_CLOCK]]
 set flops {}
 set macros {}
 foreach pin [all_registers -clock_pins -edge_triggered -clock $clock] {
-  if {[get_property [get_property $pin instance] is_macro]} {
+  if {[get_property [get_property [get_property $pin instance] liberty_cell] is_memory]} {
     lappend macros $pin
   } else {
     lappend flops $pin
