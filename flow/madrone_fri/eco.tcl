@@ -34,11 +34,13 @@ proc read_parasitics {} {
   }
 }
 
+# Hold counts as failing below the ECO's margin, since sign-off reads the top's input
+# port paths a few picoseconds worse than this extraction does.
 proc violations {} {
   return [list \
     setup [expr {[corner_slack slow max] < 0}] \
-    hold_ss [expr {[corner_slack slow min] < 0}] \
-    hold_ff [expr {[corner_slack fast min] < 0}] \
+    hold_ss [expr {[corner_slack slow min] < $::eco_hold_margin}] \
+    hold_ff [expr {[corner_slack fast min] < $::eco_hold_margin}] \
     slew [sta::max_slew_violation_count] \
     capacitance [sta::max_capacitance_violation_count] \
     fanout [sta::max_fanout_violation_count]]

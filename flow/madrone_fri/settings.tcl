@@ -165,4 +165,6 @@ set slow_supply 0.63            ;# V; the SRAMs' typical view gives 0.7
 # ECO
 set eco_rounds 2
 set eco_setup_margin 5
-set eco_hold_margin 5
+# Sign-off read the worst input port hold 3.1 ps under this flow's extraction (+4.3
+# against +7.4 ps), so the ECO keeps 12 ps by its own figure.
+set eco_hold_margin 12
