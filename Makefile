@@ -49,7 +49,8 @@ ROUTE_INPUTS := $(TILE_BUILD)/cts/$(DESIGN).odb flow/route.tcl $(CORNER_COMMON) 
   $(wildcard tools/hooks/route_*.tcl tools/hooks/global_route_*.tcl)
 ECO_INPUTS := $(TILE_BUILD)/route/$(DESIGN).odb flow/eco.tcl $(CORNER_COMMON) $(wildcard tools/hooks/eco_*.tcl)
 FINAL_INPUTS := $(TILE_BUILD)/eco/$(DESIGN).odb flow/finish.tcl $(CORNER_COMMON) $(wildcard tools/hooks/finish_*.tcl)
-VIEWS_INPUTS := $(TILE_BUILD)/final/$(DESIGN).odb flow/views.tcl $(CORNER_COMMON) $(wildcard tools/hooks/views_*.tcl)
+VIEWS_INPUTS := $(TILE_BUILD)/final/$(DESIGN).odb $(TILE_BUILD)/views/$(DESIGN).spef flow/views.tcl $(CORNER_COMMON) \
+  $(wildcard tools/hooks/views_*.tcl)
 
 $(eval $(call stamp,$(TILE_BUILD)/synth/inputs.md5,$(SYNTH_INPUTS)))
 $(eval $(call stamp,$(TILE_BUILD)/floorplan/inputs.md5,$(FLOORPLAN_INPUTS)))
@@ -111,6 +112,19 @@ $(TILE_BUILD)/final/$(DESIGN).gds: $(TILE_BUILD)/final/$(DESIGN).odb flow/gds.py
 	@cat $(TILE_BUILD)/final/gds.log
 
 # VIEWS
+# The final layout is extracted by OpenROAD from its DEF, with the settings of the
+# sign-off extraction. The router's own extraction gave the tile 8% more wire
+# capacitance and 2 ps less setup slack than sign-off's.
+# $(call extract,spef)
+define extract
+mkdir -p $(dir $(1))
+openroad -no_init -threads $(LAYOUT_THREADS) -exit flow/extract.tcl > $(dir $(1))extract.log 2>&1 \
+  || { tail -20 $(dir $(1))extract.log; exit 1; }
+endef
+
+$(TILE_BUILD)/views/$(DESIGN).spef: $(TILE_BUILD)/final/$(DESIGN).odb flow/extract.tcl
+	$(call extract,$@)
+
 # One session for each corner. The slow session also writes the abstract.
 $(TILE_BUILD)/views/$(DESIGN)_ss.lib: export VIEW_CORNER := ss
 $(TILE_BUILD)/views/$(DESIGN)_ff.lib: export VIEW_CORNER := ff
@@ -198,7 +212,7 @@ HANDOFF_DIR := build/handoff
 HANDOFF_LEVELS := $(DESIGN) $(TOP)
 
 handoff_files = build/$(1)/final/$(1).gds build/$(1)/final/$(1).v \
-  $(addprefix build/$(1)/views/$(1),.lef _ss.lib _ff.lib _ss.spef _ff.spef) \
+  $(addprefix build/$(1)/views/$(1),.lef _ss.lib _ff.lib .spef) \
   constraints/$(1).func.sdc constraints/$(1).shift.sdc
 
 .PHONY: handoff

@@ -24,10 +24,9 @@ read_built_constraints $::env(FUNC_SDC)
 source $platform_dir/setRC.tcl
 run_hook views_start
 
-set spef [file join $views_dir ${design}_$corner.spef]
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef
-read_spef $spef
+# PARASITICS
+# The extraction of the final layout (extract.tcl) serves both corners.
+read_spef [file join $views_dir $design.spef]
 
 # TIMING VIEW
 write_timing_model -library_name ${design}_$corner -cell_name $design \

@@ -135,8 +135,8 @@ $(TOP_BUILD)/final/$(TOP).png: $(TOP_BUILD)/final/$(TOP).odb flow/$(TOP)/image.t
 # TOP VIEWS
 # One session for each corner. The slow session also writes the abstract.
 TOP_VIEW_LIBS := $(TOP_BUILD)/views/$(TOP)_ss.lib $(TOP_BUILD)/views/$(TOP)_ff.lib
-TOP_VIEWS_INPUTS := $(TOP_BUILD)/final/$(TOP).odb flow/$(TOP)/views.tcl $(TOP_CORNER_COMMON) \
-  $(addprefix $(TOP_BUILD)/abstract/$(DESIGN),.lef _ss.lib _ff.lib) $(wildcard tools/hooks/$(TOP)_views/*.tcl)
+TOP_VIEWS_INPUTS := $(TOP_BUILD)/final/$(TOP).odb $(TOP_BUILD)/views/$(TOP).spef flow/$(TOP)/views.tcl \
+  $(TOP_CORNER_COMMON) $(addprefix $(TOP_BUILD)/abstract/$(DESIGN),.lef _ss.lib _ff.lib) $(wildcard tools/hooks/$(TOP)_views/*.tcl)
 
 $(eval $(call stamp,$(TOP_BUILD)/views/inputs.md5,$(TOP_VIEWS_INPUTS)))
 
@@ -152,6 +152,12 @@ $(TOP_VIEW_LIBS): private export FUNC_SDC := $(TOP_FUNC_SDC)
 $(TOP_VIEW_LIBS): private export SHIFT_SDC := $(TOP_SHIFT_SDC)
 
 $(TOP_BUILD)/views/$(TOP).lef: $(TOP_BUILD)/views/$(TOP)_ss.lib
+
+# The top is extracted as the tile is, with the tile's abstract.
+$(TOP_BUILD)/views/$(TOP).spef: private export FLOW_SETTINGS := $(TOP_SETTINGS)
+$(TOP_BUILD)/views/$(TOP).spef: private export BUILD_DIR := $(TOP_BUILD)
+$(TOP_BUILD)/views/$(TOP).spef: $(TOP_BUILD)/final/$(TOP).odb $(TOP_BUILD)/abstract/$(DESIGN).lef flow/extract.tcl
+	$(call extract,$@)
 
 $(TOP_VIEW_LIBS): $(TOP_BUILD)/views/inputs.md5
 	$(call layout_stage,flow/$(TOP)/views.tcl,$(basename $@).log)
