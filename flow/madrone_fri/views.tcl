@@ -38,8 +38,9 @@ if {$corner ne "ss"} {
 }
 
 # ABSTRACT
-# The top leaves no routing room to the chip above, so every used layer is closed
-# over the whole die. The supply pins are the M9 straps.
+# The top leaves no routing room to the chip above, so every layer that it uses is
+# closed over the whole die, but for M9. M9 holds only the supply straps, which are
+# the block's supply pins, and a closed M9 would cover them.
 set lef [file join $views_dir $design.lef]
 write_abstract_lef -bloat_occupied_layers $lef
 
@@ -51,4 +52,19 @@ foreach net {VDD VSS} {
     fail "the abstract has no M9 shape for $net"
   }
 }
+
+if {[lsearch -exact {M8 M9} $max_routing_layer] >= 0} {
+  fail "signals are routed up to $max_routing_layer, so M9 cannot be opened"
+}
+set obstructions [string first "\n  OBS" $text]
+if {$obstructions < 0 || ![regexp -indices -start $obstructions {\n    LAYER M9 ;\n(     RECT[^\n]*;\n)+} $text found]} {
+  fail "the abstract has no M9 obstruction to open"
+}
+set text [string replace $text [expr {[lindex $found 0] + 1}] [lindex $found 1]]
+if {[regexp -start $obstructions {LAYER M9 ;} $text]} {
+  fail "the abstract still has an M9 obstruction"
+}
+set handle [open $lef w]
+puts -nonewline $handle $text
+close $handle
 puts "abstract: [llength [regexp -all -inline {\n  PIN } $text]] pins"
