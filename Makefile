@@ -206,18 +206,41 @@ signoff:
 	exit $$status
 
 # HAND-OFF
-# Each level's layout, abstract, timing views, netlist, parasitics and constraints of
-# both modes, with their checksums in MANIFEST.txt.
+# Each level's layout, abstract, timing views, netlist, parasitics and plain constraints
+# of both modes, with their checksums in MANIFEST.txt.
 HANDOFF_DIR := build/handoff
 HANDOFF_LEVELS := $(DESIGN) $(TOP)
+HANDOFF_MODES := func shift
 
 handoff_files = build/$(1)/final/$(1).gds build/$(1)/final/$(1).v \
   $(addprefix build/$(1)/views/$(1),.lef _ss.lib _ff.lib .spef) \
-  constraints/$(1).func.sdc constraints/$(1).shift.sdc
+  $(foreach mode,$(HANDOFF_MODES),build/$(1)/handoff/$(1).$(mode).sdc)
+
+# PLAIN CONSTRAINTS
+# The timer reads each mode's constraints on the final layout with the tree built and
+# writes them back, so that every port budget names its reference pin and no line
+# needs the sign-off's procedures. Both corners are loaded, so one pin serves both.
+# The pins are chosen among the registers that no clock gate drives.
+# $(call plain_sdc,level,mode)
+define plain_sdc
+build/$(1)/handoff/$(1).$(2).sdc: private export FLOW_SETTINGS := flow/$(1)/settings.tcl
+build/$(1)/handoff/$(1).$(2).sdc: private export BUILD_DIR := build/$(1)
+build/$(1)/handoff/$(1).$(2).sdc: private export HANDOFF_MODE_SDC := constraints/$(1).$(2).sdc
+build/$(1)/handoff/$(1).$(2).sdc: private export HANDOFF_RAW_SDC := build/$(1)/handoff/$(1).$(2).raw.sdc
+build/$(1)/handoff/$(1).$(2).sdc: private export HANDOFF_REFERENCES := build/$(1)/handoff/$(1).$(2).references
+build/$(1)/handoff/$(1).$(2).sdc: build/$(1)/final/$(1).odb build/$(1)/views/$(1).spef constraints/$(1).$(2).sdc \
+    flow/handoff_sdc.tcl scripts/clean_sdc.py
+	$$(call layout_stage,flow/handoff_sdc.tcl,build/$(1)/handoff/$(1).$(2).log)
+	python3 scripts/clean_sdc.py build/$(1)/handoff/$(1).$(2).raw.sdc --references $$(HANDOFF_REFERENCES) --out $$@ \
+	  --title "$(1), $(2) mode: constraints/$(1).$(2).sdc resolved on the final layout, $$(RUN_LABEL)"
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call plain_sdc,$(level),$(mode)))))
 
 .PHONY: handoff
 
-handoff: tile-views tile-final top-final top-views
+handoff: tile-views tile-final top-final top-views \
+    $(foreach level,$(HANDOFF_LEVELS),$(filter %.sdc,$(call handoff_files,$(level))))
 	rm -rf $(HANDOFF_DIR)
 	$(foreach level,$(HANDOFF_LEVELS),mkdir -p $(HANDOFF_DIR)/$(level) && cp $(call handoff_files,$(level)) $(HANDOFF_DIR)/$(level)/ &&) true
 	cd $(HANDOFF_DIR) && md5sum $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)/,$(notdir $(call handoff_files,$(level))))) > MANIFEST.txt

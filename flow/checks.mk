@@ -16,6 +16,9 @@ own-checks: check-xreset check-scan-tile check-scan-top check-cells-grind_tile c
 check-cells-%:
 	$(MAKE) --no-print-directory check-cells LEVEL=$*
 
+# The commit and day of a check run, for the header line of its report.
+RUN_LABEL = commit $(shell git describe --always --dirty), $(shell date -u +%Y-%m-%d)
+
 # The latest layout of a level: routed when it exists, else placed.
 # $(call latest_layout,level,extension)
 latest_layout = $(firstword $(wildcard build/$(1)/final/$(1).$(2)) build/$(1)/place/$(1).$(2))
