@@ -207,10 +207,13 @@ signoff:
 
 # HAND-OFF
 # Each level's layout, abstract, timing views, netlist, parasitics and plain constraints
-# of both modes, with their checksums in MANIFEST.txt.
+# of both modes, the top's flat tile-to-tile timing and pin offset reports, and their
+# checksums in MANIFEST.txt. The flat report reads the parasitics of the sign-off runs,
+# so the hand-off follows make signoff.
 HANDOFF_DIR := build/handoff
 HANDOFF_LEVELS := $(DESIGN) $(TOP)
 HANDOFF_MODES := func shift
+HANDOFF_REPORTS := $(REPORT_DIR)/flat_tile_to_tile.rpt $(REPORT_DIR)/pin_offsets.rpt
 
 handoff_files = build/$(1)/final/$(1).gds build/$(1)/final/$(1).v \
   $(addprefix build/$(1)/views/$(1),.lef _ss.lib _ff.lib .spef) \
@@ -237,11 +240,22 @@ endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call plain_sdc,$(level),$(mode)))))
 
+# REPORTS
+# The own checks write them, and run again when a layout that they read has changed.
+$(REPORT_DIR)/flat_tile_to_tile.rpt: build/grind_tile/final/grind_tile.odb build/madrone_fri/final/madrone_fri.odb \
+    $(foreach level,grind_tile madrone_fri,$(call flat_spef,$(level),SS) $(call flat_spef,$(level),FF))
+	$(MAKE) --no-print-directory check-flat
+
+$(REPORT_DIR)/pin_offsets.rpt: build/grind_tile/final/grind_tile.odb build/madrone_fri/final/madrone_fri.odb scripts/check_pins.py
+	$(MAKE) --no-print-directory check-pins
+
 .PHONY: handoff
 
 handoff: tile-views tile-final top-final top-views \
-    $(foreach level,$(HANDOFF_LEVELS),$(filter %.sdc,$(call handoff_files,$(level))))
+    $(foreach level,$(HANDOFF_LEVELS),$(filter %.sdc,$(call handoff_files,$(level)))) $(HANDOFF_REPORTS)
 	rm -rf $(HANDOFF_DIR)
 	$(foreach level,$(HANDOFF_LEVELS),mkdir -p $(HANDOFF_DIR)/$(level) && cp $(call handoff_files,$(level)) $(HANDOFF_DIR)/$(level)/ &&) true
-	cd $(HANDOFF_DIR) && md5sum $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)/,$(notdir $(call handoff_files,$(level))))) > MANIFEST.txt
+	mkdir -p $(HANDOFF_DIR)/reports && cp $(HANDOFF_REPORTS) $(HANDOFF_DIR)/reports/
+	cd $(HANDOFF_DIR) && md5sum $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)/,$(notdir $(call handoff_files,$(level))))) \
+	  $(addprefix reports/,$(notdir $(HANDOFF_REPORTS))) > MANIFEST.txt
 	@cat $(HANDOFF_DIR)/MANIFEST.txt

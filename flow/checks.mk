@@ -106,7 +106,7 @@ PINS_TOP_DEF ?= $(firstword $(wildcard build/madrone_fri/final/madrone_fri.def b
 
 check-pins:
 	python3 scripts/check_pins.py --tile-def $(PINS_TILE_DEF) $(if $(PINS_TOP_DEF),--top-def $(PINS_TOP_DEF)) \
-	  --channel-limit 10 --report $(REPORT_DIR)/pin_offsets.rpt
+	  --channel-limit 10 --run "$(RUN_LABEL)" --report $(REPORT_DIR)/pin_offsets.rpt
 
 # FLAT TIMING
 # The routed top with every tile instance linked to the tile's final netlist, each level
@@ -164,7 +164,7 @@ check-skew:
 check-flat:
 	$(call judge,$(FLAT_DIR)/paths_SS.run $(FLAT_DIR)/paths_FF.run,python3 scripts/flat_report.py paths \
 	  --tables $(FLAT_DIR)/paths_SS.txt $(FLAT_DIR)/paths_FF.txt --expect SS:max SS:min FF:min \
-	  --tile-report $(REPORT_DIR)/flat_tile_to_tile.rpt --report $(REPORT_DIR)/flat_top_to_tile.rpt)
+	  --run "$(RUN_LABEL)" --tile-report $(REPORT_DIR)/flat_tile_to_tile.rpt --report $(REPORT_DIR)/flat_top_to_tile.rpt)
 
 # Skew inside the tile alone: the routed tile with its extracted wires when it exists,
 # else the clock tree or placed database with wires estimated from the placement.

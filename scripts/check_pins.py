@@ -164,10 +164,11 @@ def main():
     parser.add_argument("--top-def", help="placed or routed top, whose stacked tiles are checked too")
     parser.add_argument("--master", default="grind_tile")
     parser.add_argument("--channel-limit", type=float, default=10.0, help="largest channel between stacked tiles, um")
+    parser.add_argument("--run", help="the run that writes the report, for its header line")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
-    lines = ["Pin offsets", "", f"tile              {args.tile_def}"]
+    lines = ["Pin offsets" + (f", {args.run}" if args.run else ""), "", f"tile              {args.tile_def}"]
     try:
         units, size, pins = tile_pins(args.tile_def)
         failures, pairs = check_tile(units, size, pins, lines)

@@ -113,8 +113,9 @@ def paths(args):
         Path(report).write_text("\n".join(text) + "\n")
         lines.extend(line for line in text if not line.startswith("  ") or "worst slack" in line)
 
-    write(args.tile_report, ["tile_to_tile"], "Flat timing between tiles")
-    write(args.report, ["top_to_tile", "tile_to_top"], "Flat timing between the top and the tiles")
+    run = f", {args.run}" if args.run else ""
+    write(args.tile_report, ["tile_to_tile"], "Flat timing between tiles" + run)
+    write(args.report, ["top_to_tile", "tile_to_top"], "Flat timing between the top and the tiles" + run)
     return lines, failures
 
 
@@ -129,6 +130,7 @@ def main():
     paths_parser = commands.add_parser("paths")
     paths_parser.add_argument("--tables", nargs="+", required=True)
     paths_parser.add_argument("--expect", nargs="+", required=True, help="CORNER:max or CORNER:min")
+    paths_parser.add_argument("--run", help="the run that writes the reports, for their header lines")
     paths_parser.add_argument("--tile-report", required=True)
     paths_parser.add_argument("--report", required=True)
     args = parser.parse_args()
