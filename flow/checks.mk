@@ -8,10 +8,10 @@ SRAM_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv
 TILE_ABSTRACT_LEF := build/madrone_fri/abstract/grind_tile.lef
 
 .PHONY: own-checks check-xreset check-scan-tile check-scan-top check-cells check-pins \
-  check-skew check-skew-tile check-flat check-tests
+  check-skew check-skew-tile check-flat check-handoff-sdc check-tests
 
 own-checks: check-xreset check-scan-tile check-scan-top check-cells-grind_tile check-cells-madrone_fri \
-  check-pins check-skew check-flat
+  check-pins check-skew check-flat check-handoff-sdc
 
 check-cells-%:
 	$(MAKE) --no-print-directory check-cells LEVEL=$*
@@ -192,6 +192,44 @@ endif
 check-skew-tile:
 	$(call judge,$(TILE_SKEW_RUN),python3 scripts/flat_report.py skew --tables $(TILE_SKEW_RUN:.run=.txt) \
 	  --limit 100 --aim 30 --report $(REPORT_DIR)/clock_skew_tile.rpt)
+
+# HAND-OFF CONSTRAINTS
+# A fresh OpenSTA session reads each plain SDC of the hand-off with the level's netlist
+# and SPEF from the hand-off, the kit's Liberty of one corner and, at the top, the SRAMs'
+# views and the tile's Liberty of the hand-off. Setup at SS and hold at FF must come
+# within the tolerance of the sign-off run of the mode, and the session must print no
+# warning. One reference pin serves both corners, where sign-off picks one a corner.
+# The two pins' mean arrivals agree within 1 ps, but their late or early arrivals,
+# which the checks use, differ by up to 1.6 ps.
+HANDOFF_CHECK := $(CHECK_BUILD)/handoff
+HANDOFF_SDC_DIR ?= $(HANDOFF_DIR)
+SDC_TOLERANCE := 2.0
+HANDOFF_TIMING_RUNS := $(foreach level,grind_tile madrone_fri,$(foreach mode,func shift,\
+  $(foreach corner,SS FF,$(HANDOFF_CHECK)/$(level).$(mode).$(corner).run)))
+
+# $(call corner_view,SS|FF)
+corner_view = $(if $(filter SS,$(1)),ss,ff)
+
+# Level, mode and corner of a run named LEVEL.MODE.CORNER.run.
+run_level = $(word 1,$(subst ., ,$*))
+run_mode = $(word 2,$(subst ., ,$*))
+run_corner = $(word 3,$(subst ., ,$*))
+
+$(HANDOFF_CHECK)/%.run: FORCE
+	@mkdir -p $(@D)
+	@rm -f $(@:.run=.txt)
+	TIMING_OUT=$(@:.run=.txt) TIMING_CORNER=$(run_corner) TIMING_KIT_LIBS="$(call cell_libs,$(run_corner))" \
+	  TIMING_MACRO_LIBS="$(if $(filter madrone_fri,$(run_level)),$(SRAM_LIBS) \
+	    $(HANDOFF_DIR)/grind_tile/grind_tile_$(call corner_view,$(run_corner)).lib)" \
+	  TIMING_NETLIST=$(HANDOFF_DIR)/$(run_level)/$(run_level).v TIMING_TOP=$(run_level) \
+	  TIMING_SPEF=$(HANDOFF_DIR)/$(run_level)/$(run_level).spef \
+	  TIMING_SDC=$(HANDOFF_SDC_DIR)/$(run_level)/$(run_level).$(run_mode).sdc \
+	  sta -no_splash -threads 2 -exit scripts/handoff_timing.tcl > $(@:.run=.log) 2>&1
+
+check-handoff-sdc: handoff
+	$(call judge,$(HANDOFF_TIMING_RUNS),python3 scripts/handoff_sdc_report.py --tables $(HANDOFF_TIMING_RUNS:.run=.txt) \
+	  --sdc-dir $(HANDOFF_SDC_DIR) --signoff $(SIGNOFF_DIR) --tolerance $(SDC_TOLERANCE) --run "$(RUN_LABEL)" \
+	  --report $(REPORT_DIR)/handoff_sdc.rpt)
 
 # TESTS OF THE CHECKS
 check-tests:
