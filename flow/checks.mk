@@ -8,10 +8,10 @@ SRAM_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv
 TILE_ABSTRACT_LEF := build/madrone_fri/abstract/grind_tile.lef
 
 .PHONY: own-checks check-xreset check-scan-tile check-scan-top check-cells check-pins \
-  check-skew check-skew-tile check-flat check-handoff-sdc check-tests
+  check-skew check-skew-tile check-flat check-handoff-sdc check-handoff-model check-tests
 
 own-checks: check-xreset check-scan-tile check-scan-top check-cells-grind_tile check-cells-madrone_fri \
-  check-pins check-skew check-flat check-handoff-sdc
+  check-pins check-skew check-flat check-handoff-sdc check-handoff-model
 
 check-cells-%:
 	$(MAKE) --no-print-directory check-cells LEVEL=$*
@@ -230,6 +230,37 @@ check-handoff-sdc: handoff
 	$(call judge,$(HANDOFF_TIMING_RUNS),python3 scripts/handoff_sdc_report.py --tables $(HANDOFF_TIMING_RUNS:.run=.txt) \
 	  --sdc-dir $(HANDOFF_SDC_DIR) --signoff $(SIGNOFF_DIR) --tolerance $(SDC_TOLERANCE) --run "$(RUN_LABEL)" \
 	  --report $(REPORT_DIR)/handoff_sdc.rpt)
+
+# MODEL CORRELATION
+# The top's abstract and Liberty model stand as one cell in a wrapper, with the
+# functional budgets of the hand-off constraints. Those count from the arrival at the
+# reference pin inside the block, which the model does not hold, so each budget moves
+# by that arrival as the session above reads it: late for setup, early for hold. The
+# worst slack of each port group must come within the tolerance of sign-off's, taken
+# from the sign-off run's worst path of each endpoint, and no supply pin of the
+# abstract may lie under an obstruction.
+MODEL_DIR := $(CHECK_BUILD)/model
+MODEL_TOLERANCE := 3.0
+MODEL_RUNS := $(MODEL_DIR)/SS.run $(MODEL_DIR)/FF.run
+
+$(MODEL_DIR)/%.run: FORCE
+	@mkdir -p $(@D)
+	@rm -f $(@:.run=.txt)
+	python3 scripts/model_wrapper.py --lef $(HANDOFF_DIR)/madrone_fri/madrone_fri.lef --macro madrone_fri \
+	  --out $(MODEL_DIR)/wrapper.v > $(MODEL_DIR)/wrapper.txt || { cat $(MODEL_DIR)/wrapper.txt; exit 1; }
+	python3 scripts/model_correlation.py prepare --wrapper $(MODEL_DIR)/wrapper.v --top madrone_fri_wrapper \
+	  --sdc $(HANDOFF_DIR)/madrone_fri/madrone_fri.func.sdc --references $(HANDOFF_CHECK)/madrone_fri.func.$*.txt \
+	  --groups $(MODEL_DIR)/groups.txt --out $(MODEL_DIR)/$*.sdc
+	MODEL_OUT=$(@:.run=.txt) MODEL_CORNER=$* MODEL_KIT_LIBS="$(call cell_libs,$*)" \
+	  MODEL_LIB=$(HANDOFF_DIR)/madrone_fri/madrone_fri_$(call corner_view,$*).lib MODEL_WRAPPER=$(MODEL_DIR)/wrapper.v \
+	  MODEL_TOP=madrone_fri_wrapper MODEL_SDC=$(MODEL_DIR)/$*.sdc MODEL_GROUPS=$(MODEL_DIR)/groups.txt \
+	  sta -no_splash -threads 2 -exit scripts/model_timing.tcl > $(@:.run=.log) 2>&1
+
+check-handoff-model: handoff
+	$(call judge,$(HANDOFF_CHECK)/madrone_fri.func.SS.run $(HANDOFF_CHECK)/madrone_fri.func.FF.run $(MODEL_RUNS),\
+	  python3 scripts/model_correlation.py report --tables $(MODEL_RUNS:.run=.txt) \
+	  --signoff-timing $(SIGNOFF_DIR)/madrone_fri/timing/func --wrapper-report $(MODEL_DIR)/wrapper.txt \
+	  --tolerance $(MODEL_TOLERANCE) --run "$(RUN_LABEL)" --report $(REPORT_DIR)/model_correlation.rpt)
 
 # TESTS OF THE CHECKS
 check-tests:

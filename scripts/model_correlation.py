@@ -1,0 +1,236 @@
+#!/usr/bin/env python3
+"""Time a block's Liberty model in a wrapper against its port budgets, and compare with sign-off."""
+import argparse
+import re
+import sys
+from pathlib import Path
+
+# Port groups of the top, as the specification names them. The register port leaves out
+# its clock and reset, which carry no budget.
+GROUPS = [
+    ("codeword", r"cw_\w+"),
+    ("coefficient", r"cf_\w+"),
+    ("grind_command", r"gc_\w+"),
+    ("grind_result", r"gr_\w+"),
+    ("register_port", r"reg_(req|we|addr|wdata|ack|rdata)"),
+    ("scan", r"scan_(in|out)"),
+]
+# Sign-off judges setup at the slow corner and hold at the fast one. Each check of a port
+# group is the worst over the paths that start at its inputs or end at its outputs.
+CHECKS = {"SS": "setup", "FF": "hold"}
+SIGNOFF_ROLES = {("setup", "in"): "setup", ("setup", "out"): "output setup",
+                 ("hold", "in"): "hold", ("hold", "out"): "output hold"}
+
+DELAY = re.compile(r"^(set_input_delay|set_output_delay) (-?[0-9.]+) (.*)$")
+REFERENCE = re.compile(r" -reference_pin \[get_pins \{[^}]*\}\]")
+CLOCK = re.compile(r"-clock \[get_clocks \{(\S+)\}\]")
+
+
+class InputError(Exception):
+    pass
+
+
+def group_of(port):
+    base = re.sub(r"\[\d+\]$", "", port)
+    for name, pattern in GROUPS:
+        if re.fullmatch(pattern, base):
+            return name
+    return None
+
+
+def wrapper_ports(path):
+    """Input and output ports of the wrapper netlist, one bit each."""
+    ports = {}
+    for kind, width, names in re.findall(r"^\s*(input|output)\s*(\[\d+:0\])?\s*(\w+);", Path(path).read_text(), re.M):
+        if width:
+            high = int(width[1:].split(":")[0])
+            ports.update({f"{names}[{index}]": kind for index in range(high + 1)})
+        else:
+            ports[names] = kind
+    if not ports:
+        raise InputError(f"{path} declares no ports")
+    return ports
+
+
+def read_references(path):
+    """{clock: (early, late)} from a timing table of the hand-off constraints."""
+    references = {}
+    lines = Path(path).read_text().splitlines()
+    if not lines or lines[-1] != "# end":
+        raise InputError(f"{path} ends early, its run did not finish")
+    for line in lines:
+        words = line.split()
+        if words[:1] == ["reference"]:
+            references[words[1]] = (float(words[3]), float(words[4]))
+    if not references:
+        raise InputError(f"{path} holds no reference arrival")
+    return references
+
+
+def model_sdc(text, top, references):
+    """The hand-off constraints for the wrapper: each port budget moved by its clock's arrival
+    at the reference pin, late for -max and early for -min, and every line that names an
+    inner object left out."""
+    lines = []
+    dropped = 0
+    for line in text.splitlines():
+        if line.startswith("current_design"):
+            lines.append(f"current_design {top}")
+            continue
+        match = DELAY.match(line)
+        if not match:
+            if re.search(r"\[get_(pins|cells|nets|lib_cells) ", line):
+                dropped += 1
+            else:
+                lines.append(line)
+            continue
+        command, value, rest = match.groups()
+        clock = CLOCK.search(rest)
+        if not clock or clock.group(1) not in references:
+            raise InputError(f"no reference arrival for: {line}")
+        if not REFERENCE.search(rest):
+            raise InputError(f"port delay without a reference pin: {line}")
+        rest = REFERENCE.sub("", rest)
+        early, late = references[clock.group(1)]
+        sides = [side for side in ("-min", "-max") if f" {side} " in f" {rest} "]
+        for side in sides or ["-min", "-max"]:
+            shift = late if side == "-max" else early
+            moved = float(value) + (shift if command == "set_input_delay" else -shift)
+            lines.append(f"{command} {moved:.3f} {rest if sides else f'{side} {rest}'}")
+    return lines, dropped
+
+
+def prepare(args):
+    ports = wrapper_ports(args.wrapper)
+    groups = {}
+    for port, kind in sorted(ports.items()):
+        name = group_of(port)
+        if name:
+            groups.setdefault((name, "in" if kind == "input" else "out"), []).append(port)
+    missing = {name for name, _pattern in GROUPS} - {name for name, _side in groups}
+    if missing:
+        raise InputError(f"no ports for {', '.join(sorted(missing))}")
+    Path(args.groups).write_text("".join(f"{name} {side} {' '.join(members)}\n"
+                                         for (name, side), members in sorted(groups.items())))
+    references = read_references(args.references)
+    lines, dropped = model_sdc(Path(args.sdc).read_text(), args.top, references)
+    Path(args.out).write_text("\n".join(lines) + "\n")
+    print(f"model constraints: {args.out}, {dropped} lines on inner objects left out, "
+          + ", ".join(f"{clock} from {early:.1f}/{late:.1f} ps" for clock, (early, late) in sorted(references.items())))
+    return []
+
+
+def read_model(path):
+    """{(group, side, check): slack in ps or None} of one corner, after checking that its log is clean."""
+    log = Path(path).with_suffix(".log")
+    messages = [line for line in log.read_text().splitlines() if re.match(r"^(Warning|Error)\b", line)]
+    if messages:
+        raise InputError(f"{log}: {messages[0]}")
+    lines = Path(path).read_text().splitlines()
+    if not lines or lines[-1] != "# end":
+        raise InputError(f"{path} ends early, its session did not finish")
+    corner = None
+    slacks = {}
+    for number, line in enumerate(lines[:-1], 1):
+        words = line.split()
+        if words[:1] == ["corner"] and len(words) == 2:
+            corner = words[1]
+        elif words[:1] == ["group"] and len(words) == 5:
+            slacks[tuple(words[1:4])] = None if words[4] == "none" else float(words[4])
+        else:
+            raise InputError(f"{path}:{number}: cannot read '{line}'")
+    if corner not in CHECKS:
+        raise InputError(f"{path} names no corner of {', '.join(CHECKS)}")
+    return corner, slacks
+
+
+def read_signoff(path, check):
+    """{(group, side): worst slack in ps} from the per-endpoint slacks of a sign-off timing run."""
+    worst = {}
+    for line in Path(path).read_text().splitlines():
+        fields = line.split("\t")
+        if fields[0] != "slack":
+            continue
+        if len(fields) != 7:
+            raise InputError(f"{path}: cannot read '{line}'")
+        _kind, _delay, role, _port, slack, end, start = fields
+        for side, port in (("in", start), ("out", end)):
+            group = group_of(port)
+            if group and role == SIGNOFF_ROLES[(check, side)]:
+                value = float(slack) * 1000
+                worst[(group, side)] = min(value, worst.get((group, side), value))
+    if not worst:
+        raise InputError(f"{path} holds no port slack")
+    return worst
+
+
+def report(args):
+    failures = []
+    lines = [f"Model against sign-off at the ports, {args.run}", ""]
+    cover = Path(args.wrapper_report).read_text().splitlines()
+    supplies = [line for line in cover if line.startswith("supply ")]
+    if not supplies:
+        failures.append(f"{args.wrapper_report} names no supply pin")
+    for line in supplies:
+        lines.append(line)
+        if not line.endswith(" 0 under an obstruction"):
+            failures.append(f"an obstruction covers a supply pin: {line}")
+    lines += ["", f"{'group':<14} {'side':<4} {'check':<6} {'corner':<6} {'model ps':>9} {'sign-off ps':>12} {'difference':>11}"]
+    for table in args.tables:
+        corner, model = read_model(table)
+        check = CHECKS[corner]
+        signoff = read_signoff(Path(args.signoff_timing) / corner / "sta.tsv", check)
+        for name, _pattern in GROUPS:
+            for side in ("in", "out"):
+                if (name, side, check) not in model:
+                    continue
+                ours = model[(name, side, check)]
+                theirs = signoff.get((name, side))
+                if ours is None and theirs is None:
+                    lines.append(f"{name:<14} {side:<4} {check:<6} {corner:<6} {'-':>9} {'-':>12} {'':>11}")
+                    continue
+                if ours is None or theirs is None:
+                    failures.append(f"{name} {side} {check}: timed by {'sign-off' if ours is None else 'the model'} alone")
+                    continue
+                difference = ours - theirs
+                lines.append(f"{name:<14} {side:<4} {check:<6} {corner:<6} {ours:>9.2f} {theirs:>12.2f} {difference:>+11.2f}")
+                if abs(difference) > args.tolerance:
+                    failures.append(f"{name} {side} {check} at {corner} is {difference:+.2f} ps off sign-off")
+    lines += ["", f"tolerance {args.tolerance:.1f} ps", ""]
+    lines += [f"FAIL {failure}" for failure in failures]
+    lines.append(f"model correlation: {'fail' if failures else 'pass'}")
+    Path(args.report).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.report).write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+    prepare_parser = commands.add_parser("prepare")
+    prepare_parser.add_argument("--wrapper", required=True)
+    prepare_parser.add_argument("--top", required=True, help="wrapper module")
+    prepare_parser.add_argument("--sdc", required=True, help="the block's hand-off constraints of the mode")
+    prepare_parser.add_argument("--references", required=True, help="timing table of those constraints")
+    prepare_parser.add_argument("--groups", required=True)
+    prepare_parser.add_argument("--out", required=True)
+    report_parser = commands.add_parser("report")
+    report_parser.add_argument("--tables", nargs="+", required=True, help="model tables, each beside its .log")
+    report_parser.add_argument("--signoff-timing", required=True, help="folder of CORNER/sta.tsv of the mode")
+    report_parser.add_argument("--wrapper-report", required=True, help="output of model_wrapper.py")
+    report_parser.add_argument("--tolerance", type=float, required=True, help="ps")
+    report_parser.add_argument("--run", required=True)
+    report_parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    try:
+        failures = prepare(args) if args.command == "prepare" else report(args)
+    except (OSError, ValueError, InputError) as error:
+        print(f"model correlation: {error}")
+        return 1
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

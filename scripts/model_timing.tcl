@@ -1,0 +1,53 @@
+proc setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "Error: $name is not set"
+    exit 1
+  }
+  return $::env($name)
+}
+
+set out [open [setting MODEL_OUT] w]
+
+# LIBRARIES
+# The kit's cells drive the wrapper's ports. Their timing groups on output pins
+# (message 1212) say nothing about the model, so that message is held back for them.
+suppress_msg 1212
+foreach lib [setting MODEL_KIT_LIBS] {
+  read_liberty $lib
+}
+unsuppress_msg 1212
+read_liberty [setting MODEL_LIB]
+
+# WRAPPER
+read_verilog [setting MODEL_WRAPPER]
+link_design [setting MODEL_TOP]
+read_sdc [setting MODEL_SDC]
+
+# PORT GROUPS
+# Each line of the groups file holds a group's name, in or out, and its ports.
+puts $out "corner [setting MODEL_CORNER]"
+set handle [open [setting MODEL_GROUPS]]
+foreach line [split [read $handle] "\n"] {
+  if {[llength $line] < 3} {
+    continue
+  }
+  set ports [get_ports [lrange $line 2 end]]
+  set side [expr {[lindex $line 1] eq "in" ? "-from" : "-to"}]
+  foreach {delay check} {max setup min hold} {
+    set worst {}
+    foreach end [find_timing_paths -path_delay $delay $side $ports -group_path_count 1 -endpoint_path_count 1] {
+      set slack [expr {[$end slack] * 1e12}]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$worst eq ""} {
+      puts $out "group [lindex $line 0] [lindex $line 1] $check none"
+    } else {
+      puts $out [format "group %s %s %s %.3f" [lindex $line 0] [lindex $line 1] $check $worst]
+    }
+  }
+}
+close $handle
+puts $out "# end"
+close $out
