@@ -133,32 +133,146 @@ power follows the grind load.
 Hand-off views
 --------------
 
-The Makefile builds the views from the signed-off layouts of both levels, and
-none is committed. ``make handoff`` gathers them in ``build/handoff`` with a
-manifest of checksums. Each Liberty file is written in a session of its own
-corner, and the top's SPEF comes from the same extraction rules at both
-corners. The SDC files are kept in ``constraints/``.
+The Makefile builds the hand-off from the signed-off layouts of both levels,
+and none of it is committed. ``make handoff`` runs after ``make signoff``,
+because the flat timing report reads the parasitics of the sign-off runs. It
+writes these files into ``build/handoff``:
 
-=============  ===============================================================
-view           content
-=============  ===============================================================
-GDS            the top and the tile, merged with the kit's cells and SRAMs
-LEF            the top's abstract (pins, M1 to M7 blockages, M9 supply
-               straps) and the tile's abstract
-Liberty        timing models of the top and the tile at SS and at FF, written
-               separately for each corner
-netlist        gate-level Verilog of the top, with the tile as a module of its
-               own
-SPEF           parasitics of the top and the tile at each corner
-SDC            one file for each mode, ``func`` and ``shift``
-=============  ===============================================================
+=====================================  ===================================================
+file                                   content
+=====================================  ===================================================
+``grind_tile/grind_tile.gds``          the tile's layout, merged with the kit's cells
+``grind_tile/grind_tile.v``            the tile's final netlist, without fill and taps
+``grind_tile/grind_tile.lef``          the tile's abstract, closed but for the three M6
+                                       bands
+``grind_tile/grind_tile_ss.lib``       the tile's timing model at SS
+``grind_tile/grind_tile_ff.lib``       the tile's timing model at FF
+``grind_tile/grind_tile.spef``         the tile's parasitics, for both corners
+``grind_tile/grind_tile.func.sdc``     the tile's constraints in functional mode
+``grind_tile/grind_tile.shift.sdc``    the tile's constraints in scan shift
+``madrone_fri/madrone_fri.gds``        the block's layout, merged with the tile's and the
+                                       kit's cells (the SRAMs stay empty cells)
+``madrone_fri/madrone_fri.v``          the block's final netlist, which instantiates
+                                       ``grind_tile`` eight times
+``madrone_fri/madrone_fri.lef``        the block's abstract
+``madrone_fri/madrone_fri_ss.lib``     the block's timing model at SS
+``madrone_fri/madrone_fri_ff.lib``     the block's timing model at FF
+``madrone_fri/madrone_fri.spef``       the block's parasitics, for both corners
+``madrone_fri/madrone_fri.func.sdc``   the block's constraints in functional mode
+``madrone_fri/madrone_fri.shift.sdc``  the block's constraints in scan shift
+``reports/flat_tile_to_tile.rpt``      flat timing of every tile-to-tile path at SS and FF
+``reports/pin_offsets.rpt``            north and south chain pin offsets of every tile
+``MANIFEST.txt``                       the md5 checksum of every file above
+=====================================  ===================================================
 
-The hand-off also holds the flat top-level timing report, in which every
-tile-to-tile path meets setup and hold, and the report showing that the north
-and south pin offsets match on every tile. Both are written by the own
-checks (``build/reports/flat_tile_to_tile.rpt`` and ``pin_offsets.rpt``) and
-pass on the signed-off layouts (runs record "Own checks on the signed-off
-layouts").
+The block's abstract closes M1 to M8 over the whole die. M9 holds only the
+VDD and VSS straps, which are the supply pins, and is left open, so the
+ASIC's grid can reach them. Each Liberty file is written in a session of its
+own corner, without port drivers. The parasitics are extracted as sign-off
+extracts them, with the platform's rules and via resistances. The platform
+has one set of rules, so one SPEF serves SS and FF.
+
+Each report and constraint file names, in its first line, the commit and the
+date of the run that wrote it. The flat report and the pin report pass on the
+signed-off layouts (runs record "Own checks on the signed-off layouts").
+
+Reading the constraints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``constraints/`` holds the source of each mode. The hand-off files are
+written from it by the timer on the final layout, with the clock tree built,
+and are plain SDC: no procedures, variables or sourced files. Times are in
+ps and loads in fF, and on-chip variation is set, since the 5% derates hold
+only under it. Each file also holds the block's own environment: a BUFx4 on
+every input, the clocks included, 5 fF on every output, propagated clocks and
+the case analysis of the mode.
+
+The port budgets count from the mean clock arrival at the block's registers.
+In the SDC each one names a reference pin (``-reference_pin``), the clock pin
+of the register whose arrival lies nearest that mean at SS and at FF alike,
+so one file serves both corners. The pin is taken among the registers whose
+clock passes only buffers and inverters, because some timers pass no rising
+edge through a clock gate whose scan enable is held high, and a pin behind
+the lanes' gates would then have no clock in shift mode. In this build the
+pins lie within 0.12 ps (tile) and 1.0 ps (block) of the mean.
+
+We read each file in OpenSTA with the level's netlist, the SPEF, the kit's
+Liberty of one corner and, for the block, the SRAMs' views and the tile's
+Liberty from the hand-off. ``make check-handoff-sdc`` does this in a fresh
+session and fails on any warning, or when a slack differs from sign-off's by
+more than 2 ps. On the layouts signed off on 2026-12-25 it gave (runs record
+"Hand-off: plain constraints, the views' parasitics and the block's model"):
+
+===========  =====  ====================  ===========  ============
+level        mode   check                 hand-off     sign-off
+===========  =====  ====================  ===========  ============
+grind_tile   func   setup at SS           +25.55 ps    +23.98 ps
+grind_tile   func   hold at FF            +8.87 ps     +8.87 ps
+grind_tile   shift  setup at SS           +1885.57 ps  +1887.14 ps
+grind_tile   shift  hold at FF            +8.95 ps     +8.87 ps
+madrone_fri  func   setup at SS           +51.04 ps    +49.75 ps
+madrone_fri  func   hold at FF            +8.33 ps     +8.33 ps
+madrone_fri  shift  setup at SS           +1366.72 ps  +1366.46 ps
+madrone_fri  shift  hold at FF            +8.33 ps     +8.33 ps
+===========  =====  ====================  ===========  ============
+
+Sign-off picks a reference pin for each corner, and the single pin of the
+hand-off has a late or early arrival up to 1.6 ps away from that pin's. Note
+that OpenSTA 3.1 passes no rising edge through the lanes' clock gates in
+shift mode, so the lane registers are untimed there. Their worst hold path
+(8.87 ps at FF) is then missing from the tile's shift session, and sign-off
+times it.
+
+Timing with the block's model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Liberty model relates every arc to its clock pin, and its clock tree
+paths give the insertion delay against which the ASIC's tree is balanced. A
+port budget, however, counts from the reference pin inside the block. With
+the model, each input delay is therefore the budget plus the clock's arrival
+at that pin, and each output delay the budget minus it: the late arrival for
+``-max`` and the early one for ``-min``. In the run above:
+
+=========  ========  ===========  ===========
+clock      corner    early        late
+=========  ========  ===========  ===========
+clk        SS        316.5 ps     362.7 ps
+clk        FF        198.5 ps     226.8 ps
+reg_clk    SS        79.3 ps      91.7 ps
+reg_clk    FF        48.1 ps      55.0 ps
+=========  ========  ===========  ===========
+
+Budgets put at the bare clock pin are off by these arrivals, 363 ps at the
+stream ports at SS. The model's arcs carry no OCV derate, so the ASIC's 5%
+applies to the model as to its own cells. With no derate on the model, its
+stream outputs read about 30 ps too optimistic at SS.
+
+``make check-handoff-model`` times the block's abstract and SS and FF models
+as one cell in a small wrapper, with the functional budgets moved as above,
+and compares the worst slack of each port group with sign-off's. It fails
+when a group differs by more than 3 ps, or when an obstruction covers a
+supply pin of the abstract. The same run gave, model against sign-off:
+
+==============  ======  ==============================  ==============================
+port group      side    setup at SS                     hold at FF
+==============  ======  ==============================  ==============================
+codeword        in      +50.15 / +49.75 (+0.40)          +28.52 / +30.63 (-2.11)
+codeword        out     +137.37 / +138.65 (-1.28)        +86.66 / +87.70 (-1.04)
+coefficient     in      +77.78 / +77.12 (+0.66)          +36.87 / +36.18 (+0.68)
+coefficient     out     +103.56 / +105.00 (-1.44)        +80.60 / +81.61 (-1.01)
+grind command   in      +67.10 / +66.71 (+0.39)          +17.36 / +17.49 (-0.12)
+grind command   out     +198.01 / +199.14 (-1.13)        +72.04 / +72.89 (-0.85)
+grind result    in      +246.31 / +245.35 (+0.96)        +29.49 / +28.51 (+0.98)
+grind result    out     +188.16 / +189.64 (-1.48)        +58.82 / +59.62 (-0.81)
+register port   in      +2275.08 / +2275.26 (-0.19)      +11.11 / +11.37 (-0.26)
+register port   out     +2312.76 / +2313.18 (-0.42)      +44.30 / +44.34 (-0.04)
+scan            in      not timed in either              +12.97 / +13.02 (-0.04)
+scan            out     not timed in either              +47.81 / +47.84 (-0.02)
+==============  ======  ==============================  ==============================
+
+Slacks are in ps. Scan pins have no setup check in functional mode. Most of
+the difference at the stream ports is the reference pin's late arrival,
+1.3 ps earlier than that of sign-off's pin at SS.
 
 Four copies in the prover ASIC
 ------------------------------

@@ -280,6 +280,17 @@ parentheses.
        the tiles of each column line up, and every channel is under 10 um.
        This is the hand-off's pin offset report. It passes on the routed top,
        with offsets of 0.000 um and channels of 7.83 um.
+   * - hand-off constraints (``check-handoff-sdc``)
+     - Reads each plain SDC of the hand-off in a fresh OpenSTA session with
+       the level's netlist, Liberty and SPEF. The session must print no
+       warning, and setup at SS and hold at FF must lie within 2 ps of
+       sign-off's in each mode. It passes, at most 1.57 ps off.
+   * - model correlation (``check-handoff-model``)
+     - Times the block's abstract and SS and FF models in a wrapper with the
+       functional budgets, moved by the reference pin's arrival, and compares
+       the worst slack of each port group with sign-off's. Every group must
+       lie within 3 ps, and no supply pin of the abstract under an
+       obstruction. It passes, at most 2.11 ps off.
    * - floorplan checks (``tile-check-floorplan``, ``top-check-floorplan``)
      - Run on the placed design and the flow's settings, the tile's in CI.
        They check utilization, keep-outs, pin sides, macro orientation, scan

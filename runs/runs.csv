@@ -16,3 +16,4 @@ date,level,run,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflo
 2026-12-25,top,first whole sign-off,sign-off,+93.2,0,+8.7,0,0,3420,2026-12-25-top-signoff.rst
 2026-12-25,top,M9 over the tile middles,sign-off,+49.7,0,+8.3,0,0,3440,2026-12-25-top-signoff.rst
 2026-12-25,top,sign-off after the tile's new run,sign-off (PASS),+49.7,0,+8.3,0,0,3440,2026-12-25-top-signoff.rst
+2026-12-26,top,hand-off views and model correlation,views (from the signed-off layouts),+49.7,0,+8.3,0,0,3440,2026-12-26-handoff-views.rst

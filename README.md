@@ -89,7 +89,7 @@ and KLayout, and Python 3.11 with pytest.
 | `make test` | the landing test: model and check tests, the benches, the sign-off's lock, design, bench and mutant checks, the tile's flow through placement with equivalence and floorplan checks, and the early sign-off of both levels |
 | `make tile-final tile-views` | the tile to GDS, LEF and timing views |
 | `make top-final` | the top to GDS |
-| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty at SS and FF, netlist, SPEF at SS and FF, SDC of each mode) in build/handoff, with a manifest |
+| `make handoff` | after `make signoff`, the hand-off of both levels (GDS, LEF, Liberty at SS and FF, netlist, SPEF, plain SDC of each mode) and the flat tile-to-tile timing and pin offset reports in build/handoff, with a manifest; see [doc/integration.rst](doc/integration.rst) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off of each, and the project's own checks |
 
 `build/` holds every result and is never committed. Only `SIGNOFF PASS` from the
