@@ -177,7 +177,7 @@ def check(plan, settings, chains_path):
     notes.append(f"utilization {utilization:.3f} ({used:.1f} of {core:.1f} um2)")
 
     # CHAIN PINS
-    chain_layers = set(settings["chain_pin_layers"])
+    chain_layer = settings["chain_pin_layer"]
     inputs = sorted(name for name in plan.pins if INPUT_CHAIN.match(name))
     if not inputs:
         failures.append("no chain input pins")
@@ -189,8 +189,8 @@ def check(plan, settings, chains_path):
         if south is None or north is None:
             failures.append(f"{name} or {twin} is not placed")
             continue
-        if south[0] not in chain_layers or north[0] != south[0]:
-            failures.append(f"{name} on {south[0]} and {twin} on {north[0]}, expected one of {sorted(chain_layers)}")
+        if south[0] != chain_layer or north[0] != chain_layer:
+            failures.append(f"{name} on {south[0]} and {twin} on {north[0]}, not on {chain_layer}")
         if abs(south[2] - die_y0) > EDGE_TOLERANCE:
             failures.append(f"{name} is not on the south edge (y {south[2]:.3f})")
         if abs(north[4] - die_y1) > EDGE_TOLERANCE:

@@ -41,8 +41,9 @@ proc output_twin {port} {
 }
 
 # CHAIN PIN SLOTS
-# Slots alternate between M3 and M5 on a common pitch. An M5 slot over a supply strap
-# is skipped, so that the pin's wire can leave it on its own layer.
+# Every chain pin is on an M3 track. With the pins on one layer the top can line up a
+# mirrored copy with its tracks as it does an upright one. Pins on M3 and M5, whose
+# pitches differ, left a mirrored copy no such position.
 proc layer_track {layer x} {
   set grid [[[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer $layer]] getGridX]
   set best [lindex $grid 0]
@@ -54,60 +55,24 @@ proc layer_track {layer x} {
   return $best
 }
 
-set strap_spans {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    continue
-  }
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
-        lappend strap_spans [list [microns [$box xMin]] [microns [$box xMax]]]
-      }
-    }
-  }
-}
-
-proc over_strap {x} {
-  foreach span $::strap_spans {
-    if {$x > [lindex $span 0] - 0.1 && $x < [lindex $span 1] + 0.1} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc chain_slots {count start} {
-  set slots {}
-  set step [expr {$::chain_pin_pitch / 2.0}]
-  for {set k 0} {[llength $slots] < $count} {incr k} {
-    set layer [lindex $::chain_pin_layers [expr {$k % 2}]]
-    set x [microns [layer_track $layer [dbu [expr {$start + $k * $step}]]]]
-    if {$layer eq "M5" && [over_strap $x]} {
-      continue
-    }
-    lappend slots [list $layer $x]
-  }
-  return $slots
-}
-
 set die [$block getDieArea]
 set die_width [microns [$die xMax]]
 set die_height [microns [$die yMax]]
 
-set slots [chain_slots [llength $inputs] 0]
-set span [expr {[lindex $slots end 1] - [lindex $slots 0 1]}]
-set slots [chain_slots [llength $inputs] [expr {($die_width - $span) / 2}]]
+set span [expr {([llength $inputs] - 1) * $chain_pin_pitch}]
+set first [expr {($die_width - $span) / 2}]
 
 # CHAIN PINS
 set pin_length 0.27
-foreach port $inputs slot $slots {
-  lassign $slot layer x
-  set width [expr {[microns [[[[ord::get_db] getTech] findLayer $layer] getWidth]]}]
-  place_pin -pin_name $port -layer $layer -location [list $x [expr {$pin_length / 2}]] \
+set width [microns [[[[ord::get_db] getTech] findLayer $chain_pin_layer] getWidth]]
+set k 0
+foreach port $inputs {
+  set x [microns [layer_track $chain_pin_layer [dbu [expr {$first + $k * $chain_pin_pitch}]]]]
+  place_pin -pin_name $port -layer $chain_pin_layer -location [list $x [expr {$pin_length / 2}]] \
     -pin_size [list $width $pin_length]
-  place_pin -pin_name [output_twin $port] -layer $layer \
+  place_pin -pin_name [output_twin $port] -layer $chain_pin_layer \
     -location [list $x [expr {$die_height - $pin_length / 2}]] -pin_size [list $width $pin_length]
+  incr k
 }
 
 # CLOCK AND TEST PINS

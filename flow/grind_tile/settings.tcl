@@ -39,8 +39,8 @@ set max_routing_layer M6
 set signal_min_layer M2
 
 # CHAIN PINS
-set chain_pin_layers {M3 M5}
-set chain_pin_pitch 0.288
+set chain_pin_layer M3
+set chain_pin_pitch 0.144       ;# four M3 tracks
 set side_pin_layer M4
 set side_pin_pitch 0.192
 set side_pins {clk scan_en test_mode}

@@ -10,7 +10,7 @@ set aspect_ratio 1.5
 set aspect_tolerance 0.03
 set min_routing_layer M1
 set max_routing_layer M6
-set chain_pin_layers {M3 M5}
+set chain_pin_layer M3
 set m6_band_share 0.333
 set m6_band_count 3
 set scan_chains 4
@@ -41,16 +41,17 @@ def pin(name, direction, layer, x, y, half_width, half_height):
     )
 
 
-def write_design(folder, moved_pin=False):
+def write_design(folder, moved_pin=False, pin_layer="M3"):
     """A 30 x 20 um tile with four one-flop chains, drawn to pass every check."""
     pins = []
     chain_ports = ["cmd_in_valid"] + [f"scan_in[{k}]" for k in range(4)]
     for index, port in enumerate(chain_ports):
         twin = port.replace("cmd_in_", "cmd_out_").replace("scan_in[", "scan_out[")
         x = 13000 + 1000 * index
-        pins.append(pin(port, "INPUT", "M3", x, 135, 9, 135))
+        layer = pin_layer if index == 0 else "M3"
+        pins.append(pin(port, "INPUT", layer, x, 135, 9, 135))
         north_x = x + 144 if moved_pin and index == 0 else x
-        pins.append(pin(twin, "OUTPUT", "M3", north_x, 19865, 9, 135))
+        pins.append(pin(twin, "OUTPUT", layer, north_x, 19865, 9, 135))
     for index, port in enumerate(["clk", "scan_en", "test_mode"]):
         pins.append(pin(port, "INPUT", "M4", 29865, 10000 + 192 * index, 135, 12))
 
@@ -115,3 +116,10 @@ def test_moved_north_pin_fails(tmp_path):
     result = run_check(tmp_path)
     assert result.returncode == 1
     assert "cmd_out_valid at x 13.144 is not above cmd_in_valid at x 13.000" in result.stdout
+
+
+def test_chain_pin_on_other_layer_fails(tmp_path):
+    write_design(tmp_path, pin_layer="M5")
+    result = run_check(tmp_path)
+    assert result.returncode == 1
+    assert "cmd_in_valid on M5 and cmd_out_valid on M5, not on M3" in result.stdout
