@@ -43,10 +43,10 @@ proc pin_spans {master} {
   return $spans
 }
 
-proc aligned {spans axis origin extent mirrored skipped} {
+proc aligned {spans axis origin extent mirrored} {
   foreach span $spans {
     lassign $span layer span_axis low high
-    if {$span_axis ne $axis || $layer in $skipped} {
+    if {$span_axis ne $axis} {
       continue
     }
     if {$mirrored} {
@@ -60,14 +60,14 @@ proc aligned {spans axis origin extent mirrored skipped} {
 }
 
 # The position nearest to target, in whole steps of the site or row, where the pins
-# line up, those on skipped layers aside; in database units.
-proc track_position {master axis target step mirrored {skipped {}}} {
+# line up, in database units.
+proc track_position {master axis target step mirrored} {
   set spans [pin_spans $master]
   set extent [expr {$axis eq "x" ? [$master getWidth] : [$master getHeight]}]
   set start [expr {round(double($target) / $step) * $step}]
   for {set k 0} {$k < 200} {incr k} {
     foreach origin [list [expr {$start + $k * $step}] [expr {$start - $k * $step}]] {
-      if {[aligned $spans $axis $origin $extent $mirrored $skipped]} {
+      if {[aligned $spans $axis $origin $extent $mirrored]} {
         return $origin
       }
     }
@@ -105,8 +105,7 @@ if {[llength $tiles] != 8} {
 
 set column_x [list \
   [track_position $tile_master x [dbu $edge_margin] $site_step 0] \
-  [track_position $tile_master x [dbu [expr {$edge_margin + $tile_width + $centre_channel}]] $site_step 1 \
-    $mirrored_track_layers]]
+  [track_position $tile_master x [dbu [expr {$edge_margin + $tile_width + $centre_channel}]] $site_step 1]]
 set row_y {}
 set target [dbu [expr {$engine_band + $feeder_strip}]]
 for {set row 0} {$row < 4} {incr row} {
@@ -127,33 +126,6 @@ foreach entry $tiles {
 }
 set columns_top [expr {[lindex $row_y 3] + [$tile_master getHeight]}]
 
-# TRACKS OF THE MIRRORED COLUMN
-# With the platform's tracks (M3 at 9 nm on a 36 nm pitch, M5 at 12 nm on 48), no
-# mirrored copy of the tile can have its M3 and its M5 pins both centred, and on these
-# layers the router reaches a pin of wire width only from a track through its centre.
-# Column 1 is centred on M3, and M5 gets a second set of tracks across column 1,
-# through the centres of its pins.
-set column_west [lindex $column_x 1]
-set column_east [expr {$column_west + [$tile_master getWidth]}]
-foreach layer_name $mirrored_track_layers {
-  set layer [[$db getTech] findLayer $layer_name]
-  set centre {}
-  foreach span [pin_spans $tile_master] {
-    lassign $span name axis low high
-    if {$name eq $layer_name && $axis eq "x"} {
-      set centre [expr {$column_east - ($low + $high) / 2}]
-      break
-    }
-  }
-  if {$centre eq ""} {
-    fail "the tile has no upright $layer_name pin"
-  }
-  lassign [track_line $layer_name x] origin step
-  set first [expr {$centre - (($centre - $column_west) / $step) * $step}]
-  set count [expr {($column_east - $first) / $step + 1}]
-  [$block findTrackGrid $layer] addGridPatternX $first $count $step
-  puts "tracks: $count more $layer_name tracks across column 1 from [microns $first] um"
-}
 # Track alignment may move each row by about a micron, which the arbiter strip absorbs.
 set arbiter_room [expr {$die_height - [microns $columns_top]}]
 if {$arbiter_room < 0.75 * $arbiter_strip} {

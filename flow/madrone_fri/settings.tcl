@@ -57,7 +57,6 @@ set edge_margin 5.4            ;# die edge to the tile columns
 set centre_channel 16.2        ;# between the columns, for the clock branches
 set tile_channel 8.1           ;# between stacked tiles
 set tile_channel_limit 10.0
-set mirrored_track_layers M5     ;# with tracks of their own across the mirrored column
 set arbiter_strip 10.8         ;# north edge to row 3
 set feeder_strip 10.8          ;# engine band to row 0
 set engine_above_min 8.1       ;# logic above the SRAMs, at the least
