@@ -545,11 +545,19 @@ clock tree, the port buffers and the hold cells are added.
 
 The chain registers and the result merge sit in a vertical spine in the
 middle, with one lane on each side. The chain pins take the middle of the
-south and north edges on M3 and M5, and every north pin lies exactly above
-its south pin. The 400 pins of an edge split over the two layers and fit in
-about 40 um of the 102 um edge at four tracks a pin (M3 pitch 36 nm, M5 pitch
-48 nm). The clock, ``scan_en`` and ``test_mode`` pins sit at mid-height on
-the east edge.
+south and north edges, all on M3, and every north pin lies exactly above its
+south pin. The 400 pins of an edge stand four M3 tracks (0.144 um) apart, so
+they take 399 x 0.144 = 57.5 um of the 101.7 um edge. M3 is the layer on which
+the router brings the chain wires down to their port buffers in the edge
+rows, while M5 holds the supply straps. The clock, ``scan_en`` and
+``test_mode`` pins sit at mid-height on the east edge.
+
+The pins stay on one layer because column 1 of the top is mirrored. The M3
+tracks lie at 9 nm + k x 36 nm, and the tile is 101.682 um wide, 18 nm over a
+multiple of 36 nm, so its M3 tracks lie symmetrically about its middle. A
+mirrored tile placed on a multiple of 36 nm therefore has its pins on the
+top's tracks, as an upright one does. With pins on M3 and M5 together no
+mirrored position could centre both layers.
 
 A chain register in one tile reaches its twin in the next across one tile
 height and one channel, at most 68 + 10 = 78 um, in one cycle. The chain bits
@@ -601,9 +609,11 @@ synthesis) fits beside and above the SRAMs, so the die is set by the tiles
 and the SRAMs. The macros are then moved until each pin's centre lies on a
 track of its layer, because every routing layer of the kit is rect-only and
 the router can enter a pin one wire wide only along its centre. The tile rows
-therefore stand 75.6 um apart, with channels of 7.83 um (limit 10 um), and
-column 1 gets a second set of M5 tracks through the centres of its M5 pins
-(runs record "Top: tile and SRAM pins off their tracks").
+therefore stand 75.6 um apart, with channels of 7.83 um (limit 10 um). The
+columns stand at x = 5.4 um and 123.336 um, both multiples of 36 nm, so the
+chain pins of the upright and the mirrored tiles all lie on the platform's M3
+tracks (runs records "Top: tile and SRAM pins off their tracks" and "Tile:
+chain pins on one layer").
 
 Figures from the runs
 ---------------------

@@ -73,8 +73,11 @@ Open and weak points:
   They are listed with reasons in the verification plan.
 * The SRAM clocks lead their interface registers by 21 to 43 ps at FF rather than
   the planned 30 ps. Hold at the SRAM inputs is met by repair.
-* Column 1's chain pins need M5 tracks of their own at the top, because the
-  mirrored tile cannot have both its M3 and M5 pins on the platform's tracks.
+* The tile's chain pins were moved onto M3 alone after the signed-off runs (record
+  "Tile: chain pins on one layer"). On the new tile the sign-off's timing and
+  layout groups pass with setup +21.7 ps and hold +8.6 ps, but the whole sign-off
+  of both levels has not been run again, so the table above still gives the
+  signed-off layouts.
 
 ## Building and testing
 
