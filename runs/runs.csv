@@ -17,3 +17,5 @@ date,level,run,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflo
 2026-12-25,top,M9 over the tile middles,sign-off,+49.7,0,+8.3,0,0,3440,2026-12-25-top-signoff.rst
 2026-12-25,top,sign-off after the tile's new run,sign-off (PASS),+49.7,0,+8.3,0,0,3440,2026-12-25-top-signoff.rst
 2026-12-26,top,hand-off views and model correlation,views (from the signed-off layouts),+49.7,0,+8.3,0,0,3440,2026-12-26-handoff-views.rst
+2026-12-26,tile,chain pins on M3,sign-off (timing and layout),+21.7,0,+8.6,0,0,3628,2026-12-26-tile-chain-pins-one-layer.rst
+2026-12-26,top,one track grid with the M3 pin tile,final (router figures),+46.0,0,+12.8,0,0,3533,2026-12-26-tile-chain-pins-one-layer.rst
