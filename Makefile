@@ -148,7 +148,7 @@ tile-equivalence: $(TILE_BUILD)/place/$(DESIGN).odb
 # A whole run takes many minutes and up to 30 GB. Only one runs at a time.
 SIGNOFF_JOBS ?= 8
 tile-signoff: $(TILE_BUILD)/final/$(DESIGN).gds $(TILE_BUILD)/final/$(DESIGN).png tile-views
-	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_OPTIONS) --out build/signoff/$(DESIGN) -j $(SIGNOFF_JOBS)
 
 tile-early: $(TILE_BUILD)/place/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml --early $(TILE_BUILD)/place/$(DESIGN).def --out $(TILE_BUILD)/early
@@ -195,7 +195,8 @@ test-early: tile-place top-synth
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off of the tile and then the top
 # (whose levels check reads the tile's run), and the project's own checks. Each part
-# runs even when an earlier one fails, and the target fails if any did.
+# runs even when an earlier one fails, and the target fails if any did. SIGNOFF_OPTIONS
+# passes --record or --release to both runs.
 .PHONY: signoff
 
 signoff:

@@ -32,8 +32,11 @@ if {$stage eq "place"} {
 source $platform_dir/setRC.tcl
 
 # A routed tile is extracted, so the model carries the insertion delay of its real
-# tree, against which the top's tree is balanced.
-if {$stage in {route eco final}} {
+# tree, against which the top's tree is balanced. The final tile takes the parasitics
+# of its views, which equal the sign-off extraction.
+if {$stage eq "final"} {
+  read_spef $::env(TILE_SPEF)
+} elseif {$stage in {route eco}} {
   set spef [file join $out_dir ${tile}_$corner.spef]
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef

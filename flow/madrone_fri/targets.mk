@@ -37,7 +37,9 @@ $(TOP_TARGETS): private export SHIFT_SDC := $(TOP_SHIFT_SDC)
 TOP_HOOKS := $(wildcard $(foreach stage,floorplan scan place,tools/hooks/$(stage)_start.tcl \
   tools/hooks/$(stage)_end.tcl) tools/hooks/$(TOP)/*.tcl)
 TOP_COMMON := flow/common.tcl $(TOP_SETTINGS) $(TOP_FUNC_SDC) $(TOP_HOOKS)
-TOP_ABSTRACT_INPUTS := $(TILE_ABSTRACT_DB) flow/$(TOP)/abstract.tcl flow/common.tcl $(TOP_SETTINGS) $(TILE_FUNC_SDC)
+TILE_ABSTRACT_SPEF := $(if $(filter final,$(TILE_ABSTRACT_STAGE)),$(TILE_BUILD)/views/$(DESIGN).spef)
+TOP_ABSTRACT_INPUTS := $(TILE_ABSTRACT_DB) $(TILE_ABSTRACT_SPEF) flow/$(TOP)/abstract.tcl flow/common.tcl \
+  $(TOP_SETTINGS) $(TILE_FUNC_SDC)
 TOP_SYNTH_INPUTS := $(TOP_RTL) tools/synth.tcl $(TOP_SETTINGS) $(TOP_FUNC_SDC) $(TILE_VIEWS)
 TOP_FLOORPLAN_INPUTS := $(TOP_BUILD)/synth/$(TOP).v $(TOP_COMMON) $(TILE_VIEWS) \
   $(addprefix flow/$(TOP)/,floorplan.tcl macros.tcl power.tcl pins.tcl regions.tcl)
@@ -79,6 +81,7 @@ $(foreach corner,ss tt ff,$(eval $(TOP_BUILD)/abstract/$(DESIGN)_$(corner).lib: 
 $(TILE_LIBS): private export TILE_DB := $(TILE_ABSTRACT_DB)
 $(TILE_LIBS): private export TILE_SDC := $(TILE_FUNC_SDC)
 $(TILE_LIBS): private export TILE_ABSTRACT_STAGE := $(TILE_ABSTRACT_STAGE)
+$(TILE_LIBS): private export TILE_SPEF := $(TILE_ABSTRACT_SPEF)
 
 $(TOP_BUILD)/abstract/$(DESIGN).lef: $(TOP_BUILD)/abstract/$(DESIGN)_ss.lib
 
@@ -166,9 +169,10 @@ $(TOP_VIEW_LIBS): $(TOP_BUILD)/views/inputs.md5
 # The whole run needs the tile's own whole run under build/signoff/grind_tile, which
 # its levels check reads. The quick run times the layout alone.
 SIGNOFF_DIR := build/signoff
+SIGNOFF_OPTIONS ?=
 
 top-signoff: $(TOP_BUILD)/final/$(TOP).gds
-	signoff run signoff/$(TOP).toml --record --out $(SIGNOFF_DIR)/$(TOP) -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(TOP).toml $(SIGNOFF_OPTIONS) --out $(SIGNOFF_DIR)/$(TOP) -j $(SIGNOFF_JOBS)
 
 top-quick: $(TOP_BUILD)/final/$(TOP).gds
 	signoff run signoff/$(TOP).toml --only slack,electrical,clocks --out $(SIGNOFF_DIR)/$(TOP)_quick -j $(SIGNOFF_JOBS)
