@@ -236,12 +236,24 @@ check-handoff-sdc: handoff
 # functional budgets of the hand-off constraints. Those count from the arrival at the
 # reference pin inside the block, which the model does not hold, so each budget moves
 # by that arrival as the session above reads it: late for setup, early for hold. The
-# worst slack of each port group must come within the tolerance of sign-off's, taken
-# from the sign-off run's worst path of each endpoint, and no supply pin of the
-# abstract may lie under an obstruction.
+# worst slack of each port group must come within the tolerance of the same groups
+# timed on the final netlist, with sign-off's parasitics and the hand-off constraints,
+# and no supply pin of the abstract may lie under an obstruction. The netlist session
+# is the one that check-handoff-sdc holds to sign-off's slack. The worst paths of
+# sign-off's endpoints would not serve, since a port's worst path may end where
+# another path is worse.
 MODEL_DIR := $(CHECK_BUILD)/model
 MODEL_TOLERANCE := 3.0
 MODEL_RUNS := $(MODEL_DIR)/SS.run $(MODEL_DIR)/FF.run
+NETLIST_RUNS := $(MODEL_DIR)/netlist_SS.run $(MODEL_DIR)/netlist_FF.run
+
+$(MODEL_DIR)/netlist_%.run: $(MODEL_DIR)/%.run
+	@rm -f $(@:.run=.txt)
+	MODEL_OUT=$(@:.run=.txt) MODEL_CORNER=$* MODEL_KIT_LIBS="$(call cell_libs,$*)" \
+	  MODEL_LIB="$(SRAM_LIBS) $(HANDOFF_DIR)/grind_tile/grind_tile_$(call corner_view,$*).lib" \
+	  MODEL_WRAPPER=$(HANDOFF_DIR)/madrone_fri/madrone_fri.v MODEL_TOP=madrone_fri \
+	  MODEL_SDC=$(HANDOFF_DIR)/madrone_fri/madrone_fri.func.sdc MODEL_SPEF=$(HANDOFF_DIR)/madrone_fri/madrone_fri.spef \
+	  MODEL_GROUPS=$(MODEL_DIR)/groups.txt sta -no_splash -threads 2 -exit scripts/model_timing.tcl > $(@:.run=.log) 2>&1
 
 $(MODEL_DIR)/%.run: FORCE
 	@mkdir -p $(@D)
@@ -257,9 +269,9 @@ $(MODEL_DIR)/%.run: FORCE
 	  sta -no_splash -threads 2 -exit scripts/model_timing.tcl > $(@:.run=.log) 2>&1
 
 check-handoff-model: handoff
-	$(call judge,$(HANDOFF_CHECK)/madrone_fri.func.SS.run $(HANDOFF_CHECK)/madrone_fri.func.FF.run $(MODEL_RUNS),\
-	  python3 scripts/model_correlation.py report --tables $(MODEL_RUNS:.run=.txt) \
-	  --signoff-timing $(SIGNOFF_DIR)/madrone_fri/timing/func --wrapper-report $(MODEL_DIR)/wrapper.txt \
+	$(call judge,$(HANDOFF_CHECK)/madrone_fri.func.SS.run $(HANDOFF_CHECK)/madrone_fri.func.FF.run $(MODEL_RUNS) \
+	  $(NETLIST_RUNS),python3 scripts/model_correlation.py report --tables $(MODEL_RUNS:.run=.txt) \
+	  --netlist-tables $(NETLIST_RUNS:.run=.txt) --wrapper-report $(MODEL_DIR)/wrapper.txt \
 	  --tolerance $(MODEL_TOLERANCE) --run "$(RUN_LABEL)" --report $(REPORT_DIR)/model_correlation.rpt)
 
 # TESTS OF THE CHECKS

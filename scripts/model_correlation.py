@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Time a block's Liberty model in a wrapper against its port budgets, and compare with sign-off."""
+"""Time a block's Liberty model in a wrapper against its port budgets, and compare with its netlist."""
 import argparse
 import re
 import sys
@@ -18,8 +18,6 @@ GROUPS = [
 # Sign-off judges setup at the slow corner and hold at the fast one. Each check of a port
 # group is the worst over the paths that start at its inputs or end at its outputs.
 CHECKS = {"SS": "setup", "FF": "hold"}
-SIGNOFF_ROLES = {("setup", "in"): "setup", ("setup", "out"): "output setup",
-                 ("hold", "in"): "hold", ("hold", "out"): "output hold"}
 
 DELAY = re.compile(r"^(set_input_delay|set_output_delay) (-?[0-9.]+) (.*)$")
 REFERENCE = re.compile(r" -reference_pin \[get_pins \{[^}]*\}\]")
@@ -144,29 +142,9 @@ def read_model(path):
     return corner, slacks
 
 
-def read_signoff(path, check):
-    """{(group, side): worst slack in ps} from the per-endpoint slacks of a sign-off timing run."""
-    worst = {}
-    for line in Path(path).read_text().splitlines():
-        fields = line.split("\t")
-        if fields[0] != "slack":
-            continue
-        if len(fields) != 7:
-            raise InputError(f"{path}: cannot read '{line}'")
-        _kind, _delay, role, _port, slack, end, start = fields
-        for side, port in (("in", start), ("out", end)):
-            group = group_of(port)
-            if group and role == SIGNOFF_ROLES[(check, side)]:
-                value = float(slack) * 1000
-                worst[(group, side)] = min(value, worst.get((group, side), value))
-    if not worst:
-        raise InputError(f"{path} holds no port slack")
-    return worst
-
-
 def report(args):
     failures = []
-    lines = [f"Model against sign-off at the ports, {args.run}", ""]
+    lines = [f"Model against the final netlist at the ports, {args.run}", ""]
     cover = Path(args.wrapper_report).read_text().splitlines()
     supplies = [line for line in cover if line.startswith("supply ")]
     if not supplies:
@@ -175,27 +153,30 @@ def report(args):
         lines.append(line)
         if not line.endswith(" 0 under an obstruction"):
             failures.append(f"an obstruction covers a supply pin: {line}")
-    lines += ["", f"{'group':<14} {'side':<4} {'check':<6} {'corner':<6} {'model ps':>9} {'sign-off ps':>12} {'difference':>11}"]
+    lines += ["", f"{'group':<14} {'side':<4} {'check':<6} {'corner':<6} {'model ps':>9} {'netlist ps':>12} {'difference':>11}"]
+    netlists = dict(read_model(table) for table in args.netlist_tables)
     for table in args.tables:
         corner, model = read_model(table)
         check = CHECKS[corner]
-        signoff = read_signoff(Path(args.signoff_timing) / corner / "sta.tsv", check)
+        if corner not in netlists:
+            raise InputError(f"no netlist table of corner {corner}")
+        netlist = netlists[corner]
         for name, _pattern in GROUPS:
             for side in ("in", "out"):
                 if (name, side, check) not in model:
                     continue
                 ours = model[(name, side, check)]
-                theirs = signoff.get((name, side))
+                theirs = netlist.get((name, side, check))
                 if ours is None and theirs is None:
                     lines.append(f"{name:<14} {side:<4} {check:<6} {corner:<6} {'-':>9} {'-':>12} {'':>11}")
                     continue
                 if ours is None or theirs is None:
-                    failures.append(f"{name} {side} {check}: timed by {'sign-off' if ours is None else 'the model'} alone")
+                    failures.append(f"{name} {side} {check}: timed by {'the netlist' if ours is None else 'the model'} alone")
                     continue
                 difference = ours - theirs
                 lines.append(f"{name:<14} {side:<4} {check:<6} {corner:<6} {ours:>9.2f} {theirs:>12.2f} {difference:>+11.2f}")
                 if abs(difference) > args.tolerance:
-                    failures.append(f"{name} {side} {check} at {corner} is {difference:+.2f} ps off sign-off")
+                    failures.append(f"{name} {side} {check} at {corner} is {difference:+.2f} ps off the netlist")
     lines += ["", f"tolerance {args.tolerance:.1f} ps", ""]
     lines += [f"FAIL {failure}" for failure in failures]
     lines.append(f"model correlation: {'fail' if failures else 'pass'}")
@@ -217,7 +198,8 @@ def main():
     prepare_parser.add_argument("--out", required=True)
     report_parser = commands.add_parser("report")
     report_parser.add_argument("--tables", nargs="+", required=True, help="model tables, each beside its .log")
-    report_parser.add_argument("--signoff-timing", required=True, help="folder of CORNER/sta.tsv of the mode")
+    report_parser.add_argument("--netlist-tables", nargs="+", required=True,
+                               help="the same groups timed on the final netlist, each beside its .log")
     report_parser.add_argument("--wrapper-report", required=True, help="output of model_wrapper.py")
     report_parser.add_argument("--tolerance", type=float, required=True, help="ps")
     report_parser.add_argument("--run", required=True)

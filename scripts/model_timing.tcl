@@ -16,12 +16,18 @@ foreach lib [setting MODEL_KIT_LIBS] {
   read_liberty $lib
 }
 unsuppress_msg 1212
-read_liberty [setting MODEL_LIB]
+foreach lib [setting MODEL_LIB] {
+  read_liberty $lib
+}
 
-# WRAPPER
+# DESIGN
+# The wrapper around the model, or the final netlist with its parasitics.
 read_verilog [setting MODEL_WRAPPER]
 link_design [setting MODEL_TOP]
 read_sdc [setting MODEL_SDC]
+if {[info exists ::env(MODEL_SPEF)] && $::env(MODEL_SPEF) ne ""} {
+  read_spef $::env(MODEL_SPEF)
+}
 
 # PORT GROUPS
 # Each line of the groups file holds a group's name, in or out, and its ports.

@@ -85,27 +85,30 @@ def test_missing_reference_fails(tmp_path):
     assert "no reference arrival for" in result.stdout
 
 
-# COMPARISON WITH SIGN-OFF
+# COMPARISON WITH THE NETLIST
+def group_table(corner, check, slack):
+    text = f"corner {corner}\n"
+    for name in ("codeword", "coefficient", "grind_command", "grind_result", "register_port", "scan"):
+        for side in ("in", "out"):
+            value = f"{slack:.3f}" if (name, side) == ("codeword", "out") else "none"
+            text += f"group {name} {side} setup {value if check == 'setup' else 'none'}\n"
+            text += f"group {name} {side} hold {value if check == 'hold' else 'none'}\n"
+    return text + "# end\n"
+
+
 def write_tables(folder, model_slack, covered=0):
-    for corner, check, role in (("SS", "setup", "output setup"), ("FF", "hold", "output hold")):
-        text = f"corner {corner}\n"
-        for name in ("codeword", "coefficient", "grind_command", "grind_result", "register_port", "scan"):
-            for side in ("in", "out"):
-                value = f"{model_slack:.3f}" if (name, side) == ("codeword", "out") else "none"
-                text += f"group {name} {side} setup {value if check == 'setup' else 'none'}\n"
-                text += f"group {name} {side} hold {value if check == 'hold' else 'none'}\n"
-        (folder / f"{corner}.txt").write_text(text + "# end\n")
+    for corner, check in (("SS", "setup"), ("FF", "hold")):
+        (folder / f"{corner}.txt").write_text(group_table(corner, check, model_slack))
         (folder / f"{corner}.log").write_text("")
-        timing = folder / "timing" / corner
-        timing.mkdir(parents=True, exist_ok=True)
-        (timing / "sta.tsv").write_text(f"slack\tmax\t{role}\t1\t0.100000\tcw_tready\tu_skid/q_reg/QN\n"
-                                        "slack\tmax\tsetup\t0\t0.050000\tu_core/a/D\tu_core/b/QN\n")
+        (folder / f"netlist_{corner}.txt").write_text(group_table(corner, check, 100.0))
+        (folder / f"netlist_{corner}.log").write_text("")
     (folder / "wrapper.txt").write_text(f"model wrapper: ok\nsupply VDD M9 22 shapes, {covered} under an obstruction\n")
 
 
 def report(folder):
     return subprocess.run([sys.executable, str(CORRELATION), "report", "--tables", str(folder / "SS.txt"),
-                           str(folder / "FF.txt"), "--signoff-timing", str(folder / "timing"),
+                           str(folder / "FF.txt"), "--netlist-tables", str(folder / "netlist_SS.txt"),
+                           str(folder / "netlist_FF.txt"),
                            "--wrapper-report", str(folder / "wrapper.txt"), "--tolerance", "3.0", "--run", "test",
                            "--report", str(folder / "model.rpt")], capture_output=True, text=True)
 
@@ -121,7 +124,7 @@ def test_far_model_fails(tmp_path):
     write_tables(tmp_path, 96.5)
     result = report(tmp_path)
     assert result.returncode == 1
-    assert "FAIL codeword out setup at SS is -3.50 ps off sign-off" in result.stdout
+    assert "FAIL codeword out setup at SS is -3.50 ps off the netlist" in result.stdout
 
 
 def test_covered_supply_pin_fails(tmp_path):
@@ -137,3 +140,11 @@ def test_warning_in_model_session_fails(tmp_path):
     result = report(tmp_path)
     assert result.returncode == 1
     assert "Warning 363" in result.stdout
+
+
+def test_warning_in_netlist_session_fails(tmp_path):
+    write_tables(tmp_path, 100.0)
+    (tmp_path / "netlist_SS.log").write_text("Warning 1554: madrone_fri.spef line 9, net n1 not found.\n")
+    result = report(tmp_path)
+    assert result.returncode == 1
+    assert "Warning 1554" in result.stdout
