@@ -240,9 +240,8 @@ These scripts measure what the sign-off command does not. Each one must be
 seen to fail once on a bad input before it is trusted, and each miss stands
 in the pending list with its figure until it passes. ``make own-checks`` runs
 them as the last part of ``make signoff``. The tests in ``tests/checks`` and
-``tests/flow`` show each of them failing on a bad input, except the top's
-floorplan check, which has no test yet. The make target of each is given in
-parentheses.
+``tests/flow`` show each of them failing on a bad input. The make target of
+each is given in parentheses.
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +295,17 @@ parentheses.
        They check utilization, keep-outs, pin sides, macro orientation, scan
        chains and routing layers against the specification's floorplan, and
        at the top also the tile columns, the chain pins across the channels
-       and the SRAM pairs.
+       and the SRAM pairs. The top's check passes on the placed top (2,400
+       chain pin pairs in line, channels of 7.83 um, chains of 1,442, 1,441
+       and 79 flops). Its test draws a small placed top with the eight tiles,
+       the five SRAMs, five scan flops and the port pins, which passes, and
+       34 copies of it with one fault each (a tile moved, unfixed or upright
+       in column 1, a wide channel, a clock pin turned away, chain pins out of
+       line, an SRAM missing, turned or too tall, a pair that does not face,
+       a cell in a halo, full rows, a pin on the wrong edge or layer, supply
+       pins off M9, an M6 strap over a tile, and broken, unlisted, wrongly
+       clocked or uneven chains), each of which must fail with its own
+       message.
 
 Sign-off checks
 ---------------
