@@ -7,6 +7,7 @@ module madrone_fri_tb;
   // LIMITS AND TIMING
   localparam int FINAL_LAYER_LIMIT = 4499;
   localparam int FINAL_LAYER_CYCLES = 3908;    // the design's stated count for a well-formed frame
+  localparam int TRANSFORM_START_CYCLES = 4;    // last input beat to the transform start
   localparam int CORE_RESET_CYCLES = 16;
   localparam int REG_RESET_CYCLES = 4;
   localparam int RESULT_LATENCY = 33;
@@ -396,6 +397,8 @@ module madrone_fri_tb;
   longint sequence_last_in [SEQUENCE_SLOTS];
   bit sequence_idle [SEQUENCE_SLOTS];
   longint sequence_ready_lows [SEQUENCE_SLOTS];
+  bit sequence_table_access [SEQUENCE_SLOTS];    // a table access was open as its transform could start
+  bit table_access_open = 1'b0;    // from reg_req to the end of a table access's handshake
   int frames_started = 0;
   int frames_done = 0;
   int frames_seen = 0;    // over the whole run, resets included
@@ -439,6 +442,7 @@ module madrone_fri_tb;
       sequence_last_in[i] = -1;
       sequence_idle[i] = 1'b0;
       sequence_ready_lows[i] = 0;
+      sequence_table_access[i] = 1'b0;
     end
     for (int i = 0; i < 3; i++) begin
       rate_latency[i] = 0;
@@ -545,10 +549,15 @@ module madrone_fri_tb;
             latency = cycle - sequence_last_in[slot];
             final_layer_measured = final_layer_measured + 1;
             if (latency > final_layer_max) final_layer_max = int'(latency);
-            $display("frame %0d: final layer %0d cycles", frame, latency);
+            if (sequence_table_access[slot])
+              $display("frame %0d: final layer %0d cycles, with a table access", frame, latency);
+            else
+              $display("frame %0d: final layer %0d cycles", frame, latency);
             if (latency > FINAL_LAYER_LIMIT)
               fail($sformatf("frame %0d: final layer took %0d cycles, limit %0d", frame, latency, FINAL_LAYER_LIMIT));
-            if (!frame_errors(frame)[0] && latency != FINAL_LAYER_CYCLES)
+            // A table access that meets the transform start delays it, so the stated count is a floor then.
+            if (!frame_errors(frame)[0] && (sequence_table_access[slot] ? latency < FINAL_LAYER_CYCLES
+                                                                         : latency != FINAL_LAYER_CYCLES))
               fail($sformatf("frame %0d: final layer took %0d cycles, stated %0d", frame, latency, FINAL_LAYER_CYCLES));
           end
         end
@@ -575,8 +584,15 @@ module madrone_fri_tb;
           sequence_last_in[slot] = cycle;
           sequence_idle[slot] = (frames_started - frames_done == 1) && cf_beat == 0;
           sequence_ready_lows[slot] = cf_ready_lows;
+          sequence_table_access[slot] = 1'b0;
         end
       end
+      // a table access open from the last beat to the transform start may delay the start
+      if (table_access_open)
+        for (int order = frames_done; order < frames_started; order++)
+          if (sequence_last_in[order % SEQUENCE_SLOTS] >= 0 &&
+              cycle - sequence_last_in[order % SEQUENCE_SLOTS] <= TRANSFORM_START_CYCLES)
+            sequence_table_access[order % SEQUENCE_SLOTS] = 1'b1;
 
       // gc_tready stays low up to and including the edge that takes the result
       if (grind_pending && gc_tready !== 1'b0) fail("gc_tready high before the pending result was accepted");
@@ -697,6 +713,7 @@ module madrone_fri_tb;
       #(REG_DRIVE_NS);
     end
     reg_port_owned = 1'b1;
+    table_access_open = (address[11:9] == REG_TABLE_WINDOW);
     mark = reg_resets;
     reg_addr = address;
     reg_we = write;
@@ -719,6 +736,7 @@ module madrone_fri_tb;
       reg_req = 1'b0;
       reg_reading = 1'b0;
       reg_port_owned = 1'b0;
+      table_access_open = 1'b0;
       return;
     end
     rdata = reg_rdata;
@@ -741,6 +759,7 @@ module madrone_fri_tb;
     end
     reg_reading = 1'b0;
     reg_port_owned = 1'b0;
+    table_access_open = 1'b0;
     #(REG_DRIVE_NS);
   endtask
 
@@ -958,7 +977,7 @@ module madrone_fri_tb;
       "core_reset": return 150000.0;
       "reg_reset": return 250000.0;
       "stream_reset": return 400000.0;
-      "table_race": return 80000.0;
+      "table_race": return 160000.0;
       "workload": return 120000.0;
       "random": return 600000.0;
       default: return 1000.0;

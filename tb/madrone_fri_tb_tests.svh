@@ -691,7 +691,9 @@
     check_counts("after both resets in mid-traffic");
   endtask
 
-  // TABLE WRITES AGAINST BACK-TO-BACK PROOFS
+  // TABLE ACCESSES AGAINST TRANSFORMS
+  localparam int TABLE_START_LEADS = 16;
+
   task automatic test_table_race();
     logic [31:0] status;
     logic [31:0] data;
@@ -699,6 +701,8 @@
     int patch_half;
     int polls;
     bit done;
+    int frame;
+    int done_before;
     load_table_used();
     push_frames(FRAME_RACE);
 
@@ -737,6 +741,29 @@
     wait_frames(frames_in_group(FRAME_RACE), 3 * 7000);
     table_check(int'(table_patches[1][40:33]), int'(table_patches[1][32]));
     check_counts("after the race frames");
+
+    // A table read started at each of the last beats of a lone frame is accepted in the
+    // core at some point around the transform request. Whichever comes first, the read
+    // returns the table and the frame is transformed in full. The patches are undone first,
+    // because the lone frame's coefficients come from the loaded table.
+    for (int patch = 0; patch < 2; patch++) begin
+      patch_word = int'(table_patches[patch][40:33]);
+      patch_half = int'(table_patches[patch][32]);
+      table_write(patch_word, patch_half,
+                  patch_half ? table_words[patch_word][63:32] : table_words[patch_word][31:0]);
+    end
+    frame = frame_with_errors(3'b000);
+    for (int lead = 1; lead <= TABLE_START_LEADS; lead++) begin
+      stage = $sformatf("table read %0d beats before the last", lead);
+      done_before = frames_done;
+      cw_queue.push_back(frame);
+      wait_codeword_beats(frame, frame_length(frame) - lead);
+      reg_wait_limit = REG_TABLE_WAIT_CYCLES;
+      table_check(lead, 1);
+      reg_wait_limit = REG_WAIT_CYCLES;
+      wait_frames(done_before + 1, 7000);
+    end
+    check_counts("after the reads against a transform start");
   endtask
 
   // SUSTAINED WORKLOAD
