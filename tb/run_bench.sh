@@ -22,8 +22,11 @@ runs=(
 mkdir -p "$build" "$logs"
 
 # BUILD
+# These runs are on RTL only, so they also take the checks that look inside the design. The
+# sign-off runs the same bench on the netlists without them.
+rtl_checks=(tb/madrone_fri_cell_checks.sv tb/madrone_fri_rtl_checks.sv)
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module madrone_fri_tb \
-    -f tb/bench.f -Mdir "$build" -o madrone_fri_tb -j 4 > "$logs/build.log" 2>&1; then
+    -f tb/bench.f "${rtl_checks[@]}" -Mdir "$build" -o madrone_fri_tb -j 4 > "$logs/build.log" 2>&1; then
   echo "testbench build failed, see $logs/build.log"
   exit 1
 fi
