@@ -1,7 +1,7 @@
 #!/bin/sh
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=${BUILD_DIR:-$root/build/tile_unit}
+build=${UNIT_BUILD_DIR:-$root/build/tile_unit}
 cd "$root"
 
 python3 tests/cases/gen_tile_vectors.py

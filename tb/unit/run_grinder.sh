@@ -1,7 +1,7 @@
 #!/bin/sh
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=${BUILD_DIR:-$root/build/grinder_unit}
+build=${UNIT_BUILD_DIR:-$root/build/grinder_unit}
 seed=${SEED:-1}
 cd "$root"
 

@@ -1,7 +1,7 @@
 #!/bin/sh
 set -eu
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=${BUILD_DIR:-$root/build/reg_port}
+build=${UNIT_BUILD_DIR:-$root/build/reg_port}
 seeds=${SEEDS:-"1 2 3 4 5 6 7 8"}
 tools_mk=${TOOLS_MK:-$root/tools/sim.mk}
 mkdir -p "$build"
