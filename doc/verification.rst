@@ -106,6 +106,9 @@ run below passes in Verilator, in the landing test and in sign-off.
    * - ``+test=table_race``
      - Table half-writes sent during back-to-back transforms, with STATUS
        read behind them. Every access completes and no transform is lost.
+       Then a table read started at each of the last 16 beats of a lone
+       frame, so that the core accepts it before, at and after the transform
+       request. Each read returns the table and each frame its coefficients.
    * - ``+test=core_reset``
      - ``rst_n`` alone in mid-traffic on every stream and in each core cycle
        of a register access, a core reset between two half-writes, and an
@@ -133,7 +136,9 @@ run below passes in Verilator, in the landing test and in sign-off.
 Each reset is tested at its minimum length, alone and together with the
 other, and in each cycle of a transfer between the clocks. Every well-formed
 frame's final-layer count is checked against the interface specification's
-3,908 cycles. The rate is measured from two grinds whose winning batches lie
+3,908 cycles. Where a table access was open between the frame's last beat and
+its transform start, the access may delay the start, so the count must then be
+at least 3,908 (the 16 reads of ``+test=table_race`` gave 3,908 to 3,910). The rate is measured from two grinds whose winning batches lie
 at least 100 apart, as the specification describes (batches 2 and 112 in
 the workload run).
 
@@ -155,74 +160,190 @@ bench_grind_nonces_per_kcycle       at least  666.7     ``FIGURE grind_nonces_pe
 Both figures come from ``+test=workload`` and were recorded by the tile's
 clean sign-off.
 
+RTL-only checks
+---------------
+
+The top-level testbench also runs on the netlists, so it looks only at the
+ports. Checks that look inside the design sit in two files of their own, which
+only RTL runs compile:
+
+* ``tb/madrone_fri_cell_checks.sv`` is bound into the kit's clock gate and
+  synchronizer cells. ``tb/run_bench.sh`` compiles it, and so does the extra
+  bench of the top's sign-off configuration, which runs it in the coverage
+  and mutant checks. The mutants run on a copy of the RTL that is flattened
+  into one module, in which only the kit's cells and the macros keep their
+  names, so a check must sit in a cell to be seen there.
+* ``tb/madrone_fri_rtl_checks.sv`` is bound into ``madrone_fri`` and names
+  registers of the RTL hierarchy. Only ``tb/run_bench.sh`` compiles it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - check
+     - rule
+     - runs in
+   * - lane clock gates
+     - In functional mode a lane's gated clock rises only where the gate's
+       enable, which is high while the tile grinds, was high in the low phase
+       before the edge (specification, section Clock gating and Vt mix).
+     - ``make test-benches``, sign-off
+   * - synchronizer stages
+     - The clock pin of every stage of the reset, request and acknowledge
+       synchronizers follows ``clk`` or ``reg_clk`` as it enters the block, so
+       each stage takes the rising edge of its clock (specification, sections
+       Register port and Crossings).
+     - ``make test-benches``, sign-off
+   * - core reset
+     - One edge after the core's synchronous reset, the valid bits of the
+       transform's delay lines and the table's grant to the transform are
+       clear (specification, section Reset).
+     - ``make test-benches``
+   * - table arbitration
+     - The transform is not granted the table while a table access is
+       accepted in the core, from the cycle of its acceptance to its
+       write-back (interface specification, section Where requests meet).
+     - ``make test-benches``
+
+Every run of ``make test-benches`` passes with both files, and the extra
+bench passes its runs in the sign-off with no mutant on. Each check was seen
+to fail on the mutant that it answers, as listed below.
+
 Mutants, coverage and gate-level runs
 -------------------------------------
 
 The sign-off command draws mutants over all modules and over the control
-logic, and the testbench must catch 26 of 30 and 14 of 20. A survivor is
+logic, and the benches must catch 26 of 30 and 14 of 20. A survivor is
 answered with a better test. Line and branch coverage of 90% is required, and
-every exclusion carries a reason. Both run in the landing test. The sign-off
-runs of 2026-12-25 gave:
+every exclusion carries a reason. Both run in the landing test.
 
-=======================  ==============  ==================
-run                      figure          result
-=======================  ==============  ==================
-mutants, default draw    all modules     29 of 30
-mutants, default draw    control logic   16 of 20
-mutants, seed 2          all modules     27 of 30
-mutants, seed 2          control logic   18 of 20
-coverage                 lines           97.6% (608 of 623)
-coverage                 branches        95.3% (302 of 317)
-=======================  ==============  ==================
+The top's sign-off configuration adds an extra bench to these two checks: the
+same testbench with the cell checks, in its ``registers``, ``grind`` and
+``reg_reset`` runs. At a release only the design's own bench counts, and it
+meets both bars alone. The table compares the sign-off runs of 2026-12-25 with
+three runs on the current bench, which passed every item:
 
-Nothing is excluded from coverage. The same runs are repeated on the
-synthesized and the final netlists from random start states. On the tile this
-passed in its clean sign-off (18 of 18 items), and on the top it is in
-progress.
+* ``signoff run signoff/madrone_fri.toml --only mutants --out build/mutants_default -j 4``
+* the same with ``--seed 2 --out build/mutants_seed2``
+* ``signoff run signoff/madrone_fri.toml --only lock,design,bench,coverage,mutants -j 4 --out build/function``,
+  whose mutants are the default draw again with the same result
+
+==================  ===============  ==================  ==================  ==============
+run                 figure           2026-12-25          now                 own bench now
+==================  ===============  ==================  ==================  ==============
+mutants, default    all modules      29 of 30            30 of 30            29 of 30
+mutants, default    control logic    16 of 20            16 of 20            16 of 20
+mutants, seed 2     all modules      27 of 30            29 of 30            27 of 30
+mutants, seed 2     control logic    18 of 20            18 of 20            18 of 20
+coverage            lines            97.6% (606 of 621)  97.6% (606 of 621)  97.6%
+coverage            branches         95.8% (300 of 313)  95.8% (300 of 313)  95.8%
+==================  ===============  ==================  ==================  ==============
+
+Nothing is excluded from coverage. The RTL runs of the design's bench took
+6.1 s of processor time in ``build/function``, against 4.4 s before the table
+reads against a transform start were added.
+
+The design's own bench also runs on the synthesized and the final netlists,
+without the RTL-only checks, from three random starts and from all ones. The
+tile passed this in its clean sign-off (18 of 18 items) and the top in its
+whole sign-off (22 of 22 items, each of the 11 runs on both netlists).
+On the current bench the top's gatesim check passed again
+(``--only gatesim --out build/gatesim -j 4``, 22 of 22 items), on the
+synthesized and final netlists of a later rebuild of the top from the same
+RTL. The tile's was not rerun.
 
 Mutants that no port test can see
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The mutant check left the survivors below, with its default draw and with
-seed 2. We ran each of them beside the unchanged RTL through every testbench
-run and compared the ports. None of them changes what the specification
-defines at the ports, so they are answered here and not with a test.
+The sign-off runs of 2026-12-25 left the ten survivors below, with the
+default draw and with seed 2. We ran each of them beside the unchanged RTL
+through every testbench run and compared the ports, and none of them changes
+a port. Six break a rule that the specification states and now fail an
+RTL-only check. Four change nothing that the specification defines and stay
+answered here.
 
-* The first stage of the request synchronizer in ``reg_core``, clocked on the
-  falling edge of ``clk``, moves ``reg_ack`` by at most one ``reg_clk`` cycle,
-  and the latency from ``reg_req`` to ``reg_ack`` is not fixed.
-* The second stage of the acknowledge synchronizer in ``reg_front``, clocked
-  on the falling edge of ``reg_clk``, raises and drops ``reg_ack`` one
-  ``reg_clk`` cycle sooner, which the same rule leaves open.
+The cell checks catch three of them in the sign-off's own mutant runs. The
+line is from ``mutants/runs/NUMBER.log`` of the run named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 25 40
+
+   * - survivor
+     - rule
+     - failure
+   * - The first stage of the request synchronizer in ``reg_core``, clocked on
+       the falling edge of ``clk`` (default draw, 3).
+     - synchronizer stages
+     - ``build/mutants_default``, run ``madrone_fri_tb.test=grind`` of the
+       extra bench at 1 ns: ``u_reg_core.u_request_sync.u_first``,
+       "synchronizer stage clocked by neither clk nor reg_clk".
+   * - The second stage of the acknowledge synchronizer in ``reg_front``,
+       clocked on the falling edge of ``reg_clk`` (seed 2, 22).
+     - synchronizer stages
+     - ``build/mutants_seed2``, the same run at 6 ns:
+       ``u_reg_front.u_acknowledge_sync.u_second``, the same message.
+   * - An inverted scan enable at the clock gate of lane 0 in
+       ``u_tile_c1_r1``, which keeps that lane's clock running while the
+       tile is idle (seed 2, 2).
+     - lane clock gates
+     - ``build/mutants_seed2``, the same run at 3 ns:
+       ``u_tile_c1_r1.g_lane[0].u_lane.u_clock_gate.u_icg``, "lane clock rose
+       with its gate disabled in functional mode".
+
+The register checks catch the next three in ``make test-benches``. They name
+registers that the flattened copy does not keep, so these three stay
+survivors of the sign-off's mutant check. We made each of them by hand in a
+copy of the RTL, one changed line each, and built the bench as
+``tb/run_bench.sh`` does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 25 40
+
+   * - survivor
+     - rule
+     - failure
+   * - Delay-line valid bits of the transform sequencer (``line_valid_q``)
+       that miss the core reset (default draw, control, 102).
+     - core reset
+     - ``+test=stream_reset`` at 13,977 ns and ``+test=random +seed=1`` at
+       35,913 ns: "transform delay-line valid bits set after a core reset
+       edge". ``+test=core_reset`` does not see it.
+   * - A table grant (``transform_grant``) that misses the core reset (seed 2,
+       control, 95).
+     - core reset
+     - ``+test=stream_reset`` at 13,977 ns and ``+test=random +seed=1`` at
+       35,913 ns: "table grant set after a core reset edge".
+   * - A transform start that ignores the table's idle state, which starts a
+       transform while a table access is still in its write-back (seed 2, 6).
+     - table arbitration
+     - ``+test=table_race`` at 61,540 ns, in its reads against a transform
+       start: "transform granted the table while a table access was
+       accepted". The registers, workload and random runs that we tried with
+       it pass.
+
+The other four change nothing that the specification defines:
+
 * A front end that copies the core's read data on every ``reg_clk`` edge, not
-  only when an access completes, changes ``reg_rdata`` only while ``reg_ack``
-  is low, because the core holds its read data from before its acknowledge
-  rises until after it falls.
-* A loader that also writes the beats after the 256th of a long frame puts
-  them over word 0 of that frame's own first SRAM, whose coefficients are not
-  specified, and every well-formed frame rewrites all 256 words before its
-  transform.
-* A codeword skid register that never captures is never read, because the
-  loader stalls only while both pairs are taken, and the input is closed from
-  the edge that takes the TLAST which leaves both pairs taken.
-* Delay-line valid bits of the transform sequencer (``line_valid_q``) that
-  miss the core reset are empty four ``clk`` edges after the first reset edge,
-  and the SRAM enables, the product line and the degree check that they drive
-  are held in reset until well after that.
-* A table grant (``transform_grant``) that misses the core reset falls one
-  edge after the transform request, which is reset, long before the minimum
-  reset ends.
-* A transform start that ignores the table's idle state starts a transform
-  one or two ``clk`` cycles sooner when it meets a table access, but its first
-  table read still follows the access's write-back, and the ports cannot show
-  when the core accepted the access.
+  only when an access completes (default draw, control, 108), changes
+  ``reg_rdata`` only while ``reg_ack`` is low, where the interface
+  specification leaves it open, because the core holds its read data from
+  before its acknowledge rises until after it falls.
+* A loader that also writes the beats after the 256th of a long frame
+  (default draw, control, 107) puts them over word 0 of that frame's own first
+  SRAM. The coefficients of a malformed frame are not specified, and every
+  well-formed frame rewrites all 256 words before its transform.
 * A lane nonce register (``nonce_q``) that reloads on every lane clock edge
-  holds the same nonce in every compare cycle, because the lane's base changes
-  only at the edge that registers a new batch.
-* An inverted scan enable at one lane's clock gate keeps that lane's clock
-  running while the tile is idle in functional mode, which changes only the
-  power, because the lane's state is read only in the compare cycle after its
-  24 rounds.
+  (default draw, control, 109) holds the same nonce in every compare cycle,
+  because the lane's base changes only at the edge that registers a new
+  batch. The specification defines the nonce that a lane hashes and reports,
+  not this register.
+* A codeword skid register that never captures (seed 2, control, 102) is
+  never read, because the loader stalls only while both pairs are taken, and
+  the input is closed from the edge that takes the TLAST which leaves both
+  pairs taken. The skid's capture lines are among the few that coverage does
+  not reach.
 
 Equivalence
 -----------
@@ -341,5 +462,9 @@ What is not verified
 * No test patterns are generated and no fault coverage is measured. The
   scan flush checks only that every chain shifts.
 * Current density is not checked, since the kit gives no limits.
+* The register checks run only in ``make test-benches``. The sign-off's
+  mutant check cannot use them, so three survivors stay in its report.
+* The tile's sign-off configuration has no extra bench, and the tile's bench,
+  gatesim and mutant checks were not rerun on the current bench.
 * The static drop is computed at the typical corner, and the prover ASIC's
   drop from its bumps to the block's M9 straps is left to the ASIC.
