@@ -19,3 +19,7 @@ date,level,run,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflo
 2026-12-26,top,hand-off views and model correlation,views (from the signed-off layouts),+49.7,0,+8.3,0,0,3440,2026-12-26-handoff-views.rst
 2026-12-26,tile,chain pins on M3,sign-off (timing and layout),+21.7,0,+8.6,0,0,3628,2026-12-26-tile-chain-pins-one-layer.rst
 2026-12-26,top,one track grid with the M3 pin tile,final (router figures),+46.0,0,+12.8,0,0,3533,2026-12-26-tile-chain-pins-one-layer.rst
+2026-12-26,top,placement legalized before repair,placement (ideal clocks),+56.7,0,+1.8,,,3328,2026-12-26-top-placement-and-skew.rst
+2026-12-26,top,SRAM taps and ECO hold margin,sign-off (timing clocks routing),+54.3,0,+13.7,0,0,3416,2026-12-26-top-placement-and-skew.rst
+2026-12-26,tile,closing sign-off,sign-off (PASS),+21.7,0,+8.6,0,0,3628,2026-12-26-closing-signoff.rst
+2026-12-26,top,closing sign-off,sign-off (PASS),+66.8,0,+13.1,0,0,3538,2026-12-26-closing-signoff.rst
