@@ -18,66 +18,66 @@ times) and the top `madrone_fri`. The specification is in
 
 ## Targets and results
 
-Figures come from the whole sign-off runs of 2026-12-25 that gave SIGNOFF PASS at
-both levels (records "Tile: first clean sign-off" and "Top: first whole sign-off,
-the M9 grid and the stack vias" in runs/, with the RTL of commit bd9ac04 and the
-flow of commit bf7e2b0) and from the project's own checks on those layouts
-(record "Own checks on the signed-off layouts").
+Every figure below comes from the closing runs of 2026-12-26 at commit 56b09a3
+(RTL of commit bd9ac04): the whole sign-off of each level, which gave SIGNOFF PASS
+at both, and the project's own checks on the same layouts (runs record "Closing
+sign-off of both levels"). The source column names the check that measured it.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | 888.8 ps | setup slack +24.0 ps (tile), +49.7 ps (top) | sign-off slack |
-| hold at SS and FF, 10 ps uncertainty | 0 ps | +8.9 ps (tile), +8.3 ps (top), at FF | sign-off slack |
-| register port clock | 5 ns | met in the same runs | sign-off slack |
-| scan shift, every clock at 100 MHz | 10 ns | setup +1,366 ps, hold +8.3 ps (top) | sign-off slack |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | 888.8 ps | setup slack +21.7 ps (tile), +66.8 ps (top) | sign-off slack |
+| hold at SS and FF, 10 ps uncertainty | 0 ps | +8.6 ps (tile), +13.1 ps (top), at FF | sign-off slack |
+| register port clock | 5 ns | setup +2,247.5 ps at SS, hold +13.7 ps at FF in its domain | sign-off slack, timing tables |
+| scan shift, every clock at 100 MHz | 10 ns | setup +1,358 ps, hold +13.1 ps (top) | sign-off slack |
 | final layer, last beat in to last beat out | under 4,500 cycles | 3,908 cycles | bench workload |
 | grind throughput | 666 nonces per 1,000 cycles | 666.7 | bench workload |
 | hit to result port after the farthest lane | 8 cycles | 6 cycles (E + 33 + 24b, checked exactly) | bench grind |
-| skew across tiles and top | 100 ps | 81.7 ps SS, 55.9 ps FF (tiles' spread 1.5 ps) | own flat skew check |
-| tile-to-tile paths, flat | met | setup +184.5 ps, hold +75.4 ps at FF | own flat timing check |
-| static IR drop, tile + top | 1% + 2% of 3% | 0.58% + 1.72% | sign-off ir |
-| hold buffers in the tile | under 8% of cell area | 2.97% | own cell check |
-| SLVT share of cells | at most 25% | 3.2% (tile), 16.8% (top) | own cell check |
-| tile outline | about 3:2 | 101.68 x 67.77 um (1.500) | floorplan |
+| skew across tiles and top | 100 ps | 43.2 ps SS, 29.6 ps FF (tiles' spread 0.8 ps) | own flat skew check |
+| tile-to-tile paths, flat | met | setup +187.2 ps, hold +71.8 ps at FF | own flat timing check |
+| static IR drop, tile + top | 1% + 2% of 3% | 0.60% + 1.73% | sign-off ir |
+| hold buffers in the tile | under 8% of cell area | 2.84% | own cell check |
+| SLVT share of cells | at most 25% | 3.4% (tile), 12.5% (top) | own cell check |
+| tile outline | about 3:2, at most 6,900 um2 | 101.682 x 67.770 um (1.500), 6,891 um2 | sign-off goals |
+| block outline | at most 95,600 um2 | 230.364 x 414.720 um, 95,537 um2 | sign-off goals |
 | channel between stacked tiles | 10 um | 7.83 um, pin offsets 0.000 um | own pin check |
-| starting utilization of the tile | 52% | 53.9% placed, 56.1% routed | floorplan, cell check |
-| tile layers, M6 share kept free | M1 to M6, a third of M6 | M1 to M6, three bands that together keep 22.6 um of the 67.77 um height free | sign-off routing |
+| starting utilization of the tile | 52% | 55.9% routed | sign-off placement |
+| tile layers, M6 share kept free | M1 to M6, a third of M6 | M1 to M6, three bands that keep 22.6 um of the 67.77 um height free | sign-off routing |
 | top layers | M1 to M7, M8 and M9 for power | as stated, 0 DRC markers judged | sign-off routing, drc |
-| cells | tile 52,000, top 32,000 (ceilings) | 20,264 and 14,545 synthesized | sign-off size |
+| cells | tile 52,000, top 32,000 (ceilings) | 20,264 and 14,715 synthesized | sign-off size |
 
-The die is 230.364 x 414.720 um, with 176,611 cells over both levels. Power on the
-workload at TT is 23.55 mW for one tile and 227.4 mW for the block. The fakeram
-SRAMs have a typical-only timing view, so every path that touches them rests on
-that view with a 10% derate and is an estimate.
+The plan estimated 26,000 cells a tile and 224,000 over the block. Two lanes a
+tile are the most that the design takes, and they synthesize to 20,264 cells,
+because the round's multiplexer reduces to AND gates for the constant lanes of the
+initial state. The block therefore has 176,781 synthesized cells over both levels
+(8 x 20,259 + 14,709 counted by sign-off without buffers and ties), and 211,809
+placed cells without taps and fill (8 x 22,838 + 29,105). Power on the workload at
+TT is 23.68 mW for one tile and 228.5 mW for the block. The fakeram SRAMs have a
+typical-only timing view, so every path that touches them rests on that view with
+a 10% derate and is an estimate.
 
 ## Status
 
-Both levels have reached GDS, and each has given SIGNOFF PASS in a whole run of the
-sign-off command (tile first, then the top, whose levels check reads the tile's
-run). `make signoff` in a fresh clone repeats this in 31 minutes with the same
-figures (record "Clean rebuild and sign-off of both levels"). The own checks pass
-on the same layouts: the four-state reset run on RTL and netlist, the scan flush
-of every chain, utilization, hold buffers, Vt mix, pin offsets, flat skew and
-flat timing across the levels.
-
-RTL freeze is declared at commit bd9ac04. From there on an RTL change needs a
-reason from a report, a review or a failing test, written in its commit.
+Both levels are closed: each gave SIGNOFF PASS in a whole run of the sign-off
+command (tile first, then the top, whose levels check reads the tile's run), with
+the locked outline goals in, and the own checks pass on the same layouts. RTL freeze
+stands at commit bd9ac04. The hand-off (`make handoff`) holds plain SDC that a
+fresh OpenSTA session reads on the final netlist to within 2 ps of sign-off, and
+the block's Liberty model lies within 0.9 ps of the final netlist at every port
+group (see [doc/integration.rst](doc/integration.rst)).
 
 Open and weak points:
 
 * The SRAMs are fakeram views with no layout and a typical-only timing view, so
   their timing is an estimate and the merged GDS holds them as empty cells.
-* The top's own registers show 82 ps of flat skew against 39 ps in the top-alone
-  figure. It passes the 100 ps target with the least margin of any target.
-* Ten mutant survivors change nothing that the specification defines at the ports.
-  They are listed with reasons in the verification plan.
-* The SRAM clocks lead their interface registers by 21 to 43 ps at FF rather than
-  the planned 30 ps. Hold at the SRAM inputs is met by repair.
-* The tile's chain pins were moved onto M3 alone after the signed-off runs (record
-  "Tile: chain pins on one layer"). On the new tile the sign-off's timing and
-  layout groups pass with setup +21.7 ps and hold +8.6 ps, but the whole sign-off
-  of both levels has not been run again, so the table above still gives the
-  signed-off layouts.
+* The tile's setup slack is +21.7 ps, 2.3 ps under its first sign-off, within the
+  run-to-run scatter of its layout (record "Tile: chain pins on one layer").
+* Four survivors of the top's mutant draws change nothing that the specification
+  defines; three more are caught only by the RTL-only checks of `make test`, which
+  the sign-off's flattened mutant runs cannot hold. The tile's own draw leaves eight
+  survivors that the verification plan does not yet answer.
+* OpenSTA's `sta` leaves the tile's lane registers untimed in shift mode, where
+  sign-off times them, so the hand-off SDC check covers those paths in sign-off
+  only.
 
 ## Building and testing
 
@@ -93,7 +93,7 @@ and KLayout, and Python 3.11 with pytest.
 | `make tile-final tile-views` | the tile to GDS, LEF and timing views |
 | `make top-final` | the top to GDS |
 | `make handoff` | after `make signoff`, the hand-off of both levels (GDS, LEF, Liberty at SS and FF, netlist, SPEF, plain SDC of each mode) and the flat tile-to-tile timing and pin offset reports in build/handoff, with a manifest; see [doc/integration.rst](doc/integration.rst) |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off of each, and the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off of each, and the project's own checks; `SIGNOFF_OPTIONS=--record` or `--release` is passed to both sign-off runs |
 
 `build/` holds every result and is never committed. Only `SIGNOFF PASS` from the
 `signoff` command counts as signed off.
