@@ -16,12 +16,17 @@ four. L is 2, set in ``madrone_pkg``. The first synthesis kept the value of L
 whose tile count lies nearest 26,000 cells. Two lanes gave 20,167 cells and one
 lane 11,331 (runs record "First synthesis and the lane count"), so L stays 2.
 
-We planned about 26,000 cells a tile and 16,000 cells of the top's own logic,
-so the placed total is 8 x 26,000 + 16,000 = 224,000 cells and the unique
-logic is 26,000 + 16,000 = 42,000 cells. These counts are estimates, and the
-same synthesis gave 14,804 cells for the top's own logic. The cell ceilings
-are twice each level's estimate (52,000 for the tile and 32,000 for the top),
-because synthesis settings alone move the count by half.
+The plan estimated about 26,000 cells a tile and 16,000 of the top's own
+logic, 8 x 26,000 + 16,000 = 224,000 cells in all. Two lanes are the most that
+the design takes, and they synthesize to fewer cells than that estimate,
+because the round's multiplexer reduces to AND gates for the constant lanes of
+the initial state. The signed-off design has 20,264 synthesized cells a tile
+and 14,715 of the top's own, 176,781 over the block as the sign-off counts
+them without buffers and ties. Layout adds the clock trees, hold cells and
+repair buffers, for 22,838 placed cells a tile and 29,105 of the top's own,
+211,809 without taps and fill (runs record "Closing sign-off of both
+levels"). The cell ceilings stay at twice the estimates (52,000 for the tile
+and 32,000 for the top).
 
 Ports, registers, stream rules, reset timing and the result timing are given
 in the interface specification.
@@ -410,7 +415,12 @@ gains it.
 
 In the layout each SRAM clock pin is taken off the net before the tree is
 built and gets a buffer of its own beside the pin. The buffer's input joins
-the tree at the point that gives the lead closest to 30 ps at FF.
+the tree, straight or behind one delay buffer of four sizes, at the point that
+gives the lead closest to 30 ps at FF. In the closing layout the SRAMs lead
+the top's mean flop arrival by 28.7 to 31.0 ps at FF and 39.2 to 43.6 ps at
+SS, measured flat (runs record "Closing sign-off of both levels"). The skew
+target applies to the flops of every level, and the SRAM pins are listed
+apart.
 
 Crossings
 ~~~~~~~~~
@@ -604,8 +614,8 @@ above them), the feeder strip (10.8 um), four tiles with three channels
 (4 x 67.77 + 3 x 8.1 = 295.38 um) and the arbiter strip (10.8 um), so the die
 is 230.364 x 414.720 um.
 
-The top's own logic (14,804 cells, 2,260 um2 with scan flops at the first
-synthesis) fits beside and above the SRAMs, so the die is set by the tiles
+The top's own logic (14,715 cells, 3,538 um2 placed with its buffers and hold
+cells) fits beside and above the SRAMs, so the die is set by the tiles
 and the SRAMs. The macros are then moved until each pin's centre lies on a
 track of its layer, because every routing layer of the kit is rect-only and
 the router can enter a pin one wire wide only along its centre. The tile rows
@@ -618,11 +628,9 @@ chain pins on one layer").
 Figures from the runs
 ---------------------
 
-The tile's figures come from its clean sign-off (runs record "Tile: first
-clean sign-off", SIGNOFF PASS) unless the table names another run. The top's
-come from its passing whole run (runs record "Top: first whole sign-off, the
-M9 grid and the stack vias") and the own checks on it (runs record "Own
-checks on the signed-off layouts").
+Every figure comes from the closing runs of 2026-12-26 (runs record "Closing
+sign-off of both levels", SIGNOFF PASS at both levels, and the own checks on
+the same layouts) unless the table names another run.
 
 =======================================  ===================  ==============================
 figure                                   value                run
@@ -636,8 +644,7 @@ L chosen at the first synthesis          2                    First synthesis an
 tile outline                             101.68 x 67.77 um    First synthesis and the lane
                                                               count
 tile core                                99.52 x 65.61 um     tile floorplan
-tile utilization after routing           56.1%                Tile: whole sign-off of the
-                                                              buffered layout
+tile utilization after routing           55.9%                Closing sign-off
 die outline                              230.364 x            First synthesis and the lane
                                          414.720 um           count
 tile channels                            7.83 um              Top: tile and SRAM pins off
@@ -645,24 +652,23 @@ tile channels                            7.83 um              Top: tile and SRAM
 final-layer count                        3,908 cycles         testbench, ``+test=workload``
 grind rate                               666.7 per            testbench, ``+test=workload``
                                          1,000 cycles
-tile setup slack at SS                   +24.0 ps             Tile: first clean sign-off
-tile hold slack at FF                    +8.9 ps              Tile: first clean sign-off
-tile power on the workload at TT         23.55 mW             Tile: first clean sign-off
-tile static IR drop                      0.58% (limit 1%)     Tile: first clean sign-off
+tile setup slack at SS                   +21.7 ps             Closing sign-off
+tile hold slack at FF                    +8.6 ps              Closing sign-off
+tile power on the workload at TT         23.68 mW             Closing sign-off
+tile static IR drop                      0.60% (limit 1%)     Closing sign-off
 tile clock latency                       183.7 ps SS,         Tile: whole sign-off of the
                                          107.4 ps FF          buffered layout
-tile clock skew                          9.2 ps               Tile: whole sign-off of the
-                                                              buffered layout
-tile hold cells                          2.97% of cell area   cell check on the signed-off
-                                                              tile
-tile SLVT share                          3.2% of cells        cell check on the signed-off
-                                                              tile
-top setup slack at SS                    +49.7 ps             Top: first whole sign-off
-top hold slack at FF                     +8.3 ps              Top: first whole sign-off
-top static IR drop                       1.72% (limit 2%)     Top: first whole sign-off
-block power on the workload at TT        227.4 mW             Top: first whole sign-off
-skew across tiles and top, flat          81.7 ps SS,          Own checks on the signed-off
-                                         55.9 ps FF           layouts
-tile-to-tile hold, flat, at FF           +75.4 ps             Own checks on the signed-off
-                                                              layouts
+tile clock skew                          8.4 ps               Closing sign-off
+tile hold cells                          2.84% of cell area   Closing sign-off, cell check
+tile SLVT share                          3.4% of cells        Closing sign-off, cell check
+top setup slack at SS                    +66.8 ps             Closing sign-off
+top hold slack at FF                     +13.1 ps             Closing sign-off
+top static IR drop                       1.73% (limit 2%)     Closing sign-off
+block power on the workload at TT        228.5 mW             Closing sign-off
+skew across tiles and top, flat          43.2 ps SS,          Closing sign-off, flat skew
+                                         29.6 ps FF           check
+tile-to-tile hold, flat, at FF           +71.8 ps             Closing sign-off, flat
+                                                              timing check
+cells over both levels                   176,781 synthesized, Closing sign-off
+                                         211,809 placed
 =======================================  ===================  ==============================
