@@ -120,12 +120,14 @@ VDD and VSS are M9 straps over the whole die, and they are the block's only
 supply pins. The ASIC's grid connects to them. The block's static drop limit
 is 3% from these straps, 1% inside the tiles and 2% in the top's grid, and
 the drop from the ASIC's bumps to the straps lies outside it and belongs to
-the ASIC's budget. Each tile draws 23.55 mW on the testbench's workload at
-TT, with a static drop of 0.58% inside the tile (runs record "Tile: first
-clean sign-off"). The whole block draws 227.4 mW on the same workload, with
-a static drop of 1.72% in the top's grid (runs record "Top: first whole
-sign-off, the M9 grid and the stack vias"). That run counts 3 mW for each
-256 x 128 SRAM and 2 mW for the table SRAM.
+the ASIC's budget. In the closing sign-off (runs record "Closing sign-off of
+both levels") each tile draws 23.68 mW on the testbench's workload at TT, with
+a static drop of 0.60% inside the tile. The whole block draws 228.5 mW on the
+same workload, with a static drop of 1.73% in the top's grid. Both block
+figures are estimates, because the SRAMs have typical-only views. The run
+adds 3 mW for each 256 x 128 SRAM and 2 mW for the table SRAM to the about
+3.2 mW that each SRAM's Liberty gives on the workload, so they count 6.2 and
+5.2 mW.
 
 Every lane is clock-gated and runs only during a grind, so the grinder's
 power follows the grind load.
@@ -173,8 +175,12 @@ extracts them, with the platform's rules and via resistances. The platform
 has one set of rules, so one SPEF serves SS and FF.
 
 Each report and constraint file names, in its first line, the commit and the
-date of the run that wrote it. The flat report and the pin report pass on the
-signed-off layouts (runs record "Own checks on the signed-off layouts").
+date of the run that wrote it. Both reports pass on the layouts of the closing
+sign-off (runs record "Closing sign-off of both levels"). Every one of the
+10,422 tile-to-tile path ends meets setup at SS with at least +187.2 ps and
+hold at FF with at least +71.8 ps. Every north chain pin lies exactly above
+its south twin (largest offset 0.000 um), and every channel between stacked
+tiles is 7.83 um.
 
 Reading the constraints
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -193,34 +199,34 @@ of the register whose arrival lies nearest that mean at SS and at FF alike,
 so one file serves both corners. The pin is taken among the registers whose
 clock passes only buffers and inverters, because some timers pass no rising
 edge through a clock gate whose scan enable is held high, and a pin behind
-the lanes' gates would then have no clock in shift mode. In this build the
-pins lie within 0.12 ps (tile) and 1.0 ps (block) of the mean.
+the lanes' gates would then have no clock in shift mode. On the closing
+layouts the pins lie within 0.25 ps (tile) and 0.18 ps (block) of the mean.
 
 We read each file in OpenSTA with the level's netlist, the SPEF, the kit's
 Liberty of one corner and, for the block, the SRAMs' views and the tile's
 Liberty from the hand-off. ``make check-handoff-sdc`` does this in a fresh
 session and fails on any warning, or when a slack differs from sign-off's by
-more than 2 ps. On the layouts signed off on 2026-12-25 it gave (runs record
-"Hand-off: plain constraints, the views' parasitics and the block's model"):
+more than 2 ps. On the layouts of the closing sign-off it gave (runs record
+"Closing sign-off of both levels"):
 
-===========  =====  ====================  ===========  ============
-level        mode   check                 hand-off     sign-off
-===========  =====  ====================  ===========  ============
-grind_tile   func   setup at SS           +25.55 ps    +23.98 ps
-grind_tile   func   hold at FF            +8.87 ps     +8.87 ps
-grind_tile   shift  setup at SS           +1885.57 ps  +1887.14 ps
-grind_tile   shift  hold at FF            +8.95 ps     +8.87 ps
-madrone_fri  func   setup at SS           +51.04 ps    +49.75 ps
-madrone_fri  func   hold at FF            +8.33 ps     +8.33 ps
-madrone_fri  shift  setup at SS           +1366.72 ps  +1366.46 ps
-madrone_fri  shift  hold at FF            +8.33 ps     +8.33 ps
-===========  =====  ====================  ===========  ============
+===========  =====  ====================  ============  ============
+level        mode   check                 hand-off      sign-off
+===========  =====  ====================  ============  ============
+grind_tile   func   setup at SS           +23.260 ps    +21.730 ps
+grind_tile   func   hold at FF            +8.612 ps     +8.612 ps
+grind_tile   shift  setup at SS           +1884.534 ps  +1886.065 ps
+grind_tile   shift  hold at FF            +10.025 ps    +8.612 ps
+madrone_fri  func   setup at SS           +67.203 ps    +66.802 ps
+madrone_fri  func   hold at FF            +13.051 ps    +13.051 ps
+madrone_fri  shift  setup at SS           +1357.497 ps  +1357.898 ps
+madrone_fri  shift  hold at FF            +13.051 ps    +13.051 ps
+===========  =====  ====================  ============  ============
 
 Sign-off picks a reference pin for each corner, and the single pin of the
-hand-off has a late or early arrival up to 1.6 ps away from that pin's. Note
-that OpenSTA 3.1 passes no rising edge through the lanes' clock gates in
+hand-off moves the tile's setup slack by up to 1.53 ps against sign-off's.
+Note that OpenSTA 3.1 passes no rising edge through the lanes' clock gates in
 shift mode, so the lane registers are untimed there. Their worst hold path
-(8.87 ps at FF) is then missing from the tile's shift session, and sign-off
+(8.612 ps at FF) is then missing from the tile's shift session, and sign-off
 times it.
 
 Timing with the block's model
@@ -231,48 +237,59 @@ paths give the insertion delay against which the ASIC's tree is balanced. A
 port budget, however, counts from the reference pin inside the block. With
 the model, each input delay is therefore the budget plus the clock's arrival
 at that pin, and each output delay the budget minus it: the late arrival for
-``-max`` and the early one for ``-min``. In the run above:
+``-max`` and the early one for ``-min``. On the closing layouts:
 
 =========  ========  ===========  ===========
 clock      corner    early        late
 =========  ========  ===========  ===========
-clk        SS        316.5 ps     362.7 ps
-clk        FF        198.5 ps     226.8 ps
-reg_clk    SS        79.3 ps      91.7 ps
-reg_clk    FF        48.1 ps      55.0 ps
+clk        SS        328.1 ps     374.2 ps
+clk        FF        202.3 ps     230.1 ps
+reg_clk    SS        80.0 ps      92.5 ps
+reg_clk    FF        48.5 ps      55.6 ps
 =========  ========  ===========  ===========
 
-Budgets put at the bare clock pin are off by these arrivals, 363 ps at the
+Budgets put at the bare clock pin are off by these arrivals, 374 ps at the
 stream ports at SS. The model's arcs carry no OCV derate, so the ASIC's 5%
 applies to the model as to its own cells. With no derate on the model, its
-stream outputs read about 30 ps too optimistic at SS.
+stream outputs read about 30 ps too optimistic at SS (runs record "Hand-off:
+plain constraints, the views' parasitics and the block's model").
 
 ``make check-handoff-model`` times the block's abstract and SS and FF models
-as one cell in a small wrapper, with the functional budgets moved as above,
-and compares the worst slack of each port group with sign-off's. It fails
-when a group differs by more than 3 ps, or when an obstruction covers a
-supply pin of the abstract. The same run gave, model against sign-off:
+as one cell in a small wrapper, with the functional budgets moved as above.
+A second session times the same port groups on the block's final netlist,
+with the sign-off parasitics and the hand-off SDC of the functional mode. This
+is the session that ``make check-handoff-sdc`` holds to sign-off's slack. The
+check fails when the worst slack of a group differs between the two by more
+than 3 ps, or when an obstruction covers a supply pin of the abstract.
+
+We do not compare with sign-off's worst path of each endpoint, because a port's
+worst path can end at a register whose worst path starts elsewhere. That
+comparison missed the worst path from ``gr_tready``, which reads +231.7 ps on
+the netlist, where the endpoints gave +241.3 ps.
+
+On the layouts of the closing sign-off the check gave, model against netlist:
 
 ==============  ======  ==============================  ==============================
 port group      side    setup at SS                     hold at FF
 ==============  ======  ==============================  ==============================
-codeword        in      +50.15 / +49.75 (+0.40)          +28.52 / +30.63 (-2.11)
-codeword        out     +137.37 / +138.65 (-1.28)        +86.66 / +87.70 (-1.04)
-coefficient     in      +77.78 / +77.12 (+0.66)          +36.87 / +36.18 (+0.68)
-coefficient     out     +103.56 / +105.00 (-1.44)        +80.60 / +81.61 (-1.01)
-grind command   in      +67.10 / +66.71 (+0.39)          +17.36 / +17.49 (-0.12)
-grind command   out     +198.01 / +199.14 (-1.13)        +72.04 / +72.89 (-0.85)
-grind result    in      +246.31 / +245.35 (+0.96)        +29.49 / +28.51 (+0.98)
-grind result    out     +188.16 / +189.64 (-1.48)        +58.82 / +59.62 (-0.81)
-register port   in      +2275.08 / +2275.26 (-0.19)      +11.11 / +11.37 (-0.26)
-register port   out     +2312.76 / +2313.18 (-0.42)      +44.30 / +44.34 (-0.04)
-scan            in      not timed in either              +12.97 / +13.02 (-0.04)
-scan            out     not timed in either              +47.81 / +47.84 (-0.02)
+codeword        in      +79.29 / +79.91 (-0.62)          +13.92 / +14.54 (-0.62)
+codeword        out     +156.56 / +156.52 (+0.04)        +86.25 / +86.48 (-0.23)
+coefficient     in      +100.94 / +101.82 (-0.88)        +29.64 / +29.23 (+0.41)
+coefficient     out     +112.36 / +112.97 (-0.61)        +82.48 / +82.58 (-0.10)
+grind command   in      +66.70 / +67.20 (-0.50)          +25.91 / +26.16 (-0.25)
+grind command   out     +227.71 / +227.74 (-0.03)        +73.45 / +73.55 (-0.10)
+grind result    in      +230.91 / +231.66 (-0.75)        +28.50 / +28.28 (+0.23)
+grind result    out     +218.09 / +217.99 (+0.10)        +62.26 / +62.27 (-0.01)
+register port   in      +2247.27 / +2247.55 (-0.28)      +14.40 / +14.72 (-0.32)
+register port   out     +2300.73 / +2301.09 (-0.36)      +45.35 / +45.46 (-0.12)
+scan            in      not timed in either              +19.66 / +19.73 (-0.08)
+scan            out     not timed in either              +50.10 / +50.11 (-0.01)
 ==============  ======  ==============================  ==============================
 
-Slacks are in ps. Scan pins have no setup check in functional mode. Most of
-the difference at the stream ports is the reference pin's late arrival,
-1.3 ps earlier than that of sign-off's pin at SS.
+Slacks are in ps. Scan pins have no setup check in functional mode, and the
+check covers the functional mode only. The model lies within 0.88 ps of the
+netlist in every group, and it reads less slack in 18 of the 22 figures. No
+supply pin of the abstract lies under an obstruction.
 
 Four copies in the prover ASIC
 ------------------------------
