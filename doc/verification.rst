@@ -12,10 +12,9 @@ equivalence, crossings, timing and layout. A few scripts of our own cover
 what it does not measure.
 
 Everything below exists and runs in the landing test (``make test``, which CI
-calls) or in ``make signoff``. The tile has passed a whole sign-off (runs
-record "Tile: first clean sign-off"), and so has the top (runs record "Top:
-first whole sign-off, the M9 grid and the stack vias"). The own checks pass on
-both layouts (runs record "Own checks on the signed-off layouts").
+calls) or in ``make signoff``. Both levels passed the whole sign-off in one
+run, and the own checks pass on the same layouts (runs record "Closing
+sign-off of both levels").
 
 Reference model
 ---------------
@@ -157,8 +156,8 @@ bench_grind_nonces_per_kcycle       at least  666.7     ``FIGURE grind_nonces_pe
                                     666
 ==================================  ========  ========  ===================================
 
-Both figures come from ``+test=workload`` and were recorded by the tile's
-clean sign-off.
+Both figures come from ``+test=workload`` and were recorded by the closing
+sign-off of both levels.
 
 RTL-only checks
 ---------------
@@ -244,9 +243,9 @@ Nothing is excluded from coverage. The RTL runs of the design's bench took
 reads against a transform start were added.
 
 The design's own bench also runs on the synthesized and the final netlists,
-without the RTL-only checks, from three random starts and from all ones. The
-tile passed this in its clean sign-off (18 of 18 items) and the top in its
-whole sign-off (22 of 22 items, each of the 11 runs on both netlists).
+without the RTL-only checks, from three random starts and from all ones. Both
+levels passed this in the closing sign-off (22 of 22 items each, the 11 runs
+on both netlists).
 On the current bench the top's gatesim check passed again
 (``--only gatesim --out build/gatesim -j 4``, 22 of 22 items), on the
 synthesized and final netlists of a later rebuild of the top from the same
@@ -351,8 +350,11 @@ Equivalence
 In CI, equivalence checking proves the last netlist of the flow (the tile
 through global placement) equal to the RTL. The sign-off command compares the
 final netlists with the synthesized ones and with the RTL at each level, and
-these checks passed in the tile's clean sign-off. Scan is compared in
-functional mode, and the scan flush below covers shift mode.
+these checks passed at both levels in the closing sign-off. At the top, 2,761
+of the 2,974 registers' next states are proved equal to the RTL. The other
+213, such as the butterfly multiplier's ``full_q``, rest on 64 random runs of
+20,000 cycles, which show no difference. Scan is compared in functional mode,
+and the scan flush below covers shift mode.
 
 Own scripts
 -----------
@@ -385,40 +387,52 @@ each is given in parentheses.
      - Reads the top's and the tile's final netlists with each copy's
        parasitics from sign-off and checks that every tile-to-tile path and
        every path between the top and the tiles meets setup and hold at SS
-       and at FF. It passes: tile to tile +184.5 ps setup, +75.4 ps hold at FF.
+       and at FF. It passes: tile to tile +187.2 ps setup at SS and +71.8 ps
+       hold at FF, top to tile +153.3 ps and +41.8 ps, tile to top +408.3 ps
+       and +51.9 ps.
    * - skew (``check-skew``, ``check-skew-tile``)
-     - From the flat run, the clock arrivals at the registers of all tiles
-       and the top lie within 100 ps. The spread between tiles is reported
-       against the aim of 30 ps. It passes at 81.7 ps (SS) and 55.9 ps (FF)
-       with 1.5 ps between the tiles, and the tile alone gives 8.3 ps at SS.
+     - From the flat run, the clock arrivals at the flops of all tiles and
+       the top lie within 100 ps. The five SRAM clock pins are led on purpose,
+       so they are listed apart with their lead and not counted. The spread
+       between tiles is reported against the aim of 30 ps. It passes at
+       43.2 ps (SS) and 29.6 ps (FF), with 0.8 and 0.7 ps between the tiles
+       and the SRAM clocks 39.2 to 43.6 ps (SS) and 28.7 to 31.0 ps (FF)
+       ahead of the top's mean flop arrival. ``check-skew-tile`` is not part
+       of ``make own-checks`` and was not rerun on the closing tile, for which
+       sign-off gives 8.4 ps of clock skew.
    * - utilization, hold cells, Vt mix (``check-cells``)
      - The utilization of each level, the tile's hold cells under 8% of its
        cell area, and SLVT at most 25% of the cells at each level. The
-       signed-off tile has 56.1%, 2.97% and 3.2%.
+       closing tile has 55.9%, 2.84% and 3.38%, and the top 13.5%, 6.50%
+       (reported only) and 12.49%.
    * - pin offsets (``check-pins``)
      - Every north chain pin of the tile lies exactly above its south pin,
        the tiles of each column line up, and every channel is under 10 um.
-       This is the hand-off's pin offset report. It passes on the routed top,
-       with offsets of 0.000 um and channels of 7.83 um.
+       This is the hand-off's pin offset report. It passes on the closing
+       top, with offsets of 0.000 um and channels of 7.83 um.
    * - hand-off constraints (``check-handoff-sdc``)
      - Reads each plain SDC of the hand-off in a fresh OpenSTA session with
        the level's netlist, Liberty and SPEF. The session must print no
        warning, and setup at SS and hold at FF must lie within 2 ps of
-       sign-off's in each mode. It passes, at most 1.57 ps off.
+       sign-off's in each mode. It passes, at most 1.53 ps off.
    * - model correlation (``check-handoff-model``)
      - Times the block's abstract and SS and FF models in a wrapper with the
-       functional budgets, moved by the reference pin's arrival, and compares
-       the worst slack of each port group with sign-off's. Every group must
-       lie within 3 ps, and no supply pin of the abstract under an
-       obstruction. It passes, at most 2.11 ps off.
+       functional budgets, moved by the reference pin's arrival, and the same
+       port groups on the final netlist with sign-off's parasitics and the
+       hand-off SDC. The worst slack of every group must agree within 3 ps,
+       and no supply pin of the abstract may lie under an obstruction. It
+       passes, at most 0.88 ps off. Its first version compared the model with
+       sign-off's worst path of each endpoint and failed on the closing
+       layouts by 10.4 ps at the grind result input, whose worst path ends
+       where another path is worse and so was missing from that list.
    * - floorplan checks (``tile-check-floorplan``, ``top-check-floorplan``)
      - Run on the placed design and the flow's settings, the tile's in CI.
        They check utilization, keep-outs, pin sides, macro orientation, scan
        chains and routing layers against the specification's floorplan, and
        at the top also the tile columns, the chain pins across the channels
-       and the SRAM pairs. The top's check passes on the placed top (2,400
-       chain pin pairs in line, channels of 7.83 um, chains of 1,442, 1,441
-       and 79 flops). Its test draws a small placed top with the eight tiles,
+       and the SRAM pairs. The top's check passes on the placed top of the
+       closing run (2,400 chain pin pairs in line, channels of 7.83 um, chains
+       of 1,442, 1,441 and 79 flops). Its test draws a small placed top with the eight tiles,
        the five SRAMs, five scan flops and the port pins, which passes, and
        34 copies of it with one fault each (a tile moved, unfixed or upright
        in column 1, a wide channel, a clock pin turned away, chain pins out of
@@ -440,12 +454,38 @@ power grid, static drop, DRC and LVS. CI runs its lock, design, bench,
 coverage and mutant checks on every landing and its early check on each
 level. The project writes no copy or test of these checks.
 
-The tile passed the whole command (SIGNOFF PASS, runs record "Tile: first
-clean sign-off"), with +24.0 ps of setup slack at SS, +8.9 ps of hold slack
-at FF, 23.55 mW on the workload at TT and a static drop of 0.58% of its 1%.
-The top then passed the whole command too (SIGNOFF PASS), with +49.7 ps of
-setup slack at SS, +8.3 ps of hold slack at FF, 227.4 mW on the workload at TT
-and a static drop of 1.72% of its 2%.
+The closing sign-off ran the whole command on both levels at commit 56b09a3
+and gave SIGNOFF PASS at each (runs record "Closing sign-off of both
+levels"). Its RTL and layouts are the ones described here, but it ran before
+the RTL-only checks, the extra bench and the table reads against a transform
+start were added, so its bench, coverage and mutant figures belong to the
+bench without them. The top's power and drop are estimates, because the SRAMs
+have typical-only views.
+
+==================================  ====================  ====================
+figure                              grind_tile            madrone_fri
+==================================  ====================  ====================
+setup slack at SS, functional       +21.7 ps              +66.8 ps
+setup slack at SS, shift            +1886.1 ps            +1357.9 ps
+hold slack at FF, both modes        +8.6 ps               +13.1 ps
+hold slack at SS, both modes        +27.6 ps              +36.8 ps
+clock skew                          8.4 ps                38.5 ps
+port register skew at SS (clk)      4.5 ps                27.6 ps
+power on the workload at TT         23.68 mW              228.5 mW
+static drop                         0.60% of 1%           1.73% of 2%
+placed cells                        22,838                29,105
+wire length                         235,013 um            300,422 um
+router and DRC violations           0                     0
+line coverage                       98.9% (90 of 91)      97.6% (606 of 621)
+branch coverage                     96.1% (49 of 51)      95.8% (300 of 313)
+mutants, all modules                26 of 30              29 of 30
+mutants, control logic              16 of 20              16 of 20
+netlist runs                        22 of 22              22 of 22
+==================================  ====================  ====================
+
+Sign-off times each level on its own netlist, with the tiles as timing
+models at the top, so the top's placed cells and clock skew are its own. The
+skew over the flops of all levels is the own check's figure above.
 
 What is not verified
 --------------------
@@ -468,3 +508,10 @@ What is not verified
   gatesim and mutant checks were not rerun on the current bench.
 * The static drop is computed at the typical corner, and the prover ASIC's
   drop from its bumps to the block's M9 straps is left to the ASIC.
+* At the top, 213 registers' next states rest on random runs, not on a
+  proof of equivalence with the RTL.
+* The tile's own skew check (``check-skew-tile``) was not rerun on the
+  closing tile.
+* The tile's sign-off mutant draw leaves eight survivors (four of 30 over all
+  modules and four of 20 in the control logic). Its report lists them, and
+  they are not yet answered here.
