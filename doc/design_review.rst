@@ -10,8 +10,8 @@ views, and the plan was fixed before the RTL was written. A second review of
 the fixed plan followed, and its three held cases are listed as S1 to S3.
 
 The bench runs are named by their plusargs and pass in the landing test.
-The sign-off figures come from the whole runs of both levels that gave
-SIGNOFF PASS.
+The sign-off figures come from the closing sign-off of both levels, which
+gave SIGNOFF PASS at each (runs record "Closing sign-off of both levels").
 
 First review
 ------------
@@ -110,9 +110,9 @@ First review
      - The SRAMs are clocked about 30 ps ahead of their interface registers,
        which the write path can spare, and the pin channels leave room for
        hold buffers.
-     - The top's sign-off slack check: hold +8.3 ps at FF with the SRAM
-       clocks leading their registers by 21 to 43 ps, runs record "Top:
-       first whole sign-off, the M9 grid and the stack vias".
+     - The top's sign-off slack check: hold +13.1 ps at FF in the closing
+       sign-off. The flat skew check of the same layout puts the SRAM clocks
+       28.7 to 31.0 ps ahead of the top's mean flop arrival at FF.
    * - R9
      - The tile was sized from 3,200 um2, which the lanes' flops, XORs and
        multiplexers alone reach. With adders, compare, clock gates, tree and
@@ -122,7 +122,8 @@ First review
        datapath registers carry no reset, which saves about 3,700 gates a
        tile.
      - The runs record "First synthesis and the lane count": 3,098 um2 of
-       cells and an outline of 101.68 x 67.77 um derived at 52%.
+       cells and an outline of 101.68 x 67.77 um derived at 52%. The closing
+       sign-off places 3,628 um2 of cells in it, at 55.9%.
    * - R10
      - The top's drop was to be fed from a bump grid that the requirements do
        not give, so the 2% share would have been measured against an
@@ -133,9 +134,8 @@ First review
        of 0.5% and 2.5% was suggested from an estimate of about 1.9 W/mm2,
        and the split stays at 1% and 2% until the first power run shows each
        level's drop.
-     - The tile's sign-off drop check passed at 0.58% of its 1% (runs
-       record "Tile: first clean sign-off"). The top's drop check passed at
-       1.72% of its 2%.
+     - In the closing sign-off the tile's drop check passed at 0.60% of its
+       1% and the top's at 1.73% of its 2%.
    * - R11
      - The tile's cell ceiling, twice the estimate, lets 78,000 synthesized
        cells pass the size check and would not show a tile over its
@@ -145,7 +145,8 @@ First review
        ceiling stays at twice each level's estimate. The lane decision is
        taken on the first synthesis count against 26,000, as in R2.
      - The runs record "First synthesis and the lane count": 20,167 tile
-       cells against 26,000.
+       cells against 26,000. The closing sign-off's size check counts 20,259,
+       buffers and ties aside.
 
 The review also corrected one budget that was not a fault. The Keccak round
 path is about 690 ps at SS with LVT flops and 800 ps with RVT, not 500 ps, so
@@ -199,6 +200,7 @@ All three cases held for the plan as it stood after the first review.
        straps, and the drop in the M6 straps between the top's via stacks
        falls to the top's 2%.
      - The top's sign-off drop check, with the tiles' current drawn at their
-       M6 pins: 3.9% on the first grid, 1.72% after the M9 straps were
+       M6 pins: 3.9% on the first grid and 1.72% after the M9 straps were
        centred over the tile columns (runs record "Top: first whole
-       sign-off, the M9 grid and the stack vias").
+       sign-off, the M9 grid and the stack vias"), 1.73% in the closing
+       sign-off.
