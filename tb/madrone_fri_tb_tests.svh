@@ -639,6 +639,19 @@
       core_reset_then(-1, nth_command(GRIND_TIMED, offset % 16), $sformatf("%0d cycles into a search", offset));
     end
 
+    stage = "core reset with a hit in flight";
+    // A search that hits in batch 0 is cut in each cycle until its slot reaches the arbiter, and the
+    // next command, whose first hit is in batch 2, is sent at once. A tile that kept its hash through
+    // the reset would hand the old hit to the new search.
+    for (int offset = 0; offset < 34; offset++) begin
+      gc_queue.push_back(nth_command(GRIND_TIMED, (offset % 3) * 3));
+      wait_command_taken(200);
+      wait_cycles(offset);
+      random_phase();
+      core_reset_then(-1, nth_command(GRIND_TIMED, 2), $sformatf("%0d cycles into a search that hits in batch 0",
+                                                                    offset));
+    end
+
     stage = "register access through a core reset";
     // a register access raised during the core reset waits for it
     fork
