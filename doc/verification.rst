@@ -120,7 +120,8 @@ run below passes in Verilator, in the landing test and in sign-off.
        or data is taken.
    * - ``+test=stream_reset``
      - ``rst_n`` mid-frame on ``cw_`` and ``cf_``, with beats held, mid-command,
-       across a transform and across the grind pipeline, then a register
+       across a transform and across the grind pipeline, a search cut in
+       each cycle until its batch 0 hit reaches the arbiter, then a register
        access through a core reset and both resets in mid-traffic. The frame
        or command that the reset cut is sent again and checked.
    * - ``+test=random +seed=1`` and ``+seed=2``
@@ -344,6 +345,86 @@ The other four change nothing that the specification defines:
   pairs taken. The skid's capture lines are among the few that coverage does
   not reach.
 
+The tile's draw
+~~~~~~~~~~~~~~~
+
+The tile's sign-off configuration runs the same testbench on all eight tiles
+with the mutant in ``grind_tile`` or ``grind_lane``. Its default draw left
+eight survivors. We made each one by hand in a copy of the RTL and worked out
+what it changes at the block's ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - survivor (default draw)
+     - answer
+   * - Every tile ignores the core reset in functional mode, so the reset
+       chain never asserts (all, 20).
+     - Killed by ``+test=stream_reset``, which now cuts a search that hits
+       in batch 0 with a core reset in each of 34 cycles until its slot
+       reaches the arbiter, and sends a command whose first hit is in batch 2
+       at once. The tiles finish the old hash and the arbiter takes its hit
+       as the new result: "command 2: result status 0 nonce
+       0x073ef7f99b59234a ..., expected ... 0x3cfd2922cd248318", 16 failures.
+   * - The mask bit of position 8 is set from d >= 58 instead of d >= 56
+       (all, 0), and the mask bit of position 17 ignores bit 5 of d, which
+       matters only from d >= 47 (all, 29).
+     - Both act only above d = 40. The feeder rejects such a command with
+       GRIND_BAD_COMMAND, which ``+test=grind`` checks for 41, 0x41 and
+       0x68, so no tile ever sees that difficulty.
+   * - Bit 41 of lane 0's nonce register is inverted on every lane clock
+       edge, not only at the load (all, 16).
+     - A hash always runs exactly 24 lane clock edges from its load to its
+       compare, so the bit is inverted an even number of times and is right
+       in every compare cycle. Only scan shift, which clocks the lanes
+       without a load, sees it.
+   * - The reset pin is inverted in the test-mode branch of the tile's
+       reset selection (control, 92).
+     - Acts only with ``test_mode`` high, where the specification defines
+       scan shift alone. No capture patterns are generated.
+   * - The compare cycle ignores a stop word (control, 90).
+     - The feeder sends its one stop word at E + 34 + 24b for a result in
+       batch b, so row r registers it at E + 35 + r + 24b. Its compare
+       cycles start at E + 27 + r + 24b', so the stop always lands in round
+       8 of a hash and never in a compare cycle.
+   * - Busy stays set after round 23, so the lanes keep running rounds
+       after a hash ends (control, 97).
+     - A new batch starts at that edge, or the stop word ends the run 8
+       cycles later, before a second compare could come 24 cycles after the
+       first. Only the lane clock's activity changes.
+   * - Lane 0's nonce register loads on every lane clock edge except the
+       load (control, 103).
+     - The feeder changes a column's base only with a valid word, and each
+       row registers it in step, so the lane's base holds through a hash and
+       the register holds the right nonce in every compare cycle.
+
+The last three break rules of the tile's own ports in the interface
+specification (a stop word ends any hash in flight, ``res_out_valid`` is high
+for one cycle a batch), but only for chain inputs that the feeder never
+drives. No test at the block's ports can see them, and the tile's sign-off
+configuration has no bench of its own, so they stay survivors there. The four
+above them change nothing that the specification defines.
+
+Seed 2 draws six other survivors, which we have not yet analysed one by one:
+a mask bit of lane 0's compare (all, 1), two constants of the mask
+comparisons (all, 7 and 11), ``test_mode`` inverted in the reset selection
+(all, 23), the difficulty register loading in every cycle (control, 94) and a
+constant of the stop branch of ``final_q`` (control, 105). Both draws pass
+their bars:
+
+* ``signoff run signoff/grind_tile.toml --only mutants -j 4 --out build/tile_mutants``
+* the same with ``--seed 2 --out build/tile_mutants_seed2``
+
+==================  ===============  ==============  ==============
+run                 figure           before          now
+==================  ===============  ==============  ==============
+tile, default       all modules      26 of 30        27 of 30
+tile, default       control logic    16 of 20        16 of 20
+tile, seed 2        all modules      no record       26 of 30
+tile, seed 2        control logic    no record       18 of 20
+==================  ===============  ==============  ==============
+
 Equivalence
 -----------
 
@@ -504,8 +585,10 @@ What is not verified
 * Current density is not checked, since the kit gives no limits.
 * The register checks run only in ``make test-benches``. The sign-off's
   mutant check cannot use them, so three survivors stay in its report.
-* The tile's sign-off configuration has no extra bench, and the tile's bench,
-  gatesim and mutant checks were not rerun on the current bench.
+* The tile's sign-off configuration has no extra bench, and the tile's bench
+  and gatesim checks were not rerun on the current bench. Three survivors of
+  its mutant draw break tile port rules that only a bench of the tile could
+  reach.
 * The static drop is computed at the typical corner, and the prover ASIC's
   drop from its bumps to the block's M9 straps is left to the ASIC.
 * At the top, 213 registers' next states rest on random runs, not on a

@@ -73,8 +73,10 @@ Open and weak points:
   run-to-run scatter of its layout (record "Tile: chain pins on one layer").
 * Four survivors of the top's mutant draws change nothing that the specification
   defines; three more are caught only by the RTL-only checks of `make test`, which
-  the sign-off's flattened mutant runs cannot hold. The tile's own draw leaves eight
-  survivors that the verification plan does not yet answer.
+  the sign-off's flattened mutant runs cannot hold. The tile's default draw leaves seven
+  survivors, each answered in the verification plan, and three of them break tile
+  port rules that no test at the block's ports can reach. Its seed 2 draw
+  leaves six that are not yet analysed.
 * OpenSTA's `sta` leaves the tile's lane registers untimed in shift mode, where
   sign-off times them, so the hand-off SDC check covers those paths in sign-off
   only.
