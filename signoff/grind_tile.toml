@@ -81,3 +81,12 @@ name = "fakeram_256x64"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches at the scan outputs hold each chain's last bit for half a cycle across the tile boundary"
+
+# The tile's own unit bench, on its ports alone, beside the top's bench through which
+# the tile is tested. It catches stop, busy and nonce load faults that the block's
+# ports never show, because the feeder never drives the tile into them.
+[[extra_bench]]
+top = "grind_tile_tb"
+files = ["tb/unit/grind_tile_tb.sv"]
+defines = ["PORTS_ONLY"]
+plusargs = ["+vectors=tile"]

@@ -57,7 +57,10 @@ module grind_tile_tb;
     $display("FAIL cycle %0d: %s", cycle, what);
   endtask
 
+  // The lane checks look inside the tile. The sign-off's mutant runs take this bench
+  // with PORTS_ONLY defined, since a bench there may only watch the ports.
   task automatic check_lanes(input int cycle);
+`ifndef PORTS_ONLY
     logic [255:0] state [LANES_PER_TILE];
     logic         hit [LANES_PER_TILE];
 
@@ -75,6 +78,7 @@ module grind_tile_tb;
       end
       lane_hits += int'(line[463 + l]);
     end
+`endif
   endtask
 
   task automatic check_outputs(input int cycle);
@@ -179,13 +183,18 @@ module grind_tile_tb;
     end
 
     $display("cycles %0d, result checks %0d (hits %0d), lane checks %0d (hits %0d), errors %0d", cycle, result_checks, result_hits, lane_checks, lane_hits, errors);
-    if (cycle < 100 || result_checks < 20 || result_hits < 10 || lane_checks < 40 || lane_hits < 10) begin
+    if (cycle < 100 || result_checks < 20 || result_hits < 10) begin
       $fatal(1, "too few vectors were checked");
     end
+`ifndef PORTS_ONLY
+    if (lane_checks < 40 || lane_hits < 10) begin
+      $fatal(1, "too few lane states were checked");
+    end
+`endif
     if (errors != 0) begin
       $fatal(1, "grind_tile unit test failed");
     end
-    $display("PASS grind_tile");
+    $display("BENCH PASS");
     $finish;
   end
 
