@@ -402,28 +402,43 @@ what it changes at the block's ports:
 The last three break rules of the tile's own ports in the interface
 specification (a stop word ends any hash in flight, ``res_out_valid`` is high
 for one cycle a batch), but only for chain inputs that the feeder never
-drives. No test at the block's ports can see them, and the tile's sign-off
-configuration has no bench of its own, so they stay survivors there. The four
-above them change nothing that the specification defines.
+drives, so no test at the block's ports can see them. The tile's unit
+testbench drives those inputs directly, and it fails on each of the three
+when they are made by hand. It now also runs in the tile's sign-off, as an
+extra bench with ``PORTS_ONLY`` defined, which leaves out its lane checks that
+look inside the tile. With it the tile's draws kill 90, 92, 97 and 103 of the
+default draw and 23 and 105 of seed 2.
 
-Seed 2 draws six other survivors, which we have not yet analysed one by one:
-a mask bit of lane 0's compare (all, 1), two constants of the mask
-comparisons (all, 7 and 11), ``test_mode`` inverted in the reset selection
-(all, 23), the difficulty register loading in every cycle (control, 94) and a
-constant of the stop branch of ``final_q`` (control, 105). Both draws pass
-their bars:
+The survivors left are these:
 
-* ``signoff run signoff/grind_tile.toml --only mutants -j 4 --out build/tile_mutants``
-* the same with ``--seed 2 --out build/tile_mutants_seed2``
+* Survivors 0, 29 (default) and 7, 11 (seed 2) change the compare mask only
+  for difficulties that the feeder rejects, or that no simulation can reach,
+  since a hit needs a hash with more than 40 leading zero bits.
+* Survivor 16 (default) is seen only in scan shift, as explained above.
+* Survivor 1 (seed 2) inverts hash bit 46 in lane 0's compare, which decides
+  a hit at difficulties from 18. A tile vector with a nonce whose hash has
+  17 leading zero bits would catch it, and the unit bench has none yet.
+* Survivor 94 (seed 2) reloads the difficulty register in every cycle. It
+  differs only when the chain's difficulty changes during a hash, which the
+  feeder never does, and the unit bench has no such vector yet.
 
-==================  ===============  ==============  ==============
-run                 figure           before          now
-==================  ===============  ==============  ==============
-tile, default       all modules      26 of 30        27 of 30
-tile, default       control logic    16 of 20        16 of 20
-tile, seed 2        all modules      no record       26 of 30
-tile, seed 2        control logic    no record       18 of 20
-==================  ===============  ==============  ==============
+The runs were:
+
+* ``signoff run signoff/grind_tile.toml --only mutants -j 4 --out build/try/tile_mut``
+* the same with ``--seed 2 --out build/try/tile_mut2``
+
+==================  ===============  ==============  ==============  ==============
+run                 figure           closing run     with stream     with the unit
+                                                     reset test      bench
+==================  ===============  ==============  ==============  ==============
+tile, default       all modules      26 of 30        27 of 30        27 of 30
+tile, default       control logic    16 of 20        16 of 20        20 of 20
+tile, seed 2        all modules      no record       26 of 30        27 of 30
+tile, seed 2        control logic    no record       18 of 20        19 of 20
+==================  ===============  ==============  ==============  ==============
+
+At a release the sign-off judges the design's own bench alone, which gives 90.0%
+and 80.0% in the default draw and 86.7% and 90.0% in seed 2, above both bars.
 
 Equivalence
 -----------
@@ -595,6 +610,5 @@ What is not verified
   proof of equivalence with the RTL.
 * The tile's own skew check (``check-skew-tile``) was not rerun on the
   closing tile.
-* The tile's sign-off mutant draw leaves eight survivors (four of 30 over all
-  modules and four of 20 in the control logic). Its report lists them, and
-  they are not yet answered here.
+* Two survivors of the tile's seed 2 draw (1 and 94) would be caught by
+  unit-bench vectors that are not written yet.

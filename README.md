@@ -73,10 +73,10 @@ Open and weak points:
   run-to-run scatter of its layout (record "Tile: chain pins on one layer").
 * Four survivors of the top's mutant draws change nothing that the specification
   defines; three more are caught only by the RTL-only checks of `make test`, which
-  the sign-off's flattened mutant runs cannot hold. The tile's default draw leaves seven
-  survivors, each answered in the verification plan, and three of them break tile
-  port rules that no test at the block's ports can reach. Its seed 2 draw
-  leaves six that are not yet analysed.
+  the sign-off's flattened mutant runs cannot hold. The tile's draws, with its unit
+  bench on its ports as an extra bench, leave three and four survivors. Five change
+  nothing reachable and two (a compare bit at difficulty 18, a difficulty reload
+  during a hash) still want a unit-bench vector (verification plan, "The tile's draw").
 * OpenSTA's `sta` leaves the tile's lane registers untimed in shift mode, where
   sign-off times them, so the hand-off SDC check covers those paths in sign-off
   only.
