@@ -7,11 +7,10 @@ sign-off where the stage reached it and from the router's own extraction before.
 The DRC count is the router's own, and the cell area leaves out fill and taps.
 
 ``signoff.csv`` holds the figures that a whole sign-off run writes when it is
-run with ``--record``. Both levels have rows from their passing runs (records
-"Tile: first clean sign-off" and "Top: first whole sign-off, the M9 grid and
-the stack vias"). The tile's timing and layout figures were renewed by a run
-of those groups alone on the layout with its chain pins on M3 (record "Tile:
-chain pins on one layer"). ``images/`` holds the layout picture of each level.
+run with ``--record``. Both levels' rows come from the closing whole runs
+(record "Closing sign-off of both levels"), which the release run repeated to
+the last digit. ``images/`` holds the layout picture of each level from those
+runs.
 
 .. csv-table::
    :file: runs.csv
