@@ -93,8 +93,8 @@ Open and weak points:
 The tools that the project needs are the installed sign-off command `signoff`,
 and the synthesis, layout, simulation and equivalence tools listed with their
 versions and steps in [tools/README.rst](tools/README.rst). The flow uses the
-ASAP7 platform of the OpenROAD flow scripts (`$FLOW_HOME`), Verilator, OpenROAD
-and KLayout, and Python 3.11 with pytest.
+ASAP7 platform of the OpenROAD flow scripts (`$FLOW_HOME`), Verilator, OpenROAD,
+OpenSTA (`sta`, for the hand-off checks) and KLayout, and Python 3.11 with pytest.
 
 | command | what it does |
 |---|---|
