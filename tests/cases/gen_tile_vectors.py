@@ -94,6 +94,11 @@ class Schedule:
         self.digest = digest
         self.difficulty = difficulty
 
+    def idle_difficulty(self, first, last, difficulty):
+        for t in range(first, last + 1):
+            assert not self.line(t).get("cmd_valid", 0)
+            self.line(t)["difficulty"] = difficulty
+
     def reset(self, t, cycles):
         for offset in range(cycles):
             self.line(t + offset)["rst_n"] = 0
@@ -269,6 +274,35 @@ def build(seed):
     assert hits == 0
     schedule.batch(t + 2 * ROUNDS, NONCE_MASK - 1, (1, 0, 0))
     schedule.batch(t + 3 * ROUNDS, NONCE_MASK - 2, (0, 0, 0))
+    schedule.idle(4)
+
+    # HASH BIT 46 AT D = 18
+    # Bit 46 of the hash word decides a hit only from d = 18 on, and a random hash reaches
+    # it once in 2^18 nonces. These lane 0 nonces were found by counting up from 0.
+    schedule.grind(bytes(range(32)), 18)
+    clear_bit = 4849
+    set_bit = 105999
+    assert leading_zeros(lane_hash(schedule.digest, clear_bit)) == 17
+    assert leading_zeros(lane_hash(schedule.digest, set_bit)) >= 18
+    t = schedule.end() + 1
+    assert schedule.batch(t, clear_bit, (1, 0, 0)) & 1 == 0
+    assert schedule.batch(t + ROUNDS, set_bit, (1, 0, 0)) & 1 == 1
+    schedule.grind(schedule.digest, 17)
+    assert schedule.batch(t + 2 * ROUNDS, clear_bit, (1, 0, 0)) & 1 == 1
+    schedule.idle(4)
+
+    # DIFFICULTY CHANGES BETWEEN WORDS
+    # A hash is compared against the difficulty of its own word, whatever the inputs carry
+    # in the cycles without cmd_in_valid.
+    schedule.grind(rand.randbytes(32), 1)
+    t = schedule.end() + 1
+    schedule.batch(t, schedule.find_base((True, True)), (1, 0, 0))
+    schedule.idle_difficulty(t + 1, t + RESULT_DELAY, 40)
+    passing = schedule.find_base((True, True))
+    schedule.grind(schedule.digest, 40)
+    t = t + RESULT_DELAY + 1
+    assert schedule.batch(t, passing, (1, 0, 0)) == 0
+    schedule.idle_difficulty(t + 1, t + RESULT_DELAY, 1)
 
     schedule.finish()
     return schedule.lines
