@@ -51,7 +51,8 @@ bench               what it checks
 ==================  =========================================================
 tile                ``grind_tile`` against model vectors: base forwarding,
                     overflow, the compare cycle, the merge with an incoming
-                    slot and the stop bit
+                    slot, the stop bit, hash bit 46 at d = 17 and 18, and
+                    a difficulty that changes between words
 feeder and arbiter  command checks, batch timing, column preference, stop and
                     drain, bad and exhausted results, against a cycle model
                     of the two columns
@@ -415,27 +416,49 @@ The survivors left are these:
   for difficulties that the feeder rejects, or that no simulation can reach,
   since a hit needs a hash with more than 40 leading zero bits.
 * Survivor 16 (default) is seen only in scan shift, as explained above.
-* Survivor 1 (seed 2) inverts hash bit 46 in lane 0's compare, which decides
-  a hit at difficulties from 18. A tile vector with a nonce whose hash has
-  17 leading zero bits would catch it, and the unit bench has none yet.
-* Survivor 94 (seed 2) reloads the difficulty register in every cycle. It
-  differs only when the chain's difficulty changes during a hash, which the
-  feeder never does, and the unit bench has no such vector yet.
+
+Survivors 1 and 94 of seed 2 are killed by two later sequences of tile
+vectors:
+
+* Survivor 1 inverts hash bit 46 in lane 0's compare, which decides a hit
+  only from d = 18. Lane 0 hashes nonce 4,849, whose hash word has exactly 17
+  leading zero bits, and nonce 105,999, which has 18. At d = 18 the first
+  must miss and the second hit, and at d = 17 the first hits again. Both
+  nonces were found by counting up from nonce 0 with the model's hash, for
+  the digest of bytes 0 to 31, and the generator asserts their zero counts.
+* Survivor 94 reloads the difficulty register in every cycle. A word at
+  d = 1 whose lanes both pass is followed by 26 cycles that carry d = 40
+  without ``cmd_in_valid``, and a word at d = 40 whose lanes pass only at
+  d = 1 by 26 cycles at d = 1. The interface specification (Tile ports)
+  ties each hash to the word registered at T, so the inputs between words
+  take no part in its result. The mutant compares against them instead.
+
+We made both mutants by hand in a copy of the RTL. Survivor 1 fails both
+d = 18 results and passes the d = 17 one, and survivor 94 fails both
+difficulty results, with and without ``PORTS_ONLY``. The unchanged RTL passes.
+The bench now runs 1,498 cycles with 46 result checks, in well under a
+second once built.
 
 The runs were:
 
 * ``signoff run signoff/grind_tile.toml --only mutants -j 4 --out build/try/tile_mut``
 * the same with ``--seed 2 --out build/try/tile_mut2``
 
-==================  ===============  ==============  ==============  ==============
-run                 figure           closing run     with stream     with the unit
-                                                     reset test      bench
-==================  ===============  ==============  ==============  ==============
-tile, default       all modules      26 of 30        27 of 30        27 of 30
-tile, default       control logic    16 of 20        16 of 20        20 of 20
-tile, seed 2        all modules      no record       26 of 30        27 of 30
-tile, seed 2        control logic    no record       18 of 20        19 of 20
-==================  ===============  ==============  ==============  ==============
+and, with the two later sequences, the same two draws with ``--out
+build/tile_mut`` and ``--out build/tile_mut2``. The new vectors change nothing
+in the default draw. In seed 2, mutant 2 (a round constant bit that no round
+uses) is proved equivalent and left out of the count.
+
+==================  ===============  ==============  ==============  ==============  ==============
+run                 figure           closing run     with stream     with the unit   with bit 46
+                                                     reset test      bench           and difficulty
+                                                                                     vectors
+==================  ===============  ==============  ==============  ==============  ==============
+tile, default       all modules      26 of 30        27 of 30        27 of 30        27 of 30
+tile, default       control logic    16 of 20        16 of 20        20 of 20        20 of 20
+tile, seed 2        all modules      no record       26 of 30        27 of 30        28 of 30
+tile, seed 2        control logic    no record       18 of 20        19 of 20        20 of 20
+==================  ===============  ==============  ==============  ==============  ==============
 
 At a release the sign-off judges the design's own bench alone, which gives 90.0%
 and 80.0% in the default draw and 86.7% and 90.0% in seed 2, above both bars.
@@ -610,5 +633,3 @@ What is not verified
   proof of equivalence with the RTL.
 * The tile's own skew check (``check-skew-tile``) was not rerun on the
   closing tile.
-* Two survivors of the tile's seed 2 draw (1 and 94) would be caught by
-  unit-bench vectors that are not written yet.

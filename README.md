@@ -81,9 +81,8 @@ Open and weak points:
 * Four survivors of the top's mutant draws change nothing that the specification
   defines; three more are caught only by the RTL-only checks of `make test`, which
   the sign-off's flattened mutant runs cannot hold. The tile's draws, with its unit
-  bench on its ports as an extra bench, leave three and four survivors. Five change
-  nothing reachable and two (a compare bit at difficulty 18, a difficulty reload
-  during a hash) still want a unit-bench vector (verification plan, "The tile's draw").
+  bench on its ports as an extra bench, leave three and two survivors, and none of
+  the five changes anything reachable (verification plan, "The tile's draw").
 * OpenSTA's `sta` leaves the tile's lane registers untimed in shift mode, where
   sign-off times them, so the hand-off SDC check covers those paths in sign-off
   only.
