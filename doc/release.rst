@@ -71,7 +71,9 @@ What stays open
   the hand-off SDC check covers those paths in sign-off only.
 * After the release commit, the stream reset run gained a stage that kills one
   survivor of the tile's mutant draw, and the tile's unit bench joined the
-  tile's sign-off as an extra bench, which kills six more. Two survivors of its
-  seed 2 draw still want unit-bench vectors. These changes touch the
-  testbenches, the sign-off configuration and the documents only, not the
-  design or the flow.
+  tile's sign-off as an extra bench, which kills six more. Two new unit-bench
+  vectors (a hash with 17 leading zero bits at difficulty 18, and a difficulty
+  that changes between command words) kill two more. The five survivors left
+  change nothing reachable. These changes touch the testbenches, their
+  generated vectors, the sign-off configuration and the documents only, not
+  the design or the flow.

@@ -623,10 +623,8 @@ What is not verified
 * Current density is not checked, since the kit gives no limits.
 * The register checks run only in ``make test-benches``. The sign-off's
   mutant check cannot use them, so three survivors stay in its report.
-* The tile's sign-off configuration has no extra bench, and the tile's bench
-  and gatesim checks were not rerun on the current bench. Three survivors of
-  its mutant draw break tile port rules that only a bench of the tile could
-  reach.
+* The tile's whole sign-off (bench, gatesim) was not rerun with its unit
+  bench as an extra bench; only its coverage and mutant checks were.
 * The static drop is computed at the typical corner, and the prover ASIC's
   drop from its bumps to the block's M9 straps is left to the ASIC.
 * At the top, 213 registers' next states rest on random runs, not on a
