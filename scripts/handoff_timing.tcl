@@ -1,24 +1,10 @@
-proc setting {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts "Error: $name is not set"
-    exit 1
-  }
-  return $::env($name)
-}
+source [file join [file dirname [info script]] sta_setup.tcl]
 
 set out [open [setting TIMING_OUT] w]
 
 # LIBRARIES
-# The kit's cell libraries hold timing groups on output pins (message 1212), which say
-# nothing about the design. Only that message is held back, and only while they are read.
-suppress_msg 1212
-foreach lib [setting TIMING_KIT_LIBS] {
-  read_liberty $lib
-}
-unsuppress_msg 1212
-foreach lib [expr {[info exists ::env(TIMING_MACRO_LIBS)] ? $::env(TIMING_MACRO_LIBS) : ""}] {
-  read_liberty $lib
-}
+read_libraries [setting TIMING_KIT_LIBS] \
+  [expr {[info exists ::env(TIMING_MACRO_LIBS)] ? $::env(TIMING_MACRO_LIBS) : ""}]
 
 # DESIGN
 read_verilog [setting TIMING_NETLIST]

@@ -1,24 +1,10 @@
-proc setting {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts "Error: $name is not set"
-    exit 1
-  }
-  return $::env($name)
-}
+source [file join [file dirname [info script]] sta_setup.tcl]
 
 set out [open [setting MODEL_OUT] w]
 
 # LIBRARIES
-# The kit's cells drive the wrapper's ports. Their timing groups on output pins
-# (message 1212) say nothing about the model, so that message is held back for them.
-suppress_msg 1212
-foreach lib [setting MODEL_KIT_LIBS] {
-  read_liberty $lib
-}
-unsuppress_msg 1212
-foreach lib [setting MODEL_LIB] {
-  read_liberty $lib
-}
+# The kit's cells drive the wrapper's ports.
+read_libraries [setting MODEL_KIT_LIBS] [setting MODEL_LIB]
 
 # DESIGN
 # The wrapper around the model, or the final netlist with its parasitics.
