@@ -76,4 +76,6 @@ What stays open
   that changes between command words) kill two more. The five survivors left
   change nothing reachable. These changes touch the testbenches, their
   generated vectors, the sign-off configuration and the documents only, not
-  the design or the flow.
+  the design or the flow. A later commit moves the session setup that the two
+  hand-off checks share into one file; their reports on the release build are
+  unchanged.

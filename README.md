@@ -61,8 +61,8 @@ Release 1.0 is commit ba252a7 (tag `v1.0`). A fresh clone of it rebuilt both
 levels with `make signoff` (SIGNOFF PASS at both, own checks passing, every
 recorded figure equal to the closing runs'), passed `signoff run --release` at
 each level and built the hand-off, as [doc/release.rst](doc/release.rst)
-records. Later commits change testbenches, sign-off configuration and documents
-only.
+records. Later commits change testbenches, sign-off configuration, documents and
+the shared setup of two own-check scripts only.
 
 Both levels are closed: each gave SIGNOFF PASS in a whole run of the sign-off
 command (tile first, then the top, whose levels check reads the tile's run), with
