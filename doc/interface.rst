@@ -28,11 +28,12 @@ gc_tdata               in     64      grind command beat
 gc_tvalid              in     1
 gc_tready              out    1
 gc_tlast               in     1       last beat of a command (beat 6)
-gr_tdata               out    64      winning nonce, zero unless found
+gr_tdata               out    64      winning nonce, or resume nonce after an abort
 gr_tvalid              out    1
 gr_tready              in     1
 gr_tlast               out    1       high on every result beat
-gr_tuser               out    2       status: 0 found, 1 exhausted, 2 bad command
+gr_tuser               out    2       status: 0 found, 1 exhausted, 2 bad command,
+                                              3 aborted
 reg_clk                in     1       register port clock, 200 MHz
 reg_rst_n              in     1       register port reset, active low, asynchronous
 reg_req                in     1       request level
@@ -101,7 +102,7 @@ Grind result (gr\_)
 ~~~~~~~~~~~~~~~~~~~
 
 A result is one beat with ``gr_tlast`` high. ``gr_tdata`` holds the nonce for
-GRIND_FOUND and zero otherwise.
+GRIND_FOUND, the resume nonce for GRIND_ABORTED and zero otherwise.
 
 =====  ==================  ==============================================
 code   name                meaning
@@ -109,7 +110,16 @@ code   name                meaning
 0      GRIND_FOUND         ``gr_tdata`` is the smallest passing nonce
 1      GRIND_EXHAUSTED     no nonce from start to 2^64 - 1 passes
 2      GRIND_BAD_COMMAND   the frame length or the difficulty is invalid
+3      GRIND_ABORTED       the search was ended by a write to GRIND_ABORT;
+                           ``gr_tdata`` is the resume nonce
 =====  ==================  ==============================================
+
+Code 3 exists from release 1.1 on. Every nonce from the start nonce up to the
+resume nonce, the resume nonce excluded, has been hashed and failed. A new
+command with the same digest and difficulty and the resume nonce as its start
+nonce therefore gives exactly the result that the uninterrupted search would
+have given. The resume nonce is never above 2^64 - 1, because a search whose
+last batch has been judged ends as GRIND_EXHAUSTED (see Grind abort).
 
 Result timing
 -------------
@@ -136,6 +146,31 @@ E + 33 + 24b, six cycles after row 0 stores its last round (the limit is
 eight). An exhausted search whose last batch is b gives its result at the
 same edge. The testbench checks this edge exactly for hits in rows 0 and 3 of
 both columns.
+
+Abort timing
+~~~~~~~~~~~~
+
+Let R be the ``reg_clk`` edge that samples ``reg_req`` high for a write of
+GRIND_ABORT with bit 0 set, and let C1 be the first ``clk`` edge at which the
+core's request synchronizer holds the request. C1 is the first or the second
+``clk`` edge after R, depending on the phase of the clocks. The write then
+passes these edges:
+
+=================  =========================================================
+edge               event
+=================  =========================================================
+C1 + 1             the second synchronizer stage holds the request
+C1 + 2             the register core accepts the access
+C1 + 3             the register core decodes the write and sends the abort
+C1 + 4             the arbiter registers the abort; the cycle from C1 + 4
+                   to C1 + 5 is the decision cycle
+C1 + 5             ``gr_tvalid`` rises with the result, if the abort acts
+=================  =========================================================
+
+``gr_tvalid`` therefore rises at the sixth or the seventh ``clk`` edge after R.
+The bound holds for a write that is accepted at once, outside a core reset and
+with no earlier table access waiting. ``reg_ack`` for the write comes later
+and does not bound the result.
 
 Final-layer count
 -----------------
@@ -200,6 +235,8 @@ address         name     access  content
                                  [2] bad grind command, sticky, write 1 to clear
 0x003           FRAMES   RO      [15:0] output frames completed, wrapping
 0x004           GRINDS   RO      [15:0] grind results accepted, wrapping
+0x005           GRIND_   WO      [0] write 1 to end the running grind search
+                ABORT
 0x200 to 0x3FF  TABLE    RW      word addr[8:1], half addr[0] (0 bits 31:0, 1 bits 63:32)
 ==============  =======  ======  ======================================================
 
@@ -219,11 +256,46 @@ The fields are defined as follows:
   result (bit 2).
 * FRAMES counts output frames whose last beat has been accepted on ``cf_``,
   malformed and failing ones included.
-* GRINDS counts results accepted on ``gr_``, status-only ones included.
+* GRINDS counts results accepted on ``gr_``, status-only and aborted ones
+  included.
+* GRIND_ABORT exists from release 1.1 on, at an address that release 1.0
+  left unmapped. It reads zero, and a write with bit 0 clear has no effect.
+  The other bits are ignored.
 * TABLE word i, half h is at 0x200 + 2i + h. The content of a word is given
   in the specification, section Table.
 
 A core reset clears STATUS, ERROR, FRAMES and GRINDS and keeps TABLE.
+
+Grind abort
+~~~~~~~~~~~
+
+A write of 1 to GRIND_ABORT ends the grind search in progress without a core
+reset, and the result tells the firmware where to pick the search up again.
+The write is acknowledged like any other register write. The abort reaches
+the arbiter as a pulse one cycle long, and the cycle in which the arbiter
+holds it is the decision cycle (see Abort timing).
+
+The abort acts only if the search is open in the decision cycle, which means
+that the feeder is in its run state and the arbiter has no result loaded. The
+feeder enters the run state at the edge that takes the TLAST beat of a valid
+command from its input buffer (E + 1 in Result timing) and leaves it when a
+result is loaded. In every other cycle the abort is dropped. A dropped abort
+changes nothing and is not remembered for a later command. STATUS[3] is not
+the rule, because it stays high while a result is loaded and waits.
+
+When the abort acts, the arbiter loads a result with GRIND_ABORTED and the
+resume nonce at the end of the decision cycle. A slot with a hit, or the last
+batch's slots without one, judged in the same cycle take precedence, and give
+GRIND_FOUND or GRIND_EXHAUSTED as they would without the abort. The search
+then stops as after a hit: the feeder issues no further batch, sends the stop
+word up both columns and waits for the chains to drain. Every command still
+gives exactly one result.
+
+The resume nonce is the base of the oldest batch whose slots the arbiter has
+not judged by the end of the decision cycle. Batches in the columns and a
+batch issued in the decision cycle are hashed again by the resumed command.
+An aborted result counts in GRINDS when it is accepted, STATUS[3] falls once
+it has been accepted and the array is idle, and ERROR is not changed.
 
 Where requests meet
 -------------------
@@ -293,6 +365,46 @@ follows.
      - An access cut by ``reg_rst_n`` is performed once or not at all.
        Software that needs it repeats it. Reads and table writes can be
        repeated safely.
+   * - an abort while the grinder is idle
+     - The abort is dropped and not remembered. A command that arrives later
+       runs to its own result.
+   * - an abort while a command's beats are still arriving
+     - The abort is dropped, since no search is open. The command runs to
+       its own result.
+   * - an abort between a command's TLAST and its first batch
+     - With the decision cycle before E + 1 the abort is dropped and the
+       command runs to its own result. From the cycle after E + 1 the search
+       is open. The abort acts, batch 0 (issued at E + 2) is stopped, and the
+       resume nonce is the start nonce.
+   * - an abort in the cycle in which a hit is loaded
+     - The hit wins. The result is GRIND_FOUND with the smallest passing
+       nonce, and the abort is dropped.
+   * - an abort while a result waits on ``gr_tready`` low
+     - The abort is dropped, and the waiting result is held unchanged.
+   * - an abort on the last batch before the search would end as
+       GRIND_EXHAUSTED
+     - With the last batch's slots judged in the decision cycle the result
+       is GRIND_EXHAUSTED, because the resume nonce 2^64 has no 64-bit form.
+       With an earlier decision cycle the result is GRIND_ABORTED, with the
+       base of the oldest batch not yet judged, and the resumed command ends
+       as GRIND_EXHAUSTED unless a nonce of the remaining batches passes.
+   * - two aborts for one search
+     - The first abort whose decision cycle finds the search open acts. Any
+       later one finds the result loaded and is dropped. An abort acts on
+       whichever search is open in its own decision cycle, so an abort that
+       comes after the result has been accepted and a new command has
+       started ends the new search.
+   * - an abort write and a core reset
+     - A write not yet accepted waits through the reset and is accepted once
+       it ends. A write accepted before the reset completes on the port, but
+       the reset clears its abort pulse, and the grind in flight ends with
+       the reset and gives no result. After the reset, including a write in
+       its first cycle, the usual rule applies: the abort acts only on a
+       search that is open in its decision cycle.
+   * - an abort write and a register reset
+     - An abort write cut by ``reg_rst_n`` is performed once or not at all.
+       A write whose ``reg_req`` rises in the first ``reg_clk`` cycle after
+       the reset is performed exactly once, under the usual rule.
 
 Resets
 ------

@@ -271,6 +271,43 @@ after the hit, and waits for the chains to drain before it takes another
 command. No register may sit between the column tops and the output register
 other than the arbiter's slot registers.
 
+Grind abort
+~~~~~~~~~~~
+
+From release 1.1 the firmware can end a search with a write to GRIND_ABORT
+(interface specification, sections Grind abort and Abort timing). The abort
+touches the grinder alone, and its result carries the resume nonce, the
+smallest nonce that the search has not yet ruled out.
+
+The register core decodes the write in the core domain and registers a pulse
+one cycle long. Since the register core already performs every access in the
+core domain, the abort adds no clock crossing. The pulse travels from the
+register core at the south edge to the arbiter strip at the north, so the
+arbiter registers it once more before it uses it. In the cycle in which the
+arbiter holds the pulse, the abort joins the arbiter's load condition behind a
+hit, exhaustion and a bad command, and the result loads as any other. The
+existing stop path then ends the search. The tiles, their stop word and the
+feeder's sequence are not changed.
+
+The arbiter holds no nonce for a batch without a hit. A value formed from the
+feeder's next base and the arbiter's count of batches in flight would skip a
+batch when the abort meets a batch issue, because the next base moves one
+cycle before the count. The resume nonce is therefore kept in a register of
+its own in the arbiter strip. While the feeder is out of
+its run state, the register loads the feeder's next base, which holds the
+start nonce from the cycle after the start beat. In the run state it advances
+by 8L = 16 at every edge that registers a pair of slots, because slots arrive
+in batch order and each pair closes the oldest batch in flight. The result of
+an abort is the register advanced by the pair registered in the decision
+cycle, if that pair has no hit. The register needs no overflow bit: the pair
+that would carry it past 2^64 - 1 is the last batch's, and that pair ends the
+search as GRIND_EXHAUSTED in the same cycle.
+
+The change adds 66 flip-flops (the abort pulse, its copy in the arbiter strip
+and the 64-bit resume register) and no port, and it is made on the released
+layout as an engineering change (runs record "Release 1.1: grind abort on the
+released layout").
+
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
