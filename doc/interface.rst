@@ -150,11 +150,14 @@ both columns.
 Abort timing
 ~~~~~~~~~~~~
 
-Let R be the ``reg_clk`` edge that samples ``reg_req`` high for a write of
-GRIND_ABORT with bit 0 set, and let C1 be the first ``clk`` edge at which the
-core's request synchronizer holds the request. C1 is the first or the second
-``clk`` edge after R, depending on the phase of the clocks. The write then
-passes these edges:
+Let R be the ``reg_clk`` edge at which the front end takes a write of
+GRIND_ABORT with bit 0 set and raises its request. Outside the first cycles
+after a register reset (see First access after a reset), R is the edge that
+samples ``reg_req`` high. Let C1 be the first ``clk`` edge at which the core's
+request synchronizer holds the request. The request path is constrained to
+one ``clk`` period (specification, section Crossings), so C1 is the first or
+the second ``clk`` edge after R, depending on the phase of the clocks. The
+write then passes these edges:
 
 =================  =========================================================
 edge               event
@@ -167,10 +170,11 @@ C1 + 4             the arbiter registers the abort; the cycle from C1 + 4
 C1 + 5             ``gr_tvalid`` rises with the result, if the abort acts
 =================  =========================================================
 
-``gr_tvalid`` therefore rises at the sixth or the seventh ``clk`` edge after R.
-The bound holds for a write that is accepted at once, outside a core reset and
-with no earlier table access waiting. ``reg_ack`` for the write comes later
-and does not bound the result.
+``gr_tvalid`` therefore rises at the sixth or the seventh ``clk`` edge after R,
+for a write that the core accepts outside a core reset. ``reg_ack`` for the
+write comes later and does not bound the result. Note that the port serves one
+access at a time, so an abort cannot be issued while a table access waits for
+a transform to end (up to one transform).
 
 Final-layer count
 -----------------
@@ -275,13 +279,15 @@ The write is acknowledged like any other register write. The abort reaches
 the arbiter as a pulse one cycle long, and the cycle in which the arbiter
 holds it is the decision cycle (see Abort timing).
 
-The abort acts only if the search is open in the decision cycle, which means
-that the feeder is in its run state and the arbiter has no result loaded. The
-feeder enters the run state at the edge that takes the TLAST beat of a valid
-command from its input buffer (E + 1 in Result timing) and leaves it when a
-result is loaded. In every other cycle the abort is dropped. A dropped abort
-changes nothing and is not remembered for a later command. STATUS[3] is not
-the rule, because it stays high while a result is loaded and waits.
+The abort acts only if the search is open in the decision cycle. A search is
+open from the edge at which the feeder enters its run state, which is the edge
+that takes the TLAST beat of a valid command from its input buffer (E + 1 in
+Result timing), until the edge that loads its result. Once a result is loaded
+the search stays closed, through the transfer of the result and the drain of
+the chains, until the feeder is idle and takes the next command. In every
+other cycle the abort is dropped. A dropped abort changes nothing and is not
+remembered for a later command. STATUS[3] is not the rule, because it rises
+one edge before the search opens and stays high while a result waits.
 
 When the abort acts, the arbiter loads a result with GRIND_ABORTED and the
 resume nonce at the end of the decision cycle. A slot with a hit, or the last
@@ -296,6 +302,12 @@ not judged by the end of the decision cycle. Batches in the columns and a
 batch issued in the decision cycle are hashed again by the resumed command.
 An aborted result counts in GRINDS when it is accepted, STATUS[3] falls once
 it has been accepted and the array is idle, and ERROR is not changed.
+
+An abort is not safe to repeat blindly. A second write that comes after the
+first one's result has been accepted and a new command has started ends the
+new search. Firmware that is unsure whether an abort was performed (after a
+register reset, for example) reads GRINDS or waits for the result before it
+writes again.
 
 Where requests meet
 -------------------
@@ -372,10 +384,11 @@ follows.
      - The abort is dropped, since no search is open. The command runs to
        its own result.
    * - an abort between a command's TLAST and its first batch
-     - With the decision cycle before E + 1 the abort is dropped and the
-       command runs to its own result. From the cycle after E + 1 the search
-       is open. The abort acts, batch 0 (issued at E + 2) is stopped, and the
-       resume nonce is the start nonce.
+     - With a decision cycle that starts before E + 1 the abort is dropped
+       and the command runs to its own result. With a decision cycle that
+       starts at E + 1 or later the search is open. The abort acts, batch 0
+       (issued at E + 2) is stopped, and the resume nonce is the start
+       nonce.
    * - an abort in the cycle in which a hit is loaded
      - The hit wins. The result is GRIND_FOUND with the smallest passing
        nonce, and the abort is dropped.
@@ -384,27 +397,32 @@ follows.
    * - an abort on the last batch before the search would end as
        GRIND_EXHAUSTED
      - With the last batch's slots judged in the decision cycle the result
-       is GRIND_EXHAUSTED, because the resume nonce 2^64 has no 64-bit form.
+       is GRIND_EXHAUSTED, because the next base would lie above 2^64 - 1
+       and has no 64-bit form.
        With an earlier decision cycle the result is GRIND_ABORTED, with the
        base of the oldest batch not yet judged, and the resumed command ends
        as GRIND_EXHAUSTED unless a nonce of the remaining batches passes.
    * - two aborts for one search
      - The first abort whose decision cycle finds the search open acts. Any
-       later one finds the result loaded and is dropped. An abort acts on
-       whichever search is open in its own decision cycle, so an abort that
-       comes after the result has been accepted and a new command has
-       started ends the new search.
+       later one finds the search closed and is dropped, until the feeder is
+       idle again. An abort acts on whichever search is open in its own
+       decision cycle, so an abort that comes after the result has been
+       accepted and a new command has started ends the new search.
    * - an abort write and a core reset
      - A write not yet accepted waits through the reset and is accepted once
-       it ends. A write accepted before the reset completes on the port, but
-       the reset clears its abort pulse, and the grind in flight ends with
-       the reset and gives no result. After the reset, including a write in
-       its first cycle, the usual rule applies: the abort acts only on a
-       search that is open in its decision cycle.
+       it ends. A write accepted before the reset completes on the port. Its
+       abort acts under the usual rule if its decision cycle comes before the
+       synchronized reset, and the reset clears the pulse otherwise. A result
+       transferred before ``rst_n`` falls has been given and is counted until
+       the reset clears GRINDS. A result not yet transferred when ``rst_n``
+       falls is dropped with the rest of the grind. After the reset,
+       including a write in its first cycle, the usual rule applies: the
+       abort acts only on a search that is open in its decision cycle.
    * - an abort write and a register reset
-     - An abort write cut by ``reg_rst_n`` is performed once or not at all.
-       A write whose ``reg_req`` rises in the first ``reg_clk`` cycle after
-       the reset is performed exactly once, under the usual rule.
+     - An abort write cut by ``reg_rst_n`` is performed once or not at all,
+       and repeating it may end the next search (see Grind abort). A write
+       whose ``reg_req`` rises in the first ``reg_clk`` cycle after the reset
+       is performed exactly once, under the usual rule.
 
 Resets
 ------

@@ -295,13 +295,16 @@ batch when the abort meets a batch issue, because the next base moves one
 cycle before the count. The resume nonce is therefore kept in a register of
 its own in the arbiter strip. While the feeder is out of
 its run state, the register loads the feeder's next base, which holds the
-start nonce from the cycle after the start beat. In the run state it advances
-by 8L = 16 at every edge that registers a pair of slots, because slots arrive
-in batch order and each pair closes the oldest batch in flight. The result of
-an abort is the register advanced by the pair registered in the decision
-cycle, if that pair has no hit. The register needs no overflow bit: the pair
-that would carry it past 2^64 - 1 is the last batch's, and that pair ends the
-search as GRIND_EXHAUSTED in the same cycle.
+start nonce from the cycle after the start beat. In the run state it adds
+8L = 16 for every cycle in which the slot registers hold a pair, at the edge
+that ends that cycle, because slots arrive in batch order and each pair closes
+the oldest batch in flight. An abort whose decision cycle holds a pair without
+a hit counts that pair as judged, so its result is the register's value plus
+16, and otherwise the register's value. The register needs no overflow bit.
+The pair that would carry it past 2^64 - 1 is the last batch's, and that pair
+ends the search as GRIND_EXHAUSTED in its own cycle. What the register holds
+after that is never used, because it loads the next start nonce before the
+next search opens.
 
 The change adds 66 flip-flops (the abort pulse, its copy in the arbiter strip
 and the 64-bit resume register) and no port, and it is made on the released
