@@ -13,9 +13,11 @@ TILE_COLUMNS = 2
 GRIND_FOUND = 0
 GRIND_EXHAUSTED = 1
 GRIND_BAD_COMMAND = 2
+GRIND_ABORTED = 3
 
 RESULT_LATENCY = 33
 BATCH_CYCLES = 24
+RUN_STATE_LATENCY = 1
 
 
 @dataclass
@@ -46,6 +48,15 @@ class GrindCase:
     start: int
     difficulty: int
     result: GrindResult
+
+
+@dataclass
+class AbortOutcome:
+    judged: int             # batches judged by the end of the decision cycle
+    search_open: bool
+    acted: bool
+    result: GrindResult
+    edge: int | None        # gr_tvalid rises; None for a status-only result
 
 
 class BatchLimitExceeded(RuntimeError):
@@ -246,6 +257,20 @@ def run_command(command, L=2, max_batches=None):
     return grind(command.digest_bytes, command.start, command.difficulty, L, max_batches)
 
 
+def aborted_grind(digest_bytes, start, d, judged, L=2):
+    """Result of a search aborted after the arbiter has judged its first judged batches.
+
+    A hit in those batches, or the last batch among them, ends the search as it
+    would without the abort.
+    """
+    if judged < 0:
+        raise ValueError("judged batches must not be negative")
+    try:
+        return grind(digest_bytes, start, d, L, max_batches=judged)
+    except BatchLimitExceeded:
+        return GrindResult(GRIND_ABORTED, start + batch_size(L) * judged)
+
+
 # TIMING
 
 def result_edge(E, batch):
@@ -254,6 +279,41 @@ def result_edge(E, batch):
 
 def nonces_per_kcycle(L, b1, b2, c1, c2):
     return 8000 * L * (b2 - b1) / (c2 - c1)
+
+
+def slot_edge(E, batch):
+    return result_edge(E, batch) - 1
+
+
+def batches_judged(E, D, start, L=2):
+    """Batches whose slots the arbiter has registered by edge D."""
+    if D < slot_edge(E, 0):
+        return 0
+    return min((D - slot_edge(E, 0)) // BATCH_CYCLES + 1, last_batch(start, L) + 1)
+
+
+def abort_outcome(command, E, D, L=2, max_batches=None):
+    """An abort whose decision cycle runs from edge D to D + 1, for a command accepted at E.
+
+    max_batches bounds the search only where the abort is dropped before the
+    run state begins.
+    """
+    if isinstance(command, BadCommand):
+        return AbortOutcome(0, False, False, run_command(command), None)
+
+    judged = batches_judged(E, D, command.start, L)
+    if D < E + RUN_STATE_LATENCY:
+        result = run_command(command, L, max_batches)
+        return AbortOutcome(judged, False, False, result, result_edge(E, result.batch))
+
+    result = aborted_grind(command.digest_bytes, command.start, command.difficulty, judged, L)
+    if result.status == GRIND_ABORTED:
+        return AbortOutcome(judged, True, True, result, D + 1)
+
+    # A result from the slots judged in the decision cycle itself loads at D + 1
+    # and takes precedence over the abort, so the search is still open here.
+    edge = result_edge(E, result.batch)
+    return AbortOutcome(judged, edge > D, False, result, edge)
 
 
 # CASE GENERATION
