@@ -263,3 +263,134 @@ def test_find_grind_pair():
     assert second.result.batch - first.result.batch >= 100
     for case in (first, second):
         assert first_passing_nonce(case.digest_bytes, case.start, case.difficulty) == case.result.nonce
+
+
+# GRIND ABORT
+
+EDGE = 100
+
+
+def assert_resume_gives_uninterrupted(case, result, judged):
+    assert result.status == grind.GRIND_ABORTED
+    assert result.nonce == case.start + 16 * judged
+    assert result.nonce <= TOP
+    again = grind.grind(case.digest_bytes, result.nonce, case.difficulty)
+    assert (again.status, again.nonce) == (case.result.status, case.result.nonce)
+    assert (again.row, again.column, again.lane) == \
+        (case.result.row, case.result.column, case.result.lane)
+    assert again.batch == case.result.batch - judged
+
+
+def test_abort_with_hit_in_batch_zero():
+    case = grind.find_first_hit(0, 2, 1, lane=1)
+    result = grind.aborted_grind(case.digest_bytes, case.start, case.difficulty, 0)
+    assert_resume_gives_uninterrupted(case, result, 0)
+    for judged in (1, 2, 9):
+        assert grind.aborted_grind(case.digest_bytes, case.start, case.difficulty, judged) == case.result
+
+
+def test_abort_with_hit_in_later_batch():
+    case = grind.find_first_hit(6, 1, 0, lane=1)
+    for judged in range(7):
+        result = grind.aborted_grind(case.digest_bytes, case.start, case.difficulty, judged)
+        assert_resume_gives_uninterrupted(case, result, judged)
+    for judged in (7, 8, 40):
+        assert grind.aborted_grind(case.digest_bytes, case.start, case.difficulty, judged) == case.result
+
+
+@pytest.mark.parametrize("row", range(4))
+@pytest.mark.parametrize("column", [0, 1])
+def test_abort_with_hit_in_each_row_and_column(row, column):
+    lane = (row + column) % 2
+    case = grind.find_first_hit(2, row, column, lane=lane)
+    assert (case.result.row, case.result.column, case.result.lane) == (row, column, lane)
+    for judged in range(3):
+        result = grind.aborted_grind(case.digest_bytes, case.start, case.difficulty, judged)
+        assert_resume_gives_uninterrupted(case, result, judged)
+    assert grind.aborted_grind(case.digest_bytes, case.start, case.difficulty, 3) == case.result
+
+
+@pytest.mark.parametrize("span", [1, 40, 53])
+def test_abort_of_exhausted_search(span):
+    case = grind.find_exhausted(span)
+    assert case.start % 16 != 0
+    assert case.result.status == grind.GRIND_EXHAUSTED
+    final = case.result.batch
+    for judged in range(final + 1):
+        result = grind.aborted_grind(case.digest_bytes, case.start, case.difficulty, judged)
+        assert_resume_gives_uninterrupted(case, result, judged)
+    for judged in (final + 1, final + 2):
+        assert grind.aborted_grind(case.digest_bytes, case.start, case.difficulty, judged) == case.result
+
+
+def check_every_decision_cycle(case):
+    command = grind.Command(case.digest_bytes, case.start, case.difficulty)
+    last = case.result.batch
+    last_slot = EDGE + 32 + 24 * last
+    phases = set()
+    for D in range(EDGE - 3, last_slot + 4):
+        outcome = grind.abort_outcome(command, EDGE, D)
+        judged = sum(1 for b in range(last + 1) if EDGE + 32 + 24 * b <= D)
+        assert outcome.judged == judged
+        if D < EDGE + 1 or D > last_slot:
+            assert (outcome.search_open, outcome.acted) == (False, False)
+            assert outcome.result == case.result
+            assert outcome.edge == last_slot + 1
+        elif D == last_slot:
+            assert (outcome.search_open, outcome.acted) == (True, False)
+            assert outcome.result == case.result
+            assert outcome.edge == D + 1
+        else:
+            assert (outcome.search_open, outcome.acted) == (True, True)
+            assert outcome.edge == D + 1
+            assert_resume_gives_uninterrupted(case, outcome.result, judged)
+            phases.add((D - EDGE) % 24)
+    assert phases == set(range(24))
+
+
+def test_abort_in_every_decision_cycle_before_hit():
+    check_every_decision_cycle(grind.find_first_hit(4, 3, 1, lane=0))
+
+
+def test_abort_in_every_decision_cycle_before_exhaustion():
+    case = grind.find_exhausted(53)
+    assert case.result.batch == 3
+    check_every_decision_cycle(case)
+
+
+@pytest.mark.parametrize("batch", [1, 3])
+def test_abort_at_batch_issue_and_slot_edges(batch):
+    case = grind.find_first_hit(5, 0, 1, lane=1)
+    command = grind.Command(case.digest_bytes, case.start, case.difficulty)
+    slot = EDGE + 32 + 24 * batch
+    expected = {
+        EDGE + 2 + 24 * batch: batch - 1,
+        slot - 2: batch,
+        slot - 1: batch,
+        slot: batch + 1,
+        slot + 1: batch + 1,
+        slot + 2: batch + 1,
+    }
+    for D, judged in expected.items():
+        outcome = grind.abort_outcome(command, EDGE, D)
+        assert outcome.acted and outcome.edge == D + 1
+        assert_resume_gives_uninterrupted(case, outcome.result, judged)
+
+
+def test_abort_around_run_state_start():
+    case = grind.find_first_hit(3, 2, 0, lane=0)
+    command = grind.Command(case.digest_bytes, case.start, case.difficulty)
+    dropped = grind.abort_outcome(command, EDGE, EDGE)
+    assert not dropped.search_open and not dropped.acted
+    assert dropped.result == case.result and dropped.edge == EDGE + 33 + 24 * 3
+    for D in (EDGE + 1, EDGE + 2):
+        outcome = grind.abort_outcome(command, EDGE, D)
+        assert outcome.acted and outcome.edge == D + 1
+        assert (outcome.result.status, outcome.result.nonce) == (grind.GRIND_ABORTED, case.start)
+
+
+def test_abort_on_bad_command_is_dropped():
+    outcome = grind.abort_outcome(grind.BadCommand("frame of 5 beats"), EDGE, EDGE + 40)
+    assert not outcome.search_open and not outcome.acted
+    assert (outcome.result.status, outcome.result.nonce) == (grind.GRIND_BAD_COMMAND, 0)
+    assert outcome.edge is None
