@@ -160,6 +160,7 @@ tile-check-floorplan: $(TILE_BUILD)/place/$(DESIGN).odb
 
 # TOP LEVEL
 -include flow/madrone_fri/targets.mk
+-include flow/madrone_fri/eco_delta.mk
 -include flow/checks.mk
 
 # CONTINUOUS INTEGRATION
