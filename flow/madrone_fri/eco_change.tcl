@@ -35,6 +35,16 @@ foreach net [$block getNets] {
   dict set start_nets [$net getName] 1
 }
 
+# The released layout's own worst slacks, from its final stage's summary, are the floor
+# that the change's paths must keep.
+set handle [open $::env(ECO_START_SUMMARY)]
+set released_figures [dict create {*}[read $handle]]
+close $handle
+set released_setup_wns [dict get $released_figures setup_wns_ss]
+set released_hold_wns [dict get $released_figures hold_wns_ff]
+puts [format "eco: released layout setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" \
+  $released_setup_wns $released_hold_wns]
+
 # Registers by their RTL names, without the escapes and the synthesis suffix.
 set registers [dict create]
 foreach inst [$block getInsts] {
@@ -158,6 +168,29 @@ bind_registers arbiter_ports feeder_state_qn u_feeder.state 2 QN
 bind_registers arbiter_ports next_base_qn u_feeder.next_base 64 QN
 dict set arbiter_ports last_batch_issued_qn [pin_net [register u_feeder.last_batch_issued] QN]
 dict set arbiter_ports bad_command_qn [pin_net [register u_feeder.bad_command] QN]
+
+# FEEDER TAPS
+# The feeder's registers lie at the other end of the columns. Each one that the arbiter
+# strip reads gets a small buffer beside it, so that its released net takes one pin and
+# a short stub, and the long wire and its repair buffers hang on the new net.
+set tap_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set taps {}
+foreach port [dict keys $arbiter_ports] {
+  if {![string match feeder_state_qn* $port] && ![string match next_base_qn* $port]
+      && $port ni {last_batch_issued_qn bad_command_qn}} {
+    continue
+  }
+  set net [dict get $arbiter_ports $port]
+  set tap [odb::dbInst_create $block $tap_master eco_abort_tap_[llength $taps]]
+  [$tap findITerm A] connect $net
+  set tapped [odb::dbNet_create $block eco_abort_tap_[llength $taps]]
+  [$tap findITerm Y] connect $tapped
+  lassign [pin_location [driver $net]] x y
+  $tap setLocation $x $y
+  $tap setPlacementStatus PLACED
+  lappend taps $tap
+  dict set arbiter_ports $port $tapped
+}
 bind_registers arbiter_ports slot_valid_qn u_arbiter.slot_valid 2 QN
 bind_registers arbiter_ports slot_hit_qn u_arbiter.slot_hit 2 QN
 bind_registers arbiter_ports outstanding_qn u_arbiter.outstanding 2 QN
@@ -186,7 +219,6 @@ foreach {signal inst} $d_pins {
 # The parts' flip-flops become the released top's scan flop. Their names follow the
 # RTL, as synthesis gives them, and the other cells and nets take a prefix of the change.
 set scan_flop SDFHx1_ASAP7_75t_L
-set new_insts {}
 set new_flops {}
 proc build_part {part prefix ports delta} {
   upvar #0 $delta list
@@ -232,12 +264,14 @@ proc build_part {part prefix ports delta} {
   }
 }
 
+set new_insts $taps
 source [file join $::env(ECO_DELTA_DIR) abort_delta_register.tcl]
 set register_delta $delta_instances
 source [file join $::env(ECO_DELTA_DIR) abort_delta_arbiter.tcl]
 set arbiter_delta $delta_instances
 build_part register u_reg_core $register_ports register_delta
 set register_count [llength $new_insts]
+set register_first [llength $taps]
 build_part arbiter u_arbiter $arbiter_ports arbiter_delta
 
 # The released D pins move to the change's outputs.
@@ -257,11 +291,14 @@ proc clamp {value low high} {
 }
 set position [dict create]
 foreach inst $new_insts index [lsort -integer [lsearch -all $new_insts *]] {
+  if {$index < $register_first} {
+    continue
+  }
   set box [expr {$index < $register_count ? $register_box : $arbiter_box}]
   dict set position [$inst getName] [list {*}[box_centre $box] $box]
 }
 for {set pass 0} {$pass < 30} {incr pass} {
-  foreach inst $new_insts {
+  foreach inst [lrange $new_insts $register_first end] {
     lassign [dict get $position [$inst getName]] x y box
     lassign $box x0 y0 x1 y1
     set sum_x 0.0
@@ -297,10 +334,23 @@ for {set pass 0} {$pass < 30} {incr pass} {
     }
   }
 }
-foreach inst $new_insts {
+foreach inst [lrange $new_insts $register_first end] {
   lassign [dict get $position [$inst getName]] x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+}
+
+# Released cells that left their place, by name, with their old and new places.
+proc moved_start_cells {} {
+  set moved {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::start_insts $name]
+        && [lrange [dict get $::start_insts $name] 1 2] ne [$inst getLocation]} {
+      lappend moved "$name [dict get $::start_insts $name] -> [[$inst getMaster] getName] [$inst getLocation]"
+    }
+  }
+  return $moved
 }
 
 proc lock_start {status} {
@@ -477,10 +527,13 @@ keep_start 1
 # the released ECO stage's.
 set change_hold_margin 25
 estimate_parasitics -placement
-repair_design
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $change_hold_margin
 lock_start LOCKED
+repair_design
+puts "eco: after repair_design, [llength [moved_start_cells]] released cells moved"
+repair_timing -setup -setup_margin $eco_setup_margin
+puts "eco: after setup repair, [llength [moved_start_cells]] released cells moved"
+repair_timing -hold -hold_margin $change_hold_margin
+puts "eco: after hold repair, [llength [moved_start_cells]] released cells moved"
 detailed_placement
 lock_start PLACED
 check_placement
@@ -512,19 +565,21 @@ foreach name [dict keys $touched] {
   }
 }
 puts "eco: [dict size $touched] nets touched, $rerouted of them had wires"
+puts "eco: before routing, [llength [moved_start_cells]] released cells moved"
 global_route -end_incremental
 set_thread_count $route_threads
 detailed_route -output_drc [file join $report_dir drc.rpt] -verbose 1
 keep_start 0
 
 # FILL AND REPORTS
+set moved [moved_start_cells]
+if {[llength $moved] > 0} {
+  fail "released cells moved: [join $moved {; }]"
+}
 filler_placement $filler_cells
 global_connect
 check_placement
 check_supplies
-
-save_stage final
-write_verilog -remove_cells [concat $filler_cells [list $tap_cell]] [file join $report_dir $design.v]
 
 set spef [file join $report_dir $design.spef]
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -532,6 +587,63 @@ write_spef $spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
+
+# SETUP RECOVERY
+# The added multiplexers, the taps on the feeder's registers and the coupling of the
+# new long wires cost the paths that they join some picoseconds. Each cell of a path
+# through the change that ends below the released worst slack plus a cushion, and of
+# any path that ends below the released worst slack itself, is swapped to its SLVT
+# flavour, whose layout and pins are the same, so no wire changes.
+set recovery_target [expr {$released_setup_wns + 8.0}]
+set swapped {}
+for {set round 1} {$round <= 6} {incr round} {
+  set ends [find_timing_paths -path_delay max -corner slow -group_path_count 5000 -endpoint_path_count 1 \
+    -slack_max $recovery_target]
+  set candidates [dict create]
+  set recovered 0
+  foreach end $ends {
+    set insts {}
+    set joins [expr {[$end slack] * 1e12 < $released_setup_wns - 0.5}]
+    foreach pin [[$end path] pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        continue
+      }
+      set inst [$iterm getInst]
+      lappend insts $inst
+      if {![dict exists $start_insts [$inst getName]]
+          || ([$iterm getNet] ne "NULL" && [dict exists $touched [[$iterm getNet] getName]])} {
+        set joins 1
+      }
+    }
+    if {!$joins} {
+      continue
+    }
+    incr recovered
+    foreach inst $insts {
+      set master [[$inst getMaster] getName]
+      if {[regsub {_ASAP7_75t_L$} $master _ASAP7_75t_SL faster]
+          && ![string match SDF* $master] && [[ord::get_db] findMaster $faster] ne "NULL"} {
+        dict set candidates [$inst getName] $faster
+      }
+    }
+  }
+  if {[dict size $candidates] == 0} {
+    break
+  }
+  foreach {name faster} $candidates {
+    set inst [$block findInst $name]
+    $inst swapMaster [[ord::get_db] findMaster $faster]
+    lappend swapped $name
+  }
+  puts [format "eco: recovery round %d, %d paths below %.1f ps, %d of them through the change, %d cells swapped to SLVT" \
+    $round [llength $ends] $recovery_target $recovered [dict size $candidates]]
+}
+set released_swapped [llength [lmap name $swapped {expr {[dict exists $start_insts $name] ? $name : [continue]}}]]
+puts "eco: [llength $swapped] cells swapped to SLVT, $released_swapped of them released"
+
+save_stage final
+write_verilog -remove_cells [concat $filler_cells [list $tap_cell]] [file join $report_dir $design.v]
 set figures [top_figures]
 write_timing_reports $report_dir
 set clock_figures [report_top_clocks [file join $report_dir clock_tree.rpt]]
@@ -541,7 +653,9 @@ foreach inst [$block getInsts] {
     incr added
   }
 }
-lappend figures cells_added $added nets_rerouted [dict size $touched] {*}$clock_figures
+lappend figures cells_added $added nets_rerouted [dict size $touched] cells_swapped [llength $swapped] \
+  released_cells_swapped $released_swapped released_setup_wns $released_setup_wns \
+  released_hold_wns $released_hold_wns {*}$clock_figures
 write_summary [file join $report_dir summary.rpt] $figures
 puts [format "ECO: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" \
   [dict get $figures setup_wns_ss] [dict get $figures hold_wns_ff]]
