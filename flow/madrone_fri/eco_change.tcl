@@ -183,7 +183,7 @@ foreach port [dict keys $arbiter_ports] {
   set net [dict get $arbiter_ports $port]
   set tap [odb::dbInst_create $block $tap_master eco_abort_tap_[llength $taps]]
   [$tap findITerm A] connect $net
-  set tapped [odb::dbNet_create $block eco_abort_tap_[llength $taps]]
+  set tapped [odb::dbNet_create $block eco_abort_tap_net_[llength $taps]]
   [$tap findITerm Y] connect $tapped
   lassign [pin_location [driver $net]] x y
   $tap setLocation $x $y
