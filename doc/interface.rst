@@ -171,10 +171,17 @@ C1 + 5             ``gr_tvalid`` rises with the result, if the abort acts
 =================  =========================================================
 
 ``gr_tvalid`` therefore rises at the sixth or the seventh ``clk`` edge after R,
-for a write that the core accepts outside a core reset. ``reg_ack`` for the
-write comes later and does not bound the result. Note that the port serves one
-access at a time, so an abort cannot be issued while a table access waits for
-a transform to end (up to one transform).
+for a write that the core accepts outside a core reset. In a simulation without
+delays the request reaches the first stage before the next ``clk`` edge, so C1
+is the first ``clk`` edge after R and ``gr_tvalid`` rises at exactly the sixth.
+
+``reg_ack`` for the write rises after ``gr_tvalid``. The acknowledge level
+rises at C1 + 3 and needs two ``reg_clk`` edges in the front end's synchronizer
+and one more to register it, which is never less than 5 ns, against the two
+``clk`` cycles (1.8 ns) from C1 + 3 to C1 + 5. A master that has seen
+``reg_ack`` therefore knows that the abort has acted or been dropped. Note that
+the port serves one access at a time, so an abort cannot be issued while a
+table access waits for a transform to end (up to one transform).
 
 Final-layer count
 -----------------
