@@ -177,8 +177,8 @@ is the first ``clk`` edge after R and ``gr_tvalid`` rises at exactly the sixth.
 
 ``reg_ack`` for the write rises after ``gr_tvalid``. The acknowledge level
 rises at C1 + 3 and needs two ``reg_clk`` edges in the front end's synchronizer
-and one more to register it, which is never less than 5 ns, against the two
-``clk`` cycles (1.8 ns) from C1 + 3 to C1 + 5. A master that has seen
+and a third to register it, so ``reg_ack`` rises at least 10 ns after C1 + 3,
+against the two ``clk`` cycles (1.8 ns) from C1 + 3 to C1 + 5. A master that has seen
 ``reg_ack`` therefore knows that the abort has acted or been dropped. Note that
 the port serves one access at a time, so an abort cannot be issued while a
 table access waits for a transform to end (up to one transform).
