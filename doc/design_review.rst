@@ -204,3 +204,101 @@ All three cases held for the plan as it stood after the first review.
        centred over the tile columns (runs record "Top: first whole
        sign-off, the M9 grid and the stack vias"), 1.73% in the closing
        sign-off.
+
+Review of the grind abort (release 1.1)
+---------------------------------------
+
+The abort was specified before its RTL patch, and the changed specification
+was reviewed in the same way by a reviewer who had no part in the change and
+read only the requirements and the changed documents. It worked the cases of
+the change cycle by cycle against the result timing: an abort while idle,
+while a command arrives, between TLAST and the first batch, in the cycle of a
+hit, while a result waits, on the last batch, twice for one search, and at
+either reset, with the resume nonce at every phase of the batch period. Two
+faults were high, and the RTL patch already behaved as the fixed text says in
+both. The reference model and the testbench of the change came afterwards
+and added A7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 33 23
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - A1
+     - The resume register was said to advance "at every edge that registers
+       a pair of slots", and an abort to add the pair "registered in the
+       decision cycle". Read one way, an abort in the cycle that holds batch
+       0's pair skipped batch 1 (start + 32 for a hit at start + 20). Read
+       the other way, a start of 2^64 - 16 gave a resume of 0 instead of
+       GRIND_EXHAUSTED.
+     - high
+     - The specification says that the register adds 16 at the edge that
+       ends each cycle in which the slot registers hold a pair, and that an
+       abort in such a cycle counts that pair as judged. The RTL patch does
+       exactly this.
+     - ``+test=abort`` sweeps the decision cycle over every cycle from E + 1
+       to the hit or the last batch of a found and an exhausted search and
+       resumes each aborted search. The model tests cover every phase of
+       the batch period.
+   * - A2
+     - "The arbiter has no result loaded" was read as the output register
+       holding a result. A result accepted one edge after loading then left
+       a cycle in which the feeder still ran, and an abort there gave a
+       second result for the same command.
+     - high
+     - The search is defined as open from E + 1 until the edge that loads
+       its result, and closed from then until the feeder is idle. The
+       arbiter's result flag already holds until the feeder is idle.
+     - ``+test=abort``: aborts after a hit is loaded, two aborts for one
+       search, and 40 searches with random aborts and ``gr_tready``.
+   * - A3
+     - The core reset row said that a write accepted before the reset gives
+       no result. With ``rst_n`` falling after the abort's result has been
+       transferred, the result has been given.
+     - medium
+     - The row gives the outcome by the edge at which ``rst_n`` falls
+       against the transfer of the result.
+     - ``+test=abort``: a core reset at 16 offsets into an abort write.
+   * - A4
+     - After a register reset cut an abort write, the general rule told
+       software to repeat the access, and a repeated abort could end the
+       next command's search.
+     - medium
+     - The specification says that an abort is not safe to repeat blindly
+       and that firmware reads GRINDS or waits for the result first.
+     - ``+test=abort``: a register reset at 24 offsets into an abort write,
+       with exactly one aborted result each time, and an abort that ends a
+       resumed search.
+   * - A5
+     - The latency bound rested on the request reaching the first
+       synchronizer stage within one ``clk`` period, which the documents did
+       not state, and R was not defined after a register reset.
+     - low
+     - R is the ``reg_clk`` edge at which the front end takes the write, and
+       the bound cites the one-period maximum delay on the request path in
+       the constraints.
+     - The latency check of ``+test=abort`` on every abort that acts, and
+       the sign-off's timing of the constrained crossing.
+   * - A6
+     - "From the cycle after E + 1" could be read as the cycle that starts at
+       E + 2, and "the resume nonce 2^64" is wrong for a start that is not a
+       multiple of 16.
+     - low
+     - Reworded as a decision cycle that starts at E + 1 or later, and as a
+       next base above 2^64 - 1.
+     - ``+test=abort`` at decision cycles E, E + 1 and E + 2, and its
+       exhausted search that ends on six nonces.
+   * - A7
+     - The bound of the sixth or seventh edge could not tell the design from
+       one with an extra register on the abort path, because a simulation
+       without delays always gives the sixth.
+     - low
+     - The specification states that a simulation without delays gives
+       exactly the sixth edge, and that ``reg_ack`` for the write follows
+       the result.
+     - ``+test=abort`` checks the sixth edge and the order of ``reg_ack``
+       and ``gr_tvalid`` for every abort that acts.
