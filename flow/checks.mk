@@ -65,11 +65,14 @@ endif
 
 # SCAN FLUSH
 # The top's column chains run through four tiles, so their lengths come from the tile's
-# chain description.
+# chain description. A netlist that was changed after its scan stage has no description
+# of its own, so its chains are traced in the netlist (--trace), through the tiles'
+# described chains.
 SCAN_TILE_NETLIST ?= $(call latest_layout,grind_tile,v)
 SCAN_TILE_CHAINS ?= build/grind_tile/scan/grind_tile.chains
 SCAN_TOP_NETLIST ?= $(call latest_layout,madrone_fri,v)
 SCAN_TOP_CHAINS ?= build/madrone_fri/scan/madrone_fri.chains
+SCAN_TOP_CHAIN_OPTIONS ?= --chains $(SCAN_TOP_CHAINS) --tile-chains $(SCAN_TILE_CHAINS) --tile-rows 4
 
 # $(call scan_flush,top,netlist,other_files,chain_options)
 define scan_flush
@@ -86,8 +89,7 @@ check-scan-tile: $(CELL_MODELS)
 	$(call scan_flush,grind_tile,$(SCAN_TILE_NETLIST),,--chains $(SCAN_TILE_CHAINS))
 
 check-scan-top: $(CELL_MODELS)
-	$(call scan_flush,madrone_fri,$(SCAN_TOP_NETLIST),$(SCAN_TILE_NETLIST) $(SRAM_MODELS),\
-	  --chains $(SCAN_TOP_CHAINS) --tile-chains $(SCAN_TILE_CHAINS) --tile-rows 4)
+	$(call scan_flush,madrone_fri,$(SCAN_TOP_NETLIST),$(SCAN_TILE_NETLIST) $(SRAM_MODELS),$(SCAN_TOP_CHAIN_OPTIONS))
 
 # UTILIZATION, HOLD BUFFERS AND VT MIX
 # The hold-buffer limit is the tile's. At the top the share is only reported.

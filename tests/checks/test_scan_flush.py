@@ -69,3 +69,53 @@ def test_chain_description_that_disagrees_with_itself_fails(tmp_path):
                             capture_output=True, text=True)
     assert result.returncode == 1
     assert "chain 0 lists 2 flops, its header 3" in result.stdout
+
+
+def write_top(folder, forked=False):
+    """A column of two tiles, one top flop added between them on chain 0, an inverter
+    before scan_out[1], and a chain of two top flops on scan_in[2], whose link a third
+    flop may share."""
+    netlist = (
+        "module madrone_fri (clk, rst_n, scan_en, test_mode, scan_in, scan_out);\n"
+        "  input clk;\n  input rst_n;\n  input scan_en;\n  input test_mode;\n"
+        "  input [2:0] scan_in;\n  output [2:0] scan_out;\n"
+        "  wire low_0, low_1, high_1, stage_2_0, stage_2_0b, added, spare;\n"
+        "  grind_tile u_tile_r0 (.clk(clk), .rst_in_n(rst_n), .scan_en(scan_en), .test_mode(test_mode),\n"
+        "    .scan_in({scan_in[1], scan_in[0]}), .scan_out({low_1, low_0}));\n"
+        + flop("\\u_arbiter.abort_q", "rst_n", "low_0", "added")
+        + "  grind_tile u_tile_r1 (.clk(clk), .rst_in_n(rst_n), .scan_en(scan_en), .test_mode(test_mode),\n"
+        "    .scan_in({low_1, added}), .scan_out({high_1, scan_out[0]}));\n"
+        + "  INVx1_ASAP7_75t_L invert (.A(high_1), .Y(scan_out[1]));\n"
+        + flop("top_0", "rst_n", "scan_in[2]", "stage_2_0")
+        + "  BUFx2_ASAP7_75t_L hold (.A(stage_2_0), .Y(stage_2_0b));\n"
+        + flop("top_1", "stage_2_0", "stage_2_0b", "scan_out[2]")
+        + (flop("top_2", "rst_n", "stage_2_0b", "spare") if forked else "")
+        + "endmodule\n"
+    )
+    (folder / "top.v").write_text(netlist)
+
+
+def flush_top(make_check, folder):
+    return make_check("check-scan-top", SCAN_TOP_NETLIST=folder / "top.v", SCAN_TILE_NETLIST=folder / "tile.v",
+                      SCAN_TOP_CHAIN_OPTIONS=f"--trace --tile-chains {folder / 'tile.chains'}")
+
+
+def test_traced_chains_with_an_added_flop_flush(tmp_path, make_check):
+    write_tile(tmp_path)
+    write_top(tmp_path)
+    result = flush_top(make_check, tmp_path)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "scan flush: madrone_fri, 3 chains of 7, 4, 2 flops" in result.stdout
+    assert "chain 1: 4 flops, 0 of 128 bits wrong" in result.stdout
+    assert "SCAN FLUSH PASS" in result.stdout
+
+
+def test_trace_that_forks_fails(tmp_path):
+    write_tile(tmp_path)
+    write_top(tmp_path, forked=True)
+    result = subprocess.run([sys.executable, str(SCRIPT), "--netlist", str(tmp_path / "top.v"), "--top", "madrone_fri",
+                             "--trace", "--tile-chains", str(tmp_path / "tile.chains"),
+                             "--out", str(tmp_path / "harness.sv")], capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "chain 2 at net stage_2_0 reaches" in result.stdout
+    assert "top_1" in result.stdout and "top_2" in result.stdout
