@@ -161,6 +161,7 @@ tile-check-floorplan: $(TILE_BUILD)/place/$(DESIGN).odb
 # TOP LEVEL
 -include flow/madrone_fri/targets.mk
 -include flow/madrone_fri/eco_delta.mk
+-include flow/madrone_fri/eco_change.mk
 -include flow/checks.mk
 
 # CONTINUOUS INTEGRATION
