@@ -48,15 +48,16 @@ XRESET_RTL ?= $(shell grep '^rtl/' tb/bench.f) tb/models/asap7_cells.sv $(SRAM_M
 XRESET_NETLIST ?= $(wildcard build/madrone_fri/synth/madrone_fri.v)
 XRESET_TILE_NETLIST ?= $(firstword $(wildcard build/grind_tile/final/grind_tile.v \
   build/grind_tile/place/grind_tile.v build/grind_tile/synth/grind_tile.v))
+XRESET_BENCH ?= tb/reset_xcheck_tb.sv
 
 check-xreset: $(if $(XRESET_NETLIST),$(CELL_MODELS))
 	@mkdir -p $(XRESET_DIR)
-	printf '%s\n' $(XRESET_RTL) tb/reset_xcheck_tb.sv > $(XRESET_DIR)/rtl.f
+	printf '%s\n' $(XRESET_RTL) $(XRESET_BENCH) > $(XRESET_DIR)/rtl.f
 	$(call simulate,$(XRESET_DIR)/rtl.log,$(XRESET_DIR)/rtl.f,reset_xcheck_tb,)
 	$(call verdict,$(XRESET_DIR)/rtl.log,RESET XCHECK PASS)
 ifneq ($(XRESET_NETLIST),)
 	printf '%s\n' $(CELL_MODELS) $(XRESET_NETLIST) $(XRESET_TILE_NETLIST) $(SRAM_MODELS) \
-	  tb/reset_xcheck_tb.sv > $(XRESET_DIR)/netlist.f
+	  $(XRESET_BENCH) > $(XRESET_DIR)/netlist.f
 	$(call simulate,$(XRESET_DIR)/netlist.log,$(XRESET_DIR)/netlist.f,reset_xcheck_tb,$(NETLIST_SIM_OPTIONS))
 	$(call verdict,$(XRESET_DIR)/netlist.log,RESET XCHECK PASS)
 else
@@ -119,6 +120,7 @@ FLAT_SPEF_ROOT ?= build/signoff
 FLAT_TILE_NETLIST ?= build/grind_tile/final/grind_tile.v
 FLAT_TOP_NETLIST ?= build/madrone_fri/final/madrone_fri.v
 FLAT_TOP_SDC ?= constraints/madrone_fri.func.sdc
+FLAT_TOP_RUN ?= madrone_fri
 flat_spef = $(FLAT_SPEF_ROOT)/$(1)/parasitics/$(2).spef
 
 # $(call cell_libs,SS|FF)
@@ -140,7 +142,7 @@ $(FLAT_DIR)/%.run: export FLAT_LIBS = $(call cell_libs,$(FLAT_CORNER)) $(SRAM_LI
 $(FLAT_DIR)/%.run: export FLAT_NETLISTS := $(FLAT_TILE_NETLIST) $(FLAT_TOP_NETLIST)
 $(FLAT_DIR)/%.run: export FLAT_TOP := madrone_fri
 $(FLAT_DIR)/%.run: export FLAT_SDC := $(FLAT_TOP_SDC)
-$(FLAT_DIR)/%.run: export FLAT_SPEF = $(call flat_spef,madrone_fri,$(FLAT_CORNER))
+$(FLAT_DIR)/%.run: export FLAT_SPEF = $(call flat_spef,$(FLAT_TOP_RUN),$(FLAT_CORNER))
 $(FLAT_DIR)/%.run: export FLAT_BLOCK_SPEFS = grind_tile $(call flat_spef,grind_tile,$(FLAT_CORNER))
 $(FLAT_DIR)/%.run: export FLAT_CLOCK := clk
 

@@ -14,7 +14,7 @@ ECO_CHANGED_RTL := rtl/reg_core.sv rtl/grind_feeder.sv rtl/grind_arbiter.sv rtl/
 eco_rtl = $(foreach file,$(1),$(if $(filter $(file),$(ECO_CHANGED_RTL)),$(ECO_SRC)/$(file),$(file)))
 ECO_TOP_RTL := $(call eco_rtl,$(TOP_RTL))
 
-.PHONY: eco-src eco-synth eco-final eco-views
+.PHONY: eco-src eco-synth eco-final eco-views eco-signoff
 
 eco-src: $(ECO_SRC)/patched
 eco-synth: $(ECO_BUILD)/synth/$(TOP).v
@@ -125,3 +125,49 @@ $(ECO_BUILD)/views/$(TOP).lef: $(ECO_BUILD)/views/$(TOP)_ss.lib ;
 
 $(ECO_VIEW_LIBS): $(ECO_BUILD)/views/inputs.md5
 	$(call layout_stage,flow/$(TOP)/views.tcl,$(basename $@).log)
+
+# SIGN-OFF
+# The levels check reads the tile's release 1.0 run under build/signoff/grind_tile.
+eco-signoff: $(ECO_SRC)/patched $(ECO_BUILD)/synth/$(TOP).v $(ECO_BUILD)/final/$(TOP).gds $(ECO_BUILD)/final/$(TOP).png
+	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_OPTIONS) --out $(SIGNOFF_DIR)/$(TOP)_eco -j $(SIGNOFF_JOBS)
+
+# OWN CHECKS
+# The release's checks with the changed top in place of the released one, working in
+# build/checks/eco and writing their reports to build/reports/eco, so that the
+# release's reports stay as they are. The four-state reset run takes the patched RTL
+# and bench, with the resynthesized netlist and then the changed layout's netlist. The
+# scan flush traces the changed netlist's chains, since the scan stage's description
+# does not hold the added flops.
+ECO_CHECK_BUILD ?= build/checks/eco
+ECO_REPORT_DIR ?= build/reports/eco
+ECO_CHECK_FOLDERS = CHECK_BUILD=$(ECO_CHECK_BUILD) REPORT_DIR=$(ECO_REPORT_DIR)
+ECO_XRESET_RTL = $(call eco_rtl,$(shell grep '^rtl/' $(ECO_SRC)/tb/bench.f)) \
+  $(addprefix $(ECO_SRC)/,tb/models/asap7_cells.sv $(SRAM_MODELS))
+ECO_XRESET_VARIABLES = XRESET_RTL="$(ECO_XRESET_RTL)" XRESET_BENCH=$(ECO_SRC)/tb/reset_xcheck_tb.sv
+ECO_FLAT_VARIABLES = FLAT_TOP_NETLIST=$(ECO_BUILD)/final/$(TOP).v FLAT_TOP_RUN=$(TOP)_eco
+
+.PHONY: eco-own-checks eco-check-xreset eco-check-scan-top eco-check-cells eco-check-pins eco-check-skew eco-check-flat
+
+eco-own-checks: eco-check-xreset eco-check-scan-top eco-check-cells eco-check-pins eco-check-skew eco-check-flat
+
+eco-check-xreset: $(ECO_SRC)/patched
+	$(MAKE) --no-print-directory check-xreset $(ECO_CHECK_FOLDERS) $(ECO_XRESET_VARIABLES) \
+	  XRESET_DIR=$(ECO_CHECK_BUILD)/xreset_synth XRESET_NETLIST=$(ECO_BUILD)/synth/$(TOP).v
+	$(MAKE) --no-print-directory check-xreset $(ECO_CHECK_FOLDERS) $(ECO_XRESET_VARIABLES) \
+	  XRESET_DIR=$(ECO_CHECK_BUILD)/xreset_final XRESET_NETLIST=$(ECO_BUILD)/final/$(TOP).v
+
+eco-check-scan-top:
+	$(MAKE) --no-print-directory check-scan-top $(ECO_CHECK_FOLDERS) SCAN_TOP_NETLIST=$(ECO_BUILD)/final/$(TOP).v \
+	  SCAN_TOP_CHAIN_OPTIONS="--trace --tile-chains $(SCAN_TILE_CHAINS)"
+
+eco-check-cells:
+	$(MAKE) --no-print-directory check-cells $(ECO_CHECK_FOLDERS) LEVEL=$(TOP) CELLS_DEF=$(ECO_BUILD)/final/$(TOP).def
+
+eco-check-pins:
+	$(MAKE) --no-print-directory check-pins $(ECO_CHECK_FOLDERS) PINS_TOP_DEF=$(ECO_BUILD)/final/$(TOP).def
+
+eco-check-skew:
+	$(MAKE) --no-print-directory check-skew $(ECO_CHECK_FOLDERS) $(ECO_FLAT_VARIABLES)
+
+eco-check-flat:
+	$(MAKE) --no-print-directory check-flat $(ECO_CHECK_FOLDERS) $(ECO_FLAT_VARIABLES)
