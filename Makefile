@@ -167,13 +167,15 @@ tile-check-floorplan: $(TILE_BUILD)/place/$(DESIGN).odb
 # CONTINUOUS INTEGRATION
 # The landing test: model and own check tests, the benches, the sign-off's lock, design,
 # bench, coverage and mutant checks, the tile's flow through placement with its equivalence and floorplan
-# checks, and the early sign-off of both levels.
+# checks, and the early sign-off of both levels. The release 1.1 change adds its patched
+# benches, on RTL alone and in the lock, design and bench checks of its sign-off. Its
+# coverage and mutants run in make signoff.
 CI_DIR := build/ci
 SIGNOFF_JOBS ?= 8
 
-.PHONY: test test-python test-benches test-function test-tile test-early
+.PHONY: test test-python test-benches test-function test-tile test-early test-eco
 
-test: test-python test-benches test-function test-tile test-early
+test: test-python test-benches test-function test-tile test-early test-eco
 
 test-python:
 	python3 -m pytest -q tests/model tests/flow tests/checks
@@ -193,6 +195,10 @@ test-tile: tile-place tile-equivalence tile-check-floorplan
 test-early: tile-place top-synth
 	signoff run signoff/grind_tile.toml --early $(TILE_BUILD)/place/$(DESIGN).def -j $(SIGNOFF_JOBS) --out $(CI_DIR)/tile_early
 	signoff run signoff/madrone_fri.toml --early $(TOP_BUILD)/synth/$(TOP).v -j $(SIGNOFF_JOBS) --out $(CI_DIR)/top_early
+
+test-eco: eco-src
+	BENCH_SOURCE=$(ECO_SRC) BENCH_BUILD=$(ECO_BUILD)/bench BENCH_DESIGN=designs/$(TOP)_eco.json bash tb/run_bench.sh
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_DIR)/eco_function
 
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off of the tile, then of the released
