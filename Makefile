@@ -221,36 +221,56 @@ signoff:
 # Each level's layout, abstract, timing views, netlist, parasitics and plain constraints
 # of both modes, the top's flat tile-to-tile timing and pin offset reports, and their
 # checksums in MANIFEST.txt. The flat report reads the parasitics of the sign-off runs,
-# so the hand-off follows make signoff.
+# so the hand-off follows make signoff. The top is handed off from the release 1.1
+# change on its layout, beside the tile's release 1.0 views, and the hand-off checks
+# report into build/reports/eco. make handoff-1.0 hands off the released top instead,
+# into the same folder, with the release's reports.
 HANDOFF_DIR := build/handoff
 HANDOFF_LEVELS := $(DESIGN) $(TOP)
 HANDOFF_MODES := func shift
-HANDOFF_REPORTS := $(REPORT_DIR)/flat_tile_to_tile.rpt $(REPORT_DIR)/pin_offsets.rpt
+HANDOFF_RELEASE ?= 1.1
 
-handoff_files = build/$(1)/final/$(1).gds build/$(1)/final/$(1).v \
-  $(addprefix build/$(1)/views/$(1),.lef _ss.lib _ff.lib .spef) \
-  $(foreach mode,$(HANDOFF_MODES),build/$(1)/handoff/$(1).$(mode).sdc)
+ifeq ($(HANDOFF_RELEASE),1.0)
+HANDOFF_TOP_BUILD := $(TOP_BUILD)
+HANDOFF_TOP_GOALS := top-final top-views
+HANDOFF_REPORT_DIR := $(REPORT_DIR)
+HANDOFF_SIGNOFF_NAMES :=
+else
+HANDOFF_TOP_BUILD := $(ECO_BUILD)
+HANDOFF_TOP_GOALS := eco-final eco-views
+HANDOFF_REPORT_DIR := $(ECO_REPORT_DIR)
+HANDOFF_SIGNOFF_NAMES := $(TOP)=$(TOP)_eco
+endif
+HANDOFF_REPORTS := $(HANDOFF_REPORT_DIR)/flat_tile_to_tile.rpt $(HANDOFF_REPORT_DIR)/pin_offsets.rpt
+
+# $(call handoff_build,level)
+handoff_build = $(if $(filter $(TOP),$(1)),$(HANDOFF_TOP_BUILD),build/$(1))
+
+handoff_files = $(call handoff_build,$(1))/final/$(1).gds $(call handoff_build,$(1))/final/$(1).v \
+  $(addprefix $(call handoff_build,$(1))/views/$(1),.lef _ss.lib _ff.lib .spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(call handoff_build,$(1))/handoff/$(1).$(mode).sdc)
 
 # PLAIN CONSTRAINTS
 # The timer reads each mode's constraints on the final layout with the tree built and
 # writes them back, so that every port budget names its reference pin and no line
 # needs the sign-off's procedures. Both corners are loaded, so one pin serves both.
 # The pins are chosen among the registers that no clock gate drives.
-# $(call plain_sdc,level,mode)
+# $(call plain_sdc,level,mode,build_dir)
 define plain_sdc
-build/$(1)/handoff/$(1).$(2).sdc: private export FLOW_SETTINGS := flow/$(1)/settings.tcl
-build/$(1)/handoff/$(1).$(2).sdc: private export BUILD_DIR := build/$(1)
-build/$(1)/handoff/$(1).$(2).sdc: private export HANDOFF_MODE_SDC := constraints/$(1).$(2).sdc
-build/$(1)/handoff/$(1).$(2).sdc: private export HANDOFF_RAW_SDC := build/$(1)/handoff/$(1).$(2).raw.sdc
-build/$(1)/handoff/$(1).$(2).sdc: private export HANDOFF_REFERENCES := build/$(1)/handoff/$(1).$(2).references
-build/$(1)/handoff/$(1).$(2).sdc: build/$(1)/final/$(1).odb build/$(1)/views/$(1).spef constraints/$(1).$(2).sdc \
+$(3)/handoff/$(1).$(2).sdc: private export FLOW_SETTINGS := flow/$(1)/settings.tcl
+$(3)/handoff/$(1).$(2).sdc: private export BUILD_DIR := $(3)
+$(3)/handoff/$(1).$(2).sdc: private export HANDOFF_MODE_SDC := constraints/$(1).$(2).sdc
+$(3)/handoff/$(1).$(2).sdc: private export HANDOFF_RAW_SDC := $(3)/handoff/$(1).$(2).raw.sdc
+$(3)/handoff/$(1).$(2).sdc: private export HANDOFF_REFERENCES := $(3)/handoff/$(1).$(2).references
+$(3)/handoff/$(1).$(2).sdc: $(3)/final/$(1).odb $(3)/views/$(1).spef constraints/$(1).$(2).sdc \
     flow/handoff_sdc.tcl scripts/clean_sdc.py
-	$$(call layout_stage,flow/handoff_sdc.tcl,build/$(1)/handoff/$(1).$(2).log)
-	python3 scripts/clean_sdc.py build/$(1)/handoff/$(1).$(2).raw.sdc --references $$(HANDOFF_REFERENCES) --out $$@ \
+	$$(call layout_stage,flow/handoff_sdc.tcl,$(3)/handoff/$(1).$(2).log)
+	python3 scripts/clean_sdc.py $(3)/handoff/$(1).$(2).raw.sdc --references $$(HANDOFF_REFERENCES) --out $$@ \
 	  --title "$(1), $(2) mode: constraints/$(1).$(2).sdc resolved on the final layout, $$(RUN_LABEL)"
 endef
 
-$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call plain_sdc,$(level),$(mode)))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+  $(eval $(call plain_sdc,$(level),$(mode),$(call handoff_build,$(level))))))
 
 # REPORTS
 # The own checks write them, and run again when a layout that they read has changed.
@@ -261,9 +281,16 @@ $(REPORT_DIR)/flat_tile_to_tile.rpt: build/grind_tile/final/grind_tile.odb build
 $(REPORT_DIR)/pin_offsets.rpt: build/grind_tile/final/grind_tile.odb build/madrone_fri/final/madrone_fri.odb scripts/check_pins.py
 	$(MAKE) --no-print-directory check-pins
 
-.PHONY: handoff
+$(ECO_REPORT_DIR)/flat_tile_to_tile.rpt: build/grind_tile/final/grind_tile.odb $(ECO_BUILD)/final/madrone_fri.odb \
+    $(foreach run,grind_tile madrone_fri_eco,$(call flat_spef,$(run),SS) $(call flat_spef,$(run),FF))
+	$(MAKE) --no-print-directory eco-check-flat
 
-handoff: tile-views tile-final top-final top-views \
+$(ECO_REPORT_DIR)/pin_offsets.rpt: build/grind_tile/final/grind_tile.odb $(ECO_BUILD)/final/madrone_fri.odb scripts/check_pins.py
+	$(MAKE) --no-print-directory eco-check-pins
+
+.PHONY: handoff handoff-1.0
+
+handoff: tile-views tile-final $(HANDOFF_TOP_GOALS) \
     $(foreach level,$(HANDOFF_LEVELS),$(filter %.sdc,$(call handoff_files,$(level)))) $(HANDOFF_REPORTS)
 	rm -rf $(HANDOFF_DIR)
 	$(foreach level,$(HANDOFF_LEVELS),mkdir -p $(HANDOFF_DIR)/$(level) && cp $(call handoff_files,$(level)) $(HANDOFF_DIR)/$(level)/ &&) true
@@ -271,3 +298,6 @@ handoff: tile-views tile-final top-final top-views \
 	cd $(HANDOFF_DIR) && md5sum $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)/,$(notdir $(call handoff_files,$(level))))) \
 	  $(addprefix reports/,$(notdir $(HANDOFF_REPORTS))) > MANIFEST.txt
 	@cat $(HANDOFF_DIR)/MANIFEST.txt
+
+handoff-1.0:
+	$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=1.0

@@ -204,7 +204,8 @@ check-skew-tile:
 # within the tolerance of the sign-off run of the mode, and the session must print no
 # warning. One reference pin serves both corners, where sign-off picks one a corner.
 # The two pins' mean arrivals agree within 1 ps, but their late or early arrivals,
-# which the checks use, differ by up to 1.6 ps.
+# which the checks use, differ by up to 1.6 ps. A top handed off from the release 1.1
+# change is held to the change's own sign-off run.
 HANDOFF_CHECK := $(CHECK_BUILD)/handoff
 HANDOFF_SDC_DIR ?= $(HANDOFF_DIR)
 SDC_TOLERANCE := 2.0
@@ -232,8 +233,8 @@ $(HANDOFF_CHECK)/%.run: FORCE
 
 check-handoff-sdc: handoff
 	$(call judge,$(HANDOFF_TIMING_RUNS),python3 scripts/handoff_sdc_report.py --tables $(HANDOFF_TIMING_RUNS:.run=.txt) \
-	  --sdc-dir $(HANDOFF_SDC_DIR) --signoff $(SIGNOFF_DIR) --tolerance $(SDC_TOLERANCE) --run "$(RUN_LABEL)" \
-	  --report $(REPORT_DIR)/handoff_sdc.rpt)
+	  --sdc-dir $(HANDOFF_SDC_DIR) --signoff $(SIGNOFF_DIR) $(addprefix --signoff-name ,$(HANDOFF_SIGNOFF_NAMES)) \
+	  --tolerance $(SDC_TOLERANCE) --run "$(RUN_LABEL)" --report $(HANDOFF_REPORT_DIR)/handoff_sdc.rpt)
 
 # MODEL CORRELATION
 # The top's abstract and Liberty model stand as one cell in a wrapper, with the
@@ -276,7 +277,7 @@ check-handoff-model: handoff
 	$(call judge,$(HANDOFF_CHECK)/madrone_fri.func.SS.run $(HANDOFF_CHECK)/madrone_fri.func.FF.run $(MODEL_RUNS) \
 	  $(NETLIST_RUNS),python3 scripts/model_correlation.py report --tables $(MODEL_RUNS:.run=.txt) \
 	  --netlist-tables $(NETLIST_RUNS:.run=.txt) --wrapper-report $(MODEL_DIR)/wrapper.txt \
-	  --tolerance $(MODEL_TOLERANCE) --run "$(RUN_LABEL)" --report $(REPORT_DIR)/model_correlation.rpt)
+	  --tolerance $(MODEL_TOLERANCE) --run "$(RUN_LABEL)" --report $(HANDOFF_REPORT_DIR)/model_correlation.rpt)
 
 # TESTS OF THE CHECKS
 check-tests:
