@@ -58,10 +58,10 @@ $(ECO_TILE_VIEWS): $(ECO_BUILD)/abstract/%: $(TOP_BUILD)/abstract/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Every stage of the change runs with the top's settings in the change's folder.
-ECO_TARGETS := $(ECO_BUILD)/synth/$(TOP).v $(ECO_BUILD)/final/$(TOP).odb $(ECO_BUILD)/final/$(TOP).gds \
-  $(ECO_BUILD)/final/$(TOP).png $(ECO_BUILD)/views/$(TOP).spef $(ECO_BUILD)/views/$(TOP)_ss.lib \
-  $(ECO_BUILD)/views/$(TOP)_ff.lib
+# The resynthesis and every step after the change stage run with the top's settings in
+# the change's folder.
+ECO_TARGETS := $(ECO_BUILD)/synth/$(TOP).v $(ECO_BUILD)/final/$(TOP).gds $(ECO_BUILD)/final/$(TOP).png \
+  $(ECO_BUILD)/views/$(TOP).spef $(ECO_BUILD)/views/$(TOP)_ss.lib $(ECO_BUILD)/views/$(TOP)_ff.lib
 $(ECO_TARGETS): private export FLOW_SETTINGS := $(TOP_SETTINGS)
 $(ECO_TARGETS): private export BUILD_DIR := $(ECO_BUILD)
 $(ECO_TARGETS): private export FUNC_SDC := $(TOP_FUNC_SDC)
@@ -78,19 +78,30 @@ $(ECO_BUILD)/synth/$(TOP).v: $(ECO_BUILD)/synth/inputs.md5
 	$(call synthesize,$(ECO_BUILD)/synth,$(TOP_FUNC_SDC),$(ECO_TOP_RTL))
 
 # CHANGE ON THE RELEASED LAYOUT
-# The stage starts from the released top's final database, as make top-final builds
-# it, and writes the changed database, DEF, netlist and parasitics into the final
-# folder of the change.
+# The stage starts from the released top's final database and summary, as make
+# top-final builds them, with the released settings and tile views, and builds the
+# added logic from the cell lists of eco_delta.mk. It writes the changed database,
+# DEF, netlist and parasitics into the final folder of the change.
 ECO_START_DB := $(TOP_BUILD)/final/$(TOP).odb
-ECO_CHANGE_INPUTS := $(ECO_START_DB) $(ECO_BUILD)/synth/$(TOP).v flow/$(TOP)/eco_change.tcl $(TOP_CORNER_COMMON) \
-  $(ECO_TILE_VIEWS) $(wildcard tools/hooks/$(TOP)_eco/*.tcl)
+ECO_START_SUMMARY := $(TOP_BUILD)/final/summary.rpt
+ECO_CHANGE_INPUTS := $(ECO_START_DB) $(ECO_START_SUMMARY) $(ECO_DELTA_LISTS) flow/$(TOP)/eco_change.tcl \
+  $(TOP_CORNER_COMMON) $(TILE_VIEWS) $(ECO_CHANGE_HOOKS)
 
 $(eval $(call stamp,$(ECO_BUILD)/final/inputs.md5,$(ECO_CHANGE_INPUTS)))
 
+$(ECO_START_SUMMARY): $(ECO_START_DB) ;
+
+$(ECO_BUILD)/final/$(TOP).odb: private export FLOW_SETTINGS := $(TOP_SETTINGS)
+$(ECO_BUILD)/final/$(TOP).odb: private export BUILD_DIR := $(TOP_BUILD)
+$(ECO_BUILD)/final/$(TOP).odb: private export FUNC_SDC := $(TOP_FUNC_SDC)
+$(ECO_BUILD)/final/$(TOP).odb: private export SHIFT_SDC := $(TOP_SHIFT_SDC)
+$(ECO_BUILD)/final/$(TOP).odb: private export ECO_BUILD := $(ECO_BUILD)
 $(ECO_BUILD)/final/$(TOP).odb: private export ECO_START_DB := $(ECO_START_DB)
-$(ECO_BUILD)/final/$(TOP).odb: private export ECO_NETLIST := $(ECO_BUILD)/synth/$(TOP).v
+$(ECO_BUILD)/final/$(TOP).odb: private export ECO_START_SUMMARY := $(ECO_START_SUMMARY)
+$(ECO_BUILD)/final/$(TOP).odb: private export ECO_DELTA_DIR := $(ECO_DELTA_DIR)
 $(ECO_BUILD)/final/$(TOP).odb: $(ECO_BUILD)/final/inputs.md5
 	$(call layout_stage,flow/$(TOP)/eco_change.tcl,$(ECO_BUILD)/final/eco_change.log)
+	@grep -E "^(eco|ECO):" $(ECO_BUILD)/final/eco_change.log
 
 $(ECO_BUILD)/final/$(TOP).def $(ECO_BUILD)/final/$(TOP).v: $(ECO_BUILD)/final/$(TOP).odb ;
 
