@@ -32,12 +32,13 @@ lib = { slow = "build/madrone_fri/abstract/grind_tile_ss.lib", typical = "build/
 
 # RELEASED LAYOUT
 # The change keeps the ports, their pins, the outline and every placed cell of the
-# released top. Only filler cells may move or go, to make room for the added cells.
+# released top. Filler cells are not compared, so the fill that gives way to the added
+# cells needs no exception. The start is the DEF that the released final stage writes
+# with its database, since the sign-off's OpenROAD cannot read the router's newer
+# database schema.
 [frozen]
-start = "build/madrone_fri/final/madrone_fri.odb"
+start = "build/madrone_fri/final/madrone_fri.def"
 keep = ["ports", "pins", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "filler cells give way to the cells that the change adds, and the gaps are filled again"
 
 # The released outline, 230.364 x 414.720 um.
 [[goal]]
