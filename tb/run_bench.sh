@@ -22,12 +22,12 @@ runs=(
   "+test=random +seed=1"
   "+test=random +seed=2"
 )
+
+mkdir -p "$build" "$logs"
 if [ -n "${BENCH_DESIGN:-}" ]; then
   mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
     "$BENCH_DESIGN")
 fi
-
-mkdir -p "$build" "$logs"
 bench_files=tb/bench.f
 if [ "$source_dir" != . ]; then
   bench_files=$out/bench.f
