@@ -61,7 +61,8 @@
       "build/madrone_fri_eco/src/tb"
     ],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "eco/cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -74,6 +75,7 @@
       "+test=reg_reset",
       "+test=stream_reset",
       "+test=table_race",
+      "+test=abort",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]
