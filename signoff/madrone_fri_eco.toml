@@ -46,6 +46,30 @@ figure = "die_area_um2"
 min = 95536.55
 max = 95536.56
 
+# The change's own size: 427 cells of added logic, 68 feeder taps, five clock leaves
+# and about 550 buffers on the long wires from the feeder strip, with no released cell
+# removed or moved. The only released cells changed are swapped in place to SLVT on
+# the paths that the change joins.
+[[goal]]
+figure = "cells_added"
+max = 1100
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 30
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1400
+
 # RTL-ONLY CHECKS
 # The design's bench runs on the netlists too and may not look inside the design. This
 # bench adds checks bound into the kit's clock gate and synchronizer cells, which keep their

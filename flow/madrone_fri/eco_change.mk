@@ -3,7 +3,6 @@
 # database is rebuilt exactly. The change is made on a patched copy of the sources and
 # on the released top's routed database, in a build folder of its own. The tile is not
 # changed and keeps its release 1.0 layout, views and sign-off run.
-ECO_BUILD := build/madrone_fri_eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_RTL_PATCH := eco/rtl.patch
 ECO_TB_PATCH := eco/tb.patch

@@ -593,7 +593,20 @@ foreach corner {slow fast} {
 # new long wires cost the paths that they join some picoseconds. Each cell of a path
 # through the change that ends below the released worst slack plus a cushion, and of
 # any path that ends below the released worst slack itself, is swapped to its SLVT
-# flavour, whose layout and pins are the same, so no wire changes.
+# flavour, whose layout and pins are the same, so no wire changes. Registers and the
+# cells of the clock tree keep their flavour.
+# The clock tree is left as it is, since a faster branch would move its registers'
+# arrivals and the skew.
+proc clock_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set recovery_target [expr {$released_setup_wns + 8.0}]
 set swapped {}
 for {set round 1} {$round <= 6} {incr round} {
@@ -621,6 +634,9 @@ for {set round 1} {$round <= 6} {incr round} {
     }
     incr recovered
     foreach inst $insts {
+      if {[clock_cell $inst]} {
+        continue
+      }
       set master [[$inst getMaster] getName]
       if {[regsub {_ASAP7_75t_L$} $master _ASAP7_75t_SL faster]
           && ![string match SDF* $master] && [[ord::get_db] findMaster $faster] ne "NULL"} {
@@ -641,6 +657,11 @@ for {set round 1} {$round <= 6} {incr round} {
 }
 set released_swapped [llength [lmap name $swapped {expr {[dict exists $start_insts $name] ? $name : [continue]}}]]
 puts "eco: [llength $swapped] cells swapped to SLVT, $released_swapped of them released"
+set handle [open [file join $report_dir swapped.rpt] w]
+foreach name $swapped {
+  puts $handle "$name [expr {[dict exists $start_insts $name] ? {released} : {added}}] [[[$block findInst $name] getMaster] getName]"
+}
+close $handle
 
 save_stage final
 write_verilog -remove_cells [concat $filler_cells [list $tap_cell]] [file join $report_dir $design.v]
