@@ -1,16 +1,15 @@
 diff --git a/tb/madrone_fri_tb.sv b/tb/madrone_fri_tb.sv
-index 55c6344..bac8be5 100644
+index 55c6344..a7cb5fa 100644
 --- a/tb/madrone_fri_tb.sv
 +++ b/tb/madrone_fri_tb.sv
-@@ -39,6 +39,17 @@ module madrone_fri_tb;
+@@ -39,6 +39,16 @@ module madrone_fri_tb;
  
    localparam logic [63:0] NONCE_TOP = 64'hFFFF_FFFF_FFFF_FFFF;
  
 +  // GRIND ABORT (release 1.1)
 +  localparam logic [11:0] REG_GRIND_ABORT = 12'h005;
 +  localparam logic [1:0] GRIND_ABORTED = 2'd3;
-+  localparam int ABORT_EDGES_FIRST = 6;    // clk edges from R to gr_tvalid
-+  localparam int ABORT_EDGES_LAST = 7;
++  localparam int ABORT_EDGES = 6;    // clk edges from R to gr_tvalid without delays
 +  localparam int ABORT_RECORD_FIRST = 160;
 +  localparam int OUTCOME_SLOTS = 8192;
 +  localparam int CASE_WORD = 13;
@@ -20,7 +19,7 @@ index 55c6344..bac8be5 100644
    // PINS
    logic clk = 1'b0;
    logic rst_n = 1'b1;
-@@ -168,8 +179,10 @@ module madrone_fri_tb;
+@@ -168,8 +178,10 @@ module madrone_fri_tb;
    logic [127:0] frame_coefficients [FRAME_SLOTS*COEFFICIENTS_OUT];
    logic [63:0] table_patches [4];
    logic [63:0] grind_words [GRIND_SLOTS*RECORD_WORDS];
@@ -31,7 +30,7 @@ index 55c6344..bac8be5 100644
  
    initial begin
      for (int i = 0; i < TABLE_WORDS; i++) table_words[i] = '0;
-@@ -178,6 +191,7 @@ module madrone_fri_tb;
+@@ -178,6 +190,7 @@ module madrone_fri_tb;
      for (int i = 0; i < FRAME_SLOTS * COEFFICIENTS_OUT; i++) frame_coefficients[i] = '0;
      for (int i = 0; i < 4; i++) table_patches[i] = '0;
      for (int i = 0; i < GRIND_SLOTS * RECORD_WORDS; i++) grind_words[i] = '0;
@@ -39,7 +38,7 @@ index 55c6344..bac8be5 100644
      $readmemh("tests/cases/bench_table.hex", table_words);
      $readmemh("tests/cases/bench_frame_index.hex", frame_index);
      $readmemh("tests/cases/bench_frame_beats.hex", frame_beats);
-@@ -186,6 +200,13 @@ module madrone_fri_tb;
+@@ -186,6 +199,13 @@ module madrone_fri_tb;
      $readmemh("tests/cases/bench_grinds.hex", grind_words);
      while (frame_count < FRAME_SLOTS && frame_index[frame_count] != '0) frame_count++;
      while (grind_count < GRIND_SLOTS && grind_words[grind_count*RECORD_WORDS] != '0) grind_count++;
@@ -53,7 +52,7 @@ index 55c6344..bac8be5 100644
    end
  
    // frame index line: group, beat count, first beat, pass, data checked, error bits
-@@ -238,6 +259,28 @@ module madrone_fri_tb;
+@@ -238,6 +258,28 @@ module madrone_fri_tb;
      return grind_word(record, 0)[33:32];
    endfunction
  
@@ -82,7 +81,7 @@ index 55c6344..bac8be5 100644
    // batch of the winning nonce, or the last batch of an exhausted search
    function automatic longint grind_batch(input int record);
      logic [63:0] start;
-@@ -435,6 +478,150 @@ module madrone_fri_tb;
+@@ -435,6 +477,133 @@ module madrone_fri_tb;
    int edges_since_release = 0;
    bit cw_ready_seen = 1'b0;
    bit gc_ready_seen = 1'b0;
@@ -90,15 +89,13 @@ index 55c6344..bac8be5 100644
 +  realtime clk_period_seen = 0.0;
 +
 +  // ABORT WRITES
-+  // Each write of GRIND_ABORT with bit 0 set is kept with the edges that can start its decision cycle.
-+  // R, the reg_clk edge that samples the request, is stored as the count of clk edges up to it, so
-+  // the decision cycle starts at R + 5 or R + 6. Near a reset the write can decide at any later edge.
-+  localparam longint EDGE_NEVER = 64'sh7FFF_FFFF_FFFF_FFFF;
-+
++  // Each write of GRIND_ABORT with bit 0 set is kept with the edge that starts its decision cycle.
++  // R, the reg_clk edge that samples the request, is stored as the count of clk edges up to it.
++  // The bench runs without delays, so C1 is the first clk edge after R and the decision cycle
++  // starts exactly at R + 5. Near a reset the write can decide at any later edge.
 +  typedef struct {
 +    longint request_edge;
-+    longint first;
-+    longint last;
++    longint decision;
 +    bit bounded;
 +    bit used;
 +  } abort_write_t;
@@ -108,7 +105,6 @@ index 55c6344..bac8be5 100644
 +  int reg_edges_since_release = 0;
 +  int aborts_acted = 0;
 +  int aborts_timed = 0;
-+  int abort_edges_count [ABORT_EDGES_FIRST:ABORT_EDGES_LAST];
 +  longint last_abort_request_edge = -1;
 +
 +  // last accepted result, for the tests
@@ -118,8 +114,6 @@ index 55c6344..bac8be5 100644
 +  longint last_accept_edge = -1;
 +  longint last_abort_offset = 0;
 +  longint last_abort_write_edge = -1;    // R of the write that acted
-+
-+  initial for (int i = ABORT_EDGES_FIRST; i <= ABORT_EDGES_LAST; i++) abort_edges_count[i] = 0;
 +
 +  realtime reg_edge_ns = 0.0;
 +
@@ -131,10 +125,9 @@ index 55c6344..bac8be5 100644
 +    if (reg_rst_n === 1'b1 && reg_req === 1'b1 && !abort_request_seen && reg_we === 1'b1 &&
 +        reg_addr === REG_GRIND_ABORT && reg_wdata[0] === 1'b1) begin
 +      write.request_edge = cycle;
-+      write.first = cycle + ABORT_EDGES_FIRST - 1;
++      write.decision = cycle + ABORT_EDGES - 1;
 +      write.bounded = rst_n === 1'b1 && !core_in_reset && edges_since_release > CORE_RESET_CYCLES &&
 +                      reg_edges_since_release >= REG_SETTLE_EDGES;
-+      write.last = write.bounded ? cycle + ABORT_EDGES_LAST - 1 : EDGE_NEVER;
 +      write.used = 1'b0;
 +      abort_writes.push_back(write);
 +      last_abort_request_edge = cycle;
@@ -144,30 +137,24 @@ index 55c6344..bac8be5 100644
 +
 +  // a reset lifts the bound from every write that is still kept
 +  always @(negedge rst_n or negedge reg_rst_n) begin
-+    foreach (abort_writes[i]) begin
-+      abort_writes[i].bounded = 1'b0;
-+      abort_writes[i].last = EDGE_NEVER;
-+    end
++    foreach (abort_writes[i]) abort_writes[i].bounded = 1'b0;
 +  end
 +
 +  task automatic forget_abort_writes();
 +    abort_writes.delete();
 +  endtask
 +
-+  // every edge that can start the write's decision cycle falls while the model has the search open
++  // the model has the search open in the write's decision cycle
 +  function automatic bit abort_must_act(input abort_write_t write, input longint accept_edge, input int record);
 +    logic [65:0] outcome;
 +    if (!write.bounded) return 1'b0;
-+    for (longint edge_index = write.first; edge_index <= write.last; edge_index++) begin
-+      outcome = abort_outcome(record, edge_index - accept_edge);
-+      if (outcome[65:64] != GRIND_ABORTED) return 1'b0;
-+    end
-+    return 1'b1;
++    outcome = abort_outcome(record, write.decision - accept_edge);
++    return outcome[65:64] == GRIND_ABORTED;
 +  endfunction
 +
 +  function automatic void check_no_abort_missed(input longint before_edge);
 +    foreach (abort_writes[i])
-+      if (!abort_writes[i].used && abort_writes[i].last < before_edge &&
++      if (!abort_writes[i].used && abort_writes[i].bounded && abort_writes[i].decision < before_edge &&
 +          abort_must_act(abort_writes[i], grind_accept_edge, grind_record))
 +        fail($sformatf("command %0d: abort write sampled %0d edges after E found the search open and did not act",
 +                       grind_record, abort_writes[i].request_edge - grind_accept_edge));
@@ -191,27 +178,22 @@ index 55c6344..bac8be5 100644
 +    foreach (abort_writes[i]) begin
 +      if (abort_writes[i].used) continue;
 +      if (abort_writes[i].bounded && abort_writes[i].request_edge < rise) latest = i;
-+      if (match < 0 && abort_writes[i].bounded && abort_writes[i].first <= decision && decision <= abort_writes[i].last)
-+        match = i;
++      if (match < 0 && abort_writes[i].bounded && abort_writes[i].decision == decision) match = i;
 +    end
 +    if (match < 0)
 +      foreach (abort_writes[i])
-+        if (match < 0 && !abort_writes[i].used && !abort_writes[i].bounded && abort_writes[i].first <= decision)
++        if (match < 0 && !abort_writes[i].used && !abort_writes[i].bounded && abort_writes[i].decision <= decision)
 +          match = i;
 +    if (match < 0 && latest >= 0) begin
 +      edges = rise - abort_writes[latest].request_edge;
-+      fail($sformatf("command %0d: gr_tvalid rose at clk edge %0d after the abort request was sampled, expected %0d or %0d",
-+                     grind_record, edges, ABORT_EDGES_FIRST, ABORT_EDGES_LAST));
++      fail($sformatf("command %0d: gr_tvalid rose at clk edge %0d after the abort request was sampled, expected %0d",
++                     grind_record, edges, ABORT_EDGES));
 +    end else if (match < 0) begin
 +      fail($sformatf("command %0d: GRIND_ABORTED result with no abort write", grind_record));
 +    end else begin
 +      abort_writes[match].used = 1'b1;
 +      last_abort_write_edge = abort_writes[match].request_edge;
-+      if (abort_writes[match].bounded) begin
-+        edges = rise - abort_writes[match].request_edge;
-+        abort_edges_count[int'(edges)] = abort_edges_count[int'(edges)] + 1;
-+        aborts_timed = aborts_timed + 1;
-+      end
++      if (abort_writes[match].bounded) aborts_timed = aborts_timed + 1;
 +    end
 +    aborts_acted = aborts_acted + 1;
 +    last_abort_offset = offset;
@@ -228,12 +210,12 @@ index 55c6344..bac8be5 100644
 +  // bounded writes whose span lies before this result are done with
 +  function automatic void retire_abort_writes(input longint rise);
 +    for (int i = abort_writes.size() - 1; i >= 0; i--)
-+      if (abort_writes[i].used || (abort_writes[i].bounded && abort_writes[i].last < rise)) abort_writes.delete(i);
++      if (abort_writes[i].used || (abort_writes[i].bounded && abort_writes[i].decision < rise)) abort_writes.delete(i);
 +  endfunction
  
    initial begin
      for (int i = 0; i < SEQUENCE_SLOTS; i++) begin
-@@ -470,7 +657,10 @@ module madrone_fri_tb;
+@@ -470,7 +639,10 @@ module madrone_fri_tb;
      longint expected_edge;
      longint latency;
      logic [63:0] expected_nonce;
@@ -244,7 +226,7 @@ index 55c6344..bac8be5 100644
  
      // handshakes while the pin is low
      if (rst_n !== 1'b1) begin
-@@ -612,11 +802,22 @@ module madrone_fri_tb;
+@@ -612,11 +784,22 @@ module madrone_fri_tb;
          grind_ready_low = 1'b1;
        end
        if (gr_tvalid === 1'b1 && gr_tready === 1'b1 && grind_pending) begin
@@ -272,7 +254,7 @@ index 55c6344..bac8be5 100644
            expected_edge = grind_accept_edge + RESULT_LATENCY + BATCH_CYCLES * grind_batch(grind_record) + 1;
            grinds_checked_edge = grinds_checked_edge + 1;
            if (grind_rise_edge != expected_edge)
-@@ -980,6 +1181,7 @@ module madrone_fri_tb;
+@@ -980,6 +1163,7 @@ module madrone_fri_tb;
        "table_race": return 160000.0;
        "workload": return 120000.0;
        "random": return 600000.0;
@@ -280,7 +262,7 @@ index 55c6344..bac8be5 100644
        default: return 1000.0;
      endcase
    endfunction
-@@ -1012,6 +1214,7 @@ module madrone_fri_tb;
+@@ -1012,6 +1196,7 @@ module madrone_fri_tb;
        "table_race": test_table_race();
        "workload": test_workload();
        "random": test_random();
@@ -289,7 +271,7 @@ index 55c6344..bac8be5 100644
      endcase
      wait_cycles(20);
 diff --git a/tb/madrone_fri_tb_tests.svh b/tb/madrone_fri_tb_tests.svh
-index 5d861ac..1ae99db 100644
+index 5d861ac..8557f62 100644
 --- a/tb/madrone_fri_tb_tests.svh
 +++ b/tb/madrone_fri_tb_tests.svh
 @@ -254,7 +254,7 @@
@@ -301,7 +283,7 @@ index 5d861ac..1ae99db 100644
                   12'h401, 12'h5FF, 12'h600, 12'h7FF, 12'h800, 12'hA00, 12'hC01, 12'hE00, 12'hFFF, 12'h804};
      patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hAAAA_AAAA, 32'h5555_5555};
      samples = '{0, 77, 128, 255};
-@@ -932,3 +932,469 @@
+@@ -932,3 +932,468 @@
      $display("random: %0d frames, %0d results, %0d core resets, %0d register resets", frames_seen, grinds_seen,
               core_resets, reg_resets);
    endtask
@@ -421,9 +403,9 @@ index 5d861ac..1ae99db 100644
 +    end
 +  endtask
 +
-+  // earliest edge that can start the decision cycle of the last abort write, from E
-+  function automatic longint abort_first_offset();
-+    return last_abort_request_edge + ABORT_EDGES_FIRST - 1 - last_accept_edge;
++  // edge that starts the decision cycle of the last abort write, from E
++  function automatic longint abort_decision_offset();
++    return last_abort_request_edge + ABORT_EDGES - 1 - last_accept_edge;
 +  endfunction
 +
 +  task automatic abort_sweep(input int group, input string what);
@@ -437,14 +419,14 @@ index 5d861ac..1ae99db 100644
 +    foreach (acted[i]) acted[i] = 1'b0;
 +    dropped_before = 1'b0;
 +    dropped_at_judge = 1'b0;
-+    for (int offset = -(ABORT_EDGES_FIRST + 8); offset <= judged - ABORT_EDGES_FIRST + 3; offset++) begin
++    for (int offset = -(ABORT_EDGES + 8); offset <= judged - ABORT_EDGES + 3; offset++) begin
 +      stage = $sformatf("abort sweep, %s, request %0d edges after E", what, offset);
 +      place_abort(record, offset, 32'h1);
 +      if (last_status == GRIND_ABORTED) begin
 +        if (last_abort_offset >= 0 && last_abort_offset < ABORT_OFFSET_SLOTS) acted[last_abort_offset] = 1'b1;
-+      end else if (abort_first_offset() + 1 <= 0) begin
++      end else if (abort_decision_offset() <= 0) begin
 +        dropped_before = 1'b1;
-+      end else if (abort_first_offset() == judged) begin
++      end else if (abort_decision_offset() == judged) begin
 +        dropped_at_judge = 1'b1;
 +      end
 +      resume_search();
@@ -548,7 +530,7 @@ index 5d861ac..1ae99db 100644
 +        wait_sent();
 +        gc_gap_percent = 0;
 +        expect_status(GRIND_FOUND, "abort during the command beats");
-+        landed = last_abort_request_edge > first_beat && abort_first_offset() + 1 <= 0;
++        landed = last_abort_request_edge > first_beat && abort_decision_offset() <= 0;
 +      end
 +      if (!landed) fail("no abort request fell between the first command beat and TLAST");
 +    end
@@ -598,12 +580,12 @@ index 5d861ac..1ae99db 100644
 +    stage = "two aborts for one search";
 +    // the first is decided before the search opens, the second acts and the third finds the result loaded
 +    done_before = grinds_done;
-+    send_with_abort(long_search, -(ABORT_EDGES_FIRST + 2), 32'h1);
++    send_with_abort(long_search, -(ABORT_EDGES + 2), 32'h1);
 +    abort_write(32'h1);
 +    abort_write(32'h1);
 +    wait_result(done_before + 1);
 +    expect_status(GRIND_ABORTED, "second abort of a search");
-+    if (last_abort_offset <= placed_request_edge + ABORT_EDGES_LAST - 1 - placed_accept_edge)
++    if (last_abort_offset <= placed_request_edge + ABORT_EDGES - 1 - placed_accept_edge)
 +      fail("the first abort acted, although it was decided before the search opened");
 +
 +    // an abort after the result was taken ends the resumed search
@@ -767,9 +749,8 @@ index 5d861ac..1ae99db 100644
 +    reg_expect(REG_STATUS, 32'h0, "STATUS after the aborts");
 +
 +    if (aborts_timed == 0) fail("no abort latency was checked");
-+    $display("abort: %0d aborts acted, %0d with the latency checked (%0d at edge %0d, %0d at edge %0d after R)",
-+             aborts_acted, aborts_timed, abort_edges_count[ABORT_EDGES_FIRST], ABORT_EDGES_FIRST,
-+             abort_edges_count[ABORT_EDGES_LAST], ABORT_EDGES_LAST);
++    $display("abort: %0d aborts acted, %0d of them at exactly clk edge %0d after R", aborts_acted, aborts_timed,
++             ABORT_EDGES);
 +  endtask
 diff --git a/tb/run_bench.sh b/tb/run_bench.sh
 index 861cf9e..37bfe26 100755
