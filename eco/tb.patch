@@ -1,5 +1,5 @@
 diff --git a/tb/madrone_fri_tb.sv b/tb/madrone_fri_tb.sv
-index 55c6344..a7cb5fa 100644
+index 55c6344..0542e09 100644
 --- a/tb/madrone_fri_tb.sv
 +++ b/tb/madrone_fri_tb.sv
 @@ -39,6 +39,16 @@ module madrone_fri_tb;
@@ -81,7 +81,7 @@ index 55c6344..a7cb5fa 100644
    // batch of the winning nonce, or the last batch of an exhausted search
    function automatic longint grind_batch(input int record);
      logic [63:0] start;
-@@ -435,6 +477,133 @@ module madrone_fri_tb;
+@@ -435,6 +477,170 @@ module madrone_fri_tb;
    int edges_since_release = 0;
    bit cw_ready_seen = 1'b0;
    bit gc_ready_seen = 1'b0;
@@ -92,13 +92,18 @@ index 55c6344..a7cb5fa 100644
 +  // Each write of GRIND_ABORT with bit 0 set is kept with the edge that starts its decision cycle.
 +  // R, the reg_clk edge that samples the request, is stored as the count of clk edges up to it.
 +  // The bench runs without delays, so C1 is the first clk edge after R and the decision cycle
-+  // starts exactly at R + 5. Near a reset the write can decide at any later edge.
++  // starts exactly at R + 5. In the first cycles after a register reset the front end may take
++  // the write at a later reg_clk edge, and a write that meets a core reset may wait through it.
 +  typedef struct {
 +    longint request_edge;
 +    longint decision;
-+    bit bounded;
++    bit bounded;     // decision cycle known
++    bit late;        // taken at the sampling edge or a later reg_clk edge
++    bit required;    // must act if the search is open in its decision cycle
 +    bit used;
 +  } abort_write_t;
++
++  localparam int REG_EDGE_SLOTS = 4096;
 +
 +  abort_write_t abort_writes [$];
 +  logic abort_request_seen = 1'b0;
@@ -116,10 +121,13 @@ index 55c6344..a7cb5fa 100644
 +  longint last_abort_write_edge = -1;    // R of the write that acted
 +
 +  realtime reg_edge_ns = 0.0;
++  longint reg_edge_cycles [$];    // clk edges counted up to each reg_clk edge
 +
 +  always @(posedge reg_clk) begin
 +    abort_write_t write;
 +    reg_edge_ns = $realtime;
++    reg_edge_cycles.push_back(cycle);
++    if (reg_edge_cycles.size() > REG_EDGE_SLOTS) void'(reg_edge_cycles.pop_front());
 +    if (reg_rst_n !== 1'b1) reg_edges_since_release = 0;
 +    else if (reg_edges_since_release < REG_SETTLE_EDGES) reg_edges_since_release = reg_edges_since_release + 1;
 +    if (reg_rst_n === 1'b1 && reg_req === 1'b1 && !abort_request_seen && reg_we === 1'b1 &&
@@ -128,6 +136,8 @@ index 55c6344..a7cb5fa 100644
 +      write.decision = cycle + ABORT_EDGES - 1;
 +      write.bounded = rst_n === 1'b1 && !core_in_reset && edges_since_release > CORE_RESET_CYCLES &&
 +                      reg_edges_since_release >= REG_SETTLE_EDGES;
++      write.late = rst_n === 1'b1 && !core_in_reset && edges_since_release > CORE_RESET_CYCLES && !write.bounded;
++      write.required = write.bounded;
 +      write.used = 1'b0;
 +      abort_writes.push_back(write);
 +      last_abort_request_edge = cycle;
@@ -135,10 +145,27 @@ index 55c6344..a7cb5fa 100644
 +    abort_request_seen = (reg_rst_n === 1'b1) && (reg_req === 1'b1);
 +  end
 +
-+  // a reset lifts the bound from every write that is still kept
-+  always @(negedge rst_n or negedge reg_rst_n) begin
-+    foreach (abort_writes[i]) abort_writes[i].bounded = 1'b0;
++  // A core reset lifts the bound from every write that is still kept. A register reset may cut a
++  // write, but one that the front end has taken reaches the core's first stage at C1 all the same,
++  // so if it acts it keeps its latency.
++  always @(negedge rst_n) begin
++    foreach (abort_writes[i]) begin
++      abort_writes[i].bounded = 1'b0;
++      abort_writes[i].late = 1'b0;
++      abort_writes[i].required = 1'b0;
++    end
 +  end
++
++  always @(negedge reg_rst_n) begin
++    foreach (abort_writes[i]) abort_writes[i].required = 1'b0;
++  end
++
++  // a reg_clk edge at or after the sampling edge that lies ABORT_EDGES - 1 edges before the decision
++  function automatic bit taken_late(input abort_write_t write, input longint decision);
++    foreach (reg_edge_cycles[i])
++      if (reg_edge_cycles[i] >= write.request_edge && reg_edge_cycles[i] + ABORT_EDGES - 1 == decision) return 1'b1;
++    return 1'b0;
++  endfunction
 +
 +  task automatic forget_abort_writes();
 +    abort_writes.delete();
@@ -147,7 +174,7 @@ index 55c6344..a7cb5fa 100644
 +  // the model has the search open in the write's decision cycle
 +  function automatic bit abort_must_act(input abort_write_t write, input longint accept_edge, input int record);
 +    logic [65:0] outcome;
-+    if (!write.bounded) return 1'b0;
++    if (!write.required) return 1'b0;
 +    outcome = abort_outcome(record, write.decision - accept_edge);
 +    return outcome[65:64] == GRIND_ABORTED;
 +  endfunction
@@ -172,28 +199,38 @@ index 55c6344..a7cb5fa 100644
 +    offset = decision - grind_accept_edge;
 +    expected = abort_outcome(grind_record, offset);
 +
-+    // the write that acted: a bounded one first, then one whose span a reset left open
++    // the write that acted: one decided in this cycle, then one taken after a register reset, then
++    // one that waited through a core reset
 +    match = -1;
 +    latest = -1;
 +    foreach (abort_writes[i]) begin
 +      if (abort_writes[i].used) continue;
-+      if (abort_writes[i].bounded && abort_writes[i].request_edge < rise) latest = i;
++      if ((abort_writes[i].bounded || abort_writes[i].late) && abort_writes[i].request_edge < rise) latest = i;
 +      if (match < 0 && abort_writes[i].bounded && abort_writes[i].decision == decision) match = i;
 +    end
 +    if (match < 0)
 +      foreach (abort_writes[i])
-+        if (match < 0 && !abort_writes[i].used && !abort_writes[i].bounded && abort_writes[i].decision <= decision)
++        if (match < 0 && !abort_writes[i].used && abort_writes[i].late && taken_late(abort_writes[i], decision))
++          match = i;
++    if (match < 0)
++      foreach (abort_writes[i])
++        if (match < 0 && !abort_writes[i].used && !abort_writes[i].bounded && !abort_writes[i].late &&
++            abort_writes[i].decision <= decision)
 +          match = i;
 +    if (match < 0 && latest >= 0) begin
 +      edges = rise - abort_writes[latest].request_edge;
-+      fail($sformatf("command %0d: gr_tvalid rose at clk edge %0d after the abort request was sampled, expected %0d",
-+                     grind_record, edges, ABORT_EDGES));
++      if (abort_writes[latest].bounded)
++        fail($sformatf("command %0d: gr_tvalid rose at clk edge %0d after the abort request was sampled, expected %0d",
++                       grind_record, edges, ABORT_EDGES));
++      else
++        fail($sformatf("command %0d: gr_tvalid rose %0d clk edges after the abort request was sampled, and not %0d after any reg_clk edge since",
++                       grind_record, edges, ABORT_EDGES));
 +    end else if (match < 0) begin
 +      fail($sformatf("command %0d: GRIND_ABORTED result with no abort write", grind_record));
 +    end else begin
 +      abort_writes[match].used = 1'b1;
 +      last_abort_write_edge = abort_writes[match].request_edge;
-+      if (abort_writes[match].bounded) aborts_timed = aborts_timed + 1;
++      if (abort_writes[match].bounded || abort_writes[match].late) aborts_timed = aborts_timed + 1;
 +    end
 +    aborts_acted = aborts_acted + 1;
 +    last_abort_offset = offset;
@@ -215,7 +252,7 @@ index 55c6344..a7cb5fa 100644
  
    initial begin
      for (int i = 0; i < SEQUENCE_SLOTS; i++) begin
-@@ -470,7 +639,10 @@ module madrone_fri_tb;
+@@ -470,7 +676,10 @@ module madrone_fri_tb;
      longint expected_edge;
      longint latency;
      logic [63:0] expected_nonce;
@@ -226,7 +263,7 @@ index 55c6344..a7cb5fa 100644
  
      // handshakes while the pin is low
      if (rst_n !== 1'b1) begin
-@@ -612,11 +784,22 @@ module madrone_fri_tb;
+@@ -612,11 +821,22 @@ module madrone_fri_tb;
          grind_ready_low = 1'b1;
        end
        if (gr_tvalid === 1'b1 && gr_tready === 1'b1 && grind_pending) begin
@@ -254,7 +291,7 @@ index 55c6344..a7cb5fa 100644
            expected_edge = grind_accept_edge + RESULT_LATENCY + BATCH_CYCLES * grind_batch(grind_record) + 1;
            grinds_checked_edge = grinds_checked_edge + 1;
            if (grind_rise_edge != expected_edge)
-@@ -980,6 +1163,7 @@ module madrone_fri_tb;
+@@ -980,6 +1200,7 @@ module madrone_fri_tb;
        "table_race": return 160000.0;
        "workload": return 120000.0;
        "random": return 600000.0;
@@ -262,7 +299,7 @@ index 55c6344..a7cb5fa 100644
        default: return 1000.0;
      endcase
    endfunction
-@@ -1012,6 +1196,7 @@ module madrone_fri_tb;
+@@ -1012,6 +1233,7 @@ module madrone_fri_tb;
        "table_race": test_table_race();
        "workload": test_workload();
        "random": test_random();
