@@ -1,8 +1,8 @@
 diff --git a/tb/madrone_fri_tb.sv b/tb/madrone_fri_tb.sv
-index 55c6344..0542e09 100644
+index 55c6344..9a32e66 100644
 --- a/tb/madrone_fri_tb.sv
 +++ b/tb/madrone_fri_tb.sv
-@@ -39,6 +39,16 @@ module madrone_fri_tb;
+@@ -39,6 +39,18 @@ module madrone_fri_tb;
  
    localparam logic [63:0] NONCE_TOP = 64'hFFFF_FFFF_FFFF_FFFF;
  
@@ -10,6 +10,8 @@ index 55c6344..0542e09 100644
 +  localparam logic [11:0] REG_GRIND_ABORT = 12'h005;
 +  localparam logic [1:0] GRIND_ABORTED = 2'd3;
 +  localparam int ABORT_EDGES = 6;    // clk edges from R to gr_tvalid without delays
++  localparam int CORE_ACK_EDGES = 4;    // clk edges from R to the core's acknowledge at C1 + 3
++  localparam real ACK_DELAY_NS = 10.0;    // least time from the core's acknowledge to reg_ack
 +  localparam int ABORT_RECORD_FIRST = 160;
 +  localparam int OUTCOME_SLOTS = 8192;
 +  localparam int CASE_WORD = 13;
@@ -19,7 +21,7 @@ index 55c6344..0542e09 100644
    // PINS
    logic clk = 1'b0;
    logic rst_n = 1'b1;
-@@ -168,8 +178,10 @@ module madrone_fri_tb;
+@@ -168,8 +180,10 @@ module madrone_fri_tb;
    logic [127:0] frame_coefficients [FRAME_SLOTS*COEFFICIENTS_OUT];
    logic [63:0] table_patches [4];
    logic [63:0] grind_words [GRIND_SLOTS*RECORD_WORDS];
@@ -30,7 +32,7 @@ index 55c6344..0542e09 100644
  
    initial begin
      for (int i = 0; i < TABLE_WORDS; i++) table_words[i] = '0;
-@@ -178,6 +190,7 @@ module madrone_fri_tb;
+@@ -178,6 +192,7 @@ module madrone_fri_tb;
      for (int i = 0; i < FRAME_SLOTS * COEFFICIENTS_OUT; i++) frame_coefficients[i] = '0;
      for (int i = 0; i < 4; i++) table_patches[i] = '0;
      for (int i = 0; i < GRIND_SLOTS * RECORD_WORDS; i++) grind_words[i] = '0;
@@ -38,7 +40,7 @@ index 55c6344..0542e09 100644
      $readmemh("tests/cases/bench_table.hex", table_words);
      $readmemh("tests/cases/bench_frame_index.hex", frame_index);
      $readmemh("tests/cases/bench_frame_beats.hex", frame_beats);
-@@ -186,6 +199,13 @@ module madrone_fri_tb;
+@@ -186,6 +201,13 @@ module madrone_fri_tb;
      $readmemh("tests/cases/bench_grinds.hex", grind_words);
      while (frame_count < FRAME_SLOTS && frame_index[frame_count] != '0) frame_count++;
      while (grind_count < GRIND_SLOTS && grind_words[grind_count*RECORD_WORDS] != '0) grind_count++;
@@ -52,7 +54,7 @@ index 55c6344..0542e09 100644
    end
  
    // frame index line: group, beat count, first beat, pass, data checked, error bits
-@@ -238,6 +258,28 @@ module madrone_fri_tb;
+@@ -238,6 +260,28 @@ module madrone_fri_tb;
      return grind_word(record, 0)[33:32];
    endfunction
  
@@ -81,7 +83,7 @@ index 55c6344..0542e09 100644
    // batch of the winning nonce, or the last batch of an exhausted search
    function automatic longint grind_batch(input int record);
      logic [63:0] start;
-@@ -435,6 +477,170 @@ module madrone_fri_tb;
+@@ -435,6 +479,243 @@ module madrone_fri_tb;
    int edges_since_release = 0;
    bit cw_ready_seen = 1'b0;
    bit gc_ready_seen = 1'b0;
@@ -95,12 +97,15 @@ index 55c6344..0542e09 100644
 +  // starts exactly at R + 5. In the first cycles after a register reset the front end may take
 +  // the write at a later reg_clk edge, and a write that meets a core reset may wait through it.
 +  typedef struct {
++    int id;
 +    longint request_edge;
 +    longint decision;
 +    bit bounded;     // decision cycle known
 +    bit late;        // taken at the sampling edge or a later reg_clk edge
 +    bit required;    // must act if the search is open in its decision cycle
 +    bit used;
++    bit acked;
++    realtime ack_ns;
 +  } abort_write_t;
 +
 +  localparam int REG_EDGE_SLOTS = 4096;
@@ -110,7 +115,15 @@ index 55c6344..0542e09 100644
 +  int reg_edges_since_release = 0;
 +  int aborts_acted = 0;
 +  int aborts_timed = 0;
++  int aborts_ordered = 0;    // acknowledged after the result rose
 +  longint last_abort_request_edge = -1;
++  longint last_request_edge = -1;
++  int abort_write_count = 0;
++  int abort_access_id = -1;    // abort write that waits for its acknowledge
++  realtime abort_core_ack_ns = 0.0;
++  realtime abort_acted_ns [int];    // gr_tvalid rise of each acting write not yet acknowledged
++  realtime gr_rise_ns = 0.0;
++  int gr_rises = 0;
 +
 +  // last accepted result, for the tests
 +  logic [1:0] last_status = '0;
@@ -130,8 +143,14 @@ index 55c6344..0542e09 100644
 +    if (reg_edge_cycles.size() > REG_EDGE_SLOTS) void'(reg_edge_cycles.pop_front());
 +    if (reg_rst_n !== 1'b1) reg_edges_since_release = 0;
 +    else if (reg_edges_since_release < REG_SETTLE_EDGES) reg_edges_since_release = reg_edges_since_release + 1;
++    if (reg_rst_n === 1'b1 && reg_req === 1'b1 && !abort_request_seen) begin
++      last_request_edge = cycle;
++      abort_access_id = -1;
++    end
 +    if (reg_rst_n === 1'b1 && reg_req === 1'b1 && !abort_request_seen && reg_we === 1'b1 &&
 +        reg_addr === REG_GRIND_ABORT && reg_wdata[0] === 1'b1) begin
++      write.id = abort_write_count;
++      abort_write_count = abort_write_count + 1;
 +      write.request_edge = cycle;
 +      write.decision = cycle + ABORT_EDGES - 1;
 +      write.bounded = rst_n === 1'b1 && !core_in_reset && edges_since_release > CORE_RESET_CYCLES &&
@@ -139,8 +158,12 @@ index 55c6344..0542e09 100644
 +      write.late = rst_n === 1'b1 && !core_in_reset && edges_since_release > CORE_RESET_CYCLES && !write.bounded;
 +      write.required = write.bounded;
 +      write.used = 1'b0;
++      write.acked = 1'b0;
++      write.ack_ns = 0.0;
 +      abort_writes.push_back(write);
 +      last_abort_request_edge = cycle;
++      abort_access_id = write.id;
++      abort_core_ack_ns = clk_edge_ns + CORE_ACK_EDGES * clk_period_seen;
 +    end
 +    abort_request_seen = (reg_rst_n === 1'b1) && (reg_req === 1'b1);
 +  end
@@ -158,7 +181,45 @@ index 55c6344..0542e09 100644
 +
 +  always @(negedge reg_rst_n) begin
 +    foreach (abort_writes[i]) abort_writes[i].required = 1'b0;
++    if (abort_acted_ns.exists(abort_access_id)) abort_acted_ns.delete(abort_access_id);
++    abort_access_id = -1;
 +  end
++
++  always @(posedge gr_tvalid) begin
++    gr_rise_ns = $realtime;
++    gr_rises = gr_rises + 1;
++  end
++
++  // ABORT ACKNOWLEDGE
++  // The core's acknowledge of an abort write rises at C1 + 3 and takes three reg_clk edges to reach
++  // reg_ack, so reg_ack comes after the result of an abort that acts. C1 + 3 is taken from R, which
++  // after a reset gives only its earliest edge.
++  always @(posedge reg_ack) begin
++    if (reg_rst_n === 1'b1 && abort_access_id >= 0) begin
++      if ($realtime - abort_core_ack_ns < ACK_DELAY_NS)
++        fail($sformatf("reg_ack of an abort write rose %0.3f ns after the core's acknowledge, expected at least %0.1f ns",
++                       $realtime - abort_core_ack_ns, ACK_DELAY_NS));
++      foreach (abort_writes[i]) begin
++        if (abort_writes[i].id == abort_access_id) begin
++          abort_writes[i].acked = 1'b1;
++          abort_writes[i].ack_ns = $realtime;
++        end
++      end
++      if (abort_acted_ns.exists(abort_access_id)) begin
++        check_ack_order(abort_acted_ns[abort_access_id], $realtime);
++        abort_acted_ns.delete(abort_access_id);
++      end
++      abort_access_id = -1;
++    end
++  end
++
++  function automatic void check_ack_order(input realtime rise_ns, input realtime ack_ns);
++    if (ack_ns < rise_ns)
++      fail($sformatf("reg_ack of an abort write rose at %0.3f ns, before gr_tvalid of its result at %0.3f ns", ack_ns,
++                     rise_ns));
++    else
++      aborts_ordered = aborts_ordered + 1;
++  endfunction
 +
 +  // a reg_clk edge at or after the sampling edge that lies ABORT_EDGES - 1 edges before the decision
 +  function automatic bit taken_late(input abort_write_t write, input longint decision);
@@ -169,6 +230,7 @@ index 55c6344..0542e09 100644
 +
 +  task automatic forget_abort_writes();
 +    abort_writes.delete();
++    abort_acted_ns.delete();
 +  endtask
 +
 +  // the model has the search open in the write's decision cycle
@@ -208,18 +270,23 @@ index 55c6344..0542e09 100644
 +      if ((abort_writes[i].bounded || abort_writes[i].late) && abort_writes[i].request_edge < rise) latest = i;
 +      if (match < 0 && abort_writes[i].bounded && abort_writes[i].decision == decision) match = i;
 +    end
-+    if (match < 0)
++    // a write acknowledged before the rise is taken last, and then fails the order check below
++    for (int pass = 0; pass < 2 && match < 0; pass++)
 +      foreach (abort_writes[i])
-+        if (match < 0 && !abort_writes[i].used && abort_writes[i].late && taken_late(abort_writes[i], decision))
++        if (match < 0 && !abort_writes[i].used && (pass == 1 || !acked_before(abort_writes[i], gr_rise_ns)) &&
++            abort_writes[i].late && taken_late(abort_writes[i], decision))
 +          match = i;
-+    if (match < 0)
++    for (int pass = 0; pass < 2 && match < 0; pass++)
 +      foreach (abort_writes[i])
-+        if (match < 0 && !abort_writes[i].used && !abort_writes[i].bounded && !abort_writes[i].late &&
-+            abort_writes[i].decision <= decision)
++        if (match < 0 && !abort_writes[i].used && (pass == 1 || !acked_before(abort_writes[i], gr_rise_ns)) &&
++            !abort_writes[i].bounded && !abort_writes[i].late && abort_writes[i].decision <= decision)
 +          match = i;
 +    if (match < 0 && latest >= 0) begin
 +      edges = rise - abort_writes[latest].request_edge;
-+      if (abort_writes[latest].bounded)
++      if (acked_before(abort_writes[latest], gr_rise_ns))
++        fail($sformatf("command %0d: gr_tvalid rose %0d clk edges after the abort request was sampled, and after reg_ack of the write at %0.3f ns",
++                       grind_record, edges, abort_writes[latest].ack_ns));
++      else if (abort_writes[latest].bounded)
 +        fail($sformatf("command %0d: gr_tvalid rose at clk edge %0d after the abort request was sampled, expected %0d",
 +                       grind_record, edges, ABORT_EDGES));
 +      else
@@ -231,6 +298,8 @@ index 55c6344..0542e09 100644
 +      abort_writes[match].used = 1'b1;
 +      last_abort_write_edge = abort_writes[match].request_edge;
 +      if (abort_writes[match].bounded || abort_writes[match].late) aborts_timed = aborts_timed + 1;
++      if (abort_writes[match].acked) check_ack_order(gr_rise_ns, abort_writes[match].ack_ns);
++      else abort_acted_ns[abort_writes[match].id] = gr_rise_ns;
 +    end
 +    aborts_acted = aborts_acted + 1;
 +    last_abort_offset = offset;
@@ -244,15 +313,21 @@ index 55c6344..0542e09 100644
 +    check_no_abort_missed(decision);
 +  endfunction
 +
-+  // bounded writes whose span lies before this result are done with
++  function automatic bit acked_before(input abort_write_t write, input realtime rise_ns);
++    return write.acked && write.ack_ns < rise_ns;
++  endfunction
++
++  // writes decided before this result, or acknowledged before it rose, are done with
 +  function automatic void retire_abort_writes(input longint rise);
 +    for (int i = abort_writes.size() - 1; i >= 0; i--)
-+      if (abort_writes[i].used || (abort_writes[i].bounded && abort_writes[i].decision < rise)) abort_writes.delete(i);
++      if (abort_writes[i].used || (abort_writes[i].bounded && abort_writes[i].decision < rise) ||
++          acked_before(abort_writes[i], gr_rise_ns))
++        abort_writes.delete(i);
 +  endfunction
  
    initial begin
      for (int i = 0; i < SEQUENCE_SLOTS; i++) begin
-@@ -470,7 +676,10 @@ module madrone_fri_tb;
+@@ -470,7 +751,10 @@ module madrone_fri_tb;
      longint expected_edge;
      longint latency;
      logic [63:0] expected_nonce;
@@ -263,7 +338,7 @@ index 55c6344..0542e09 100644
  
      // handshakes while the pin is low
      if (rst_n !== 1'b1) begin
-@@ -612,11 +821,22 @@ module madrone_fri_tb;
+@@ -612,11 +896,22 @@ module madrone_fri_tb;
          grind_ready_low = 1'b1;
        end
        if (gr_tvalid === 1'b1 && gr_tready === 1'b1 && grind_pending) begin
@@ -291,7 +366,7 @@ index 55c6344..0542e09 100644
            expected_edge = grind_accept_edge + RESULT_LATENCY + BATCH_CYCLES * grind_batch(grind_record) + 1;
            grinds_checked_edge = grinds_checked_edge + 1;
            if (grind_rise_edge != expected_edge)
-@@ -980,6 +1200,7 @@ module madrone_fri_tb;
+@@ -980,6 +1275,7 @@ module madrone_fri_tb;
        "table_race": return 160000.0;
        "workload": return 120000.0;
        "random": return 600000.0;
@@ -299,7 +374,7 @@ index 55c6344..0542e09 100644
        default: return 1000.0;
      endcase
    endfunction
-@@ -1012,6 +1233,7 @@ module madrone_fri_tb;
+@@ -1012,6 +1308,7 @@ module madrone_fri_tb;
        "table_race": test_table_race();
        "workload": test_workload();
        "random": test_random();
@@ -308,7 +383,7 @@ index 55c6344..0542e09 100644
      endcase
      wait_cycles(20);
 diff --git a/tb/madrone_fri_tb_tests.svh b/tb/madrone_fri_tb_tests.svh
-index 5d861ac..8557f62 100644
+index 5d861ac..cd28fe5 100644
 --- a/tb/madrone_fri_tb_tests.svh
 +++ b/tb/madrone_fri_tb_tests.svh
 @@ -254,7 +254,7 @@
@@ -320,7 +395,7 @@ index 5d861ac..8557f62 100644
                   12'h401, 12'h5FF, 12'h600, 12'h7FF, 12'h800, 12'hA00, 12'hC01, 12'hE00, 12'hFFF, 12'h804};
      patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hAAAA_AAAA, 32'h5555_5555};
      samples = '{0, 77, 128, 255};
-@@ -932,3 +932,468 @@
+@@ -932,3 +932,478 @@
      $display("random: %0d frames, %0d results, %0d core resets, %0d register resets", frames_seen, grinds_seen,
               core_resets, reg_resets);
    endtask
@@ -542,13 +617,22 @@ index 5d861ac..8557f62 100644
 +    check_counts("after the register checks");
 +
 +    stage = "abort while idle";
-+    // the abort is dropped and not remembered
++    // The abort is dropped by the time reg_ack rises, so a command sent then runs to its own result.
 +    wait_cycles(100);
-+    abort_write(32'h1);
-+    wait_cycles(100);
-+    send(abort_command(ABORT_SWEEP_FOUND, 0));
++    begin
++      int rises_before;
++      rises_before = gr_rises;
++      fork
++        abort_write(32'h1);
++        begin
++          @(posedge reg_ack);
++          if (gr_rises != rises_before) fail("gr_tvalid rose for an abort written while the grinder was idle");
++          send(abort_command(ABORT_SWEEP_FOUND, 0));
++        end
++      join
++    end
 +    wait_sent();
-+    expect_status(GRIND_FOUND, "command after an idle abort");
++    expect_status(GRIND_FOUND, "command sent as the acknowledge of an idle abort rose");
 +
 +    stage = "abort while command beats arrive";
 +    // beats with gaps, the request sampled between the first beat and TLAST
@@ -786,8 +870,9 @@ index 5d861ac..8557f62 100644
 +    reg_expect(REG_STATUS, 32'h0, "STATUS after the aborts");
 +
 +    if (aborts_timed == 0) fail("no abort latency was checked");
-+    $display("abort: %0d aborts acted, %0d of them at exactly clk edge %0d after R", aborts_acted, aborts_timed,
-+             ABORT_EDGES);
++    if (aborts_ordered == 0) fail("no abort acknowledge was seen after its result");
++    $display("abort: %0d aborts acted, %0d of them at exactly clk edge %0d after R, %0d acknowledged after their result",
++             aborts_acted, aborts_timed, ABORT_EDGES, aborts_ordered);
 +  endtask
 diff --git a/tb/run_bench.sh b/tb/run_bench.sh
 index 861cf9e..37bfe26 100755
