@@ -1,5 +1,5 @@
 diff --git a/tb/madrone_fri_tb.sv b/tb/madrone_fri_tb.sv
-index 55c6344..9a32e66 100644
+index 55c6344..84ccfaf 100644
 --- a/tb/madrone_fri_tb.sv
 +++ b/tb/madrone_fri_tb.sv
 @@ -39,6 +39,18 @@ module madrone_fri_tb;
@@ -83,7 +83,7 @@ index 55c6344..9a32e66 100644
    // batch of the winning nonce, or the last batch of an exhausted search
    function automatic longint grind_batch(input int record);
      logic [63:0] start;
-@@ -435,6 +479,243 @@ module madrone_fri_tb;
+@@ -435,6 +479,250 @@ module madrone_fri_tb;
    int edges_since_release = 0;
    bit cw_ready_seen = 1'b0;
    bit gc_ready_seen = 1'b0;
@@ -184,6 +184,13 @@ index 55c6344..9a32e66 100644
 +    if (abort_acted_ns.exists(abort_access_id)) abort_acted_ns.delete(abort_access_id);
 +    abort_access_id = -1;
 +  end
++
++  // clk edges counted up to the last rise of reg_req and of reg_ack
++  longint last_req_rise_edge = -1;
++  longint last_ack_edge = -1;
++
++  always @(posedge reg_req) last_req_rise_edge = cycle;
++  always @(posedge reg_ack) last_ack_edge = cycle;
 +
 +  always @(posedge gr_tvalid) begin
 +    gr_rise_ns = $realtime;
@@ -327,7 +334,7 @@ index 55c6344..9a32e66 100644
  
    initial begin
      for (int i = 0; i < SEQUENCE_SLOTS; i++) begin
-@@ -470,7 +751,10 @@ module madrone_fri_tb;
+@@ -470,7 +758,10 @@ module madrone_fri_tb;
      longint expected_edge;
      longint latency;
      logic [63:0] expected_nonce;
@@ -338,7 +345,7 @@ index 55c6344..9a32e66 100644
  
      // handshakes while the pin is low
      if (rst_n !== 1'b1) begin
-@@ -612,11 +896,22 @@ module madrone_fri_tb;
+@@ -612,11 +903,22 @@ module madrone_fri_tb;
          grind_ready_low = 1'b1;
        end
        if (gr_tvalid === 1'b1 && gr_tready === 1'b1 && grind_pending) begin
@@ -366,7 +373,7 @@ index 55c6344..9a32e66 100644
            expected_edge = grind_accept_edge + RESULT_LATENCY + BATCH_CYCLES * grind_batch(grind_record) + 1;
            grinds_checked_edge = grinds_checked_edge + 1;
            if (grind_rise_edge != expected_edge)
-@@ -980,6 +1275,7 @@ module madrone_fri_tb;
+@@ -980,6 +1282,7 @@ module madrone_fri_tb;
        "table_race": return 160000.0;
        "workload": return 120000.0;
        "random": return 600000.0;
@@ -374,7 +381,7 @@ index 55c6344..9a32e66 100644
        default: return 1000.0;
      endcase
    endfunction
-@@ -1012,6 +1308,7 @@ module madrone_fri_tb;
+@@ -1012,6 +1315,7 @@ module madrone_fri_tb;
        "table_race": test_table_race();
        "workload": test_workload();
        "random": test_random();
@@ -383,7 +390,7 @@ index 55c6344..9a32e66 100644
      endcase
      wait_cycles(20);
 diff --git a/tb/madrone_fri_tb_tests.svh b/tb/madrone_fri_tb_tests.svh
-index 5d861ac..cd28fe5 100644
+index 5d861ac..1fb3c3d 100644
 --- a/tb/madrone_fri_tb_tests.svh
 +++ b/tb/madrone_fri_tb_tests.svh
 @@ -254,7 +254,7 @@
@@ -395,7 +402,7 @@ index 5d861ac..cd28fe5 100644
                   12'h401, 12'h5FF, 12'h600, 12'h7FF, 12'h800, 12'hA00, 12'hC01, 12'hE00, 12'hFFF, 12'h804};
      patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hAAAA_AAAA, 32'h5555_5555};
      samples = '{0, 77, 128, 255};
-@@ -932,3 +932,478 @@
+@@ -932,3 +932,526 @@
      $display("random: %0d frames, %0d results, %0d core resets, %0d register resets", frames_seen, grinds_seen,
               core_resets, reg_resets);
    endtask
@@ -407,6 +414,8 @@ index 5d861ac..cd28fe5 100644
 +  localparam int ABORT_RANDOM = 8;
 +  localparam int ABORT_OFFSET_SLOTS = 256;
 +  localparam int ABORT_RANDOM_CASES = 40;
++  localparam int STATUS_SWEEP_FIRST = -20;    // reg_ack rises before E
++  localparam int STATUS_SWEEP_LAST = 6;    // reg_req rises after E
 +
 +  function automatic int abort_command(input int group, input int n);
 +    int seen;
@@ -457,13 +466,15 @@ index 5d861ac..cd28fe5 100644
 +    wait_result(results_before + 1);
 +  endtask
 +
-+  // The command is sent so that its TLAST is accepted at a chosen edge E, and the abort request is
-+  // sampled at the reg_clk edge R that lies offset clk edges after E (before it when negative).
++  // The command is sent so that its TLAST is accepted at a chosen edge E, and the register request
++  // is sampled at the reg_clk edge R that lies offset clk edges after E (before it when negative).
 +  longint placed_accept_edge = 0;
 +  longint placed_request_edge = 0;
 +
-+  task automatic send_with_abort(input int record, input int offset, input logic [31:0] data);
++  task automatic send_with_access(input int record, input int offset, input logic write, input logic [11:0] address,
++                                  input logic [31:0] data, output logic [31:0] rdata);
 +    realtime request_time;
++    bit done;
 +    longint accept_target;
 +    wait_grinder_free();
 +    request_time = reg_edge_ns + REG_PERIOD_NS;
@@ -484,14 +495,19 @@ index 5d861ac..cd28fe5 100644
 +      end
 +      begin
 +        #(request_time - 1.5 * REG_PERIOD_NS - $realtime);
-+        abort_write(data);
-+        placed_request_edge = last_abort_request_edge;
++        reg_access(write, address, data, rdata, done);
++        placed_request_edge = last_request_edge;
 +      end
 +    join
 +    placed_accept_edge = grind_accept_edge;
 +    if (placed_accept_edge != accept_target || placed_request_edge - placed_accept_edge != offset)
-+      fail($sformatf("abort meant for %0d edges after E at edge %0d landed %0d edges after E at edge %0d", offset,
++      fail($sformatf("access meant for %0d edges after E at edge %0d landed %0d edges after E at edge %0d", offset,
 +                     accept_target, placed_request_edge - placed_accept_edge, placed_accept_edge));
++  endtask
++
++  task automatic send_with_abort(input int record, input int offset, input logic [31:0] data);
++    logic [31:0] ignored;
++    send_with_access(record, offset, 1'b1, REG_GRIND_ABORT, data, ignored);
 +  endtask
 +
 +  task automatic place_abort(input int record, input int offset, input logic [31:0] data);
@@ -549,6 +565,42 @@ index 5d861ac..cd28fe5 100644
 +    if (!dropped_before) fail($sformatf("%s: no abort decided at or before E was seen dropped", what));
 +    if (!dropped_at_judge)
 +      fail($sformatf("%s: no abort met the cycle that judges batch %0d", what, grind_batch(record)));
++  endtask
++
++  function automatic string edge_name(input longint offset);
++    if (offset < 0) return $sformatf("E - %0d", -offset);
++    if (offset > 0) return $sformatf("E + %0d", offset);
++    return "E";
++  endfunction
++
++  // STATUS[3] rises at E, one edge before the search opens. The interface places a read's sampling
++  // edge only between the rise of reg_req and the rise of reg_ack, so no read can be aimed at the
++  // single cycle from E to E + 1. Reads placed at every edge around E must agree with that span,
++  // and one sampled later must not see the bit low again.
++  task automatic status_sweep();
++    int record;
++    int done_before;
++    int first_high;
++    logic [31:0] status;
++    record = abort_command(ABORT_SWEEP_FOUND, 0);
++    first_high = STATUS_SWEEP_LAST + 1;
++    for (int offset = STATUS_SWEEP_FIRST; offset <= STATUS_SWEEP_LAST; offset++) begin
++      stage = $sformatf("STATUS read %0d edges after E", offset);
++      done_before = grinds_done;
++      send_with_access(record, offset, 1'b0, REG_STATUS, random32(), status);
++      if (status[31:4] != '0) fail($sformatf("STATUS 0x%08h has bits above 3 set", status));
++      if (last_ack_edge <= placed_accept_edge && status[3] !== 1'b0)
++        fail($sformatf("STATUS[3] read high by an access acknowledged at %s", edge_name(last_ack_edge - placed_accept_edge)));
++      if (last_req_rise_edge >= placed_accept_edge && status[3] !== 1'b1)
++        fail($sformatf("STATUS[3] read low by an access requested at %s", edge_name(last_req_rise_edge - placed_accept_edge)));
++      if (status[3] === 1'b1 && first_high > offset) first_high = offset;
++      if (status[3] !== 1'b1 && first_high < offset)
++        fail($sformatf("STATUS[3] read low with the request sampled at %s, after reading high at %s", edge_name(offset),
++                       edge_name(first_high)));
++      wait_result(done_before + 1);
++      expect_status(GRIND_FOUND, $sformatf("search with a STATUS read at %s", edge_name(offset)));
++    end
++    $display("STATUS reads around E: STATUS[3] first read high with the request sampled at %s", edge_name(first_high));
 +  endtask
 +
 +  task automatic expect_status(input logic [1:0] status, input string what);
@@ -655,6 +707,9 @@ index 5d861ac..cd28fe5 100644
 +      end
 +      if (!landed) fail("no abort request fell between the first command beat and TLAST");
 +    end
++
++    stage = "STATUS reads around E";
++    status_sweep();
 +
 +    abort_sweep(ABORT_SWEEP_FOUND, "hit in batch 4");
 +    abort_sweep(ABORT_SWEEP_EXHAUSTED, "exhausted in batch 4");
