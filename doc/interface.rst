@@ -259,8 +259,10 @@ The fields are defined as follows:
 * STATUS[1] and STATUS[2] show that a pair holds a proof. The bit is high
   while the pair is taken, from the first beat of a frame written into it
   until the last beat of that frame's output is accepted on ``cf_``.
-* STATUS[3] is high from the cycle after a command's TLAST beat is accepted
-  until its result has been accepted on ``gr_`` and the array is idle again.
+* STATUS[3] is high from the edge at which the feeder takes a command's TLAST
+  beat from its input buffer (E + 1 in Result timing, one edge after the beat
+  is accepted on ``gc_``) until its result has been accepted on ``gr_`` and
+  the array is idle again.
 * ERROR[0] is set by a malformed codeword frame, ERROR[1] by a non-canonical
   limb and ERROR[2] by a bad grind command. Each bit is set no later than the
   edge that accepts the last beat of that frame's output (bits 0 and 1) or its
@@ -294,7 +296,8 @@ the search stays closed, through the transfer of the result and the drain of
 the chains, until the feeder is idle and takes the next command. In every
 other cycle the abort is dropped. A dropped abort changes nothing and is not
 remembered for a later command. STATUS[3] is not the rule, because it rises
-one edge before the search opens and stays high while a result waits.
+with the search at E + 1 but stays high while a result waits and the chains
+drain, when the search is closed.
 
 When the abort acts, the arbiter loads a result with GRIND_ABORTED and the
 resume nonce at the end of the decision cycle. A slot with a hit, or the last
