@@ -81,26 +81,56 @@ $(ECO_BUILD)/synth/$(TOP).v: $(ECO_BUILD)/synth/inputs.md5
 # top-final builds them, with the released settings and tile views, and builds the
 # added logic from the cell lists of eco_delta.mk. It writes the changed database,
 # DEF, netlist and parasitics into the final folder of the change.
+ECO_CHANGE_HOOKS := $(wildcard tools/hooks/$(TOP)_eco/*.tcl)
 ECO_START_DB := $(TOP_BUILD)/final/$(TOP).odb
 ECO_START_SUMMARY := $(TOP_BUILD)/final/summary.rpt
+ECO_START_SPEF := $(TOP_BUILD)/final/$(TOP).spef
+ECO_START_PATHS := $(ECO_BUILD)/start/released_paths.txt
 ECO_CHANGE_INPUTS := $(ECO_START_DB) $(ECO_START_SUMMARY) $(ECO_DELTA_LISTS) flow/$(TOP)/eco_change.tcl \
   $(TOP_CORNER_COMMON) $(TILE_VIEWS) $(ECO_CHANGE_HOOKS)
+ECO_RECOVER_INPUTS := $(ECO_BUILD)/change/$(TOP).odb $(ECO_START_SUMMARY) $(ECO_START_PATHS) \
+  flow/$(TOP)/eco_recover.tcl $(TOP_CORNER_COMMON) $(TILE_VIEWS) $(ECO_CHANGE_HOOKS)
 
-$(eval $(call stamp,$(ECO_BUILD)/final/inputs.md5,$(ECO_CHANGE_INPUTS)))
+$(eval $(call stamp,$(ECO_BUILD)/change/inputs.md5,$(ECO_CHANGE_INPUTS)))
+$(eval $(call stamp,$(ECO_BUILD)/final/inputs.md5,$(ECO_RECOVER_INPUTS)))
 
 $(ECO_START_SUMMARY): $(ECO_START_DB) ;
+$(ECO_START_SPEF): $(ECO_START_DB) ;
 
-$(ECO_BUILD)/final/$(TOP).odb: private export FLOW_SETTINGS := $(TOP_SETTINGS)
-$(ECO_BUILD)/final/$(TOP).odb: private export BUILD_DIR := $(TOP_BUILD)
-$(ECO_BUILD)/final/$(TOP).odb: private export FUNC_SDC := $(TOP_FUNC_SDC)
-$(ECO_BUILD)/final/$(TOP).odb: private export SHIFT_SDC := $(TOP_SHIFT_SDC)
-$(ECO_BUILD)/final/$(TOP).odb: private export ECO_BUILD := $(ECO_BUILD)
-$(ECO_BUILD)/final/$(TOP).odb: private export ECO_START_DB := $(ECO_START_DB)
-$(ECO_BUILD)/final/$(TOP).odb: private export ECO_START_SUMMARY := $(ECO_START_SUMMARY)
-$(ECO_BUILD)/final/$(TOP).odb: private export ECO_DELTA_DIR := $(ECO_DELTA_DIR)
+# RELEASED PATHS
+$(eval $(call stamp,$(ECO_BUILD)/start/inputs.md5,$(ECO_START_DB) $(ECO_START_SPEF) flow/$(TOP)/eco_start_paths.tcl \
+  $(TOP_CORNER_COMMON) $(TILE_VIEWS) $(ECO_CHANGE_HOOKS)))
+
+$(ECO_START_PATHS): private export FLOW_SETTINGS := $(TOP_SETTINGS)
+$(ECO_START_PATHS): private export BUILD_DIR := $(TOP_BUILD)
+$(ECO_START_PATHS): private export FUNC_SDC := $(TOP_FUNC_SDC)
+$(ECO_START_PATHS): private export ECO_START_DB := $(ECO_START_DB)
+$(ECO_START_PATHS): private export ECO_START_SPEF := $(ECO_START_SPEF)
+$(ECO_START_PATHS): private export ECO_START_PATHS := $(ECO_START_PATHS)
+$(ECO_START_PATHS): $(ECO_BUILD)/start/inputs.md5
+	$(call layout_stage,flow/$(TOP)/eco_start_paths.tcl,$(ECO_BUILD)/start/start_paths.log)
+	@grep -E "^released paths:" $(ECO_BUILD)/start/start_paths.log
+
+# CHANGE AND RECOVERY
+$(foreach stage,change final,$(eval $(ECO_BUILD)/$(stage)/$(TOP).odb: private export FLOW_SETTINGS := $(TOP_SETTINGS)))
+$(foreach stage,change final,$(eval $(ECO_BUILD)/$(stage)/$(TOP).odb: private export BUILD_DIR := $(TOP_BUILD)))
+$(foreach stage,change final,$(eval $(ECO_BUILD)/$(stage)/$(TOP).odb: private export FUNC_SDC := $(TOP_FUNC_SDC)))
+$(foreach stage,change final,$(eval $(ECO_BUILD)/$(stage)/$(TOP).odb: private export SHIFT_SDC := $(TOP_SHIFT_SDC)))
+$(foreach stage,change final,$(eval $(ECO_BUILD)/$(stage)/$(TOP).odb: private export ECO_BUILD := $(ECO_BUILD)))
+$(foreach stage,change final,$(eval $(ECO_BUILD)/$(stage)/$(TOP).odb: private export ECO_START_SUMMARY := $(ECO_START_SUMMARY)))
+$(ECO_BUILD)/change/$(TOP).odb: private export ECO_START_DB := $(ECO_START_DB)
+$(ECO_BUILD)/change/$(TOP).odb: private export ECO_DELTA_DIR := $(ECO_DELTA_DIR)
+$(ECO_BUILD)/final/$(TOP).odb: private export ECO_START_PATHS := $(ECO_START_PATHS)
+
+$(ECO_BUILD)/change/$(TOP).odb: $(ECO_BUILD)/change/inputs.md5
+	$(call layout_stage,flow/$(TOP)/eco_change.tcl,$(ECO_BUILD)/change/eco_change.log)
+	@grep -E "^(eco|ECO):" $(ECO_BUILD)/change/eco_change.log
+
+# The change's paths are timed again in a session of its own, and any that it slowed
+# below its aim is brought back by swapping cells to SLVT in place.
 $(ECO_BUILD)/final/$(TOP).odb: $(ECO_BUILD)/final/inputs.md5
-	$(call layout_stage,flow/$(TOP)/eco_change.tcl,$(ECO_BUILD)/final/eco_change.log)
-	@grep -E "^(eco|ECO):" $(ECO_BUILD)/final/eco_change.log
+	$(call layout_stage,flow/$(TOP)/eco_recover.tcl,$(ECO_BUILD)/final/eco_recover.log)
+	@grep -E "^(eco|ECO):" $(ECO_BUILD)/final/eco_recover.log
 
 $(ECO_BUILD)/final/$(TOP).def $(ECO_BUILD)/final/$(TOP).v: $(ECO_BUILD)/final/$(TOP).odb ;
 

@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] reports.tcl]
 # The released top's settings and views stay as they are. Only the outputs go to the
 # change's own build folder.
 set build_dir $::env(ECO_BUILD)
-set report_dir [stage_dir final]
+set report_dir [stage_dir change]
 
 run_hook madrone_fri/checks
 
@@ -14,7 +14,7 @@ read_db $::env(ECO_START_DB)
 read_built_constraints $::env(FUNC_SDC)
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
-run_hook madrone_fri/eco_change_start
+run_hook madrone_fri_eco/change_start
 
 # START
 # Every cell and net of the released layout is recorded, so that repair can only add
@@ -588,97 +588,30 @@ foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 
-# SETUP RECOVERY
-# The added multiplexers, the taps on the feeder's registers and the coupling of the
-# new long wires cost the paths that they join some picoseconds. Each cell of a path
-# through the change that ends below the released worst slack plus a cushion, and of
-# any path that ends below the released worst slack itself, is swapped to its SLVT
-# flavour, whose layout and pins are the same, so no wire changes. Registers and the
-# cells of the clock tree keep their flavour.
-# The clock tree is left as it is, since a faster branch would move its registers'
-# arrivals and the skew.
-proc clock_cell {inst} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      return 1
-    }
-  }
-  return 0
-}
-
-set recovery_target [expr {$released_setup_wns + 8.0}]
-set swapped {}
-for {set round 1} {$round <= 6} {incr round} {
-  set ends [find_timing_paths -path_delay max -corner slow -group_path_count 5000 -endpoint_path_count 1 \
-    -slack_max $recovery_target]
-  set candidates [dict create]
-  set recovered 0
-  foreach end $ends {
-    set insts {}
-    set joins [expr {[$end slack] * 1e12 < $released_setup_wns - 0.5}]
-    foreach pin [[$end path] pins] {
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "NULL" || $iterm eq ""} {
-        continue
-      }
-      set inst [$iterm getInst]
-      lappend insts $inst
-      if {![dict exists $start_insts [$inst getName]]
-          || ([$iterm getNet] ne "NULL" && [dict exists $touched [[$iterm getNet] getName]])} {
-        set joins 1
-      }
-    }
-    if {!$joins} {
-      continue
-    }
-    incr recovered
-    foreach inst $insts {
-      if {[clock_cell $inst]} {
-        continue
-      }
-      set master [[$inst getMaster] getName]
-      if {[regsub {_ASAP7_75t_L$} $master _ASAP7_75t_SL faster]
-          && ![string match SDF* $master] && [[ord::get_db] findMaster $faster] ne "NULL"} {
-        dict set candidates [$inst getName] $faster
-      }
-    }
-  }
-  if {[dict size $candidates] == 0} {
-    break
-  }
-  foreach {name faster} $candidates {
-    set inst [$block findInst $name]
-    $inst swapMaster [[ord::get_db] findMaster $faster]
-    lappend swapped $name
-  }
-  puts [format "eco: recovery round %d, %d paths below %.1f ps, %d of them through the change, %d cells swapped to SLVT" \
-    $round [llength $ends] $recovery_target $recovered [dict size $candidates]]
-}
-set released_swapped [llength [lmap name $swapped {expr {[dict exists $start_insts $name] ? $name : [continue]}}]]
-puts "eco: [llength $swapped] cells swapped to SLVT, $released_swapped of them released"
-set handle [open [file join $report_dir swapped.rpt] w]
-foreach name $swapped {
-  puts $handle "$name [expr {[dict exists $start_insts $name] ? {released} : {added}}] [[[$block findInst $name] getMaster] getName]"
-}
-close $handle
-
-save_stage final
-write_verilog -remove_cells [concat $filler_cells [list $tap_cell]] [file join $report_dir $design.v]
-set figures [top_figures]
-write_timing_reports $report_dir
-set clock_figures [report_top_clocks [file join $report_dir clock_tree.rpt]]
+# CHANGE RECORD
+# The recovery stage judges paths against the change, so it gets the new cells and the
+# nets that were routed again.
 set added 0
+set handle [open [file join $report_dir added_cells.txt] w]
 foreach inst [$block getInsts] {
   if {![dict exists $start_insts [$inst getName]] && [[$inst getMaster] getName] ni $filler_cells} {
+    puts $handle [$inst getName]
     incr added
   }
 }
-lappend figures cells_added $added nets_rerouted [dict size $touched] cells_swapped [llength $swapped] \
-  released_cells_swapped $released_swapped released_setup_wns $released_setup_wns \
-  released_hold_wns $released_hold_wns {*}$clock_figures
-write_summary [file join $report_dir summary.rpt] $figures
-puts [format "ECO: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" \
-  [dict get $figures setup_wns_ss] [dict get $figures hold_wns_ff]]
+close $handle
+set handle [open [file join $report_dir rerouted_nets.txt] w]
+foreach name [dict keys $touched] {
+  puts $handle $name
+}
+close $handle
 
-run_hook madrone_fri/eco_change_end
+save_stage change
+set figures [top_figures]
+lappend figures cells_added $added nets_rerouted [dict size $touched] released_setup_wns $released_setup_wns \
+  released_hold_wns $released_hold_wns
+write_summary [file join $report_dir summary.rpt] $figures
+puts [format "ECO: %d cells added, %d nets routed again, setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" \
+  $added [dict size $touched] [dict get $figures setup_wns_ss] [dict get $figures hold_wns_ff]]
+
+run_hook madrone_fri_eco/change_end

@@ -35,11 +35,8 @@ $(TOP_TARGETS): private export BUILD_DIR := $(TOP_BUILD)
 $(TOP_TARGETS): private export FUNC_SDC := $(TOP_FUNC_SDC)
 $(TOP_TARGETS): private export SHIFT_SDC := $(TOP_SHIFT_SDC)
 
-# The hooks of the release 1.1 change stage are its inputs alone, so that the released
-# stages keep their content stamps.
-ECO_CHANGE_HOOKS := $(wildcard tools/hooks/$(TOP)/eco_change_*.tcl)
-TOP_HOOKS := $(filter-out $(ECO_CHANGE_HOOKS),$(wildcard $(foreach stage,floorplan scan place,\
-  tools/hooks/$(stage)_start.tcl tools/hooks/$(stage)_end.tcl) tools/hooks/$(TOP)/*.tcl))
+TOP_HOOKS := $(wildcard $(foreach stage,floorplan scan place,tools/hooks/$(stage)_start.tcl \
+  tools/hooks/$(stage)_end.tcl) tools/hooks/$(TOP)/*.tcl)
 TOP_COMMON := flow/common.tcl $(TOP_SETTINGS) $(TOP_FUNC_SDC) $(TOP_HOOKS)
 TILE_ABSTRACT_SPEF := $(if $(filter final,$(TILE_ABSTRACT_STAGE)),$(TILE_BUILD)/views/$(DESIGN).spef)
 TOP_ABSTRACT_INPUTS := $(TILE_ABSTRACT_DB) $(TILE_ABSTRACT_SPEF) flow/$(TOP)/abstract.tcl flow/common.tcl \
