@@ -196,9 +196,13 @@ test-early: tile-place top-synth
 	signoff run signoff/grind_tile.toml --early $(TILE_BUILD)/place/$(DESIGN).def -j $(SIGNOFF_JOBS) --out $(CI_DIR)/tile_early
 	signoff run signoff/madrone_fri.toml --early $(TOP_BUILD)/synth/$(TOP).v -j $(SIGNOFF_JOBS) --out $(CI_DIR)/top_early
 
+# The two runs of the patched bench build their own simulators, so they run side by side.
 test-eco: eco-src
-	BENCH_SOURCE=$(ECO_SRC) BENCH_BUILD=$(ECO_BUILD)/bench BENCH_DESIGN=designs/$(TOP)_eco.json bash tb/run_bench.sh
-	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_DIR)/eco_function
+	@mkdir -p $(CI_DIR)
+	BENCH_SOURCE=$(ECO_SRC) BENCH_BUILD=$(ECO_BUILD)/bench BENCH_DESIGN=designs/$(TOP)_eco.json \
+	  bash tb/run_bench.sh > $(CI_DIR)/eco_bench.log 2>&1 & bench=$$!; \
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_DIR)/eco_function; \
+	status=$$?; wait $$bench || status=1; cat $(CI_DIR)/eco_bench.log; exit $$status
 
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off of the tile, then of the released
