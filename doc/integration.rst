@@ -10,6 +10,28 @@ core clock and a 200 MHz register clock, and is powered from M9 straps.
 The function, ports and registers are given in the specification and the
 interface specification.
 
+Changes in release 1.1
+----------------------
+
+Release 1.1 adds a grind abort, made as an engineering change on the released
+layout. The ports, pins, outline and placement of release 1.0 are kept, and
+``grind_tile`` is unchanged. For the integrator:
+
+* The register map has a new write-only register, GRIND_ABORT at 0x005. A
+  write with bit 0 set ends the grind search in progress without a core
+  reset. Reads return zero, as the unmapped address did in release 1.0, and a
+  write with bit 0 clear does nothing.
+* ``gr_tuser`` has a new code, 3 (GRIND_ABORTED). Its ``gr_tdata`` is the
+  resume nonce, from which a new command with the same digest and difficulty
+  gives the result that the uninterrupted search would have given. The codes
+  0 to 2 are unchanged, and a command still gives exactly one result.
+* The abort's result rises at the sixth or seventh ``clk`` edge after the
+  front end takes the write, before ``reg_ack`` of that write. When an abort
+  acts, and every case in which it meets another request, is given in the
+  interface specification, sections Grind abort and Where requests meet.
+  Firmware should not repeat an abort blindly (for example after a register
+  reset), because a repeated abort ends the next search.
+
 Pins by edge
 ------------
 

@@ -146,6 +146,59 @@ the workload run).
 The same script also runs ``+test=power_on`` in the four-state simulator, from
 all registers unknown, and fails unless it ends with BENCH PASS.
 
+Release 1.1: the grind abort
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The abort is verified on a patched copy of the sources, since release 1.0's
+RTL and bench stay as they are. ``eco/rtl.patch`` and ``eco/tb.patch`` are
+applied to copies of ``rtl/`` and ``tb/`` in ``build/madrone_fri_eco/src``,
+and the bench of the change's design runs the eleven runs above and a twelfth,
+``+test=abort``. The abort's cases in ``eco/cases`` are written by
+``eco/gen_abort_cases.py`` from the reference model's ``abort_outcome``,
+which gives the outcome and its edge for an abort decided in any cycle of a
+search.
+
+The model's own tests show that an abort and a resumed command give the
+uninterrupted result for a hit in batch 0, a hit in a later batch, a hit in
+every row of both columns, and exhausted searches that start at 2^64 - 1,
+2^64 - 40 and 2^64 - 53, for an abort decided in every cycle of a batch
+period from E to past the last slot edge.
+
+``+test=abort`` was written from the changed specification by someone other
+than the RTL patch's author. It covers:
+
+* every abort row of Where requests meet: an idle grinder, beats still
+  arriving, decision cycles on both sides of E + 1, the cycle in which a hit
+  is loaded, a result waiting on ``gr_tready`` low, the last batch in and
+  before the cycle that judges it, two and three aborts for one search, and
+  either reset at 16 and 24 offsets into an abort write;
+* a sweep of the abort over every decision cycle from E + 1 to the hit or the
+  last batch of a found and an exhausted search, which places it in the cycle
+  of each batch issue and at each slot edge;
+* 40 searches back to back with random aborts and ``gr_tready``, each aborted
+  search sent again from its resume nonce and checked against the
+  uninterrupted model result at its exact result edge;
+* the latency of every abort that acts (exactly the sixth ``clk`` edge after
+  the front end takes the write, in a simulation without delays) and the
+  order of ``reg_ack`` after the result;
+* an abort write in the first cycle after each reset, reads of 0x005, writes
+  with bit 0 clear, GRINDS, ERROR and STATUS[3].
+
+Each check was seen to fail once on a copy of the patched RTL with one fault:
+a resume nonce 16 too high, the exhausted or the hit precedence dropped, the
+decision cycle's pair not counted, an abort acting with a result loaded or
+outside the run state, bit 0 ignored, a partial address decode, an abort
+remembered, one more register on the abort path, and no acknowledge
+synchronizer. Two faults pass as equivalent at the ports: a resume register
+that loads only while the grinder is idle, and an abort register in the
+arbiter strip that a core reset does not clear.
+
+The twelve runs take 6.5 s of wall time in Verilator. The eleven release 1.0
+runs pass on the patched RTL with the same figures (3,908 cycles and 666.7
+nonces per 1,000 cycles). ``make test`` runs the patched bench on RTL alone
+with the RTL-only checks and the four-state reset run, and the change's
+sign-off lock, design and bench checks.
+
 Goals
 ~~~~~
 
