@@ -23,3 +23,6 @@ date,level,run,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflo
 2026-12-26,top,SRAM taps and ECO hold margin,sign-off (timing clocks routing),+54.3,0,+13.7,0,0,3416,2026-12-26-top-placement-and-skew.rst
 2026-12-26,tile,closing sign-off,sign-off (PASS),+21.7,0,+8.6,0,0,3628,2026-12-26-closing-signoff.rst
 2026-12-26,top,closing sign-off,sign-off (PASS),+66.8,0,+13.1,0,0,3538,2026-12-26-closing-signoff.rst
+2026-12-26,top,release 1.1 change: first trial,change (router figures),-36.5,-52.3,+13.4,0,0,3638,2026-12-26-release-1.1-eco.rst
+2026-12-26,top,release 1.1 change: SLVT swap on data paths only,sign-off (all but levels),+65.0,0,+13.1,0,0,3646,2026-12-26-release-1.1-eco.rst
+2026-12-26,top,release 1.1 change: recovery stage,sign-off (record),+67.8,0,+13.1,0,0,3646,2026-12-26-release-1.1-eco.rst

@@ -28,3 +28,18 @@ madrone_fri,setup_slack_ns,0.066802
 madrone_fri,synth_cells,14715
 madrone_fri,timed_endpoints,19732
 madrone_fri,wire_length_um,300422
+madrone_fri_eco,bench_final_layer_cycles,3908
+madrone_fri_eco,bench_grind_nonces_per_kcycle,666.7
+madrone_fri_eco,cell_area_um2,3646.34
+madrone_fri_eco,core_area_um2,94147.8
+madrone_fri_eco,die_area_um2,95536.6
+madrone_fri_eco,excepted_endpoints,834
+madrone_fri_eco,exceptions,22
+madrone_fri_eco,hold_slack_ns,0.01305
+madrone_fri_eco,max_delays_ns,15.8888
+madrone_fri_eco,period_ns,0.8888
+madrone_fri_eco,power_mw,228.694
+madrone_fri_eco,setup_slack_ns,0.067757
+madrone_fri_eco,synth_cells,15276
+madrone_fri_eco,timed_endpoints,19996
+madrone_fri_eco,wire_length_um,331027

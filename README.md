@@ -9,6 +9,10 @@ hash with the transcript digest has d leading zero bits, in eight identical
 tiles of two Keccak lanes. The block has five SRAMs and a register port on its
 own clock. The prover ASIC carries four copies.
 
+Release 1.1 adds a grind abort: a write to GRIND_ABORT (0x005) ends a search
+and returns GRIND_ABORTED with the nonce to resume from. It was made as an
+engineering change on the released top's layout (`eco/`, `signoff/madrone_fri_eco.toml`).
+
 The design is built at two levels: `grind_tile` (hardened once, placed eight
 times) and the top `madrone_fri`. The specification is in
 [doc/specification.rst](doc/specification.rst), the ports and registers in
