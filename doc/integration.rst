@@ -31,6 +31,33 @@ layout. The ports, pins, outline and placement of release 1.0 are kept, and
   interface specification, sections Grind abort and Where requests meet.
   Firmware should not repeat an abort blindly (for example after a register
   reset), because a repeated abort ends the next search.
+* The block's pins, outline, LEF and supply straps are those of release 1.0.
+  The hand-off's top views, netlist, parasitics and constraints come from the
+  changed layout, beside the tile's release 1.0 views.
+
+The port timing of the block's model moved as follows against release 1.0
+(each group's worst slack in the model, from the model check of each release's
+hand-off; groups not listed moved by less than 0.5 ps):
+
+=================  =====  ===========  ===========  ===========  ===========
+port group         side   setup at SS  setup at SS  hold at FF   hold at FF
+                          1.0 (ps)     1.1 (ps)     1.0 (ps)     1.1 (ps)
+=================  =====  ===========  ===========  ===========  ===========
+``gc_`` command    in     +66.70       +77.16       +25.91       +25.44
+``gr_`` result     in     +230.91      +195.03      +28.50       +25.90
+``gr_`` result     out    +218.09      +217.98      +62.26       +64.33
+``cw_`` codeword   in     +79.29       +78.61       +13.92       +13.56
+``cf_`` coef.      in     +100.94      +100.25      +29.64       +29.28
+=================  =====  ===========  ===========  ===========  ===========
+
+The path from ``gr_tready`` to the result valid register now passes the
+abort's OR in front of that register's D pin, and it lost 36 ps of its setup
+margin. The command inputs gained
+10.5 ps from the change's SLVT swaps on their paths. The other inputs lost
+0.4 to 0.7 ps because the change's long wires beside the clock trunk delay the
+reference register of the port budgets. Every group's model lies within 1.3 ps
+of the changed netlist (tolerance 3 ps), and the hand-off constraints read the
+changed top's slacks to within 0.44 ps of its sign-off.
 
 Pins by edge
 ------------

@@ -61,6 +61,32 @@ a 10% derate and is an estimate.
 
 ## Status
 
+Release 1.1 is release 1.0 with the grind abort, made as an engineering change
+on the released top's routed database. Its own sign-off configuration
+(`signoff/madrone_fri_eco.toml`, the top's locked limits with a `[frozen]` table
+and the change's goals) gave SIGNOFF PASS (runs record "Release 1.1: grind abort
+on the released layout"), and the release run is in
+[doc/release.rst](doc/release.rst). The change keeps the released ports, pins,
+outline and placement: 1,055 cells added (427 of them the abort's logic), none
+removed or moved, 27 released cells swapped in place to SLVT, and 1,313 nets
+routed again. Against the 1.0 closing run:
+
+| figure | 1.0 | 1.1 |
+|---|---|---|
+| top setup slack at SS | +66.8 ps | +67.8 ps |
+| top hold slack at FF | +13.1 ps | +13.1 ps |
+| block power, workload at TT | 228.5 mW | 228.7 mW |
+| top IR drop | 1.73% | 1.73% |
+| top clock skew (sign-off) | 38.5 ps | 39.6 ps |
+| flat skew over all levels, SS / FF | 43.2 / 29.6 ps | 44.4 / 30.6 ps |
+| flat tile-to-tile hold at FF | +71.8 ps | +70.8 ps |
+| top cells placed | 29,105 | 30,160 |
+| die area | 95,537 um2 | 95,537 um2 |
+
+The tile is unchanged and keeps its 1.0 figures in the table above. The final
+layer (3,908 cycles) and the grind rate (666.7 per 1,000 cycles) are the same
+on the patched RTL.
+
 Release 1.0 is commit ba252a7 (tag `v1.0`). A fresh clone of it rebuilt both
 levels with `make signoff` (SIGNOFF PASS at both, own checks passing, every
 recorded figure equal to the closing runs'), passed `signoff run --release` at
@@ -77,6 +103,11 @@ the block's Liberty model lies within 0.9 ps of the final netlist at every port
 group (see [doc/integration.rst](doc/integration.rst)).
 
 Open and weak points:
+
+* Release 1.1 reads the feeder's 64-bit next base at the arbiter strip, so 64
+  wires with about 460 buffers run up the centre channel beside the clock
+  trunk. Their coupling slowed the grind command input paths by 2.3 ps, which
+  the change recovered by SLVT swaps, and moved the flat skew by 1.2 ps.
 
 * The SRAMs are fakeram views with no layout and a typical-only timing view, so
   their timing is an estimate and the merged GDS holds them as empty cells.
