@@ -711,4 +711,12 @@ tile-to-tile hold, flat, at FF           +71.8 ps             Closing sign-off, 
                                                               timing check
 cells over both levels                   176,781 synthesized, Closing sign-off
                                          211,809 placed
+1.1 top setup slack at SS                +67.8 ps             Release 1.1: grind abort on
+                                                              the released layout
+1.1 top hold slack at FF                 +13.1 ps             Release 1.1
+1.1 block power on the workload at TT    228.7 mW             Release 1.1
+1.1 top static IR drop                   1.73% (limit 2%)     Release 1.1
+1.1 cells added by the change            1,055 (427 logic)    Release 1.1, frozen check
+1.1 skew across tiles and top, flat      44.4 ps SS,          Release 1.1, flat skew check
+                                         30.6 ps FF
 =======================================  ===================  ==============================
