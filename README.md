@@ -91,8 +91,10 @@ Release 1.0 is commit ba252a7 (tag `v1.0`). A fresh clone of it rebuilt both
 levels with `make signoff` (SIGNOFF PASS at both, own checks passing, every
 recorded figure equal to the closing runs'), passed `signoff run --release` at
 each level and built the hand-off, as [doc/release.rst](doc/release.rst)
-records. Later commits change testbenches, sign-off configuration, documents and
-the shared setup of two own-check scripts only.
+records. Commits after it change testbenches, sign-off configuration, documents
+and the shared setup of two own-check scripts, and add release 1.1 in files of
+its own (`eco/`, the change's stages and make include, its sign-off
+configuration), so that `make top-final` still rebuilds the 1.0 database.
 
 Both levels are closed: each gave SIGNOFF PASS in a whole run of the sign-off
 command (tile first, then the top, whose levels check reads the tile's run), with
@@ -108,7 +110,9 @@ Open and weak points:
   wires with about 460 buffers run up the centre channel beside the clock
   trunk. Their coupling slowed the grind command input paths by 2.3 ps, which
   the change recovered by SLVT swaps, and moved the flat skew by 1.2 ps.
-
+* The abort's latency bound (sixth or seventh `clk` edge) rests on the
+  request path's one-period constraint; the testbench sees only the sixth
+  edge, since a simulation without delays has no synchronizer spread.
 * The SRAMs are fakeram views with no layout and a typical-only timing view, so
   their timing is an estimate and the merged GDS holds them as empty cells.
 * The tile's setup slack is +21.7 ps, 2.3 ps under its first sign-off, within the
