@@ -111,8 +111,8 @@ Open and weak points:
   trunk. Their coupling slowed the grind command input paths by 2.3 ps, which
   the change recovered by SLVT swaps, and moved the flat skew by 1.2 ps.
 * The abort's latency bound (sixth or seventh `clk` edge) rests on the
-  request path's one-period constraint; the testbench sees only the sixth
-  edge, since a simulation without delays has no synchronizer spread.
+  request path's one-period constraint. The testbench sees only the sixth
+  edge, because a simulation without delays has no synchronizer spread.
 * The SRAMs are fakeram views with no layout and a typical-only timing view, so
   their timing is an estimate and the merged GDS holds them as empty cells.
 * The tile's setup slack is +21.7 ps, 2.3 ps under its first sign-off, within the
