@@ -1,3 +1,87 @@
+Release 1.1
+===========
+
+Release 1.1 of Madrone-FRI is release 1.0 with the grind abort: GRIND_ABORT at
+0x005 ends a search without a core reset, and the result GRIND_ABORTED carries
+the nonce to resume from (interface specification, section Grind abort). It
+was made as an engineering change on the released top's routed database.
+The 1.0 RTL and flow stay as they are. The fresh clone below rebuilt the 1.0
+top's final database with the same checksum as the development tree's 1.0
+build, which was made before any commit of release 1.1.
+
+Contents
+--------
+
+* The RTL and testbench patches in ``eco/`` (``rtl.patch``, ``tb.patch``), the
+  abort's cases and their generator, and the added logic that the layout change
+  builds (``eco/layout``).
+* The change's stages: the synthesis of the added logic, the timing of the
+  released paths, the change on the released database and the recovery stage
+  (``flow/madrone_fri/eco_*``), and the resynthesis of the patched top.
+* The change's sign-off configuration, ``signoff/madrone_fri_eco.toml``, with
+  the top's locked limits, a ``[frozen]`` table against the released final DEF,
+  and goals on the cells added, removed, moved and resized, the nets rerouted
+  and the released outline.
+* The hand-off with the changed top and the tile's release 1.0 views, checked
+  as in release 1.0.
+
+Release run
+-----------
+
+The release was built from a fresh clone of commit 180f11c (tag ``v1.1``) on 2026-12-26, with
+an empty build folder and 8 threads. ``make signoff SIGNOFF_OPTIONS=--release``
+rebuilt the tile, the released top and the change to GDS, ran
+``signoff run --release`` on each of the three configurations (tile first, then
+the released top and the change, whose levels checks read the tile's run), and
+then the own checks on the released and on the changed layout, the hand-off
+checks included:
+
+==================================================  ======  ==========================
+step                                                time    result
+==================================================  ======  ==========================
+tile to GDS and its ``--release`` sign-off          18 min  SIGNOFF PASS
+released top to GDS and its ``--release`` sign-off  25 min  SIGNOFF PASS
+the change to GDS and its ``--release`` sign-off    14 min  SIGNOFF PASS
+own checks of both layouts, hand-off checks         5 min   every check passes
+``make handoff``                                    5 s     18 files and MANIFEST.txt
+==================================================  ======  ==========================
+
+The clone stood outside the folder that holds the locked limits, so its lock
+checks were not applicable. ``signoff lock`` in the working tree of the same
+commit gives LOCK PASS. The release runs' record checks compared every figure
+with ``runs/signoff.csv`` and passed, so the tile, the released top and the
+change repeat their recorded runs (records "Closing sign-off of both levels" and
+"Release 1.1: grind abort on the released layout"). The changed top's final
+database has the same checksum as in the recorded run.
+
+=================================  ============  ============  ============
+figure                             grind_tile    madrone_fri   madrone_fri
+                                                 1.0           1.1
+=================================  ============  ============  ============
+setup slack at SS                  +21.7 ps      +66.8 ps      +67.8 ps
+hold slack at FF                   +8.6 ps       +13.1 ps      +13.1 ps
+power on the workload at TT        23.68 mW      228.5 mW      228.7 mW
+static IR drop                     0.60%         1.73%         1.73%
+synthesized cells                  20,264        14,715        15,276
+placed cells (no taps or fill)     22,838        29,105        30,160
+die area                           6,891 um2     95,537 um2    95,537 um2
+=================================  ============  ============  ============
+
+The change added 1,055 cells, removed and moved none, swapped 27 released
+cells to SLVT in place and routed 1,313 nets again. The flat skew over the
+flops of every level is 44.4 ps at SS and 30.6 ps at FF, and the flat
+tile-to-tile hold +70.8 ps at FF.
+
+What stays open in release 1.1
+------------------------------
+
+* Everything listed for release 1.0 below.
+* The 64 wires that carry the feeder's next base to the arbiter strip run
+  beside the clock trunk. The skew and the port budgets' reference moved by
+  about 1 ps, and the slowed input paths were recovered by SLVT swaps.
+* The abort's latency bound rests on the request path's constraint, and the
+  testbench sees only its shorter end.
+
 Release 1.0
 ===========
 

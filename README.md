@@ -61,12 +61,16 @@ a 10% derate and is an estimate.
 
 ## Status
 
-Release 1.1 is release 1.0 with the grind abort, made as an engineering change
-on the released top's routed database. Its own sign-off configuration
-(`signoff/madrone_fri_eco.toml`, the top's locked limits with a `[frozen]` table
-and the change's goals) gave SIGNOFF PASS (runs record "Release 1.1: grind abort
-on the released layout"), and the release run is in
-[doc/release.rst](doc/release.rst). The change keeps the released ports, pins,
+Release 1.1 is commit 180f11c (tag `v1.1`): release 1.0 with the grind abort,
+made as an engineering change on the released top's routed database. Its own
+sign-off configuration (`signoff/madrone_fri_eco.toml`, the top's locked limits
+with a `[frozen]` table and the change's goals) gave SIGNOFF PASS (runs record
+"Release 1.1: grind abort on the released layout"). From a fresh clone of
+180f11c, `make signoff SIGNOFF_OPTIONS=--release` rebuilt the tile, the released
+top and the change, gave SIGNOFF PASS under `--release` at all three
+configurations with every own check passing, and `make handoff` built the
+hand-off ([doc/release.rst](doc/release.rst)). Later commits change documents
+only. The change keeps the released ports, pins,
 outline and placement: 1,055 cells added (427 of them the abort's logic), none
 removed or moved, 27 released cells swapped in place to SLVT, and 1,313 nets
 routed again. Against the 1.0 closing run:
