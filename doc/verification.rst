@@ -199,6 +199,15 @@ nonces per 1,000 cycles). ``make test`` runs the patched bench on RTL alone
 with the RTL-only checks and the four-state reset run, and the change's
 sign-off lock, design and bench checks.
 
+The change's own sign-off runs the patched bench on the resynthesized and the
+changed netlists from random and all-ones starts, and draws mutants over the
+patched RTL: 30 of 30 caught over all modules and 17 of 20 in control logic,
+by the design's own bench alone. The three survivors lie in release 1.0 logic
+that the change does not touch (the transform control's line flag without its
+reset, the loader's write count, the front end's read data), and are listed
+with their reasons under Mutants that no port test can see. Coverage by the same bench is 97.6% of lines and 95.8% of branches
+(runs record "Release 1.1: grind abort on the released layout").
+
 Goals
 ~~~~~
 
