@@ -20,14 +20,19 @@ class InputError(Exception):
     pass
 
 
-def read_ports(path, top):
+def module_text(path, top):
+    """Everything of module top after the parenthesis that opens its port list."""
     with open(path) as handle:
         text = handle.read()
     match = re.search(rf"^module\s+{re.escape(top)}\s*\((.*?)^endmodule", text, re.M | re.S)
     if not match:
         raise InputError(f"{path} has no module {top}")
+    return match.group(1)
+
+
+def read_ports(path, top):
     ports = {}
-    for direction, msb, lsb, names in PORT.findall(match.group(1)):
+    for direction, msb, lsb, names in PORT.findall(module_text(path, top)):
         width = abs(int(msb) - int(lsb)) + 1 if msb else 1
         for name in names.split(","):
             ports[name.strip()] = (direction, width)
@@ -102,12 +107,10 @@ def net_names(tokens):
 
 def read_instances(path, top):
     """Cell, name and pin connections of every instance in module top."""
-    with open(path) as handle:
-        text = handle.read()
-    match = re.search(rf"^module\s+{re.escape(top)}\s*\(.*?\);(.*?)^endmodule", text, re.M | re.S)
-    if not match:
-        raise InputError(f"{path} has no module {top}")
-    tokens = [token for token in TOKEN.findall(match.group(1)) if not token.startswith(("//", "/*"))]
+    _, closed, body = module_text(path, top).partition(");")
+    if not closed:
+        raise InputError(f"{path} has no port list closed in module {top}")
+    tokens = [token for token in TOKEN.findall(body) if not token.startswith(("//", "/*"))]
     instances = []
     statement = []
     for token in tokens:
