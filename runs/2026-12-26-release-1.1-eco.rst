@@ -128,11 +128,14 @@ die area            95,536.56  95,536.56
 No released cell had to move. The released layout is filled, and the added
 cells took the place of filler, which the check does not compare.
 
-The own checks ran on the changed layout: the four-state reset run on the
-patched RTL, the resynthesized and the changed netlist; the scan flush through
-every chain as traced in the changed netlist (the new flops lengthen chains 8
-and 9 to 1,442 and 1,507 flops); the cell check; pin offsets; flat skew and flat
-timing. All passed.
+The own checks ran on the changed layout and all passed:
+
+* the four-state reset run on the patched RTL, the resynthesized and the
+  changed netlist;
+* the scan flush through every chain as traced in the changed netlist, where
+  all 66 new flops joined chain 9 (1,441 flops released, 1,507 now) and chain 8
+  keeps its 1,442;
+* the cell check, pin offsets, flat skew and flat timing.
 
 Sign-off of the change (``signoff/madrone_fri_eco.toml``) passed every check
 but ``levels`` in the development tree, because the tile's GDS had been merged
