@@ -80,7 +80,8 @@ $(ECO_BUILD)/synth/$(TOP).v: $(ECO_BUILD)/synth/inputs.md5
 # The stage starts from the released top's final database and summary, as make
 # top-final builds them, with the released settings and tile views, and builds the
 # added logic from the cell lists of eco_delta.mk. It writes the changed database,
-# DEF, netlist and parasitics into the final folder of the change.
+# its parasitics, added cells and rerouted nets into the change folder, and the
+# recovery stage writes the final database, DEF, netlist and parasitics.
 ECO_CHANGE_HOOKS := $(wildcard tools/hooks/$(TOP)_eco/*.tcl)
 ECO_START_DB := $(TOP_BUILD)/final/$(TOP).odb
 ECO_START_SUMMARY := $(TOP_BUILD)/final/summary.rpt
