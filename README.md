@@ -69,8 +69,10 @@ with a `[frozen]` table and the change's goals) gave SIGNOFF PASS (runs record
 180f11c, `make signoff SIGNOFF_OPTIONS=--release` rebuilt the tile, the released
 top and the change, gave SIGNOFF PASS under `--release` at all three
 configurations with every own check passing, and `make handoff` built the
-hand-off ([doc/release.rst](doc/release.rst)). Later commits change documents
-only. The change keeps the released ports, pins,
+hand-off ([doc/release.rst](doc/release.rst)). Later commits change documents,
+a make comment, and two scripts outside the layout (the abort case generator and
+the scan flush's netlist reader), whose outputs are the same: the generated cases
+byte for byte, and the flushes of both tops with the same chains. The change keeps the released ports, pins,
 outline and placement: 1,055 cells added (427 of them the abort's logic), none
 removed or moved, 27 released cells swapped in place to SLVT, and 1,313 nets
 routed again. Against the 1.0 closing run:
