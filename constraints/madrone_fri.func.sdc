@@ -1,5 +1,5 @@
 # CLOCKS
-create_clock -name clk -period 888.8 [get_ports clk]
+create_clock -name clk -period 800 [get_ports clk]
 create_clock -name reg_clk -period 5000 [get_ports reg_clk]
 set_clock_uncertainty -setup 27 [get_clocks {clk reg_clk}]
 set_clock_uncertainty -hold 10 [get_clocks {clk reg_clk}]
@@ -86,7 +86,7 @@ set_false_path -setup -to [get_ports {scan_out[*]}]
 # the synchronized level is high. Each crossing is bounded by one period of the
 # receiving clock, without clock latency, and has no hold check, because the two
 # clocks have no phase relation.
-set_max_delay 888.8 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_max_delay 5000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
@@ -97,7 +97,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # at once. Every such path is bounded by one period of its clock, an output's outside
 # delay included, and has no removal or hold check, because the synchronizer
 # releases on its own clock.
-set_max_delay 888.8 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 800 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]

@@ -2,17 +2,20 @@ kind = "block"
 kit = "asap7"
 cells = 52000
 
+# The tile's share of the 3% static drop per rail. The split between the levels
+# follows the measured drops (tile 0.60%, top 1.73% at 1.125 GHz).
 [limits]
-ir_drop_pct = 1.0
+ir_drop_pct = 0.8
 
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
 
+# Core clock of the 1.25 GHz grade.
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 0.8888
+period_ns = 0.800
 uncertainty_ns = [0.010, 0.027]
 
 [[timing.clock]]

@@ -20,13 +20,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and their lockup latches are stitched after placement"
 
-# Chain budgets between stacked tiles, split 400 ps in and 500 ps out of the
-# period; scan ports are launched by the lockup latches half a cycle late.
+# Chain budgets between stacked tiles, split 330 ps in and 480 ps out of the
+# 0.800 ns period; scan outputs are launched by the lockup latches half a cycle
+# late, so they leave 255 ps outside and the scan inputs take 555 ps.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.01, 0.4]
-output_ns = [-0.03, 0.3]
+input_ns = [0.01, 0.33]
+output_ns = [-0.03, 0.255]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 against = "mean"
@@ -34,12 +35,12 @@ against = "mean"
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.01, 0.6]
+input_ns = [0.01, 0.555]
 
 [[timing.port]]
 name = ["cmd_out_*", "res_out_*", "rst_out_n"]
 modes = ["func"]
-output_ns = [-0.03, 0.5]
+output_ns = [-0.03, 0.48]
 
 [[timing.port]]
 name = "*"

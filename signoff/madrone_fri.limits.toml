@@ -2,8 +2,10 @@ kind = "block"
 kit = "asap7"
 cells = 32000
 
+# The top's share of the 3% static drop per rail, which includes the tiles' M6
+# straps between the top's via stacks. The split follows the measured drops.
 [limits]
-ir_drop_pct = 2.0
+ir_drop_pct = 2.2
 
 [routing]
 top_layer = "M7"
@@ -13,10 +15,11 @@ top_supply_layer = "M9"
 macro_mw.fakeram_256x128 = 3.0
 macro_mw.fakeram_256x64 = 2.0
 
+# Core clock of the 1.25 GHz grade.
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 0.8888
+period_ns = 0.800
 uncertainty_ns = [0.010, 0.027]
 
 [[timing.clock]]
@@ -68,6 +71,12 @@ max = 4499
 [[goal]]
 figure = "bench_grind_nonces_per_kcycle"
 min = 666
+
+# Grind rate at the 1.25 GHz core clock, in millions of nonces a second.
+[[goal]]
+figure = "grind_mnonces_per_s"
+value = "bench_grind_nonces_per_kcycle / 0.800"
+min = 832
 
 # Outline at RTL freeze: two columns of four tiles with their channels, the SRAM
 # row with the engine band, and the feeder and arbiter strips.

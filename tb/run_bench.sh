@@ -2,7 +2,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-period_ns=0.8888
+period_ns=0.8
 build=build/bench/verilator
 logs=build/bench/logs
 runs=(
