@@ -10,8 +10,9 @@ check_constraints [file join [stage_dir floorplan] check_setup.rpt]
 run_hook floorplan_start
 
 # OUTLINE
-# The core holds the synthesized cells at the target utilization, counted with the
-# area that the scan twins add, so that the placed design starts at the target.
+# The outline is the released one, which the top's rows of tiles and the abstract pin
+# table hold. The starting utilization counts the synthesized cells with the area that
+# the scan twins add.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set twin_of [dict create]
@@ -41,21 +42,17 @@ set site_width [microns [$site_master getWidth]]
 set row_height [microns [$site_master getHeight]]
 set margin_x [expr {20 * $site_width}]
 set margin_y [expr {4 * $row_height}]
-
-# Die height h solves (ratio h - 2 mx)(h - 2 my) = area / utilization.
-set core_target [expr {$cell_area / $utilization}]
-set b [expr {-(2 * $margin_x + 2 * $aspect_ratio * $margin_y)}]
-set c [expr {4 * $margin_x * $margin_y - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4 * $aspect_ratio * $c)) / (2 * $aspect_ratio)}]
-set rows [expr {round(($die_height - 2 * $margin_y) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-set sites [expr {round(($aspect_ratio * $die_height - 2 * $margin_x) / $site_width)}]
-set core_width [expr {$sites * $site_width}]
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+set start_utilization [expr {$cell_area / ($core_width * $core_height)}]
 
-puts [format "outline: %.2f um2 of cells, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $core_width $core_height $die_width $die_height]
+puts [format "outline: %.2f um2 of cells, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.3f" \
+  $cell_area $core_width $core_height $die_width $die_height $start_utilization]
+if {$start_utilization < [lindex $utilization_band 0] || $start_utilization > [lindex $utilization_band 1]} {
+  fail "starting utilization $start_utilization is outside $utilization_band"
+}
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

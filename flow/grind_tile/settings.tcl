@@ -27,6 +27,10 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF* ICG* DLL* DHL*}
 set threads 8
 
 # FLOORPLAN
+# The released outline, 101.682 x 67.770 um with margins of 20 sites and 4 rows, is
+# kept for every later grade. It was sized for 52% of synthesized cells at 888.8 ps.
+set core_sites 1843
+set core_rows 243
 set utilization 0.52
 set utilization_band {0.47 0.58}
 set aspect_ratio 1.5
