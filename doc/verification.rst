@@ -640,6 +640,12 @@ each is given in parentheses.
        refuses another commit or LEF. Its tests fail on a moved pin, a
        changed layer, an added pin, another outline and a table from another
        LEF. It passes on release 1.2 (508 pins, no difference).
+   * - tile abstract pins (``check-abstract-tile``)
+     - Compares the tile's LEF with ``flow/grind_tile/abstract_pins.txt`` in
+       the same way. The table was generated from release 1.2's tile LEF at
+       its commit, and its header records the command. It passes on that
+       LEF (805 pins, no difference) and fails on a copy with one chain pin
+       moved by one track. The same tests cover it.
    * - hand-off constraints (``check-handoff-sdc``)
      - Reads each plain SDC of the hand-off in a fresh OpenSTA session with
        the level's netlist, Liberty and SPEF. The session must print no

@@ -8,10 +8,11 @@ SRAM_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv
 TILE_ABSTRACT_LEF := build/madrone_fri/abstract/grind_tile.lef
 
 .PHONY: own-checks check-xreset check-scan-tile check-scan-top check-cells check-pins \
-  check-skew check-skew-tile check-flat check-handoff-sdc check-handoff-model check-abstract check-tests
+  check-skew check-skew-tile check-flat check-handoff-sdc check-handoff-model check-abstract check-abstract-tile \
+  check-tests
 
 own-checks: check-xreset check-scan-tile check-scan-top check-cells-grind_tile check-cells-madrone_fri \
-  check-pins check-skew check-flat check-handoff-sdc check-handoff-model check-abstract
+  check-pins check-skew check-flat check-handoff-sdc check-handoff-model check-abstract check-abstract-tile
 
 check-cells-%:
 	$(MAKE) --no-print-directory check-cells LEVEL=$*
@@ -115,6 +116,10 @@ check-pins:
 check-abstract: $(TOP_BUILD)/views/$(TOP).lef
 	python3 scripts/lef_pins.py compare --table flow/$(TOP)/abstract_pins.txt --lef $< \
 	  --out $(REPORT_DIR)/abstract_pins.rpt
+
+check-abstract-tile: $(TILE_BUILD)/views/$(DESIGN).lef
+	python3 scripts/lef_pins.py compare --level $(DESIGN) --table flow/$(DESIGN)/abstract_pins.txt --lef $< \
+	  --out $(REPORT_DIR)/abstract_pins_tile.rpt
 
 # FLAT TIMING
 # The routed top with every tile instance linked to the tile's final netlist, each level

@@ -1,18 +1,26 @@
 #!/usr/bin/env python3
-"""Write the top's pin table from the released hand-off abstract, and compare a later abstract with it."""
+"""Write a level's pin table from its released abstract, and compare a later abstract with it."""
 import argparse
 import hashlib
 import re
 import subprocess
 import sys
+from collections import namedtuple
 from pathlib import Path
 
-# The table comes from the hand-off abstract of this commit alone, the last one that builds
-# the abort change on the released layout. Its abstract equals the released top's.
-SOURCE_COMMIT = "c2e3de68cf06189cf20b8c2b84c0c6efbb1489ab"
-SOURCE_LEF_MD5 = "59ca69ea32d6a8ceee22a0915eade9d2"
+Source = namedtuple("Source", "commit md5 title label views_target")
 
-TABLE_TITLE = "# Pins of the top's hand-off abstract, written by scripts/lef_pins.py table. Do not edit."
+# Each table comes from the abstract of one commit alone. The top's is the last commit that
+# builds the abort change on the released layout, and its abstract equals the released
+# top's. The tile's is release 1.2, and its table also records how it was written.
+SOURCES = {
+    "madrone_fri": Source("c2e3de68cf06189cf20b8c2b84c0c6efbb1489ab", "59ca69ea32d6a8ceee22a0915eade9d2",
+                          "# Pins of the top's hand-off abstract, written by scripts/lef_pins.py table. Do not edit.",
+                          "the released abstract's", None),
+    "grind_tile": Source("1561a50d5b9775bc4a45cbe510162a32b9e4509a", "ff88ee10dc6aa817e163af2648e844f1",
+                         "# Pins of the tile's abstract of release 1.2, written by scripts/lef_pins.py table. Do not edit.",
+                         "release 1.2's", "tile-views"),
+}
 
 
 class InputError(Exception):
@@ -55,9 +63,10 @@ def read_lef(text, path):
     return macro.group(1), (size.group(1), size.group(2)), pins
 
 
-def table_lines(macro, size, pins, commit, md5):
-    lines = [TABLE_TITLE, f"# source commit {commit}", f"# source LEF md5 {md5}",
-             f"macro {macro}", f"size {size[0]} {size[1]}"]
+def table_lines(macro, size, pins, source, command=()):
+    lines = [source.title] + [f"# {line}" for line in command]
+    lines += [f"# source commit {source.commit}", f"# source LEF md5 {source.md5}",
+              f"macro {macro}", f"size {size[0]} {size[1]}"]
     for name in sorted(pins):
         direction, use, shapes = pins[name]
         for layer, rect in shapes:
@@ -93,13 +102,14 @@ def read_table(path):
     return header, macro, size, {name: (d, u, sorted(s)) for name, (d, u, s) in pins.items()}
 
 
-def compare(table_path, lef_path):
+def compare(table_path, lef_path, level="madrone_fri"):
     """FAIL lines for every difference between the table and the abstract, none if they agree."""
+    source = SOURCES[level]
     header, macro, size, pins = read_table(table_path)
     failures = []
-    if header != {"commit": SOURCE_COMMIT, "md5": SOURCE_LEF_MD5}:
-        failures.append(f"table source {header['commit']} {header['md5']} is not the released abstract's "
-                        f"abstract ({SOURCE_COMMIT} {SOURCE_LEF_MD5})")
+    if header != {"commit": source.commit, "md5": source.md5}:
+        failures.append(f"table source {header['commit']} {header['md5']} is not {source.label} "
+                        f"abstract ({source.commit} {source.md5})")
     lef_macro, lef_size, lef_pins = read_lef(Path(lef_path).read_text(), lef_path)
     if lef_macro != macro:
         failures.append(f"macro {lef_macro}, table has {macro}")
@@ -120,19 +130,28 @@ def describe(pin):
     return f"{direction} {use} " + ", ".join(f"{layer} {' '.join(rect)}" for layer, rect in shapes)
 
 
-def write_table(lef_path, out_path):
+def write_table(lef_path, out_path, level="madrone_fri", checkout="."):
+    """The checkout is the clean one of the source commit that built the abstract."""
+    source = SOURCES[level]
     data = Path(lef_path).read_bytes()
     md5 = hashlib.md5(data).hexdigest()
-    if md5 != SOURCE_LEF_MD5:
-        raise InputError(f"{lef_path} has md5 {md5}, not the source abstract's {SOURCE_LEF_MD5}")
-    head = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
-    changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"],
+    if md5 != source.md5:
+        raise InputError(f"{lef_path} has md5 {md5}, not the source abstract's {source.md5}")
+    git = ["git", "-C", str(checkout)]
+    head = subprocess.run(git + ["rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
+    changed = subprocess.run(git + ["status", "--porcelain", "--untracked-files=no"],
                              capture_output=True, text=True, check=True).stdout.strip()
-    if head != SOURCE_COMMIT or changed:
-        raise InputError(f"the table is written at a clean checkout of {SOURCE_COMMIT}; this is {head}"
+    if head != source.commit or changed:
+        raise InputError(f"the table is written at a clean checkout of {source.commit}; this is {head}"
                          + (" with changes" if changed else ""))
     macro, size, pins = read_lef(data.decode(), lef_path)
-    Path(out_path).write_text("\n".join(table_lines(macro, size, pins, SOURCE_COMMIT, md5)) + "\n")
+    command = ()
+    if source.views_target:
+        command = (f"command python3 scripts/lef_pins.py table --level {level} --checkout {checkout} "
+                   f"--lef {lef_path} --out {out_path}",
+                   f"run in a checkout of this repository, with {checkout} a clean clone of the source commit "
+                   f"in which make {source.views_target} built the LEF")
+    Path(out_path).write_text("\n".join(table_lines(macro, size, pins, source, command)) + "\n")
     print(f"{out_path}: {len(pins)} pins of {macro} from {lef_path} ({md5}, commit {head})")
 
 
@@ -140,18 +159,21 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
     table = commands.add_parser("table")
+    table.add_argument("--level", choices=sorted(SOURCES), default="madrone_fri")
+    table.add_argument("--checkout", default=".")
     table.add_argument("--lef", required=True)
     table.add_argument("--out", required=True)
     check = commands.add_parser("compare")
+    check.add_argument("--level", choices=sorted(SOURCES), default="madrone_fri")
     check.add_argument("--table", required=True)
     check.add_argument("--lef", required=True)
     check.add_argument("--out", required=True)
     args = parser.parse_args()
     try:
         if args.command == "table":
-            write_table(args.lef, args.out)
+            write_table(args.lef, args.out, args.level, args.checkout)
             return 0
-        failures, count = compare(args.table, args.lef)
+        failures, count = compare(args.table, args.lef, args.level)
     except (InputError, OSError, subprocess.CalledProcessError) as error:
         print(f"FAIL: {error}", file=sys.stderr)
         return 1
