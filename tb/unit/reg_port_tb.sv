@@ -5,7 +5,7 @@ module reg_port_tb;
 
   import madrone_pkg::*;
 
-  localparam realtime CLK_PERIOD = 888.8;
+  localparam realtime CLK_PERIOD = 800.0;
   localparam realtime REG_CLK_PERIOD = 5000.0;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int REG_RESET_CYCLES = 4;
