@@ -6,7 +6,8 @@ The FRI final-layer engine takes the last codeword of a proof, runs an inverse
 NTT over it, checks that its degree is below 32 and streams out the 32 low
 coefficients. The grinder searches for the smallest nonce whose SHA3-256 hash,
 taken with the transcript digest, has d leading zero bits. The block runs at
-1.125 GHz (888.8 ps) at SS, 0.63 V, 100 C. The prover ASIC holds four copies,
+1.25 GHz (800 ps) at SS, 0.63 V, 100 C, the grade of release 2.0. Release 1.2
+remains the 1.125 GHz (888.8 ps) release. The prover ASIC holds four copies,
 one for each proof pipeline.
 
 The block is built at two levels. ``grind_tile`` holds ``LANES_PER_TILE`` (L)
@@ -20,12 +21,12 @@ The plan estimated about 26,000 cells a tile and 16,000 of the top's own
 logic, 8 x 26,000 + 16,000 = 224,000 cells in all. Two lanes are the most that
 the design takes, and they synthesize to fewer cells than that estimate,
 because the round's multiplexer reduces to AND gates for the constant lanes of
-the initial state. The signed-off design has 20,264 synthesized cells a tile
-and 14,715 of the top's own, 176,781 over the block as the sign-off counts
-them without buffers and ties. Layout adds the clock trees, hold cells and
-repair buffers, for 22,838 placed cells a tile and 29,105 of the top's own,
-211,809 without taps and fill (runs record "Closing sign-off of both
-levels"). The cell ceilings stay at twice the estimates (52,000 for the tile
+the initial state. Release 1.0, signed off at 888.8 ps, has 20,264
+synthesized cells a tile and 14,715 of the top's own, 176,781 over the block
+as the sign-off counts them without buffers and ties. Layout adds the clock
+trees, hold cells and repair buffers, for 22,838 placed cells a tile and
+29,105 of the top's own, 211,809 without taps and fill (runs record "Closing
+sign-off of both levels"). The cell ceilings stay at twice the estimates (52,000 for the tile
 and 32,000 for the top).
 
 Ports, registers, stream rules, reset timing and the result timing are given
@@ -131,7 +132,7 @@ total                                          about 3,960
 
 The limit is 4,499 cycles. The design's count is exactly 3,908 cycles, which
 the interface specification breaks down by stage, so the margin is 591 cycles
-(13%) and a final layer takes 3.47 us at 1.125 GHz. The testbench's workload
+(13%) and a final layer takes 3.13 us at 1.25 GHz. The testbench's workload
 run reports 3,908 (``FIGURE final_layer_cycles``).
 
 Multiplier
@@ -331,8 +332,8 @@ cycles later than row 0, and its result joins the chain in step, so every row
 of a column reaches the arbiter in the same cycle.
 
 The array tests 8L nonces every 24 cycles. For L = 2 that is 16 / 24 =
-0.6667 nonces a cycle, 666.7 per thousand cycles, or 750 million nonces a
-second at 1.125 GHz. The testbench measures it from two grinds whose winning
+0.6667 nonces a cycle, 666.7 per thousand cycles, or 833 million nonces a
+second at 1.25 GHz. The testbench measures it from two grinds whose winning
 batches b1 and b2 lie at least 100 apart, as 8,000 * L * (b2 - b1) divided by
 the difference of their result latencies in cycles. The first synthesis kept two
 lanes, so the goal stays at 666. The workload run measures 666.7
@@ -367,7 +368,7 @@ Where requests meet.
 Clocking
 --------
 
-The block has two clocks, ``clk`` (1.125 GHz, period 888.8 ps) and
+The block has two clocks, ``clk`` (1.25 GHz, period 800 ps) and
 ``reg_clk`` (200 MHz, 5 ns), asynchronous to each other. The SDC names exactly
 these two clocks in every mode and uses no virtual clock, because port delays
 are written against the mean clock arrival at the port registers.
@@ -375,7 +376,7 @@ are written against the mean clock arrival at the port registers.
 ==========  ======================  ========================================
 mode        clocks                  use
 ==========  ======================  ========================================
-func        clk 888.8 ps,           normal operation
+func        clk 800 ps,             normal operation
             reg_clk 5 ns
 shift       both at 10 ns           scan shift, ``scan_en`` high
 ==========  ======================  ========================================
@@ -428,24 +429,79 @@ Every stream port is registered at the boundary, ``tready`` included (a skid
 buffer on each input), so no port path passes through logic that another
 interface shares. The outside delays are written against the mean clock
 arrival at the port registers, and the same budget holds for inputs and
-outputs. The time left inside the block is the period less the outside delay
-and the 27 ps of setup uncertainty, before OCV:
+outputs. They are the ASIC's budgets, so every one of them stays in ns at the
+1.25 GHz grade, and only the time left inside the block shrinks. That time is
+the period less the outside delay and the 27 ps of setup uncertainty, before
+OCV:
 
 ==============  ======  =============  ==========================================
 ports           edge    outside delay  inside the block
 ==============  ======  =============  ==========================================
-``cw_*``        west    356 ps         888.8 - 356 - 27 = 505.8 ps
-``cf_*``        east    445 ps         888.8 - 445 - 27 = 416.8 ps
-``gc_*``        east    400 ps         888.8 - 400 - 27 = 461.8 ps
-``gr_*``        east    400 ps         888.8 - 400 - 27 = 461.8 ps
+``cw_*``        west    356 ps         800 - 356 - 27 = 417 ps
+``cf_*``        east    445 ps         800 - 445 - 27 = 328 ps
+``gc_*``        east    400 ps         800 - 400 - 27 = 373 ps
+``gr_*``        east    400 ps         800 - 400 - 27 = 373 ps
 ``reg_*``       south   2.5 ns         5,000 - 2,500 - 27 = 2,473 ps on reg_clk
 ==============  ======  =============  ==========================================
 
-Each inside path is one register's clock-to-output or setup plus the wire to
-the pin, which fits with room to spare. The minimum outside delay is zero, so
-each input's path must cover its register's hold time and the 10 ps of hold
-uncertainty. The port registers are kept close to the mean clock arrival,
-because the sign-off checks their skew.
+Each inside path must be one register's clock-to-output or setup plus the wire
+to the pin. A placed trial at 0.800 ns missed by up to 108 ps on the ready and
+valid outputs that the core reset gates, and on the coefficient stream (runs
+record "Planning data for the next revision", section Placed trial at
+1.25 GHz). The minimum outside delay is zero, so each input's path must cover
+its register's hold time and the 10 ps of hold uncertainty. The port registers
+are kept close to the mean clock arrival, because the sign-off checks their
+skew.
+
+The tile's chain ports are budgeted between two tiles. A chain bit leaves a
+register in one tile, crosses the channel and is captured by the tile to the
+north in the same cycle. Each tile counts its budgets from its own mean clock
+arrival, so an input budget and the output budget that feeds it must cover
+the period less the setup uncertainty, plus the channel's wire (2 ps for
+10 um) and the 30 ps of skew that we aim for between tiles:
+
+   input + output >= 800 - 27 + 2 + 30 = 805 ps
+
+=============  ===========================================  ======  ======
+tile ports     pins                                         max     min
+=============  ===========================================  ======  ======
+chain inputs   ``cmd_in_*``, ``res_in_*``, ``rst_in_n``     330 ps  10 ps
+chain outputs  ``cmd_out_*``, ``res_out_*``, ``rst_out_n``  480 ps  -30 ps
+scan inputs    ``scan_in[*]``                               555 ps  10 ps
+scan outputs   ``scan_out[*]``                              255 ps  -30 ps
+=============  ===========================================  ======  ======
+
+Both pairs sum to 810 ps, 5 ps over the rule.
+
+The chain's input side holds the base adders, and its output side only a
+register and its port buffer. Scaled with the period from release 1.2's 400
+and 500 ps, the split would be 360 and 450 ps. The placed trial used that
+split and left the base increment at +3.3 ps after the clock tree, the tile's
+worst path, while the chain outputs kept +103.1 ps. The input side therefore
+takes 30 ps less from outside and the output side 30 ps more.
+
+The lockup latch at each scan output launches on the falling edge, so the
+scan output's inside path is a latch and a buffer in the second half of the
+cycle, and it does not scale with the period. Scaled from release 1.2's 600
+and 300 ps, the split would be 540 and 270 ps, and the same trial left the
+scan outputs at +13.2 ps and the scan inputs at +107.6 ps. The scan output
+therefore leaves 255 ps outside, which gives the latch and its buffer
+400 - 255 - 27 = 118 ps, and the scan input takes 555 ps.
+
+The minimum budgets do not depend on the period. An output must not change
+until 30 ps after the edge, plus the hold uncertainty, and an input may change
+10 ps after it. The 20 ps between them and the hold uncertainty that both
+tiles count cover the 30 ps of skew between tiles. The tile's sign-off
+configuration holds the same budgets as port limits.
+
+Two paths into the core domain are bounded by one period of ``clk``, 800 ps,
+without clock latency: the register request's crossing from ``reg_clk``
+(address, data and direction, qualified by the synchronized request), and the
+core reset pin ``rst_n`` to its synchronizer and the handshake outputs that
+the synchronizer gates. In the same trial they kept +602 ps and +443 ps. The
+acknowledge's crossing into ``reg_clk`` and the ``reg_rst_n`` pin stay bounded
+by one period of ``reg_clk``, 5 ns. The uncertainties and the derates are
+unchanged.
 
 SRAM clocks
 ~~~~~~~~~~~
@@ -578,11 +634,11 @@ tile draws its leakage and the clock up to its gates.
 
 The Keccak round path is about 690 ps at SS with LVT flops and about 800 ps
 with RVT, OCV and uncertainty included (estimates from the SS Liberty).
-Against the 888.8 ps cycle, RVT would leave about 90 ps for a wire-bound path
-and LVT about 200 ps, and the loop cannot be split because it is fixed at one
+Against the 800 ps cycle, RVT would leave nothing for a wire-bound path and
+LVT about 110 ps, and the loop cannot be split because it is fixed at one
 round a cycle. LVT is therefore the main flavour, and SLVT goes only where a
 path needs it, at most 25% of the cells (6,500 of a 26,000-cell tile). The
-signed-off tile has 3.2% SLVT cells.
+tile signed off at 888.8 ps has 3.2% SLVT cells.
 
 Tile floorplan
 --------------
@@ -628,7 +684,7 @@ top uses them for its clock trunk and east-west nets.
 
 Hold buffers must stay under 8% of the tile's cell area, 288 um2 at
 3,600 um2, or about 4,900 of the smallest hold buffer (0.058 um2). The
-signed-off tile has 1,356 hold cells, 2.97% of its cell area.
+tile signed off at 888.8 ps has 1,356 hold cells, 2.97% of its cell area.
 
 Top floorplan
 -------------
@@ -677,63 +733,66 @@ Figures from the runs
 
 Every figure comes from the closing runs of 2026-12-26 (runs record "Closing
 sign-off of both levels", SIGNOFF PASS at both levels, and the own checks on
-the same layouts) unless the table names another run.
+the same layouts), which are release 1.0, unless the table names another run.
+All of them were measured with ``clk`` at 888.8 ps, and each limit in the
+table is that of its release. No run of the 1.25 GHz grade has been signed off
+yet, so it has no figures here.
 
-=======================================  ===================  ==============================
-figure                                   value                run
-=======================================  ===================  ==============================
-tile cells at the first synthesis        20,167 (2 lanes)     First synthesis and the lane
-                                         11,331 (1 lane)      count
-top own cells at the first synthesis     14,804               First synthesis and the lane
-                                                              count
-L chosen at the first synthesis          2                    First synthesis and the lane
-                                                              count
-tile outline                             101.68 x 67.77 um    First synthesis and the lane
-                                                              count
-tile core                                99.52 x 65.61 um     tile floorplan
-tile utilization after routing           55.9%                Closing sign-off
-die outline                              230.364 x            First synthesis and the lane
-                                         414.720 um           count
-tile channels                            7.83 um              Top: tile and SRAM pins off
-                                                              their tracks
-final-layer count                        3,908 cycles         testbench, ``+test=workload``
-grind rate                               666.7 per            testbench, ``+test=workload``
+=======================================  =====================  ==============================
+figure                                   value                  run
+=======================================  =====================  ==============================
+tile cells at the first synthesis        20,167 (2 lanes)       First synthesis and the lane
+                                         11,331 (1 lane)        count
+top own cells at the first synthesis     14,804                 First synthesis and the lane
+                                                                count
+L chosen at the first synthesis          2                      First synthesis and the lane
+                                                                count
+tile outline                             101.68 x 67.77 um      First synthesis and the lane
+                                                                count
+tile core                                99.52 x 65.61 um       tile floorplan
+tile utilization after routing           55.9%                  Closing sign-off
+die outline                              230.364 x              First synthesis and the lane
+                                         414.720 um             count
+tile channels                            7.83 um                Top: tile and SRAM pins off
+                                                                their tracks
+final-layer count                        3,908 cycles           testbench, ``+test=workload``
+grind rate                               666.7 per              testbench, ``+test=workload``
                                          1,000 cycles
-tile setup slack at SS                   +21.7 ps             Closing sign-off
-tile hold slack at FF                    +8.6 ps              Closing sign-off
-tile power on the workload at TT         23.68 mW             Closing sign-off
-tile static IR drop                      0.60% (limit 1%)     Closing sign-off
-tile clock latency                       183.7 ps SS,         Tile: whole sign-off of the
-                                         107.4 ps FF          buffered layout
-tile clock skew                          8.4 ps               Closing sign-off
-tile hold cells                          2.84% of cell area   Closing sign-off, cell check
-tile SLVT share                          3.4% of cells        Closing sign-off, cell check
-top setup slack at SS                    +66.8 ps             Closing sign-off
-top hold slack at FF                     +13.1 ps             Closing sign-off
-top static IR drop                       1.73% (limit 2%)     Closing sign-off
-block power on the workload at TT        228.5 mW             Closing sign-off
-skew across tiles and top, flat          43.2 ps SS,          Closing sign-off, flat skew
-                                         29.6 ps FF           check
-tile-to-tile hold, flat, at FF           +71.8 ps             Closing sign-off, flat
-                                                              timing check
-cells over both levels                   176,781 synthesized, Closing sign-off
+tile setup slack at SS                   +21.7 ps               Closing sign-off
+tile hold slack at FF                    +8.6 ps                Closing sign-off
+tile power on the workload at TT         23.68 mW               Closing sign-off
+tile static IR drop                      0.60% (limit 1%)       Closing sign-off
+tile clock latency                       183.7 ps SS,           Tile: whole sign-off of the
+                                         107.4 ps FF            buffered layout
+tile clock skew                          8.4 ps                 Closing sign-off
+tile hold cells                          2.84% of cell area     Closing sign-off, cell check
+tile SLVT share                          3.4% of cells          Closing sign-off, cell check
+top setup slack at SS                    +66.8 ps               Closing sign-off
+top hold slack at FF                     +13.1 ps               Closing sign-off
+top static IR drop                       1.73% (limit 2%)       Closing sign-off
+block power on the workload at TT        228.5 mW               Closing sign-off
+skew across tiles and top, flat          43.2 ps SS,            Closing sign-off, flat skew
+                                         29.6 ps FF             check
+tile-to-tile hold, flat, at FF           +71.8 ps               Closing sign-off, flat
+                                                                timing check
+cells over both levels                   176,781 synthesized,   Closing sign-off
                                          211,809 placed
-1.1 top setup slack at SS                +67.8 ps             Release 1.1: grind abort on
-                                                              the released layout
-1.1 top hold slack at FF                 +13.1 ps             Release 1.1
-1.1 block power on the workload at TT    228.7 mW             Release 1.1
-1.1 top static IR drop                   1.73% (limit 2%)     Release 1.1
-1.1 cells added by the change            1,055 (427 logic)    Release 1.1, frozen check
-1.1 skew across tiles and top, flat      44.4 ps SS,          Release 1.1, flat skew check
+1.1 top setup slack at SS                +67.8 ps               Release 1.1: grind abort on
+                                                                the released layout
+1.1 top hold slack at FF                 +13.1 ps               Release 1.1
+1.1 block power on the workload at TT    228.7 mW               Release 1.1
+1.1 top static IR drop                   1.73% (limit 2%)       Release 1.1
+1.1 cells added by the change            1,055 (427 logic)      Release 1.1, frozen check
+1.1 skew across tiles and top, flat      44.4 ps SS,            Release 1.1, flat skew check
                                          30.6 ps FF
-1.2 top setup slack at SS                +90.8 ps             Release 1.2: the abort folded
-                                                              and the top laid out afresh
-1.2 top hold slack at FF                 +13.6 ps             Release 1.2
-1.2 block power on the workload at TT    228.7 mW             Release 1.2
-1.2 top static IR drop                   1.73% (limit 2%)     Release 1.2
-1.2 skew across tiles and top, flat      30.8 ps SS,          Release 1.2, flat skew check
+1.2 top setup slack at SS                +90.8 ps               Release 1.2: the abort folded
+                                                                and the top laid out afresh
+1.2 top hold slack at FF                 +13.6 ps               Release 1.2
+1.2 block power on the workload at TT    228.7 mW               Release 1.2
+1.2 top static IR drop                   1.73% (limit 2%)       Release 1.2
+1.2 skew across tiles and top, flat      30.8 ps SS,            Release 1.2, flat skew check
                                          25.0 ps FF
-1.2 tile-to-tile hold, flat, at FF       +72.1 ps             Release 1.2, flat timing
-                                                              check
-1.2 top SLVT share                       8.96% of cells       Release 1.2, cell check
-=======================================  ===================  ==============================
+1.2 tile-to-tile hold, flat, at FF       +72.1 ps               Release 1.2, flat timing
+                                                                check
+1.2 top SLVT share                       8.96% of cells         Release 1.2, cell check
+=======================================  =====================  ==============================
