@@ -75,16 +75,21 @@ set die_width [round_up [expr {2 * $edge_margin + 2 * $tile_width + $centre_chan
 set core_margin [expr {4 * $row_height}]
 set core_width [expr {$die_width - 2 * $core_margin}]
 
-# Logic that does not fit beside the SRAMs at the target utilization goes above them.
+# The engine band keeps the released height, so that the outline and the pins stay
+# where the integrator has them. Its utilization is reported against the target.
 set beside [expr {($core_width - $sram_west_room - $sram_row_width) * ($sram_edge_gap + $sram_height)}]
-set above [expr {max($engine_above_min, ($own_area / $engine_utilization - $beside) / $core_width)}]
-set engine_band [round_up [expr {$sram_edge_gap + $sram_height + $above}] $row_height]
+set engine_band [expr {$engine_band_rows * $row_height}]
+set above [expr {$engine_band - $sram_edge_gap - $sram_height}]
+set band_utilization [expr {$own_area / ($beside + $above * $core_width)}]
+if {$above < $engine_above_min} {
+  fail [format "%.2f um above the SRAMs, under the least of %.2f um" $above $engine_above_min]
+}
 set columns_height [expr {4 * $tile_height + 3 * $tile_channel}]
 set die_height [round_up [expr {$engine_band + $feeder_strip + $columns_height + $arbiter_strip}] $row_height]
 
 puts [format "own cells: %d, %.1f um2 with scan twins" $own_cells $own_area]
-puts [format "outline: die %.3f x %.3f um, engine band %.2f um, %.2f um2 of rows beside the SRAMs" \
-  $die_width $die_height $engine_band $beside]
+puts [format "outline: die %.3f x %.3f um, engine band %.2f um, %.2f um2 of rows beside the SRAMs, utilization %.3f" \
+  $die_width $die_height $engine_band $beside $band_utilization]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

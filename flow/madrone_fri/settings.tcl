@@ -60,7 +60,8 @@ set tile_channel_limit 10.0
 set arbiter_strip 10.8         ;# north edge to row 3
 set feeder_strip 10.8          ;# engine band to row 0
 set engine_above_min 8.1       ;# logic above the SRAMs, at the least
-set engine_utilization 0.55
+set engine_band_rows 362       ;# 97.74 um, sized in release 1.0 for 55% of its cells
+set engine_utilization 0.55    ;# most of the rows that the placed cells may fill
 
 set sram_edge_gap 5.4          ;# south edge to the SRAM row
 set sram_west_room 21.6        ;# codeword input logic west of the SRAMs
