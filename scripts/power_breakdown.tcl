@@ -14,19 +14,32 @@ foreach vt {RVT LVT SLVT} {
 foreach lib [lsort [glob -nocomplain $run/power/macro*.lib]] {
   read_liberty $lib
 }
-read_db $run/layout/final.odb
-
-set spef $run/parasitics/TT.spef
-set handle [open $spef]
-while {[gets $handle line] >= 0} {
-  if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {
-    break
+# A placed database stands in for the final one with POWER_DEF, its wires estimated
+# from the placement, so that a level's power can be foretold before routing.
+if {[info exists ::env(POWER_DEF)]} {
+  set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
+  read_lef $lef_dir/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
   }
+  read_def $::env(POWER_DEF)
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  estimate_parasitics -placement
+} else {
+  read_db $run/layout/final.odb
+
+  set spef $run/parasitics/TT.spef
+  set handle [open $spef]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {
+      break
+    }
+  }
+  close $handle
+  sta::set_path_divider $divider
+  read_spef $spef
+  sta::set_path_divider /
 }
-close $handle
-sta::set_path_divider $divider
-read_spef $spef
-sta::set_path_divider /
 
 # The run wrote its constraints in ns and pF.
 set_cmd_units -time ns -capacitance pF -resistance kOhm
