@@ -93,10 +93,11 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # RESET PINS
 # The reset pins are asynchronous. Each reaches the clear and set pins of its
-# synchronizer, and through them the handshake outputs that the synchronizer closes
-# at once. Every such path is bounded by one period of its clock, an output's outside
-# delay included, and has no removal or hold check, because the synchronizer
-# releases on its own clock.
+# synchronizer, and rst_n also the set pins of the port gate registers, and through
+# them the handshake outputs that close at once. Every such path is bounded by one
+# period of its clock, an output's outside delay included, and has no removal or hold
+# check, because the synchronizer releases on its own clock and a gate register is
+# released while it loads the state that it holds.
 set_max_delay 800 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports reg_rst_n]

@@ -37,6 +37,7 @@
       "rtl/grind_arbiter.sv",
       "rtl/grind_feeder.sv",
       "rtl/madrone_fri.sv",
+      "rtl/port_open.sv",
       "rtl/reg_core.sv",
       "rtl/reg_front.sv",
       "rtl/reset_sync.sv",

@@ -45,22 +45,27 @@ module madrone_fri
   localparam int LINKS = TILE_ROWS + 1;   // feeder to row 0, rows 0 to 3, row 3 to arbiter
 
   // CORE RESET
-  logic core_rst_async_n;
   logic core_rst_sync_n;
+  logic core_rst_early_n;
 
   reset_sync u_core_reset (
     .clk(clk),
     .rst_pin_n(rst_n),
     .test_mode(test_mode),
-    .rst_async_n(core_rst_async_n),
-    .rst_sync_n(core_rst_sync_n)
+    .rst_async_n(),
+    .rst_sync_n(core_rst_sync_n),
+    .rst_early_n(core_rst_early_n)
   );
 
   // PORT HANDSHAKE GATING
-  // The asynchronous output closes the ports at once when rst_n falls, and the
-  // synchronous one keeps them closed until the logic behind them has left reset. The
-  // sidebands are gated too, so that every control output is low during a reset.
-  logic core_open;
+  // Each port group has its own gate register at its edge, so that no reset net crosses the
+  // block to a port. The pin closes the gates at once, and they open on the edge at which
+  // core_rst_sync_n releases the logic behind them. The sidebands are gated too, so that
+  // every control output is low during a reset.
+  logic cw_open;
+  logic cf_open;
+  logic gc_open;
+  logic gr_open;
   logic engine_cw_tready;
   logic engine_cf_tvalid;
   logic engine_cf_tlast;
@@ -70,16 +75,46 @@ module madrone_fri
   logic arbiter_gr_tlast;
   logic [1:0] arbiter_gr_tuser;
 
-  assign core_open = core_rst_async_n & core_rst_sync_n;
+  port_open u_cw_open (
+    .clk(clk),
+    .rst_pin_n(rst_n),
+    .test_mode(test_mode),
+    .rst_early_n(core_rst_early_n),
+    .open(cw_open)
+  );
 
-  assign cw_tready = engine_cw_tready & core_open;
-  assign cf_tvalid = engine_cf_tvalid & core_open;
-  assign cf_tlast = engine_cf_tlast & core_open;
-  assign cf_tuser = engine_cf_tuser & core_open;
-  assign gc_tready = feeder_gc_tready & core_open;
-  assign gr_tvalid = arbiter_gr_tvalid & core_open;
-  assign gr_tlast = arbiter_gr_tlast & core_open;
-  assign gr_tuser = arbiter_gr_tuser & {2{core_open}};
+  port_open u_cf_open (
+    .clk(clk),
+    .rst_pin_n(rst_n),
+    .test_mode(test_mode),
+    .rst_early_n(core_rst_early_n),
+    .open(cf_open)
+  );
+
+  port_open u_gc_open (
+    .clk(clk),
+    .rst_pin_n(rst_n),
+    .test_mode(test_mode),
+    .rst_early_n(core_rst_early_n),
+    .open(gc_open)
+  );
+
+  port_open u_gr_open (
+    .clk(clk),
+    .rst_pin_n(rst_n),
+    .test_mode(test_mode),
+    .rst_early_n(core_rst_early_n),
+    .open(gr_open)
+  );
+
+  assign cw_tready = engine_cw_tready & cw_open;
+  assign cf_tvalid = engine_cf_tvalid & cf_open;
+  assign cf_tlast = engine_cf_tlast & cf_open;
+  assign cf_tuser = engine_cf_tuser & cf_open;
+  assign gc_tready = feeder_gc_tready & gc_open;
+  assign gr_tvalid = arbiter_gr_tvalid & gr_open;
+  assign gr_tlast = arbiter_gr_tlast & gr_open;
+  assign gr_tuser = arbiter_gr_tuser & {2{gr_open}};
 
   // COLUMN CHAINS
   // Link 0 is driven from the south end, link r + 1 is row r's north side.

@@ -31,7 +31,8 @@ module reg_front (
     .rst_pin_n(reg_rst_n),
     .test_mode(test_mode),
     .rst_async_n(rst_async_n),
-    .rst_sync_n(rst_sync_n)
+    .rst_sync_n(rst_sync_n),
+    .rst_early_n()
   );
 
   sync_bit u_acknowledge_sync (

@@ -4,7 +4,8 @@ module reset_sync (
   input  logic rst_pin_n,
   input  logic test_mode,
   output logic rst_async_n,   // asynchronous assertion, for handshake gating
-  output logic rst_sync_n     // synchronous assertion and release
+  output logic rst_sync_n,    // synchronous assertion and release
+  output logic rst_early_n    // rst_sync_n one edge early, without the test bypass
 );
 
   logic first_qn;
@@ -66,5 +67,10 @@ module reset_sync (
     .B2(late_second_q),
     .Y(rst_sync_n)
   );
+
+  // EARLY RELEASE
+  // The first late stage is past the metastable ones, so it may load several registers.
+  // Registers at the block's edges take it to release on the edge at which rst_sync_n does.
+  assign rst_early_n = late_first_q;
 
 endmodule

@@ -17,6 +17,7 @@ rtl/grind_tile.sv
 rtl/keccak_round.sv
 rtl/keccak_round_constant.sv
 rtl/madrone_fri.sv
+rtl/port_open.sv
 rtl/reg_core.sv
 rtl/reg_front.sv
 rtl/reset_sync.sv

@@ -85,7 +85,8 @@ module reg_port_tb;
     .rst_pin_n(rst_pin_n),
     .test_mode(test_mode),
     .rst_async_n(core_rst_async_n),
-    .rst_sync_n(core_rst_n)
+    .rst_sync_n(core_rst_n),
+    .rst_early_n()
   );
 
   reg_front u_front (
