@@ -3,7 +3,7 @@ module reset_xcheck_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam real CLK_PERIOD_NS = 0.8888;
+  localparam real CLK_PERIOD_NS = 0.8;
   localparam real REG_PERIOD_NS = 5.0;
   localparam real REG_PHASE_NS = 1.37;    // keeps reg_clk edges off the clk grid
   localparam int CORE_RESET_CYCLES = 16;
