@@ -43,7 +43,7 @@ reg_addr               in     12      word address
 reg_wdata              in     32      write data
 reg_rdata              out    32      valid while reg_ack is high after a read
 scan_en                in     1       scan shift enable
-test_mode              in     1       bypasses reset synchronizers
+test_mode              in     1       bypasses reset synchronizers and port gates
 scan_in                in     11      chain inputs
 scan_out               out    11      chain outputs
 =====================  =====  ======  ==================================================
@@ -478,11 +478,13 @@ Minimum lengths
      - minimum length
      - what it must cover
    * - ``rst_n``
-     - 16 ``clk`` cycles (14.2 ns)
+     - 16 ``clk`` cycles (12.8 ns)
      - Both synchronizer pairs of the core reset synchronizer (the
        synchronous version asserts at the second edge) and the reset chain
        through the four rows (one edge a row), plus one edge to apply the
-       synchronous reset. That is about 8 edges, and 16 leaves margin.
+       synchronous reset. That is about 8 edges, and 16 leaves margin. The
+       port gate registers need the first edge, so that they are released
+       while they load the closed state.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles (20 ns)
      - The front end and its two synchronizers. The synchronous version of

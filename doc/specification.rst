@@ -540,20 +540,44 @@ Reset
 ``rst_n`` (core) and ``reg_rst_n`` (register port) are active low and
 asynchronous at the pins. Each enters a synchronizer that asserts at once and
 releases on the clock, built from flops with an asynchronous clear behind the
-``reset_sync`` wrapper. Its first output (``rst_async_n``) gates every
-handshake output of its domain (``cw_tready``, ``gc_tready``, ``cf_tvalid``,
-``gr_tvalid``, ``reg_ack``), so no port accepts or offers a transfer once its
-reset pin is low.
+``reset_sync`` wrapper. In the register domain its first output
+(``rst_async_n``) gates ``reg_ack``, so the register port offers no
+acknowledge once ``reg_rst_n`` is low.
 
 Two more stages give a second output (``rst_sync_n``) that also asserts on
 the clock. All other control registers reset synchronously from it, and it
-alone gates the acceptance of register accesses. A handshake output opens
-again only once ``rst_sync_n`` has released too, because the logic behind
-the port is in reset until then. The asynchronously asserted
-output drives no D input. Logic that must survive a reset, such as the
-register access, would otherwise see the reset arrive between edges and
-could latch a mixed address. ASAP7's scan flops have no asynchronous reset,
-which is why the other registers reset synchronously.
+alone gates the acceptance of register accesses. ``reg_ack`` opens again
+only once ``rst_sync_n`` has released too, because the logic behind the port
+is in reset until then. The asynchronously asserted output drives no D
+input. Logic that must survive a reset, such as the register access, would
+otherwise see the reset arrive between edges and could latch a mixed address.
+ASAP7's scan flops have no asynchronous reset, which is why the other
+registers reset synchronously.
+
+The core's stream ports are gated at their own edges instead, because at the
+0.800 ns period the synchronizer's outputs cannot cross the block from the
+south strip within the port budgets. Each port group has a gate register
+(``port_open``) beside its pins:
+
+=============  ==========  ==============================================
+group          edge        gated outputs
+=============  ==========  ==============================================
+``u_cw_open``  west        ``cw_tready``
+``u_cf_open``  east        ``cf_tvalid``, ``cf_tlast``, ``cf_tuser``
+``u_gc_open``  east        ``gc_tready``
+``u_gr_open``  east        ``gr_tvalid``, ``gr_tlast``, ``gr_tuser``
+=============  ==========  ==============================================
+
+``rst_n`` sets each register asynchronously, which closes its group at once.
+The register loads the first of the two later synchronizer stages
+(``rst_early_n``), so it opens on the edge at which ``rst_sync_n`` releases
+the logic behind the port, as before. That stage follows the two that can go
+metastable, so it may load several registers. A reset of the minimum length holds it
+low when ``rst_n`` rises and at the next edge, so the set is released while
+the register loads the value it holds. The release therefore needs no
+synchronizer and no timing exception beyond the pin's own, and the opening
+is a timed path within one cycle. In test mode each gate follows ``rst_n``
+through its own bypass.
 
 Only control registers are reset. Datapath registers (lane states, chain data,
 SRAM data paths) carry no reset and are qualified by valid bits that are
@@ -570,11 +594,11 @@ Test
 ----
 
 The design has full scan with the kit's scan flops, the synchronizers' own
-flops aside. Each tile has four chains that run south to north with the
-command chain, with a lockup latch at each scan output. The tile's chains
-hold 980, 980, 980 and 979 flops, so a column forms four chains of about
-3,920 flops. The top's own core flops form two chains (1,442 and 1,441 flops)
-and the ``reg_clk`` flops one (79 flops).
+flops and the port gate registers aside. Each tile has four chains that run
+south to north with the command chain, with a lockup latch at each scan
+output. The tile's chains hold 980, 980, 980 and 979 flops, so a column forms
+four chains of about 3,920 flops. The top's own core flops form two chains
+(1,442 and 1,441 flops) and the ``reg_clk`` flops one (79 flops).
 
 =================  ===============================================
 scan index         chain
@@ -585,8 +609,9 @@ scan index         chain
 =================  ===============================================
 
 In ``shift`` mode the clock gates are held open by ``scan_en``, and
-``test_mode`` bypasses the reset synchronizers so that the reset pins drive
-the resets directly. A chain does not end on a synchronizer's first stage.
+``test_mode`` bypasses the reset synchronizers and the port gate registers,
+so that the reset pins drive the resets and the port gates directly. A chain
+does not end on a synchronizer's first stage.
 
 Power
 -----
