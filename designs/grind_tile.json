@@ -24,6 +24,7 @@
   "bench": {
     "top": "madrone_fri_tb",
     "files": [
+      "rtl/axis_ready_slice.sv",
       "rtl/axis_skid.sv",
       "rtl/fri_butterfly.sv",
       "rtl/fri_engine.sv",

@@ -2,6 +2,7 @@
   "top": "madrone_fri",
   "files": [
     "rtl/madrone_pkg.sv",
+    "rtl/axis_ready_slice.sv",
     "rtl/axis_skid.sv",
     "rtl/clock_gate.sv",
     "rtl/fri_butterfly.sv",

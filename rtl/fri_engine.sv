@@ -79,7 +79,6 @@ module fri_engine (
   logic         output_busy;
   logic         output_read;
   logic [4:0]   output_address;
-  logic         last_accept;
 
   // SRAM INPUTS
   logic [1:0]   enable_a_q;
@@ -120,12 +119,15 @@ module fri_engine (
   assign start = waiting & request_q & transform_grant;
   assign output_start = transformed_q[output_pair_q] & ~output_busy;
 
+  // The pair is released, and the frame count falls, one cycle after the coefficient port takes
+  // the frame's last beat. Released when that beat enters the output slice, the pair would open
+  // cw_tready while the beat still waits there behind a low cf_tready.
   always_comb begin
     full_next = full_q;
     if (frame_end) begin
       full_next[load_pair_q] = 1'b1;
     end
-    if (last_accept) begin
+    if (frame_done) begin
       full_next[output_pair_q] = 1'b0;
     end
   end
@@ -137,10 +139,10 @@ module fri_engine (
 
   always_comb begin
     frames_in_next = frames_in_q;
-    if (port_frame_end && !last_accept) begin
+    if (port_frame_end && !frame_done) begin
       frames_in_next = frames_in_q + 2'd1;
     end
-    if (last_accept && !port_frame_end) begin
+    if (frame_done && !port_frame_end) begin
       frames_in_next = frames_in_q - 2'd1;
     end
   end
@@ -175,7 +177,7 @@ module fri_engine (
         transformed_q[transform_pair_q] <= 1'b1;
         pass_q[transform_pair_q] <= ~fault_q[transform_pair_q] & ~nonzero;
       end
-      if (last_accept) begin
+      if (frame_done) begin
         output_pair_q <= ~output_pair_q;
         transformed_q[output_pair_q] <= 1'b0;
       end
@@ -255,7 +257,6 @@ module fri_engine (
     .cf_tready(cf_tready),
     .cf_tlast(cf_tlast),
     .cf_tuser(cf_tuser),
-    .last_accept(last_accept),
     .frame_done(frame_done)
   );
 

@@ -15,44 +15,43 @@ module fri_output (
   input  logic         cf_tready,
   output logic         cf_tlast,
   output logic         cf_tuser,
-  output logic         last_accept,      // the last beat is accepted in this cycle
-  output logic         frame_done
+  output logic         frame_done        // the port took the last beat at the last edge
 );
 
-  logic       busy_q;
-  logic       pair_q;
-  logic [5:0] issue_q;      // next beat to read
-  logic       port_valid_q; // read sits on the SRAM inputs
-  logic [4:0] port_index_q;
-  logic       data_valid_q; // read data is on the SRAM outputs
-  logic [4:0] data_index_q;
-  logic       stall;
-  logic       flush;
+  logic         busy_q;
+  logic         pair_q;
+  logic         pass_q;
+  logic [5:0]   issue_q;      // next beat to read
+  logic         port_valid_q; // read sits on the SRAM inputs
+  logic [4:0]   port_index_q;
+  logic         data_valid_q; // read data is on the SRAM outputs
+  logic [4:0]   data_index_q;
+  logic [127:0] beat_data;
+  logic         beat_last;
+  logic         slice_ready;
+  logic         flush;
 
-  // A beat that arrives while the output register is held cannot wait, because the SRAM output is
-  // valid for one cycle only. It and the read behind it are dropped and read again. Reads do not
-  // look at cf_tready, which arrives late in the cycle.
-  assign stall = cf_tvalid & ~cf_tready;
-  assign flush = stall & data_valid_q;
+  // A beat that meets a full slice cannot wait, because the SRAM output is valid for one cycle
+  // only. It and the read behind it are dropped and read again. Reads look only at the slice's
+  // registered ready, since cf_tready arrives late in the cycle and drives the slice alone.
+  assign flush = data_valid_q & ~slice_ready;
   assign read_valid = busy_q & ~issue_q[5];
   assign read_address = issue_q[4:0];
-  assign last_accept = cf_tvalid & cf_tready & cf_tlast;
   assign busy = busy_q;
 
   // FRAME
+  // The frame ends when its last beat has left the port, not when it enters the slice.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy_q <= 1'b0;
       pair_q <= 1'b0;
-      cf_tuser <= 1'b0;
-      frame_done <= 1'b0;
+      pass_q <= 1'b0;
     end else begin
-      frame_done <= last_accept;
       if (start) begin
         busy_q <= 1'b1;
         pair_q <= start_pair;
-        cf_tuser <= start_pass;
-      end else if (last_accept) begin
+        pass_q <= start_pass;
+      end else if (frame_done) begin
         busy_q <= 1'b0;
       end
     end
@@ -83,23 +82,26 @@ module fri_output (
     end
   end
 
-  // OUTPUT REGISTER
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cf_tvalid <= 1'b0;
-      cf_tlast <= 1'b0;
-    end else if (!stall) begin
-      cf_tvalid <= data_valid_q;
-      if (data_valid_q) begin
-        cf_tlast <= data_index_q == 5'd31;
-      end
-    end
-  end
+  // PORT SLICE
+  assign beat_data = pair_q ? pair1_a_data : pair0_a_data;
+  assign beat_last = data_index_q == 5'd31;
 
-  always_ff @(posedge clk) begin
-    if (!stall && data_valid_q) begin
-      cf_tdata <= pair_q ? pair1_a_data : pair0_a_data;
-    end
-  end
+  axis_ready_slice #(
+    .WIDTH(128)
+  ) u_slice (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_data(beat_data),
+    .in_last(beat_last),
+    .in_user(pass_q),
+    .in_valid(data_valid_q),
+    .in_ready(slice_ready),
+    .out_data(cf_tdata),
+    .out_last(cf_tlast),
+    .out_user(cf_tuser),
+    .out_valid(cf_tvalid),
+    .out_ready(cf_tready),
+    .last_sent(frame_done)
+  );
 
 endmodule

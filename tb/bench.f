@@ -1,4 +1,5 @@
 rtl/madrone_pkg.sv
+rtl/axis_ready_slice.sv
 rtl/axis_skid.sv
 rtl/clock_gate.sv
 rtl/fri_butterfly.sv

@@ -4,9 +4,9 @@ TOP_SETTINGS := flow/$(TOP)/settings.tcl
 TOP_FUNC_SDC := constraints/$(TOP).func.sdc
 TOP_SHIFT_SDC := constraints/$(TOP).shift.sdc
 TOP_RTL := rtl/madrone_pkg.sv rtl/reset_sync.sv rtl/port_open.sv rtl/sync_bit.sv rtl/axis_skid.sv \
-  rtl/sram_256x128.sv rtl/sram_256x64.sv rtl/fri_modular_add.sv rtl/fri_modular_sub.sv \
-  rtl/fri_mont_mul.sv rtl/fri_butterfly.sv rtl/fri_ntt_control.sv rtl/fri_loader.sv \
-  rtl/fri_output.sv rtl/fri_engine.sv rtl/fri_table.sv rtl/grind_feeder.sv \
+  rtl/axis_ready_slice.sv rtl/sram_256x128.sv rtl/sram_256x64.sv rtl/fri_modular_add.sv \
+  rtl/fri_modular_sub.sv rtl/fri_mont_mul.sv rtl/fri_butterfly.sv rtl/fri_ntt_control.sv \
+  rtl/fri_loader.sv rtl/fri_output.sv rtl/fri_engine.sv rtl/fri_table.sv rtl/grind_feeder.sv \
   rtl/grind_arbiter.sv rtl/reg_front.sv rtl/reg_core.sv rtl/madrone_fri.sv
 
 # The top's clock tree is balanced against the insertion delay of the tile's own
