@@ -1,6 +1,7 @@
 // Unit testbench of the FRI final-layer engine, with a behavioural table and arbiter.
 module fri_engine_tb;
 
+  localparam realtime CLK_PERIOD_NS = 0.8;
   localparam int FINAL_LAYER_CYCLES = 3908;
   localparam int MAX_FRAMES = 64;
   localparam int MAX_BEATS = 16384;
@@ -12,6 +13,8 @@ module fri_engine_tb;
   localparam int GRANT_HOLD_FRAME = 13;    // the transform of this frame waits for its grant
   localparam int GRANT_HOLD_CYCLES = 600;
   localparam int ABORT_BEAT = 100;         // beat of the second aborted frame at which reset asserts
+  localparam int SLICE_HOLD_MIN = 5;       // cycles that beat 30 of a random-ready frame is held
+  localparam int SLICE_HOLD_MAX = 9;
 
   // VECTORS
   logic [131:0] frame_beats [MAX_BEATS];
@@ -77,6 +80,13 @@ module fri_engine_tb;
   int   hold_cycles;
   int   hold_count;
   int   reset_start;
+  int   held_frames;         // frames whose TLAST went in and whose last beat has not come out
+  int   release_edges;       // edges since both held frames became one, 0 when none
+  int   release_checks;
+  int   slice_hold_phase;
+  int   slice_hold_left;
+  logic slice_hold_full;
+  int   slice_cases;
   int   finish_cycle;
   int   last_in_edge [MAX_FRAMES + 3];
   int   last_out_edge [MAX_FRAMES + 1];
@@ -95,7 +105,7 @@ module fri_engine_tb;
   // CLOCK
   initial begin
     clk = 1'b0;
-    forever #5 clk = ~clk;
+    forever #(CLK_PERIOD_NS / 2.0) clk = ~clk;
   end
 
   // TABLE AND ARBITER
@@ -253,6 +263,20 @@ module fri_engine_tb;
         end
       end
 
+      // Counted at the ports, so that a pair that the engine frees too early is seen.
+      if (held_frames >= 2 && cw_tready) begin
+        fail("cw_tready high while two frames are held");
+      end
+      if (release_edges == 1 && cw_tready) begin
+        fail("cw_tready high in the cycle that frees the pair");
+      end
+      if (release_edges == 2) begin
+        if (!cw_tready) begin
+          fail("cw_tready low after the pair was freed");
+        end
+        release_checks++;
+      end
+
       // OUTPUT STABILITY
       if (cf_held && (!cf_tvalid || {cf_tdata, cf_tlast, cf_tuser} !== cf_previous)) begin
         fail("output beat changed before it was accepted");
@@ -286,6 +310,9 @@ module fri_engine_tb;
       cf_held = 1'b0;
       accept_previous = 1'b0;
       request_dropped = 1'b1;
+      held_frames = 0;
+      release_edges = 0;
+      slice_hold_phase = 0;
     end
     full_previous = rst_n ? pair_full : 2'b00;
     running_previous = transform_running;
@@ -343,6 +370,19 @@ module fri_engine_tb;
       end
     end
 
+    // HELD FRAMES
+    if (release_edges > 0) begin
+      release_edges = release_edges == 2 ? 0 : release_edges + 1;
+    end
+    if (accept_out && cf_tlast && !(accept_in && cw_tlast)) begin
+      if (held_frames == 2) begin
+        release_edges = 1;
+      end
+      held_frames--;
+    end else if (accept_in && cw_tlast && !(accept_out && cf_tlast)) begin
+      held_frames++;
+    end
+
     // NEXT INPUT BEAT
     // The first frames, the first aborted frame and the repeated frame start only when every
     // earlier output frame has left, so the engine is idle.
@@ -362,9 +402,43 @@ module fri_engine_tb;
       cw_tlast <= 1'bx;
     end
 
+    // LAST BEAT HELD IN THE SLICE
+    // Beat 30 of a random-ready frame is held with cf_tready low, so the last beat enters the
+    // output slice and waits there. It must follow beat 30 in the next cycle.
+    if (slice_hold_phase == 3 && accept_out) begin
+      slice_hold_phase = 4;
+    end else if (slice_hold_phase == 4) begin
+      if (!(cf_tvalid && cf_tlast)) begin
+        fail("beat 31 did not wait in the output slice");
+      end else if (slice_hold_full) begin
+        slice_cases++;
+      end
+      slice_hold_phase = 5;
+    end
+    if (slice_hold_phase == 5 && out_beat == 0) begin
+      slice_hold_phase = 0;
+    end
+    if (slice_hold_phase == 0 && out_beat == 30 && out_position >= RANDOM_READY_FRAME && out_position < STALL_FRAME) begin
+      slice_hold_phase = 1;
+      slice_hold_left = $urandom_range(SLICE_HOLD_MAX, SLICE_HOLD_MIN);
+    end else if (slice_hold_phase == 1 && cf_tvalid) begin
+      slice_hold_phase = 2;
+    end
+    if (slice_hold_phase == 2) begin
+      slice_hold_left--;
+      if (slice_hold_left == 0) begin
+        slice_hold_full = held_frames == 2 && cw_tvalid;
+        slice_hold_phase = 3;
+      end
+    end
+
     // OUTPUT READY
     if (reset_now) begin
       cf_tready <= 1'b0;
+    end else if (slice_hold_phase == 1 || slice_hold_phase == 2) begin
+      cf_tready <= 1'b0;
+    end else if (slice_hold_phase == 3) begin
+      cf_tready <= 1'b1;
     end else if (out_position >= STALL_FRAME && out_position < frame_count) begin
       cf_tready <= ($urandom_range(99) < 3) ? ~cf_tready : cf_tready;
     end else if (out_position >= RANDOM_READY_FRAME && out_position < frame_count) begin
@@ -433,10 +507,18 @@ module fri_engine_tb;
     if (reset_start == 0) begin
       fail("the reset in mid-traffic never happened");
     end
+    if (release_checks == 0) begin
+      fail("a pair was never freed with the next frame waiting");
+    end
+    if (slice_cases == 0) begin
+      fail("the last beat never waited in the output slice with both pairs taken");
+    end
     $display("%0d output frames, %0d length and %0d limb error pulses, %0d cycles with both pairs full",
              out_position, length_pulses, canonical_pulses, both_full_cycles);
     $display("%0d stalled output beats, grant held off %0d cycles, reset at cycle %0d", stalled_beats,
              hold_cycles, reset_start);
+    $display("%0d last beats held in the slice with both pairs taken, %0d pair releases timed", slice_cases,
+             release_checks);
     if (errors == 0) begin
       $display("PASS fri_engine_tb");
       $finish;
@@ -462,6 +544,13 @@ module fri_engine_tb;
     hold_cycles = 0;
     hold_count = 0;
     reset_start = 0;
+    held_frames = 0;
+    release_edges = 0;
+    release_checks = 0;
+    slice_hold_phase = 0;
+    slice_hold_left = 0;
+    slice_hold_full = 1'b0;
+    slice_cases = 0;
     finish_cycle = 0;
     full_previous = 2'b00;
     cf_held = 1'b0;

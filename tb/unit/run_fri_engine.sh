@@ -6,7 +6,7 @@ cd "$root"
 
 python3 tests/cases/gen_fri_vectors.py > /dev/null
 mkdir -p "$build"
-verilator --binary --timing -j 4 -Wno-fatal --top-module fri_engine_tb -Mdir "$build" \
+verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal --top-module fri_engine_tb -Mdir "$build" \
   rtl/madrone_pkg.sv tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv \
   rtl/sram_256x128.sv rtl/sram_256x64.sv rtl/axis_skid.sv rtl/axis_ready_slice.sv \
   rtl/fri_modular_add.sv rtl/fri_modular_sub.sv rtl/fri_mont_mul.sv rtl/fri_butterfly.sv \
