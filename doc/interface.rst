@@ -258,7 +258,8 @@ The fields are defined as follows:
   reads the table.
 * STATUS[1] and STATUS[2] show that a pair holds a proof. The bit is high
   while the pair is taken, from the first beat of a frame written into it
-  until the last beat of that frame's output is accepted on ``cf_``.
+  until the edge after the one that accepts the last beat of that frame's
+  output on ``cf_``.
 * STATUS[3] is high from the edge at which the feeder takes a command's TLAST
   beat from its input buffer (E + 1 in Result timing, one edge after the beat
   is accepted on ``gc_``) until its result has been accepted on ``gr_`` and
@@ -344,8 +345,12 @@ follows.
    * - both ping-pong pairs taken
      - ``cw_tready`` is low from the cycle after the TLAST beat that leaves
        both pairs taken until the older of the two output frames has left.
-       The next frame's beats wait at the source and none is lost. When
-       ``cw_tready`` rises after the pair is freed is not fixed.
+       The next frame's beats wait at the source and none is lost. A source
+       must not rely on when ``cw_tready`` rises after the pair is freed.
+       In this design, with E the edge that accepts the older frame's
+       last beat on ``cf_``, the pair is freed at E + 1 and ``cw_tready`` is
+       high from E + 1 on, so E + 2 is the first edge that can accept a
+       ``cw_`` beat. Release 1.2 freed the pair at E, one cycle earlier.
    * - load, transform and output at once
      - They use different pairs and do not interact. A transform may run
        while the other pair's output frame leaves, and output frames keep

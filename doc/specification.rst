@@ -60,8 +60,8 @@ pairs (four 256 x 128 SRAMs), so one proof loads while the other transforms.
 The loader fills the pairs in turn, starting with pair 0 after a core reset.
 
 A pair is taken when the first beat of a frame is written into it, and it is
-freed when the last beat of that frame's output has been accepted. The loader
-takes no new frame while both pairs are taken.
+freed at the edge after the one at which the port accepts the last beat of
+that frame's output. The loader takes no new frame while both pairs are taken.
 
 Every input frame gives exactly one output frame, in input order. A frame is
 malformed when its TLAST is not on beat 256 (early, or missing so that the
@@ -171,6 +171,20 @@ The proof passes when b_32 to b_255 are all zero in every limb (so a_32 to
 a_255 are zero) and the frame was well formed and canonical. The output frame
 is 32 beats, a_0 to a_31 in order, in the stream word format, with TLAST on
 beat 32 and the pass flag on every beat.
+
+The output reads the 32 words from the first SRAM of the pair and passes them
+through a register slice beside the ``cf_`` pins. The slice's port register
+drives the stream, and a skid register takes one beat while ``cf_tready`` is
+low. The read pipeline sees only the slice's registered ready, so
+``cf_tready`` drives the slice and nothing else. A word read from an SRAM is
+valid for one cycle, so a word that meets a full slice is dropped and read
+again with the read behind it. With ``cf_tready`` high the slice passes every
+beat on at the next edge and adds no cycle to the final-layer count.
+
+The pair is freed by a register of the port's last transfer, one cycle after
+that transfer. A release taken where the last beat enters the slice would open
+``cw_tready`` while that beat still waits in the slice behind a low
+``cf_tready``, with both pairs still holding proofs.
 
 Grinder
 -------
@@ -426,13 +440,13 @@ Port budgets
 ~~~~~~~~~~~~
 
 Every stream port is registered at the boundary, ``tready`` included (a skid
-buffer on each input), so no port path passes through logic that another
-interface shares. The outside delays are written against the mean clock
-arrival at the port registers, and the same budget holds for inputs and
-outputs. They are the ASIC's budgets, so every one of them stays in ns at the
-1.25 GHz grade, and only the time left inside the block shrinks. That time is
-the period less the outside delay and the 27 ps of setup uncertainty, before
-OCV:
+buffer on each input, and a register slice on ``cf_``), so no port path passes
+through logic that another interface shares. The outside delays are written
+against the mean clock arrival at the port registers, and the same budget
+holds for inputs and outputs. They are the ASIC's budgets, so every one of them
+stays in ns at the 1.25 GHz grade, and only the time left inside the block
+shrinks. That time is the period less the outside delay and the 27 ps of setup
+uncertainty, before OCV:
 
 ==============  ======  =============  ==========================================
 ports           edge    outside delay  inside the block

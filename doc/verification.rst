@@ -58,7 +58,11 @@ feeder and arbiter  command checks, batch timing, column preference, stop and
                     drain, bad and exhausted results, against a cycle model
                     of the two columns, with the abort input held low
 FRI engine          the final layer with a behavioural table and arbiter,
-                    and the count of 3,908 cycles
+                    the count of 3,908 cycles, the stream rules on ``cf_``
+                    under random ``cf_tready``, ``cw_tready`` low while two
+                    frames are held at the ports and high from E + 1 after
+                    the older one leaves, and beat 31 waiting in the output
+                    slice while beat 30 is held with both pairs taken
 register port       the four-phase handshake across both clocks, the table
                     arbitration, each reset in each cycle of an access, and
                     one abort pulse of one cycle for each GRIND_ABORT write
