@@ -9,7 +9,6 @@ module port_open (
 
   logic closed_next;
   logic open_q;
-  logic functional_mode;
 
   // GATE REGISTER
   // The register holds the closed state as its set state, so that QN is the gate and the
@@ -28,17 +27,13 @@ module port_open (
   );
 
   // TEST BYPASS
-  // In test mode the gate follows the pin, as the reset synchronizers' outputs do.
-  INVx1_ASAP7_75t_L u_bypass_select (
-    .A(test_mode),
-    .Y(functional_mode)
-  );
-
+  // In test mode the gate follows the pin, as the reset synchronizers' outputs do. The pin
+  // also gates the register's output, so the gate falls in the pin's own time step.
   AO22x1_ASAP7_75t_L u_bypass_gate (
     .A1(test_mode),
     .A2(rst_pin_n),
-    .B1(functional_mode),
-    .B2(open_q),
+    .B1(open_q),
+    .B2(rst_pin_n),
     .Y(open)
   );
 
