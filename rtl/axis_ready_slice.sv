@@ -1,4 +1,4 @@
-// Register slice for a stream output, with the port register, a skid register and a registered ready.
+// Register slice for a stream output: two beat registers behind a registered ready.
 module axis_ready_slice #(
   parameter int WIDTH = 128
 ) (
@@ -8,7 +8,7 @@ module axis_ready_slice #(
   input  logic             in_last,
   input  logic             in_user,
   input  logic             in_valid,
-  output logic             in_ready,    // registered: the skid register is empty
+  output logic             in_ready,    // registered: fewer than two beats held
   output logic [WIDTH-1:0] out_data,
   output logic             out_last,
   output logic             out_user,
@@ -17,79 +17,63 @@ module axis_ready_slice #(
   output logic             last_sent    // the port took a TLAST beat at the last edge
 );
 
-  logic [WIDTH-1:0] port_data_q;
-  logic             port_last_q;
-  logic             port_user_q;
-  logic             port_valid_q;
-  logic [WIDTH-1:0] skid_data_q;
-  logic             skid_last_q;
-  logic             skid_user_q;
-  logic             skid_valid_q;
+  logic [WIDTH-1:0] data_q [2];
+  logic [1:0]       last_q;
+  logic [1:0]       user_q;
+  logic [1:0]       count_q;
+  logic             write_q;     // beat register that the next beat fills
+  logic             read_q;      // beat register at the port
   logic             last_sent_q;
   logic             take;
-  logic             port_free;
+  logic             send;
 
-  assign in_ready = ~skid_valid_q;
-  assign take = in_valid & ~skid_valid_q;
-  assign port_free = ~port_valid_q | out_ready;
+  // The beat registers load from registered state alone, and the port reads one of them
+  // through a multiplexer, so out_ready reaches only the count, the read pointer and
+  // last_sent. It then drives a handful of loads instead of every data bit's enable.
+  assign in_ready = ~count_q[1];
+  assign take = in_valid & ~count_q[1];
+  assign out_valid = |count_q;
+  assign send = out_valid & out_ready;
 
-  // VALID BITS
+  // POINTERS AND COUNT
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      port_valid_q <= 1'b0;
-      skid_valid_q <= 1'b0;
+      count_q <= '0;
+      write_q <= 1'b0;
+      read_q <= 1'b0;
       last_sent_q <= 1'b0;
     end else begin
-      last_sent_q <= port_valid_q & out_ready & port_last_q;
-      if (port_free) begin
-        port_valid_q <= skid_valid_q | take;
-        skid_valid_q <= 1'b0;
-      end else if (take) begin
-        skid_valid_q <= 1'b1;
+      count_q <= count_q + {1'b0, take} - {1'b0, send};
+      last_sent_q <= send & out_last;
+      if (take) begin
+        write_q <= ~write_q;
+      end
+      if (send) begin
+        read_q <= ~read_q;
       end
     end
   end
 
-  // SKID REGISTER
-  // It loads every beat taken, needed or not, so that out_ready reaches none of its enables.
+  // BEAT REGISTERS
   always_ff @(posedge clk) begin
     if (take) begin
-      skid_data_q <= in_data;
-      skid_last_q <= in_last;
-      skid_user_q <= in_user;
-    end
-  end
-
-  // PORT REGISTER
-  always_ff @(posedge clk) begin
-    if (port_free) begin
-      if (skid_valid_q) begin
-        port_data_q <= skid_data_q;
-      end else if (in_valid) begin
-        port_data_q <= in_data;
-      end
+      data_q[write_q] <= in_data;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      port_last_q <= 1'b0;
-      port_user_q <= 1'b0;
-    end else if (port_free) begin
-      if (skid_valid_q) begin
-        port_last_q <= skid_last_q;
-        port_user_q <= skid_user_q;
-      end else if (in_valid) begin
-        port_last_q <= in_last;
-        port_user_q <= in_user;
-      end
+      last_q <= '0;
+      user_q <= '0;
+    end else if (take) begin
+      last_q[write_q] <= in_last;
+      user_q[write_q] <= in_user;
     end
   end
 
-  assign out_data = port_data_q;
-  assign out_last = port_last_q;
-  assign out_user = port_user_q;
-  assign out_valid = port_valid_q;
+  assign out_data = data_q[read_q];
+  assign out_last = last_q[read_q];
+  assign out_user = user_q[read_q];
   assign last_sent = last_sent_q;
 
 endmodule
