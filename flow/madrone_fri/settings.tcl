@@ -108,6 +108,16 @@ set resume_width 32.4          ;# um from column 1's west edge
 set resume_height 5.4          ;# um, the arbiter strip's south rows
 set register_port_pattern {u_reg_front.* u_reg_core.u_request_sync.* u_core_reset.*}
 
+# Port gate registers and the coefficient slice: group, edge, pins, um from the edge
+# and instances.
+set port_edge_reach 2.16       ;# um past the group's outer pins
+set port_edge_groups {
+  codeword    west cw_*  5.4  {u_cw_open.*}
+  coefficient east cf_*  10.8 {u_cf_open.* u_fri.u_output.u_slice.*}
+  command     east gc_*  5.4  {u_gc_open.*}
+  result      east gr_*  5.4  {u_gr_open.*}
+}
+
 # SCAN
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_exclude {u_core_reset.* u_reg_front.u_reset_sync.* *u_request_sync.* *u_acknowledge_sync.*}
@@ -144,9 +154,10 @@ set sram_clock_buffer BUFx4_ASAP7_75t_L
 set port_buffer BUFx2_ASAP7_75t_L
 set sram_clock_lead 30          ;# ps that the SRAM clock pins lead their registers at FF
 set sram_delay_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
-# The release keeps +60 ps of setup at sign-off. Repair after the tree aims 10 ps above
-# it, since the multiplier's paths, which bind, moved by 5 ps between two placements.
-set setup_margin 70
+# Repair after the tree and on global routes aims 30 ps above a met setup. The
+# multiplier's paths, which bind, moved by 5 ps between two placements. An aim of
+# 70 ps spent SLVT up to 23% of the cells, near the 25% limit.
+set setup_margin 30
 set hold_margin 10
 set slvt_share_limit 0.25
 
