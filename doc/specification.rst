@@ -173,10 +173,12 @@ is 32 beats, a_0 to a_31 in order, in the stream word format, with TLAST on
 beat 32 and the pass flag on every beat.
 
 The output reads the 32 words from the first SRAM of the pair and passes them
-through a register slice beside the ``cf_`` pins. The slice's port register
-drives the stream, and a skid register takes one beat while ``cf_tready`` is
-low. The read pipeline sees only the slice's registered ready, so
-``cf_tready`` drives the slice and nothing else. A word read from an SRAM is
+through a register slice beside the ``cf_`` pins. The slice holds up to two
+beats in two registers, with a write pointer, a read pointer and a count, and
+the port reads the register that the read pointer selects. The read pipeline
+sees only the slice's registered ready (fewer than two beats held), so
+``cf_tready`` drives only the slice's count, read pointer and last-transfer
+register. A word read from an SRAM is
 valid for one cycle, so a word that meets a full slice is dropped and read
 again with the read behind it. With ``cf_tready`` high the slice passes every
 beat on at the next edge and adds no cycle to the final-layer count.
@@ -590,8 +592,9 @@ metastable, so it may load several registers. A reset of the minimum length hold
 low when ``rst_n`` rises and at the next edge, so the set is released while
 the register loads the value it holds. The release therefore needs no
 synchronizer and no timing exception beyond the pin's own, and the opening
-is a timed path within one cycle. In test mode each gate follows ``rst_n``
-through its own bypass.
+is a timed path within one cycle. The pin also gates the register's output
+in the group's AO22, so the gate falls in the pin's own time step. In test
+mode each gate follows ``rst_n`` through that AO22.
 
 Only control registers are reset. Datapath registers (lane states, chain data,
 SRAM data paths) carry no reset and are qualified by valid bits that are
