@@ -25,14 +25,15 @@ run_hook madrone_fri/checks
 # RELEASE GUIDES
 # The strips have held the feeder, arbiter and register port in the scan placement.
 # Repair buffers join no region, so the regions go before repair. The resume register
-# keeps its own through this stage, since the placer would pull it to the channel.
+# and the port edge cells keep theirs through this stage, since the placer would pull
+# the first to the channel and the others to the core reset in the south strip.
 foreach group [$block getGroups] {
-  if {[$group getName] ne "resume"} {
+  if {[$group getName] ni $held_regions} {
     odb::dbGroup_destroy $group
   }
 }
 foreach region [$block getRegions] {
-  if {[$region getName] ne "resume"} {
+  if {[$region getName] ni $held_regions} {
     odb::dbRegion_destroy $region
   }
 }
@@ -71,8 +72,10 @@ puts [format "placement repair: %.1f um2 for design rules, %.1f um2 for setup" \
 
 # DETAILED PLACEMENT
 detailed_placement
-odb::dbGroup_destroy [$block findGroup resume]
-odb::dbRegion_destroy [$block findRegion resume]
+foreach name $held_regions {
+  odb::dbGroup_destroy [$block findGroup $name]
+  odb::dbRegion_destroy [$block findRegion $name]
+}
 free_channel
 check_placement
 estimate_parasitics -placement
