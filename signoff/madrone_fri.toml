@@ -61,6 +61,16 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 # CLOCK DOMAIN CROSSINGS
+# The port gate registers are set straight from the pin, so that each stream closes at
+# once, and are released while they load the closed state, which the core reset unit
+# bench asserts. They are no synchronizer, so they come ahead of the pin's reset entry.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_cw_open.u_register", "u_cf_open.u_register", "u_gc_open.u_register", "u_gr_open.u_register"]
+modes = ["func"]
+reason = "port gate registers, set asynchronously by the core reset pin and released while their D input holds the closed state (rst_early_n low at the pin's rise and at the next edge)"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
