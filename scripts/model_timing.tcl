@@ -25,9 +25,14 @@ foreach line [split [read $handle] "\n"] {
   }
   set ports [get_ports [lrange $line 2 end]]
   set side [expr {[lindex $line 1] eq "in" ? "-from" : "-to"}]
+
+  # An output group takes the paths that a clock launches. The reset pins' one-period
+  # bounds to the port gates ignore clock latency, while the model's constraints move
+  # each output budget by the clock's arrival, so those paths cannot be compared here.
+  set launch [expr {$side eq "-to" ? [list -from [all_clocks]] : {}}]
   foreach {delay check} {max setup min hold} {
     set worst {}
-    foreach end [find_timing_paths -path_delay $delay $side $ports -group_path_count 1 -endpoint_path_count 1] {
+    foreach end [find_timing_paths -path_delay $delay {*}$launch $side $ports -group_path_count 1 -endpoint_path_count 1] {
       set slack [expr {[$end slack] * 1e12}]
       if {$worst eq "" || $slack < $worst} {
         set worst $slack
