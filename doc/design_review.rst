@@ -377,3 +377,128 @@ test.
      - ``check-abstract`` in ``make signoff``, and its tests, which fail on
        a moved pin, a changed layer, an added pin, another outline and a
        table from another LEF.
+
+Review of the 1.25 GHz grade request
+------------------------------------
+
+Release 2.0 closes the block at 1.25 GHz as a drop-in replacement for release
+1.2, with the testbench that judged 1.2 locked. The request was reviewed
+before work began, against the requirements, the plan, the locked limits and
+the project as released at 1.2, and fixed for the findings below. The review
+also noted that extra benches do not count at a release, so a survivor in new
+logic that only an extra bench catches still counts there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 33 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A ready-only slice on the coefficient stream, with the pair freed on
+       acceptance into the slice. Two frames are held and a third waits,
+       with ``cf_tready`` at 50%. The last beat enters the slice while
+       ``cf_tready`` is low, the pair is freed and ``cw_tready`` rises while
+       both pairs are taken.
+     - high
+     - The pair's release and the frame count come from the last beat's
+       transfer at the port, registered. ``cw_tready`` rises one cycle
+       later than in release 1.2, which the specification leaves free, and
+       the final layer's 3,908 cycles with ``cf_tready`` high are unchanged.
+     - The locked bench's ``test=fri`` and random runs. The engine's unit
+       bench holds beat 30 of each frame at 50% ready for 5 to 9 cycles, so
+       the last beat waits in the slice with both pairs taken and a third
+       frame waiting, and fails on ``cw_tready`` while two frames are held.
+   * - G2
+     - A copy of ``late_second_q`` at each edge. ``core_open`` also takes the
+       asynchronous term (``u_second``'s QN through the bypass AO22), which
+       is clocked in the same south strip and crosses the block on the same
+       route, so ``cw_tready`` and ``gc_tready`` would still miss by about
+       100 ps.
+     - high
+     - No net from the synchronizer reaches a port gate. Each group's gate
+       is driven by a register at its edge (``port_open``), loaded from
+       ``late_first_q`` and set closed from ``rst_n``. Opening is a timed
+       setup path in release 1.2's cycle, and the set is released while the
+       register loads the closed state.
+     - The core reset unit bench (opening edge against release 1.2's gate,
+       closing in the pin's time step, D at the closed state at the release
+       and the edge after it, test bypass); the locked bench's reset runs;
+       sign-off slack at the stream ports.
+   * - G3
+     - The top's drop is mostly the tile current in the tiles' M6 straps
+       between the top's via stacks, so it scales with the clock to about
+       1.92% against a 2% share. A wider M9 grid would move the supply
+       pins, and M8 over the tiles would block the via stacks.
+     - medium
+     - The 3% per rail is split again from the measured drops: tile 0.8%,
+       top 2.2%. The tile's power is foretold from its clock tree database
+       before routing, and would be reduced at its cause if either share
+       were left with under 0.1%.
+     - Sign-off ir at both levels, and the power prediction in the runs
+       record "Release 2.0: the 1.25 GHz grade".
+   * - G4
+     - The locked file list named the RTL files, so a new module in a file
+       of its own would fail the bench build at the first landing, as would
+       a kit cell that the locked models lack.
+     - medium
+     - ``tb/bench.f`` is not locked. The models stay locked, and a new
+       cell's model would go in a new file (none was needed).
+     - The landing test of the commits that add ``port_open`` and
+       ``axis_ready_slice``.
+   * - G5
+     - Integration notes limited to the clock, the model timing and the
+       reset cycle would keep release 1.2's power, drop and times, and four
+       blocks would draw about 95 mW more than the ASIC planned for.
+     - medium
+     - The integration notes give the power, the drop with its new split
+       and the final layer and grind rate in time at 0.800 ns, beside the
+       model timing.
+     - The integration notes, section Changes in release 2.0.
+
+Changes for the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+The placed trial at 0.800 ns (runs record "Planning data for the next
+revision") found the paths below, and each change takes its reason from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 33 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The stream outputs from the core reset: ``late_second_q`` and
+       ``u_second``'s QN reach ``cw_tready``, ``gc_tready`` and the result
+       stream through 13 buffers across the block, up to 108 ps short.
+     - high
+     - Port gate registers at each group's edge, in regions by the pins
+       (G2).
+     - As G2.
+   * - H2
+     - ``cf_tready`` reaches the output unit's issue logic through three
+       buffers over 159 um, and the output registers sit 150 to 180 um from
+       the east pins, 32.5 and 19.2 ps short.
+     - high
+     - A skid slice (``u_fri.u_output.u_slice``) holds the output register
+       and one more beat, and only it sees ``cf_tready``. The read pipeline
+       stalls on the slice's registered ready. The slice is placed by the
+       east pins.
+     - As G1, and the engine unit bench's stream checks under random
+       back-pressure.
+   * - H3
+     - The multiplier's first stage, a 31 x 8 partial product, was 22 ps
+       short after a full repair in the trial.
+     - medium
+     - Closed by Vt and sizing from the path reports, with
+       ``MULTIPLY_LATENCY`` kept at 5 and no RTL change, once the stream
+       paths no longer stop the repair early.
+     - The engine unit bench's vectors and exact count, and sign-off slack
+       (runs record "Release 2.0: the 1.25 GHz grade").

@@ -4,11 +4,87 @@ Integration notes
 Madrone-FRI is a hard macro of 230.364 by 414.720 um in ASAP7. It
 takes the final codeword of a proof and returns its 32 low coefficients with a
 pass flag, and it searches grind nonces for the transcript. The prover ASIC
-holds four copies, one for each proof pipeline. Each copy runs on a 1.125 GHz
+holds four copies, one for each proof pipeline. Each copy runs on a 1.25 GHz
 core clock and a 200 MHz register clock, and is powered from M9 straps.
+Release 1.2 remains the 1.125 GHz release.
 
 The function, ports and registers are given in the specification and the
 interface specification.
+
+Changes in release 2.0
+----------------------
+
+Release 2.0 is the 1.25 GHz grade of the block. Both levels are laid out
+afresh at a 0.800 ns core clock, and it is a drop-in replacement for release
+1.2:
+
+* The ports, registers and their behaviour are those of release 1.2, with one
+  cycle moved: after the port takes the last beat of the oldest coefficient
+  frame while both ping-pong pairs are taken, ``cw_tready`` rises one edge
+  later than in release 1.2 (interface specification, Stream rules). The
+  final layer's 3,908 cycles with ``cf_tready`` high are unchanged.
+* The outline, every pin's layer and shape and the supply straps are those of
+  release 1.2. ``make signoff`` compares the top's hand-off LEF with the pin
+  table of release 1.1's and the tile's with that of release 1.2's.
+* Every port budget of the specification is unchanged in ns, so the ASIC's
+  logic on each port keeps the outside delay that it had at 1.125 GHz.
+* All hand-off views are new.
+
+The clock:
+
+=========  ========  ===========  ======================
+clock      corner    early        late
+=========  ========  ===========  ======================
+clk        SS        310.3 ps     355.1 ps (362.7 ps)
+clk        FF        189.8 ps     216.5 ps (221.0 ps)
+reg_clk    SS        78.1 ps      90.3 ps (91.9 ps)
+reg_clk    FF        47.0 ps      53.8 ps (55.1 ps)
+=========  ========  ===========  ======================
+
+The table gives the clock's arrival at the reference pin of the port budgets,
+with release 1.2's late arrival in brackets. The core clock's period is 0.800
+ns, with the same 27 ps setup and 10 ps hold uncertainty. The register clock
+and the scan shift clock are unchanged. Each port group's worst slack in the
+block's model at 0.800 ns, against release 1.2's at 0.8888 ns (model check of
+each release's hand-off):
+
+==============  =====  ===========  ===========  ===========  ===========
+port group      side   setup at SS  setup at SS  hold at FF   hold at FF
+                       1.2 (ps)     2.0 (ps)     1.2 (ps)     2.0 (ps)
+==============  =====  ===========  ===========  ===========  ===========
+codeword        in     +96.75       +68.07       +23.47       +14.35
+codeword        out    +144.24      +146.08      +75.76       +58.64
+coefficient     in     +107.27      +73.36       +32.28       +20.59
+coefficient     out    +99.08       +90.65       +92.11       +50.99
+grind command   in     +92.42       +69.41       +12.89       +20.32
+grind command   out    +123.10      +219.55      +73.59       +58.75
+grind result    in     +241.07      +166.57      +23.91       +21.88
+grind result    out    +116.93      +126.99      +62.66       +53.94
+register port   in     +2259.73     +2246.17     +13.73       +13.53
+register port   out    +2295.90     +2305.72     +43.00       +41.60
+scan            in     not timed    not timed    +13.89       +16.38
+scan            out    not timed    not timed    +47.54       +57.16
+==============  =====  ===========  ===========  ===========  ===========
+
+The inputs lost setup margin with the shorter period, since their budgets
+stay in ns. The grind outputs gained about 100 ps and the codeword output held,
+because each group's ready or valid is now gated by a register beside its pins
+instead of by the core reset's synchronizer in the south strip. The
+coefficient output, which leaves from a register slice by its pins, lost 8 ps.
+The block's model lies within 1.6 ps of its netlist in every group.
+
+The times that follow from the clock:
+
+=====================================  ==============  ==============
+figure                                 1.2             2.0
+=====================================  ==============  ==============
+final layer, 3,908 cycles              3.47 us         3.13 us
+grind rate, 16 nonces a 24 cycles      750 million/s   833 million/s
+core reset, 16 cycles at least         14.2 ns         12.8 ns
+=====================================  ==============  ==============
+
+The power on the workload and the static drop rise with the clock (section
+Power). Four blocks draw about 106 mW more than at release 1.2.
 
 Changes in release 1.2
 ----------------------
@@ -142,7 +218,7 @@ Clocks
 ==========  ==============  ============================================================
 clock       frequency       source and notes
 ==========  ==============  ============================================================
-clk         1.125 GHz       the ASIC's core clock
+clk         1.25 GHz        the ASIC's core clock (0.800 ns)
 reg_clk     200 MHz         the ASIC's register bus clock, asynchronous to ``clk``
 both        100 MHz         the tester's shift clock in scan shift
 ==========  ==============  ============================================================
@@ -209,7 +285,7 @@ data until the transfer.
   the block at once, one loading and one transforming. A third waits with
   ``cw_tready`` low until the oldest output frame has left.
 * Each codeword frame gives one 32-beat coefficient frame, in input order.
-  A final layer takes exactly 3,908 cycles (3.47 us) with ``cf_tready`` held
+  A final layer takes exactly 3,908 cycles (3.13 us) with ``cf_tready`` held
   high, as the interface specification defines it under Final-layer count.
   A slow ``cf_tready`` lengthens it and in the end stalls ``cw_``.
 * A grind command is six beats. ``gc_tready`` stays low from the cycle after
@@ -217,25 +293,26 @@ data until the transfer.
   command runs at a time.
 * A grind result is one beat. Its exact cycle is given in the interface
   specification, section Result timing. The array tests 16 nonces every 24
-  cycles, 750 million a second.
+  cycles, 833 million a second.
 
 Power
 -----
 
 VDD and VSS are M9 straps over the whole die, and they are the block's only
 supply pins. The ASIC's grid connects to them. The block's static drop limit
-is 3% from these straps, 1% inside the tiles and 2% in the top's grid, and
+is 3% from these straps, 0.8% inside the tiles and 2.2% in the top's grid, and
 the drop from the ASIC's bumps to the straps lies outside it and belongs to
-the ASIC's budget. In the closing sign-off (runs record "Closing sign-off of
-both levels") each tile draws 23.68 mW on the testbench's workload at TT, with
-a static drop of 0.60% inside the tile. In the release 1.2 sign-off (runs
-record "Release 1.2: the abort folded and the top laid out afresh") the whole
-block draws 228.7 mW on the same workload, with a static drop of 1.73% in the
-top's grid. Both block
-figures are estimates, because the SRAMs have typical-only views. The run
-adds 3 mW for each 256 x 128 SRAM and 2 mW for the table SRAM to the about
-3.2 mW that each SRAM's Liberty gives on the workload, so they count 6.2 and
-5.2 mW.
+the ASIC's budget. The split follows the drops measured at release 1.2 (0.60%
+and 1.73%): the top's drop is mostly the tiles' current in their M6 straps
+between the top's via stacks, so it rises with the clock. In the release 2.0
+sign-off at 0.800 ns (runs record "Release 2.0: the 1.25 GHz grade") each tile
+draws 26.59 mW on the testbench's workload at TT, with a static drop of 0.66%
+inside the tile, and the whole block draws 255.3 mW on the same workload, with a
+static drop of 1.94% in the top's grid. At release 1.2 the figures were 23.68
+mW, 0.60%, 228.7 mW and 1.73%. Both block figures are estimates, because the
+SRAMs have typical-only views. The run adds 3 mW for each 256 x 128 SRAM and
+2 mW for the table SRAM to the about 3.2 mW that each SRAM's Liberty gives on
+the workload, so they count 6.2 and 5.2 mW.
 
 Every lane is clock-gated and runs only during a grind, so the grinder's
 power follows the grind load.

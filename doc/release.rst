@@ -1,3 +1,51 @@
+Release 2.0
+===========
+
+Release 2.0 of Madrone-FRI is commit @RELCOMMIT@, the block's 1.25 GHz grade. Both
+levels are closed at a 0.800 ns core clock, and it is a drop-in replacement
+for release 1.2: the ports, registers and port budgets are the same, and so
+are the outline, every pin's layer and shape and the supply straps. Release
+1.2 stays the 1.125 GHz release.
+
+Contents
+--------
+
+* The constraints with every period-bound budget derived from 0.800 ns
+  (specification, Timing budgets), and the locked limits of the grade.
+* Port gate registers at each stream's edge and a register slice on the
+  coefficient stream, with their unit benches (design review, Review of the
+  1.25 GHz grade request).
+* Both levels laid out afresh, with both outlines fixed by setting, the port
+  edge regions and a repair aim of +30 ps at the top (runs record "Release
+  2.0: the 1.25 GHz grade").
+* ``check-abstract-tile`` among the own checks, which compares the tile's LEF
+  with a pin table generated from release 1.2's tile LEF.
+* The hand-off of both levels from the 2.0 layouts (integration notes,
+  Changes in release 2.0).
+
+Release run
+-----------
+
+@RELRUN@
+
+What stays open in release 2.0
+------------------------------
+
+* The result stream's outputs bind on the reset pin's one-period bound from
+  the south edge to the north-east corner, and the model check compares only
+  clocked paths at the outputs.
+* A reset pulse shorter than the specified minimum opens the port gates for
+  one cycle while the logic behind them enters its reset.
+* One survivor of the top's mutant draw, in the tile's unchanged lane logic,
+  has no test, and three more lie in logic that the grade did not change.
+* Sign-off holds nets with a non-default rule to the LEF's spacing, so only
+  the extracted coupling shows the trunk's spacing.
+* The abort's latency bound rests on the request path's constraint, and the
+  testbench sees only its shorter end.
+* The SRAMs are fakeram views with no layout and a typical-only timing view.
+* OpenSTA's ``sta`` leaves the tile's lane registers untimed in shift mode, so
+  the hand-off SDC check covers those paths in sign-off only.
+
 Release 1.2
 ===========
 
@@ -271,6 +319,7 @@ release  commit
 =======  ==========================================
 1.0      ba252a7c19d83551fdf928b2be7c4646e201db62
 1.1      180f11c5f814bc392a64725ee96ca2a1468ba351
+1.2      1561a50d5b9775bc4a45cbe510162a32b9e4509a
 =======  ==========================================
 
 .. code-block:: sh

@@ -63,6 +63,12 @@ FRI engine          the final layer with a behavioural table and arbiter,
                     frames are held at the ports and high from E + 1 after
                     the older one leaves, and beat 31 waiting in the output
                     slice while beat 30 is held with both pairs taken
+core reset          the synchronizer and the four port gate registers against
+                    release 1.2's gate, with pin edges at random phases and on
+                    clock edges: closing in the pin's time step, the opening
+                    edge, no opening before the logic's release, D at the
+                    closed state at the pin's rise and the next edge, and the
+                    test bypass (8 seeds, two-state and four-state)
 register port       the four-phase handshake across both clocks, the table
                     arbitration, each reset in each cycle of an access, and
                     one abort pulse of one cycle for each GRIND_ABORT write
@@ -334,6 +340,45 @@ On the current bench the top's gatesim check passed again
 synthesized and final netlists of a later rebuild of the top from the same
 RTL. The tile's was not rerun. Neither has been run on the RTL with the abort,
 because no final netlist has been built from it yet.
+
+At the 1.25 GHz grade
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 runs every bench at 0.800 ns, with the port gate registers and
+the coefficient slice in the RTL. On commit 30b3235 and later:
+
+* The locked testbench's twelve runs and its four-state power-on run pass in
+  ``tb/run_bench.sh``, and the sign-off's bench check passes its sixteen
+  items on the RTL. Its gatesim check passes on the synthesized and the final
+  netlists of both levels (24 of 24 items at the top, 22 of 22 at the tile).
+* Coverage reaches 97.7% of lines (637 of 652) and 96.0% of branches (314 of
+  327) with the design's own bench. The port gates and the slice add 11 lines
+  and 4 branches, all reached, so the lines and branches left are those listed
+  above.
+* The default mutant draw over the top (``--only lock,design,bench,coverage,mutants
+  -j 4 --out build/fn_top``) caught 30 of 30 over all modules, one more
+  proved equivalent and one set aside at an SRAM address pin, and 16 of 20 in
+  control logic. Six of the mutants lie in the changed logic (the slice's
+  write and read pointers and count, the pin at a port gate's AO22, the
+  synchronizer's second stage and the pair's release from the registered
+  last transfer), and the bench caught each. The four survivors lie in logic that the grade did not change:
+  ``fri_ntt_control.sv:174``, ``fri_loader.sv:57`` and ``reg_front.sv:81``,
+  as before, and ``grind_lane.sv:66``, which makes a lane's nonce register
+  load in every cycle of its gated clock. The lane's nonce input is the
+  tile's registered base, which changes only when a new command word arrives,
+  and a new word abandons the hash in flight, so the register holds the same
+  value whenever a hit is read. We found no input sequence that shows it and
+  wrote no test for it.
+* The four-state reset check passes on the RTL and on the synthesized top
+  with the final tile netlist, and the scan flush passes through every chain
+  of the tile and the top (``make own-checks``).
+
+The new logic also has unit benches of its own. The core reset bench failed,
+on broken copies, each of its checks: a gate without the asynchronous set, one
+loaded from the synchronizer's second stage or from its release, one whose D
+follows the pin, and a bypass with its test input tied low. The engine bench
+failed with the pair freed where the last beat enters the slice (33 times in
+the directed frames), and with the pair freed combinationally (50 times).
 
 Mutants that no port test can see
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

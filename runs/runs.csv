@@ -33,3 +33,8 @@ date,level,run,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflo
 2026-12-26,top,release 1.2: folded RTL on the released flow,final (router figures),+66.8,0,+14.2,0,0,3633,2026-12-26-release-1.2.rst
 2026-12-26,top,"release 1.2: channel kept for the trunk, resume region, trunk rule",final (router figures),+61.8,0,+14.2,0,0,3683,2026-12-26-release-1.2.rst
 2026-12-26,top,release 1.2: repair after the tree aimed at +70 ps,sign-off (record),+90.8,0,+13.6,0,0,3719,2026-12-26-release-1.2.rst
+2026-12-26,tile,0.800 ns with the outline derived from synthesis,route (stage check failed on one violation),+5.9,0,+8.7,0,1,3749,2026-12-26-release-2.0.rst
+2026-12-26,tile,release 2.0: 0.800 ns on the released outline,sign-off (record),+31.6,0,+8.6,0,0,3724,2026-12-26-release-2.0.rst
+2026-12-26,top,1.2 RTL at 0.800 ns with a +70 ps repair aim,detailed route (router figures),+71.1,0,+9.5,0,0,3847,2026-12-26-release-2.0.rst
+2026-12-26,top,port gates released with the other regions before placement,clock tree (stage check failed on setup),-49.6,,+10.0,,,,2026-12-26-release-2.0.rst
+2026-12-26,top,release 2.0: port edge regions held through placement,sign-off (record),+68.4,0,+13.7,3,0,4018,2026-12-26-release-2.0.rst
