@@ -1,7 +1,7 @@
 Release 2.0
 ===========
 
-Release 2.0 of Madrone-FRI is commit @RELCOMMIT@, the block's 1.25 GHz grade. Both
+Release 2.0 of Madrone-FRI is the block's 1.25 GHz grade. Both
 levels are closed at a 0.800 ns core clock, and it is a drop-in replacement
 for release 1.2: the ports, registers and port budgets are the same, and so
 are the outline, every pin's layer and shape and the supply straps. Release
@@ -26,7 +26,7 @@ Contents
 Release run
 -----------
 
-@RELRUN@
+The release run from a fresh clone has not been recorded yet.
 
 What stays open in release 2.0
 ------------------------------

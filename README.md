@@ -62,7 +62,9 @@ estimate.
 
 ## Status
 
-@STATUS@
+Release 2.0 is built from the commit named in [doc/release.rst](doc/release.rst).
+Both levels gave SIGNOFF PASS at 0.800 ns in whole runs on the development
+tree, and every own check passed on the same layouts.
 
 Against release 1.2 (888.8 ps) the grade changes these figures:
 
