@@ -13,7 +13,7 @@ Top-level ports
 =====================  =====  ======  ==================================================
 port                   dir    width   function
 =====================  =====  ======  ==================================================
-clk                    in     1       core clock, 1.125 GHz
+clk                    in     1       core clock, 1.25 GHz
 rst_n                  in     1       core reset, active low, asynchronous assertion
 cw_tdata               in     128     codeword element, four limbs
 cw_tvalid              in     1
@@ -246,7 +246,7 @@ address         name     access  content
                                  [2] bad grind command, sticky, write 1 to clear
 0x003           FRAMES   RO      [15:0] output frames completed, wrapping
 0x004           GRINDS   RO      [15:0] grind results accepted, wrapping
-0x005           GRIND_   WO      [0] write 1 to end the running grind search
+0x005           GRIND\_  WO      [0] write 1 to end the running grind search
                 ABORT
 0x200 to 0x3FF  TABLE    RW      word addr[8:1], half addr[0] (0 bits 31:0, 1 bits 63:32)
 ==============  =======  ======  ======================================================

@@ -657,10 +657,17 @@ IR drop
 The static drop limit of 3% per rail is split between the two levels, since
 their drops add:
 
-* The tile gets 1% (7 mV of the typical corner's 0.7 V), measured from ideal
-  M6 straps, that is, with every M6 supply pin fed.
-* The top gets 2% (14 mV), measured from its M9 supply pins. Its share
+* The tile gets 0.8% (5.6 mV of the typical corner's 0.7 V), measured from
+  ideal M6 straps, that is, with every M6 supply pin fed.
+* The top gets 2.2% (15.4 mV), measured from its M9 supply pins. Its share
   includes the drop in the tiles' M6 straps between the top's via stacks.
+
+The split follows the drops measured at 888.8 ps, 0.60% in the tile and 1.73%
+in the top. The top's drop is mostly the tiles' current in their M6 straps
+between its via stacks, so it rises with the clock, to 1.94% at 0.800 ns. A
+wider or denser M9 grid would move the block's supply pins, and M8 over the
+tiles would block the via stacks, so the split moved instead of the grid. The
+top reaches its share at about 30 mW a tile.
 
 The top's drop analysis takes each tile's power from the tile's own sign-off
 run, drawn at the tile's M6 supply pins, so the top's run carries the grind
@@ -777,8 +784,9 @@ Every figure comes from the closing runs of 2026-12-26 (runs record "Closing
 sign-off of both levels", SIGNOFF PASS at both levels, and the own checks on
 the same layouts), which are release 1.0, unless the table names another run.
 All of them were measured with ``clk`` at 888.8 ps, and each limit in the
-table is that of its release. No run of the 1.25 GHz grade has been signed off
-yet, so it has no figures here.
+table is that of its release. The rows marked 2.0 come from the whole runs
+of the 1.25 GHz grade at 800 ps (runs record "Release 2.0: the 1.25 GHz
+grade"), SIGNOFF PASS at both levels.
 
 =======================================  =====================  ==============================
 figure                                   value                  run
@@ -837,4 +845,21 @@ cells over both levels                   176,781 synthesized,   Closing sign-off
 1.2 tile-to-tile hold, flat, at FF       +72.1 ps               Release 1.2, flat timing
                                                                 check
 1.2 top SLVT share                       8.96% of cells         Release 1.2, cell check
+2.0 tile setup slack at SS               +31.6 ps               Release 2.0
+2.0 tile hold slack at FF                +8.6 ps                Release 2.0
+2.0 tile power on the workload at TT     26.59 mW               Release 2.0
+2.0 tile static IR drop                  0.66% (limit 0.8%)     Release 2.0
+2.0 tile hold cells                      4.05% of cell area     Release 2.0, cell check
+2.0 tile SLVT share                      6.81% of cells         Release 2.0, cell check
+2.0 top setup slack at SS                +68.4 ps               Release 2.0
+2.0 top hold slack at FF                 +13.7 ps               Release 2.0
+2.0 top static IR drop                   1.94% (limit 2.2%)     Release 2.0
+2.0 block power on the workload at TT    255.3 mW               Release 2.0
+2.0 skew across tiles and top, flat      35.3 ps SS,            Release 2.0, flat skew check
+                                         28.1 ps FF
+2.0 tile-to-tile hold, flat, at FF       +73.8 ps               Release 2.0, flat timing
+                                                                check
+2.0 top SLVT share                       18.59% of cells        Release 2.0, cell check
+2.0 cells over both levels               185,492 synthesized,   Release 2.0
+                                         225,439 placed
 =======================================  =====================  ==============================

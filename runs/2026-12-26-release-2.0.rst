@@ -37,22 +37,22 @@ differences).
 Figures
 ~~~~~~~
 
-===============================  ==============  ==============  ==============
-figure                           1.2 (888.8 ps)  derived outline released outline
-===============================  ==============  ==============  ==============
-placement, setup WNS (router)    +25.1           +43.1           +23.4
-clock tree, setup WNS (router)   +8.7            +7.9            +10.5
-clock tree, hold WNS at FF       +9.9            +10.0           +10.0
-routed, setup WNS (router)                       +5.9            +10.8
-routed, hold WNS at FF (router)                  +8.7            +8.7
-route violations                 0               1               0
-hold buffers, routed             2.84%                           4.05%
-SLVT share, routed               3.4%                            6.81%
-sign-off setup slack             +21.7                           +31.6
-sign-off hold slack at FF        +8.6                            +8.6
-power on the workload at TT      23.675 mW                       26.59 mW
-static drop (limit)              0.60% (1.0%)                    0.66% (0.8%)
-===============================  ==============  ==============  ==============
+===============================  ==============  ================  ================
+figure                           1.2 (888.8 ps)  derived outline   released outline
+===============================  ==============  ================  ================
+placement, setup WNS (router)    +25.1           +43.1             +23.4
+clock tree, setup WNS (router)   +8.7            +7.9              +10.5
+clock tree, hold WNS at FF       +9.9            +10.0             +10.0
+routed, setup WNS (router)                       +5.9              +10.8
+routed, hold WNS at FF (router)                  +8.7              +8.7
+route violations                 0               1                 0
+hold buffers, routed             2.84%                             4.05%
+SLVT share, routed               3.4%                              6.81%
+sign-off setup slack             +21.7                             +31.6
+sign-off hold slack at FF        +8.6                              +8.6
+power on the workload at TT      23.675 mW                         26.59 mW
+static drop (limit)              0.60% (1.0%)                      0.66% (0.8%)
+===============================  ==============  ================  ================
 
 The two placements differ by 2.6 ps after the tree and 4.9 ps routed, so the
 tile keeps its aims: +10 ps setup and +10 ps hold after the tree and on global
