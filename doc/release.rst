@@ -37,7 +37,8 @@ What stays open in release 2.0
 * A reset pulse shorter than the specified minimum opens the port gates for
   one cycle while the logic behind them enters its reset.
 * One survivor of the top's mutant draw, in the tile's unchanged lane logic,
-  has no test, and three more lie in logic that the grade did not change.
+  shows at no port of the block and is caught only by the tile's own unit
+  bench, and three more lie in logic that the grade did not change.
 * Sign-off holds nets with a non-default rule to the LEF's spacing, so only
   the extracted coupling shows the trunk's spacing.
 * The abort's latency bound rests on the request path's constraint, and the

@@ -365,10 +365,13 @@ the coefficient slice in the RTL. On commit 30b3235 and later:
   ``fri_ntt_control.sv:174``, ``fri_loader.sv:57`` and ``reg_front.sv:81``,
   as before, and ``grind_lane.sv:66``, which makes a lane's nonce register
   load in every cycle of its gated clock. The lane's nonce input is the
-  tile's registered base, which changes only when a new command word arrives,
-  and a new word abandons the hash in flight, so the register holds the same
-  value whenever a hit is read. We found no input sequence that shows it and
-  wrote no test for it.
+  tile's registered base, and the feeder changes a column's base only with a
+  command word, which restarts the hash in flight, so no port of the block
+  shows it. The tile's own unit bench, which drives the tile's ports freely,
+  fails on it: we made the mutant by hand, and ``tb/unit/run_grind_tile.sh``
+  failed at its first hit (``FAIL cycle 63: lane 0 hit 0, expected 1``). That
+  bench is the tile's extra bench in the tile's sign-off and runs in ``make
+  test``, but it is a bench of another top, so the top's draw cannot use it.
 * The four-state reset check passes on the RTL and on the synthesized top
   with the final tile netlist, and the scan flush passes through every chain
   of the tile and the top (``make own-checks``).

@@ -110,9 +110,11 @@ Open and weak points:
   leaves. In release 1.2 they stayed closed throughout. The specified minimum
   length rules such a pulse out.
 * One survivor of the top's mutant draw, in the tile's unchanged lane logic
-  (`grind_lane.sv:66`), has no test: we found no input sequence that shows it.
-  Three more lie in logic that the grade did not change, as before
-  (verification plan, "At the 1.25 GHz grade").
+  (`grind_lane.sv:66`), shows at no port of the block, since the feeder changes
+  a column's base only with a command word; the tile's own unit bench fails on
+  it, but the top's draw cannot use a bench of another top. Three more lie in
+  logic that the grade did not change, as before (verification plan, "At the
+  1.25 GHz grade").
 * The top's global route left 3 gcell edges one track over capacity at the
   engine band's top edge; detailed routing is clean.
 * Sign-off holds nets with a non-default rule to the LEF's spacing, so the
