@@ -1,7 +1,7 @@
 Release 2.0
 ===========
 
-Release 2.0 of Madrone-FRI is the block's 1.25 GHz grade. Both
+Release 2.0 of Madrone-FRI is commit 2b1a507, the block's 1.25 GHz grade. Both
 levels are closed at a 0.800 ns core clock, and it is a drop-in replacement
 for release 1.2: the ports, registers and port budgets are the same, and so
 are the outline, every pin's layer and shape and the supply straps. Release
@@ -26,7 +26,71 @@ Contents
 Release run
 -----------
 
-The release run from a fresh clone has not been recorded yet.
+The release was built from a fresh clone of commit 2b1a507 on 2026-12-26,
+beside the folder of locked limits of the grade, with an empty build folder
+and 8 threads. ``make signoff SIGNOFF_OPTIONS=--release`` rebuilt both levels
+to GDS, ran ``signoff run --release`` on the tile and then on the top, and
+then every own check, and ``make handoff`` followed, in 52 minutes in all:
+
+===============================================  ======  ==========================
+step                                             time    result
+===============================================  ======  ==========================
+tile to GDS                                      1 min
+tile's ``--release`` sign-off                    16 min  SIGNOFF PASS
+top to GDS                                       3 min
+top's ``--release`` sign-off                     25 min  SIGNOFF PASS
+own checks, hand-off and abstract checks         7 min   every check passes
+``make handoff``                                 4 s     18 files and MANIFEST.txt
+===============================================  ======  ==========================
+
+Both runs' lock checks passed, and both record checks compared every figure
+with ``runs/signoff.csv``, written by the development tree's whole runs of the
+same layouts, and passed. Each level's final database has the same checksum as
+in the development tree:
+
+===========  ==========================================
+level        final database md5
+===========  ==========================================
+grind_tile   ``2ed5a8e0e003af35cc2b643464ec89cb``
+madrone_fri  ``414d42487e9df84b70c2d623a631a625``
+===========  ==========================================
+
+Both hand-off LEFs are byte for byte those of release 1.2 (tile md5
+``ff88ee10dc6aa817e163af2648e844f1``, top md5
+``59ca69ea32d6a8ceee22a0915eade9d2``), and ``check-abstract`` and
+``check-abstract-tile`` find 508 and 805 pins and both outlines equal to their
+tables.
+
+=================================  ============  ============  ============
+figure                             grind_tile    madrone_fri   madrone_fri
+                                   2.0           1.2           2.0
+=================================  ============  ============  ============
+core clock                         800 ps        888.8 ps      800 ps
+setup slack at SS                  +31.6 ps      +90.8 ps      +68.4 ps
+hold slack at FF                   +8.6 ps       +13.6 ps      +13.7 ps
+power on the workload at TT        26.59 mW      228.7 mW      255.3 mW
+static IR drop (limit)             0.66% (0.8%)  1.73% (2.0%)  1.94% (2.2%)
+synthesized cells                  21,172        15,276        16,116
+die area                           6,891 um2     95,537 um2    95,537 um2
+=================================  ============  ============  ============
+
+The flat skew over the flops of every level is 35.3 ps at SS and 28.1 ps at
+FF, the flat tile-to-tile setup +125.5 ps and hold +73.8 ps at FF, the plain
+constraints read within 1.62 ps of sign-off and the block's model within 1.56
+ps of its netlist. The SLVT share is 6.8% of the tile's cells and 18.6% of the
+top's. The grind rate is 833.4 million nonces a second, against the goal of
+832.
+
+Release 1.2 rebuilt
+~~~~~~~~~~~~~~~~~~~
+
+In the same run, a fresh clone of commit 1561a50 with an empty build folder
+rebuilt release 1.2's final databases with ``make tile-final top-final``, at 4
+threads, in 6 minutes. Their checksums equal those of the release 1.2 notes:
+``14e591c34c2f93dd69685d21c4c16a0e`` for ``grind_tile`` and
+``2596235b410826b5498dc0bd8991e8db`` for ``madrone_fri``. Its sign-off was not
+repeated, since its limits are no longer the lock's: a 1.2 clone beside
+today's lock fails its lock check.
 
 What stays open in release 2.0
 ------------------------------

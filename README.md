@@ -62,9 +62,15 @@ estimate.
 
 ## Status
 
-Release 2.0 is built from the commit named in [doc/release.rst](doc/release.rst).
-Both levels gave SIGNOFF PASS at 0.800 ns in whole runs on the development
-tree, and every own check passed on the same layouts.
+Release 2.0 is commit 2b1a507. From a fresh clone of it beside the locked
+limits, `make signoff SIGNOFF_OPTIONS=--release` rebuilt both levels to GDS,
+passed the lock check, gave SIGNOFF PASS under `--release` at both levels with
+their record checks, passed every own check, and `make handoff` built the
+hand-off, in 52 minutes in all. Both final databases have the checksums of the
+development tree, both hand-off LEFs are byte for byte release 1.2's, and a
+fresh clone of 1561a50 rebuilt release 1.2's databases with the checksums of
+its release notes ([doc/release.rst](doc/release.rst)). Later commits change
+documents only.
 
 Against release 1.2 (888.8 ps) the grade changes these figures:
 
