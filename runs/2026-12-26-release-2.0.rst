@@ -218,6 +218,17 @@ latency, while the model's constraints move each output budget by the clock
 arrival. The check now compares the clocked paths at the outputs, and every
 group lies within 1.56 ps.
 
+The centre channel stays blocked for the tile clock trunk, and the trunk keeps
+its spacing rule. From the release run's SS parasitics, with
+``scripts/clock_coupling.py`` (fF), the trunk's nets still see no signal
+neighbour to speak of:
+
+.. code-block:: text
+
+   clock_root8844                        15.68     3.61     0.00  net1720 0.00
+   clock_branch8842                       7.67     1.23     0.00
+   clknet_0_clock_top_tap8845            22.27     0.01     0.01  net11790 0.00
+
 Power split
 ~~~~~~~~~~~
 
@@ -263,4 +274,3 @@ What failed or was not checked
 * The top's placement stage is timed by the flow only, as in release 1.2.
 * The tile's power was foretold after its routed database existed, though
   from the clock tree database alone.
-* The trunk's coupling was not measured again.
