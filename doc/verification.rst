@@ -377,9 +377,13 @@ the coefficient slice in the RTL. On commit 30b3235 and later:
   of the tile and the top (``make own-checks``).
 
 The new logic also has unit benches of its own. The core reset bench failed,
-on broken copies, each of its checks: a gate without the asynchronous set, one
-loaded from the synchronizer's second stage or from its release, one whose D
-follows the pin, and a bypass with its test input tied low. The engine bench
+on broken copies of the gate as it first stood, each of its checks: a gate
+without the asynchronous set, one loaded from the synchronizer's second stage
+or from its release, one whose D follows the pin, and a bypass with its test
+input tied low. Since then the pin also gates the register's output in the
+AO22, so a gate without the asynchronous set still closes at once: such a
+copy passes the bench (seed 1), and the set now only keeps the gate closed
+from a pulse's rise to the next edge. A copy whose D is tied open fails it. The engine bench
 failed with the pair freed where the last beat enters the slice (33 times in
 the directed frames), and with the pair freed combinationally (50 times).
 
