@@ -5,11 +5,14 @@ Release 2.0 closes both levels at a 0.800 ns core clock, as a drop-in
 replacement for release 1.2: the same ports, registers, outline and pins, and
 every port budget unchanged in ns. The constraints derive every period-bound
 budget again from 0.800 ns (specification, Timing budgets). The tile keeps its
-RTL and is laid out afresh. The top gains three RTL changes, the port gate
-registers, the coefficient slice and nothing in the multiplier, and is laid
-out afresh on the 1.2 floorplan. Figures marked router are the flow's own, at
-SS for setup and FF for hold. The sign-off figures come from the whole runs
-named below.
+RTL and is laid out afresh. The top gains two RTL changes, the port gate
+registers and the coefficient slice, closes its multiplier without one, and is
+laid out afresh on the 1.2 floorplan. Figures marked router are the flow's own,
+at SS for setup and FF for hold. The sign-off figures come from the whole runs
+with ``--record`` on the development tree: the tile's with the tile inputs of
+commit 404bbf2 and the RTL of commit 30b3235, and the top's at commit 48e89ba.
+The release run of commit 2b1a507 gave the same figures (release notes,
+Release 2.0).
 
 Tile
 ----

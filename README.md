@@ -23,11 +23,12 @@ times) and the top `madrone_fri`. The specification is in
 
 ## Targets and results
 
-The figures come from the release 2.0 layouts: the tile's whole sign-off run
-with `--record` (SIGNOFF PASS), the top's whole sign-off run with `--record`
-at commit 48e89ba (SIGNOFF PASS), and the project's own checks on the same
-layouts (runs record "Release 2.0: the 1.25 GHz grade"). The source column
-names the check that measured it.
+The figures come from the release run of commit 2b1a507: both levels' whole
+sign-off runs under `--release` (SIGNOFF PASS) and the project's own checks on
+the same layouts ([doc/release.rst](doc/release.rst)). They equal those of the
+development tree's whole runs with `--record` (the top's at commit 48e89ba),
+which wrote runs/signoff.csv (runs record "Release 2.0: the 1.25 GHz grade").
+The source column names the check that measured it.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
