@@ -117,7 +117,7 @@ set port_edge_groups {
   command     east gc_*  5.4  {u_gc_open.*}
   result      east gr_*  5.4  {u_gr_open.*}
 }
-set held_regions {resume codeword_edge coefficient_edge command_edge result_edge}
+set held_regions [list resume {*}[lmap {group edge pins depth patterns} $port_edge_groups {string cat $group _edge}]]
 
 # SCAN
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
