@@ -92,6 +92,11 @@ threads, in 6 minutes. Their checksums equal those of the release 1.2 notes:
 repeated, since its limits are no longer the lock's: a 1.2 clone beside
 today's lock fails its lock check.
 
+Commits after 2b1a507 change documents, the unit bench run scripts (which now
+share one runner and pass their seeds as before), and the form of the top's
+setting that lists the regions held through placement. The top rebuilt after
+that setting has the same final database.
+
 What stays open in release 2.0
 ------------------------------
 

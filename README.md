@@ -71,7 +71,9 @@ hand-off, in 52 minutes in all. Both final databases have the checksums of the
 development tree, both hand-off LEFs are byte for byte release 1.2's, and a
 fresh clone of 1561a50 rebuilt release 1.2's databases with the checksums of
 its release notes ([doc/release.rst](doc/release.rst)). Later commits change
-documents only.
+documents, the form of one top setting (the top rebuilt from it has the same
+final database) and the unit bench run scripts, which now share one runner
+and pass as before.
 
 Against release 1.2 (888.8 ps) the grade changes these figures:
 
