@@ -29,3 +29,8 @@ uncertainty_ns = [0.010, 0.027]
 [[goal]]
 figure = "die_area_um2"
 max = 6900
+
+# Power of one tile on the workload at the 1.25 GHz grade, as sign-off counts it.
+[[goal]]
+figure = "power_mw"
+max = 24.0

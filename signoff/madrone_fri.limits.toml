@@ -83,3 +83,9 @@ min = 832
 [[goal]]
 figure = "die_area_um2"
 max = 95600
+
+# Power of the block on the workload at the 1.25 GHz grade, with its eight tiles
+# and five SRAMs as sign-off counts them.
+[[goal]]
+figure = "power_mw"
+max = 235.0
