@@ -275,17 +275,49 @@ $(MODEL_DIR)/%.run: FORCE
 	  --out $(MODEL_DIR)/wrapper.v > $(MODEL_DIR)/wrapper.txt || { cat $(MODEL_DIR)/wrapper.txt; exit 1; }
 	python3 scripts/model_correlation.py prepare --wrapper $(MODEL_DIR)/wrapper.v --top madrone_fri_wrapper \
 	  --sdc $(HANDOFF_DIR)/madrone_fri/madrone_fri.func.sdc --references $(HANDOFF_CHECK)/madrone_fri.func.$*.txt \
-	  --groups $(MODEL_DIR)/groups.txt --out $(MODEL_DIR)/$*.sdc
+	  --groups $(MODEL_DIR)/groups.txt --out $(MODEL_DIR)/$*.sdc --arc-inputs $(ARC_INPUTS) \
+	  --input-transition $(ARC_TRANSITION) --arc-sdc $(MODEL_DIR)/$*.arcs.sdc --netlist-arc-sdc $(MODEL_DIR)/netlist_$*.arcs.sdc
 	MODEL_OUT=$(@:.run=.txt) MODEL_CORNER=$* MODEL_KIT_LIBS="$(call cell_libs,$*)" \
 	  MODEL_LIB=$(HANDOFF_DIR)/madrone_fri/madrone_fri_$(call corner_view,$*).lib MODEL_WRAPPER=$(MODEL_DIR)/wrapper.v \
 	  MODEL_TOP=madrone_fri_wrapper MODEL_SDC=$(MODEL_DIR)/$*.sdc MODEL_GROUPS=$(MODEL_DIR)/groups.txt \
 	  sta -no_splash -threads 2 -exit scripts/model_timing.tcl > $(@:.run=.log) 2>&1
 
+# RESET PIN ARCS
+# The paths from rst_n to the gated outputs carry no clock, so the groups above leave
+# them out, while the model hands them to the integrator as combinational arcs. Each
+# arc is timed from a 20 ps edge at the pin, with no driver and no derate, on the model
+# and on the netlist. A driver would see a lumped load on the model and the wire on the
+# netlist, and the Liberty holds its arcs without derate.
+ARC_DIR := $(CHECK_BUILD)/model_arcs
+ARC_INPUTS := rst_n
+ARC_TRANSITION := 20
+ARC_RUNS := $(ARC_DIR)/model_SS.run $(ARC_DIR)/model_FF.run
+NETLIST_ARC_RUNS := $(ARC_DIR)/netlist_SS.run $(ARC_DIR)/netlist_FF.run
+
+$(ARC_DIR)/model_%.run: $(MODEL_DIR)/%.run
+	@mkdir -p $(@D)
+	@rm -f $(@:.run=.txt)
+	MODEL_OUT=$(@:.run=.txt) MODEL_CORNER=$* MODEL_KIT_LIBS="$(call cell_libs,$*)" \
+	  MODEL_LIB=$(HANDOFF_DIR)/madrone_fri/madrone_fri_$(call corner_view,$*).lib MODEL_WRAPPER=$(MODEL_DIR)/wrapper.v \
+	  MODEL_TOP=madrone_fri_wrapper MODEL_SDC=$(MODEL_DIR)/$*.arcs.sdc MODEL_ARC_FROM="$(ARC_INPUTS)" \
+	  sta -no_splash -threads 2 -exit scripts/model_timing.tcl > $(@:.run=.log) 2>&1
+
+$(ARC_DIR)/netlist_%.run: $(MODEL_DIR)/%.run
+	@mkdir -p $(@D)
+	@rm -f $(@:.run=.txt)
+	MODEL_OUT=$(@:.run=.txt) MODEL_CORNER=$* MODEL_KIT_LIBS="$(call cell_libs,$*)" \
+	  MODEL_LIB="$(SRAM_LIBS) $(HANDOFF_DIR)/grind_tile/grind_tile_$(call corner_view,$*).lib" \
+	  MODEL_WRAPPER=$(HANDOFF_DIR)/madrone_fri/madrone_fri.v MODEL_TOP=madrone_fri \
+	  MODEL_SDC=$(MODEL_DIR)/netlist_$*.arcs.sdc MODEL_SPEF=$(HANDOFF_DIR)/madrone_fri/madrone_fri.spef \
+	  MODEL_ARC_FROM="$(ARC_INPUTS)" sta -no_splash -threads 2 -exit scripts/model_timing.tcl > $(@:.run=.log) 2>&1
+
 check-handoff-model: handoff
 	$(call judge,$(HANDOFF_CHECK)/madrone_fri.func.SS.run $(HANDOFF_CHECK)/madrone_fri.func.FF.run $(MODEL_RUNS) \
-	  $(NETLIST_RUNS),python3 scripts/model_correlation.py report --tables $(MODEL_RUNS:.run=.txt) \
-	  --netlist-tables $(NETLIST_RUNS:.run=.txt) --wrapper-report $(MODEL_DIR)/wrapper.txt \
-	  --tolerance $(MODEL_TOLERANCE) --run "$(RUN_LABEL)" --report $(REPORT_DIR)/model_correlation.rpt)
+	  $(NETLIST_RUNS) $(ARC_RUNS) $(NETLIST_ARC_RUNS),python3 scripts/model_correlation.py report \
+	  --tables $(MODEL_RUNS:.run=.txt) --netlist-tables $(NETLIST_RUNS:.run=.txt) \
+	  --arc-tables $(ARC_RUNS:.run=.txt) --netlist-arc-tables $(NETLIST_ARC_RUNS:.run=.txt) \
+	  --wrapper-report $(MODEL_DIR)/wrapper.txt --tolerance $(MODEL_TOLERANCE) --run "$(RUN_LABEL)" \
+	  --report $(REPORT_DIR)/model_correlation.rpt)
 
 # TESTS OF THE CHECKS
 check-tests:

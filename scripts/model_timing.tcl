@@ -1,25 +1,39 @@
 source [file join [file dirname [info script]] sta_setup.tcl]
 
+proc optional {name} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : ""}]
+}
+
 set out [open [setting MODEL_OUT] w]
 
 # LIBRARIES
 # The kit's cells drive the wrapper's ports.
-read_libraries [setting MODEL_KIT_LIBS] [setting MODEL_LIB]
+read_libraries [setting MODEL_KIT_LIBS] [optional MODEL_LIB]
 
 # DESIGN
 # The wrapper around the model, or the final netlist with its parasitics.
 read_verilog [setting MODEL_WRAPPER]
 link_design [setting MODEL_TOP]
 read_sdc [setting MODEL_SDC]
-if {[info exists ::env(MODEL_SPEF)] && $::env(MODEL_SPEF) ne ""} {
-  read_spef $::env(MODEL_SPEF)
+if {[optional MODEL_SPEF] ne ""} {
+  read_spef [optional MODEL_SPEF]
 }
+
+if {[optional MODEL_GROUPS] eq "" && [optional MODEL_ARC_FROM] eq ""} {
+  puts "Error: neither MODEL_GROUPS nor MODEL_ARC_FROM is set"
+  exit 1
+}
+puts $out "corner [setting MODEL_CORNER]"
 
 # PORT GROUPS
 # Each line of the groups file holds a group's name, in or out, and its ports.
-puts $out "corner [setting MODEL_CORNER]"
-set handle [open [setting MODEL_GROUPS]]
-foreach line [split [read $handle] "\n"] {
+set lines {}
+if {[optional MODEL_GROUPS] ne ""} {
+  set handle [open [setting MODEL_GROUPS]]
+  set lines [split [read $handle] "\n"]
+  close $handle
+}
+foreach line $lines {
   if {[llength $line] < 3} {
     continue
   }
@@ -45,6 +59,21 @@ foreach line [split [read $handle] "\n"] {
     }
   }
 }
-close $handle
+
+# ARCS FROM UNCLOCKED INPUTS
+# The delay from each input in MODEL_ARC_FROM to every output that it reaches, for
+# each edge at the output. No clock launches these paths, so no clock latency enters.
+foreach name [optional MODEL_ARC_FROM] {
+  set input [get_ports $name]
+  foreach edge {rise fall} {
+    set ends [find_timing_paths -path_delay max -from $input -${edge}_to [all_outputs] \
+      -group_path_count [llength [all_outputs]] -endpoint_path_count 1 -unique_paths_to_endpoint]
+    foreach end $ends {
+      set path [$end path]
+      set delay [expr {([$path arrival] - [[$path start_path] arrival]) * 1e12}]
+      puts $out [format "arc %s %s %s %.3f" $name [get_full_name [$end pin]] $edge $delay]
+    }
+  }
+}
 puts $out "# end"
 close $out
