@@ -510,14 +510,38 @@ until 30 ps after the edge, plus the hold uncertainty, and an input may change
 tiles count cover the 30 ps of skew between tiles. The tile's sign-off
 configuration holds the same budgets as port limits.
 
-Two paths into the core domain are bounded by one period of ``clk``, 800 ps,
-without clock latency: the register request's crossing from ``reg_clk``
-(address, data and direction, qualified by the synchronized request), and the
-core reset pin ``rst_n`` to its synchronizer and the handshake outputs that
-the synchronizer gates. In the same trial they kept +602 ps and +443 ps. The
-acknowledge's crossing into ``reg_clk`` and the ``reg_rst_n`` pin stay bounded
-by one period of ``reg_clk``, 5 ns. The uncertainties and the derates are
-unchanged.
+Two kinds of path into the core domain are bounded by one period of ``clk``,
+800 ps, without clock latency. The first is the register request's crossing
+from ``reg_clk`` (address, data and direction, qualified by the synchronized
+request), which kept +602 ps in the same trial. The second starts at the core
+reset pin ``rst_n``. The pin reaches the clear and set pins of its
+synchronizer and the set pins of the four port gate registers (``u_cw_open``,
+``u_cf_open``, ``u_gc_open`` and ``u_gr_open``), and through each gate's AO22
+it reaches the ready or valid of its stream and the outputs gated with it
+(section Reset). On a path that ends at an output the bound includes the
+output's outside delay. The pin enters at the south edge, and the result
+stream's gate sits at the north-east corner, about 440 um away.
+
+The release 2.0 sign-off run gave these slacks on the pin's paths at SS
+(release 2.0's figures, to be updated at release 2.1):
+
+=============  ====================================  ======================  ==========
+group          worst path from ``rst_n``             time left               slack
+=============  ====================================  ======================  ==========
+codeword       ``cw_tready``                         800 - 356 = 444 ps      +164.2 ps
+coefficient    ``cf_tlast``                          800 - 445 = 355 ps      +163.4 ps
+grind command  ``gc_tready``                         800 - 400 = 400 ps      +180.8 ps
+grind result   ``gr_tuser[0]``                       800 - 400 = 400 ps      +129.4 ps
+registers      set pin of ``u_gr_open.u_register``   800 ps less recovery    +459.3 ps
+=============  ====================================  ======================  ==========
+
+The reset pin's worst path at sign-off is therefore ``rst_n`` to
+``gr_tuser[0]``, +129.4 ps at SS and +232.4 ps at FF. It arrives at 270.6 ps
+at SS through seven buffers, the gate's AO22, an AND and the port buffer.
+
+The acknowledge's crossing into ``reg_clk`` and the ``reg_rst_n`` pin stay
+bounded by one period of ``reg_clk``, 5 ns. The uncertainties and the derates
+are unchanged.
 
 SRAM clocks
 ~~~~~~~~~~~
