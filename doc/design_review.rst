@@ -487,12 +487,19 @@ revision") found the paths below, and each change takes its reason from it.
        buffers over 159 um, and the output registers sit 150 to 180 um from
        the east pins, 32.5 and 19.2 ps short.
      - high
-     - A skid slice (``u_fri.u_output.u_slice``) holds the output register
-       and one more beat, and only it sees ``cf_tready``. The read pipeline
-       stalls on the slice's registered ready. The slice is placed by the
-       east pins.
+     - A register slice (``u_fri.u_output.u_slice``) by the east pins holds
+       two beat registers behind a write pointer, a read pointer and a
+       count, and the port reads the beat that the read pointer selects.
+       ``cf_tready`` reaches only the count, the read pointer and the
+       last-transfer register. The read pipeline stalls on the slice's
+       registered ready, which is high while fewer than two beats are held.
+       A first slice with a port register and a skid register put
+       ``cf_tready`` on every data bit's load enable, 25.1 ps short after
+       the tree.
      - As G1, and the engine unit bench's stream checks under random
-       back-pressure.
+       back-pressure. After the tree the path from ``cf_tready`` to the
+       slice's count kept +41.2 ps (runs record "Release 2.0: the 1.25 GHz
+       grade").
    * - H3
      - The multiplier's first stage, a 31 x 8 partial product, was 22 ps
        short after a full repair in the trial.
