@@ -436,7 +436,9 @@ A second session times the same port groups on the block's final netlist,
 with the sign-off parasitics and the hand-off SDC of the functional mode. This
 is the session that ``make check-handoff-sdc`` holds to sign-off's slack. The
 check fails when the worst slack of a group differs between the two by more
-than 3 ps, or when an obstruction covers a supply pin of the abstract.
+than 3 ps, or when an obstruction covers a supply pin of the abstract. An
+output group takes only the paths that a clock launches, and the arcs from
+``rst_n`` are compared on their own (section The reset pin's arcs below).
 
 We do not compare with sign-off's worst path of each endpoint, because a port's
 worst path can end at a register whose worst path starts elsewhere. That
@@ -467,6 +469,44 @@ check covers the functional mode only. The model lies within 1.46 ps of the
 netlist in every group, and it reads no more slack than the netlist in all
 but one of the 22 figures (grind command in, hold, +0.15 ps). No
 supply pin of the abstract lies under an obstruction.
+
+The reset pin's arcs
+~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` closes each stream group at once, without the clock: it sets the
+group's gate register and gates its ready or valid, and the outputs that go
+with it, in the gate's AO22 (specification, Reset). The block's Liberty
+carries these paths as combinational arcs from ``rst_n`` to nine outputs, and
+the ASIC's reset tree is timed against them.
+
+``make check-handoff-model`` times each arc on the model and on the final
+netlist with the sign-off parasitics, from a 20 ps edge at the pin, with 5 fF
+on each output and no OCV derate, rise and fall at SS and at FF, and fails
+when the two differ by more than 3 ps. The delay from ``rst_n`` to each
+group's closing, that is to each of its gated outputs falling, is given below
+from the netlist side. These are release 2.0's figures (runs record "Model
+check: the reset pin's arcs on the release 2.0 hand-off"), and the same make
+target refreshes them at release 2.1.
+
+==============  ===============  ============  ============
+port group      output           SS (ps)       FF (ps)
+==============  ===============  ============  ============
+codeword        ``cw_tready``    256.93        149.69
+coefficient     ``cf_tvalid``    156.92        91.26
+coefficient     ``cf_tlast``     175.04        100.15
+coefficient     ``cf_tuser``     174.72        100.71
+grind command   ``gc_tready``    193.78        114.91
+grind result    ``gr_tvalid``    243.52        156.03
+grind result    ``gr_tlast``     243.58        156.07
+grind result    ``gr_tuser[0]``  250.27        157.69
+grind result    ``gr_tuser[1]``  250.15        157.61
+==============  ===============  ============  ============
+
+The ASIC's own driver on ``rst_n`` and its OCV come on top. On the release
+2.0 hand-off the model reads every arc 1.47 to 3.08 ps slower than the
+netlist, so timing with the model is pessimistic on these paths. Three
+falling arcs of the coefficient stream at SS lie 3.03 to 3.08 ps off, over
+the tolerance, and the check fails there.
 
 Four copies in the prover ASIC
 ------------------------------

@@ -718,6 +718,15 @@ each is given in parentheses.
        sign-off's worst path of each endpoint and failed on the closing
        layouts by 10.4 ps at the grind result input, whose worst path ends
        where another path is worse and so was missing from that list.
+       It also times the arcs from ``rst_n`` to the gated outputs on both
+       sides, from a 20 ps edge at the pin with no driver or derate, rise
+       and fall at SS and FF, which must agree within 3 ps. Its tests time a
+       small block against the model that OpenSTA writes for it, which
+       passes, and against a copy with 5 ps more on one arc, which fails. On
+       the release 2.0 hand-off the model's arcs read 1.47 to 3.08 ps slower
+       than the netlist, and the check fails on three arcs of the
+       coefficient stream (runs record "Model check: the reset pin's arcs on
+       the release 2.0 hand-off").
    * - floorplan checks (``tile-check-floorplan``, ``top-check-floorplan``)
      - Run on the placed design and the flow's settings, the tile's in CI.
        They check utilization, keep-outs, pin sides, macro orientation, scan
