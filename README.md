@@ -72,8 +72,9 @@ development tree, both hand-off LEFs are byte for byte release 1.2's, and a
 fresh clone of 1561a50 rebuilt release 1.2's databases with the checksums of
 its release notes ([doc/release.rst](doc/release.rst)). Later commits change
 documents, the form of one top setting (the top rebuilt from it has the same
-final database) and the unit bench run scripts, which now share one runner
-and pass as before.
+final database), the unit bench run scripts, which now share one runner and
+pass as before, and the model check, which now also compares the reset pin's
+arcs and fails on the release 2.0 hand-off (open points below).
 
 Against release 1.2 (888.8 ps) the grade changes these figures:
 
@@ -109,10 +110,15 @@ Open and weak points:
 
 * The result stream's outputs bind on the reset pin's one-period bound:
   `rst_n` enters at the south edge and must reach the gate at the north-east
-  corner, about 440 um, within the 400 ps that the output budget leaves. The
-  model check compares only clocked paths at the outputs, since the model's
-  constraints move each output budget by the clock arrival and the reset pin's
-  bound ignores it; the netlist session and sign-off time those paths.
+  corner, about 440 um, within the 400 ps that the output budget leaves. In the
+  release 2.0 sign-off run the worst of these paths, `rst_n` to `gr_tuser[0]`,
+  kept +129.4 ps at SS (specification, Port budgets).
+* The model check compares the block's arcs from `rst_n` to the gated outputs
+  with the netlist on their own, since the port groups take only clocked paths.
+  On the release 2.0 hand-off the model reads them 1.47 to 3.08 ps slower than
+  the netlist, and the check fails on three arcs of the coefficient stream, at
+  most 0.08 ps over its 3 ps tolerance (runs record "Model check: the reset
+  pin's arcs on the release 2.0 hand-off").
 * A pulse on `rst_n` shorter than the specified minimum that spans no `clk`
   edge closes the port gates at once, but they open for one cycle at the next
   edge, while the logic behind them enters its reset, and close again until it
