@@ -509,3 +509,90 @@ revision") found the paths below, and each change takes its reason from it.
        paths no longer stop the repair early.
      - The engine unit bench's vectors and exact count, and sign-off slack
        (runs record "Release 2.0: the 1.25 GHz grade").
+
+Review of the power recovery request
+------------------------------------
+
+Release 2.1 is to lower the block's power at the 1.25 GHz grade as a
+drop-in replacement for release 2.0, against goals on the workload's power
+that the locked limits now hold: 24.0 mW for the tile and 235.0 mW for the
+block. The request was reviewed before work began, against the requirements, the plan,
+the locked limits, the project as released at 2.0 and the tile's power report
+of the release 2.0 sign-off run, and fixed for the findings below. The review
+also found less room in sizing than the request assumed, since OR2x2 and INVx1
+are already the smallest cells of their kind. The clock tree, which uses
+BUFx12 and BUFx8 alone, was added to the request as a lever of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 33 23
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - P1
+     - Clock gates on the command chain's digest, difficulty and base
+       registers, enabled by ``cmd_in_valid``. The locked tile bench checks
+       in every cycle that each chain register passes its input on, and its
+       vectors change those inputs between command words, so the bench fails
+       in the first cycle. These groups also held 0.71 mW of the 1.1 mW that
+       the gates were to save.
+     - high
+     - The command and result chains stay clocked on every edge. The tile's
+       saving is planned from the clock tree, sizing and Vt, and the round's
+       logic.
+     - The locked tile bench on the 2.1 RTL and netlists.
+   * - P2
+     - SRAM clocks gated to the cycles of an access. The fakeram Liberty
+       charges 1.345 pJ at every clock edge whatever ``ce_in`` is, and
+       ``ce_in`` is high in 15 to 16% of the workload's cycles. The block's
+       figure would drop by about 14 mW that the silicon would not save,
+       while sign-off still adds the SRAM powers that the specification
+       assumes, and the block's goal would be met with tiles still near
+       25.8 mW.
+     - high
+     - The SRAM clocks stay as at release 2.0, and the request and the plan
+       state why.
+     - The top's sign-off power split against release 2.0's, with the SRAM
+       terms unchanged.
+   * - P3
+     - A state register that stores the usual complemented lanes. The locked
+       tile bench compares ``state_q[255:0]`` with the true hash at every
+       compare, and lanes 1 and 2 would be held inverted, so it fails at the
+       first compare. A proof against release 2.0 that pairs the registers
+       by name fails as well.
+     - high
+     - The complemented form of chi is used only inside the round. The state
+       register keeps the true state, so the tile stays equal to release
+       2.0's RTL register for register.
+     - The locked tile bench, and the equivalence check of the tile against
+       release 2.0's RTL.
+   * - P4
+     - Clock gates written into the RTL. A mutant that holds such a gate's
+       enable high behaves as release 2.0 did, and the locked benches pass
+       it. Extra benches do not count at a release, and the draws caught 27
+       of 30 and 16 of 20 at release 2.0 against bars of 26 and 14, so one or
+       two such survivors fail a bar. A written gate behind a lane's gated
+       clock also fails the locked cell check, which samples each gate's
+       enable on the falling edge of that gate's own clock.
+     - medium
+     - Synthesis infers the gates from the load enables that the registers
+       already have, which adds no RTL logic for the draws to pick. Where a
+       written gate is still the right fix, it takes the free-running
+       ``clk``.
+     - The mutant draws under ``--release`` at both levels, and the locked
+       bench's cell checks.
+   * - P5
+     - A gated candidate judged before routing with
+       ``scripts/power_breakdown.tcl`` and ``POWER_DEF``. The script takes the
+       activity of an earlier run by pin name and gives every clock pin the
+       full clock rate, so a gated flop keeps its release 2.0 rate, a new
+       cell gets no activity, and the gating shows no saving.
+     - medium
+     - A change is judged before routing only with the activity of the
+       workload run on its own netlist, with the share of unannotated pins
+       reported, and sign-off's routed figure confirms every step.
+     - The runs record "Release 2.1: power recovery", which gives the
+       predicted and the measured power of each step.
