@@ -47,7 +47,7 @@ CORNER_COMMON := $(FLOW_COMMON) flow/corners.tcl flow/clocks.tcl
 CTS_INPUTS := $(TILE_BUILD)/place/$(DESIGN).odb flow/cts.tcl $(CORNER_COMMON) $(wildcard tools/hooks/cts_*.tcl)
 ROUTE_INPUTS := $(TILE_BUILD)/cts/$(DESIGN).odb flow/route.tcl $(CORNER_COMMON) \
   $(wildcard tools/hooks/route_*.tcl tools/hooks/global_route_*.tcl)
-ECO_INPUTS := $(TILE_BUILD)/route/$(DESIGN).odb flow/eco.tcl $(CORNER_COMMON) $(wildcard tools/hooks/eco_*.tcl)
+ECO_INPUTS := $(TILE_BUILD)/route/$(DESIGN).odb flow/eco.tcl flow/recover.tcl $(CORNER_COMMON) $(wildcard tools/hooks/eco_*.tcl)
 FINAL_INPUTS := $(TILE_BUILD)/eco/$(DESIGN).odb flow/finish.tcl $(CORNER_COMMON) $(wildcard tools/hooks/finish_*.tcl)
 VIEWS_INPUTS := $(TILE_BUILD)/final/$(DESIGN).odb $(TILE_BUILD)/views/$(DESIGN).spef flow/views.tcl $(CORNER_COMMON) \
   $(wildcard tools/hooks/views_*.tcl)

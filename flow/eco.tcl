@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] clocks.tcl]
+source [file join [file dirname [info script]] recover.tcl]
 
 set report_dir [stage_dir eco]
 
@@ -55,38 +56,30 @@ set before_figures [timing_figures]
 set found [violations]
 puts "before ECO: $found"
 
-# ROUND
+# ROUTING OF CHANGES
 # Cells that stay as they are keep their places. Only new and resized cells move,
-# and only the nets on their pins are routed again.
-set rounds 0
-set hold_cells 0
-set hold_area 0.0
-while {[failing $found] && $rounds < $eco_rounds} {
-  incr rounds
+# and only the nets on their pins are routed again. A cell that changed only its
+# threshold voltage keeps its footprint and its wires.
+proc footprint {inst} {
+  return [regsub {_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] {}]
+}
+
+proc placement_snapshot {} {
   set placed [dict create]
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
-      dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+      dict set placed [$inst getName] [list [footprint $inst] {*}[$inst getLocation]]
     }
   }
+  return $placed
+}
 
-  global_route -start_incremental
-  if {[dict get $found slew] + [dict get $found capacitance] + [dict get $found fanout] > 0} {
-    repair_design
-  }
-  if {[dict get $found setup]} {
-    repair_timing -setup -setup_margin $eco_setup_margin
-  }
-  if {[dict get $found hold_ss] || [dict get $found hold_ff]} {
-    lassign [repair_hold $eco_hold_margin] cells area
-    incr hold_cells $cells
-    set hold_area [expr {$hold_area + $area}]
-  }
-
+proc route_changes {placed} {
+  set block [ord::get_db_block]
   set kept {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]} {
+    if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] eq [footprint $inst]} {
       $inst setPlacementStatus LOCKED
       lappend kept $inst
     }
@@ -99,7 +92,7 @@ while {[failing $found] && $rounds < $eco_rounds} {
   set touched [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    if {[dict exists $placed $name] && [dict get $placed $name] eq [list [footprint $inst] {*}[$inst getLocation]]} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -115,9 +108,50 @@ while {[failing $found] && $rounds < $eco_rounds} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "ECO round $rounds: [dict size $touched] nets routed again"
   global_route -end_incremental
-  detailed_route -output_drc [file join $report_dir drc.rpt] -verbose 1
+  detailed_route -output_drc [file join $::report_dir drc.rpt] -verbose 1
+  return [dict size $touched]
+}
+
+# POWER RECOVERY
+set recovered 0
+set recovery_figures {}
+if {[info exists recovery_rules] && [llength $recovery_rules] > 0} {
+  set placed [placement_snapshot]
+  global_route -start_incremental
+  foreach rule $recovery_rules {
+    set count [recover_power_by_slack $rule $recovery_margin $recovery_steps $recovery_excluded]
+    lappend recovery_figures recovered_[llength $recovery_figures]_[lindex $rule 0] $count
+    incr recovered $count
+  }
+  set nets [route_changes $placed]
+  puts "power recovery: $recovered cells changed, $nets nets routed again"
+  read_parasitics 0
+  set found [violations]
+  puts "after power recovery: $found"
+}
+
+# ROUND
+set rounds 0
+set hold_cells 0
+set hold_area 0.0
+while {[failing $found] && $rounds < $eco_rounds} {
+  incr rounds
+  set placed [placement_snapshot]
+  global_route -start_incremental
+  if {[dict get $found slew] + [dict get $found capacitance] + [dict get $found fanout] > 0} {
+    repair_design
+  }
+  if {[dict get $found setup]} {
+    repair_timing -setup -setup_margin $eco_setup_margin
+  }
+  if {[dict get $found hold_ss] || [dict get $found hold_ff]} {
+    lassign [repair_hold $eco_hold_margin] cells area
+    incr hold_cells $cells
+    set hold_area [expr {$hold_area + $area}]
+  }
+  set nets [route_changes $placed]
+  puts "ECO round $rounds: $nets nets routed again"
 
   read_parasitics 0
   set found [violations]
@@ -132,7 +166,7 @@ report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clo
   -digits 1 > [file join $report_dir hold.rpt]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $report_dir limits.rpt]
 set clock_figures [report_clock_tree [file join $report_dir clock_tree.rpt]]
-lappend figures eco_rounds $rounds hold_cells $hold_cells hold_area_um2 $hold_area
+lappend figures eco_rounds $rounds hold_cells $hold_cells hold_area_um2 $hold_area {*}$recovery_figures
 foreach {kind count} $found {
   lappend figures failing_$kind $count
 }

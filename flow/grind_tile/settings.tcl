@@ -3,10 +3,11 @@ set design grind_tile
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
 
-# LVT comes first, so it gives the units and the default flops. RVT is left out:
-# synthesis takes it wherever its estimate shows slack, which leaves the layout none.
+# LVT comes first, so it gives the units and the default flops. RVT is barred until
+# the power recovery: synthesis takes it wherever its estimate shows slack, which
+# leaves the layout none.
 set slow_libs {}
-foreach vt {LVT SLVT} {
+foreach vt {LVT SLVT RVT} {
   lappend slow_libs \
     $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
     $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
@@ -23,7 +24,7 @@ set cell_lefs [list \
 
 # DFFHQx4 has no scan twin. The weak xp cells are barred as in the platform.
 # Scan flops, latches and clock gates come only from the scan step and the RTL.
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF* ICG* DLL* DHL*}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF* ICG* DLL* DHL* *_ASAP7_75t_R}
 set threads 8
 
 # FLOORPLAN
@@ -104,6 +105,26 @@ set filler_cells {}
 foreach vt {L SL R} {
   lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
+
+# POWER RECOVERY
+# On the routed tile, cells with slack to spare leave SLVT and then take RVT, and the
+# round's XOR gates and inverters a smaller size, in batches from the most slack down.
+# The registers go first, because a flop saves several times what a gate does. Each
+# rule is its kind, its map, the cells that it takes and those that it leaves. XOR and
+# XNOR gates stay LVT, because the fast RVT library's arcs for them differ from the
+# slow one's and the flow's timer could not time them at FF. The margin is the flow's
+# slack, which read 10 to 20 ps under sign-off's on the round and port paths at 2.0.
+set recovery_rules {
+  {vt {SL L} SDFH* {}}
+  {vt {L R} SDFH* {}}
+  {size {XOR2x2 XOR2xp5 XNOR2x2 XNOR2xp5} {} {}}
+  {vt {SL L} {} {}}
+  {vt {L R} {} {XOR2* XNOR2*}}
+  {size {INVx1 INVxp67} {} {}}
+}
+set recovery_margin 15
+set recovery_steps {150 110 80 60 45 35 28 22 18 15}
+set recovery_excluded {DLL* ICG* TAP* FILL*}
 
 # ECO
 set eco_rounds 2

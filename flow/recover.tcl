@@ -1,0 +1,138 @@
+# POWER RECOVERY
+# Cells off the critical paths take a smaller size or the RVT flavour, which draws
+# less internal power. A batch is taken at a time, from the cells with the most slack
+# down, and every cell of a batch whose slack then lies under the margin goes back.
+# The worst slack of a cell is that of its worst signal pin, inputs included, so a
+# register's setup time and launch both count.
+proc recovery_slack {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+      continue
+    }
+    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "CLK"} {
+      continue
+    }
+    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc on_clock_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The master that a cell takes under one rule, or nothing.
+proc recovery_master {master rule} {
+  set name [$master getName]
+  if {![regexp {^(.*)_ASAP7_75t_(L|SL|R)$} $name -> cell flavour]} {
+    return ""
+  }
+  switch [lindex $rule 0] {
+    size {
+      if {![dict exists [lindex $rule 1] $cell]} {
+        return ""
+      }
+      set new "[dict get [lindex $rule 1] $cell]_ASAP7_75t_$flavour"
+    }
+    vt {
+      lassign [lindex $rule 1] from to
+      if {$flavour ne $from} {
+        return ""
+      }
+      set new "${cell}_ASAP7_75t_$to"
+    }
+  }
+  set db [ord::get_db]
+  return [$db findMaster $new]
+}
+
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A rule is its kind, its map, the cells that it takes (all if empty) and those that
+# it leaves.
+proc recover_power_by_slack {rule margin steps excluded} {
+  set block [ord::get_db_block]
+  lassign $rule kind map included left
+  lappend excluded {*}$left
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst isDoNotTouch] || [on_clock_net $inst]} {
+      continue
+    }
+    set name [$master getName]
+    if {[matches_any $name $excluded]} {
+      continue
+    }
+    if {[llength $included] > 0 && ![matches_any $name $included]} {
+      continue
+    }
+    if {[recovery_master $master $rule] ne ""} {
+      lappend candidates $inst
+    }
+  }
+
+  set changed 0
+  foreach threshold $steps {
+    set batch {}
+    foreach inst $candidates {
+      if {[recovery_slack $inst] >= $threshold} {
+        set old [$inst getMaster]
+        lappend batch [list $inst $old]
+        $inst swapMaster [recovery_master $old $rule]
+      }
+    }
+
+    # Every cell of the batch that a now late path crosses goes back.
+    set kept $batch
+    while {[llength $kept] > 0} {
+      set late {}
+      set next {}
+      foreach entry $kept {
+        if {[recovery_slack [lindex $entry 0]] < $margin} {
+          lappend late $entry
+        } else {
+          lappend next $entry
+        }
+      }
+      if {[llength $late] == 0} {
+        break
+      }
+      foreach entry $late {
+        lassign $entry inst old
+        $inst swapMaster $old
+      }
+      set kept $next
+    }
+
+    set taken [dict create]
+    foreach entry $kept {
+      dict set taken [lindex $entry 0] 1
+    }
+    set candidates [lmap inst $candidates {expr {[dict exists $taken $inst] ? [continue] : $inst}}]
+    incr changed [llength $kept]
+    puts [format "power recovery %s at %s ps: %d of %d cells kept, setup WNS %.1f ps" \
+      [lindex $rule 0] $threshold [llength $kept] [llength $batch] [sta::worst_slack -max]]
+  }
+  return $changed
+}
