@@ -207,6 +207,22 @@ signoff:
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
+# POWER ESTIMATE
+# A level's power and its groups from a sign-off run's inputs (POWER_RUN), or from a
+# candidate's placed DEF (POWER_DEF) with POWER_SAIF, POWER_SAIF_SCOPE and POWER_NETLIST
+# of a workload run on that candidate's netlist. The script refuses activity that was
+# simulated on another netlist.
+POWER_LEVEL ?= grind_tile
+POWER_RUN ?= build/signoff/$(POWER_LEVEL)
+POWER_OUT ?= $(CHECK_BUILD)/power_$(POWER_LEVEL)
+.PHONY: power-estimate
+
+power-estimate:
+	POWER_RUN=$(POWER_RUN) POWER_OUT=$(POWER_OUT) openroad -no_init -threads $(LAYOUT_THREADS) -exit \
+	  scripts/power_breakdown.tcl > $(POWER_OUT).log 2>&1 || { grep -E '^(REFUSED|Error)' $(POWER_OUT).log; exit 1; }
+	@grep -E '^(netlist|activity|total):' $(POWER_OUT).log
+	python3 scripts/power_groups.py $(POWER_LEVEL) $(POWER_OUT) --estimate --out $(POWER_OUT)/groups.csv
+
 # HAND-OFF
 # Each level's layout, abstract, timing views, netlist, parasitics and plain constraints
 # of both modes, the top's flat tile-to-tile timing and pin offset reports, and their

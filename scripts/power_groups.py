@@ -222,7 +222,7 @@ def cell_types(rows):
     return types
 
 
-def build_table(level, rows, figures, tile=None, macro_mw=None):
+def build_table(level, rows, figures, tile=None, macro_mw=None, estimate=False):
     """Rows of the table in mW, checked against sign-off's own totals."""
     groups = group(level, rows)
     file_mw = sum(values[3] for _, _, values in rows) * 1e3
@@ -236,7 +236,7 @@ def build_table(level, rows, figures, tile=None, macro_mw=None):
                       **{column.replace("_w", "_mw"): value * 1e3 for column, value in zip(POWERS, entry["powers"])}})
 
     expected_mw = file_mw
-    if level == "madrone_fri":
+    if level == "madrone_fri" and not estimate:
         tiles = sum(1 for _, cell, _ in rows if cell == TILE_CELL)
         srams = Counter(cell for _, cell, _ in rows if FAKERAM.match(cell))
         if tiles and tile is None:
@@ -318,23 +318,27 @@ def main():
     parser.add_argument("--tile-report", type=Path, help="the tile's report.json, for the top; default: RUN/../grind_tile/report.json")
     parser.add_argument("--limits", type=Path, help="default: signoff/LEVEL.limits.toml")
     parser.add_argument("--out", type=Path, help="table to write, as CSV if it ends in .csv, else TSV")
+    parser.add_argument("--estimate", action="store_true",
+                        help="RUN is the output of scripts/power_breakdown.tcl, whose tiles read zero and whose "
+                             "SRAMs count at their Liberty figure alone")
     args = parser.parse_args()
 
     try:
-        rows = read_instances(args.instances or args.run / "power" / "instances.tsv")
+        rows = read_instances(args.instances or args.run / ("instances.tsv" if args.estimate else "power/instances.tsv"))
         figures = read_figures(args.report or args.run / "report.json")
         tile = macro_mw = None
-        if args.level == "madrone_fri":
+        if args.level == "madrone_fri" and not args.estimate:
             tile = read_figures(args.tile_report or args.run.parent / "grind_tile" / "report.json")
             macro_mw = read_macro_mw(args.limits or ROOT / "signoff" / f"{args.level}.limits.toml")
-        table, total_mw = build_table(args.level, rows, figures, tile, macro_mw)
+        table, total_mw = build_table(args.level, rows, figures, tile, macro_mw, args.estimate)
     except (InputError, OSError) as error:
         print(f"FAIL: {error}", file=sys.stderr)
         return 1
 
     file_mw = sum(values[3] for _, _, values in rows) * 1e3
     print("\n".join(text_table(args.level, table, total_mw, cell_types(rows), file_mw)))
-    print(f"\nsign-off's power_mw {figures['power_mw']:.3f}, matched by the groups within {TOLERANCE_MW} mW")
+    source = "the estimate's" if args.estimate else "sign-off's"
+    print(f"\n{source} power_mw {figures['power_mw']:.3f}, matched by the groups within {TOLERANCE_MW} mW")
     if args.out:
         write_table(args.out, args.level, table)
     return 0
