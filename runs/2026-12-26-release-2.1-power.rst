@@ -1,0 +1,159 @@
+Release 2.1: power recovery
+===========================
+
+Release 2.0's power split
+-------------------------
+
+Release 2.1 brings the power on the workload down at the 1.25 GHz grade, so
+every change is planned from where release 2.0's power goes.
+``scripts/power_groups.py`` groups a level's sign-off power report
+(``power/instances.tsv``, one line per instance) by instance and cell name.
+Registers go by their group in the tile and by their unit at the top, the
+clock tree by buffer size, and the remaining logic by cell class. Repair and
+hold buffers, SRAMs and tiles each get a group of their own. The script fails
+on a line that it cannot read, a missing column, a register that no group
+takes, or groups that do not add up to sign-off's ``power_mw`` (and, at the
+top, to ``macro_power_mw``) within 1 uW. At the top it adds what sign-off adds
+beside the report: each tile at its own run's power and each SRAM at its
+assumed figure (``[power] macro_mw``).
+
+The split is that of the release 2.0 release run, the sign-off runs of a fresh
+clone of commit 2b1a507 (SIGNOFF PASS at both levels). ``$RELEASE_RUN`` is
+that run's ``build/signoff`` folder::
+
+   python3 scripts/power_groups.py grind_tile $RELEASE_RUN/grind_tile --out build/power/grind_tile_2.0.csv
+   python3 scripts/power_groups.py madrone_fri $RELEASE_RUN/madrone_fri --out build/power/madrone_fri_2.0.csv
+
+Tile:
+
+.. code-block:: text
+
+   grind_tile: 26.590 mW on the workload
+
+   part                                                          cells        mW   share
+   REGISTERS                                                               9.722   36.6%
+     Keccak state flops                                          3,200     8.575   32.2%
+     command chain: digest                                         256     0.420    1.6%
+     command chain: bases and next base                            195     0.288    1.1%
+     lanes' nonce registers                                        130     0.185    0.7%
+     result chain                                                   66     0.113    0.4%
+     lanes' load selects                                            50     0.094    0.4%
+     round counter and control                                       7     0.016    0.1%
+     command chain: difficulty                                       6     0.011    0.0%
+     difficulty register                                             6     0.010    0.0%
+     scan lockup latches                                             4     0.005    0.0%
+     command chain: valid and stop                                   2     0.004    0.0%
+     reset chain register                                            1     0.002    0.0%
+   CLOCK TREE                                                              2.895   10.9%
+     clock buffers (88 BUFx12, 94 BUFx8)                           182     2.890   10.9%
+     clock gates (2 ICGx2)                                           2     0.005    0.0%
+   LOGIC BY CELL CLASS                                                    13.541   50.9%
+     XOR/XNOR                                                    4,111     5.753   21.6%
+     OR                                                          2,646     2.791   10.5%
+     INV                                                         4,851     2.030    7.6%
+     AO/OA                                                       4,062     2.010    7.6%
+     full and half adders                                        1,266     0.890    3.3%
+     others                                                        337     0.066    0.2%
+   BUFFERS FROM REPAIR AND HOLD                                            0.432    1.6%
+     repair buffers                                                637     0.243    0.9%
+     hold buffers                                                1,824     0.184    0.7%
+     port buffers                                                  403     0.005    0.0%
+   FILL AND TAP CELLS                                                      0.000    0.0%
+     fill and tap cells                                        100,107     0.000    0.0%
+   TOTAL                                                       124,351    26.590  100.0%
+
+   cell type (all instances)                                     cells        mW   share
+     SDFHx1 (3,558 LVT, 356 SLVT)                                3,914     9.706   36.5%
+     XOR2x2 (3,742 LVT, 36 SLVT)                                 3,778     5.492   20.7%
+     OR2x2 (2,538 LVT, 100 SLVT)                                 2,638     2.790   10.5%
+     INVx1 (4,482 LVT, 276 SLVT)                                 4,758     2.045    7.7%
+     BUFx12 (88 LVT)                                                88     1.684    6.3%
+     AO332x1 (3,026 LVT)                                         3,026     1.524    5.7%
+     BUFx8 (95 LVT, 1 SLVT)                                         96     1.208    4.5%
+     FAx1 (1,021 LVT, 245 SLVT)                                  1,266     0.890    3.3%
+     AO32x1 (692 LVT, 67 SLVT)                                     759     0.422    1.6%
+
+   sign-off's power_mw 26.590, matched by the groups within 0.001 mW
+
+These figures agree with the split by name and cell from which this release
+was planned, except in two rows:
+
+* XOR2x2 was given as 3,742 cells and 5.46 mW. That count holds the LVT cells
+  alone. The 36 SLVT XOR2x2 (12 from synthesis and 24 from the repair's
+  remapping) add 0.035 mW, so every XOR2x2 draws 5.492 mW. The XOR/XNOR class
+  also holds XOR2x1 (143), XNOR2x2 (137) and XNOR2x1 (53).
+* INVx1 was given with all 4,758 cells (2.045 mW), as the cell type table
+  shows. The INV class leaves out the repair's 250 inverters (0.057 mW), which
+  count as repair buffers, and holds the larger inverters from synthesis.
+
+The Keccak state flops (3,200, 8.575 mW), the command chain's digest (256,
+0.420 mW) and bases (195, 0.288 mW), the nonce registers (130, 0.185 mW), the
+result chain (66, 0.113 mW), the load selects (50, 0.094 mW), the clock tree
+buffers (88 BUFx12 and 94 BUFx8, 2.890 mW), OR2x2, AO332x1 and the full adders
+round to the figures that were planned from.
+
+Top:
+
+.. code-block:: text
+
+   madrone_fri: 255.265 mW on the workload
+
+   part                                                          cells        mW   share
+   OWN UNITS                                                               5.070    2.0%
+     u_fri.u_butterfly                                             509     0.952    0.4%
+     u_feeder                                                      610     0.904    0.4%
+     u_fri.u_butterfly.u_multiplier                                374     0.725    0.3%
+     u_fri (own registers)                                         430     0.680    0.3%
+     u_fri.u_output                                                286     0.424    0.2%
+     u_fri.u_loader                                                272     0.418    0.2%
+     u_arbiter                                                     268     0.405    0.2%
+     u_fri.u_control                                               215     0.343    0.1%
+     u_reg_core                                                    121     0.182    0.1%
+     u_reg_front                                                    90     0.021    0.0%
+     port gates                                                     12     0.007    0.0%
+     u_core_reset                                                    8     0.006    0.0%
+     u_table                                                         2     0.003    0.0%
+   CLOCK TREE                                                              2.686    1.1%
+     clock buffers (42 BUFx12, 149 BUFx8, 18 BUFx4)                209     2.686    1.1%
+   LOGIC BY CELL CLASS                                                     1.359    0.5%
+     AO/OA                                                       5,437     0.631    0.2%
+     INV                                                         3,925     0.227    0.1%
+     others                                                      1,732     0.149    0.1%
+     full and half adders                                          632     0.143    0.1%
+     XOR/XNOR                                                      664     0.139    0.1%
+     OR                                                            765     0.069    0.0%
+     buffers from synthesis                                         15     0.002    0.0%
+   BUFFERS FROM REPAIR AND HOLD                                            1.834    0.7%
+     repair buffers                                             12,172     1.620    0.6%
+     hold buffers                                                2,518     0.184    0.1%
+     port buffers                                                  221     0.030    0.0%
+   SRAMS                                                                  31.599   12.4%
+     fakeram_256x128 (Liberty)                                       4    14.081    5.5%
+     fakeram_256x128 (assumed, 3 mW each)                            4    12.000    4.7%
+     fakeram_256x64 (Liberty)                                        1     3.518    1.4%
+     fakeram_256x64 (assumed, 2 mW each)                             1     2.000    0.8%
+   TILES                                                                 212.717   83.3%
+     grind_tile (8 x 26.590 mW, from its own run)                    8   212.717   83.3%
+   FILL AND TAP CELLS                                                      0.000    0.0%
+     fill and tap cells                                        841,845     0.000    0.0%
+   TOTAL                                                       873,345   255.265  100.0%
+
+   cell type (all instances)                                     cells        mW   share
+     fakeram_256x128                                                 4    14.081    5.5%
+     SDFHx1 (3,070 LVT, 47 SLVT)                                 3,117     4.946    1.9%
+     fakeram_256x64                                                  1     3.518    1.4%
+     BUFx8 (1,369 LVT, 2 SLVT)                                   1,371     1.906    0.7%
+     BUFx2 (8,124 LVT, 571 SLVT)                                 8,695     0.820    0.3%
+     BUFx12 (44 LVT)                                                44     0.648    0.3%
+     BUFx3 (1,615 LVT, 563 SLVT)                                 2,178     0.416    0.2%
+
+   sign-off's power_mw 255.265, matched by the groups within 0.001 mW
+
+Flat synthesis gives the top's logic gates numbered names, so a unit's row
+holds its registers and the few cells that keep the unit's name (the port
+gates' and reset units' cells). The logic goes by cell class, beside the
+repair buffers. Each SRAM counts twice, as in sign-off: once at its Liberty
+figure on the workload (3.50 to 3.53 mW) and once at its assumed figure. The
+tiles count at 8 x 26.590 mW from the tile's run, so they draw 83.3% of the
+block, and the top's own cells 28.548 mW with the SRAMs' Liberty figure
+(10.949 mW without it).
