@@ -157,3 +157,79 @@ figure on the workload (3.50 to 3.53 mW) and once at its assumed figure. The
 tiles count at 8 x 26.590 mW from the tile's run, so they draw 83.3% of the
 block, and the top's own cells 28.548 mW with the SRAMs' Liberty figure
 (10.949 mW without it).
+
+Judging a change before routing
+-------------------------------
+
+``scripts/power_breakdown.tcl`` with ``POWER_DEF`` foretold a placed or clock
+tree database's power from an earlier run's activity, matched by pin name, and
+then defined the clocks, so that the timer gave every clock pin the full
+clock rate. A gated flop kept its 2.0 rate and a new cell got no activity, so
+the figure could not show a saving from gating or a new cell. The script now
+defines no clock, as sign-off's own power run does, so a clock pin keeps the
+rate that the workload gave it. It names the netlist that the activity was
+simulated on (the run's ``layout/final.v``, or ``POWER_NETLIST`` beside a SAIF
+in ``POWER_SAIF``), and refuses the activity when that netlist holds a cell
+that the timed one does not, lacks one, or has another cell under the same
+name, or when over 5% of the timed pins are left unannotated. It prints the
+unannotated share, writes an instance table in sign-off's columns, and ``make
+power-estimate`` groups that table with ``scripts/power_groups.py
+--estimate``. ``$BUILD_20`` is the build folder of the 2.0 development tree::
+
+   make power-estimate POWER_RUN=$RELEASE_RUN/grind_tile LAYOUT_THREADS=4
+   make power-estimate POWER_RUN=$RELEASE_RUN/grind_tile POWER_DEF=$BUILD_20/grind_tile/cts/grind_tile.def LAYOUT_THREADS=4
+
+On the release run's own final database the script gives sign-off's figures:
+
+===============  ==============  ====================  ============================
+level            cells compared  pins annotated        power (mW)
+===============  ==============  ====================  ============================
+``grind_tile``   24,244          96,490 of 96,490      26.5896 (sign-off 26.5896)
+``madrone_fri``  31,500          107,272 of 107,272    28.5483 (the report's sum)
+===============  ==============  ====================  ============================
+
+The top's figure is its own cells and the SRAMs at their Liberty figure, as in
+sign-off's report, since the tiles' view carries no power. On the tile's clock
+tree database of the 2.0 development tree, with the release run's activity, it
+refuses:
+
+.. code-block:: text
+
+   netlist: 24002 cells timed, 24244 simulated; 12 new, 254 gone, 291 of another cell
+   activity: 24 of 96006 pins unannotated (0.02%)
+   REFUSED: the activity does not come from a workload run on this netlist (.../grind_tile/layout/final.v):
+   12 cells new (rebuffer1586, rebuffer1804, ...); 254 cells gone (hold3719, hold4166, ...);
+   291 cells of another cell (_22611_, hold2048, ...)
+
+Only 0.02% of the pins were unannotated, so the share alone would have let
+this through. The script gave 26.40 mW for this database before (runs record
+"Release 2.0: the 1.25 GHz grade", Power and drop). The top's activity on the
+tile's final DEF was refused on both counts (77.31% of pins unannotated).
+
+Activity from a candidate's own netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We tried to make that activity before routing from the locked block bench's
+workload test, with the clock tree netlist of the 2.0 tile written from its DEF
+in place of the tile's RTL. A wrapper module instantiates the bench and dumps a
+SAIF of ``dut.u_tile_c0_r0`` (``$dumpfile`` and ``$dumpvars``), and the
+simulator's Verilator interface builds it with ``--trace-saif``. The functional
+models of the cells came from the kit's typical Liberty, read by Yosys and
+written as Verilog, with the testbench's own models for the four cells that
+it models. The build took 15 s. All eight tiles are then netlists, and the run
+was slow: the power-on test ran about 6 us of simulated time a minute, and the
+workload test reached 12.3 us of its 31.5 us in 15 minutes, when it
+was stopped. The kit's own cell models ran at under 1 us a minute. No SAIF was
+completed, so reading one with ``read_saif`` and the names of escaped instances
+in it are untried. With a finished SAIF the breakdown script would still judge
+it by the same netlist and share checks.
+
+What failed or was not checked
+------------------------------
+
+* The SAIF route above did not finish a workload run. The script's
+  ``POWER_SAIF`` input has not been run.
+* A change of Vt or size alone is refused like any other change of cell, even
+  though activity without delays does not depend on it.
+* The top's logic gates carry no unit name, so its units are split by their
+  registers alone.
