@@ -7,7 +7,8 @@ read_lef $tech_lef
 foreach lef $std_cell_lefs {
   read_lef $lef
 }
-foreach lib [cell_libs [string toupper $corner]] {
+# The tile's power recovery leaves RVT cells in it.
+foreach lib [cell_libs [string toupper $corner] {LVT SLVT RVT}] {
   read_liberty $lib
 }
 read_db $::env(TILE_DB)

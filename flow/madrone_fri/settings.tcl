@@ -7,9 +7,9 @@ set platform_lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set platform_lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
 set abstract_dir [file join $::env(BUILD_DIR) abstract]
 
-proc cell_libs {corner} {
+proc cell_libs {corner {flavours {LVT SLVT}}} {
   set libs {}
-  foreach vt {LVT SLVT} {
+  foreach vt $flavours {
     lappend libs \
       $::platform_lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
       $::platform_lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
