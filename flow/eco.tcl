@@ -114,20 +114,28 @@ proc route_changes {placed} {
 }
 
 # POWER RECOVERY
+# The resizing goes first and is routed and extracted, so that the swaps of threshold
+# voltage, which keep every wire, are judged on the final parasitics.
 set recovered 0
 set recovery_figures {}
 if {[info exists recovery_rules] && [llength $recovery_rules] > 0} {
-  set placed [placement_snapshot]
-  global_route -start_incremental
-  foreach rule $recovery_rules {
-    set count [recover_power_by_slack $rule $recovery_margin $recovery_steps $recovery_excluded]
-    lappend recovery_figures recovered_[llength $recovery_figures]_[lindex $rule 0] $count
-    incr recovered $count
+  foreach phase {size vt} {
+    set placed [placement_snapshot]
+    global_route -start_incremental
+    foreach rule $recovery_rules {
+      if {[lindex $rule 0] ne $phase} {
+        continue
+      }
+      set count [recover_power_by_slack $rule $recovery_margin $recovery_steps $recovery_excluded]
+      lappend recovery_figures recovered_[llength $recovery_figures]_$phase $count
+      incr recovered $count
+    }
+    set nets [route_changes $placed]
+    puts "power recovery, $phase: $nets nets routed again"
+    read_parasitics 0
   }
-  set nets [route_changes $placed]
-  puts "power recovery: $recovered cells changed, $nets nets routed again"
-  read_parasitics 0
   set found [violations]
+  puts "power recovery: $recovered cells changed"
   puts "after power recovery: $found"
 }
 

@@ -107,23 +107,24 @@ foreach vt {L SL R} {
 }
 
 # POWER RECOVERY
-# On the routed tile, cells with slack to spare leave SLVT and then take RVT, and the
-# round's XOR gates and inverters a smaller size, in batches from the most slack down.
-# The registers go first, because a flop saves several times what a gate does. Each
-# rule is its kind, its map, the cells that it takes and those that it leaves. XOR and
-# XNOR gates stay LVT, because the fast RVT library's arcs for them differ from the
-# slow one's and the flow's timer could not time them at FF. The margin is the flow's
-# slack, which read 10 to 20 ps under sign-off's on the round and port paths at 2.0.
+# On the routed tile, the round's XOR gates and inverters take a smaller size where
+# slack allows, and cells with slack then leave SLVT and take RVT, in batches from the
+# most slack down. Registers go first among the swaps, because a flop saves several
+# times what a gate does. Each rule is its kind, its map, the cells that it takes and
+# those that it leaves. XOR and XNOR gates stay LVT, because the fast RVT library's
+# arcs for them differ from the slow one's and the flow's timer could not time them at
+# FF. The margin is the flow's slack, which read about 8 ps under sign-off's on the
+# round paths after the recovery.
 set recovery_rules {
+  {size {XOR2x2 XOR2xp5 XNOR2x2 XNOR2xp5} {} {}}
+  {size {INVx1 INVxp67} {} {}}
   {vt {SL L} SDFH* {}}
   {vt {L R} SDFH* {}}
-  {size {XOR2x2 XOR2xp5 XNOR2x2 XNOR2xp5} {} {}}
   {vt {SL L} {} {}}
   {vt {L R} {} {XOR2* XNOR2*}}
-  {size {INVx1 INVxp67} {} {}}
 }
-set recovery_margin 15
-set recovery_steps {150 110 80 60 45 35 28 22 18 15}
+set recovery_margin 18
+set recovery_steps {150 110 80 60 45 35 28 22 18}
 set recovery_excluded {DLL* ICG* TAP* FILL*}
 
 # ECO
