@@ -52,7 +52,13 @@ if {[llength $bypass] > 0} {
 }
 
 # BUILD
-synthesize -stages $out_dir/stages
+# SYNTH_WORDS also writes the design as read, in word-level cells with the flip-flops
+# under their netlist names, as a reference that pairs registers by name.
+set build_options [list -stages $out_dir/stages]
+if {[info exists ::env(SYNTH_WORDS)]} {
+  lappend build_options -words $::env(SYNTH_WORDS)
+}
+synthesize {*}$build_options
 
 # RESULTS
 write_netlist $out_dir/$design.v

@@ -39,6 +39,20 @@ cd $$(realpath $(1)) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?
   tail -5 eqcheck.log; exit $$status
 endef
 
+# The reference is a word-level file that synthesis wrote with SYNTH_WORDS, and the
+# netlist's registers pair with its flip-flops by name.
+# $(call equivalence_words,work_dir,netlist,stages,words_file,job_template)
+define equivalence_words
+rm -rf $(1) && mkdir -p $(1)/in
+cp $(4) $(1)/in/ref.v
+cp $(2) $(1)/in/net.v
+cp -r $(3) $(1)/in/stages
+sed -e 's|@DESIGN@|$(DESIGN)|g' -e 's|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))|g' \
+  $(5) > $(1)/job.yaml
+cd $$(realpath $(1)) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+  tail -5 eqcheck.log; exit $$status
+endef
+
 # SIMULATION
 SIMULATOR = poppy sim
 SIM_THREADS ?= 4
