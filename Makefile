@@ -145,6 +145,27 @@ $(TILE_BUILD)/place/$(DESIGN).png: $(TILE_BUILD)/place/$(DESIGN).odb flow/image.
 tile-equivalence: $(TILE_BUILD)/place/$(DESIGN).odb
 	$(call equivalence,$(TILE_BUILD)/equivalence,$(TILE_BUILD)/place/$(DESIGN).v,$(TILE_BUILD)/synth/stages,$(TILE_RTL),$(EQUIVALENCE_JOBS)/$(DESIGN).yaml)
 
+# RELEASE EQUIVALENCE
+# A drop-in release keeps every register of release 2.0 and what each one loads.
+# Synthesis reads that release's RTL from the repository's history and writes it as
+# read, with its flip-flops under their netlist names, and the tile's synthesized
+# netlist is proved against it register by register.
+RELEASE_BASE := 2b1a507
+RELEASE_DIR := $(TILE_BUILD)/release_$(RELEASE_BASE)
+RELEASE_RTL := $(addprefix $(RELEASE_DIR)/rtl/,$(notdir $(TILE_RTL)))
+
+$(RELEASE_DIR)/rtl/%.sv:
+	@mkdir -p $(@D)
+	git show $(RELEASE_BASE):rtl/$*.sv > $@
+
+$(RELEASE_DIR)/synth/words.v: export SYNTH_WORDS = $@
+$(RELEASE_DIR)/synth/words.v: $(RELEASE_RTL) tools/synth.tcl $(SETTINGS) $(FUNC_SDC)
+	$(call synthesize,$(RELEASE_DIR)/synth,$(FUNC_SDC),$(RELEASE_RTL))
+
+.PHONY: tile-equivalence-release
+tile-equivalence-release: $(TILE_BUILD)/synth/$(DESIGN).v $(RELEASE_DIR)/synth/words.v
+	$(call equivalence_words,$(TILE_BUILD)/equivalence_release,$<,$(TILE_BUILD)/synth/stages,$(RELEASE_DIR)/synth/words.v,$(EQUIVALENCE_JOBS)/$(DESIGN)_release.yaml)
+
 # A whole run takes many minutes and up to 30 GB. Only one runs at a time.
 SIGNOFF_JOBS ?= 8
 tile-signoff: $(TILE_BUILD)/final/$(DESIGN).gds $(TILE_BUILD)/final/$(DESIGN).png tile-views
