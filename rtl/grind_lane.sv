@@ -15,7 +15,7 @@ module grind_lane (
   logic         lane_clk;
   logic [24:0]  load_q;                  // one copy for each Keccak lane
   logic [1599:0] initial_state;
-  logic [1599:0] round_in;
+  (* keep *) logic [1599:0] round_in;    // kept true, so each select is a NOR with the flop's QN
   logic [1599:0] round_out;
   logic [1599:0] state_q;
   logic [64:0]  nonce_q;

@@ -14,11 +14,16 @@ module keccak_round (
     18,  2, 61, 56, 14
   };
 
+  localparam logic [4:0] COMPLEMENTED = 5'b01010;   // by chi column
+
+  // Synthesis keeps theta and the chi terms as written. Left free, it maps chi to AO332
+  // cells with an inverter on every lane bit.
   logic [63:0] lane_in [25];
   logic [63:0] parity [5];
   logic [63:0] mix [5];
-  logic [63:0] theta [25];
+  (* keep *) logic [63:0] theta [25];
   logic [63:0] permuted [25];
+  (* keep *) logic [63:0] term [25];
   logic [63:0] chi [25];
 
   for (genvar i = 0; i < 25; i++) begin : g_unpack
@@ -34,8 +39,15 @@ module keccak_round (
     assign mix[x] = parity[(x + 4) % 5] ^ {parity[(x + 1) % 5][62:0], parity[(x + 1) % 5][63]};
   end
 
+  // Lanes that move to chi columns 1 and 3 leave theta complemented, which its last XOR
+  // gives at no cost. Four of the five chi terms in a row then take one true and one
+  // complemented lane.
   for (genvar i = 0; i < 25; i++) begin : g_theta
-    assign theta[i] = lane_in[i] ^ mix[i % 5];
+    if (COMPLEMENTED[i / 5]) begin : g_complemented
+      assign theta[i] = ~(lane_in[i] ^ mix[i % 5]);
+    end else begin : g_true
+      assign theta[i] = lane_in[i] ^ mix[i % 5];
+    end
   end
 
   // RHO AND PI
@@ -55,9 +67,32 @@ module keccak_round (
   end
 
   // CHI
+  // Columns 0 and 2 form the complement of their term with a NAND, columns 1 and 4 the
+  // term with a NOR. Both inputs of column 3 are true, so it takes the row's inverter.
   for (genvar x = 0; x < 5; x++) begin : g_chi_x
     for (genvar y = 0; y < 5; y++) begin : g_chi_y
-      assign chi[x + 5 * y] = permuted[x + 5 * y] ^ (~permuted[(x + 1) % 5 + 5 * y] & permuted[(x + 2) % 5 + 5 * y]);
+      localparam int SELF = x + 5 * y;
+      localparam int NEXT = (x + 1) % 5 + 5 * y;
+      localparam int AFTER = (x + 2) % 5 + 5 * y;
+
+      case (x)
+        0, 2: begin : g_nand
+          assign term[SELF] = ~(permuted[NEXT] & permuted[AFTER]);
+          assign chi[SELF] = ~(permuted[SELF] ^ term[SELF]);
+        end
+        1: begin : g_nor
+          assign term[SELF] = ~(permuted[NEXT] | permuted[AFTER]);
+          assign chi[SELF] = ~(permuted[SELF] ^ term[SELF]);
+        end
+        3: begin : g_inverter
+          assign term[SELF] = ~(permuted[NEXT] | ~permuted[AFTER]);
+          assign chi[SELF] = ~(permuted[SELF] ^ term[SELF]);
+        end
+        default: begin : g_nor_true
+          assign term[SELF] = ~(permuted[NEXT] | permuted[AFTER]);
+          assign chi[SELF] = permuted[SELF] ^ term[SELF];
+        end
+      endcase
     end
   end
 
