@@ -38,3 +38,4 @@ date,level,run,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflo
 2026-12-26,top,1.2 RTL at 0.800 ns with a +70 ps repair aim,detailed route (router figures),+71.1,0,+9.5,0,0,3847,2026-12-26-release-2.0.rst
 2026-12-26,top,port gates released with the other regions before placement,clock tree (stage check failed on setup),-49.6,,+10.0,,,,2026-12-26-release-2.0.rst
 2026-12-26,top,release 2.0: port edge regions held through placement,sign-off (record),+68.4,0,+13.7,3,0,4018,2026-12-26-release-2.0.rst
+2026-12-26,tile,complemented chi and NOR load selects (power 25.754 mW),sign-off slack and power,+29.9,0,+8.9,,0,3924,2026-12-26-round-logic.rst
