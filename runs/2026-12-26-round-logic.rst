@@ -119,9 +119,10 @@ at 2.044 mW. The workload is unchanged (31,471 ns), and its energy falls from
 Checks
 ------
 
-* ``make tile-equivalence-release``: the synthesized tile against release 2.0's
-  RTL, register by register, ``EQUIVALENT (exit 0)``. A copy of the RTL with the
-  term of chi column 3 changed gives ``NOT-EQUIVALENT (exit 1)``.
+* ``make tile-equivalence-release``: the synthesized tile is proved equal to
+  release 2.0's RTL, register by register. A copy of the RTL with the term of chi
+  column 3 changed is reported not equal, and the target fails.
+* ``make tile-equivalence``: the placed tile is proved equal to the new RTL.
 * The tile unit bench (``tb/unit/run_grind_tile.sh``), which compares
   ``state_q[255:0]`` at every check: BENCH PASS. With the same wrong term it
   fails at cycle 39.
