@@ -51,8 +51,20 @@ if {[llength $bypass] > 0} {
   set_dont_touch $bypass
 }
 
+# CLOCK GATES
+# Where the settings name a gate cell, registers of the listed instances that load
+# under an enable of at least the given width get an inferred gate. The cell stays
+# barred for every other use.
+if {[info exists clock_gate_cell]} {
+  set_dont_use -unless_named $clock_gate_cell
+  set_clock_gating -cells $clock_gate_cell -min_bits $clock_gate_min_bits {*}$clock_gated_instances
+}
+
 # BUILD
 synthesize -stages $out_dir/stages
+if {[info exists clock_gate_cell]} {
+  write_hints $out_dir/hints
+}
 
 # RESULTS
 write_netlist $out_dir/$design.v
