@@ -141,9 +141,23 @@ set root_y [expr {($south_y + $north_y) / 2}]
 set root [clock_buffer $clock_root_buffer clock_root [get_pins [list $south/A $north/A]] [list $channel_x $root_y]]
 
 # TOP REGISTERS
-# The top's registers hang on a tap beside the root, from which the tree builder
-# makes their tree. The tap is delayed below so that they meet the tiles' registers.
-set top_tap [clock_buffer $clock_root_buffer clock_top_tap [top_register_pins clk] \
+# The top's registers, and the clock gates ahead of gated registers, hang on a tap
+# beside the root, from which the tree builder makes their tree. The tap is delayed
+# below so that the registers meet the tiles' registers.
+proc clock_port_loads {port} {
+  set pins {}
+  set block [ord::get_db_block]
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports $port]] -filter "direction == input"] {
+    set name [get_full_name [get_property $pin instance]]
+    set inst [$block findInst $name]
+    if {$name ni $::fixed_cells && ($inst eq "NULL" || ![[$inst getMaster] isBlock])} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+set top_tap [clock_buffer $clock_root_buffer clock_top_tap [clock_port_loads clk] \
   [list $channel_x [expr {$root_y + 1.0}]]]
 set top_tap_net [[output_net $top_tap] getName]
 
@@ -158,7 +172,7 @@ clock_buffer $clock_entry_buffer clock_entry [get_pins [list $root/A $top_tap/A]
 # The register port clock gets a buffer at its pin too.
 lassign [port_centre reg_clk] pin_x pin_y
 set core_south [microns [[$block getCoreArea] yMin]]
-set register_entry [clock_buffer $clock_entry_buffer reg_clock_entry [top_register_pins reg_clk] \
+set register_entry [clock_buffer $clock_entry_buffer reg_clock_entry [clock_port_loads reg_clk] \
   [list $pin_x [expr {$core_south + 0.5}]]]
 set register_tap_net [[output_net $register_entry] getName]
 detailed_placement
@@ -180,7 +194,22 @@ foreach net $trunk_nets {
 puts "trunk rule: [llength $trunk_nets] nets"
 
 # CLOCK TREE
+# The registers behind a clock gate can lie apart, so each gated net gets a tree of
+# its own first. The taps' trees are built after, and balance the gated registers
+# through the gates and their trees.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  set gated_clock [$inst findITerm GCLK]
+  if {$gated_clock ne "NULL" && [$gated_clock getNet] ne "NULL"} {
+    lappend gated_nets [[$gated_clock getNet] getName]
+  }
+}
+puts "clock gates: [llength $gated_nets] gated nets"
+
 set_routing_layers -signal $signal_min_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+if {[llength $gated_nets] > 0} {
+  clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers {*}$clock_tree_options
+}
 clock_tree_synthesis -clk_nets [list $top_tap_net $register_tap_net] -root_buf $clock_root_buffer \
   -buf_list $clock_buffers {*}$clock_tree_options
 report_cts -out_file [file join $report_dir cts.rpt]
@@ -224,7 +253,11 @@ set_dont_touch [get_cells $fixed_cells]
 # amount closest to sram_clock_lead. The fakeram inputs need more hold than a
 # register's clock-to-output gives, and the lead covers the difference.
 proc input_net {inst} {
-  return [get_nets -of_objects [get_pins $inst/A]]
+  set input [get_pins -quiet $inst/A]
+  if {$input eq ""} {
+    set input [get_pins $inst/CLK]
+  }
+  return [get_nets -of_objects $input]
 }
 
 proc net_driver {net} {
@@ -251,8 +284,13 @@ foreach name $sram_pins {
     fail "no clocked input registers found for $name"
   }
   set driver [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
+  # A net behind a clock gate would stop the SRAM clock with its registers, so the
+  # taps start above the gate.
   set candidates {}
   while {$driver ne "" && $driver ni $fixed_cells} {
+    if {[get_pins -quiet $driver/GCLK] ne ""} {
+      set candidates {}
+    }
     set net [input_net $driver]
     lappend candidates [$block findNet [get_full_name $net]]
     set driver [net_driver $net]

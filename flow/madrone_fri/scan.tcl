@@ -92,8 +92,17 @@ check_supplies
 global_placement -density $place_density
 
 # CLOCK DOMAINS
-# A flop belongs to the clock whose port net reaches its clock pin. Before the tree
-# both clocks run straight from their pins.
+# A flop belongs to the clock whose port net reaches its clock pin, straight or
+# through one clock gate. Before the tree both clocks run straight from their pins.
+proc gate_source {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "GCLK"} {
+      return [[[$iterm getInst] findITerm CLK] getNet]
+    }
+  }
+  return $net
+}
+
 set core_clock [port_net clk]
 set register_clock [port_net reg_clk]
 set core_flops {}
@@ -105,7 +114,7 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   set flop [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  set clock_net [[$inst findITerm CLK] getNet]
+  set clock_net [gate_source [[$inst findITerm CLK] getNet]]
   if {$clock_net eq $core_clock} {
     lappend core_flops $flop
   } elseif {$clock_net eq $register_clock} {
@@ -200,6 +209,26 @@ proc free_output {net} {
     }
   }
 }
+
+# CLOCK GATES
+# Synthesis ties the test enable of the gates that it infers low. Each one is moved
+# to scan_en, so that shift mode clocks every flop behind a gate.
+set gates 0
+foreach inst [$block getInsts] {
+  set test_enable [$inst findITerm SE]
+  if {[$inst findITerm GCLK] eq "NULL" || $test_enable eq "NULL" || [$test_enable getNet] eq $scan_enable} {
+    continue
+  }
+  set tie [$test_enable getNet]
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  if {$tie ne "NULL" && ![read_by_anything $tie]} {
+    free_output $tie
+    odb::dbNet_destroy $tie
+  }
+  incr gates
+}
+puts "scan gates: $gates clock gates on scan_en"
 
 # STITCH
 foreach {k order} $chains {
