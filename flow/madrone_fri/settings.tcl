@@ -41,6 +41,14 @@ set cell_lefs [concat $std_cell_lefs $sram_lefs [list $tile_lef]]
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF* ICG* DLL* DHL*}
 set threads 8
 
+# CLOCK GATES
+# Registers of the engine, feeder, arbiter and register core that load under an
+# enable get a gate from synthesis, in banks of 8 bits or more. The tiles are macros
+# here, so their chains stay clocked on every edge.
+set clock_gate_cell ICGx2_ASAP7_75t_L
+set clock_gate_min_bits 8
+set clock_gated_instances {u_fri.* u_feeder.* u_arbiter.* u_reg_core.*}
+
 # TILE ABSTRACT
 # The top routes over the tile's free M6 bands, so the abstract leaves them open.
 set abstract_open_layer M6
