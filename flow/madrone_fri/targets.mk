@@ -165,6 +165,19 @@ $(TOP_BUILD)/views/$(TOP).spef: $(TOP_BUILD)/final/$(TOP).odb $(TOP_BUILD)/abstr
 $(TOP_VIEW_LIBS): $(TOP_BUILD)/views/inputs.md5
 	$(call layout_stage,flow/$(TOP)/views.tcl,$(basename $@).log)
 
+# EQUIVALENCE
+# The final netlist against the RTL, with the tiles and SRAMs as boxes. The hints of
+# synthesis carry the clock gates that it inferred.
+TOP_EQUIVALENCE_LIBS := $(SLOW_LIBS) $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib \
+  $(TOP_BUILD)/abstract/$(DESIGN)_ss.lib
+
+.PHONY: top-equivalence
+
+top-equivalence: private DESIGN := $(TOP)
+top-equivalence: private SLOW_LIBS := $(TOP_EQUIVALENCE_LIBS)
+top-equivalence: $(TOP_BUILD)/final/$(TOP).odb
+	$(call equivalence,$(TOP_BUILD)/equivalence,$(TOP_BUILD)/final/$(TOP).v,$(TOP_BUILD)/synth/hints,$(TOP_RTL),$(EQUIVALENCE_JOBS)/$(TOP).yaml)
+
 # SIGN-OFF
 # The whole run needs the tile's own whole run under build/signoff/grind_tile, which
 # its levels check reads. The quick run times the layout alone.
