@@ -163,10 +163,13 @@ set sram_clock_buffer BUFx4_ASAP7_75t_L
 set port_buffer BUFx2_ASAP7_75t_L
 set sram_clock_lead 30          ;# ps that the SRAM clock pins lead their registers at FF
 set sram_delay_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
-# Repair after the tree and on global routes aims 30 ps above a met setup. The
-# multiplier's paths, which bind, moved by 5 ps between two placements. An aim of
-# 70 ps spent SLVT up to 23% of the cells, near the 25% limit.
-set setup_margin 30
+# Repair after the tree and on global routes aims 50 ps above a met setup. The
+# multiplier's paths moved by 5 ps between two placements. With clock gates the top's
+# own registers spread by about 45 ps, and this flow, which times both corners in one
+# session, then counts the port budgets from a register about 15 ps earlier than the
+# mean at SS, so it reads the input port paths that much better than sign-off. An aim
+# of 70 ps spent SLVT up to 23% of the cells, near the 25% limit.
+set setup_margin 50
 set hold_margin 10
 set slvt_share_limit 0.25
 
