@@ -167,14 +167,14 @@ $(TOP_VIEW_LIBS): $(TOP_BUILD)/views/inputs.md5
 
 # EQUIVALENCE
 # The final netlist against the RTL, with the tiles and SRAMs as boxes. The hints of
-# synthesis carry the clock gates that it inferred.
-TOP_EQUIVALENCE_LIBS := $(SLOW_LIBS) $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib \
-  $(TOP_BUILD)/abstract/$(DESIGN)_ss.lib
+# synthesis carry the clock gates that it inferred. The checker runs in its own folder
+# and refuses links, so the tile's view is named by its real path.
+TOP_EQUIVALENCE_LIBS := $(SLOW_LIBS) $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
 
 .PHONY: top-equivalence
 
 top-equivalence: private DESIGN := $(TOP)
-top-equivalence: private SLOW_LIBS := $(TOP_EQUIVALENCE_LIBS)
+top-equivalence: private SLOW_LIBS = $(TOP_EQUIVALENCE_LIBS) $(realpath $(firstword $(TILE_LIBS)))
 top-equivalence: $(TOP_BUILD)/final/$(TOP).odb
 	$(call equivalence,$(TOP_BUILD)/equivalence,$(TOP_BUILD)/final/$(TOP).v,$(TOP_BUILD)/synth/hints,$(TOP_RTL),$(EQUIVALENCE_JOBS)/$(TOP).yaml)
 
