@@ -16,6 +16,7 @@ def read_settings(path):
     settings = {}
     with open(path) as handle:
         for line in handle:
+            line = re.sub(r";\s*#.*$", "", line)
             match = re.match(r"^set\s+(\w+)\s+(.*?)\s*$", line)
             if not match or "$" in match.group(2) or "[" in match.group(2).split("{")[0]:
                 continue
