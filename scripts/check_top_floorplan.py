@@ -269,6 +269,14 @@ def check_chains(plan, settings, chains_path, notes):
             net = pin_net.get((inst, "A"))
         return net
 
+    def clock_source(net):
+        """The clock behind buffers and at most one clock gate."""
+        net = source(net)
+        inst, pin = drivers.get(net, (None, None))
+        if pin == "GCLK":
+            net = source(pin_net.get((inst, "CLK")))
+        return net
+
     chains = defaultdict(list)
     with open(chains_path) as handle:
         for line in handle:
@@ -285,7 +293,7 @@ def check_chains(plan, settings, chains_path, notes):
     if set(listed) != scan_flops or len(listed) != len(scan_flops):
         failures.append(f"the chains list {len(listed)} flops, the DEF has {len(scan_flops)} scan flops")
 
-    clocks = {name: source(pin_net.get(("PIN", name))) for name in ("clk", "reg_clk")}
+    clocks = {name: clock_source(pin_net.get(("PIN", name))) for name in ("clk", "reg_clk")}
     for k, order in sorted(chains.items()):
         expected = clocks["reg_clk" if k == register else "clk"]
         net = pin_net.get(("PIN", f"scan_in[{k}]"))
@@ -293,7 +301,7 @@ def check_chains(plan, settings, chains_path, notes):
             if source(pin_net.get((flop, "SI"))) != net or net is None:
                 failures.append(f"chain {k}: SI of {flop} is not on the previous stage")
                 break
-            if source(pin_net.get((flop, "CLK"))) != expected:
+            if clock_source(pin_net.get((flop, "CLK"))) != expected:
                 failures.append(f"chain {k}: {flop} is not clocked by {'reg_clk' if k == register else 'clk'}")
                 break
             net = pin_net.get((flop, "QN"))
@@ -308,6 +316,14 @@ def check_chains(plan, settings, chains_path, notes):
     stray = sum(1 for flop in scan_flops if source(pin_net.get((flop, "SE"))) != scan_enable)
     if stray:
         failures.append(f"{stray} scan flops have SE off the scan_en buffer tree")
+
+    # Shift mode must clock every flop, so each clock gate is held open by scan_en.
+    gates = {inst for inst, master in plan.components.items() if "GCLK" in plan.directions.get(master, {})}
+    tied = sum(1 for gate in gates if source(pin_net.get((gate, "SE"))) != scan_enable)
+    if tied:
+        failures.append(f"{tied} clock gates have SE off the scan_en buffer tree")
+    if gates:
+        notes.append(f"{len(gates)} clock gates, test enables on scan_en")
     notes.append("chains " + ", ".join(f"{k} of {len(order)}" for k, order in sorted(chains.items())) + " flops")
     return failures
 

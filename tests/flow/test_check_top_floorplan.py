@@ -11,7 +11,7 @@ set tile grind_tile
 set signal_min_layer M2
 set max_routing_layer M7
 set tile_channel_limit 10.0
-set engine_utilization 0.55
+set engine_utilization 0.55    ;# most of the rows that the placed cells may fill
 set macro_halo 1.08
 set sram_row {
   u_fri.u_pair0_a.u_macro MY
@@ -71,6 +71,8 @@ def write_lef(path, **tile_options):
     text = "SITE asap7sc7p5t\n  SIZE 0.054 BY 0.27 ;\nEND asap7sc7p5t\n" + "".join([
         macro("SDFHx1_ASAP7_75t_L", 1.296, 0.27, flop),
         macro("BUFx4_ASAP7_75t_L", 0.324, 0.27, [("A", "INPUT", None), ("Y", "OUTPUT", None)]),
+        macro("ICGx2_ASAP7_75t_L", 0.864, 0.27, [("CLK", "INPUT", None), ("ENA", "INPUT", None), ("SE", "INPUT", None),
+                                                 ("GCLK", "OUTPUT", None)]),
         macro("TAPCELL_ASAP7_75t_R", 0.108, 0.27, []),
         macro("fakeram_256x128", 16.72, 84.0, [("clk", "INPUT", (0.0, 83.568, 0.024, 83.592))]),
         macro("fakeram_256x64", 16.72, 42.0, [("clk", "INPUT", (0.0, 41.664, 0.024, 41.688))]),
@@ -220,6 +222,25 @@ def test_drawn_top_passes(tmp_path):
     assert result.stdout.endswith("top floorplan check: pass\n")
 
 
+def gate_flop(top):
+    """Put core_d behind a clock gate on the core tree, with its test enable on scan_en."""
+    top.components["clock_gate"] = ["ICGx2_ASAP7_75t_L", 30.0, 1.08, "N", "PLACED"]
+    top.connect("clock_tree", "clock_gate", "CLK")
+    top.connect("scan_enable", "clock_gate", "SE")
+    top.connect("gate_enable", "clock_gate", "ENA")
+    top.connect("gated_clock", "clock_gate", "GCLK")
+    top.connect("gated_clock", "core_d", "CLK")
+
+
+def test_gated_flop_passes(tmp_path):
+    top = Top()
+    gate_flop(top)
+    result = run_check(tmp_path, top)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "1 clock gates, test enables on scan_en" in result.stdout
+    assert result.stdout.endswith("top floorplan check: pass\n")
+
+
 # BAD INPUTS
 # Each case spoils one feature of the drawn top and names the line that the check must print.
 def taller_die(top):
@@ -362,6 +383,16 @@ def enable_off_tree(top):
     top.connect("scan_enable_spare", "core_d", "SE")
 
 
+def gate_test_enable_tied(top):
+    gate_flop(top)
+    top.connect("tie_low", "clock_gate", "SE")
+
+
+def gate_on_register_clock(top):
+    gate_flop(top)
+    top.connect("reg_clock_tree", "clock_gate", "CLK")
+
+
 CASES = [
     (taller_die, {}, "die height 450.00 um is not within 5% of 420.0"),
     (missing_tile, {}, "tiles found at [(0, 0), (0, 1), (0, 2), (0, 3), (1, 0), (1, 1), (1, 2)], not two columns"),
@@ -397,6 +428,8 @@ CASES = [
     (scan_output_cut_off, {}, "chain 10: scan_out[10] is not driven by its last flop"),
     (uneven_chains, {}, "core chains of [3, 1] flops are not of equal length"),
     (enable_off_tree, {}, "1 scan flops have SE off the scan_en buffer tree"),
+    (gate_test_enable_tied, {}, "1 clock gates have SE off the scan_en buffer tree"),
+    (gate_on_register_clock, {}, "chain 9: core_d is not clocked by clk"),
 ]
 
 
