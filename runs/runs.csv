@@ -38,3 +38,7 @@ date,level,run,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflo
 2026-12-26,top,1.2 RTL at 0.800 ns with a +70 ps repair aim,detailed route (router figures),+71.1,0,+9.5,0,0,3847,2026-12-26-release-2.0.rst
 2026-12-26,top,port gates released with the other regions before placement,clock tree (stage check failed on setup),-49.6,,+10.0,,,,2026-12-26-release-2.0.rst
 2026-12-26,top,release 2.0: port edge regions held through placement,sign-off (record),+68.4,0,+13.7,3,0,4018,2026-12-26-release-2.0.rst
+2026-12-26,top,clock gates driving their flops with no tree,clock tree (stopped: 220 ps clock slew at SS),+18.8,0,+10.0,,,3077,2026-12-26-top-clock-gates.rst
+2026-12-26,top,clock gates with their trees in the taps' tree run,final (router figures; top spread 148 ps at SS),+44.9,0,+14.1,0,0,3956,2026-12-26-top-clock-gates.rst
+2026-12-26,top,clock gates with gated trees built first,sign-off (power slack clocks),+20.0,0,+13.4,0,0,3935,2026-12-26-top-clock-gates.rst
+2026-12-26,top,clock gates and a 50 ps repair aim,sign-off (power slack clocks),+22.2,0,+12.9,1,0,3937,2026-12-26-top-clock-gates.rst
