@@ -51,6 +51,15 @@ if {[llength $bypass] > 0} {
   set_dont_touch $bypass
 }
 
+# CLOCK GATES
+# Where the settings name a gate cell, registers of the listed instances that load
+# under an enable of at least the given width get an inferred gate. The cell stays
+# barred for every other use.
+if {[info exists clock_gate_cell]} {
+  set_dont_use -unless_named $clock_gate_cell
+  set_clock_gating -cells $clock_gate_cell -min_bits $clock_gate_min_bits {*}$clock_gated_instances
+}
+
 # BUILD
 # SYNTH_WORDS also writes the design as read, in word-level cells with the flip-flops
 # under their netlist names, as a reference that pairs registers by name.
@@ -59,6 +68,9 @@ if {[info exists ::env(SYNTH_WORDS)]} {
   lappend build_options -words $::env(SYNTH_WORDS)
 }
 synthesize {*}$build_options
+if {[info exists clock_gate_cell]} {
+  write_hints $out_dir/hints
+}
 
 # RESULTS
 write_netlist $out_dir/$design.v
