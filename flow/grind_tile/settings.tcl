@@ -83,10 +83,12 @@ set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
 
 # CLOCK TREE
 # The tree is timed with M5's resistance, the layer that its trunks take, in place of
-# the platform's estimate for all clock wires.
+# the platform's estimate for all clock wires. Given BUFx4, BUFx8 and BUFx12 the
+# builder took BUFx12 and BUFx8 alone. A tree of BUFx6f spreads less at the registers
+# and draws less, so the power recovery keeps more of the round's slack.
 set clock_wire_layer M5
 set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_buffers {BUFx6f_ASAP7_75t_L}
 set clock_gate_pattern ICG*
 set port_buffer BUFx2_ASAP7_75t_L
 set setup_margin 10
@@ -107,24 +109,26 @@ foreach vt {L SL R} {
 }
 
 # POWER RECOVERY
-# On the routed tile, the round's XOR gates and inverters take a smaller size where
-# slack allows, and cells with slack then leave SLVT and take RVT, in batches from the
-# most slack down. Registers go first among the swaps, because a flop saves several
-# times what a gate does. Each rule is its kind, its map, the cells that it takes and
-# those that it leaves. XOR and XNOR gates stay LVT, because the fast RVT library's
-# arcs for them differ from the slow one's and the flow's timer could not time them at
-# FF. The margin is the flow's slack, which read about 8 ps under sign-off's on the
-# round paths after the recovery.
+# On the routed tile, the round's XOR, NOR and NAND gates and inverters take a smaller
+# size where slack allows, and cells with slack then leave SLVT and take RVT, in
+# batches from the most slack down. Registers go first among the swaps, because a flop
+# saves several times what a gate does. Each rule is its kind, its map, the cells that
+# it takes and those that it leaves. XOR and XNOR gates stay LVT, because the fast RVT
+# library's arcs for them differ from the slow one's and the flow's timer could not
+# time them at FF. The margin is the flow's slack. At 18 ps, sign-off read the round
+# paths 1 to 5 ps above it, and one run fell under the +20 ps floor, so the margin
+# leaves 24 ps.
 set recovery_rules {
-  {size {XOR2x2 XOR2xp5 XNOR2x2 XNOR2xp5} {} {}}
+  {size {XOR2x2 XOR2xp5 XNOR2x2 XNOR2xp5 XOR2x1 XOR2xp5 XNOR2x1 XNOR2xp5} {} {}}
+  {size {NOR2x1 NOR2xp67 NAND2x1 NAND2xp5} {} {}}
   {size {INVx1 INVxp67} {} {}}
   {vt {SL L} SDFH* {}}
   {vt {L R} SDFH* {}}
   {vt {SL L} {} {}}
   {vt {L R} {} {XOR2* XNOR2*}}
 }
-set recovery_margin 18
-set recovery_steps {150 110 80 60 45 35 28 22 18}
+set recovery_margin 24
+set recovery_steps {150 110 80 60 45 35 28 24}
 set recovery_excluded {DLL* ICG* TAP* FILL*}
 
 # ECO
