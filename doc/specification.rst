@@ -242,6 +242,40 @@ slot, straight from the state register and off the round loop.
 
 Each lane has its own clock gate, enabled only while the tile grinds.
 
+Round form
+~~~~~~~~~~
+
+From release 2.1 the round is written in a form that switches less
+capacitance. Every round's result is that of the standard round, and the state
+register holds the true state, so only the gates inside the round change:
+
+* Theta leaves the lanes that move to chi columns 1 and 3 complemented. Its
+  last XOR becomes an XNOR there, at no cost.
+* In each row of chi, the terms of columns 0 and 2 are a NAND, and those of
+  columns 1 and 4 a NOR, of one true and one complemented lane. Column 3 takes
+  two true lanes and the row's one inverter. Each chi output is formed true by
+  an XOR or an XNOR.
+* The lane's round input, the select between the state and the next nonce's
+  initial state, is kept true. A select whose initial value is a constant zero
+  is then a NOR of the load and the flop's QN, where release 2.0 had an OR2x2
+  (2,554 of them in a tile).
+
+The nets of theta, the chi terms and the round input carry ``(* keep *)``.
+Synthesis rebuilds free logic as it likes, and an RTL that only spells chi
+another way gives release 2.0's netlist again, with chi in AO332 cells and an
+inverter on every lane bit. In the runs record "Tile: the round's logic for
+power" the routed tile holds no AO332 cell (3,026 at release 2.0) and 1,870
+INVx1 (4,758). The form costs about 4.5% more synthesized area, for the XOR or
+XNOR on every chi bit.
+
+The state register keeps the true state because the tile's locked unit bench
+reads ``state_q[255:0]`` of each lane and compares it with the true hash at
+every compare. The usual complemented-lane form of Keccak stores some lanes
+inverted and would fail that bench at the first compare (design review, P3).
+With the true state the synthesized tile stays equal to release 2.0's RTL
+register by register, which the equivalence check against that release proves
+(verification plan, Equivalence).
+
 Chains and tiles
 ~~~~~~~~~~~~~~~~
 
