@@ -457,10 +457,39 @@ at SS) the tile's timing models carry. ``reg_clk`` enters on the south edge
 and has a buffer at its pin and a small tree of its own at the register front
 end.
 
+From release 2.1 the top's tap also drives the clock gates that synthesis
+infers (section Clock gating and Vt mix). The registers behind one gate can
+lie far apart, so each gated net gets a tree of its own first. The taps' trees
+are built after, and they balance the gated registers through the gates and
+their trees. The runs record "Top: clock gates inferred from the RTL's
+enables" tried the other orders:
+
+* With no tree on the gated nets, the gates drove banks up to 37 by 86 um
+  straight, and the clock slew at a register reached 220 ps at SS.
+* With the gated nets in one tree run with the taps, the gated flops arrived
+  30 to 100 ps after the rest, and the top's own spread was 148 ps at SS.
+* With the gated trees first, the spread was 47 ps at SS.
+
+On that record's last layout the flat skew over the flops of all levels is
+49.5 ps at SS and 37.0 ps at FF (35.3 and 28.1 ps at release 2.0), and the
+tile-to-tile hold at FF is +73.3 ps. With the wider spread of the top's own
+registers the flow, which times both corners in one session, reads the input
+port paths about 15 ps better than sign-off, so repair after the tree and on
+global routes aims 50 ps above a met setup instead of 30 ps.
+
 Inside the tile the tree is built with a skew bound of 30 ps, and the tile's
 sign-off measured a mean latency of 183.7 ps at SS and 107.4 ps at FF with
 9.2 ps of skew (runs record "Tile: whole sign-off of the buffered layout").
 The top's figures are in the runs records of its layout.
+
+The tile's tree takes its buffers from the list in the tile's settings
+(``clock_buffers``), which names BUFx4, BUFx8 and BUFx12, with a BUFx12 at the
+root. At release 2.0 the builder chose 88 BUFx12 and 94 BUFx8 and no smaller
+buffer for the tile's 3,900 or so sinks, and these drew 2.89 mW, 10.9% of the
+tile's power (runs record "Release 2.1: power recovery"). The buffer list, the
+leaf fanout and the sink clustering are therefore a power lever of their own.
+Any change to them must keep the tile's skew bound, its insertion delay, which
+the top's delay buffer matches, and the tile-to-tile hold.
 
 Skew across the tiles and the top must stay within 100 ps. We aim for 30 ps
 between tiles, because the abutted chains see it as hold. A chain register in
@@ -599,6 +628,16 @@ SS, measured flat (runs record "Closing sign-off of both levels"). The skew
 target applies to the flops of every level, and the SRAM pins are listed
 apart.
 
+Release 2.1 leaves the SRAM clocks ungated. Each fakeram view's
+Liberty charges 1.345 pJ on every clock edge whatever ``ce_in`` is, about
+3.5 mW for each SRAM on the workload, and sign-off adds the SRAM powers that
+this specification assumes on top of that (section Power at the 1.25 GHz
+grade). Gating the SRAM clocks to their accesses would lower the block's
+figure by about 14 mW that the silicon would not save, because the model's
+charge on every edge is not a silicon figure (design review, P2). Since the
+top's registers can sit behind a clock gate, the tree stage starts each SRAM
+clock's tap above any gate, so that the SRAM clocks run as at release 2.0.
+
 Crossings
 ~~~~~~~~~
 
@@ -688,6 +727,20 @@ In ``shift`` mode the clock gates are held open by ``scan_en``, and
 so that the reset pins drive the resets and the port gates directly. A chain
 does not end on a synchronizer's first stage.
 
+From release 2.1 this holds for the clock gates that synthesis infers at the
+top as well. Synthesis ties their test enables low, and the scan stage moves
+each one to ``scan_en``, so shift mode clocks every flop behind a gate on
+every edge. The gated units all lie in the core domain. The scan stage and the
+top's floorplan check find a gated flop's clock through its gate, so its flop
+joins the top's core chains as any other.
+
+The tile's command and result chains are not gated. The locked tile bench
+checks in every cycle that each chain register forwards its input, and its
+vectors change the base, digest and difficulty between command words, so a
+chain register is a pipeline stage on every edge (design review, P1). The tile
+is a macro at the top, where no inferred gate reaches it, and its own
+synthesis infers none, so its only gates are the two lane gates of its RTL.
+
 Power
 -----
 
@@ -738,6 +791,26 @@ Clock gating and Vt mix
 
 Every lane is clock-gated and runs only while its tile grinds, so an idle
 tile draws its leakage and the clock up to its gates.
+
+From release 2.1 synthesis also infers clock gates at the top, from the load
+enables that the RTL already has. At release 2.0 such a register was a
+multiplexer in front of a flop clocked on every edge. Registers of ``u_fri``,
+``u_feeder``, ``u_arbiter`` and ``u_reg_core`` that load under one enable, in
+banks of 8 bits or more, now sit behind an ICGx2 (``clock_gate_*`` in the top's
+settings). In the runs record "Top: clock gates inferred from the RTL's
+enables" synthesis made 143 gates of 8 to 15 flops, 1,942 flops in all. The
+register core's 45 request bits, which load the register port's request under
+a maximum delay, keep their multiplexers. On that record's last layout, with
+release 2.0's tile, the top's own cells draw 8.11 mW against 10.95 mW at
+release 2.0.
+
+No clock gate is written into the RTL for power. A written gate whose enable
+is stuck high behaves as the ungated design did, so the locked benches pass
+that mutant, and at a release only they count towards the mutant bars. An
+inferred gate adds no RTL logic to the draws, and the equivalence check takes
+synthesis's hints for it (design review, P4). Where a written gate is still
+the right fix, it takes the free-running ``clk``, because the cell check
+samples each gate's enable on the falling edge of that gate's own clock.
 
 The Keccak round path is about 690 ps at SS with LVT flops and about 800 ps
 with RVT, OCV and uncertainty included (estimates from the SS Liberty).
