@@ -10,6 +10,11 @@ taken with the transcript digest, has d leading zero bits. The block runs at
 remains the 1.125 GHz (888.8 ps) release. The prover ASIC holds four copies,
 one for each proof pipeline.
 
+Release 2.1 keeps the grade and lowers the power on the workload. It is a
+drop-in replacement for release 2.0, with the same ports, registers and
+behaviour at the ports, cycle for cycle, and the same outlines, pins, supply
+straps and port budgets (section Power at the 1.25 GHz grade).
+
 The block is built at two levels. ``grind_tile`` holds ``LANES_PER_TILE`` (L)
 Keccak lanes and is hardened once and placed eight times. ``madrone_fri`` is
 the top, with its own logic, five SRAMs and the eight tiles in two columns of
@@ -820,6 +825,93 @@ round a cycle. LVT is therefore the main flavour, and SLVT goes only where a
 path needs it, at most 25% of the cells (6,500 of a 26,000-cell tile). The
 tile signed off at 888.8 ps has 3.2% SLVT cells.
 
+Synthesis may not use RVT, because it takes RVT wherever its estimate shows
+slack and leaves the layout no slack. From release 2.1 RVT enters the tile only
+through the power recovery on the routed tile, on cells that keep the
+recovery's margin (section Tile floorplan). The top's own logic stays LVT and
+SLVT, and its views of the tile read the RVT libraries too.
+
+Power at the 1.25 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At release 2.0 the power on the workload rose with the clock, to 26.59 mW a
+tile and 255.3 mW for the block, against 23.68 mW and 228.7 mW at release 1.2
+(runs record "Release 2.0: the 1.25 GHz grade"). Release 2.1 brings it down at
+the same grade, against two goals on sign-off's ``power_mw`` in the locked
+limits:
+
+===============  ==========  ============
+level            goal        release 2.0
+===============  ==========  ============
+``grind_tile``   24.0 mW     26.59 mW
+``madrone_fri``  235.0 mW    255.3 mW
+===============  ==========  ============
+
+Both goals are counted as sign-off counts them, at TT:
+
+* The tile's figure is the power of its cells on the workload.
+* The block's figure adds the top's own cells, each of the eight tiles at the
+  power of the tile's own sign-off run, and each SRAM twice: once at the
+  charge of its Liberty view on the workload, and once at the figure that this
+  specification assumes, 3 mW for each 256 x 128 SRAM and 2 mW for the table
+  SRAM (``macro_mw`` in the top's locked limits).
+
+Both are counted on the locked testbench's workload run (``+test=workload``)
+at 0.800 ns, which runs 31,471 ns. At release 2.0 it took 836.8 nJ in a tile
+and 8,033.5 nJ in the block (release 2.0 columns of the runs records "Tile:
+the round's logic for power" and "Top: clock gates inferred from the RTL's
+enables"). The test, its stimulus and period, the activity source, the SRAM
+figures and the power settings stay as at release 2.0. Each release 2.1 run
+records ``workload_ns`` and ``workload_energy_nj`` beside release 2.0's, to
+show that the workload is unchanged. The block's figure is an estimate, since
+the SRAMs have typical-only views.
+
+At release 2.0 the block's 255.3 mW was 212.7 mW in the tiles, 31.6 mW in the
+SRAMs (17.6 mW at their Liberty charge and 14.0 mW assumed) and 10.9 mW in the
+top's own cells (runs record "Release 2.1: power recovery"). The SRAM terms do
+not change, so the tile's goal nearly sets the block's. Eight tiles at
+24.0 mW, with the SRAMs and the top's own cells as at release 2.0, give
+8 x 24.0 + 31.6 + 10.9 = 234.5 mW, 0.5 mW under the block's goal.
+
+In the tile, the 3,200 Keccak state flops draw 8.58 mW of the 26.59 mW, the
+logic outside the registers and the tree 13.54 mW, most of it in the round
+and its load selects, and the clock tree 2.89 mW. The chains draw under 1 mW.
+Release 2.1 takes its saving from these levers:
+
+* the round's form (section Round form);
+* the tile's clock tree, its buffer list, leaf fanout and sink clustering
+  (section Clock tree);
+* sizing and threshold voltage on the routed tile's paths with slack (section
+  Tile floorplan);
+* clock gates that synthesis infers at the top (section Clock gating and Vt
+  mix).
+
+Three more are left out: gates on the tile's chains (section Test), gated SRAM
+clocks (section SRAM clocks) and a complemented state register (section Round
+form).
+
+Power is not bought with timing or the Vt budget. Each floor below holds at
+sign-off at both levels, and a power step that breaks one is undone, or the
+floor is met again by other means:
+
+===============================  ==========================================
+floor                            limit
+===============================  ==========================================
+setup slack at SS                at least +20 ps
+hold slack at FF                 at least +5 ps
+flat skew over all levels        within 100 ps, every tile-to-tile path met
+SLVT share                       at most 25% of cells
+hold buffers in the tile         under 8% of the tile's cell area
+static IR drop                   within 0.8% in the tile and 2.2% in the top
+===============================  ==========================================
+
+A change is judged before routing only with activity from a workload run on
+that candidate's own netlist, with the share of unannotated pins reported, and
+every step is confirmed by sign-off's figure on the routed layout. Activity
+replayed by pin name from an earlier run keeps a gated flop at its old rate
+and gives a new cell none, so the power estimate refuses it (verification
+plan, Power scripts).
+
 Tile floorplan
 --------------
 
@@ -865,6 +957,45 @@ top uses them for its clock trunk and east-west nets.
 Hold buffers must stay under 8% of the tile's cell area, 288 um2 at
 3,600 um2, or about 4,900 of the smallest hold buffer (0.058 um2). The
 tile signed off at 888.8 ps has 1,356 hold cells, 2.97% of its cell area.
+
+From release 2.1 the tile's ECO stage recovers power on the routed tile before
+its repair rounds. Cells with slack take a smaller size or a slower threshold
+voltage, which draws less internal power. The rules stand in the POWER
+RECOVERY block of the tile's settings (``recovery_rules``), in this order:
+
+=====  ===============================================  ======================
+rule   change                                           cells
+=====  ===============================================  ======================
+1      XOR2x2 to XOR2xp5, XNOR2x2 to XNOR2xp5           any
+2      INVx1 to INVxp67                                 any
+3      SLVT to LVT                                      registers
+4      LVT to RVT                                       registers
+5      SLVT to LVT                                      any
+6      LVT to RVT                                       all but XOR and XNOR
+=====  ===============================================  ======================
+
+* Each rule takes its cells in batches, from the most slack down, at a cell
+  slack of 150, 110, 80, 60, 45, 35, 28, 22 and 18 ps. A cell's slack is that
+  of its worst signal pin, inputs included, so a register's setup and its
+  launch both count. After each batch, every cell of it whose slack now lies
+  under the margin goes back, until none is late.
+* The margin is 18 ps of the flow's own setup slack. After the recovery the
+  flow read the round's paths about 8 ps under sign-off, so a path at the
+  margin reads about +26 ps at sign-off, above the floor of +20 ps.
+* The sizes come first. They are routed again, on the nets of the resized
+  cells alone, and extracted, so that the swaps of threshold voltage are
+  judged on the final parasitics. A swap keeps the cell's footprint and every
+  wire.
+* Registers go first among the swaps, because a flop saves several times what
+  a gate does.
+* XOR and XNOR gates stay off RVT. The fast RVT library's arcs for them differ
+  from the slow one's, and the flow's timer could not time them at FF.
+* Clock tree cells, clock gates, lockup latches, taps, fill and the cells that
+  the flow holds fixed, such as the port buffers, are left as they are. The
+  xp sizes and RVT are barred in every other stage, so they enter the tile
+  only through these rules.
+* The ECO's repair rounds then mend what is left, with their aims of +5 ps for
+  setup and hold, and the stage reports the cells that each rule changed.
 
 Top floorplan
 -------------
