@@ -14,7 +14,9 @@ what it does not measure.
 Everything below exists and runs in the landing test (``make test``, which CI
 calls) or in ``make signoff``. Both levels passed the whole sign-off in one
 run, and the own checks pass on the same layouts (runs record "Closing
-sign-off of both levels").
+sign-off of both levels"). The two equivalence targets of release 2.1 and the
+power estimate are make targets that run by hand (sections Equivalence and
+Power scripts).
 
 Reference model
 ---------------
@@ -627,6 +629,30 @@ of the 2,974 registers' next states are proved equal to the RTL. The other
 213, such as the butterfly multiplier's ``full_q``, rest on 64 random runs of
 20,000 cycles, which show no difference. Scan is compared in functional mode,
 and the scan flush below covers shift mode.
+
+Release 2.1 adds two proofs, each a make target:
+
+* ``tile-equivalence-release`` proves the synthesized tile equal to release
+  2.0's RTL, register by register. A drop-in release keeps every register of
+  release 2.0 and what each one loads, so the round's form may change only the
+  gates inside the round. Synthesis reads the RTL of commit 2b1a507 from the
+  repository's history and writes it as read, in word-level cells with each
+  flip-flop under its netlist name, and the tile's netlist is proved against
+  that with every register paired by name. It passes on the round's form, and
+  a copy of the RTL with the term of chi column 3 changed is reported not
+  equal, so the target fails (runs record "Tile: the round's logic for
+  power").
+* ``top-equivalence`` proves the top's final netlist equal to its RTL, with
+  the tiles and the SRAMs as boxes compared at their pins. It takes
+  synthesis's hints for the clock gates that synthesis infers, and treats each
+  gate as an enable of its registers. It passes on the top with 143 inferred
+  gates, and a copy of that netlist with one gate's enable tied high fails
+  (runs record "Top: clock gates inferred from the RTL's enables"). The job
+  names both clocks, so it does not look at glitches or crossings, which the
+  sign-off's crossing check covers.
+
+On the same gated top the sign-off's own equivalence checks pass, with the
+same 212 points of the multiplier resting on random cycles as at release 2.0.
 
 Own scripts
 -----------
