@@ -674,7 +674,10 @@ each is given in parentheses.
      - Shifts a pattern through every chain of the final netlists (eleven at
        the top, four in each tile) in ``shift`` mode and checks that it
        arrives after the chain's length. It passes on the tile's four
-       chains and on the top's eleven.
+       chains and on the top's eleven. On the top with 143 inferred clock
+       gates it passes on every chain, and a copy with one gate's test
+       enable tied low fails chain 9, with 128 of 128 bits wrong (runs record
+       "Top: clock gates inferred from the RTL's enables").
    * - four-state reset run (``check-xreset``)
      - A short run in the four-state simulator from an unknown state, with
        both resets at their minimum lengths, on the RTL and on the
@@ -682,7 +685,9 @@ each is given in parentheses.
        (``cw_tready``, ``gc_tready``, ``cf_tvalid``, ``gr_tvalid``,
        ``reg_ack``) is unknown after the reset. Both runs pass, on the RTL
        with the abort and its synthesized top too (runs record "Grind abort
-       folded into the RTL").
+       folded into the RTL"), and on the synthesized top with 143 inferred
+       clock gates (runs record "Top: clock gates inferred from the RTL's
+       enables").
    * - flat timing (``check-flat``)
      - Reads the top's and the tile's final netlists with each copy's
        parasitics from sign-off and checks that every tile-to-tile path and
@@ -768,7 +773,55 @@ each is given in parentheses.
        a cell in a halo, full rows, a pin on the wrong edge or layer, supply
        pins off M9, an M6 strap over a tile, and broken, unlisted, wrongly
        clocked or uneven chains), each of which must fail with its own
-       message.
+       message. From release 2.1 the top's check follows a chain flop's
+       clock through one clock gate, and fails when a gate's test enable does
+       not come from the ``scan_en`` buffer tree. It passes on the placed top
+       with 143 inferred gates. Its test adds a copy with a gated flop, which
+       passes, and two faults, a gate with its test enable tied low and a
+       gate on the register port's clock, which fail, so there are 36
+       faulty copies in all.
+
+Power scripts
+-------------
+
+Two scripts give the power split from which release 2.1 plans and judges its
+changes. Sign-off's power check still gives every power figure that counts.
+
+* ``scripts/power_groups.py`` splits a level's sign-off power report
+  (``power/instances.tsv``) into the registers by group in the tile and by
+  unit at the top, the clock tree by buffer size, the logic by cell class,
+  repair, hold and port buffers, the SRAMs and the tiles. At the top it adds
+  what sign-off adds beside the report, each tile at its own run's power and
+  each SRAM at its assumed figure. It fails on a line that it cannot read, a
+  missing column, a register that no group takes, and groups that miss
+  sign-off's ``power_mw`` (at the top also ``macro_power_mw``) by more than
+  1 uW. Its ten tests in ``tests/checks`` run in the landing test on
+  hand-written reports of both levels. Five show the groups of a good report,
+  and five show it failing on a malformed line, a missing leakage column, a
+  wrong total, a register in no group and a missing tile report. On the
+  release 2.0 release run its groups match sign-off's ``power_mw`` within
+  0.001 mW at both levels (runs record "Release 2.1: power recovery").
+* ``make power-estimate`` foretells a level's power from a sign-off run's
+  inputs (``POWER_RUN``), or from a candidate's placed DEF (``POWER_DEF``)
+  with a SAIF of the workload run on that candidate's own netlist
+  (``POWER_SAIF``, ``POWER_NETLIST``), and groups the result with the script
+  above. It defines no clock, as sign-off's power run does, so every clock pin
+  keeps the rate that the workload gave it. It prints the share of
+  unannotated pins, and it refuses the activity when the netlist that the
+  activity was simulated on holds a cell that the timed one does not, lacks
+  one or has another cell under the same name, or when over 5% of the timed
+  pins are left unannotated. On the release run's own final databases it
+  gives sign-off's figures (26.5896 mW for the tile, and the report's
+  28.5483 mW at the top). It refused the tile's clock tree database of the
+  2.0 development tree with the release run's activity, with 12 cells new,
+  254 gone and 291 of another cell, although only 0.02% of the pins were
+  unannotated. It refused the top's activity on the tile's final DEF on both
+  counts, with 77.31% of the pins unannotated (runs record "Release 2.1:
+  power recovery").
+
+The estimate has no test in the landing test, and its ``POWER_SAIF`` input has
+not been run, because no workload SAIF of a candidate's netlist has been
+finished.
 
 Sign-off checks
 ---------------
