@@ -868,6 +868,93 @@ Sign-off times each level on its own netlist, with the tiles as timing
 models at the top, so the top's placed cells and clock skew are its own. The
 skew over the flops of all levels is the own check's figure above.
 
+Release 2.1
+-----------
+
+Release 2.1 changes the round's RTL (``keccak_round.sv`` and
+``grind_lane.sv``), adds the clock gates that synthesis infers at the top and
+recovers power in the tile's ECO stage. The block bench, the tile's unit
+bench, the core reset unit bench, the four-state reset bench and the scan
+flush bench are locked, and extra benches do not count at a release. The table gives each verification
+item of the release and the check that covers it, with what has been seen so
+far. The release run, ``make signoff`` with ``--release`` at both levels and
+every own check from a fresh clone, has not been run on release 2.1, and no
+release figure is given here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - item
+     - covered by
+     - seen so far
+   * - Every port's behaviour, cycle for cycle, at both levels
+     - The locked bench's twelve runs on the RTL, the synthesized and the
+       final netlists (sign-off's bench and gatesim checks at both levels),
+       and the locked tile bench.
+     - On the round's form the twelve runs and the four-state reset run
+       pass on the RTL, with 3,908 cycles and 666.7 nonces per 1,000 cycles,
+       and the tile bench passes. With the term of chi column 3 changed the
+       tile bench fails at cycle 39 (runs record "Tile: the round's logic for
+       power"). On the gated top the gatesim check passes its 24 runs (runs
+       record "Top: clock gates inferred from the RTL's enables").
+   * - Release 2.0's registers kept in the tile
+     - ``tile-equivalence-release`` (section Equivalence).
+     - Passes on the round's form, and fails with a changed chi term.
+   * - Coverage of at least 90% of lines and branches on the changed RTL
+     - Sign-off's coverage check at both levels, with the design's own bench
+       alone at a release.
+     - On the round's form, 98.9% of lines and 98.0% of branches in the
+       tile, where the one line missed is the round constant table's
+       default, which no round reaches (runs record "Tile: the round's logic
+       for power"). The top adds no RTL, since its gates are inferred.
+   * - The four-state reset check at both levels
+     - ``check-xreset`` on the RTL and on the synthesized top with the
+       latest tile netlist.
+     - Passes on the RTL and on the synthesized top with the inferred gates,
+       with release 2.0's tile netlist (runs record "Top: clock gates
+       inferred from the RTL's enables").
+   * - The scan flush through every chain at both levels
+     - ``check-scan-tile`` on the tile's four chains and ``check-scan-top``
+       on the top's eleven, on the final netlists.
+     - Passes on every chain of the gated top, and fails on a gate with its
+       test enable tied low (same record). No record yet gives the tile's
+       flush after the power recovery.
+   * - Mutant draws under ``--release`` at both levels
+     - Sign-off's mutant check with the design's own bench alone, against
+       bars of 26 of 30 over all modules and 14 of 20 in control logic. The
+       round's form adds expressions to the tile's draw, and the inferred
+       gates add none to the top's.
+     - Not run on the RTL of release 2.1 yet. At release 2.0 the draws
+       caught 27 of 30 and 16 of 20 (design review, P4).
+   * - Survivors of the draws
+     - A test in a new or unlocked bench for each one. A survivor that only
+       such a bench catches is listed if the release's bars then fail for
+       want of it in a locked bench.
+     - None yet, since the draws have not run.
+   * - The engine, grinder and register port unit benches keep every check
+     - ``make test-benches`` in the landing test, and a comparison of
+       ``tb/unit/fri_engine_tb.sv``, ``grinder_tb.sv`` and ``reg_port_tb.sv``
+       with commit 2b1a507.
+     - The three benches are unchanged since release 2.0 at commit 7976295.
+       The register port bench's run script moved to a runner that it shares
+       with the core reset bench, with the same seeds.
+   * - The reset pin's arcs in the block's Liberty
+     - ``check-handoff-model``, which times each arc from ``rst_n`` to a
+       gated output on the model and on the netlist (section Own scripts).
+     - Fails on release 2.0's hand-off, on three falling arcs of the
+       coefficient stream by 0.03 to 0.08 ps over 3 ps (runs record "Model
+       check: the reset pin's arcs on the release 2.0 hand-off"). Release
+       2.1's views are judged in the same way.
+   * - The power goals, 24.0 mW a tile and 235.0 mW for the block
+     - Sign-off's power check at both levels on the workload, with
+       ``workload_ns`` and ``workload_energy_nj`` beside release 2.0's, and
+       the groups of ``scripts/power_groups.py``.
+     - Not given here for the tile, whose power recovery is still being
+       measured. For the block, the gated top with release 2.0's tile gave
+       252.42 mW on an unchanged workload of 31,471 ns (runs record "Top:
+       clock gates inferred from the RTL's enables").
+
 What is not verified
 --------------------
 
@@ -897,3 +984,11 @@ What is not verified
   gate-level runs, equivalence, crossing and timing checks of the sign-off
   have not run on it. Its RTL is the source that release 1.1 signed off
   through its change stages (runs record "Grind abort folded into the RTL").
+* No runs record yet gives the tile's figures after its power recovery, or
+  the top's with that tile.
+* The mutant draws have not been run on the RTL of release 2.1.
+* The top's equivalence target names both clocks, so it does not check
+  glitches or crossings.
+* The power estimate has no test of its own, and its ``POWER_SAIF`` input
+  has not been run. It also refuses a change of Vt or size alone, though
+  activity without delays does not depend on it.
