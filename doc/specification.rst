@@ -878,13 +878,13 @@ logic outside the registers and the tree 13.54 mW, most of it in the round
 and its load selects, and the clock tree 2.89 mW. The chains draw under 1 mW.
 Release 2.1 takes its saving from these levers:
 
-* the round's form (section Round form);
+* the round's form (section Round form)
 * the tile's clock tree, its buffer list, leaf fanout and sink clustering
-  (section Clock tree);
+  (section Clock tree)
 * sizing and threshold voltage on the routed tile's paths with slack (section
-  Tile floorplan);
+  Tile floorplan)
 * clock gates that synthesis infers at the top (section Clock gating and Vt
-  mix).
+  mix)
 
 Three more are left out: gates on the tile's chains (section Test), gated SRAM
 clocks (section SRAM clocks) and a complemented state register (section Round

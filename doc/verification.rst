@@ -875,11 +875,11 @@ Release 2.1 changes the round's RTL (``keccak_round.sv`` and
 ``grind_lane.sv``), adds the clock gates that synthesis infers at the top and
 recovers power in the tile's ECO stage. The block bench, the tile's unit
 bench, the core reset unit bench, the four-state reset bench and the scan
-flush bench are locked, and extra benches do not count at a release. The table gives each verification
-item of the release and the check that covers it, with what has been seen so
-far. The release run, ``make signoff`` with ``--release`` at both levels and
-every own check from a fresh clone, has not been run on release 2.1, and no
-release figure is given here.
+flush bench are locked, and extra benches do not count at a release. The
+table gives each verification item of the release and the check that covers
+it, with what has been seen so far. The release run, ``make signoff`` with
+``--release`` at both levels and every own check from a fresh clone, has not
+been run on release 2.1, and no release figure is given here.
 
 .. list-table::
    :header-rows: 1
