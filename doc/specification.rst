@@ -490,7 +490,7 @@ The top's figures are in the runs records of its layout.
 The tile's tree takes its buffers from the list in the tile's settings
 (``clock_buffers``), which names BUFx4, BUFx8 and BUFx12, with a BUFx12 at the
 root. At release 2.0 the builder chose 88 BUFx12 and 94 BUFx8 and no smaller
-buffer for the tile's 3,900 or so sinks, and these drew 2.89 mW, 10.9% of the
+buffer for the tile's 3,914 flops, and these drew 2.89 mW, 10.9% of the
 tile's power (runs record "Release 2.1: power recovery"). The buffer list, the
 leaf fanout and the sink clustering are therefore a power lever of their own.
 Any change to them must keep the tile's skew bound, its insertion delay, which
@@ -861,10 +861,10 @@ at 0.800 ns, which runs 31,471 ns. At release 2.0 it took 836.8 nJ in a tile
 and 8,033.5 nJ in the block (release 2.0 columns of the runs records "Tile:
 the round's logic for power" and "Top: clock gates inferred from the RTL's
 enables"). The test, its stimulus and period, the activity source, the SRAM
-figures and the power settings stay as at release 2.0. Each release 2.1 run
-records ``workload_ns`` and ``workload_energy_nj`` beside release 2.0's, to
-show that the workload is unchanged. The block's figure is an estimate, since
-the SRAMs have typical-only views.
+figures and the power settings stay as at release 2.0. The runs records of
+release 2.1 give ``workload_ns`` and ``workload_energy_nj`` beside release
+2.0's, to show that the workload is unchanged. The block's figure is an
+estimate, since the SRAMs have typical-only views.
 
 At release 2.0 the block's 255.3 mW was 212.7 mW in the tiles, 31.6 mW in the
 SRAMs (17.6 mW at their Liberty charge and 14.0 mW assumed) and 10.9 mW in the
