@@ -10,6 +10,11 @@ taken with the transcript digest, has d leading zero bits. The block runs at
 remains the 1.125 GHz (888.8 ps) release. The prover ASIC holds four copies,
 one for each proof pipeline.
 
+Release 2.1 keeps the grade and lowers the power on the workload. It is a
+drop-in replacement for release 2.0, with the same ports, registers and
+behaviour at the ports, cycle for cycle, and the same outlines, pins, supply
+straps and port budgets (section Power at the 1.25 GHz grade).
+
 The block is built at two levels. ``grind_tile`` holds ``LANES_PER_TILE`` (L)
 Keccak lanes and is hardened once and placed eight times. ``madrone_fri`` is
 the top, with its own logic, five SRAMs and the eight tiles in two columns of
@@ -242,6 +247,40 @@ slot, straight from the state register and off the round loop.
 
 Each lane has its own clock gate, enabled only while the tile grinds.
 
+Round form
+~~~~~~~~~~
+
+From release 2.1 the round is written in a form that switches less
+capacitance. Every round's result is that of the standard round, and the state
+register holds the true state, so only the gates inside the round change:
+
+* Theta leaves the lanes that move to chi columns 1 and 3 complemented. Its
+  last XOR becomes an XNOR there, at no cost.
+* In each row of chi, the terms of columns 0 and 2 are a NAND, and those of
+  columns 1 and 4 a NOR, of one true and one complemented lane. Column 3 takes
+  two true lanes and the row's one inverter. Each chi output is formed true by
+  an XOR or an XNOR.
+* The lane's round input, the select between the state and the next nonce's
+  initial state, is kept true. A select whose initial value is a constant zero
+  is then a NOR of the load and the flop's QN, where release 2.0 had an OR2x2
+  (2,554 of them in a tile).
+
+The nets of theta, the chi terms and the round input carry ``(* keep *)``.
+Synthesis rebuilds free logic as it likes, and an RTL that only spells chi
+another way gives release 2.0's netlist again, with chi in AO332 cells and an
+inverter on every lane bit. In the runs record "Tile: the round's logic for
+power" the routed tile holds no AO332 cell (3,026 at release 2.0) and 1,870
+INVx1 (4,758). The form costs about 4.5% more synthesized area, for the XOR or
+XNOR on every chi bit.
+
+The state register keeps the true state because the tile's locked unit bench
+reads ``state_q[255:0]`` of each lane and compares it with the true hash at
+every compare. The usual complemented-lane form of Keccak stores some lanes
+inverted and would fail that bench at the first compare (design review, P3).
+With the true state the synthesized tile stays equal to release 2.0's RTL
+register by register, which the equivalence check against that release proves
+(verification plan, Equivalence).
+
 Chains and tiles
 ~~~~~~~~~~~~~~~~
 
@@ -423,10 +462,39 @@ at SS) the tile's timing models carry. ``reg_clk`` enters on the south edge
 and has a buffer at its pin and a small tree of its own at the register front
 end.
 
+From release 2.1 the top's tap also drives the clock gates that synthesis
+infers (section Clock gating and Vt mix). The registers behind one gate can
+lie far apart, so each gated net gets a tree of its own first. The taps' trees
+are built after, and they balance the gated registers through the gates and
+their trees. The runs record "Top: clock gates inferred from the RTL's
+enables" tried the other orders:
+
+* With no tree on the gated nets, the gates drove banks up to 37 by 86 um
+  straight, and the clock slew at a register reached 220 ps at SS.
+* With the gated nets in one tree run with the taps, the gated flops arrived
+  30 to 100 ps after the rest, and the top's own spread was 148 ps at SS.
+* With the gated trees first, the spread was 47 ps at SS.
+
+On that record's last layout the flat skew over the flops of all levels is
+49.5 ps at SS and 37.0 ps at FF (35.3 and 28.1 ps at release 2.0), and the
+tile-to-tile hold at FF is +73.3 ps. With the wider spread of the top's own
+registers the flow, which times both corners in one session, reads the input
+port paths about 15 ps better than sign-off, so repair after the tree and on
+global routes aims 50 ps above a met setup instead of 30 ps.
+
 Inside the tile the tree is built with a skew bound of 30 ps, and the tile's
 sign-off measured a mean latency of 183.7 ps at SS and 107.4 ps at FF with
 9.2 ps of skew (runs record "Tile: whole sign-off of the buffered layout").
 The top's figures are in the runs records of its layout.
+
+The tile's tree takes its buffers from the list in the tile's settings
+(``clock_buffers``), which names BUFx4, BUFx8 and BUFx12, with a BUFx12 at the
+root. At release 2.0 the builder chose 88 BUFx12 and 94 BUFx8 and no smaller
+buffer for the tile's 3,914 flops, and these drew 2.89 mW, 10.9% of the
+tile's power (runs record "Release 2.1: power recovery"). The buffer list, the
+leaf fanout and the sink clustering are therefore a power lever of their own.
+Any change to them must keep the tile's skew bound, its insertion delay, which
+the top's delay buffer matches, and the tile-to-tile hold.
 
 Skew across the tiles and the top must stay within 100 ps. We aim for 30 ps
 between tiles, because the abutted chains see it as hold. A chain register in
@@ -565,6 +633,16 @@ SS, measured flat (runs record "Closing sign-off of both levels"). The skew
 target applies to the flops of every level, and the SRAM pins are listed
 apart.
 
+Release 2.1 leaves the SRAM clocks ungated. Each fakeram view's
+Liberty charges 1.345 pJ on every clock edge whatever ``ce_in`` is, about
+3.5 mW for each SRAM on the workload, and sign-off adds the SRAM powers that
+this specification assumes on top of that (section Power at the 1.25 GHz
+grade). Gating the SRAM clocks to their accesses would lower the block's
+figure by about 14 mW that the silicon would not save, because the model's
+charge on every edge is not a silicon figure (design review, P2). Since the
+top's registers can sit behind a clock gate, the tree stage starts each SRAM
+clock's tap above any gate, so that the SRAM clocks run as at release 2.0.
+
 Crossings
 ~~~~~~~~~
 
@@ -654,6 +732,20 @@ In ``shift`` mode the clock gates are held open by ``scan_en``, and
 so that the reset pins drive the resets and the port gates directly. A chain
 does not end on a synchronizer's first stage.
 
+From release 2.1 this holds for the clock gates that synthesis infers at the
+top as well. Synthesis ties their test enables low, and the scan stage moves
+each one to ``scan_en``, so shift mode clocks every flop behind a gate on
+every edge. The gated units all lie in the core domain. The scan stage and the
+top's floorplan check find a gated flop's clock through its gate, so its flop
+joins the top's core chains as any other.
+
+The tile's command and result chains are not gated. The locked tile bench
+checks in every cycle that each chain register forwards its input, and its
+vectors change the base, digest and difficulty between command words, so a
+chain register is a pipeline stage on every edge (design review, P1). The tile
+is a macro at the top, where no inferred gate reaches it, and its own
+synthesis infers none, so its only gates are the two lane gates of its RTL.
+
 Power
 -----
 
@@ -705,6 +797,26 @@ Clock gating and Vt mix
 Every lane is clock-gated and runs only while its tile grinds, so an idle
 tile draws its leakage and the clock up to its gates.
 
+From release 2.1 synthesis also infers clock gates at the top, from the load
+enables that the RTL already has. At release 2.0 such a register was a
+multiplexer in front of a flop clocked on every edge. Registers of ``u_fri``,
+``u_feeder``, ``u_arbiter`` and ``u_reg_core`` that load under one enable, in
+banks of 8 bits or more, now sit behind an ICGx2 (``clock_gate_*`` in the top's
+settings). In the runs record "Top: clock gates inferred from the RTL's
+enables" synthesis made 143 gates of 8 to 15 flops, 1,942 flops in all. The
+register core's 45 request bits, which load the register port's request under
+a maximum delay, keep their multiplexers. On that record's last layout, with
+release 2.0's tile, the top's own cells draw 8.11 mW against 10.95 mW at
+release 2.0.
+
+No clock gate is written into the RTL for power. A written gate whose enable
+is stuck high behaves as the ungated design did, so the locked benches pass
+that mutant, and at a release only they count towards the mutant bars. An
+inferred gate adds no RTL logic to the draws, and the equivalence check takes
+synthesis's hints for it (design review, P4). Where a written gate is still
+the right fix, it takes the free-running ``clk``, because the cell check
+samples each gate's enable on the falling edge of that gate's own clock.
+
 The Keccak round path is about 690 ps at SS with LVT flops and about 800 ps
 with RVT, OCV and uncertainty included (estimates from the SS Liberty).
 Against the 800 ps cycle, RVT would leave nothing for a wire-bound path and
@@ -712,6 +824,93 @@ LVT about 110 ps, and the loop cannot be split because it is fixed at one
 round a cycle. LVT is therefore the main flavour, and SLVT goes only where a
 path needs it, at most 25% of the cells (6,500 of a 26,000-cell tile). The
 tile signed off at 888.8 ps has 3.2% SLVT cells.
+
+Synthesis may not use RVT, because it takes RVT wherever its estimate shows
+slack and leaves the layout no slack. From release 2.1 RVT enters the tile only
+through the power recovery on the routed tile, on cells that keep the
+recovery's margin (section Tile floorplan). The top's own logic stays LVT and
+SLVT, and its views of the tile read the RVT libraries too.
+
+Power at the 1.25 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At release 2.0 the power on the workload rose with the clock, to 26.59 mW a
+tile and 255.3 mW for the block, against 23.68 mW and 228.7 mW at release 1.2
+(runs record "Release 2.0: the 1.25 GHz grade"). Release 2.1 brings it down at
+the same grade, against two goals on sign-off's ``power_mw`` in the locked
+limits:
+
+===============  ==========  ============
+level            goal        release 2.0
+===============  ==========  ============
+``grind_tile``   24.0 mW     26.59 mW
+``madrone_fri``  235.0 mW    255.3 mW
+===============  ==========  ============
+
+Both goals are counted as sign-off counts them, at TT:
+
+* The tile's figure is the power of its cells on the workload.
+* The block's figure adds the top's own cells, each of the eight tiles at the
+  power of the tile's own sign-off run, and each SRAM twice: once at the
+  charge of its Liberty view on the workload, and once at the figure that this
+  specification assumes, 3 mW for each 256 x 128 SRAM and 2 mW for the table
+  SRAM (``macro_mw`` in the top's locked limits).
+
+Both are counted on the locked testbench's workload run (``+test=workload``)
+at 0.800 ns, which runs 31,471 ns. At release 2.0 it took 836.8 nJ in a tile
+and 8,033.5 nJ in the block (release 2.0 columns of the runs records "Tile:
+the round's logic for power" and "Top: clock gates inferred from the RTL's
+enables"). The test, its stimulus and period, the activity source, the SRAM
+figures and the power settings stay as at release 2.0. The runs records of
+release 2.1 give ``workload_ns`` and ``workload_energy_nj`` beside release
+2.0's, to show that the workload is unchanged. The block's figure is an
+estimate, since the SRAMs have typical-only views.
+
+At release 2.0 the block's 255.3 mW was 212.7 mW in the tiles, 31.6 mW in the
+SRAMs (17.6 mW at their Liberty charge and 14.0 mW assumed) and 10.9 mW in the
+top's own cells (runs record "Release 2.1: power recovery"). The SRAM terms do
+not change, so the tile's goal nearly sets the block's. Eight tiles at
+24.0 mW, with the SRAMs and the top's own cells as at release 2.0, give
+8 x 24.0 + 31.6 + 10.9 = 234.5 mW, 0.5 mW under the block's goal.
+
+In the tile, the 3,200 Keccak state flops draw 8.58 mW of the 26.59 mW, the
+logic outside the registers and the tree 13.54 mW, most of it in the round
+and its load selects, and the clock tree 2.89 mW. The chains draw under 1 mW.
+Release 2.1 takes its saving from these levers:
+
+* the round's form (section Round form)
+* the tile's clock tree, its buffer list, leaf fanout and sink clustering
+  (section Clock tree)
+* sizing and threshold voltage on the routed tile's paths with slack (section
+  Tile floorplan)
+* clock gates that synthesis infers at the top (section Clock gating and Vt
+  mix)
+
+Three more are left out: gates on the tile's chains (section Test), gated SRAM
+clocks (section SRAM clocks) and a complemented state register (section Round
+form).
+
+Power is not bought with timing or the Vt budget. Each floor below holds at
+sign-off at both levels, and a power step that breaks one is undone, or the
+floor is met again by other means:
+
+===============================  ==========================================
+floor                            limit
+===============================  ==========================================
+setup slack at SS                at least +20 ps
+hold slack at FF                 at least +5 ps
+flat skew over all levels        within 100 ps, every tile-to-tile path met
+SLVT share                       at most 25% of cells
+hold buffers in the tile         under 8% of the tile's cell area
+static IR drop                   within 0.8% in the tile and 2.2% in the top
+===============================  ==========================================
+
+A change is judged before routing only with activity from a workload run on
+that candidate's own netlist, with the share of unannotated pins reported, and
+every step is confirmed by sign-off's figure on the routed layout. Activity
+replayed by pin name from an earlier run keeps a gated flop at its old rate
+and gives a new cell none, so the power estimate refuses it (verification
+plan, Power scripts).
 
 Tile floorplan
 --------------
@@ -758,6 +957,45 @@ top uses them for its clock trunk and east-west nets.
 Hold buffers must stay under 8% of the tile's cell area, 288 um2 at
 3,600 um2, or about 4,900 of the smallest hold buffer (0.058 um2). The
 tile signed off at 888.8 ps has 1,356 hold cells, 2.97% of its cell area.
+
+From release 2.1 the tile's ECO stage recovers power on the routed tile before
+its repair rounds. Cells with slack take a smaller size or a slower threshold
+voltage, which draws less internal power. The rules stand in the POWER
+RECOVERY block of the tile's settings (``recovery_rules``), in this order:
+
+=====  ===============================================  ======================
+rule   change                                           cells
+=====  ===============================================  ======================
+1      XOR2x2 to XOR2xp5, XNOR2x2 to XNOR2xp5           any
+2      INVx1 to INVxp67                                 any
+3      SLVT to LVT                                      registers
+4      LVT to RVT                                       registers
+5      SLVT to LVT                                      any
+6      LVT to RVT                                       all but XOR and XNOR
+=====  ===============================================  ======================
+
+* Each rule takes its cells in batches, from the most slack down, at a cell
+  slack of 150, 110, 80, 60, 45, 35, 28, 22 and 18 ps. A cell's slack is that
+  of its worst signal pin, inputs included, so a register's setup and its
+  launch both count. After each batch, every cell of it whose slack now lies
+  under the margin goes back, until none is late.
+* The margin is 18 ps of the flow's own setup slack. After the recovery the
+  flow read the round's paths about 8 ps under sign-off, so a path at the
+  margin reads about +26 ps at sign-off, above the floor of +20 ps.
+* The sizes come first. They are routed again, on the nets of the resized
+  cells alone, and extracted, so that the swaps of threshold voltage are
+  judged on the final parasitics. A swap keeps the cell's footprint and every
+  wire.
+* Registers go first among the swaps, because a flop saves several times what
+  a gate does.
+* XOR and XNOR gates stay off RVT. The fast RVT library's arcs for them differ
+  from the slow one's, and the flow's timer could not time them at FF.
+* Clock tree cells, clock gates, lockup latches, taps, fill and the cells that
+  the flow holds fixed, such as the port buffers, are left as they are. The
+  xp sizes and RVT are barred in every other stage, so they enter the tile
+  only through these rules.
+* The ECO's repair rounds then mend what is left, with their aims of +5 ps for
+  setup and hold, and the stage reports the cells that each rule changed.
 
 Top floorplan
 -------------

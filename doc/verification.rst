@@ -14,7 +14,9 @@ what it does not measure.
 Everything below exists and runs in the landing test (``make test``, which CI
 calls) or in ``make signoff``. Both levels passed the whole sign-off in one
 run, and the own checks pass on the same layouts (runs record "Closing
-sign-off of both levels").
+sign-off of both levels"). The two equivalence targets of release 2.1 and the
+power estimate are make targets that run by hand (sections Equivalence and
+Power scripts).
 
 Reference model
 ---------------
@@ -628,6 +630,30 @@ of the 2,974 registers' next states are proved equal to the RTL. The other
 20,000 cycles, which show no difference. Scan is compared in functional mode,
 and the scan flush below covers shift mode.
 
+Release 2.1 adds two proofs, each a make target:
+
+* ``tile-equivalence-release`` proves the synthesized tile equal to release
+  2.0's RTL, register by register. A drop-in release keeps every register of
+  release 2.0 and what each one loads, so the round's form may change only the
+  gates inside the round. Synthesis reads the RTL of commit 2b1a507 from the
+  repository's history and writes it as read, in word-level cells with each
+  flip-flop under its netlist name, and the tile's netlist is proved against
+  that with every register paired by name. It passes on the round's form, and
+  a copy of the RTL with the term of chi column 3 changed is reported not
+  equal, so the target fails (runs record "Tile: the round's logic for
+  power").
+* ``top-equivalence`` proves the top's final netlist equal to its RTL, with
+  the tiles and the SRAMs as boxes compared at their pins. It takes
+  synthesis's hints for the clock gates that synthesis infers, and treats each
+  gate as an enable of its registers. It passes on the top with 143 inferred
+  gates, and a copy of that netlist with one gate's enable tied high fails
+  (runs record "Top: clock gates inferred from the RTL's enables"). The job
+  names both clocks, so it does not look at glitches or crossings, which the
+  sign-off's crossing check covers.
+
+On the same gated top the sign-off's own equivalence checks pass, with the
+same 212 points of the multiplier resting on random cycles as at release 2.0.
+
 Own scripts
 -----------
 
@@ -648,7 +674,10 @@ each is given in parentheses.
      - Shifts a pattern through every chain of the final netlists (eleven at
        the top, four in each tile) in ``shift`` mode and checks that it
        arrives after the chain's length. It passes on the tile's four
-       chains and on the top's eleven.
+       chains and on the top's eleven. On the top with 143 inferred clock
+       gates it passes on every chain, and a copy with one gate's test
+       enable tied low fails chain 9, with 128 of 128 bits wrong (runs record
+       "Top: clock gates inferred from the RTL's enables").
    * - four-state reset run (``check-xreset``)
      - A short run in the four-state simulator from an unknown state, with
        both resets at their minimum lengths, on the RTL and on the
@@ -656,7 +685,9 @@ each is given in parentheses.
        (``cw_tready``, ``gc_tready``, ``cf_tvalid``, ``gr_tvalid``,
        ``reg_ack``) is unknown after the reset. Both runs pass, on the RTL
        with the abort and its synthesized top too (runs record "Grind abort
-       folded into the RTL").
+       folded into the RTL"), and on the synthesized top with 143 inferred
+       clock gates (runs record "Top: clock gates inferred from the RTL's
+       enables").
    * - flat timing (``check-flat``)
      - Reads the top's and the tile's final netlists with each copy's
        parasitics from sign-off and checks that every tile-to-tile path and
@@ -742,7 +773,55 @@ each is given in parentheses.
        a cell in a halo, full rows, a pin on the wrong edge or layer, supply
        pins off M9, an M6 strap over a tile, and broken, unlisted, wrongly
        clocked or uneven chains), each of which must fail with its own
-       message.
+       message. From release 2.1 the top's check follows a chain flop's
+       clock through one clock gate, and fails when a gate's test enable does
+       not come from the ``scan_en`` buffer tree. It passes on the placed top
+       with 143 inferred gates. Its test adds a copy with a gated flop, which
+       passes, and two faults, a gate with its test enable tied low and a
+       gate on the register port's clock, which fail, so there are 36
+       faulty copies in all.
+
+Power scripts
+-------------
+
+Two scripts give the power split from which release 2.1 plans and judges its
+changes. Sign-off's power check still gives every power figure that counts.
+
+* ``scripts/power_groups.py`` splits a level's sign-off power report
+  (``power/instances.tsv``) into the registers by group in the tile and by
+  unit at the top, the clock tree by buffer size, the logic by cell class,
+  repair, hold and port buffers, the SRAMs and the tiles. At the top it adds
+  what sign-off adds beside the report, each tile at its own run's power and
+  each SRAM at its assumed figure. It fails on a line that it cannot read, a
+  missing column, a register that no group takes, and groups that miss
+  sign-off's ``power_mw`` (at the top also ``macro_power_mw``) by more than
+  1 uW. Its ten tests in ``tests/checks`` run in the landing test on
+  hand-written reports of both levels. Five show the groups of a good report,
+  and five show it failing on a malformed line, a missing leakage column, a
+  wrong total, a register in no group and a missing tile report. On the
+  release 2.0 release run its groups match sign-off's ``power_mw`` within
+  0.001 mW at both levels (runs record "Release 2.1: power recovery").
+* ``make power-estimate`` foretells a level's power from a sign-off run's
+  inputs (``POWER_RUN``), or from a candidate's placed DEF (``POWER_DEF``)
+  with a SAIF of the workload run on that candidate's own netlist
+  (``POWER_SAIF``, ``POWER_NETLIST``), and groups the result with the script
+  above. It defines no clock, as sign-off's power run does, so every clock pin
+  keeps the rate that the workload gave it. It prints the share of
+  unannotated pins, and it refuses the activity when the netlist that the
+  activity was simulated on holds a cell that the timed one does not, lacks
+  one or has another cell under the same name, or when over 5% of the timed
+  pins are left unannotated. On the release run's own final databases it
+  gives sign-off's figures (26.5896 mW for the tile, and the report's
+  28.5483 mW at the top). It refused the tile's clock tree database of the
+  2.0 development tree with the release run's activity, with 12 cells new,
+  254 gone and 291 of another cell, although only 0.02% of the pins were
+  unannotated. It refused the top's activity on the tile's final DEF on both
+  counts, with 77.31% of the pins unannotated (runs record "Release 2.1:
+  power recovery").
+
+The estimate has no test in the landing test, and its ``POWER_SAIF`` input has
+not been run, because no workload SAIF of a candidate's netlist has been
+finished.
 
 Sign-off checks
 ---------------
@@ -789,6 +868,93 @@ Sign-off times each level on its own netlist, with the tiles as timing
 models at the top, so the top's placed cells and clock skew are its own. The
 skew over the flops of all levels is the own check's figure above.
 
+Release 2.1
+-----------
+
+Release 2.1 changes the round's RTL (``keccak_round.sv`` and
+``grind_lane.sv``), adds the clock gates that synthesis infers at the top and
+recovers power in the tile's ECO stage. The block bench, the tile's unit
+bench, the core reset unit bench, the four-state reset bench and the scan
+flush bench are locked, and extra benches do not count at a release. The
+table gives each verification item of the release and the check that covers
+it, with what has been seen so far. The release run, ``make signoff`` with
+``--release`` at both levels and every own check from a fresh clone, has not
+been run on release 2.1, and no release figure is given here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - item
+     - covered by
+     - seen so far
+   * - Every port's behaviour, cycle for cycle, at both levels
+     - The locked bench's twelve runs on the RTL, the synthesized and the
+       final netlists (sign-off's bench and gatesim checks at both levels),
+       and the locked tile bench.
+     - On the round's form the twelve runs and the four-state reset run
+       pass on the RTL, with 3,908 cycles and 666.7 nonces per 1,000 cycles,
+       and the tile bench passes. With the term of chi column 3 changed the
+       tile bench fails at cycle 39 (runs record "Tile: the round's logic for
+       power"). On the gated top the gatesim check passes its 24 runs (runs
+       record "Top: clock gates inferred from the RTL's enables").
+   * - Release 2.0's registers kept in the tile
+     - ``tile-equivalence-release`` (section Equivalence).
+     - Passes on the round's form, and fails with a changed chi term.
+   * - Coverage of at least 90% of lines and branches on the changed RTL
+     - Sign-off's coverage check at both levels, with the design's own bench
+       alone at a release.
+     - On the round's form, 98.9% of lines and 98.0% of branches in the
+       tile, where the one line missed is the round constant table's
+       default, which no round reaches (runs record "Tile: the round's logic
+       for power"). The top adds no RTL, since its gates are inferred.
+   * - The four-state reset check at both levels
+     - ``check-xreset`` on the RTL and on the synthesized top with the
+       latest tile netlist.
+     - Passes on the RTL and on the synthesized top with the inferred gates,
+       with release 2.0's tile netlist (runs record "Top: clock gates
+       inferred from the RTL's enables").
+   * - The scan flush through every chain at both levels
+     - ``check-scan-tile`` on the tile's four chains and ``check-scan-top``
+       on the top's eleven, on the final netlists.
+     - Passes on every chain of the gated top, and fails on a gate with its
+       test enable tied low (same record). No record yet gives the tile's
+       flush after the power recovery.
+   * - Mutant draws under ``--release`` at both levels
+     - Sign-off's mutant check with the design's own bench alone, against
+       bars of 26 of 30 over all modules and 14 of 20 in control logic. The
+       round's form adds expressions to the tile's draw, and the inferred
+       gates add none to the top's.
+     - Not run on the RTL of release 2.1 yet. At release 2.0 the draws
+       caught 27 of 30 and 16 of 20 (design review, P4).
+   * - Survivors of the draws
+     - A test in a new or unlocked bench for each one. A survivor that only
+       such a bench catches is listed if the release's bars then fail for
+       want of it in a locked bench.
+     - None yet, since the draws have not run.
+   * - The engine, grinder and register port unit benches keep every check
+     - ``make test-benches`` in the landing test, and a comparison of
+       ``tb/unit/fri_engine_tb.sv``, ``grinder_tb.sv`` and ``reg_port_tb.sv``
+       with commit 2b1a507.
+     - The three benches are unchanged since release 2.0 at commit 7976295.
+       The register port bench's run script moved to a runner that it shares
+       with the core reset bench, with the same seeds.
+   * - The reset pin's arcs in the block's Liberty
+     - ``check-handoff-model``, which times each arc from ``rst_n`` to a
+       gated output on the model and on the netlist (section Own scripts).
+     - Fails on release 2.0's hand-off, on three falling arcs of the
+       coefficient stream by 0.03 to 0.08 ps over 3 ps (runs record "Model
+       check: the reset pin's arcs on the release 2.0 hand-off"). Release
+       2.1's views are judged in the same way.
+   * - The power goals, 24.0 mW a tile and 235.0 mW for the block
+     - Sign-off's power check at both levels on the workload, with
+       ``workload_ns`` and ``workload_energy_nj`` beside release 2.0's, and
+       the groups of ``scripts/power_groups.py``.
+     - Not given here for the tile, whose power recovery is still being
+       measured. For the block, the gated top with release 2.0's tile gave
+       252.42 mW on an unchanged workload of 31,471 ns (runs record "Top:
+       clock gates inferred from the RTL's enables").
+
 What is not verified
 --------------------
 
@@ -818,3 +984,11 @@ What is not verified
   gate-level runs, equivalence, crossing and timing checks of the sign-off
   have not run on it. Its RTL is the source that release 1.1 signed off
   through its change stages (runs record "Grind abort folded into the RTL").
+* No runs record yet gives the tile's figures after its power recovery, or
+  the top's with that tile.
+* The mutant draws have not been run on the RTL of release 2.1.
+* The top's equivalence target names both clocks, so it does not check
+  glitches or crossings.
+* The power estimate has no test of its own, and its ``POWER_SAIF`` input
+  has not been run. It also refuses a change of Vt or size alone, though
+  activity without delays does not depend on it.
