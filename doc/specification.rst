@@ -488,11 +488,12 @@ sign-off measured a mean latency of 183.7 ps at SS and 107.4 ps at FF with
 The top's figures are in the runs records of its layout.
 
 The tile's tree takes its buffers from the list in the tile's settings
-(``clock_buffers``), which names BUFx4, BUFx8 and BUFx12, with a BUFx12 at the
-root. At release 2.0 the builder chose 88 BUFx12 and 94 BUFx8 and no smaller
-buffer for the tile's 3,914 flops, and these drew 2.89 mW, 10.9% of the
-tile's power (runs record "Release 2.1: power recovery"). The buffer list, the
-leaf fanout and the sink clustering are therefore a power lever of their own.
+(``clock_buffers``). At release 2.0 the list named BUFx4, BUFx8 and BUFx12,
+and the builder chose 88 BUFx12 and 94 BUFx8 and no smaller buffer for the
+tile's 3,914 flops, which drew 2.89 mW, 10.9% of the tile's power (runs record
+"Release 2.1: power recovery"). From release 2.1 the list names BUFx6f alone,
+with a BUFx12 at the root. That tree spreads less at the registers and draws
+less, so the power recovery keeps more of the round's slack.
 Any change to them must keep the tile's skew bound, its insertion delay, which
 the top's delay buffer matches, and the tile-to-tile hold.
 
@@ -966,22 +967,24 @@ RECOVERY block of the tile's settings (``recovery_rules``), in this order:
 =====  ===============================================  ======================
 rule   change                                           cells
 =====  ===============================================  ======================
-1      XOR2x2 to XOR2xp5, XNOR2x2 to XNOR2xp5           any
-2      INVx1 to INVxp67                                 any
-3      SLVT to LVT                                      registers
-4      LVT to RVT                                       registers
-5      SLVT to LVT                                      any
-6      LVT to RVT                                       all but XOR and XNOR
+1      XOR2x2 and XOR2x1 to XOR2xp5, XNOR2x2 and        any
+       XNOR2x1 to XNOR2xp5
+2      NOR2x1 to NOR2xp67, NAND2x1 to NAND2xp5          any
+3      INVx1 to INVxp67                                 any
+4      SLVT to LVT                                      registers
+5      LVT to RVT                                       registers
+6      SLVT to LVT                                      any
+7      LVT to RVT                                       all but XOR and XNOR
 =====  ===============================================  ======================
 
 * Each rule takes its cells in batches, from the most slack down, at a cell
-  slack of 150, 110, 80, 60, 45, 35, 28, 22 and 18 ps. A cell's slack is that
+  slack of 150, 110, 80, 60, 45, 35, 28 and 24 ps. A cell's slack is that
   of its worst signal pin, inputs included, so a register's setup and its
   launch both count. After each batch, every cell of it whose slack now lies
   under the margin goes back, until none is late.
-* The margin is 18 ps of the flow's own setup slack. After the recovery the
-  flow read the round's paths about 8 ps under sign-off, so a path at the
-  margin reads about +26 ps at sign-off, above the floor of +20 ps.
+* The margin is 24 ps of the flow's own setup slack. With a margin of 18 ps
+  sign-off read the round's paths only 1 to 5 ps above the flow, and one
+  trial fell to +16.5 ps, under the floor of +20 ps.
 * The sizes come first. They are routed again, on the nets of the resized
   cells alone, and extracted, so that the swaps of threshold voltage are
   judged on the final parasitics. A swap keeps the cell's footprint and every
