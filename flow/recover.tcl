@@ -3,9 +3,12 @@
 # less internal power. A batch is taken at a time, from the cells with the most slack
 # down, and every cell of a batch whose slack then lies under the margin goes back.
 # The worst slack of a cell is that of its worst signal pin, inputs included, so a
-# register's setup time and launch both count.
+# register's setup time and launch both count. A cell that no timed path crosses, such
+# as the scan enable tree under case analysis, reads as late and stays as it is, since
+# neither its delay nor its slew is judged there.
 proc recovery_slack {inst} {
   set worst 1e9
+  set timed 0
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
       continue
@@ -18,11 +21,15 @@ proc recovery_slack {inst} {
       continue
     }
     set slack [get_property $pin slack_max]
-    if {$slack ne "" && $slack < $worst} {
+    if {![string is double -strict $slack] || abs($slack) >= 1e6} {
+      continue
+    }
+    set timed 1
+    if {$slack < $worst} {
       set worst $slack
     }
   }
-  return $worst
+  return [expr {$timed ? $worst : -1e9}]
 }
 
 proc on_clock_net {inst} {
