@@ -39,6 +39,7 @@ date,level,run,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflo
 2026-12-26,top,port gates released with the other regions before placement,clock tree (stage check failed on setup),-49.6,,+10.0,,,,2026-12-26-release-2.0.rst
 2026-12-26,top,release 2.0: port edge regions held through placement,sign-off (record),+68.4,0,+13.7,3,0,4018,2026-12-26-release-2.0.rst
 2026-12-26,top,reset pin arcs of the release 2.0 hand-off,model check (no layout stage; three arcs over the tolerance),,,,,,,2026-12-26-reset-pin-arcs.rst
+2026-12-26,top,hand-off views written by OpenSTA,model check (no layout stage; 20 group rows and 31 arcs over the tolerance),,,,,,,2026-12-26-reset-pin-arcs.rst
 2026-12-26,tile,complemented chi and NOR load selects (power 25.754 mW),sign-off slack and power,+29.9,0,+8.9,,0,3924,2026-12-26-round-logic.rst
 2026-12-26,top,clock gates driving their flops with no tree,clock tree (stopped: 220 ps clock slew at SS),+18.8,0,+10.0,,,3077,2026-12-26-top-clock-gates.rst
 2026-12-26,top,clock gates with their trees in the taps' tree run,final (router figures; top spread 148 ps at SS),+44.9,0,+14.1,0,0,3956,2026-12-26-top-clock-gates.rst
