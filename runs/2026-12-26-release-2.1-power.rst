@@ -224,6 +224,96 @@ completed, so reading one with ``read_saif`` and the names of escaped instances
 in it are untried. With a finished SAIF the breakdown script would still judge
 it by the same netlist and share checks.
 
+The tile: recovery, clock tree and placement
+--------------------------------------------
+
+Prediction
+~~~~~~~~~~
+
+Before any change we swapped cells in release 2.0's routed tile, with its
+sign-off parasitics and the release run's activity, and read the power again.
+A swap of size or threshold voltage keeps every instance and pin name, so the
+activity stays valid. Timing was ignored, so each figure is a bound:
+
+===============================================  ===============
+change on the 2.0 tile (all cells of the kind)   power (mW)
+===============================================  ===============
+none                                             26.589
+XOR2x2 to XOR2xp5 (3,778)                        25.921 (-0.67)
+then INVx1 to INVxp67 (4,758)                    25.647 (-0.27)
+registers LVT to RVT (3,558)                     26.160 (-0.43)
+every LVT cell to RVT                            25.258 (-1.33)
+clock buffers to BUFx4 (182)                     26.103 (-0.49)
+wires left out (pin capacitance only)            21.806 (-4.78)
+===============================================  ===============
+
+We expected about 1 to 1.3 mW from sizes and threshold voltages where slack
+allows, up to 0.5 mW from the clock tree, and 0.5 mW from placing the round
+about 10% tighter, since 4.78 mW goes into wire capacitance. The round's form
+(runs record "Tile: the round's logic for power") was expected to give most of
+the rest.
+
+The router's own power recovery (``repair_timing -recover_power``) was tried
+first on the 2.0 routed tile. At every margin from 0 to 25 ps it resized about
+11,000 cells at once, missed setup by up to 14.8 ps on the extracted wires, and
+took the whole repair back. The flow therefore recovers power with a script of
+its own (``flow/recover.tcl``), which takes batches from the most slack down and
+puts back every cell of a batch that a late path crosses.
+
+Trials
+~~~~~~
+
+Each trial is a whole tile layout from synthesis, with sign-off's power and
+slack checks on the routed tile (``--only power,slack``):
+
+====  =====================================================  ==========  ========  ========
+run   change                                                 power (mW)  setup     hold
+====  =====================================================  ==========  ========  ========
+2.0   release 2.0                                            26.590      +31.6     +8.6
+T1    recovery: XOR2x2 and INVx1 sizes, LVT to RVT, 15 ps    25.159      +22.9     +8.4
+T2    placement density 0.75 in place of uniform             26.152
+T3    clock tree of BUFx4 and BUFx6f                         26.360
+T4    T1 with density 0.75                                   24.953      +19.5     +6.7
+T5    recovery with SLVT to LVT and registers first          24.962
+T6    T5 at 18 ps with density 0.75                          24.745      +13.0     +8.1
+T7    T6 with a tree of BUFx4 and BUFx6f                     24.684      +18.2     +5.6
+T8    T5 with sizes routed before the swaps, 18 ps           24.972      +22.7     +8.8
+T9    the round's new form alone                             25.754      +29.9     +8.9
+T10   T9 with the recovery of T8                             24.372      +16.5     +7.2
+T11   T10 at 24 ps, XOR2x1 and XNOR2x1 sized too             23.684      +19.2     +7.6
+T12   T11 with a tree of BUFx6f                              23.785      +30.0     +8.7
+T13   T11 with NOR2x1 and NAND2x1 sized too                  23.050      +22.8     +7.6
+T14   T13 with a tree of BUFx6f                              23.110      +29.8     +6.7
+====  =====================================================  ==========  ========  ========
+
+A tree of BUFx4 alone missed setup by 1.8 ps at the clock tree stage and went
+no further. The recovery of T1 changed 17,093 cells and took 1.43 mW, more than
+the bound on sizes alone, since the RVT swaps came on top.
+
+What the trials showed:
+
+* Placement at a density of 0.75 shortened the wires as expected (T2, -0.44 mW),
+  but with the recovery the crowded round lost its slack on the nets that the
+  resized cells routed again. Every such run (T4, T6, T7) fell under the setup
+  floor of +20 ps, so the placement stays uniform.
+* The round paths from the load selects to the state flops bind. At a margin of
+  18 ps sign-off read them 1 to 5 ps above the flow's figure, and T10 fell to
+  +16.5 ps. The margin is therefore 24 ps.
+* The tree of BUFx6f spreads 10.3 ps at SS in place of 16 ps, so the round keeps
+  more slack for the recovery (T11 to T12, T13 to T14). It costs nothing in
+  power within the noise of a layout.
+* In T10's database the XOR2x1 and XNOR2x1 cells of the new round, which have
+  1.6 fF inputs against 1.0 fF for the x2 and xp5 sizes, and the NOR2x1 selects
+  were the next lever. Their swaps bounded the saving at -0.80 (XNOR2x1),
+  -0.24 (XOR2x1), -0.38 (NOR2x1) and -0.28 mW (NAND2x1). T11 to T13 measured
+  -0.63 mW within the margin.
+
+T14's settings are those of release 2.1. The first whole sign-off run of them
+failed its electrical check: 118 scan enable pins were over the 320 ps slew
+limit at SS, because the scan enable tree is constant under case analysis, its
+slack read as infinite, and the recovery took its buffers to RVT. The recovery
+now leaves every cell that no timed path crosses as it is.
+
 What failed or was not checked
 ------------------------------
 

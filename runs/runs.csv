@@ -45,3 +45,16 @@ date,level,run,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflo
 2026-12-26,top,clock gates with their trees in the taps' tree run,final (router figures; top spread 148 ps at SS),+44.9,0,+14.1,0,0,3956,2026-12-26-top-clock-gates.rst
 2026-12-26,top,clock gates with gated trees built first,sign-off (power slack clocks),+20.0,0,+13.4,0,0,3935,2026-12-26-top-clock-gates.rst
 2026-12-26,top,clock gates and a 50 ps repair aim,sign-off (power slack clocks),+22.2,0,+12.9,1,0,3937,2026-12-26-top-clock-gates.rst
+2026-12-26,tile,recovery T1: XOR2x2 and INVx1 sizes and LVT to RVT at 15 ps (25.159 mW),sign-off power and slack,+22.9,0,+8.4,,,,2026-12-26-release-2.1-power.rst
+2026-12-26,tile,T2: placement density 0.75 (26.152 mW),sign-off power,,,,,,,2026-12-26-release-2.1-power.rst
+2026-12-26,tile,T3: clock tree of BUFx4 and BUFx6f (26.360 mW),sign-off power,,,,,,,2026-12-26-release-2.1-power.rst
+2026-12-26,tile,T4: T1 with density 0.75 (24.953 mW),sign-off power and slack (under the +20 ps floor),+19.5,0,+6.7,,,,2026-12-26-release-2.1-power.rst
+2026-12-26,tile,T5: recovery with SLVT to LVT and registers first (24.962 mW),sign-off power,,,,,,,2026-12-26-release-2.1-power.rst
+2026-12-26,tile,T6: T5 at 18 ps with density 0.75 (24.745 mW),sign-off power and slack (under the floor),+13.0,0,+8.1,,,,2026-12-26-release-2.1-power.rst
+2026-12-26,tile,T7: T6 with a tree of BUFx4 and BUFx6f (24.684 mW),sign-off power and slack (under the floor),+18.2,0,+5.6,,,,2026-12-26-release-2.1-power.rst
+2026-12-26,tile,T8: sizes routed before the swaps at 18 ps (24.972 mW),sign-off power and slack,+22.7,0,+8.8,,,,2026-12-26-release-2.1-power.rst
+2026-12-26,tile,T10: new round form with T8's recovery (24.372 mW),sign-off power and slack (under the floor),+16.5,0,+7.2,,,,2026-12-26-release-2.1-power.rst
+2026-12-26,tile,T11: T10 at 24 ps with XOR2x1 and XNOR2x1 sized (23.684 mW),sign-off power and slack (under the floor),+19.2,0,+7.6,,,,2026-12-26-release-2.1-power.rst
+2026-12-26,tile,T12: T11 with a tree of BUFx6f (23.785 mW),sign-off power and slack,+30.0,0,+8.7,,,,2026-12-26-release-2.1-power.rst
+2026-12-26,tile,T13: T11 with NOR2x1 and NAND2x1 sized (23.050 mW),sign-off power and slack,+22.8,0,+7.6,,,,2026-12-26-release-2.1-power.rst
+2026-12-26,tile,T14: T13 with a tree of BUFx6f (23.110 mW),sign-off power and slack,+29.8,0,+6.7,,,,2026-12-26-release-2.1-power.rst
