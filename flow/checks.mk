@@ -124,12 +124,16 @@ check-abstract-tile: $(TILE_BUILD)/views/$(DESIGN).lef
 # FLAT TIMING
 # The routed top with every tile instance linked to the tile's final netlist, each level
 # annotated with the parasitics that the sign-off run extracted from it, one session a
-# corner. The flat run uses the top's functional constraints alone.
+# corner. The flat run takes the top's plain functional constraints, whose port budgets
+# name the top register that the hand-off chose. From the committed constraints the
+# reference would be the register nearest the mean arrival of every flop, the tiles'
+# flops too, which lie earlier than the top's. On the release 2.1 layouts the input
+# ports' hold then read up to 5.7 ps short at FF, where sign-off meets it.
 FLAT_DIR := $(CHECK_BUILD)/flat
 FLAT_SPEF_ROOT ?= build/signoff
 FLAT_TILE_NETLIST ?= build/grind_tile/final/grind_tile.v
 FLAT_TOP_NETLIST ?= build/madrone_fri/final/madrone_fri.v
-FLAT_TOP_SDC ?= constraints/madrone_fri.func.sdc
+FLAT_TOP_SDC ?= build/madrone_fri/handoff/madrone_fri.func.sdc
 flat_spef = $(FLAT_SPEF_ROOT)/$(1)/parasitics/$(2).spef
 
 # $(call cell_libs,SS|FF)
@@ -157,6 +161,8 @@ $(FLAT_DIR)/%.run: export FLAT_CLOCK := clk
 
 $(CHECK_BUILD)/%.run: export FLAT_OUT = $(@:.run=.txt)
 $(CHECK_BUILD)/%.run: LAYOUT_THREADS := 4
+
+$(FLAT_DIR)/%.run: $(FLAT_TOP_SDC)
 
 $(CHECK_BUILD)/%.run: FORCE
 	@rm -f $(@:.run=.txt)
