@@ -6,10 +6,84 @@ takes the final codeword of a proof and returns its 32 low coefficients with a
 pass flag, and it searches grind nonces for the transcript. The prover ASIC
 holds four copies, one for each proof pipeline. Each copy runs on a 1.25 GHz
 core clock and a 200 MHz register clock, and is powered from M9 straps.
-Release 1.2 remains the 1.125 GHz release.
+Release 2.1 is the current release of that grade, release 2.0 its first, and
+release 1.2 remains the 1.125 GHz release.
 
 The function, ports and registers are given in the specification and the
 interface specification.
+
+Changes in release 2.1
+----------------------
+
+Release 2.1 brings the power on the workload down at the 1.25 GHz grade. It
+is a drop-in replacement for release 2.0, and nothing else changes for the
+integrator:
+
+* The ports, registers and their behaviour are those of release 2.0, cycle for
+  cycle. The locked block testbench passes its twelve runs on the RTL and on
+  the synthesized and final netlists, and the locked tile testbench passes.
+* The outline, every pin's layer and shape, the supply straps and every port
+  budget are those of release 2.0. ``make signoff`` compares both hand-off
+  LEFs with their pin tables.
+* The hand-off views are new. Inside, the Keccak round has another gate-level
+  form, the tiles hold RVT cells and smaller gates where slack allowed, and the
+  top has 143 clock gates that synthesis inferred from its registers' enables
+  (specification, Power at the 1.25 GHz grade).
+
+Power and drop on the workload at TT, as sign-off counts them, with each SRAM
+at its Liberty's charge plus the assumed 3 mW or 2 mW as before:
+
+=====================================  ============  ============
+figure                                 2.0           2.1
+=====================================  ============  ============
+one tile                               26.59 mW      23.11 mW
+one block                              255.3 mW      224.4 mW
+four blocks                            1,021 mW      898 mW
+static drop in a tile (limit 0.8%)     0.66%         0.55%
+static drop in the top (limit 2.2%)    1.94%         1.69%
+=====================================  ============  ============
+
+The workload is the same, 31,471 ns at 0.800 ns at both levels, and its
+energy fell from 836.8 to 727.2 nJ for a tile and from 8,033.5 to 7,063.3 nJ
+for the block. Four blocks draw about 123 mW less than at release 2.0.
+
+The clock arrival at the reference pin of the port budgets moved with the
+top's gated tree, in ps:
+
+=========  ========  ==============  ==============
+clock      corner    2.0             2.1
+                     early, late     early, late
+=========  ========  ==============  ==============
+clk        SS        310.3, 355.1    327.4, 374.2
+clk        FF        189.8, 216.5    204.0, 232.6
+reg_clk    SS        78.1, 90.3      75.9, 87.9
+reg_clk    FF        47.0, 53.8      45.9, 52.7
+=========  ========  ==============  ==============
+
+Each port group's worst slack in the block's model, against release 2.0's
+(model check of each release's hand-off):
+
+==============  =====  ===========  ===========  ===========  ===========
+port group      side   setup at SS  setup at SS  hold at FF   hold at FF
+                       2.0 (ps)     2.1 (ps)     2.0 (ps)     2.1 (ps)
+==============  =====  ===========  ===========  ===========  ===========
+codeword        in     +68.07       +119.08      +14.35       +10.48
+codeword        out    +146.08      +200.50      +58.64       +48.94
+coefficient     in     +73.36       +91.71       +20.59       +14.71
+coefficient     out    +90.65       +84.01       +50.99       +62.73
+grind command   in     +69.41       +99.77       +20.32       +14.41
+grind command   out    +219.55      +133.37      +58.75       +71.80
+grind result    in     +166.57      +150.76      +21.88       +22.62
+grind result    out    +126.99      +176.01      +53.94       +58.62
+register port   in     +2246.17     +2154.35     +13.53       +14.21
+register port   out    +2305.72     +2286.13     +41.60       +41.68
+scan            in     not timed    not timed    +16.38       +12.43
+scan            out    not timed    not timed    +57.16       +53.91
+==============  =====  ===========  ===========  ===========  ===========
+
+The block's model lies within 0.82 ps of its netlist in every group. The
+times that follow from the clock (3.13 us for a final layer, 833 million
+nonces a second, 12.8 ns of core reset) are those of release 2.0.
 
 Changes in release 2.0
 ----------------------
@@ -309,7 +383,8 @@ sign-off at 0.800 ns (runs record "Release 2.0: the 1.25 GHz grade") each tile
 draws 26.59 mW on the testbench's workload at TT, with a static drop of 0.66%
 inside the tile, and the whole block draws 255.3 mW on the same workload, with a
 static drop of 1.94% in the top's grid. At release 1.2 the figures were 23.68
-mW, 0.60%, 228.7 mW and 1.73%. Both block figures are estimates, because the
+mW, 0.60%, 228.7 mW and 1.73%, and at release 2.1 they are 23.11 mW, 0.55%,
+224.4 mW and 1.69% (section Changes in release 2.1). Both block figures are estimates, because the
 SRAMs have typical-only views. The run adds 3 mW for each 256 x 128 SRAM and
 2 mW for the table SRAM to the about 3.2 mW that each SRAM's Liberty gives on
 the workload, so they count 6.2 and 5.2 mW.
@@ -484,29 +559,31 @@ netlist with the sign-off parasitics, from a 20 ps edge at the pin, with 5 fF
 on each output and no OCV derate, rise and fall at SS and at FF, and fails
 when the two differ by more than 3 ps. The delay from ``rst_n`` to each
 group's closing, that is to each of its gated outputs falling, is given below
-from the netlist side. These are release 2.0's figures (runs record "Model
-check: the reset pin's arcs on the release 2.0 hand-off"), and the same make
-target refreshes them at release 2.1.
+from the netlist side, on the release 2.1 hand-off (development tree's run
+of the release layouts), with release 2.0's beside them (runs record "Model
+check: the reset pin's arcs on the release 2.0 hand-off"):
 
-==============  ===============  ============  ============
-port group      output           SS (ps)       FF (ps)
-==============  ===============  ============  ============
-codeword        ``cw_tready``    256.93        149.69
-coefficient     ``cf_tvalid``    156.92        91.26
-coefficient     ``cf_tlast``     175.04        100.15
-coefficient     ``cf_tuser``     174.72        100.71
-grind command   ``gc_tready``    193.78        114.91
-grind result    ``gr_tvalid``    243.52        156.03
-grind result    ``gr_tlast``     243.58        156.07
-grind result    ``gr_tuser[0]``  250.27        157.69
-grind result    ``gr_tuser[1]``  250.15        157.61
-==============  ===============  ============  ============
+==============  ===============  ==========  ==========  ==========  ==========
+port group      output           SS 2.0      SS 2.1      FF 2.0      FF 2.1
+                                 (ps)        (ps)        (ps)        (ps)
+==============  ===============  ==========  ==========  ==========  ==========
+codeword        ``cw_tready``    256.93      223.89      149.69      130.66
+coefficient     ``cf_tvalid``    156.92      214.67      91.26       122.46
+coefficient     ``cf_tlast``     175.04      222.73      100.15      126.94
+coefficient     ``cf_tuser``     174.72      222.25      100.71      126.73
+grind command   ``gc_tready``    193.78      253.17      114.91      141.74
+grind result    ``gr_tvalid``    243.52      290.50      156.03      170.69
+grind result    ``gr_tlast``     243.58      290.62      156.07      170.79
+grind result    ``gr_tuser[0]``  250.27      281.83      157.69      164.74
+grind result    ``gr_tuser[1]``  250.15      281.63      157.61      164.65
+==============  ===============  ==========  ==========  ==========  ==========
 
 The ASIC's own driver on ``rst_n`` and its OCV come on top. On the release
-2.0 hand-off the model reads every arc 1.47 to 3.08 ps slower than the
-netlist, so timing with the model is pessimistic on these paths. Three
-falling arcs of the coefficient stream at SS lie 3.03 to 3.08 ps off, over
-the tolerance, and the check fails there.
+2.1 hand-off the model reads every arc 1.5 to 3.64 ps slower than the
+netlist (2.0: 1.47 to 3.08 ps), so timing with the model is pessimistic on
+these paths. Five arcs of the grind result stream at SS lie 3.12 to 3.64 ps
+off, over the tolerance, and the check fails there; it stands in the pending
+list.
 
 Four copies in the prover ASIC
 ------------------------------

@@ -591,22 +591,25 @@ it reaches the ready or valid of its stream and the outputs gated with it
 output's outside delay. The pin enters at the south edge, and the result
 stream's gate sits at the north-east corner, about 440 um away.
 
-The release 2.0 sign-off run gave these slacks on the pin's paths at SS
-(release 2.0's figures, to be updated at release 2.1):
+The pin's paths at SS on the release 2.1 layouts, with the worst of each group
+read in the timer from the hand-off's plain constraints (which read the
+functional setup within 0.7 ps of sign-off) and release 2.0's sign-off figure
+beside it:
 
-=============  ====================================  ======================  ==========
-group          worst path from ``rst_n``             time left               slack
-=============  ====================================  ======================  ==========
-codeword       ``cw_tready``                         800 - 356 = 444 ps      +164.2 ps
-coefficient    ``cf_tlast``                          800 - 445 = 355 ps      +163.4 ps
-grind command  ``gc_tready``                         800 - 400 = 400 ps      +180.8 ps
-grind result   ``gr_tuser[0]``                       800 - 400 = 400 ps      +129.4 ps
-registers      set pin of ``u_gr_open.u_register``   800 ps less recovery    +459.3 ps
-=============  ====================================  ======================  ==========
+=============  ====================================  ======================  ==========  ==========
+group          worst path from ``rst_n``             time left               2.0         2.1
+=============  ====================================  ======================  ==========  ==========
+codeword       ``cw_tready``                         800 - 356 = 444 ps      +164.2 ps   +201.3 ps
+coefficient    ``cf_tlast``                          800 - 445 = 355 ps      +163.4 ps   +113.5 ps
+grind command  ``gc_tready``                         800 - 400 = 400 ps      +180.8 ps   +126.5 ps
+grind result   ``gr_tlast`` (2.0: ``gr_tuser[0]``)   800 - 400 = 400 ps      +129.4 ps   +87.2 ps
+registers      set pin of ``u_gr_open.u_register``   800 ps less recovery    +459.3 ps   +342.6 ps
+=============  ====================================  ======================  ==========  ==========
 
-The reset pin's worst path at sign-off is therefore ``rst_n`` to
-``gr_tuser[0]``, +129.4 ps at SS and +232.4 ps at FF. It arrives at 270.6 ps
-at SS through seven buffers, the gate's AO22, an AND and the port buffer.
+The reset pin's worst path at sign-off on the release 2.1 layouts is ``rst_n``
+to ``gr_tlast``, +87.2 ps at SS and +218.7 ps at FF (2.0: ``gr_tuser[0]``,
++129.4 ps and +232.4 ps). The cause of the 42 ps that the grind result's path
+lost against release 2.0 was not traced.
 
 The acknowledge's crossing into ``reg_clk`` and the ``reg_rst_n`` pin stay
 bounded by one period of ``reg_clk``, 5 ns. The uncertainties and the derates

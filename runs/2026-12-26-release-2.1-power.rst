@@ -314,8 +314,76 @@ limit at SS, because the scan enable tree is constant under case analysis, its
 slack read as infinite, and the recovery took its buffers to RVT. The recovery
 now leaves every cell that no timed path crosses as it is.
 
+Release 2.1's layouts
+---------------------
+
+With T14's settings, the round's new form and the top's inferred clock gates,
+both levels were laid out afresh from a clean build folder, and ``make signoff
+SIGNOFF_OPTIONS=--record`` at commit e32e60e gave SIGNOFF PASS at both levels
+(the layouts' inputs are those of the release commit). The tile reproduced
+T14's figures:
+
+.. code-block:: text
+
+   SIGNOFF PASS grind_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   figures: ... wire_length_um=2.2423e+05 power_mw=23.108 period_ns=0.8 setup_slack_ns=0.029757 hold_slack_ns=0.0067
+   SIGNOFF PASS madrone_fri: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: ... power_mw=224.44 period_ns=0.8 setup_slack_ns=0.073647 hold_slack_ns=0.009939 ... grind_mnonces_per_s=833.38
+
+========================================  ======================  ======================  ============
+figure                                    2.0                     2.1                     floor
+========================================  ======================  ======================  ============
+tile power on the workload                26.59 mW                23.11 mW                24.0 mW
+block power on the workload               255.27 mW               224.44 mW               235.0 mW
+tile workload and energy                  31,471 ns, 836.8 nJ     31,471 ns, 727.2 nJ
+block workload and energy                 31,471 ns, 8,033.5 nJ   31,471 ns, 7,063.3 nJ
+tile setup / hold at sign-off             +31.6 / +8.6 ps         +29.8 / +6.7 ps         +20 / +5 ps
+top setup / hold at sign-off              +68.4 / +13.7 ps        +73.6 / +9.9 ps         +20 / +5 ps
+flat skew over all levels, SS / FF        35.3 / 28.1 ps          56.6 / 41.2 ps          100 ps
+flat tile-to-tile setup / hold at FF      +125.5 / +73.8 ps       +100.6 / +92.8 ps       met
+SLVT share, tile / top                    6.8% / 18.6%            2.1% / 17.3%            25%
+tile hold buffers, share of cell area     4.05%                   3.95%                   8%
+static drop, tile / top                   0.66% / 1.94%           0.55% / 1.69%           0.8% / 2.2%
+tile wire length                          231,960 um              224,230 um
+tile cells, synthesized / placed          21,172 / 24,244         21,351 / 24,547
+========================================  ======================  ======================  ============
+
+The block's 224.44 mW are eight tiles at 23.108 mW (184.87 mW), the SRAMs at
+31.60 mW as at 2.0, and the top's own cells at 7.97 mW (2.0: 10.95 mW).
+Against 2.0 the tile saves 3.48 mW: the round's form alone took 0.84 mW (T9),
+and the recovery with the BUFx6f tree took 2.64 mW more (T9 to T14). The block saves
+30.83 mW, 27.85 mW from the tiles and 2.98 mW from the top's clock gates (runs
+record "Top: clock gates inferred from the RTL's enables"). The workload and
+its energy moved with the power alone, so the saving is not one of activity.
+
+The tile's wire length fell 3.3% with the new round and the smaller cells; the
+placement stayed uniform. The tile's hold fell to +6.7 ps on a scan path from
+an LVT flop into an RVT flop's SI with no cell between them. The top's gated
+tree raised the flat skew and moved the clock arrival at the port budgets'
+reference by 17 to 19 ps at SS (integration notes, Changes in release 2.1).
+
+The development run's own checks then failed in three places. The flat
+timing session failed on the input ports' hold at FF (up to -5.7 ps), because
+it read the committed constraints flat, where the port budgets' reference is
+the register nearest the mean of every flop, the tiles' included; it now takes
+the top's plain constraints and passes. The hand-off constraints check fails
+on the shift hold at FF at both levels, and the model check on five reset pin
+arcs; both stand in the pending list with their causes (README, open points).
+
 What failed or was not checked
 ------------------------------
+
+* The hand-off constraints check fails in shift mode at FF: ``sta`` passes no
+  clock edge through a clock gate whose test enable is held at 1, so the lanes'
+  and the top's gated registers go untimed there, and sign-off's worst shift
+  hold is such a path (tile +6.7 ps against +12.5, top +9.9 against +12.4).
+* The model check fails on the arcs from ``rst_n`` to the grind result outputs
+  at SS, up to 3.64 ps against a 3 ps tolerance.
+* Each trial's power was measured once. The round's form and the tree moved
+  flop and clock power by up to 0.3 mW between layouts, about the size of some
+  of the differences between trials.
+* The recovery's margin is the flow's slack, and the relation to sign-off's
+  was read only on the trials above.
 
 * The SAIF route above did not finish a workload run. The script's
   ``POWER_SAIF`` input has not been run.
