@@ -543,7 +543,8 @@ BUFx12 and BUFx8 alone, was added to the request as a lever of its own.
      - The command and result chains stay clocked on every edge. The tile's
        saving is planned from the clock tree, sizing and Vt, and the round's
        logic.
-     - The locked tile bench on the 2.1 RTL and netlists.
+     - The locked tile bench on the 2.1 RTL and netlists, which passes in
+       the tile's whole sign-off run of release 2.1 (bench and gatesim).
    * - P2
      - SRAM clocks gated to the cycles of an access. The fakeram Liberty
        charges 1.345 pJ at every clock edge whatever ``ce_in`` is, and
@@ -556,7 +557,8 @@ BUFx12 and BUFx8 alone, was added to the request as a lever of its own.
      - The SRAM clocks stay as at release 2.0, and the request and the plan
        state why.
      - The top's sign-off power split against release 2.0's, with the SRAM
-       terms unchanged.
+       terms unchanged: 31.60 mW in both (runs record "Release 2.1: power
+       recovery").
    * - P3
      - A state register that stores the usual complemented lanes. The locked
        tile bench compares ``state_q[255:0]`` with the true hash at every
@@ -568,7 +570,8 @@ BUFx12 and BUFx8 alone, was added to the request as a lever of its own.
        register keeps the true state, so the tile stays equal to release
        2.0's RTL register for register.
      - The locked tile bench, and the equivalence check of the tile against
-       release 2.0's RTL.
+       release 2.0's RTL (``tile-equivalence-release``), which passes and
+       fails on a copy with one chi term changed.
    * - P4
      - Clock gates written into the RTL. A mutant that holds such a gate's
        enable high behaves as release 2.0 did, and the locked benches pass
@@ -583,7 +586,9 @@ BUFx12 and BUFx8 alone, was added to the request as a lever of its own.
        written gate is still the right fix, it takes the free-running
        ``clk``.
      - The mutant draws under ``--release`` at both levels, and the locked
-       bench's cell checks.
+       bench's cell checks. No gate was written into the RTL. The development
+       tree's whole runs drew 28 of 30 and 16 of 20 in the tile and 30 of 30
+       and 16 of 20 at the top.
    * - P5
      - A gated candidate judged before routing with
        ``scripts/power_breakdown.tcl`` and ``POWER_DEF``. The script takes the
@@ -595,4 +600,6 @@ BUFx12 and BUFx8 alone, was added to the request as a lever of its own.
        workload run on its own netlist, with the share of unannotated pins
        reported, and sign-off's routed figure confirms every step.
      - The runs record "Release 2.1: power recovery", which gives the
-       predicted and the measured power of each step.
+       predicted and the measured power of each step. No change was judged
+       before routing; each trial was measured by sign-off on the routed
+       tile.

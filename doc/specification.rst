@@ -1054,7 +1054,9 @@ the same layouts), which are release 1.0, unless the table names another run.
 All of them were measured with ``clk`` at 888.8 ps, and each limit in the
 table is that of its release. The rows marked 2.0 come from the whole runs
 of the 1.25 GHz grade at 800 ps (runs record "Release 2.0: the 1.25 GHz
-grade"), SIGNOFF PASS at both levels.
+grade"), SIGNOFF PASS at both levels, and the rows marked 2.1 from the
+development tree's whole runs of the release 2.1 layouts (runs record "Release
+2.1: power recovery"), SIGNOFF PASS at both levels.
 
 =======================================  =====================  ==============================
 figure                                   value                  run
@@ -1130,4 +1132,21 @@ cells over both levels                   176,781 synthesized,   Closing sign-off
 2.0 top SLVT share                       18.59% of cells        Release 2.0, cell check
 2.0 cells over both levels               185,492 synthesized,   Release 2.0
                                          225,439 placed
+2.1 tile setup slack at SS               +29.8 ps               Release 2.1: power recovery
+2.1 tile hold slack at FF                +6.7 ps                Release 2.1
+2.1 tile power on the workload at TT     23.11 mW (goal 24.0)   Release 2.1
+2.1 tile static IR drop                  0.55% (limit 0.8%)     Release 2.1
+2.1 tile hold cells                      3.95% of cell area     Release 2.1, cell check
+2.1 tile SLVT share                      2.09% of cells         Release 2.1, cell check
+2.1 top setup slack at SS                +73.6 ps               Release 2.1
+2.1 top hold slack at FF                 +9.9 ps                Release 2.1
+2.1 top static IR drop                   1.69% (limit 2.2%)     Release 2.1
+2.1 block power on the workload at TT    224.4 mW (goal 235.0)  Release 2.1
+2.1 skew across tiles and top, flat      56.6 ps SS,            Release 2.1, flat skew check
+                                         41.2 ps FF
+2.1 tile-to-tile hold, flat, at FF       +92.8 ps               Release 2.1, flat timing
+                                                                check
+2.1 top SLVT share                       17.34% of cells        Release 2.1, cell check
+2.1 cells over both levels               185,074 synthesized,   Release 2.1
+                                         226,905 placed
 =======================================  =====================  ==============================
