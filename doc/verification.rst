@@ -876,10 +876,11 @@ Release 2.1 changes the round's RTL (``keccak_round.sv`` and
 recovers power in the tile's ECO stage. The block bench, the tile's unit
 bench, the core reset unit bench, the four-state reset bench and the scan
 flush bench are locked, and extra benches do not count at a release. The
-table gives each verification item of the release and the check that covers
-it, with what has been seen so far. The release run, ``make signoff`` with
-``--release`` at both levels and every own check from a fresh clone, has not
-been run on release 2.1, and no release figure is given here.
+table gives each verification item of the release, the check that covers it,
+and its result in the development tree's whole runs of the release layouts
+(``make signoff`` with ``--record``, runs record "Release 2.1: power
+recovery"). The release run repeats them under ``--release`` from a fresh
+clone (release notes, Release 2.1).
 
 .. list-table::
    :header-rows: 1
@@ -887,73 +888,70 @@ been run on release 2.1, and no release figure is given here.
 
    * - item
      - covered by
-     - seen so far
+     - result
    * - Every port's behaviour, cycle for cycle, at both levels
      - The locked bench's twelve runs on the RTL, the synthesized and the
        final netlists (sign-off's bench and gatesim checks at both levels),
        and the locked tile bench.
-     - On the round's form the twelve runs and the four-state reset run
-       pass on the RTL, with 3,908 cycles and 666.7 nonces per 1,000 cycles,
-       and the tile bench passes. With the term of chi column 3 changed the
-       tile bench fails at cycle 39 (runs record "Tile: the round's logic for
-       power"). On the gated top the gatesim check passes its 24 runs (runs
-       record "Top: clock gates inferred from the RTL's enables").
+     - Pass: bench 14 of 14 and gatesim 22 of 22 in the tile, bench 16 of 16
+       and gatesim 24 of 24 at the top, 3,908 cycles and 666.7 nonces per
+       1,000 cycles. With the term of chi column 3 changed the tile bench
+       fails at cycle 39 (runs record "Tile: the round's logic for power").
    * - Release 2.0's registers kept in the tile
      - ``tile-equivalence-release`` (section Equivalence).
      - Passes on the round's form, and fails with a changed chi term.
    * - Coverage of at least 90% of lines and branches on the changed RTL
      - Sign-off's coverage check at both levels, with the design's own bench
        alone at a release.
-     - On the round's form, 98.9% of lines and 98.0% of branches in the
-       tile, where the one line missed is the round constant table's
-       default, which no round reaches (runs record "Tile: the round's logic
-       for power"). The top adds no RTL, since its gates are inferred.
+     - 98.9% of lines and 96.1% of branches in the tile, 97.7% and 96.0% at
+       the top. The top adds no RTL, since its gates are inferred.
    * - The four-state reset check at both levels
      - ``check-xreset`` on the RTL and on the synthesized top with the
        latest tile netlist.
-     - Passes on the RTL and on the synthesized top with the inferred gates,
-       with release 2.0's tile netlist (runs record "Top: clock gates
-       inferred from the RTL's enables").
+     - Passes on both.
    * - The scan flush through every chain at both levels
      - ``check-scan-tile`` on the tile's four chains and ``check-scan-top``
        on the top's eleven, on the final netlists.
-     - Passes on every chain of the gated top, and fails on a gate with its
-       test enable tied low (same record). No record yet gives the tile's
-       flush after the power recovery.
-   * - Mutant draws under ``--release`` at both levels
+     - Passes on every chain of both levels, 0 of 128 bits wrong, with the
+       tile's RVT and downsized cells and the top's inferred gates. A gate
+       with its test enable tied low fails (runs record "Top: clock gates
+       inferred from the RTL's enables").
+   * - Mutant draws at both levels
      - Sign-off's mutant check with the design's own bench alone, against
        bars of 26 of 30 over all modules and 14 of 20 in control logic. The
        round's form adds expressions to the tile's draw, and the inferred
        gates add none to the top's.
-     - Not run on the RTL of release 2.1 yet. At release 2.0 the draws
-       caught 27 of 30 and 16 of 20 (design review, P4).
+     - Pass: 28 of 30 and 16 of 20 in the tile, 30 of 30 and 16 of 20 at the
+       top.
    * - Survivors of the draws
      - A test in a new or unlocked bench for each one. A survivor that only
        such a bench catches is listed if the release's bars then fail for
        want of it in a locked bench.
-     - None yet, since the draws have not run.
+     - Two in the tile (``grind_tile.sv:155``, a constant bit and a stuck
+       difficulty bit of the target mask, and ``grind_lane.sv:66``, one
+       nonce register bit) and four control survivors at the top
+       (``fri_ntt_control.sv:174``, ``fri_loader.sv:57``,
+       ``reg_front.sv:81``, ``grind_lane.sv:66``), all in logic that release
+       2.1 did not change and listed at release 2.0. No new bench was
+       written for them in this release, and the bars pass.
    * - The engine, grinder and register port unit benches keep every check
      - ``make test-benches`` in the landing test, and a comparison of
        ``tb/unit/fri_engine_tb.sv``, ``grinder_tb.sv`` and ``reg_port_tb.sv``
        with commit 2b1a507.
-     - The three benches are unchanged since release 2.0 at commit 7976295.
-       The register port bench's run script moved to a runner that it shares
-       with the core reset bench, with the same seeds.
+     - The three benches are unchanged since release 2.0. The register port
+       bench's run script moved to a runner that it shares with the core
+       reset bench, with the same seeds.
    * - The reset pin's arcs in the block's Liberty
      - ``check-handoff-model``, which times each arc from ``rst_n`` to a
        gated output on the model and on the netlist (section Own scripts).
-     - Fails on release 2.0's hand-off, on three falling arcs of the
-       coefficient stream by 0.03 to 0.08 ps over 3 ps (runs record "Model
-       check: the reset pin's arcs on the release 2.0 hand-off"). Release
-       2.1's views are judged in the same way.
+     - Fails on five arcs of the grind result stream at SS, 3.12 to 3.64 ps
+       against 3 ps; listed in the pending list.
    * - The power goals, 24.0 mW a tile and 235.0 mW for the block
      - Sign-off's power check at both levels on the workload, with
        ``workload_ns`` and ``workload_energy_nj`` beside release 2.0's, and
        the groups of ``scripts/power_groups.py``.
-     - Not given here for the tile, whose power recovery is still being
-       measured. For the block, the gated top with release 2.0's tile gave
-       252.42 mW on an unchanged workload of 31,471 ns (runs record "Top:
-       clock gates inferred from the RTL's enables").
+     - Pass: 23.11 mW and 224.44 mW, on an unchanged workload of 31,471 ns
+       (727.2 nJ and 7,063.3 nJ against 836.8 nJ and 8,033.5 nJ).
 
 What is not verified
 --------------------
@@ -980,13 +978,6 @@ What is not verified
   proof of equivalence with the RTL.
 * The tile's own skew check (``check-skew-tile``) was not rerun on the
   closing tile.
-* The top has not yet been laid out from the RTL with the abort, so the
-  gate-level runs, equivalence, crossing and timing checks of the sign-off
-  have not run on it. Its RTL is the source that release 1.1 signed off
-  through its change stages (runs record "Grind abort folded into the RTL").
-* No runs record yet gives the tile's figures after its power recovery, or
-  the top's with that tile.
-* The mutant draws have not been run on the RTL of release 2.1.
 * The top's equivalence target names both clocks, so it does not check
   glitches or crossings.
 * The power estimate has no test of its own, and its ``POWER_SAIF`` input
