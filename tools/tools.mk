@@ -25,6 +25,15 @@ EQUIVALENCE_JOBS := tools/eqcheck
 
 # The checker refuses a path through a link and inputs in its working folder, so it
 # runs in the real build folder with its inputs one folder below.
+# $(call equivalence_job,work_dir,stages,job_template)
+define equivalence_job
+cp -r $(2) $(1)/in/stages
+sed -e 's|@DESIGN@|$(DESIGN)|g' -e 's|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))|g' \
+  $(3) > $(1)/job.yaml
+cd $$(realpath $(1)) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+  tail -5 eqcheck.log; exit $$status
+endef
+
 # $(call equivalence,work_dir,netlist,stages,rtl_files,job_template)
 define equivalence
 rm -rf $(1) && mkdir -p $(1)/in
@@ -32,11 +41,7 @@ gatesyn ref --top $(DESIGN) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-po
   --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(4) > $(1)/ref.log 2>&1 \
   || { tail -20 $(1)/ref.log; exit 1; }
 python3 tools/eqcheck/remove_ports.py $(2) $(1)/in/net.v scan_out
-cp -r $(3) $(1)/in/stages
-sed -e 's|@DESIGN@|$(DESIGN)|g' -e 's|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))|g' \
-  $(5) > $(1)/job.yaml
-cd $$(realpath $(1)) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
-  tail -5 eqcheck.log; exit $$status
+$(call equivalence_job,$(1),$(3),$(5))
 endef
 
 # The reference is a word-level file that synthesis wrote with SYNTH_WORDS, and the
@@ -46,11 +51,7 @@ define equivalence_words
 rm -rf $(1) && mkdir -p $(1)/in
 cp $(4) $(1)/in/ref.v
 cp $(2) $(1)/in/net.v
-cp -r $(3) $(1)/in/stages
-sed -e 's|@DESIGN@|$(DESIGN)|g' -e 's|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))|g' \
-  $(5) > $(1)/job.yaml
-cd $$(realpath $(1)) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
-  tail -5 eqcheck.log; exit $$status
+$(call equivalence_job,$(1),$(3),$(5))
 endef
 
 # SIMULATION
