@@ -166,6 +166,9 @@ OpenSTA (`sta`, for the hand-off checks) and KLayout, and Python 3.11 with pytes
 | `make top-final` | the top to GDS |
 | `make handoff` | after `make signoff`, the hand-off of both levels (GDS, LEF, Liberty at SS and FF, netlist, SPEF, plain SDC of each mode) and the flat tile-to-tile timing and pin offset reports in build/handoff, with a manifest; see [doc/integration.rst](doc/integration.rst) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off of each, and the project's own checks; `SIGNOFF_OPTIONS=--record` or `--release` is passed to both sign-off runs |
+| `make tile-equivalence-release` | proves the synthesized tile equal to release 2.0's RTL, register by register (needs the repository's history) |
+| `make top-equivalence` | proves the top's final netlist equal to its RTL, with synthesis's hints for the inferred clock gates |
+| `make power-estimate` | a level's power by group from a sign-off run's inputs, or from a candidate's layout with the activity of a workload run on its own netlist |
 
 `build/` holds every result and is never committed. Only `SIGNOFF PASS` from the
 `signoff` command counts as signed off.
