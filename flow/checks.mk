@@ -162,7 +162,7 @@ $(FLAT_DIR)/%.run: export FLAT_CLOCK := clk
 $(CHECK_BUILD)/%.run: export FLAT_OUT = $(@:.run=.txt)
 $(CHECK_BUILD)/%.run: LAYOUT_THREADS := 4
 
-$(FLAT_DIR)/%.run: $(FLAT_TOP_SDC)
+$(foreach run,skew paths,$(foreach corner,SS FF,$(FLAT_DIR)/$(run)_$(corner).run)): $(FLAT_TOP_SDC)
 
 $(CHECK_BUILD)/%.run: FORCE
 	@rm -f $(@:.run=.txt)
