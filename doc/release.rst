@@ -1,3 +1,136 @@
+Release 2.1
+===========
+
+Release 2.1 of Madrone-FRI is commit e976b81. It recovers power at the
+1.25 GHz grade and is a drop-in replacement for release 2.0: the ports,
+registers and behaviour at the ports, the port budgets, the outline, every
+pin's layer and shape and the supply straps are the same. Release 2.0 stays
+the grade's first release, and release 1.2 the 1.125 GHz release.
+
+Contents
+--------
+
+* The Keccak round in a complemented-lane form of chi, with the lanes' round
+  input kept true, proved equal to release 2.0's RTL register by register
+  (runs record "Tile: the round's logic for power").
+* The tile's power recovery in its routed ECO stage and a clock tree of
+  BUFx6f (runs record "Release 2.1: power recovery").
+* Clock gates that synthesis infers at the top from its registers' enables,
+  with the scan and clock tree stages that take them (runs record "Top: clock
+  gates inferred from the RTL's enables").
+* ``scripts/power_groups.py``, the power estimate's refusal of activity from
+  another netlist, the model check's reset pin arcs, and the flat timing
+  check's plain constraints.
+* The hand-off of both levels from the 2.1 layouts (integration notes,
+  Changes in release 2.1).
+
+Release run
+-----------
+
+The release was built from a fresh clone of commit e976b81 on 2026-12-26,
+beside the folder of locked limits of the release, with an empty build folder
+and 8 threads. ``make signoff SIGNOFF_OPTIONS=--release`` rebuilt both levels
+to GDS, ran ``signoff run --release`` on the tile and then on the top, and
+then every own check, and ``make handoff`` followed:
+
+===============================================  ======  ==========================
+step                                             time    result
+===============================================  ======  ==========================
+tile's ``--release`` sign-off                    17 min  SIGNOFF PASS
+top's ``--release`` sign-off                     29 min  SIGNOFF PASS
+both levels to GDS, own checks, hand-off checks  16 min  all but two pass (below)
+``make handoff``                                 3 s     18 files and MANIFEST.txt
+===============================================  ======  ==========================
+
+It took 62 minutes in all, with the rebuild of release 2.0 (below) running
+beside it.
+
+Both runs' lock checks passed, and both record checks compared every figure
+with ``runs/signoff.csv``, written by the development tree's whole runs of the
+same layouts, and passed. Each level's final database has the same checksum as
+in the development tree:
+
+===========  ==========================================
+level        final database md5
+===========  ==========================================
+grind_tile   ``87682bdd20a0a2a36fcd21a9ab04f593``
+madrone_fri  ``d207447d6566ce0898cb36529e85dda2``
+===========  ==========================================
+
+Both hand-off LEFs are byte for byte those of release 2.0 and 1.2 (tile md5
+``ff88ee10dc6aa817e163af2648e844f1``, top md5
+``59ca69ea32d6a8ceee22a0915eade9d2``), and ``check-abstract`` and
+``check-abstract-tile`` find 508 and 805 pins and both outlines equal to their
+tables.
+
+=================================  ============  ============  ============  ============
+figure                             grind_tile    grind_tile    madrone_fri   madrone_fri
+                                   2.0           2.1           2.0           2.1
+=================================  ============  ============  ============  ============
+power on the workload at TT        26.59 mW      23.11 mW      255.3 mW      224.4 mW
+power goal                                       24.0 mW                     235.0 mW
+workload energy (31,471 ns)        836.8 nJ      727.2 nJ      8,033.5 nJ    7,063.3 nJ
+setup slack at SS                  +31.6 ps      +29.8 ps      +68.4 ps      +73.6 ps
+hold slack at FF                   +8.6 ps       +6.7 ps       +13.7 ps      +9.9 ps
+static IR drop (limit)             0.66% (0.8%)  0.55% (0.8%)  1.94% (2.2%)  1.69% (2.2%)
+synthesized cells                  21,172        21,351        16,116        14,266
+=================================  ============  ============  ============  ============
+
+The flat skew over the flops of every level is 56.6 ps at SS and 41.2 ps at
+FF, the flat tile-to-tile setup +100.6 ps and hold +92.8 ps at FF. The SLVT
+share is 2.1% of the tile's cells and 17.3% of the top's, and the tile's hold
+buffers take 3.95% of its cell area. The grind rate is 833.4 million nonces a
+second, against the goal of 832.
+
+Every own check passed but two, which stand in the pending list:
+``check-handoff-sdc`` reads the shift hold at FF 5.83 ps (tile) and 2.47 ps
+(top) off sign-off, against a tolerance of 2 ps, and ``check-handoff-model``
+reads five arcs from ``rst_n`` to the grind result outputs 3.12 to 3.64 ps off
+the netlist at SS, against 3 ps (section What stays open). The flat checks,
+the scan flush of every chain, the four-state reset runs, the cell, pin and
+abstract checks passed.
+
+A first release run from commit 7c4327a gave SIGNOFF PASS at both levels
+under ``--release`` and the same databases, but its flat skew and flat timing
+checks failed: their new prerequisite, the top's plain constraints, was given
+to a pattern rule, where make drops it, so in a fresh build the flat runs
+started before the constraints existed. Commit e976b81 names it on each flat
+run, and the release run was repeated from a fresh clone.
+
+Release 2.0 rebuilt
+-------------------
+
+In the same run, a fresh clone of commit 2b1a507 with an empty build folder
+rebuilt release 2.0's final databases with ``make tile-final top-final``:
+``2ed5a8e0e003af35cc2b643464ec89cb`` (grind_tile) and
+``414d42487e9df84b70c2d623a631a625`` (madrone_fri), the checksums of the 2.0
+release notes. Its sign-off was not repeated: its limits files lack the power
+goals that the lock now holds, so its lock check could not pass beside it.
+
+What stays open in release 2.1
+------------------------------
+
+* The hand-off constraints check fails on the shift hold at FF at both
+  levels, because ``sta`` passes no clock edge through a clock gate whose test
+  enable is held at 1 and so leaves the lanes' and the top's gated registers
+  untimed in shift, where sign-off times them. It stands in the pending list.
+* The block's Liberty reads the arcs from ``rst_n`` to the grind result
+  outputs up to 3.64 ps slower than the netlist at SS, over the model check's
+  3 ps tolerance. It stands in the pending list.
+* The result stream's outputs bind on the reset pin's one-period bound,
+  +87.2 ps at SS at sign-off.
+* The tile's hold slack is +6.7 ps against the floor of +5 ps, and the flat
+  skew rose to 56.6 ps with the top's gated tree.
+* A reset pulse shorter than the specified minimum opens the port gates for
+  one cycle while the logic behind them enters its reset.
+* Two survivors of the tile's mutant draw and four control survivors of the
+  top's lie in logic that the release did not change, as at 2.0.
+* Sign-off holds nets with a non-default rule to the LEF's spacing, so only
+  the extracted coupling shows the trunk's spacing.
+* The abort's latency bound rests on the request path's constraint, and the
+  testbench sees only its shorter end.
+* The SRAMs are fakeram views with no layout and a typical-only timing view.
+
 Release 2.0
 ===========
 
@@ -390,6 +523,8 @@ release  commit
 1.0      ba252a7c19d83551fdf928b2be7c4646e201db62
 1.1      180f11c5f814bc392a64725ee96ca2a1468ba351
 1.2      1561a50d5b9775bc4a45cbe510162a32b9e4509a
+2.0      2b1a507683b9bb3ba50a60131b2b1e47946562e6
+2.1      e976b81c635657ec4860c59902717bd00c03bf1a
 =======  ==========================================
 
 .. code-block:: sh

@@ -24,10 +24,11 @@ times) and the top `madrone_fri`. The specification is in
 
 ## Targets and results
 
-The figures come from the development tree's whole runs of the release 2.1
-layouts with `--record` at commit fc9d84e (SIGNOFF PASS at both levels), which
-wrote runs/signoff.csv, and from the project's own checks on the same layouts
-(runs record "Release 2.1: power recovery"). The source column names the check
+The figures come from the release run of commit e976b81: both levels' whole
+sign-off runs under `--release` (SIGNOFF PASS) and the project's own checks on
+the same layouts ([doc/release.rst](doc/release.rst)). They equal those of the
+development tree's whole runs with `--record` at commit e32e60e, which wrote
+runs/signoff.csv (runs record "Release 2.1: power recovery"). The source column names the check
 that measured it.
 
 | target (specification) | limit | measured | source |
@@ -65,11 +66,16 @@ clock edge plus the specification's assumed 3 mW or 2 mW.
 
 ## Status
 
-Release 2.1 is being built from a fresh clone of commit 7c4327a beside the
-locked limits; its release run is recorded in
-[doc/release.rst](doc/release.rst) once it ends. The development tree's whole
-runs of the same layouts gave SIGNOFF PASS at both levels, and every own check
-passed but two, which stand in signoff/pending (open points below).
+Release 2.1 is commit e976b81. From a fresh clone of it beside the locked
+limits, `make signoff SIGNOFF_OPTIONS=--release` rebuilt both levels to GDS,
+passed the lock check, gave SIGNOFF PASS under `--release` at both levels with
+their record checks, and `make handoff` built the hand-off, in 62 minutes in
+all. Every own check passed but two, which stand in signoff/pending (open
+points below). Both final databases have the checksums of the development
+tree, both hand-off LEFs are byte for byte release 2.0's, and a fresh clone of
+2b1a507 rebuilt release 2.0's databases with the checksums of its release
+notes ([doc/release.rst](doc/release.rst)). The figures above are those of the
+release run. Later commits change documents only.
 
 Against release 2.0 the release changes these figures:
 
