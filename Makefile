@@ -42,7 +42,7 @@ SYNTH_INPUTS := $(TILE_RTL) tools/synth.tcl $(SETTINGS) $(FUNC_SDC)
 FLOORPLAN_INPUTS := $(TILE_BUILD)/synth/$(DESIGN).v flow/floorplan.tcl $(FLOW_COMMON) \
   flow/$(DESIGN)/pins.tcl flow/$(DESIGN)/power.tcl flow/$(DESIGN)/regions.tcl
 SCAN_INPUTS := $(TILE_BUILD)/floorplan/$(DESIGN).odb flow/scan.tcl $(wildcard flow/scan/*.tcl) $(FLOW_COMMON)
-PLACE_INPUTS := $(TILE_BUILD)/scan/$(DESIGN).odb flow/place.tcl $(FLOW_COMMON)
+PLACE_INPUTS := $(TILE_BUILD)/scan/$(DESIGN).odb flow/place.tcl flow/spares.tcl flow/spares.py $(FLOW_COMMON)
 CORNER_COMMON := $(FLOW_COMMON) flow/corners.tcl flow/clocks.tcl
 CTS_INPUTS := $(TILE_BUILD)/place/$(DESIGN).odb flow/cts.tcl $(CORNER_COMMON) $(wildcard tools/hooks/cts_*.tcl)
 ROUTE_INPUTS := $(TILE_BUILD)/cts/$(DESIGN).odb flow/route.tcl $(CORNER_COMMON) \

@@ -47,6 +47,15 @@ proc fail {message} {
   exit 1
 }
 
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }

@@ -26,6 +26,7 @@ foreach region [$block getRegions] {
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -incremental -density $place_density
+source [file join [file dirname [info script]] spares.tcl]
 
 # REPAIR
 estimate_parasitics -placement

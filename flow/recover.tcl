@@ -66,15 +66,6 @@ proc recovery_master {master rule} {
   return [$db findMaster $new]
 }
 
-proc matches_any {name patterns} {
-  foreach pattern $patterns {
-    if {[string match $pattern $name]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 # A rule is its kind, its map, the cells that it takes (all if empty) and those that
 # it leaves.
 proc recover_power_by_slack {rule margin steps excluded} {

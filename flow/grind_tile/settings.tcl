@@ -77,6 +77,31 @@ set clock_slew_estimate 30
 set place_density uniform
 set max_fanout 24
 
+# SPARE CELLS
+# Each cluster carries a tie pair and a gate of every kind that a fix in the round,
+# the chains or the control is likely to take, at the smallest drive, and one scan
+# flop. The lanes fill the core, so the clusters stand on a grid of four columns and
+# two rows, which reaches every register within 28.9 um. The strips along the north
+# and south edges hold the chain registers under their pins.
+set spare_cells {
+  TIEHIx1 1 TIELOx1 1 INVx1 2 BUFx2 1 NAND2xp5 1 NOR2xp33 1 AND2x2 1 OR2x2 1
+  XOR2xp5 1 XNOR2xp5 1 AOI21xp5 1 OAI21xp5 1 AO22x1 1
+}
+set spare_tie_high TIEHIx1
+set spare_tie_low TIELOx1
+set spare_high_inputs {NOR2* OR2* OAI21* XNOR2*}
+set spare_flop SDFHx1
+set spare_flavour L
+set spare_domains {clk}
+set spare_core_domain clk
+set spare_register_masters {SDFH* DFF*}
+set spare_reach 30.0
+set spare_margin 1.0
+set spare_grid {4 2}
+set spare_rows 4
+set spare_halo 0
+set spare_keepouts {south 5.4 north 5.4}
+
 # CORNERS
 # Repair after the tree sees both corners: SS for setup, FF for hold.
 set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]

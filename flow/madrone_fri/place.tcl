@@ -57,6 +57,7 @@ block_channel
 # cells are legalized before repair, so that repair sees the wires they will have.
 global_placement -timing_driven -incremental -density $place_density
 detailed_placement
+source [file join [file dirname [info script]] .. spares.tcl]
 estimate_parasitics -placement
 
 # REPAIR

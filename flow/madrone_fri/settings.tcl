@@ -141,6 +141,29 @@ set place_density 0.60
 set clock_slew_estimate 30     ;# ps at every sink until the tree is built
 set max_fanout 24
 
+# SPARE CELLS
+# The clusters follow the registers that the global placement leaves, within 28 um so
+# that the registers' later moves keep them inside the 30 um reach. The register port
+# keeps reg_clk flops in the clusters that its registers are nearest to.
+set spare_cells {
+  TIEHIx1 1 TIELOx1 1 INVx1 2 BUFx2 1 NAND2xp5 1 NOR2xp33 1 AND2x2 1 OR2x2 1
+  XOR2xp5 1 XNOR2xp5 1 AOI21xp5 1 OAI21xp5 1 AO22x1 1
+}
+set spare_tie_high TIEHIx1
+set spare_tie_low TIELOx1
+set spare_high_inputs {NOR2* OR2* OAI21* XNOR2*}
+set spare_flop SDFHx1
+set spare_flavour L
+set spare_domains {clk reg_clk}
+set spare_core_domain clk
+set spare_register_masters {SDFH* DFF*}
+set spare_reach 30.0
+set spare_margin 2.0
+set spare_grid {}
+set spare_rows 4
+set spare_halo $macro_halo
+set spare_keepouts {}
+
 # CORNERS
 # Repair after the tree sees both corners. The SRAMs' typical view stands in for
 # the fast corner too.
