@@ -64,12 +64,12 @@ proc footprint {inst} {
   return [regsub {_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] {}]
 }
 
+# Every cell is taken whatever its status, so that fixed spares, taps and port
+# cells count as unchanged and their nets keep their wires.
 proc placement_snapshot {} {
   set placed [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      dict set placed [$inst getName] [list [footprint $inst] {*}[$inst getLocation]]
-    }
+    dict set placed [$inst getName] [list [footprint $inst] {*}[$inst getLocation]]
   }
   return $placed
 }
@@ -79,7 +79,8 @@ proc route_changes {placed} {
   set kept {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] eq [footprint $inst]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name] \
+        && [lindex [dict get $placed $name] 0] eq [footprint $inst]} {
       $inst setPlacementStatus LOCKED
       lappend kept $inst
     }

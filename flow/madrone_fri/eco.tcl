@@ -67,11 +67,11 @@ puts "before ECO: $found"
 set rounds 0
 while {[failing $found] && $rounds < $eco_rounds} {
   incr rounds
+  # Every cell is taken whatever its status, so that fixed spares and port cells count
+  # as unchanged and their nets keep their wires.
   set placed [dict create]
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    }
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
 
   global_route -start_incremental
@@ -89,7 +89,8 @@ while {[failing $found] && $rounds < $eco_rounds} {
   set kept {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name] \
+        && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
       lappend kept $inst
     }
