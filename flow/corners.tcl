@@ -27,6 +27,20 @@ proc read_built_constraints {sdc} {
   set_propagated_clock [all_clocks]
 }
 
+# SHIFT PATHS
+# Hold repair and the power recovery's guard also time the chains as shift mode does.
+# With scan_en free the scan flops' hold checks that need SE high count too, and the
+# clock gates pass the clock as they do with scan_en held high. The functional
+# constraints hold it low again for the reports, where a free scan_en is an input
+# without a delay.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+}
+
+proc hold_scan_enable {} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 # TIMING FIGURES
 proc corner_slack {corner side} {
   return [sta::worst_slack -$side -scene $corner]

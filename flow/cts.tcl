@@ -73,7 +73,9 @@ estimate_parasitics -placement
 # Setup goes first, then hold at both corners.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+free_scan_enable
 lassign [repair_hold $hold_margin] hold_cells hold_area
+hold_scan_enable
 
 # DETAILED PLACEMENT
 detailed_placement

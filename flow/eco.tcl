@@ -7,6 +7,7 @@ set report_dir [stage_dir eco]
 
 load_corner_stage route
 read_built_constraints $::env(FUNC_SDC)
+free_scan_enable
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 run_hook eco_start
@@ -35,8 +36,8 @@ proc read_parasitics {from_signoff} {
 proc violations {} {
   return [list \
     setup [expr {[corner_slack slow max] < 0}] \
-    hold_ss [expr {[corner_slack slow min] < 0}] \
-    hold_ff [expr {[corner_slack fast min] < 0}] \
+    hold_ss [expr {[corner_slack slow min] < $::eco_hold_margin}] \
+    hold_ff [expr {[corner_slack fast min] < $::eco_hold_margin}] \
     slew [sta::max_slew_violation_count] \
     capacitance [sta::max_capacitance_violation_count] \
     fanout [sta::max_fanout_violation_count]]
@@ -124,11 +125,12 @@ if {[info exists recovery_rules] && [llength $recovery_rules] > 0} {
     set placed [placement_snapshot]
     global_route -start_incremental
     foreach rule $recovery_rules {
-      if {[lindex $rule 0] ne $phase} {
+      if {[lindex $rule 1] ne $phase} {
         continue
       }
-      set count [recover_power_by_slack $rule $recovery_margin $recovery_steps $recovery_excluded]
-      lappend recovery_figures recovered_[llength $recovery_figures]_$phase $count
+      set count [recover_power_by_slack $rule $recovery_margin $recovery_hold_margin $recovery_steps \
+        $recovery_excluded $recovery_excluded_instances]
+      lappend recovery_figures recovered_[lindex $rule 0] $count
       incr recovered $count
     }
     set nets [route_changes $placed]
@@ -166,6 +168,8 @@ while {[failing $found] && $rounds < $eco_rounds} {
   set found [violations]
   puts "after ECO round $rounds: $found"
 }
+
+hold_scan_enable
 
 # REPORTS
 set figures [timing_figures]

@@ -32,6 +32,26 @@ proc recovery_slack {inst} {
   return [expr {$timed ? $worst : -1e9}]
 }
 
+# The worst hold slack of a cell's signal pins. A register that takes RVT needs more
+# hold at its D and SI pins, so every swap is judged on hold as well.
+proc recovery_hold_slack {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "CLK"} {
+      continue
+    }
+    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} {
+      continue
+    }
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack] && abs($slack) < 1e6 && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 proc on_clock_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
@@ -47,15 +67,16 @@ proc recovery_master {master rule} {
   if {![regexp {^(.*)_ASAP7_75t_(L|SL|R)$} $name -> cell flavour]} {
     return ""
   }
-  switch [lindex $rule 0] {
+  lassign $rule - kind map
+  switch $kind {
     size {
-      if {![dict exists [lindex $rule 1] $cell]} {
+      if {![dict exists $map $cell]} {
         return ""
       }
-      set new "[dict get [lindex $rule 1] $cell]_ASAP7_75t_$flavour"
+      set new "[dict get $map $cell]_ASAP7_75t_$flavour"
     }
     vt {
-      lassign [lindex $rule 1] from to
+      lassign $map from to
       if {$flavour ne $from} {
         return ""
       }
@@ -66,11 +87,11 @@ proc recovery_master {master rule} {
   return [$db findMaster $new]
 }
 
-# A rule is its kind, its map, the cells that it takes (all if empty) and those that
-# it leaves.
-proc recover_power_by_slack {rule margin steps excluded} {
+# A rule is its name, its kind, its map, the cells that it takes (all if empty) and
+# those that it leaves.
+proc recover_power_by_slack {rule margin hold_margin steps excluded excluded_instances} {
   set block [ord::get_db_block]
-  lassign $rule kind map included left
+  lassign $rule name kind map included left
   lappend excluded {*}$left
   set candidates {}
   foreach inst [$block getInsts] {
@@ -78,11 +99,14 @@ proc recover_power_by_slack {rule margin steps excluded} {
     if {[$master isBlock] || [$inst isDoNotTouch] || [on_clock_net $inst]} {
       continue
     }
-    set name [$master getName]
-    if {[matches_any $name $excluded]} {
+    if {[matches_any [$inst getName] $excluded_instances]} {
       continue
     }
-    if {[llength $included] > 0 && ![matches_any $name $included]} {
+    set cell [$master getName]
+    if {[matches_any $cell $excluded]} {
+      continue
+    }
+    if {[llength $included] > 0 && ![matches_any $cell $included]} {
       continue
     }
     if {[recovery_master $master $rule] ne ""} {
@@ -107,7 +131,8 @@ proc recover_power_by_slack {rule margin steps excluded} {
       set late {}
       set next {}
       foreach entry $kept {
-        if {[recovery_slack [lindex $entry 0]] < $margin} {
+        set inst [lindex $entry 0]
+        if {[recovery_slack $inst] < $margin || [recovery_hold_slack $inst] < $hold_margin} {
           lappend late $entry
         } else {
           lappend next $entry
@@ -129,8 +154,8 @@ proc recover_power_by_slack {rule margin steps excluded} {
     }
     set candidates [lmap inst $candidates {expr {[dict exists $taken $inst] ? [continue] : $inst}}]
     incr changed [llength $kept]
-    puts [format "power recovery %s at %s ps: %d of %d cells kept, setup WNS %.1f ps" \
-      [lindex $rule 0] $threshold [llength $kept] [llength $batch] [sta::worst_slack -max]]
+    puts [format "power recovery %s at %s ps: %d of %d cells kept, setup WNS %.1f ps, hold WNS %.1f ps" \
+      $name $threshold [llength $kept] [llength $batch] [sta::worst_slack -max] [sta::worst_slack -min]]
   }
   return $changed
 }

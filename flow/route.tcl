@@ -29,7 +29,9 @@ puts [format "global route: setup WNS %.1f ps at SS, hold WNS %.1f at FF" \
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+free_scan_enable
 lassign [repair_hold $hold_margin] hold_cells hold_area
+hold_scan_enable
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -137,26 +137,32 @@ foreach vt {L SL R} {
 # On the routed tile, the round's XOR, NOR and NAND gates and inverters take a smaller
 # size where slack allows, and cells with slack then leave SLVT and take RVT, in
 # batches from the most slack down. Registers go first among the swaps, because a flop
-# saves several times what a gate does. Each rule is its kind, its map, the cells that
+# saves several times what a gate does. Each rule is its name, its kind, its map, the cells that
 # it takes and those that it leaves. XOR and XNOR gates stay LVT, because the fast RVT
 # library's arcs for them differ from the slow one's and the flow's timer could not
 # time them at FF. The margin is the flow's slack. At 18 ps, sign-off read the round
 # paths 1 to 5 ps above it, and one run fell under the +20 ps floor, so the margin
 # leaves 24 ps.
 set recovery_rules {
-  {size {XOR2x2 XOR2xp5 XNOR2x2 XNOR2xp5 XOR2x1 XOR2xp5 XNOR2x1 XNOR2xp5} {} {}}
-  {size {NOR2x1 NOR2xp67 NAND2x1 NAND2xp5} {} {}}
-  {size {INVx1 INVxp67} {} {}}
-  {vt {SL L} SDFH* {}}
-  {vt {L R} SDFH* {}}
-  {vt {SL L} {} {}}
-  {vt {L R} {} {XOR2* XNOR2*}}
+  {xor_size size {XOR2x2 XOR2xp5 XNOR2x2 XNOR2xp5 XOR2x1 XOR2xp5 XNOR2x1 XNOR2xp5} {} {}}
+  {nand_nor_size size {NOR2x1 NOR2xp67 NAND2x1 NAND2xp5} {} {}}
+  {inverter_size size {INVx1 INVxp67} {} {}}
+  {flop_slvt_lvt vt {SL L} SDFH* {}}
+  {flop_lvt_rvt vt {L R} SDFH* {}}
+  {slvt_lvt vt {SL L} {} {}}
+  {lvt_rvt vt {L R} {} {XOR2* XNOR2*}}
 }
 set recovery_margin 24
 set recovery_steps {150 110 80 60 45 35 28 24}
 set recovery_excluded {DLL* ICG* TAP* FILL*}
+set recovery_excluded_instances {spare_*}
+
+# A register that takes RVT needs more hold. At release 2.1 a scan path into such a
+# flop kept +6.7 ps at FF against the floor of +5, so every swap keeps 10 ps of hold.
+set recovery_hold_margin 10
 
 # ECO
 set eco_rounds 2
 set eco_setup_margin 5
-set eco_hold_margin 5
+# Sign-off's floor is +5 ps of hold, and the ECO repairs to 8 ps by its own figure.
+set eco_hold_margin 8

@@ -359,7 +359,9 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
+free_scan_enable
 repair_timing -hold -hold_margin $hold_margin
+hold_scan_enable
 set hold_area 0.0
 set hold_cells 0
 foreach inst [$block getInsts] {

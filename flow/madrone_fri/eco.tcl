@@ -9,6 +9,7 @@ run_hook madrone_fri/checks
 
 load_corner_stage route
 read_built_constraints $::env(FUNC_SDC)
+free_scan_enable
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 run_hook madrone_fri/eco_start
@@ -129,6 +130,8 @@ while {[failing $found] && $rounds < $eco_rounds} {
   set found [violations]
   puts "after ECO round $rounds: $found"
 }
+
+hold_scan_enable
 
 # REPORTS
 set figures [top_figures]

@@ -43,7 +43,9 @@ global_route -start_incremental
 block_channel
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+free_scan_enable
 repair_timing -hold -hold_margin $hold_margin
+hold_scan_enable
 detailed_placement
 free_channel
 check_placement
