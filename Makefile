@@ -230,9 +230,8 @@ signoff:
 
 # POWER ESTIMATE
 # A level's power and its groups from a sign-off run's inputs (POWER_RUN), or from a
-# candidate's placed DEF (POWER_DEF) with POWER_SAIF, POWER_SAIF_SCOPE and POWER_NETLIST
-# of a workload run on that candidate's netlist. The script refuses activity that was
-# simulated on another netlist.
+# candidate's placed DEF (POWER_DEF) with the run's own workload activity. The script
+# refuses activity that was simulated on another netlist.
 POWER_LEVEL ?= grind_tile
 POWER_RUN ?= build/signoff/$(POWER_LEVEL)
 POWER_OUT ?= $(CHECK_BUILD)/power_$(POWER_LEVEL)

@@ -803,8 +803,7 @@ changes. Sign-off's power check still gives every power figure that counts.
   0.001 mW at both levels (runs record "Release 2.1: power recovery").
 * ``make power-estimate`` foretells a level's power from a sign-off run's
   inputs (``POWER_RUN``), or from a candidate's placed DEF (``POWER_DEF``)
-  with a SAIF of the workload run on that candidate's own netlist
-  (``POWER_SAIF``, ``POWER_NETLIST``), and groups the result with the script
+  with the run's own workload activity, and groups the result with the script
   above. It defines no clock, as sign-off's power run does, so every clock pin
   keeps the rate that the workload gave it. It prints the share of
   unannotated pins, and it refuses the activity when the netlist that the
@@ -819,9 +818,9 @@ changes. Sign-off's power check still gives every power figure that counts.
   counts, with 77.31% of the pins unannotated (runs record "Release 2.1:
   power recovery").
 
-The estimate has no test in the landing test, and its ``POWER_SAIF`` input has
-not been run, because no workload SAIF of a candidate's netlist has been
-finished.
+The estimate has no test in the landing test. Its input for a SAIF of a
+candidate's own workload run was removed at release 2.2, because no such SAIF
+had ever been finished and the input had never run.
 
 Sign-off checks
 ---------------
@@ -980,6 +979,5 @@ What is not verified
   closing tile.
 * The top's equivalence target names both clocks, so it does not check
   glitches or crossings.
-* The power estimate has no test of its own, and its ``POWER_SAIF`` input
-  has not been run. It also refuses a change of Vt or size alone, though
-  activity without delays does not depend on it.
+* The power estimate has no test of its own. It also refuses a change of Vt
+  or size alone, though activity without delays does not depend on it.

@@ -55,19 +55,10 @@ proc refuse {message} {
 }
 
 # ACTIVITY
-# By default the run's own workload, simulated on the run's final netlist. With
-# POWER_SAIF, a workload run on the candidate's netlist, named by POWER_NETLIST.
-if {[info exists ::env(POWER_SAIF)]} {
-  if {![info exists ::env(POWER_NETLIST)] || ![info exists ::env(POWER_SAIF_SCOPE)]} {
-    refuse "POWER_SAIF needs POWER_SAIF_SCOPE and POWER_NETLIST, the netlist that the workload ran on"
-  }
-  set activity_netlist $::env(POWER_NETLIST)
-  read_saif -scope $::env(POWER_SAIF_SCOPE) $::env(POWER_SAIF)
-} else {
-  set activity_netlist $run/layout/final.v
-  namespace eval ::so {}
-  source $run/activity/activity.tcl
-}
+# The run's own workload, simulated on the run's final netlist.
+set activity_netlist $run/layout/final.v
+namespace eval ::so {}
+source $run/activity/activity.tcl
 
 # SAME NETLIST
 # Activity is matched to pins by name, so a cell that the workload never saw gets
