@@ -171,8 +171,46 @@ proc free_place {y x width} {
   return [lrange $best 1 2]
 }
 
-# CLUSTERS
+# SCAN ENABLE
+# A spare flop takes the scan_en net of the nearest scan flop whose net has room
+# below the fanout limit, so it joins the tree that placement has begun to buffer.
 set scan_enable [[$block findBTerm scan_en] getNet]
+set enable_leaves {}
+foreach inst [$block getInsts] {
+  set enable [$inst findITerm SE]
+  if {$enable eq "NULL" || [$inst findITerm SI] eq "NULL" || [$enable getNet] eq "NULL"} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend enable_leaves [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [$enable getNet]]
+}
+
+proc input_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc scan_enable_leaf {x y} {
+  set x [dbu $x]
+  set y [dbu $y]
+  set ranked [lsort -integer -index 0 [lmap leaf $::enable_leaves {
+    list [expr {abs([lindex $leaf 0] - $x) + abs([lindex $leaf 1] - $y)}] [lindex $leaf 2]
+  }]]
+  foreach entry $ranked {
+    set net [lindex $entry 1]
+    if {[input_count $net] < $::max_fanout} {
+      return $net
+    }
+  }
+  fail "no scan_en net has room for a spare flop"
+}
+
+# CLUSTERS
 set spare_flops {}
 set clusters 0
 set spare_count 0
@@ -196,7 +234,7 @@ foreach line [split [string trim [read $handle]] "\n"] {
     }
     set flop [odb::dbInst_create $block [spare_master $spare_flop] "spare_${k}_${spare_flop}_$domain"]
     [$flop findITerm CLK] connect [[$block findBTerm $domain] getNet]
-    [$flop findITerm SE] connect $scan_enable
+    [$flop findITerm SE] connect [scan_enable_leaf $centre_x $centre_y]
     [$flop findITerm D] connect $low
     lappend cells $flop
     lappend spare_flops [list $flop $domain]
@@ -314,12 +352,11 @@ foreach domain $spare_domains {
     }
     lassign $best - k i
     set order [dict get $chains $k]
-    set previous [lindex $order $i]
     set next [lindex $order [expr {$i + 1}]]
-    set link [[$previous findITerm QN] getNet]
-    if {[[$next findITerm SI] getNet] ne $link} {
-      fail "chain $k: [$next getName] is not driven by [$previous getName]"
-    }
+
+    # The link is taken at the next flop's SI, since timing-driven placement may have
+    # buffered the QN net that feeds it.
+    set link [[$next findITerm SI] getNet]
     [$next findITerm SI] disconnect
     set spliced [odb::dbNet_create $block "[$flop getName]_scan"]
     [$flop findITerm SI] connect $link
