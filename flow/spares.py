@@ -159,11 +159,51 @@ def cover_centres(plan, points):
         centres.append(centre)
         open_registers -= reached
 
-    # A cluster whose registers all lie within reach of another is dropped.
-    for centre in sorted(centres, key=lambda c: sum(distance(r, c) <= radius for r in registers)):
-        others = [c for c in centres if c != centre]
-        if others and all(min(distance(r, c) for c in others) <= radius for r in registers):
-            centres = others
+    return prune(centres, registers, points, radius)
+
+
+def prune(centres, registers, points, radius):
+    """A cluster goes when the others reach its registers, or when one neighbour can
+    move to a free place that reaches both its own registers and the orphans. In the
+    turned plane each register's ball is a square, so the places that reach a set of
+    registers are the intersection of their squares."""
+    turned_points = [(x + y, x - y, (x, y)) for x, y in points]
+
+    def place_for(group):
+        u0 = max(x + y for x, y in group) - radius
+        u1 = min(x + y for x, y in group) + radius
+        v0 = max(x - y for x, y in group) - radius
+        v1 = min(x - y for x, y in group) + radius
+        if u0 > u1 or v0 > v1:
+            return None
+        inside = [p for u, v, p in turned_points if u0 <= u <= u1 and v0 <= v <= v1]
+        if not inside:
+            return None
+        middle = ((u0 + u1) / 2, (v0 + v1) / 2)
+        return min(inside, key=lambda p: (abs(p[0] + p[1] - middle[0]) + abs(p[0] - p[1] - middle[1]), p[1], p[0]))
+
+    changed = True
+    while changed:
+        changed = False
+        owners = [[i for i, c in enumerate(centres) if distance(r, c) <= radius] for r in registers]
+        loads = [sum(1 for o in owners if o == [i]) for i in range(len(centres))]
+        for index in sorted(range(len(centres)), key=lambda i: (loads[i], centres[i][1], centres[i][0])):
+            orphans = [r for r, o in enumerate(owners) if o == [index]]
+            if not orphans:
+                centres = centres[:index] + centres[index + 1:]
+                changed = True
+                break
+            neighbours = sorted((i for i in range(len(centres)) if i != index),
+                                key=lambda i: distance(centres[i], centres[index]))
+            for other in neighbours[:6]:
+                group = [registers[r] for r, o in enumerate(owners) if o and set(o) <= {index, other}]
+                place = place_for(group)
+                if place is not None:
+                    centres = [place if i == other else c for i, c in enumerate(centres) if i != index]
+                    changed = True
+                    break
+            if changed:
+                break
     return centres
 
 
