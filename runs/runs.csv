@@ -60,3 +60,5 @@ date,level,run,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflo
 2026-12-26,tile,T14: T13 with a tree of BUFx6f (23.110 mW),sign-off power and slack,+29.8,0,+6.7,,,,2026-12-26-release-2.1-power.rst
 2026-12-26,tile,release 2.1 layout (23.108 mW),sign-off (record),+29.8,0,+6.7,0,0,3698,2026-12-26-release-2.1-power.rst
 2026-12-26,top,release 2.1 layout with the 2.1 tile (224.44 mW),sign-off (record),+73.6,0,+9.9,,0,3910,2026-12-26-release-2.1-power.rst
+2026-12-27,top,reset pin arcs of the release 2.1 hand-off,model check (no layout stage; five arcs over the tolerance),,,,,,,2026-12-27-reset-pin-arcs-view.rst
+2026-12-27,top,top views with each gate input timed alone,views and model check (release 2.1 final layout; every row within the tolerance),,,,,,,2026-12-27-reset-pin-arcs-view.rst
