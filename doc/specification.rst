@@ -750,6 +750,143 @@ chain register is a pipeline stage on every edge (design review, P1). The tile
 is a macro at the top, where no inferred gate reaches it, and its own
 synthesis infers none, so its only gates are the two lane gates of its RTL.
 
+Spare cells
+-----------
+
+From release 2.2 both levels carry clusters of spare cells, so that a logic fix
+found after the base layers are made can be done in metal and vias alone. A
+fix takes the spares beside the registers that it touches, and sign-off judges
+it with ``[frozen]``, keeping ``base_layers``, ``logic``, ``pins`` and
+``outline``, with ``except`` naming the spares that it used. Every spare's
+name starts with ``spare_``, and the spares stand in the placed, routed and
+handed-off netlists and layouts from the placement stage on.
+
+Mix
+~~~
+
+A cluster holds one cell of each kind that a fix of the size of release 1.1's
+abort change (11 cells in the register core) is likely to take, at the
+smallest drive of the design's own LVT cells, and one scan flop.
+
+==================  =====  =================================================
+cell                count  taken for
+==================  =====  =================================================
+TIEHIx1, TIELOx1    1, 1   the cluster's own ties
+INVx1               2      inversion, and a pair to restore a polarity
+BUFx2               1      a buffer, or a delay on a hold path
+NAND2xp5, NOR2xp33  1, 1   the chi terms of the round, gating and decode
+AND2x2, OR2x2       1, 1   enables and decode in the control units
+XOR2xp5, XNOR2xp5   1, 1   theta and the compare, the engine's adders
+AOI21xp5, OAI21xp5  1, 1   complex terms
+AO22x1              1      a select, as in the port gates and the feeder
+SDFHx1              1      a register of the design's own scan kind
+==================  =====  =================================================
+
+The tile's cells are mostly XOR, XNOR, NAND and NOR gates of the round and
+SDFH flops, and the top's are buffers, AO and OA terms, adders and SDFH flops,
+so one mix serves both. A cluster has 15 cells and 1.443 um2 of area, 99
+sites of 0.054 um, and stands in four rows. Every gate input sits on the
+cluster's ``spare_<k>_low`` or ``spare_<k>_high`` net (OR, NOR, OAI and XNOR
+inputs high, the rest low), the flop's D on ``spare_<k>_low``, and every gate
+output is left open. No input is tied to a rail, so a fix only cuts a tie
+net's via and lands its own wire.
+
+Each spare flop is clocked from the free-running clock of its domain, from the
+nearest leaf of that domain's tree, with SE on the ``scan_en`` tree, SI and QN
+in a chain of its domain and D tied low. A metal change that takes one then
+touches no clock net and no chain. No spare stands behind a clock gate. At
+the top the cluster nearest to the register port's ``reg_clk`` registers
+carries a second flop, on ``reg_clk``.
+
+Reach and places
+~~~~~~~~~~~~~~~~
+
+No register may lie farther than 30 um (Manhattan) from a cluster's centre.
+A register's place before global placement says little of its final place: at
+release 2.1 the top's registers moved by a median of 6 to 39 um, and up to
+152 um, between the scan stage's first placement and the final layout, while
+after the placement stage they moved by less than 1 um. The placement stage
+therefore places the clusters once its global placement stands, at fixed
+places clear of the macros' halos, the channel blockage and the tile's chain
+pin strips (5.4 um from the north and south core edges), and the later
+legalization moves the other cells round them.
+
+* Tile. The lanes fill the core, so the clusters stand on a grid of four
+  columns and two rows over the 99.52 x 65.61 um core. Each one reaches the
+  far corner of its 24.88 x 32.81 um cell at (24.88 + 32.81) / 2 = 28.85 um,
+  which leaves 1.15 um for a cluster centre off its grid point. That is 8
+  clusters, two over each of the four chain columns.
+* Top. The top's registers lie in the engine band, the feeder and arbiter
+  strips and the port edge regions, and placement draws some into the tile
+  channels. The clusters cover the placed registers within 28 um, 2 um under
+  the reach for the moves after placement. A greedy cover takes, one at a
+  time, the free place that reaches the most registers not yet reached, and
+  a cluster is then dropped wherever a neighbour can move to a free place
+  that reaches the registers of both. The release 2.2 layout has 19 clusters.
+
+Amount and room
+~~~~~~~~~~~~~~~
+
+=====================  ==================  ===================  ==============
+level                  clusters and flops  cells                 area
+=====================  ==================  ===================  ==============
+tile                   8, 8 on ``clk``     120, 0.49% of 24,547  11.55 um2
+top                    19, 19 on ``clk``   286, 0.94% of 30,529  27.78 um2
+                       and 1 on ``reg_clk``
+block (8 tiles + top)                      1,246, 0.55%          120.2 um2
+=====================  ==================  ===================  ==============
+
+The percentages are of release 2.1's placed cells without taps and fill.
+
+The tile's placed check holds its utilization to the band of 0.47 to 0.58.
+At release 2.1 the placed tile stood at 0.568 (3,709.1 of 6,529.6 um2), and
+the 11.55 um2 of spares and at most one more ``scan_en`` buffer (0.07 um2)
+bring it to 0.570. That is the predicted figure, and the placed check of
+release 2.2 reads 0.570 (3,720.7 um2). The band is not moved.
+
+Chains
+~~~~~~
+
+The spare flops are spliced into the chains of their domain by the placement
+stage, each ahead of the chain flop whose predecessor lies nearest to it, and
+the chains of a domain take equal shares. The placement stage writes the
+chain description with the spares in their places, and the checks and the
+scan flush read it. The new lengths are given under Test.
+
+A spare flop adds two scan links: the previous flop's QN to its SI, and its
+QN to the next flop's SI. Both are a few um long, so their hold at FF is the
+flop's clock to QN (about 29 ps for an SDFHx1 at FF) less the capture flop's
+hold time (7 ps for an RVT SDFH), the 10 ps of uncertainty and the clock skew
+between the two flops. Within a tile the spread of the tree is about 9 ps at
+FF, so the links were predicted at +3 to +12 ps before repair. The hold
+repair after the tree times the chains with ``scan_en`` free and brings every
+link to its 10 ps margin, and the ECO keeps 8 ps. The power recovery no
+longer makes a capture flop RVT when that leaves it under 10 ps of hold.
+
+Cost
+~~~~
+
+The cost was predicted from the release 2.1 sign-off power reports before the
+run. There a chain register of the tile whose data seldom changes, an
+SDFHx1 of LVT, draws 1.46 uW on the workload at TT, nearly all of it in its
+clock pin, and a leaf wire of about 0.6 fF adds C x V^2 x f = 0.6 fF x 0.7^2 x
+1.25 GHz = 0.37 uW. The gates' inputs never switch, so they draw leakage
+alone, about 9 nW a cluster from the median leakage of each cell in those
+reports.
+
+=======================  ==============  ==============
+figure                   tile            top
+=======================  ==============  ==============
+area                     11.55 um2       27.78 um2
+clock power, predicted   8 x 1.83 uW     20 x 1.83 uW
+                         = 0.015 mW      = 0.037 mW
+leakage, predicted       0.07 uW         0.17 uW
+=======================  ==============  ==============
+
+The spares thus cost about 0.16 mW a block
+(8 x 0.015 + 0.037), 0.07% of release 2.1's 224.4 mW. The measured figures
+stand in the runs record "Release 2.2: spare cells".
+
 Power
 -----
 
