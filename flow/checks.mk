@@ -214,7 +214,8 @@ check-skew-tile:
 
 # HAND-OFF CONSTRAINTS
 # A fresh OpenSTA session reads each plain SDC of the hand-off with the level's netlist
-# and SPEF from the hand-off, the kit's Liberty of one corner and, at the top, the SRAMs'
+# and SPEF from the hand-off, the kit's Liberty of one corner (its sequential libraries
+# with the clock gates' arcs as below) and, at the top, the SRAMs'
 # views and the tile's Liberty of the hand-off. Setup at SS and hold at FF must come
 # within the tolerance of the sign-off run of the mode, and the session must print no
 # warning. One reference pin serves both corners, where sign-off picks one a corner.
@@ -226,6 +227,21 @@ SDC_TOLERANCE := 2.0
 HANDOFF_TIMING_RUNS := $(foreach level,grind_tile madrone_fri,$(foreach mode,func shift,\
   $(foreach corner,SS FF,$(HANDOFF_CHECK)/$(level).$(mode).$(corner).run)))
 
+# The kit's clock gates carry an arc from CLK to GCLK without a condition, for both
+# edges, beside a falling arc whose condition holds whenever SE is high. OpenSTA takes
+# the unconditional arc as the default of the conditional ones and disables it once
+# one of their conditions is constant 1, so with scan_en held high no rising edge
+# passes a gate. The sessions therefore read a copy of each sequential library in
+# which that falling arc has no condition, as sign-off's timing does.
+GATE_LIB_DIR := $(CHECK_BUILD)/liberty
+GATE_LIBS := $(foreach vt,LVT SLVT RVT,$(foreach corner,SS FF,$(GATE_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+# $(call session_libs,SS|FF)
+session_libs = $(foreach lib,$(call cell_libs,$(1)),$(if $(findstring _SEQ_,$(lib)),$(GATE_LIB_DIR)/$(notdir $(lib)),$(lib)))
+
+$(GATE_LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/clock_gate_arcs.py
+	python3 scripts/clock_gate_arcs.py $< --out $@
+
 # $(call corner_view,SS|FF)
 corner_view = $(if $(filter SS,$(1)),ss,ff)
 
@@ -234,10 +250,12 @@ run_level = $(word 1,$(subst ., ,$*))
 run_mode = $(word 2,$(subst ., ,$*))
 run_corner = $(word 3,$(subst ., ,$*))
 
+$(HANDOFF_TIMING_RUNS): $(GATE_LIBS)
+
 $(HANDOFF_CHECK)/%.run: FORCE
 	@mkdir -p $(@D)
 	@rm -f $(@:.run=.txt)
-	TIMING_OUT=$(@:.run=.txt) TIMING_CORNER=$(run_corner) TIMING_KIT_LIBS="$(call cell_libs,$(run_corner))" \
+	TIMING_OUT=$(@:.run=.txt) TIMING_CORNER=$(run_corner) TIMING_KIT_LIBS="$(call session_libs,$(run_corner))" \
 	  TIMING_MACRO_LIBS="$(if $(filter madrone_fri,$(run_level)),$(SRAM_LIBS) \
 	    $(HANDOFF_DIR)/grind_tile/grind_tile_$(call corner_view,$(run_corner)).lib)" \
 	  TIMING_NETLIST=$(HANDOFF_DIR)/$(run_level)/$(run_level).v TIMING_TOP=$(run_level) \
