@@ -21,11 +21,13 @@ read_built_constraints $mode_sdc
 write_sdc -digits 6 $raw_sdc
 
 # REFERENCE PINS
-# at_mean_arrival may pick a register behind a lane's clock gate. OpenSTA 3.1 stops the
-# clock at a gate whose scan enable is held high, so in shift mode such a pin has no
-# clock and the budgets lose their reference. Each clock's reference is therefore the
-# register nearest the mean arrival at both corners among those whose clock passes
-# only buffers and inverters, and the cleaning step writes it into the budgets.
+# at_mean_arrival may pick a register behind a clock gate. With the kit's own Liberty,
+# OpenSTA disables the gate's unconditional CLK to GCLK arc once SE is held high,
+# because a conditional falling arc beside it then holds. In shift mode such a pin has
+# no rising clock in an integrator's session, and the budgets lose their reference.
+# Each clock's reference is therefore the register nearest the mean arrival at both
+# corners among those whose clock passes only buffers and inverters, and the cleaning
+# step writes it into the budgets.
 proc ungated {iterm} {
   while {1} {
     set net [$iterm getNet]
