@@ -456,37 +456,64 @@ The port budgets count from the mean clock arrival at the block's registers.
 In the SDC each one names a reference pin (``-reference_pin``), the clock pin
 of the register whose arrival lies nearest that mean at SS and at FF alike,
 so one file serves both corners. The pin is taken among the registers whose
-clock passes only buffers and inverters, because some timers pass no rising
-edge through a clock gate whose scan enable is held high, and a pin behind
-the lanes' gates would then have no clock in shift mode. On the closing
-layouts the pins lie within 0.25 ps (tile) and 0.18 ps (block) of the mean.
+clock passes only buffers and inverters, because OpenSTA with the kit's own
+Liberty passes no rising edge through a clock gate whose scan enable is held
+high (see Clock gates in shift mode below), and a pin behind a gate would then
+have no clock in shift mode. On the closing layouts the pins lie within
+0.25 ps (tile) and 0.18 ps (block) of the mean.
 
 We read each file in OpenSTA with the level's netlist, the SPEF, the kit's
-Liberty of one corner and, for the block, the SRAMs' views and the tile's
-Liberty from the hand-off. ``make check-handoff-sdc`` does this in a fresh
-session and fails on any warning, or when a slack differs from sign-off's by
-more than 2 ps. On the release 1.2 layouts it gave (runs record "Release 1.2:
-the abort folded and the top laid out afresh"):
+Liberty of one corner, its sequential libraries with the clock gates' arcs as
+below, and, for the block, the SRAMs' views and the tile's Liberty from the
+hand-off. ``make check-handoff-sdc`` does this in a fresh session and fails
+on any warning, or when a slack differs from sign-off's by more than 2 ps. On
+the release 2.1 layouts it gave (runs record "Hand-off constraints: the clock
+gates' arcs in shift mode"):
 
 ===========  =====  ====================  ============  ============
 level        mode   check                 hand-off      sign-off
 ===========  =====  ====================  ============  ============
-grind_tile   func   setup at SS           +23.260 ps    +21.730 ps
-grind_tile   func   hold at FF            +8.612 ps     +8.612 ps
-grind_tile   shift  setup at SS           +1884.534 ps  +1886.065 ps
-grind_tile   shift  hold at FF            +10.025 ps    +8.612 ps
-madrone_fri  func   setup at SS           +90.836 ps    +90.836 ps
-madrone_fri  func   hold at FF            +12.742 ps    +13.555 ps
-madrone_fri  shift  setup at SS           +1319.630 ps  +1319.274 ps
-madrone_fri  shift  hold at FF            +12.742 ps    +13.555 ps
+grind_tile   func   setup at SS           +30.940 ps    +29.757 ps
+grind_tile   func   hold at FF            +6.700 ps     +6.700 ps
+grind_tile   shift  setup at SS           +1888.656 ps  +1889.839 ps
+grind_tile   shift  hold at FF            +6.700 ps     +6.700 ps
+madrone_fri  func   setup at SS           +73.647 ps    +73.647 ps
+madrone_fri  func   hold at FF            +10.639 ps    +9.939 ps
+madrone_fri  shift  setup at SS           +1305.327 ps  +1305.809 ps
+madrone_fri  shift  hold at FF            +10.639 ps    +9.939 ps
 ===========  =====  ====================  ============  ============
 
 Sign-off picks a reference pin for each corner, and the single pin of the
-hand-off moves the tile's setup slack by up to 1.53 ps against sign-off's.
-Note that OpenSTA 3.1 passes no rising edge through the lanes' clock gates in
-shift mode, so the lane registers are untimed there. Their worst hold path
-(8.612 ps at FF) is then missing from the tile's shift session, and sign-off
-times it.
+hand-off moves the tile's setup slack by up to 1.2 ps against sign-off's. At
+the top, sign-off's hold reference is a gated register, and the hand-off's
+ungated pin reads the worst hold 0.7 ps better in both modes.
+
+Clock gates in shift mode
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's ICG cells have an arc from CLK to GCLK without a condition, which
+carries the rising edge, beside a falling arc whose condition
+``(ENA) + (!ENA * SE)`` holds whenever SE is high. OpenSTA takes the
+unconditional arc as the default of the conditional ones and disables it when
+one of their conditions is constant 1. With ``scan_en`` held at 1, as the
+shift constraints hold it, no rising edge then passes a gate. Read with the
+kit's own Liberty, the shift constraints therefore leave these registers
+without a clock, and every path into or out of them untimed:
+
+* the two lanes of each tile, behind ``g_lane[*].u_lane.u_clock_gate`` (3,330
+  of the tile's 3,919 registers);
+* the block's registers behind its 143 inferred gates (``clockgate$_*``),
+  1,942 in all, in the engine, feeder, arbiter and register core.
+
+These paths hold the worst shift hold of both levels. Functional mode is not
+affected, since its ``scan_en`` of 0 makes no condition of the falling arc
+constant 1.
+
+To time them in OpenSTA, read a copy of each of the kit's sequential
+libraries in which that falling arc has no condition, as sign-off does and as
+``scripts/clock_gate_arcs.py`` writes for ``make check-handoff-sdc``. The copy
+changes no table. A timer that does not disable the unconditional arc needs
+no copy.
 
 Timing with the block's model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

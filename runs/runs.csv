@@ -60,3 +60,5 @@ date,level,run,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflo
 2026-12-26,tile,T14: T13 with a tree of BUFx6f (23.110 mW),sign-off power and slack,+29.8,0,+6.7,,,,2026-12-26-release-2.1-power.rst
 2026-12-26,tile,release 2.1 layout (23.108 mW),sign-off (record),+29.8,0,+6.7,0,0,3698,2026-12-26-release-2.1-power.rst
 2026-12-26,top,release 2.1 layout with the 2.1 tile (224.44 mW),sign-off (record),+73.6,0,+9.9,,0,3910,2026-12-26-release-2.1-power.rst
+2026-12-27,tile,hand-off constraints check with the clock gates' shift arc unconditional,own check on the 2.1 hand-off (no layout stage; shift hold at FF +6.700 ps as sign-off),,,,,,,2026-12-27-plain-constraints-shift.rst
+2026-12-27,top,hand-off constraints check with the clock gates' shift arc unconditional,own check on the 2.1 hand-off (no layout stage; shift hold at FF +10.639 ps against +9.939 ps),,,,,,,2026-12-27-plain-constraints-shift.rst

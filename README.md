@@ -75,7 +75,7 @@ points below). Both final databases have the checksums of the development
 tree, both hand-off LEFs are byte for byte release 2.0's, and a fresh clone of
 2b1a507 rebuilt release 2.0's databases with the checksums of its release
 notes ([doc/release.rst](doc/release.rst)). The figures above are those of the
-release run. Later commits change documents only.
+release run. Later commits change documents and the hand-off constraints check only.
 
 Against release 2.0 the release changes these figures:
 
@@ -116,13 +116,16 @@ commit.
 
 Open and weak points:
 
-* The hand-off constraints check fails in shift mode at FF. OpenSTA passes no
-  clock edge through a clock gate whose test enable is held at 1, so `sta`
-  leaves the tile's lane registers and the top's gated registers untimed in
-  shift, where sign-off times them. Sign-off's worst shift hold at FF is such a
-  path in both levels at 2.1 (tile +6.7 ps, top +9.9 ps), and the session reads
-  +12.5 and +12.4 ps, 5.8 and 2.5 ps off against a 2 ps tolerance. The row
-  stands in signoff/pending.
+* The hand-off constraints check failed in shift mode at FF at 2.1, 5.8 ps
+  (tile) and 2.5 ps (top) off sign-off against a 2 ps tolerance. With the
+  kit's own Liberty, OpenSTA disables each clock gate's unconditional rising
+  arc once `scan_en` is held at 1, because a conditional falling arc beside it
+  then holds, so `sta` left every gated register untimed in shift. The check's
+  sessions now read the sequential libraries with that falling arc
+  unconditional, as sign-off does, and pass on the 2.1 layouts within 0.7 ps
+  (runs record "Hand-off constraints: the clock gates' arcs in shift mode").
+  An integrator who times shift mode in OpenSTA needs the same copy
+  ([doc/integration.rst](doc/integration.rst)).
 * The model check's arcs from `rst_n` to the grind result outputs read up to
   3.64 ps slower in the block's Liberty than in the netlist at SS, over the
   3 ps tolerance (2.0: up to 3.08 ps on the coefficient stream). Views written
