@@ -49,9 +49,14 @@ proc free_channel {} {
   odb::dbBlockage_destroy $blockage
 }
 
+# Only the cells in the channel go back to placed, so that the fixed spares stay
+# fixed.
 proc release_channel_cells {} {
+  lassign [channel_box] x0 y0 x1 y1
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "FIRM"} {
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] eq "FIRM" && [$box xMax] > $x0 && [$box xMin] < $x1 \
+        && [$box yMax] > $y0 && [$box yMin] < $y1} {
       $inst setPlacementStatus PLACED
     }
   }
