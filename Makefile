@@ -141,6 +141,23 @@ $(TILE_BUILD)/place/$(DESIGN).png: $(TILE_BUILD)/place/$(DESIGN).odb flow/image.
 	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=place openroad -no_init -exit flow/image.tcl \
 	  > $(TILE_BUILD)/place/image.log 2>&1 || { tail -20 $(TILE_BUILD)/place/image.log; exit 1; }
 
+# SPARE MAPS
+# The registers, macros and spare clusters of a level with the clusters' reach,
+# drawn from its final DEF.
+CELL_LEFS := $(foreach vt,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+spare_reach = $(shell sed -n 's/^set spare_reach //p' flow/$(1)/settings.tcl)
+.PHONY: spare-maps
+spare-maps: $(TILE_BUILD)/final/$(DESIGN)_spares.png build/madrone_fri/final/madrone_fri_spares.png
+
+$(TILE_BUILD)/final/$(DESIGN)_spares.png: $(TILE_BUILD)/final/$(DESIGN).odb scripts/spare_map.py
+	python3 scripts/spare_map.py --def $(TILE_BUILD)/final/$(DESIGN).def --lef $(CELL_LEFS) \
+	  --reach $(call spare_reach,$(DESIGN)) --scale 6 --out $@
+
+build/madrone_fri/final/madrone_fri_spares.png: build/madrone_fri/final/madrone_fri.odb scripts/spare_map.py
+	python3 scripts/spare_map.py --def build/madrone_fri/final/madrone_fri.def --lef $(CELL_LEFS) \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+	  build/madrone_fri/abstract/grind_tile.lef --reach $(call spare_reach,madrone_fri) --scale 2 --out $@
+
 # CHECKS
 tile-equivalence: $(TILE_BUILD)/place/$(DESIGN).odb
 	$(call equivalence,$(TILE_BUILD)/equivalence,$(TILE_BUILD)/place/$(DESIGN).v,$(TILE_BUILD)/synth/stages,$(TILE_RTL),$(EQUIVALENCE_JOBS)/$(DESIGN).yaml)
