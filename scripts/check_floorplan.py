@@ -12,16 +12,28 @@ MIDDLE_TOLERANCE = 0.02    # share of the edge by which a pin group may miss its
 
 
 def read_settings(path):
-    """Plain `set name value` lines of a Tcl settings file; a braced value is a list."""
+    """Plain `set name value` lines of a Tcl settings file. A braced value, which may span
+    several lines, is a list, and a value of `$name` takes that earlier setting."""
     settings = {}
     with open(path) as handle:
-        for line in handle:
+        lines = iter(handle)
+        for line in lines:
             line = re.sub(r";\s*#.*$", "", line)
             match = re.match(r"^set\s+(\w+)\s+(.*?)\s*$", line)
-            if not match or "$" in match.group(2) or "[" in match.group(2).split("{")[0]:
+            if not match:
                 continue
             name, value = match.groups()
-            if value.startswith("{") and value.endswith("}"):
+            while value.startswith("{") and value.count("{") > value.count("}"):
+                more = next(lines, None)
+                if more is None:
+                    raise SystemExit(f"{path}: the braces of {name} are not closed")
+                value += " " + more.strip()
+            reference = re.fullmatch(r"\$(\w+)", value)
+            if reference and reference.group(1) in settings:
+                settings[name] = settings[reference.group(1)]
+            elif "$" in value or "[" in value.split("{")[0]:
+                continue
+            elif value.startswith("{") and value.endswith("}"):
                 settings[name] = value[1:-1].split()
             else:
                 settings[name] = value
@@ -29,9 +41,11 @@ def read_settings(path):
 
 
 def read_lef(paths):
-    """Cell sizes and pin directions by macro name, and site heights."""
+    """Cell areas, outlines and pin directions by macro name, the block macros, and site heights."""
     sizes = {}
+    extents = {}
     directions = defaultdict(dict)
+    blocks = set()
     sites = {}
     for path in paths:
         macro = pin = site = None
@@ -47,7 +61,10 @@ def read_lef(paths):
                     site = None
                 elif words[0] == "MACRO":
                     macro = words[1]
+                elif macro and words[0] == "CLASS" and words[1] == "BLOCK":
+                    blocks.add(macro)
                 elif macro and words[0] == "SIZE":
+                    extents[macro] = (float(words[1]), float(words[3]))
                     sizes[macro] = float(words[1]) * float(words[3])
                 elif macro and words[0] == "PIN":
                     pin = words[1]
@@ -55,7 +72,7 @@ def read_lef(paths):
                     directions[macro][pin] = words[1]
                 elif words[0] == "END" and len(words) > 1 and words[1] == macro:
                     macro = None
-    return sizes, directions, sites
+    return sizes, extents, directions, blocks, sites
 
 
 def sections(text):
@@ -75,12 +92,15 @@ class Floorplan:
         self.units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
         die = [float(v) for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
         self.die = [v / self.units for v in die]
-        self.sizes, self.directions, self.sites = read_lef(lef_paths)
+        self.sizes, self.extents, self.directions, self.blocks, self.sites = read_lef(lef_paths)
         parts = sections(text)
-        self.rows = [self._row(line) for line in re.findall(r"^ROW .*$", text, re.M)]
-        self.components = self._components(parts["COMPONENTS"])
+        row_lines = re.findall(r"^ROW .*$", text, re.M)
+        self.rows = [self._row(line) for line in row_lines]
+        self.core = self._core(row_lines)
+        self.components, self.placements = self._components(parts["COMPONENTS"])
         self.pins = self._pins(parts["PINS"])
         self.nets = self._nets(parts["NETS"])
+        self.special_pins = self._nets(parts["SPECIALNETS"])
         self.special_shapes = self._special_shapes(parts["SPECIALNETS"])
         self.blockages = self._blockages(parts["BLOCKAGES"])
 
@@ -89,13 +109,37 @@ class Floorplan:
         count_x, count_y, step_x = int(words[7]), int(words[9]), float(words[11])
         return (words[2], count_x * step_x / self.units, count_y)
 
+    def _core(self, lines):
+        """The box of the rows, in microns."""
+        boxes = []
+        for line in lines:
+            words = line.split()
+            x, y = float(words[3]) / self.units, float(words[4]) / self.units
+            count_x, count_y = int(words[7]), int(words[9])
+            step_x, step_y = float(words[11]) / self.units, float(words[12]) / self.units
+            height = self.sites.get(words[2], 0.0)
+            boxes.append((x, y, x + count_x * step_x, y + (count_y - 1) * step_y + height))
+        if not boxes:
+            return None
+        return (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+
     def _components(self, statements):
+        """Master, and status, place and orientation in microns, of each component."""
         components = {}
+        placements = {}
         for statement in statements:
             match = re.match(r"- (\S+) (\S+)", statement)
-            if match:
-                components[match.group(1).replace("\\", "")] = match.group(2)
-        return components
+            if not match:
+                continue
+            name = match.group(1).replace("\\", "")
+            components[name] = match.group(2)
+            place = re.search(r"\+ (FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+            if place:
+                x, y = (int(v) / self.units for v in place.group(2, 3))
+                placements[name] = (place.group(1), x, y, place.group(4))
+            else:
+                placements[name] = ("UNPLACED", None, None, None)
+        return components, placements
 
     def _pins(self, statements):
         pins = {}
@@ -116,10 +160,12 @@ class Floorplan:
         return pins
 
     def _nets(self, statements):
+        """The connections of each net, which stand ahead of its first option."""
         nets = {}
         for statement in statements:
             name = re.match(r"- (\S+)", statement).group(1)
-            nets[name] = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", statement)]
+            connections = re.split(r"\s\+\s", statement, maxsplit=1)[0]
+            nets[name] = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", connections)]
         return nets
 
     def _special_shapes(self, statements):

@@ -20,15 +20,6 @@ PIN_EDGES = {
 }
 
 
-def read_braced(path, name):
-    """A list setting whose braces span several lines."""
-    with open(path) as handle:
-        match = re.search(rf"^set\s+{name}\s+\{{(.*?)\}}", handle.read(), re.M | re.S)
-    if not match:
-        raise SystemExit(f"{path} has no setting {name}")
-    return match.group(1).split()
-
-
 def read_macro_lef(paths):
     """Size and the first pin shape of each macro, in the macro's own frame."""
     macros = {}
@@ -341,7 +332,6 @@ def main():
     macros = {name: macro for name, macro in read_macro_lef(args.lef).items() if macro["size"] and
               name in {master for master, *_ in place.values()} and not name.endswith(("_L", "_SL", "_R"))}
     settings = read_settings(args.settings)
-    settings["sram_row"] = read_braced(args.settings, "sram_row")
     failures, notes = check(plan, place, macros, settings, args.chains)
     for note in notes:
         print(note)
