@@ -5,6 +5,8 @@ import re
 import sys
 from collections import defaultdict
 
+import spare_rules
+
 INPUT_CHAIN = re.compile(r"^(cmd_in_|res_in_|rst_in_n$|scan_in\[)")
 SIDE_PINS = ("clk", "scan_en", "test_mode")
 EDGE_TOLERANCE = 0.01      # um between a pin shape and its die edge
@@ -291,6 +293,11 @@ def check(plan, settings, chains_path):
 
     # SCAN CHAINS
     failures.extend(check_chains(plan, settings, chains_path, notes))
+
+    # SPARE CELLS
+    spare_failures, spare_notes = spare_rules.check(plan, settings, chains_path)
+    failures.extend(spare_failures)
+    notes.extend(spare_notes)
     return failures, notes
 
 

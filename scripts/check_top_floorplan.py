@@ -5,6 +5,7 @@ import re
 import sys
 from collections import defaultdict
 
+import spare_rules
 from check_floorplan import Floorplan, layer_level, read_settings
 
 OUTLINE = (230.0, 420.0)     # um, the specification's die estimate
@@ -238,6 +239,11 @@ def check(plan, place, macros, settings, chains_path):
 
     # SCAN CHAINS
     failures.extend(check_chains(plan, settings, chains_path, notes))
+
+    # SPARE CELLS
+    spare_failures, spare_notes = spare_rules.check(plan, settings, chains_path)
+    failures.extend(spare_failures)
+    notes.extend(spare_notes)
     return failures, notes
 
 

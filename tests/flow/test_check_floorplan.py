@@ -14,6 +14,18 @@ set chain_pin_layer M3
 set m6_band_share 0.333
 set m6_band_count 3
 set scan_chains 4
+set spare_cells {TIEHIx1 1 TIELOx1 1 INVx1 1}
+set spare_tie_high TIEHIx1
+set spare_tie_low TIELOx1
+set spare_high_inputs {NOR2*}
+set spare_flop SDFHx1
+set spare_flavour L
+set spare_domains {clk}
+set spare_core_domain clk
+set spare_register_masters {SDFH* DFF*}
+set spare_reach 30.0
+set spare_halo 0
+set spare_keepouts {south 5.4 north 5.4}
 """
 
 
@@ -29,6 +41,11 @@ LEF = "SITE core\n  SIZE 1 BY 1 ;\nEND core\n" + "".join([
     macro("SDFHx1_TEST", 10, 7, [("CLK", "INPUT"), ("D", "INPUT"), ("SE", "INPUT"), ("SI", "INPUT"), ("QN", "OUTPUT")]),
     macro("DLLx1_TEST", 2, 2, [("CLK", "INPUT"), ("D", "INPUT"), ("Q", "OUTPUT")]),
     macro("BUFx4_TEST", 2, 2, [("A", "INPUT"), ("Y", "OUTPUT")]),
+    macro("SDFHx1_ASAP7_75t_L", 1, 1, [("CLK", "INPUT"), ("D", "INPUT"), ("SE", "INPUT"), ("SI", "INPUT"),
+                                       ("QN", "OUTPUT")]),
+    macro("TIEHIx1_ASAP7_75t_L", 1, 1, [("H", "OUTPUT")]),
+    macro("TIELOx1_ASAP7_75t_L", 1, 1, [("L", "OUTPUT")]),
+    macro("INVx1_ASAP7_75t_L", 1, 1, [("A", "INPUT"), ("Y", "OUTPUT")]),
 ])
 
 
@@ -41,8 +58,9 @@ def pin(name, direction, layer, x, y, half_width, half_height):
     )
 
 
-def write_design(folder, moved_pin=False, pin_layer="M3"):
-    """A 30 x 20 um tile with four one-flop chains, drawn to pass every check."""
+def write_design(folder, moved_pin=False, pin_layer="M3", spare_y=10000):
+    """A 30 x 20 um tile with four one-flop chains and one spare cluster, drawn to pass every check.
+    The spare flop follows the flop of chain 0."""
     pins = []
     chain_ports = ["cmd_in_valid"] + [f"scan_in[{k}]" for k in range(4)]
     for index, port in enumerate(chain_ports):
@@ -57,15 +75,27 @@ def write_design(folder, moved_pin=False, pin_layer="M3"):
 
     components = ["    - scan_buffer BUFx4_TEST + PLACED ( 1000 1000 ) N ;\n"]
     nets = ["    - scan_en ( PIN scan_en ) ( scan_buffer A ) ;\n"]
-    enables = []
+    enables = ["( spare_0_SDFHx1_clk SE )"]
+    clocks = ["( spare_0_SDFHx1_clk CLK )"]
     for k in range(4):
         components.append(f"    - flop_{k} SDFHx1_TEST + PLACED ( {2000 + 6000 * k} 5000 ) N ;\n")
         components.append(f"    - lockup_{k} DLLx1_TEST + PLACED ( {2000 + 6000 * k} 13000 ) N ;\n")
         nets.append(f"    - scan_in[{k}] ( PIN scan_in[{k}] ) ( flop_{k} SI ) ;\n")
-        nets.append(f"    - stage_{k} ( flop_{k} QN ) ( lockup_{k} D ) ;\n")
+        if k == 0:
+            nets.append("    - stage_0 ( flop_0 QN ) ( spare_0_SDFHx1_clk SI ) ;\n")
+            nets.append("    - spare_0_SDFHx1_clk_scan ( spare_0_SDFHx1_clk QN ) ( lockup_0 D ) ;\n")
+        else:
+            nets.append(f"    - stage_{k} ( flop_{k} QN ) ( lockup_{k} D ) ;\n")
         nets.append(f"    - scan_out[{k}] ( PIN scan_out[{k}] ) ( lockup_{k} Q ) ;\n")
         enables.append(f"( flop_{k} SE )")
+        clocks.append(f"( flop_{k} CLK ) ( lockup_{k} CLK )")
     nets.append(f"    - scan_enable ( scan_buffer Y ) {' '.join(enables)} ;\n")
+    nets.append(f"    - clk ( PIN clk ) {' '.join(clocks)} ;\n")
+    for index, base in enumerate(["TIEHIx1", "TIELOx1", "INVx1", "SDFHx1"]):
+        components.append(f"    - spare_0_{base}_{'clk' if base == 'SDFHx1' else 0} {base}_ASAP7_75t_L "
+                          f"+ FIXED ( {13000 + 1000 * index} {spare_y} ) N ;\n")
+    nets.append("    - spare_0_high ( spare_0_TIEHIx1_0 H ) ;\n")
+    nets.append("    - spare_0_low ( spare_0_TIELOx1_0 L ) ( spare_0_INVx1_0 A ) ( spare_0_SDFHx1_clk D ) ;\n")
 
     band_height = 20000 * 0.333 / 3
     blockages = []
@@ -92,7 +122,11 @@ def write_design(folder, moved_pin=False, pin_layer="M3"):
     (folder / "tile.def").write_text(text)
     (folder / "cells.lef").write_text(LEF)
     (folder / "settings.tcl").write_text(SETTINGS)
-    chains = "# chain position instance\n" + "".join(f"{k} 0 flop_{k}\n" for k in range(4))
+    chains = "# chain position instance\n"
+    for k in range(4):
+        order = [f"flop_{k}"] + (["spare_0_SDFHx1_clk"] if k == 0 else [])
+        chains += f"chain {k} scan_in[{k}] scan_out[{k}] flops {len(order)} lockup lockup_{k} inverting 1\n"
+        chains += "".join(f"{k} {position} {flop}\n" for position, flop in enumerate(order))
     (folder / "tile.chains").write_text(chains)
 
 
@@ -123,3 +157,10 @@ def test_chain_pin_on_other_layer_fails(tmp_path):
     result = run_check(tmp_path)
     assert result.returncode == 1
     assert "cmd_in_valid on M5 and cmd_out_valid on M5, not on M3" in result.stdout
+
+
+def test_spare_in_pin_strip_fails(tmp_path):
+    write_design(tmp_path, spare_y=15000)
+    result = run_check(tmp_path)
+    assert result.returncode == 1
+    assert "FAIL spare_0_TIEHIx1_0 lies in the north keep-out strip" in result.stdout

@@ -22,6 +22,18 @@ set sram_row {
 }
 set core_scan_chains {8 9}
 set register_scan_chain 10
+set spare_cells {TIEHIx1 1 TIELOx1 1 INVx1 1}
+set spare_tie_high TIEHIx1
+set spare_tie_low TIELOx1
+set spare_high_inputs {NOR2*}
+set spare_flop SDFHx1
+set spare_flavour L
+set spare_domains {clk reg_clk}
+set spare_core_domain clk
+set spare_register_masters {SDFH* DFF*}
+set spare_reach 30.0
+set spare_halo $macro_halo
+set spare_keepouts {}
 """
 
 # TILE AND SRAM MACROS
@@ -55,8 +67,8 @@ def tile_pins(clock_side="east", moved=None, missing=None):
     return pins
 
 
-def macro(name, width, height, pins):
-    lines = [f"MACRO {name}", f"  SIZE {width} BY {height} ;"]
+def macro(name, width, height, pins, block=False):
+    lines = [f"MACRO {name}"] + (["  CLASS BLOCK ;"] if block else []) + [f"  SIZE {width} BY {height} ;"]
     for pin_name, direction, rect in pins:
         lines += [f"  PIN {pin_name}", f"    DIRECTION {direction} ;"]
         if rect:
@@ -74,9 +86,12 @@ def write_lef(path, **tile_options):
         macro("ICGx2_ASAP7_75t_L", 0.864, 0.27, [("CLK", "INPUT", None), ("ENA", "INPUT", None), ("SE", "INPUT", None),
                                                  ("GCLK", "OUTPUT", None)]),
         macro("TAPCELL_ASAP7_75t_R", 0.108, 0.27, []),
-        macro("fakeram_256x128", 16.72, 84.0, [("clk", "INPUT", (0.0, 83.568, 0.024, 83.592))]),
-        macro("fakeram_256x64", 16.72, 42.0, [("clk", "INPUT", (0.0, 41.664, 0.024, 41.688))]),
-        macro("grind_tile", *TILE_SIZE, tile_pins(**tile_options)),
+        macro("TIEHIx1_ASAP7_75t_L", 0.162, 0.27, [("H", "OUTPUT", None)]),
+        macro("TIELOx1_ASAP7_75t_L", 0.162, 0.27, [("L", "OUTPUT", None)]),
+        macro("INVx1_ASAP7_75t_L", 0.162, 0.27, [("A", "INPUT", None), ("Y", "OUTPUT", None)]),
+        macro("fakeram_256x128", 16.72, 84.0, [("clk", "INPUT", (0.0, 83.568, 0.024, 83.592))], block=True),
+        macro("fakeram_256x64", 16.72, 42.0, [("clk", "INPUT", (0.0, 41.664, 0.024, 41.688))], block=True),
+        macro("grind_tile", *TILE_SIZE, tile_pins(**tile_options), block=True),
     ])
     path.write_text(text)
 
@@ -95,7 +110,8 @@ def south(x):
 
 
 class Top:
-    """A placed top drawn to pass every check: eight tiles, five SRAMs, five scan flops and the port pins."""
+    """A placed top drawn to pass every check: eight tiles, five SRAMs, five scan flops, a spare cluster with a flop
+    of each clock, and the port pins."""
 
     def __init__(self):
         self.die = (230.364, 414.72)
@@ -113,6 +129,11 @@ class Top:
             self.components[name] = ["BUFx4_ASAP7_75t_L", 10.0 + index, 1.08, "N", "PLACED"]
         for index, name in enumerate(["core_a", "core_b", "core_c", "core_d", "register_a"]):
             self.components[name] = ["SDFHx1_ASAP7_75t_L", 20.0 + 2 * index, 1.35, "FS", "PLACED"]
+        spares = ["spare_0_TIEHIx1_0", "spare_0_TIELOx1_0", "spare_0_INVx1_0", "spare_0_SDFHx1_clk",
+                  "spare_0_SDFHx1_reg_clk"]
+        for index, name in enumerate(spares):
+            master = name.split("_")[2] + "_ASAP7_75t_L"
+            self.components[name] = [master, 22.0 + 0.324 * index + 1.0 * (index > 3), 1.62, "N", "FIXED"]
 
         self.pins = {"clk": ("INPUT", "M4", *west(260.0)), "cw_tvalid": ("INPUT", "M4", *west(50.0)),
                      "cw_tlast": ("INPUT", "M4", *west(50.384)), "cw_tready": ("OUTPUT", "M4", *west(50.768)),
@@ -130,23 +151,30 @@ class Top:
         self.nets = {
             "clk": [("PIN", "clk"), ("clock_buffer", "A")],
             "clock_tree": [("clock_buffer", "Y"), ("core_a", "CLK"), ("core_b", "CLK"), ("core_c", "CLK"),
-                           ("core_d", "CLK")],
+                           ("core_d", "CLK"), ("spare_0_SDFHx1_clk", "CLK")],
             "reg_clk": [("PIN", "reg_clk"), ("reg_clock_buffer", "A")],
-            "reg_clock_tree": [("reg_clock_buffer", "Y"), ("register_a", "CLK")],
+            "reg_clock_tree": [("reg_clock_buffer", "Y"), ("register_a", "CLK"), ("spare_0_SDFHx1_reg_clk", "CLK")],
             "scan_en": [("PIN", "scan_en"), ("scan_buffer", "A")],
             "scan_enable": [("scan_buffer", "Y")] + [(flop, "SE") for flop in
-                                                     ("core_a", "core_b", "core_c", "core_d", "register_a")],
+                                                     ("core_a", "core_b", "core_c", "core_d", "register_a",
+                                                      "spare_0_SDFHx1_clk", "spare_0_SDFHx1_reg_clk")],
             "scan_in[8]": [("PIN", "scan_in[8]"), ("scan_in_buffer", "A")],
             "scan_in_8": [("scan_in_buffer", "Y"), ("core_a", "SI")],
-            "chain_8_0": [("core_a", "QN"), ("core_b", "SI")],
+            "chain_8_0": [("core_a", "QN"), ("spare_0_SDFHx1_clk", "SI")],
+            "spare_0_SDFHx1_clk_scan": [("spare_0_SDFHx1_clk", "QN"), ("core_b", "SI")],
             "scan_out[8]": [("PIN", "scan_out[8]"), ("core_b", "QN")],
             "scan_in[9]": [("PIN", "scan_in[9]"), ("core_c", "SI")],
             "chain_9_0": [("core_c", "QN"), ("core_d", "SI")],
             "scan_out[9]": [("PIN", "scan_out[9]"), ("core_d", "QN")],
             "scan_in[10]": [("PIN", "scan_in[10]"), ("register_a", "SI")],
-            "scan_out[10]": [("PIN", "scan_out[10]"), ("register_a", "QN")],
+            "chain_10_0": [("register_a", "QN"), ("spare_0_SDFHx1_reg_clk", "SI")],
+            "scan_out[10]": [("PIN", "scan_out[10]"), ("spare_0_SDFHx1_reg_clk", "QN")],
+            "spare_0_high": [("spare_0_TIEHIx1_0", "H")],
+            "spare_0_low": [("spare_0_TIELOx1_0", "L"), ("spare_0_INVx1_0", "A"), ("spare_0_SDFHx1_clk", "D"),
+                            ("spare_0_SDFHx1_reg_clk", "D")],
         }
-        self.chains = {8: ["core_a", "core_b"], 9: ["core_c", "core_d"], 10: ["register_a"]}
+        self.chains = {8: ["core_a", "spare_0_SDFHx1_clk", "core_b"], 9: ["core_c", "core_d"],
+                       10: ["register_a", "spare_0_SDFHx1_reg_clk"]}
 
     def connect(self, net, inst, pin):
         """Move one instance pin onto another net."""
@@ -218,7 +246,8 @@ def test_drawn_top_passes(tmp_path):
     assert "tile channels 7.83, 7.83, 7.83 um" in result.stdout
     assert "24 chain pin pairs line up across the channels" in result.stdout
     assert "pair u_pair0_a: pin channel 10.82 um" in result.stdout
-    assert "chains 8 of 2, 9 of 2, 10 of 1 flops" in result.stdout
+    assert "chains 8 of 3, 9 of 2, 10 of 2 flops" in result.stdout
+    assert "spares: 1 clusters of 5 cells with 2 flops" in result.stdout
     assert result.stdout.endswith("top floorplan check: pass\n")
 
 
@@ -293,11 +322,11 @@ def cell_in_halo(top):
 
 
 def full_rows(top):
-    top.row_sites = 40
+    top.row_sites = 60
 
 
 def unknown_cell(top):
-    top.components["spare_cell"] = ["SPARE_CELL", 40.0, 1.08, "N", "PLACED"]
+    top.components["stray_cell"] = ["STRAY_CELL", 40.0, 1.08, "N", "PLACED"]
 
 
 def stray_pin(top):
@@ -365,7 +394,7 @@ def flop_on_register_clock(top):
 
 
 def scan_output_cut_off(top):
-    top.connect("register_a_out", "register_a", "QN")
+    top.connect("register_spare_out", "spare_0_SDFHx1_reg_clk", "QN")
 
 
 def uneven_chains(top):
@@ -393,6 +422,15 @@ def gate_on_register_clock(top):
     top.connect("reg_clock_tree", "clock_gate", "CLK")
 
 
+def spare_in_halo(top):
+    top.components["spare_0_INVx1_0"][1:3] = [25.0, 5.67]
+
+
+def spare_behind_gate(top):
+    gate_flop(top)
+    top.connect("gated_clock", "spare_0_SDFHx1_clk", "CLK")
+
+
 CASES = [
     (taller_die, {}, "die height 450.00 um is not within 5% of 420.0"),
     (missing_tile, {}, "tiles found at [(0, 0), (0, 1), (0, 2), (0, 3), (1, 0), (1, 1), (1, 2)], not two columns"),
@@ -409,8 +447,8 @@ CASES = [
     (tall_sram_row, {}, "SRAM u_table.u_sram.u_macro reaches above the first tile row"),
     (swapped_pair, {}, "SRAMs u_fri.u_pair1_a.u_macro and u_fri.u_pair1_b.u_macro do not face each other"),
     (cell_in_halo, {}, "stray_buffer lies within the halo of u_fri.u_pair0_b.u_macro"),
-    (full_rows, {}, "the rows are 0.912 full, over 0.55"),
-    (unknown_cell, {}, "no LEF size for SPARE_CELL"),
+    (full_rows, {}, "the rows are 0.846 full, over 0.55"),
+    (unknown_cell, {}, "no LEF size for STRAY_CELL"),
     (stray_pin, {}, "pin debug_out is on no planned edge"),
     (unplaced_pin, {}, "pin cw_tlast is not placed"),
     (pin_off_edge, {}, "pin gr_tvalid is not on the east edge"),
@@ -422,7 +460,7 @@ CASES = [
     (supply_pins_on_m8, {}, "supply pins on ['M8'], not M9"),
     (strap_over_tile, {}, "an M6 strap at y 139.86 lies over a tile's M6 bands"),
     (chain_missing, {}, "chains [8, 9] in the description, expected [8, 9, 10]"),
-    (unlisted_flop, {}, "the chains list 5 flops, the DEF has 6 scan flops"),
+    (unlisted_flop, {}, "the chains list 7 flops, the DEF has 8 scan flops"),
     (chain_out_of_order, {}, "chain 8: SI of core_b is not on the previous stage"),
     (flop_on_register_clock, {}, "chain 9: core_c is not clocked by clk"),
     (scan_output_cut_off, {}, "chain 10: scan_out[10] is not driven by its last flop"),
@@ -430,6 +468,8 @@ CASES = [
     (enable_off_tree, {}, "1 scan flops have SE off the scan_en buffer tree"),
     (gate_test_enable_tied, {}, "1 clock gates have SE off the scan_en buffer tree"),
     (gate_on_register_clock, {}, "chain 9: core_d is not clocked by clk"),
+    (spare_in_halo, {}, "spare_0_INVx1_0 lies in the halo of u_fri.u_pair0_a.u_macro"),
+    (spare_behind_gate, {}, "spare_0_SDFHx1_clk CLK is behind the clock gate clock_gate"),
 ]
 
 
