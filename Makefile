@@ -176,7 +176,7 @@ tile-early: $(TILE_BUILD)/place/$(DESIGN).odb
 
 tile-check-floorplan: $(TILE_BUILD)/place/$(DESIGN).odb
 	python3 scripts/check_floorplan.py --def $(TILE_BUILD)/place/$(DESIGN).def \
-	  --settings $(SETTINGS) --chains $(TILE_BUILD)/scan/$(DESIGN).chains \
+	  --settings $(SETTINGS) --chains $(TILE_BUILD)/place/$(DESIGN).chains \
 	  --lef $(foreach vt,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 # TOP LEVEL

@@ -9,10 +9,11 @@ TILE_ABSTRACT_LEF := build/madrone_fri/abstract/grind_tile.lef
 
 .PHONY: own-checks check-xreset check-scan-tile check-scan-top check-cells check-pins \
   check-skew check-skew-tile check-flat check-handoff-sdc check-handoff-model check-abstract check-abstract-tile \
-  check-tests
+  check-spares-tile check-spares-top check-tests
 
 own-checks: check-xreset check-scan-tile check-scan-top check-cells-grind_tile check-cells-madrone_fri \
-  check-pins check-skew check-flat check-handoff-sdc check-handoff-model check-abstract check-abstract-tile
+  check-pins check-skew check-flat check-handoff-sdc check-handoff-model check-abstract check-abstract-tile \
+  check-spares-tile check-spares-top
 
 check-cells-%:
 	$(MAKE) --no-print-directory check-cells LEVEL=$*
@@ -68,11 +69,12 @@ endif
 # The top's column chains run through four tiles, so their lengths come from the tile's
 # chain description. A netlist that was changed after its scan stage has no description
 # of its own, so its chains are traced in the netlist (--trace), through the tiles'
-# described chains.
+# described chains. The descriptions are the placement stage's, because that stage
+# splices the spare flops into the chains.
 SCAN_TILE_NETLIST ?= $(call latest_layout,grind_tile,v)
-SCAN_TILE_CHAINS ?= build/grind_tile/scan/grind_tile.chains
+SCAN_TILE_CHAINS ?= build/grind_tile/place/grind_tile.chains
 SCAN_TOP_NETLIST ?= $(call latest_layout,madrone_fri,v)
-SCAN_TOP_CHAINS ?= build/madrone_fri/scan/madrone_fri.chains
+SCAN_TOP_CHAINS ?= build/madrone_fri/place/madrone_fri.chains
 SCAN_TOP_CHAIN_OPTIONS ?= --chains $(SCAN_TOP_CHAINS) --tile-chains $(SCAN_TILE_CHAINS) --tile-rows 4
 
 # $(call scan_flush,top,netlist,other_files,chain_options)
@@ -110,6 +112,23 @@ PINS_TOP_DEF ?= $(firstword $(wildcard build/madrone_fri/final/madrone_fri.def b
 check-pins:
 	python3 scripts/check_pins.py --tile-def $(PINS_TILE_DEF) $(if $(PINS_TOP_DEF),--top-def $(PINS_TOP_DEF)) \
 	  --channel-limit 10 --run "$(RUN_LABEL)" --report $(REPORT_DIR)/pin_offsets.rpt
+
+# SPARE CELLS
+# The placed checks of both levels hold the spares too. Here the same rules read each
+# level's final layout, whose clock trees and hold buffers stand between the spare
+# flops and their ports.
+SPARES_TILE_DEF ?= build/grind_tile/final/grind_tile.def
+SPARES_TILE_CHAINS ?= build/grind_tile/place/grind_tile.chains
+SPARES_TOP_DEF ?= build/madrone_fri/final/madrone_fri.def
+SPARES_TOP_CHAINS ?= build/madrone_fri/place/madrone_fri.chains
+
+check-spares-tile:
+	python3 scripts/check_spares.py --def $(SPARES_TILE_DEF) --settings flow/grind_tile/settings.tcl \
+	  --chains $(SPARES_TILE_CHAINS) --lef $(CELL_LEFS)
+
+check-spares-top:
+	python3 scripts/check_spares.py --def $(SPARES_TOP_DEF) --settings flow/madrone_fri/settings.tcl \
+	  --chains $(SPARES_TOP_CHAINS) --lef $(CELL_LEFS) $(SRAM_LEFS) $(TILE_ABSTRACT_LEF)
 
 # ABSTRACT PINS
 # A drop-in replacement keeps the released outline and every pin's layer and shape.

@@ -193,7 +193,7 @@ top-quick: $(TOP_BUILD)/final/$(TOP).gds
 # CHECKS
 top-check-floorplan: $(TOP_BUILD)/place/$(TOP).odb
 	python3 scripts/check_top_floorplan.py --def $(TOP_BUILD)/place/$(TOP).def \
-	  --settings $(TOP_SETTINGS) --chains $(TOP_BUILD)/scan/$(TOP).chains \
+	  --settings $(TOP_SETTINGS) --chains $(TOP_BUILD)/place/$(TOP).chains \
 	  --lef $(foreach vt,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
 	  $(TOP_BUILD)/abstract/$(DESIGN).lef
