@@ -5,6 +5,7 @@ import re
 import sys
 from collections import defaultdict
 
+import spare_rules
 from check_floorplan import Floorplan, layer_level, read_settings
 
 OUTLINE = (230.0, 420.0)     # um, the specification's die estimate
@@ -18,15 +19,6 @@ PIN_EDGES = {
     "east": ("cf_", "gc_", "gr_"),
     "south": ("reg_", "rst_n", "scan_en", "test_mode", "scan_in[", "scan_out["),
 }
-
-
-def read_braced(path, name):
-    """A list setting whose braces span several lines."""
-    with open(path) as handle:
-        match = re.search(rf"^set\s+{name}\s+\{{(.*?)\}}", handle.read(), re.M | re.S)
-    if not match:
-        raise SystemExit(f"{path} has no setting {name}")
-    return match.group(1).split()
 
 
 def read_macro_lef(paths):
@@ -247,6 +239,11 @@ def check(plan, place, macros, settings, chains_path):
 
     # SCAN CHAINS
     failures.extend(check_chains(plan, settings, chains_path, notes))
+
+    # SPARE CELLS
+    spare_failures, spare_notes = spare_rules.check(plan, settings, chains_path)
+    failures.extend(spare_failures)
+    notes.extend(spare_notes)
     return failures, notes
 
 
@@ -341,7 +338,6 @@ def main():
     macros = {name: macro for name, macro in read_macro_lef(args.lef).items() if macro["size"] and
               name in {master for master, *_ in place.values()} and not name.endswith(("_L", "_SL", "_R"))}
     settings = read_settings(args.settings)
-    settings["sram_row"] = read_braced(args.settings, "sram_row")
     failures, notes = check(plan, place, macros, settings, args.chains)
     for note in notes:
         print(note)
