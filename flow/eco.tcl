@@ -109,6 +109,7 @@ proc route_changes {placed} {
     }
   }
   global_route -end_incremental
+  set_thread_count $::route_threads
   detailed_route -output_drc [file join $::report_dir drc.rpt] -verbose 1
   return [dict size $touched]
 }

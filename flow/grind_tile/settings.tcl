@@ -99,7 +99,11 @@ set slvt_share_limit 0.25
 # ROUTING
 set clock_min_layer M4
 set routing_adjustment {M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15}
-set route_threads 8
+# The router shares detailed routing out among its threads, and a figure that it keeps
+# in the database then depends on how the work fell, although the wires do not. It
+# also runs no more threads than the machine has cores. One thread keeps each stage's
+# database the same on every machine.
+set route_threads 1
 
 # FINISH
 # Each threshold voltage has its own implant, so each gets fillers of its own.

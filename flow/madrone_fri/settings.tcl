@@ -179,7 +179,11 @@ set slvt_share_limit 0.25
 # M4 pins at the SRAM edges one more. These lower shares leave none, and detailed
 # routing stays clean.
 set routing_adjustment {M2 0.4 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.05}
-set route_threads 8
+# The router shares detailed routing out among its threads, and a figure that it keeps
+# in the database then depends on how the work fell, although the wires do not. It
+# also runs no more threads than the machine has cores. One thread keeps each stage's
+# database the same on every machine.
+set route_threads 1
 
 # FINISH
 set filler_cells {}
