@@ -244,6 +244,16 @@ power-estimate:
 	@grep -E '^(netlist|activity|total):' $(POWER_OUT).log
 	python3 scripts/power_groups.py $(POWER_LEVEL) $(POWER_OUT) --estimate --out $(POWER_OUT)/groups.csv
 
+# STAGE CHECKSUMS
+# The md5 of each level's synthesized netlist and of every stage's database and DEF,
+# for the release notes. STAGE_BUILD names another build folder, such as a release
+# run's.
+STAGE_BUILD ?= build
+.PHONY: stage-checksums
+
+stage-checksums:
+	@python3 scripts/stage_checksums.py $(STAGE_BUILD) $(DESIGN) $(TOP)
+
 # HAND-OFF
 # Each level's layout, abstract, timing views, netlist, parasitics and plain constraints
 # of both modes, the top's flat tile-to-tile timing and pin offset reports, and their
