@@ -60,3 +60,4 @@ date,level,run,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflo
 2026-12-26,tile,T14: T13 with a tree of BUFx6f (23.110 mW),sign-off power and slack,+29.8,0,+6.7,,,,2026-12-26-release-2.1-power.rst
 2026-12-26,tile,release 2.1 layout (23.108 mW),sign-off (record),+29.8,0,+6.7,0,0,3698,2026-12-26-release-2.1-power.rst
 2026-12-26,top,release 2.1 layout with the 2.1 tile (224.44 mW),sign-off (record),+73.6,0,+9.9,,0,3910,2026-12-26-release-2.1-power.rst
+2026-12-27,top,release 2.1 route stage rerun on 4 to 15 cores (detailed routing on one thread),detailed route,+66.8,0,+9.8,0,0,3794,2026-12-27-top-route-checksum.rst
