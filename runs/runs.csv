@@ -61,3 +61,4 @@ date,level,run,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflo
 2026-12-26,tile,release 2.1 layout (23.108 mW),sign-off (record),+29.8,0,+6.7,0,0,3698,2026-12-26-release-2.1-power.rst
 2026-12-26,top,release 2.1 layout with the 2.1 tile (224.44 mW),sign-off (record),+73.6,0,+9.9,,0,3910,2026-12-26-release-2.1-power.rst
 2026-12-27,top,release 2.1 route stage rerun on 4 to 15 cores (detailed routing on one thread),detailed route,+66.8,0,+9.8,0,0,3794,2026-12-27-top-route-checksum.rst
+2026-12-27,top,reset pin paths of releases 2.0 and 2.1 rebuilt from their sign-off inputs,sign-off timing read again,,,,,,,2026-12-27-reset-path-gr-tlast.rst
