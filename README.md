@@ -175,6 +175,7 @@ OpenSTA (`sta`, for the hand-off checks) and KLayout, and Python 3.11 with pytes
 | `make tile-equivalence-release` | proves the synthesized tile equal to release 2.0's RTL, register by register (needs the repository's history) |
 | `make top-equivalence` | proves the top's final netlist equal to its RTL, with synthesis's hints for the inferred clock gates |
 | `make power-estimate` | a level's power by group from a sign-off run's inputs, or from a candidate's layout with the activity of a workload run on its own netlist |
+| `make stage-checksums` | the md5 of each level's synthesized netlist and of every stage's database and DEF, for the release notes; `STAGE_BUILD` names another build folder |
 
 `build/` holds every result and is never committed. Only `SIGNOFF PASS` from the
 `signoff` command counts as signed off.
