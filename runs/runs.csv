@@ -64,3 +64,5 @@ date,level,run,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflo
 2026-12-27,top,top views with each gate input timed alone,views and model check (release 2.1 final layout; every row within the tolerance),,,,,,,2026-12-27-reset-pin-arcs-view.rst
 2026-12-27,tile,hand-off constraints check with the clock gates' shift arc unconditional,own check on the 2.1 hand-off (no layout stage; shift hold at FF +6.700 ps as sign-off),,,,,,,2026-12-27-plain-constraints-shift.rst
 2026-12-27,top,hand-off constraints check with the clock gates' shift arc unconditional,own check on the 2.1 hand-off (no layout stage; shift hold at FF +10.639 ps against +9.939 ps),,,,,,,2026-12-27-plain-constraints-shift.rst
+2026-12-27,top,release 2.1 route stage rerun on 4 to 15 cores (detailed routing on one thread),detailed route,+66.8,0,+9.8,0,0,3794,2026-12-27-top-route-checksum.rst
+2026-12-27,top,reset pin paths of releases 2.0 and 2.1 rebuilt from their sign-off inputs,sign-off timing read again,,,,,,,2026-12-27-reset-path-gr-tlast.rst
