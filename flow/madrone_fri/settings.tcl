@@ -221,6 +221,8 @@ set slow_supply 0.63            ;# V; the SRAMs' typical view gives 0.7
 # ECO
 set eco_rounds 2
 set eco_setup_margin 5
-# Sign-off read the worst input port hold 3.1 ps under this flow's extraction (+4.3
-# against +7.4 ps), so the ECO keeps 12 ps by its own figure.
-set eco_hold_margin 12
+# Sign-off counts the input budgets from a register that the tree clocks later at FF
+# than the one this flow's two-corner session takes. At release 2.2 it read the
+# worst input port hold 8.7 ps under this flow's figure (+4.7 against +13.4 ps, on
+# cw_tdata[39]), so the ECO keeps 20 ps by its own figure.
+set eco_hold_margin 20
