@@ -20,7 +20,8 @@ ROW_TOLERANCE = 1e-5
 TOLERANCE_MW = 1e-3
 
 SECTIONS = ("registers", "own units", "clock tree", "logic by cell class", "buffers from repair and hold",
-            "SRAMs", "tiles", "fill and tap cells")
+            "spare cells", "SRAMs", "tiles", "fill and tap cells")
+SPARE = re.compile(r"spare_\d+_")
 
 # TILE REGISTERS
 TILE_REGISTERS = [
@@ -172,6 +173,8 @@ def classify(level, instance, cell):
         return "SRAMs", f"{cell} (Liberty)"
     if PHYSICAL.match(base):
         return "fill and tap cells", "fill and tap cells"
+    if SPARE.match(instance):
+        return "spare cells", "spare flops" if SEQUENTIAL.match(base) else "spare gates and ties"
     if CLOCK_GATE.match(base):
         return "clock tree", "clock gates"
     if CLOCK_BUFFER.match(instance):

@@ -44,6 +44,32 @@ def test_tile_registers_by_group(tmp_path):
     assert rows["scan lockup latches"]["cells"] == "1"
 
 
+def test_spares_have_a_section_of_their_own(tmp_path):
+    # One state flop and one inverter of the case take spare names, so the totals stay.
+    renames = {"g_lane[0].u_lane.state_q[": "spare_0_SDFHx1_clk", "INVx1": "spare_0_INVx1_0"}
+    lines = []
+    for line in (CASES / "power_groups_tile.tsv").read_text().splitlines():
+        fields = line.split("\t")
+        for key, name in list(renames.items()):
+            if fields[0].startswith(key) or fields[1].startswith(key):
+                fields[0] = name
+                del renames[key]
+                break
+        lines.append("\t".join(fields))
+    assert not renames
+    (tmp_path / "spares.tsv").write_text("\n".join(lines) + "\n")
+    table = tmp_path / "groups.csv"
+    result = subprocess.run([sys.executable, str(SCRIPT), "grind_tile", str(CASES), "--instances",
+                             str(tmp_path / "spares.tsv"), "--report", str(CASES / "power_groups_tile.json"),
+                             "--out", str(table)], capture_output=True, text=True)
+    assert result.returncode == 0, result.stderr
+    with open(table) as handle:
+        rows = {row["part"]: row for row in csv.DictReader(handle)}
+    assert rows["spare flops"]["cells"] == "1"
+    assert rows["spare gates and ties"]["cells"] == "1"
+    assert rows["Keccak state flops"]["cells"] == "1"
+
+
 def test_tile_clock_tree_counts_buffer_sizes(tmp_path):
     result, rows = tile(tmp_path)
     assert rows["clock buffers (1 BUFx12, 2 BUFx8)"]["cells"] == "3"
