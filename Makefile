@@ -162,6 +162,15 @@ build/madrone_fri/final/madrone_fri_spares.png: build/madrone_fri/final/madrone_
 tile-equivalence: $(TILE_BUILD)/place/$(DESIGN).odb
 	$(call equivalence,$(TILE_BUILD)/equivalence,$(TILE_BUILD)/place/$(DESIGN).v,$(TILE_BUILD)/synth/stages,$(TILE_RTL),$(EQUIVALENCE_JOBS)/$(DESIGN).yaml)
 
+# The final netlist, with the tree, repair, the power recovery and the spares. The
+# recovery leaves RVT cells in it.
+.PHONY: tile-equivalence-final
+tile-equivalence-final: private SLOW_LIBS = $(foreach vt,LVT SLVT RVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz \
+  INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  SEQ_$(vt)_SS_nldm_220123.lib,$(LIB_DIR)/asap7sc7p5t_$(group)))
+tile-equivalence-final: $(TILE_BUILD)/final/$(DESIGN).odb
+	$(call equivalence,$(TILE_BUILD)/equivalence_final,$(TILE_BUILD)/final/$(DESIGN).v,$(TILE_BUILD)/synth/stages,$(TILE_RTL),$(EQUIVALENCE_JOBS)/$(DESIGN).yaml)
+
 # RELEASE EQUIVALENCE
 # A drop-in release keeps every register of release 2.0 and what each one loads.
 # Synthesis reads that release's RTL from the repository's history and writes it as
