@@ -603,3 +603,90 @@ BUFx12 and BUFx8 alone, was added to the request as a lever of its own.
        predicted and the measured power of each step. No change was judged
        before routing; each trial was measured by sign-off on the routed
        tile.
+
+Review of the spare cell request
+--------------------------------
+
+Release 2.2 adds spare cells to both levels, so that a later fix can be made in
+metal alone, and closes the two own checks that failed at release 2.1. It is a
+drop-in replacement for release 2.1. The request was reviewed before work
+began, against the requirements, the plan, the request, the locked files, the
+sign-off command's help on ``[frozen]`` and the project as released at 2.1,
+and fixed for the findings below. The review found sound that the hand-off
+LEFs are written with the occupied layers bloated, so they do not depend on
+cells, that the power goals leave about 0.9 mW in the tile and 10.6 mW in the
+block, that the 30 um reach fits both levels, and that the clock gate's arcs
+are as the request states them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 33 23
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - Q1
+     - The tile's worst hold at 2.1, +6.7 ps at FF, is a shift path from an
+       LVT flop's QN into the SI of a flop that the power recovery made RVT.
+       The recovery, the hold repair after the tree and the ECO stage read
+       the functional constraints alone, and each spare flop adds two scan
+       links of the same kind that only sign-off would see.
+     - high
+     - The recovery puts back every swapped cell that is left with under
+       10 ps of hold, and the hold repair after the tree, on global routes
+       and in the ECO times the chains with ``scan_en`` free. The tile's ECO
+       repairs hold under 8 ps. The functional session did time the SI pins,
+       through the scan flop's unconditional SI hold arc: it read the 2.1
+       tile's +6.707 ps path with ``scan_en`` at 0 and free alike. What had
+       been missing was a hold guard in the recovery.
+     - Sign-off's hold at FF in shift mode at both levels (runs record
+       "Release 2.2: spare cells").
+   * - Q2
+     - Spare flops in the chains change each chain's length, so a bit leaves
+       its scan output later, while the request kept the behaviour at the
+       ports cycle for cycle and the notes say that nothing else changes.
+     - high
+     - Behaviour stays cycle for cycle in functional mode. The chains of a
+       domain take equal shares of the spare flops, and the new lengths stand
+       in the specification's Test section and the integration notes'
+       "Changes in release 2.2".
+     - The scan flush through every chain of both levels' final netlists,
+       traced with the placement stage's chain description.
+   * - Q3
+     - Every spare input tied, as first asked, fails every correct spare
+       flop, whose CLK, SE and SI must not be tied, and a flop with SE tied
+       low breaks the flush. Only the tile's placed check ran in CI, and
+       neither floorplan check ran on the final layouts.
+     - medium
+     - The pins are named: gate inputs and flop D on the cluster's ties, SE
+       on the ``scan_en`` tree, SI and QN in the chain, CLK on the
+       free-running tree. The spare rules run in both placed checks and, on
+       the final layouts, in ``check-spares-tile`` and ``check-spares-top``,
+       which ``make signoff`` runs.
+     - The spare rules' tests, 25 bad layouts each failing with its own
+       message, and the checks on both levels' placed and final layouts. The
+       final check found the top's spares left placed by the channel release,
+       which was then fixed.
+   * - Q4
+     - The tile's placed utilization against the placed check's band of 0.47
+       to 0.58. Eight clusters at the requested 1% with scan flops and ties
+       would take 20 to 31 um2 and the ``scan_en`` buffers, so the check
+       fails or the spares fall under what the reach needs.
+     - medium
+     - The tile's clusters take 15 small cells with one flop, 11.55 um2 in
+       all, and the plan predicts 0.570. The band is not moved.
+     - The tile's placed check in CI, which reads 0.570.
+   * - Q5
+     - The ECO stage's change detection took only cells with status PLACED
+       and destroyed the wires of every net on a cell missing from it, so
+       fixed spares would send their tie, chain and clock nets back to the
+       router on every build.
+     - medium
+     - Every instance is compared by master and place whatever its status,
+       and only placed cells are locked around legalization. The trial
+       routes only the nets whose connections changed.
+     - The ECO stage's count of nets routed again: the top's first round
+       routed 3,316 nets in the development tree, against 10,560 at 2.1.
+       The trial's record.

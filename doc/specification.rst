@@ -840,7 +840,9 @@ legalization moves the other cells round them.
   the reach for the moves after placement. A greedy cover takes, one at a
   time, the free place that reaches the most registers not yet reached, and
   a cluster is then dropped wherever a neighbour can move to a free place
-  that reaches the registers of both. The release 2.2 layout has 19 clusters.
+  that reaches the registers of both. The release 2.2 layout has 22 clusters,
+  where the greedy cover alone took 27 on an earlier placement of the same
+  netlist.
 
 Amount and room
 ~~~~~~~~~~~~~~~
@@ -849,9 +851,9 @@ Amount and room
 level                  clusters and flops  cells                 area
 =====================  ==================  ===================  ==============
 tile                   8, 8 on ``clk``     120, 0.49% of 24,547  11.55 um2
-top                    19, 19 on ``clk``   286, 0.94% of 30,529  27.78 um2
+top                    22, 22 on ``clk``   331, 1.08% of 30,529  32.11 um2
                        and 1 on ``reg_clk``
-block (8 tiles + top)                      1,246, 0.55%          120.2 um2
+block (8 tiles + top)                      1,291, 0.57%          124.5 um2
 =====================  ==================  ===================  ==============
 
 The percentages are of release 2.1's placed cells without taps and fill.
@@ -895,14 +897,14 @@ reports.
 =======================  ==============  ==============
 figure                   tile            top
 =======================  ==============  ==============
-area                     11.55 um2       27.78 um2
-clock power, predicted   8 x 1.83 uW     20 x 1.83 uW
-                         = 0.015 mW      = 0.037 mW
-leakage, predicted       0.07 uW         0.17 uW
+area                     11.55 um2       32.11 um2
+clock power, predicted   8 x 1.83 uW     23 x 1.83 uW
+                         = 0.015 mW      = 0.042 mW
+leakage, predicted       0.07 uW         0.19 uW
 =======================  ==============  ==============
 
 The spares thus cost about 0.16 mW a block
-(8 x 0.015 + 0.037), 0.07% of release 2.1's 224.4 mW. The measured figures
+(8 x 0.015 + 0.042), 0.07% of release 2.1's 224.4 mW. The measured figures
 stand in the runs record "Release 2.2: spare cells".
 
 Power
