@@ -49,5 +49,8 @@ for index in [cell.cell_index() for cell in layout.each_cell()]:
     if cell is not None and cell.is_top() and cell.name != design:
         layout.delete_cell_rec(index)
 
-layout.write(os.path.join(final_dir, design + ".gds"))
+# No time stamps, so that the same layout always gives the same file.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(os.path.join(final_dir, design + ".gds"), save_options)
 print("gds: %d cells under %s" % (sum(1 for _ in top.each_child_cell()), design))
