@@ -1,34 +1,34 @@
 name,figure,value
 grind_tile,bench_final_layer_cycles,3908
 grind_tile,bench_grind_nonces_per_kcycle,666.7
-grind_tile,cell_area_um2,3697.55
+grind_tile,cell_area_um2,3693.19
 grind_tile,core_area_um2,6529.64
 grind_tile,die_area_um2,6890.99
 grind_tile,excepted_endpoints,0
 grind_tile,exceptions,4
-grind_tile,hold_slack_ns,0.0067
+grind_tile,hold_slack_ns,0.008681
 grind_tile,period_ns,0.8
-grind_tile,power_mw,23.1082
-grind_tile,setup_slack_ns,0.029757
+grind_tile,power_mw,23.1428
+grind_tile,setup_slack_ns,0.026245
 grind_tile,synth_cells,21351
-grind_tile,timed_endpoints,16488
-grind_tile,wire_length_um,224230
+grind_tile,timed_endpoints,16504
+grind_tile,wire_length_um,224488
 madrone_fri,bench_final_layer_cycles,3908
 madrone_fri,bench_grind_nonces_per_kcycle,666.7
-madrone_fri,cell_area_um2,3909.54
+madrone_fri,cell_area_um2,4103.79
 madrone_fri,core_area_um2,94147.8
 madrone_fri,die_area_um2,95536.6
 madrone_fri,excepted_endpoints,888
 madrone_fri,exceptions,22
 madrone_fri,grind_mnonces_per_s,833.375
-madrone_fri,hold_slack_ns,0.009939
+madrone_fri,hold_slack_ns,0.013375
 madrone_fri,max_delays_ns,15.8
 madrone_fri,period_ns,0.8
-madrone_fri,power_mw,224.438
-madrone_fri,setup_slack_ns,0.073647
-madrone_fri,synth_cells,14266
-madrone_fri,timed_endpoints,20836
-madrone_fri,wire_length_um,321444
+madrone_fri,power_mw,224.965
+madrone_fri,setup_slack_ns,0.073218
+madrone_fri,synth_cells,14349
+madrone_fri,timed_endpoints,20882
+madrone_fri,wire_length_um,327387
 madrone_fri_eco,bench_final_layer_cycles,3908
 madrone_fri_eco,bench_grind_nonces_per_kcycle,666.7
 madrone_fri_eco,cell_area_um2,3646.34
