@@ -4,7 +4,8 @@ import sys
 import klayout.db as db
 
 design = os.environ["DESIGN"]
-final_dir = os.path.join(os.environ["BUILD_DIR"], "final")
+# The final stage's DEF, or that of another stage in GDS_DIR.
+layout_dir = os.environ.get("GDS_DIR", os.path.join(os.environ["BUILD_DIR"], "final"))
 platform_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 lef_dir = os.path.join(platform_dir, "lef")
 gds_dir = os.path.join(platform_dir, "gds")
@@ -27,7 +28,7 @@ lefdef.lef_files = [os.path.join(lef_dir, name) for name in (
 lefdef.macro_resolution_mode = 2
 
 layout = db.Layout()
-layout.read(os.path.join(final_dir, design + ".def"), options)
+layout.read(os.path.join(layout_dir, design + ".def"), options)
 top = layout.cell(design)
 
 # CELL LAYOUTS
@@ -49,5 +50,5 @@ for index in [cell.cell_index() for cell in layout.each_cell()]:
     if cell is not None and cell.is_top() and cell.name != design:
         layout.delete_cell_rec(index)
 
-layout.write(os.path.join(final_dir, design + ".gds"))
+layout.write(os.path.join(layout_dir, design + ".gds"))
 print("gds: %d cells under %s" % (sum(1 for _ in top.each_child_cell()), design))

@@ -6,7 +6,8 @@ import klayout.db as db
 design = "madrone_fri"
 tile = "grind_tile"
 build_dir = os.path.join("build", design)
-final_dir = os.path.join(build_dir, "final")
+# The final stage's DEF, or that of another stage in GDS_DIR.
+layout_dir = os.environ.get("GDS_DIR", os.path.join(build_dir, "final"))
 tile_gds = os.path.join("build", tile, "final", tile + ".gds")
 platform_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 lef_dir = os.path.join(platform_dir, "lef")
@@ -35,7 +36,7 @@ lefdef.lef_files = [os.path.join(lef_dir, name) for name in (
 lefdef.macro_resolution_mode = 2
 
 layout = db.Layout()
-layout.read(os.path.join(final_dir, design + ".def"), options)
+layout.read(os.path.join(layout_dir, design + ".def"), options)
 top = layout.cell(design)
 
 # CELL LAYOUTS
@@ -66,6 +67,6 @@ for index in [cell.cell_index() for cell in layout.each_cell()]:
     if cell is not None and cell.is_top() and cell.name != design:
         layout.delete_cell_rec(index)
 
-layout.write(os.path.join(final_dir, design + ".gds"))
+layout.write(os.path.join(layout_dir, design + ".gds"))
 print("gds: %d cells under %s, tile %s from %s, %s without layout" % (
     len(top.called_cells()), design, tile, tile_gds, " and ".join(no_layout)))
