@@ -179,6 +179,30 @@ tile-check-floorplan: $(TILE_BUILD)/place/$(DESIGN).odb
 	  --settings $(SETTINGS) --chains $(TILE_BUILD)/scan/$(DESIGN).chains \
 	  --lef $(foreach vt,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
+# SPARE TRIAL
+# A metal-only change on a scratch copy of the final database, which is not released:
+# a spare buffer goes into one net with slack, and only the nets whose connections
+# change are routed again. Its sign-off holds it to the final layout with [frozen].
+TILE_TRIAL := $(TILE_BUILD)/trial
+.PHONY: tile-spare-trial tile-trial-signoff
+
+tile-spare-trial: $(TILE_TRIAL)/$(DESIGN).gds
+
+$(TILE_TRIAL)/$(DESIGN).odb: $(TILE_BUILD)/final/$(DESIGN).odb flow/spare_trial.tcl flow/spare_edit.tcl \
+    flow/$(DESIGN)/trial.tcl $(CORNER_COMMON) $(wildcard tools/hooks/spare_trial_*.tcl)
+	rm -rf $(TILE_TRIAL) && mkdir -p $(TILE_TRIAL)
+	cp $< $(TILE_TRIAL)/start.odb
+	$(call layout_stage,flow/spare_trial.tcl,$(TILE_TRIAL)/trial.log)
+	@grep "^spare trial:" $(TILE_TRIAL)/trial.log
+
+$(TILE_TRIAL)/$(DESIGN).gds: $(TILE_TRIAL)/$(DESIGN).odb flow/gds.py
+	GDS_DIR=$(TILE_TRIAL) DESIGN=$(DESIGN) $(PYTHON_EXE) flow/gds.py > $(TILE_TRIAL)/gds.log 2>&1 \
+	  || { tail -20 $(TILE_TRIAL)/gds.log; exit 1; }
+	@cat $(TILE_TRIAL)/gds.log
+
+tile-trial-signoff: tile-spare-trial
+	signoff run signoff/$(DESIGN)_trial.toml $(SIGNOFF_OPTIONS) --out build/signoff/$(DESIGN)_trial -j $(SIGNOFF_JOBS)
+
 # TOP LEVEL
 -include flow/madrone_fri/targets.mk
 -include flow/checks.mk

@@ -15,7 +15,8 @@ TOP_RTL := rtl/madrone_pkg.sv rtl/reset_sync.sv rtl/port_open.sv rtl/sync_bit.sv
 # database and the top's timing against them is an estimate. Every target takes the
 # same views while the routed tile exists, so that runs of different targets do not
 # rebuild the top over each other's.
-TOP_ROUTED_GOALS := top-cts top-route top-eco top-final top-signoff top-quick top-views handoff check-abstract
+TOP_ROUTED_GOALS := top-cts top-route top-eco top-final top-signoff top-quick top-views handoff check-abstract \
+  top-spare-trial top-trial-signoff
 TILE_ABSTRACT_STAGE ?= $(if $(or $(filter $(TOP_ROUTED_GOALS),$(MAKECMDGOALS)),\
   $(wildcard $(TILE_BUILD)/final/$(DESIGN).odb)),final,place)
 TILE_ABSTRACT_DB := $(TILE_BUILD)/$(TILE_ABSTRACT_STAGE)/$(DESIGN).odb
@@ -189,6 +190,33 @@ top-signoff: $(TOP_BUILD)/final/$(TOP).gds
 
 top-quick: $(TOP_BUILD)/final/$(TOP).gds
 	signoff run signoff/$(TOP).toml --only slack,electrical,clocks --out $(SIGNOFF_DIR)/$(TOP)_quick -j $(SIGNOFF_JOBS)
+
+# SPARE TRIAL
+# As the tile's, on a scratch copy of the top's final database. The trial's GDS takes
+# the tile's final layout.
+TOP_TRIAL := $(TOP_BUILD)/trial
+.PHONY: top-spare-trial top-trial-signoff
+
+top-spare-trial: $(TOP_TRIAL)/$(TOP).gds
+
+$(TOP_TRIAL)/$(TOP).odb: private export FLOW_SETTINGS := $(TOP_SETTINGS)
+$(TOP_TRIAL)/$(TOP).odb: private export BUILD_DIR := $(TOP_BUILD)
+$(TOP_TRIAL)/$(TOP).odb: private export FUNC_SDC := $(TOP_FUNC_SDC)
+$(TOP_TRIAL)/$(TOP).odb: private export SHIFT_SDC := $(TOP_SHIFT_SDC)
+$(TOP_TRIAL)/$(TOP).odb: $(TOP_BUILD)/final/$(TOP).odb flow/spare_trial.tcl flow/spare_edit.tcl flow/$(TOP)/trial.tcl \
+    $(TOP_CORNER_COMMON) $(wildcard tools/hooks/$(TOP)_trial/*.tcl)
+	rm -rf $(TOP_TRIAL) && mkdir -p $(TOP_TRIAL)
+	cp $< $(TOP_TRIAL)/start.odb
+	$(call layout_stage,flow/spare_trial.tcl,$(TOP_TRIAL)/trial.log)
+	@grep "^spare trial:" $(TOP_TRIAL)/trial.log
+
+$(TOP_TRIAL)/$(TOP).gds: $(TOP_TRIAL)/$(TOP).odb flow/$(TOP)/gds.py $(TILE_BUILD)/final/$(DESIGN).gds
+	GDS_DIR=$(TOP_TRIAL) $(PYTHON_EXE) flow/$(TOP)/gds.py > $(TOP_TRIAL)/gds.log 2>&1 \
+	  || { tail -20 $(TOP_TRIAL)/gds.log; exit 1; }
+	@cat $(TOP_TRIAL)/gds.log
+
+top-trial-signoff: top-spare-trial
+	signoff run signoff/$(TOP)_trial.toml $(SIGNOFF_OPTIONS) --out $(SIGNOFF_DIR)/$(TOP)_trial -j $(SIGNOFF_JOBS)
 
 # CHECKS
 top-check-floorplan: $(TOP_BUILD)/place/$(TOP).odb

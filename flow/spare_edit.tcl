@@ -1,0 +1,232 @@
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc pin_name {iterm} {
+  return [string map {\\ {}} [$iterm getName]]
+}
+
+proc signal_iterms {inst direction} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {($direction eq "input" && [$iterm isInputSignal]) || ($direction eq "output" && [$iterm isOutputSignal])} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# UNUSED SPARES
+# A spare is free while its inputs sit on its cluster's tie nets and its output is open.
+proc unused_spares {base} {
+  set spares {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]] || ![string match ${base}_ASAP7_75t_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set free 1
+    foreach iterm [signal_iterms $inst input] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![regexp {^spare_\d+_(low|high)$} [$net getName]]} {
+        set free 0
+      }
+    }
+    foreach iterm [signal_iterms $inst output] {
+      if {[$iterm getNet] ne "NULL"} {
+        set free 0
+      }
+    }
+    if {$free} {
+      lappend spares $inst
+    }
+  }
+  if {[llength $spares] == 0} {
+    fail "no unused spare $base"
+  }
+  return $spares
+}
+
+# CANDIDATE NETS
+# One core cell drives the net and core cells load it at data pins alone, so no port,
+# macro, clock, chain or tie net is taken.
+proc candidate_loads {spares reach excluded_masters} {
+  set block [ord::get_db_block]
+  set reach [dbu $reach]
+  set places [lmap spare $spares {list $spare {*}[inst_centre $spare]}]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]] > 0
+        || [string match spare_* [$net getName]]} {
+      continue
+    }
+    set drivers {}
+    set loads {}
+    set usable 1
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master getType] ne "CORE" || [matches_any [$master getName] $excluded_masters]} {
+        set usable 0
+        break
+      }
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $iterm
+      } elseif {[$iterm isInputSignal]} {
+        if {[[$iterm getMTerm] getName] in {CLK SE SI}} {
+          set usable 0
+          break
+        }
+        lappend loads $iterm
+      }
+    }
+    if {!$usable || [llength $drivers] != 1 || [llength $loads] == 0} {
+      continue
+    }
+    set driver [lindex $drivers 0]
+    lassign [inst_centre [$driver getInst]] driver_x driver_y
+    foreach load $loads {
+      lassign [inst_centre [$load getInst]] load_x load_y
+      foreach place $places {
+        lassign $place spare x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y) + abs($x - $load_x) + abs($y - $load_y)}]
+        if {$distance <= $reach} {
+          lappend found [list $distance [$net getName] [pin_name $load] $net $driver $load $spare]
+        }
+      }
+    }
+  }
+  return [lsort -integer -index 0 [lsort -index 2 [lsort -index 1 $found]]]
+}
+
+# A net that no clock times, or that carries a clock, is passed over.
+proc net_slacks {driver} {
+  set pin [sta::db_to_sta_pin $driver]
+  if {[llength [get_property $pin clocks]] > 0} {
+    return {}
+  }
+  set setup [get_property $pin slack_max]
+  set hold [get_property $pin slack_min]
+  if {$setup eq "" || $hold eq "" || abs($setup) > 1e6 || abs($hold) > 1e6} {
+    return {}
+  }
+  return [list $setup $hold]
+}
+
+proc choose_trial_load {candidates setup_floor hold_floor} {
+  set looked 0
+  foreach candidate $candidates {
+    lassign $candidate distance - - net driver load spare
+    incr looked
+    set slacks [net_slacks $driver]
+    if {$slacks eq {}} {
+      continue
+    }
+    lassign $slacks setup hold
+    if {$setup >= $setup_floor && $hold >= $hold_floor} {
+      return [list $net $driver $load $spare [microns $distance] $setup $hold $looked]
+    }
+  }
+  fail "no net within reach of a spare keeps $setup_floor ps of setup and $hold_floor ps of hold slack"
+}
+
+# BUFFER INSERTION
+# The placement stage holds every spare and tie net against repair, so the hold is
+# lifted for the edit and set again after it.
+proc insert_spare_buffer {spare net load} {
+  set block [ord::get_db_block]
+  set input [lindex [signal_iterms $spare input] 0]
+  set output [lindex [signal_iterms $spare output] 0]
+  set tie [$input getNet]
+  $spare setDoNotTouch 0
+  $tie setDoNotTouch 0
+
+  $input disconnect
+  $input connect $net
+  set driven [odb::dbNet_create $block "[$spare getName]_out"]
+  $load disconnect
+  $load connect $driven
+  $output connect $driven
+
+  $tie setDoNotTouch 1
+  $spare setDoNotTouch 1
+  return [list $net $tie $driven]
+}
+
+# SNAPSHOTS
+# A wire is compared by its length, entry count and bounding box.
+proc cell_snapshot {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
+      [$inst getOrient] [$inst getPlacementStatus]]
+  }
+  return $cells
+}
+
+proc wire_snapshot {} {
+  set wires [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      dict set wires [$net getName] {}
+      continue
+    }
+    set box [$wire getBBox]
+    dict set wires [$net getName] [list [$wire getLength] [$wire count] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $wires
+}
+
+proc changed_names {before after} {
+  set changed {}
+  dict for {name value} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $value} {
+      lappend changed $name
+    }
+  }
+  dict for {name value} $before {
+    if {![dict exists $after $name]} {
+      lappend changed $name
+    }
+  }
+  return [lsort $changed]
+}
+
+# ROUTING OF CHANGES
+# Only the nets whose connections changed lose their wires.
+proc route_changed_nets {nets drc_report} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report -verbose 1
+
+  set violations 0
+  if {[file exists $drc_report]} {
+    set handle [open $drc_report]
+    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+  }
+  if {$violations > 0} {
+    fail "$violations route violations after the change, see $drc_report"
+  }
+}
+
+# PARASITICS
+# The kit has one set of extraction rules, read for both corners.
+proc extract_both_corners {spef} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc pin_slacks {iterm} {
+  set pin [sta::db_to_sta_pin $iterm]
+  return [list [get_property $pin slack_max] [get_property $pin slack_min]]
+}

@@ -1,0 +1,75 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] spare_edit.tcl]
+source [file join [file dirname [info script]] $design trial.tcl]
+
+set trial_dir [stage_dir trial]
+foreach hook $trial_hooks {
+  run_hook $hook
+}
+
+read_corner_libraries
+read_db [file join $trial_dir start.odb]
+read_built_constraints $::env(FUNC_SDC)
+free_scan_enable
+source $platform_dir/setRC.tcl
+set block [ord::get_db_block]
+
+extract_both_corners [file join $trial_dir start.spef]
+set before_figures [$trial_figures]
+
+# TRIAL NET
+set candidates [candidate_loads [unused_spares $trial_buffer] $trial_reach $trial_excluded_masters]
+lassign [choose_trial_load $candidates $trial_setup_floor $trial_hold_floor] \
+  net driver load spare distance setup hold looked
+lassign [pin_slacks $load] load_setup_before load_hold_before
+puts [format "spare trial: net %s from %s to %s, spare %s, %.2f um of wire reach, net slack %.1f ps setup and %.1f ps hold (%d of %d candidates looked at)" \
+  [$net getName] [pin_name $driver] [pin_name $load] [$spare getName] $distance $setup $hold $looked [llength $candidates]]
+
+# CHANGE
+set cells_before [cell_snapshot]
+set wires_before [wire_snapshot]
+global_route -start_incremental
+set changed [insert_spare_buffer $spare $net $load]
+route_changed_nets $changed [file join $trial_dir drc.rpt]
+
+set moved [changed_names $cells_before [cell_snapshot]]
+if {[llength $moved] > 0} {
+  fail "the change moved or replaced [llength $moved] cells: [lrange $moved 0 9]"
+}
+set rerouted [changed_names $wires_before [wire_snapshot]]
+set connected [lsort [lmap changed_net $changed {$changed_net getName}]]
+set others [lmap name $rerouted {expr {$name in $connected ? [continue] : $name}}]
+puts "spare trial: nets connected anew: [join $connected {, }]"
+puts "spare trial: [llength $rerouted] nets with new wires, [llength $others] of them not connected anew"
+
+# EXTRACTED TIMING
+extract_both_corners [file join $trial_dir $design.spef]
+set figures [$trial_figures]
+lassign [pin_slacks $load] load_setup load_hold
+hold_scan_enable
+report_checks -path_delay max -scenes slow -through [sta::db_to_sta_pin $load] -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > [file join $trial_dir setup.rpt]
+report_checks -path_delay min -scenes fast -through [sta::db_to_sta_pin $load] -format full_clock_expanded \
+  -digits 1 > [file join $trial_dir hold.rpt]
+
+set handle [open [file join $trial_dir rerouted.txt] w]
+puts $handle [join $rerouted "\n"]
+close $handle
+lappend figures trial_net [$net getName] trial_driver [pin_name $driver] trial_load [pin_name $load] \
+  trial_spare [$spare getName] trial_new_net [[lindex $changed 2] getName] \
+  load_setup_before $load_setup_before load_setup_after $load_setup \
+  load_hold_before $load_hold_before load_hold_after $load_hold \
+  setup_wns_ss_before [dict get $before_figures setup_wns_ss] hold_wns_ff_before [dict get $before_figures hold_wns_ff] \
+  nets_connected [llength $changed] nets_rerouted [llength $rerouted] nets_rerouted_other [llength $others]
+write_summary [file join $trial_dir summary.rpt] $figures
+puts [format "spare trial: setup WNS %.1f ps at SS (%.1f before), hold WNS %.1f at FF (%.1f before), load pin %.1f ps setup (%.1f before)" \
+  [dict get $figures setup_wns_ss] [dict get $before_figures setup_wns_ss] \
+  [dict get $figures hold_wns_ff] [dict get $before_figures hold_wns_ff] $load_setup $load_setup_before]
+
+# TRIAL VIEWS
+# As the final stage writes them: fill stays where it stood, and the netlist leaves
+# out fill and taps.
+write_db [file join $trial_dir $design.odb]
+write_def [file join $trial_dir $design.def]
+write_verilog -remove_cells [concat $filler_cells [list $tap_cell]] [file join $trial_dir $design.v]
