@@ -9,10 +9,11 @@ TILE_ABSTRACT_LEF := build/madrone_fri/abstract/grind_tile.lef
 
 .PHONY: own-checks check-xreset check-scan-tile check-scan-top check-cells check-pins \
   check-skew check-skew-tile check-flat check-handoff-sdc check-handoff-model check-abstract check-abstract-tile \
-  check-tests
+  check-spares-tile check-spares-top check-tests
 
 own-checks: check-xreset check-scan-tile check-scan-top check-cells-grind_tile check-cells-madrone_fri \
-  check-pins check-skew check-flat check-handoff-sdc check-handoff-model check-abstract check-abstract-tile
+  check-pins check-skew check-flat check-handoff-sdc check-handoff-model check-abstract check-abstract-tile \
+  check-spares-tile check-spares-top
 
 check-cells-%:
 	$(MAKE) --no-print-directory check-cells LEVEL=$*
@@ -68,11 +69,12 @@ endif
 # The top's column chains run through four tiles, so their lengths come from the tile's
 # chain description. A netlist that was changed after its scan stage has no description
 # of its own, so its chains are traced in the netlist (--trace), through the tiles'
-# described chains.
+# described chains. The descriptions are the placement stage's, because that stage
+# splices the spare flops into the chains.
 SCAN_TILE_NETLIST ?= $(call latest_layout,grind_tile,v)
-SCAN_TILE_CHAINS ?= build/grind_tile/scan/grind_tile.chains
+SCAN_TILE_CHAINS ?= build/grind_tile/place/grind_tile.chains
 SCAN_TOP_NETLIST ?= $(call latest_layout,madrone_fri,v)
-SCAN_TOP_CHAINS ?= build/madrone_fri/scan/madrone_fri.chains
+SCAN_TOP_CHAINS ?= build/madrone_fri/place/madrone_fri.chains
 SCAN_TOP_CHAIN_OPTIONS ?= --chains $(SCAN_TOP_CHAINS) --tile-chains $(SCAN_TILE_CHAINS) --tile-rows 4
 
 # $(call scan_flush,top,netlist,other_files,chain_options)
@@ -110,6 +112,23 @@ PINS_TOP_DEF ?= $(firstword $(wildcard build/madrone_fri/final/madrone_fri.def b
 check-pins:
 	python3 scripts/check_pins.py --tile-def $(PINS_TILE_DEF) $(if $(PINS_TOP_DEF),--top-def $(PINS_TOP_DEF)) \
 	  --channel-limit 10 --run "$(RUN_LABEL)" --report $(REPORT_DIR)/pin_offsets.rpt
+
+# SPARE CELLS
+# The placed checks of both levels hold the spares too. Here the same rules read each
+# level's final layout, whose clock trees and hold buffers stand between the spare
+# flops and their ports.
+SPARES_TILE_DEF ?= build/grind_tile/final/grind_tile.def
+SPARES_TILE_CHAINS ?= build/grind_tile/place/grind_tile.chains
+SPARES_TOP_DEF ?= build/madrone_fri/final/madrone_fri.def
+SPARES_TOP_CHAINS ?= build/madrone_fri/place/madrone_fri.chains
+
+check-spares-tile:
+	python3 scripts/check_spares.py --def $(SPARES_TILE_DEF) --settings flow/grind_tile/settings.tcl \
+	  --chains $(SPARES_TILE_CHAINS) --lef $(CELL_LEFS)
+
+check-spares-top:
+	python3 scripts/check_spares.py --def $(SPARES_TOP_DEF) --settings flow/madrone_fri/settings.tcl \
+	  --chains $(SPARES_TOP_CHAINS) --lef $(CELL_LEFS) $(SRAM_LEFS) $(TILE_ABSTRACT_LEF)
 
 # ABSTRACT PINS
 # A drop-in replacement keeps the released outline and every pin's layer and shape.
@@ -214,7 +233,8 @@ check-skew-tile:
 
 # HAND-OFF CONSTRAINTS
 # A fresh OpenSTA session reads each plain SDC of the hand-off with the level's netlist
-# and SPEF from the hand-off, the kit's Liberty of one corner and, at the top, the SRAMs'
+# and SPEF from the hand-off, the kit's Liberty of one corner (its sequential libraries
+# with the clock gates' arcs as below) and, at the top, the SRAMs'
 # views and the tile's Liberty of the hand-off. Setup at SS and hold at FF must come
 # within the tolerance of the sign-off run of the mode, and the session must print no
 # warning. One reference pin serves both corners, where sign-off picks one a corner.
@@ -226,6 +246,21 @@ SDC_TOLERANCE := 2.0
 HANDOFF_TIMING_RUNS := $(foreach level,grind_tile madrone_fri,$(foreach mode,func shift,\
   $(foreach corner,SS FF,$(HANDOFF_CHECK)/$(level).$(mode).$(corner).run)))
 
+# The kit's clock gates carry an arc from CLK to GCLK without a condition, for both
+# edges, beside a falling arc whose condition holds whenever SE is high. OpenSTA takes
+# the unconditional arc as the default of the conditional ones and disables it once
+# one of their conditions is constant 1, so with scan_en held high no rising edge
+# passes a gate. The sessions therefore read a copy of each sequential library in
+# which that falling arc has no condition, as sign-off's timing does.
+GATE_LIB_DIR := $(CHECK_BUILD)/liberty
+GATE_LIBS := $(foreach vt,LVT SLVT RVT,$(foreach corner,SS FF,$(GATE_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+# $(call session_libs,SS|FF)
+session_libs = $(foreach lib,$(call cell_libs,$(1)),$(if $(findstring _SEQ_,$(lib)),$(GATE_LIB_DIR)/$(notdir $(lib)),$(lib)))
+
+$(GATE_LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/clock_gate_arcs.py
+	python3 scripts/clock_gate_arcs.py $< --out $@
+
 # $(call corner_view,SS|FF)
 corner_view = $(if $(filter SS,$(1)),ss,ff)
 
@@ -234,10 +269,12 @@ run_level = $(word 1,$(subst ., ,$*))
 run_mode = $(word 2,$(subst ., ,$*))
 run_corner = $(word 3,$(subst ., ,$*))
 
+$(HANDOFF_TIMING_RUNS): $(GATE_LIBS)
+
 $(HANDOFF_CHECK)/%.run: FORCE
 	@mkdir -p $(@D)
 	@rm -f $(@:.run=.txt)
-	TIMING_OUT=$(@:.run=.txt) TIMING_CORNER=$(run_corner) TIMING_KIT_LIBS="$(call cell_libs,$(run_corner))" \
+	TIMING_OUT=$(@:.run=.txt) TIMING_CORNER=$(run_corner) TIMING_KIT_LIBS="$(call session_libs,$(run_corner))" \
 	  TIMING_MACRO_LIBS="$(if $(filter madrone_fri,$(run_level)),$(SRAM_LIBS) \
 	    $(HANDOFF_DIR)/grind_tile/grind_tile_$(call corner_view,$(run_corner)).lib)" \
 	  TIMING_NETLIST=$(HANDOFF_DIR)/$(run_level)/$(run_level).v TIMING_TOP=$(run_level) \
