@@ -13,5 +13,5 @@ gds = "build/madrone_fri/trial/madrone_fri.gds"
 [frozen]
 start = "build/madrone_fri/final/madrone_fri.def"
 keep = ["base_layers", "logic", "pins", "outline", "netlist"]
-except = ["spare_0_BUFx2_0", "remap25193"]
-reason = "the trial takes the spare buffer of cluster 0 into the butterfly's net net21314, in front of input B of the AO21 remap25193; the buffer's input leaves the cluster's tie net"
+except = ["spare_18_BUFx2_0", "_27031_"]
+reason = "the trial takes the spare buffer of cluster 18 into the arbiter's net _16009_, in front of input B2 of the AO332 _27031_; the buffer's input leaves the cluster's tie net"
