@@ -19,3 +19,25 @@ start = "build/grind_tile/final/grind_tile.def"
 keep = ["base_layers", "logic", "pins", "outline", "netlist"]
 except = ["spare_1_BUFx2_0", "_28569_"]
 reason = "the trial takes the spare buffer of cluster 1 into the round net g_lane[0].u_lane.round_in[1498], in front of input B of the XOR2 _28569_; the buffer's input leaves the cluster's tie net"
+
+# The change's own size: no cell added, removed, moved or resized, and new wires on
+# the three nets whose connections change alone.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3

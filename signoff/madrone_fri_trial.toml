@@ -15,3 +15,25 @@ start = "build/madrone_fri/final/madrone_fri.def"
 keep = ["base_layers", "logic", "pins", "outline", "netlist"]
 except = ["spare_18_BUFx2_0", "_27031_"]
 reason = "the trial takes the spare buffer of cluster 18 into the arbiter's net _16009_, in front of input B2 of the AO332 _27031_; the buffer's input leaves the cluster's tie net"
+
+# The change's own size: no cell added, removed, moved or resized, and new wires on
+# the three nets whose connections change alone.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3
