@@ -13,6 +13,20 @@ grind_tile,setup_slack_ns,0.029757
 grind_tile,synth_cells,21351
 grind_tile,timed_endpoints,16488
 grind_tile,wire_length_um,224230
+grind_tile_trial,bench_final_layer_cycles,3908
+grind_tile_trial,bench_grind_nonces_per_kcycle,666.7
+grind_tile_trial,cell_area_um2,3693.19
+grind_tile_trial,core_area_um2,6529.64
+grind_tile_trial,die_area_um2,6890.99
+grind_tile_trial,excepted_endpoints,0
+grind_tile_trial,exceptions,4
+grind_tile_trial,hold_slack_ns,0.008681
+grind_tile_trial,period_ns,0.8
+grind_tile_trial,power_mw,23.1434
+grind_tile_trial,setup_slack_ns,0.026245
+grind_tile_trial,synth_cells,21351
+grind_tile_trial,timed_endpoints,16504
+grind_tile_trial,wire_length_um,224492
 madrone_fri,bench_final_layer_cycles,3908
 madrone_fri,bench_grind_nonces_per_kcycle,666.7
 madrone_fri,cell_area_um2,3909.54
