@@ -4,7 +4,8 @@ import sys
 import klayout.db as db
 
 design = os.environ["DESIGN"]
-final_dir = os.path.join(os.environ["BUILD_DIR"], "final")
+# The final stage's DEF, or that of another stage in GDS_DIR.
+layout_dir = os.environ.get("GDS_DIR", os.path.join(os.environ["BUILD_DIR"], "final"))
 platform_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 lef_dir = os.path.join(platform_dir, "lef")
 gds_dir = os.path.join(platform_dir, "gds")
@@ -27,7 +28,7 @@ lefdef.lef_files = [os.path.join(lef_dir, name) for name in (
 lefdef.macro_resolution_mode = 2
 
 layout = db.Layout()
-layout.read(os.path.join(final_dir, design + ".def"), options)
+layout.read(os.path.join(layout_dir, design + ".def"), options)
 top = layout.cell(design)
 
 # CELL LAYOUTS
@@ -52,5 +53,5 @@ for index in [cell.cell_index() for cell in layout.each_cell()]:
 # No time stamps, so that the same layout always gives the same file.
 save_options = db.SaveLayoutOptions()
 save_options.gds2_write_timestamps = False
-layout.write(os.path.join(final_dir, design + ".gds"), save_options)
+layout.write(os.path.join(layout_dir, design + ".gds"), save_options)
 print("gds: %d cells under %s" % (sum(1 for _ in top.each_child_cell()), design))

@@ -1,0 +1,39 @@
+include = ["signoff/madrone_fri.limits.toml", "signoff/madrone_fri.common.toml"]
+
+# The trial's layout, with the tile's final layout in it. Its logic is the level's
+# own, so equiv compares it with the synthesized netlist of the final layout.
+[files]
+synth = "build/madrone_fri/synth/madrone_fri.v"
+def = "build/madrone_fri/trial/madrone_fri.def"
+gds = "build/madrone_fri/trial/madrone_fri.gds"
+
+# FINAL LAYOUT
+# As in the tile's trial: the netlist is kept as well, so that the spare and the one
+# cell whose input moves to it are the exceptions.
+[frozen]
+start = "build/madrone_fri/final/madrone_fri.def"
+keep = ["base_layers", "logic", "pins", "outline", "netlist"]
+except = ["spare_18_BUFx2_0", "_27031_"]
+reason = "the trial takes the spare buffer of cluster 18 into the arbiter's net _16009_, in front of input B2 of the AO332 _27031_; the buffer's input leaves the cluster's tie net"
+
+# The change's own size: no cell added, removed, moved or resized, and new wires on
+# the three nets whose connections change alone.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3
