@@ -12,6 +12,107 @@ release 1.2 remains the 1.125 GHz release.
 The function, ports and registers are given in the specification and the
 interface specification.
 
+Changes in release 2.2
+----------------------
+
+Release 2.2 adds spare cells to both levels, so that a logic fix found after
+the base layers are made can be done in metal and vias alone. It is a drop-in
+replacement for release 2.1, and nothing else changes for the integrator:
+
+* The RTL is release 2.1's, byte for byte. The ports, registers and their
+  behaviour in functional mode are those of release 2.1, cycle for cycle.
+* The outline, every pin's layer and shape, the supply straps, every port
+  budget and every constraint are those of release 2.1. Both hand-off LEFs are
+  byte for byte release 2.1's.
+* The netlists, layouts and views are new, and each scan chain is longer
+  (below), so the ASIC's test controller shifts each chain for its new length.
+
+Spare cells
+~~~~~~~~~~~
+
+Each cluster holds a TIEHIx1 and a TIELOx1 of its own, two INVx1, a BUFx2, a
+NAND2xp5, a NOR2xp33, an AND2x2, an OR2x2, an XOR2xp5, an XNOR2xp5, an
+AOI21xp5, an OAI21xp5, an AO22x1 and one SDFHx1, all LVT. Gate inputs sit on
+the cluster's tie nets ``spare_<k>_low`` and ``spare_<k>_high``, gate outputs
+are open, and each flop is clocked from the free-running clock of its domain,
+with SE on the ``scan_en`` tree, SI and QN in a chain of its domain and D tied
+low. Every spare is fixed and its name starts with ``spare_``.
+
+=======  ========  ======  =====================================  =========
+level    clusters  cells   flops                                  area
+=======  ========  ======  =====================================  =========
+tile     8         120     8 on ``clk``                           11.55 um2
+top      22        331     22 on ``clk``, 1 on ``reg_clk``        32.11 um2
+=======  ========  ======  =====================================  =========
+
+The tile's clusters stand on a grid of four columns and two rows over its
+core, and the top's beside its registers in the engine band, the feeder and
+arbiter strips, the port edge regions and two tile channels. No register lies
+farther than 30 um (Manhattan) from a cluster's centre: at most 28.6 um in the
+tile and 28.3 um at the top (``check-spares-tile`` and ``check-spares-top`` on
+the final layouts of the development tree). ``make spare-maps`` draws each
+level's clusters with their reach.
+
+The spares draw on the workload at TT what their flops' clock pins take, and
+the gates leakage alone: 12.6 uW a tile and 35.0 uW at the top in the spare
+cells themselves, in sign-off's power reports of the development tree. With
+the tree's extra leaves the tile drew 23.143 mW against 23.108 mW at release
+2.1.
+
+Scan chains
+~~~~~~~~~~~
+
+=============================  ==================  ==================
+chain                          release 2.1 flops   release 2.2 flops
+=============================  ==================  ==================
+tile chain 0, 1, 2             980 each            982 each
+tile chain 3                   979                 981
+column chains 0 to 2, 4 to 6   3,920               3,928
+column chains 3 and 7          3,916               3,924
+top chain 8                    1,542               1,551
+top chain 9                    1,541               1,551
+top chain 10 (``reg_clk``)     79                  80
+=============================  ==================  ==================
+
+A metal-only change
+~~~~~~~~~~~~~~~~~~~
+
+A later fix takes the spares of the cluster nearest the registers that it
+touches, cuts their inputs off the tie nets, and routes only the nets whose
+connections change. Sign-off judges it with ``[frozen]`` from the released
+final DEF, keeping ``base_layers`` (the same cells in the same places, fill
+too), ``logic``, ``pins`` and ``outline``, with ``except`` naming the spares
+that it used. The runs record "Spare cells: a trial of a metal-only change"
+gives the procedure as it was tried on each level.
+
+Timing with the block's model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each port group's worst slack in the block's model of the development tree's
+release 2.2 layout (model check), against the netlist:
+
+==============  =====  ===========  ===========
+port group      side   setup at SS  hold at FF
+                       (ps)         (ps)
+==============  =====  ===========  ===========
+codeword        in     +94.44       +14.32
+codeword        out    +150.95      +58.73
+coefficient     in     +83.47       +13.75
+coefficient     out    +86.72       +56.32
+grind command   in     +99.73       +21.24
+grind command   out    +108.63      +60.39
+grind result    in     +130.99      +30.10
+grind result    out    +133.41      +63.58
+register port   in     +2178.40     +23.65
+register port   out    +2301.93     +41.99
+scan            in     not timed    +25.15
+scan            out    not timed    +52.42
+==============  =====  ===========  ===========
+
+The model lies within 0.85 ps of the netlist in every group, and its arcs
+from ``rst_n`` within 0.26 ps, since the top's views now time each gate input
+alone (The reset pin's arcs).
+
 Changes in release 2.1
 ----------------------
 
@@ -586,31 +687,31 @@ netlist with the sign-off parasitics, from a 20 ps edge at the pin, with 5 fF
 on each output and no OCV derate, rise and fall at SS and at FF, and fails
 when the two differ by more than 3 ps. The delay from ``rst_n`` to each
 group's closing, that is to each of its gated outputs falling, is given below
-from the netlist side, on the release 2.1 hand-off (development tree's run
-of the release layouts), with release 2.0's beside them (runs record "Model
-check: the reset pin's arcs on the release 2.0 hand-off"):
+from the netlist side, on the release 2.2 hand-off of the development tree,
+with those of releases 2.0 and 2.1 (runs record "Model check: the reset pin's
+arcs on the release 2.0 hand-off"):
 
-==============  ===============  ==========  ==========  ==========  ==========
-port group      output           SS 2.0      SS 2.1      FF 2.0      FF 2.1
-                                 (ps)        (ps)        (ps)        (ps)
-==============  ===============  ==========  ==========  ==========  ==========
-codeword        ``cw_tready``    256.93      223.89      149.69      130.66
-coefficient     ``cf_tvalid``    156.92      214.67      91.26       122.46
-coefficient     ``cf_tlast``     175.04      222.73      100.15      126.94
-coefficient     ``cf_tuser``     174.72      222.25      100.71      126.73
-grind command   ``gc_tready``    193.78      253.17      114.91      141.74
-grind result    ``gr_tvalid``    243.52      290.50      156.03      170.69
-grind result    ``gr_tlast``     243.58      290.62      156.07      170.79
-grind result    ``gr_tuser[0]``  250.27      281.83      157.69      164.74
-grind result    ``gr_tuser[1]``  250.15      281.63      157.61      164.65
-==============  ===============  ==========  ==========  ==========  ==========
+==============  ===============  =======  =======  =======  =======  =======  =======
+port group      output           SS 2.0   SS 2.1   SS 2.2   FF 2.0   FF 2.1   FF 2.2
+                                 (ps)     (ps)     (ps)     (ps)     (ps)     (ps)
+==============  ===============  =======  =======  =======  =======  =======  =======
+codeword        ``cw_tready``    256.93   223.89   247.16   149.69   130.66   144.85
+coefficient     ``cf_tvalid``    156.92   214.67   196.55   91.26    122.46   112.69
+coefficient     ``cf_tlast``     175.04   222.73   184.80   100.15   126.94   106.85
+coefficient     ``cf_tuser``     174.72   222.25   184.46   100.71   126.73   106.47
+grind command   ``gc_tready``    193.78   253.17   216.03   114.91   141.74   122.89
+grind result    ``gr_tvalid``    243.52   290.50   265.58   156.03   170.69   156.91
+grind result    ``gr_tlast``     243.58   290.62   265.67   156.07   170.79   156.99
+grind result    ``gr_tuser[0]``  250.27   281.83   272.60   157.69   164.74   158.77
+grind result    ``gr_tuser[1]``  250.15   281.63   291.04   157.61   164.65   168.22
+==============  ===============  =======  =======  =======  =======  =======  =======
 
-The ASIC's own driver on ``rst_n`` and its OCV come on top. On the release
-2.1 hand-off the model reads every arc 1.5 to 3.64 ps slower than the
-netlist (2.0: 1.47 to 3.08 ps), so timing with the model is pessimistic on
-these paths. Five arcs of the grind result stream at SS lie 3.12 to 3.64 ps
-off, over the tolerance, and the check fails there; it stands in the pending
-list.
+The ASIC's own driver on ``rst_n`` and its OCV come on top. Up to release 2.1
+the router's views timed ``rst_n`` on two inputs of each gate's AO22 as
+switching together, and the model read every arc 1.5 to 3.64 ps slower than
+the netlist, over the tolerance on five arcs. From release 2.2 the views time
+each gate input alone, and every arc lies within 0.26 ps of the netlist (runs
+record "Model check: the reset pin's arcs in the top's views").
 
 Four copies in the prover ASIC
 ------------------------------

@@ -952,6 +952,84 @@ clone (release notes, Release 2.1).
      - Pass: 23.11 mW and 224.44 mW, on an unchanged workload of 31,471 ns
        (727.2 nJ and 7,063.3 nJ against 836.8 nJ and 8,033.5 nJ).
 
+Release 2.2
+-----------
+
+Release 2.2 keeps the RTL of release 2.1 byte for byte and adds spare cells to
+both levels' layouts. The table gives each verification item of the release,
+the check that covers it and its result in the development tree's whole runs
+of the release layouts (``make signoff`` with ``--record``, runs record
+"Release 2.2: spare cells"). The release run repeats them under ``--release``
+from a fresh clone (release notes, Release 2.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - item
+     - covered by
+     - result
+   * - Every port's behaviour, cycle for cycle, at both levels
+     - The locked bench's twelve runs on the RTL, the synthesized and the
+       final netlists (sign-off's bench and gatesim checks at both levels),
+       and the locked tile bench.
+     - Pass: bench 14 of 14 and gatesim 22 of 22 in the tile, bench 16 of 16
+       and gatesim 24 of 24 at the top, 3,908 cycles and 666.7 nonces per
+       1,000 cycles.
+   * - The final netlists equal the RTL
+     - Sign-off's ``equiv`` and ``rtl`` at both levels, which need no
+       ``[[inserted]]`` entry for the spares, and ``tile-equivalence-final``
+       and ``top-equivalence``, which prove the final netlists with the
+       spares against the RTL.
+     - Pass at both levels. The spare flops, whose D is tied low, are extra
+       registers that no output sees.
+   * - Coverage and the mutant draws on the unchanged RTL
+     - Sign-off's coverage and mutant checks at both levels, with the
+       design's own bench alone at a release.
+     - Coverage 98.9% of lines and 98.0% of branches in the tile, 97.7% and
+       96.0% at the top. Mutants 28 of 30 and 20 of 20 in control logic in
+       the tile, 30 of 30 and 16 of 20 at the top, with the survivors listed
+       at release 2.1 (section Release 2.1).
+   * - The four-state reset check at both levels
+     - ``check-xreset`` on the RTL and on the synthesized top with the
+       latest tile netlist.
+     - Passes on both.
+   * - The scan flush through every chain, with the spare flops in them
+     - ``check-scan-tile`` and ``check-scan-top`` on the final netlists,
+       with the chain description that the placement stage writes.
+     - Passes on every chain of both levels. With the scan stage's
+       description, which lacks the spares, the tile's flush fails (64 to 71
+       of 128 bits wrong per chain).
+   * - The spare rules
+     - The spare rules in both placed-design checks and in
+       ``check-spares-tile`` and ``check-spares-top`` on the final layouts
+       (section Own scripts), each seen to fail on a bad layout in
+       ``tests/flow/test_check_spares.py``.
+     - Pass on both levels' placed and final layouts: 8 clusters of 120
+       cells in the tile and 22 of 331 at the top, every register within
+       28.6 um and 28.3 um of a cluster. The top's final check first failed
+       with every spare left placed by the channel release, which was then
+       fixed.
+   * - A metal-only change with the spares
+     - The trial on a scratch copy of each level's routed database, signed
+       off with ``[frozen]`` (runs record "Spare cells: a trial of a
+       metal-only change").
+     - See the record.
+   * - The plain constraints in shift mode at FF
+     - ``check-handoff-sdc`` with the sequential libraries' clock gate arc
+       made unconditional in the check's run-time copies.
+     - Passes on the release 2.1 layouts within 0.7 ps, and on the release
+       2.2 layouts of the development tree.
+   * - The reset pin's arcs in the block's Liberty
+     - ``check-handoff-model``, with the top's views timing each gate input
+       alone.
+     - Every arc within 0.26 ps and every port group within 0.85 ps of the
+       netlist on the release 2.2 layout of the development tree.
+   * - The power goals, 24.0 mW a tile and 235.0 mW for the block
+     - Sign-off's power check at both levels on the workload.
+     - Pass: 23.14 mW for the tile on an unchanged workload of 31,471 ns.
+
+
 What is not verified
 --------------------
 
