@@ -203,6 +203,7 @@ proc route_changed_nets {nets drc_report} {
     }
   }
   global_route -end_incremental
+  set_thread_count $::route_threads
   detailed_route -output_drc $drc_report -verbose 1
 
   set violations 0
