@@ -81,9 +81,12 @@ A later fix takes the spares of the cluster nearest the registers that it
 touches, cuts their inputs off the tie nets, and routes only the nets whose
 connections change. Sign-off judges it with ``[frozen]`` from the released
 final DEF, keeping ``base_layers`` (the same cells in the same places, fill
-too), ``logic``, ``pins`` and ``outline``, with ``except`` naming the spares
-that it used. The runs record "Spare cells: a trial of a metal-only change"
-gives the procedure as it was tried on each level.
+too), ``logic``, ``pins``, ``outline`` and ``netlist``, with ``except`` naming
+the spares that it used and the cells whose pins moved onto them. The runs
+record "Spare cells: a trial of a metal-only change" gives the procedure as it
+was tried on each level. There a spare buffer in one net of each level moved no
+cell and gave new wires to the three nets whose connections changed and to no
+other.
 
 Timing with the block's model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -774,8 +774,12 @@ Spare cells
 From release 2.2 both levels carry clusters of spare cells, so that a logic fix
 found after the base layers are made can be done in metal and vias alone. A
 fix takes the spares beside the registers that it touches, and sign-off judges
-it with ``[frozen]``, keeping ``base_layers``, ``logic``, ``pins`` and
-``outline``, with ``except`` naming the spares that it used. Every spare's
+it with ``[frozen]`` from the released final DEF, keeping ``base_layers``,
+``logic``, ``pins``, ``outline`` and ``netlist``. Its ``except`` names the
+spares that it used and the cells whose pins it moved onto them, and for a
+change of function the registers whose next state it changes. A spare taken as
+a buffer changes neither the base layers nor the logic, and an exception that
+matches no change fails, so the netlist is kept too. Every spare's
 name starts with ``spare_``, and the spares stand in the placed, routed and
 handed-off netlists and layouts from the placement stage on.
 
