@@ -10,8 +10,10 @@ The DRC count is the router's own, and the cell area leaves out fill and taps.
 run with ``--record``. The rows of both levels come from the release 2.1
 layouts at 0.800 ns (record "Release 2.1: power recovery"). The rows
 of ``madrone_fri_eco`` are those of the release 1.1 change, whose configuration
-has left the tree. ``images/`` holds the layout picture of each level and
-release.
+has left the tree. The rows of ``grind_tile_trial`` and
+``madrone_fri_trial`` are those of the spare trials on the release 2.2
+development build (record "Spare cells: a trial of a metal-only change").
+``images/`` holds the layout picture of each level and release.
 
 .. csv-table::
    :file: runs.csv
