@@ -66,3 +66,5 @@ date,level,run,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflo
 2026-12-27,top,hand-off constraints check with the clock gates' shift arc unconditional,own check on the 2.1 hand-off (no layout stage; shift hold at FF +10.639 ps against +9.939 ps),,,,,,,2026-12-27-plain-constraints-shift.rst
 2026-12-27,top,release 2.1 route stage rerun on 4 to 15 cores (detailed routing on one thread),detailed route,+66.8,0,+9.8,0,0,3794,2026-12-27-top-route-checksum.rst
 2026-12-27,top,reset pin paths of releases 2.0 and 2.1 rebuilt from their sign-off inputs,sign-off timing read again,,,,,,,2026-12-27-reset-path-gr-tlast.rst
+2026-12-27,tile,spare trial: spare_1_BUFx2_0 into a round net (frozen to the final layout),sign-off (record),+26.2,0,+8.7,,0,3693,2026-12-27-spare-trial.rst
+2026-12-27,top,spare trial: spare_18_BUFx2_0 into an arbiter net (frozen to the final layout),sign-off (record),+73.2,0,+13.4,,0,4104,2026-12-27-spare-trial.rst
