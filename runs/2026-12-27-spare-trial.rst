@@ -172,7 +172,7 @@ PASS, 28 checks), which the trial's build made for it.
 The tile trial was signed off before the flow's GDS merge stopped writing time
 stamps and its detailed routing went to one thread. Its stage, run again on
 both, gave the same database, DEF and netlist (``4e9f0096...``,
-``9ed97aee...``, ``88b7748f...``), and a GDS that differs only in its stamps.
+``9ed97aee...``, ``88b7748f...``), and the GDS was merged again from that DEF.
 
 What failed on the way
 ----------------------
