@@ -47,7 +47,7 @@ top      22        331     22 on ``clk``, 1 on ``reg_clk``        32.11 um2
 
 The tile's clusters stand on a grid of four columns and two rows over its
 core, and the top's beside its registers in the engine band, the feeder and
-arbiter strips, the port edge regions and two tile channels. No register lies
+arbiter strips, the port edge regions and the three tile channels of column 1. No register lies
 farther than 30 um (Manhattan) from a cluster's centre: at most 28.6 um in the
 tile and 28.3 um at the top (``check-spares-tile`` and ``check-spares-top`` on
 the final layouts of the development tree). ``make spare-maps`` draws each
@@ -69,8 +69,8 @@ tile chain 0, 1, 2             980 each            982 each
 tile chain 3                   979                 981
 column chains 0 to 2, 4 to 6   3,920               3,928
 column chains 3 and 7          3,916               3,924
-top chain 8                    1,542               1,551
-top chain 9                    1,541               1,551
+top chain 8                    1,542               1,553
+top chain 9                    1,541               1,552
 top chain 10 (``reg_clk``)     79                  80
 =============================  ==================  ==================
 
@@ -82,7 +82,7 @@ touches, cuts their inputs off the tie nets, and routes only the nets whose
 connections change. Sign-off judges it with ``[frozen]`` from the released
 final DEF, keeping ``base_layers`` (the same cells in the same places, fill
 too), ``logic``, ``pins`` and ``outline``, with ``except`` naming the spares
-that it used. The runs record "Spare cells: a trial of a metal-only change"
+that it used. The runs record "Spare trial: a metal-only change at both levels"
 gives the procedure as it was tried on each level.
 
 Timing with the block's model

@@ -721,7 +721,7 @@ flops and the port gate registers aside. Each tile has four chains that run
 south to north with the command chain, with a lockup latch at each scan
 output. From release 2.2 the tile's chains hold 982, 982, 982 and 981 flops,
 two spare flops each, so a column forms four chains of about 3,928 flops. The
-top's own core flops form two chains of 1,551 flops each, and the ``reg_clk``
+top's own core flops form two chains of 1,553 and 1,552 flops, and the ``reg_clk``
 flops one of 80. At release 2.1 these were 980, 980, 980 and 979 in the tile,
 and 1,542, 1,541 and 79 at the top. The ASIC's test controller shifts each
 chain for its new length.
@@ -733,8 +733,8 @@ tile 0   980                 982                 2
 tile 1   980                 982                 2
 tile 2   980                 982                 2
 tile 3   979                 981                 2
-8        1,542               1,551               9
-9        1,541               1,551               10
+8        1,542               1,553               11
+9        1,541               1,552               11
 10       79                  80                  1
 =======  ==================  ==================  =================
 

@@ -1012,8 +1012,8 @@ from a fresh clone (release notes, Release 2.2).
        fixed.
    * - A metal-only change with the spares
      - The trial on a scratch copy of each level's routed database, signed
-       off with ``[frozen]`` (runs record "Spare cells: a trial of a
-       metal-only change").
+       off with ``[frozen]`` (runs record "Spare trial: a metal-only change at
+       both levels").
      - See the record.
    * - The plain constraints in shift mode at FF
      - ``check-handoff-sdc`` with the sequential libraries' clock gate arc

@@ -7,11 +7,13 @@ sign-off where the stage reached it and from the router's own extraction before.
 The DRC count is the router's own, and the cell area leaves out fill and taps.
 
 ``signoff.csv`` holds the figures that a whole sign-off run writes when it is
-run with ``--record``. The rows of both levels come from the release 2.1
-layouts at 0.800 ns (record "Release 2.1: power recovery"). The rows
-of ``madrone_fri_eco`` are those of the release 1.1 change, whose configuration
-has left the tree. ``images/`` holds the layout picture of each level and
-release.
+run with ``--record``. The rows of both levels come from the release 2.2
+layouts at 0.800 ns (record "Release 2.2: spare cells"), and those of
+``grind_tile_trial`` and ``madrone_fri_trial`` from the trials of a metal-only
+change on them. The rows of ``madrone_fri_eco`` are those of the release 1.1
+change, whose configuration has left the tree. ``images/`` holds the layout
+picture of each level and release, and from release 2.2 each level's spare map
+(``make spare-maps``).
 
 .. csv-table::
    :file: runs.csv

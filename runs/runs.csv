@@ -66,3 +66,7 @@ date,level,run,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflo
 2026-12-27,top,hand-off constraints check with the clock gates' shift arc unconditional,own check on the 2.1 hand-off (no layout stage; shift hold at FF +10.639 ps against +9.939 ps),,,,,,,2026-12-27-plain-constraints-shift.rst
 2026-12-27,top,release 2.1 route stage rerun on 4 to 15 cores (detailed routing on one thread),detailed route,+66.8,0,+9.8,0,0,3794,2026-12-27-top-route-checksum.rst
 2026-12-27,top,reset pin paths of releases 2.0 and 2.1 rebuilt from their sign-off inputs,sign-off timing read again,,,,,,,2026-12-27-reset-path-gr-tlast.rst
+2026-12-27,top,spare cell layout with the ECO's 12 ps hold margin (hold under the +5 ps floor),sign-off (record),+73.5,0,+4.7,,0,3915,2026-12-27-release-2.2-spares.rst
+2026-12-27,top,spare cell layout with the ECO's 20 ps hold margin,sign-off (levels failed on a rebuilt tile GDS),+73.2,0,+13.4,,0,4104,2026-12-27-release-2.2-spares.rst
+2026-12-27,tile,spare cell layout (23.143 mW),sign-off (record),+26.2,0,+8.7,0,0,3693,2026-12-27-release-2.2-spares.rst
+2026-12-27,top,spare cell layout with the ECO's 20 ps hold margin (224.97 mW),sign-off (record),+73.2,0,+13.4,,0,4104,2026-12-27-release-2.2-spares.rst
