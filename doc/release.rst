@@ -1,3 +1,153 @@
+Release 2.2
+===========
+
+Release 2.2 of Madrone-FRI is commit 43fd4de. It adds spare cells to both
+levels for metal-only changes, and is a drop-in replacement for release 2.1:
+the RTL, the ports, registers and behaviour at the ports in functional mode,
+the port budgets, the constraints, the outline, every pin's layer and shape
+and the supply straps are the same. The scan chains are longer. Release 2.1
+stays the grade's release with the power recovery, and release 1.2 the
+1.125 GHz release.
+
+Contents
+--------
+
+* Spare cell clusters at both levels, placed on the placement stage's global
+  placement, fixed, with their own ties, and their flops in the chains
+  (specification, Spare cells; runs record "Release 2.2: spare cells").
+* The spare rules in both placed-design checks and on both final layouts,
+  ``tile-equivalence-final``, ``make spare-maps``, and the trial of a
+  metal-only change with its sign-off configurations (runs record "Spare
+  trial: a metal-only change at both levels").
+* The ECO stages' change detection by master and place whatever the status,
+  the power recovery's hold guard, hold repair with the chains timed as in
+  shift mode, and the top ECO's hold margin of 20 ps.
+* The plain constraints check reading the clock gates' shift arc as sign-off
+  does, and the top's views timing each gate input alone, so both checks that
+  failed at release 2.1 pass.
+* Detailed routing on one thread, GDS files without time stamps and
+  ``make stage-checksums``, so that every machine gives the same databases.
+* The hand-off of both levels from the 2.2 layouts (integration notes,
+  Changes in release 2.2).
+
+Release run
+-----------
+
+The release was built from a fresh clone of commit 43fd4de on 2026-12-27,
+beside the folder of locked limits of the release, with an empty build folder
+and 8 threads. ``make signoff SIGNOFF_OPTIONS=--release`` rebuilt both levels
+to GDS, ran ``signoff run --release`` on the tile and then on the top, and
+then every own check, and ``make handoff`` followed:
+
+===============================================  ======  ==========================
+step                                             time    result
+===============================================  ======  ==========================
+tile to GDS                                      5 min   pass
+tile's ``--release`` sign-off                    17 min  SIGNOFF PASS
+top to GDS                                       5 min   pass
+top's ``--release`` sign-off                     28 min  SIGNOFF PASS
+own checks                                       9 min   every one passes
+``make handoff``                                 2 min   18 files and MANIFEST.txt
+===============================================  ======  ==========================
+
+It took 64 minutes in all, with the rebuild of release 2.1 (below) running
+beside it. ``make signoff`` ended with exit 0, and the pending list is empty,
+so the release is signed off in full.
+
+Both runs' lock checks passed, and both record checks compared every figure
+with ``runs/signoff.csv``, written by the development tree's whole runs of the
+same layouts, and passed. Every stage's database has the checksum that the
+development tree's build gave it (``make stage-checksums``):
+
+===========  ==========  ================================  ================================
+level        stage       database md5 (netlist at          DEF md5
+                         synthesis)
+===========  ==========  ================================  ================================
+grind_tile   synthesis   fdba86b83d4818e817cebcdbcc52b024
+grind_tile   floorplan   6bf4b6fea794aa9da5406d16ca14254b  0ca03ed15a2a083bf90896ccfe414438
+grind_tile   scan        31c67bb4957bdd534b46a72a54594200  0b256e1f9bd658c0c4c3dc447efbca0b
+grind_tile   placement   ddc8309ea0b0d2f83b3845ebd6c6d4eb  785a1b37e5f0f9b6d7cfdd312bfc08a3
+grind_tile   clock tree  334fc79a3b7c52e3d9d1769b2dd86002  3d09a72335f96ad79e79c06c612bb0be
+grind_tile   route       b477470454ebc9379a8ac36daedd8e7d  74bc28a851b565692d81a0393cb2a747
+grind_tile   ECO         c48cf8cdf08d94bdf82e0e055f21fc5f  5bfff23830b0bc66a4629cc810d66d76
+grind_tile   final       fe30e311508aee217284f357a8c2893a  44faddbebaedc61d2f49b89873f17332
+madrone_fri  synthesis   ef8e78810cd7abeae760c0a628957f1c
+madrone_fri  floorplan   f109bc88cd6998eaefc6e8fd60e7a103  7fc0a0ff7e12498fd7c16a06640a29db
+madrone_fri  scan        d02427ba40a056118299190732347bcc  ebb2099161bb8e3328844bf696729b3c
+madrone_fri  placement   f72ed5cd8f670bfb3e4b013b40f1fb52  2ced28bac9d565fb5ff2a64d0f9c4826
+madrone_fri  clock tree  3b66761ac303c038db402aa88a880747  c98d7fa3762e864a25f9cc5a944f58e9
+madrone_fri  route       cbd79b92415b97e58d5296313689eb9e  1b4af9604e31febc8aa33d4976c8b31d
+madrone_fri  ECO         113500ed35fb1de8c4ba292eb7082477  960fae594b5fcf46ac2bfa84a41db04c
+madrone_fri  final       47a4907f5fd1bb6f168e205cbd92c196  148117af57c8dc5d4fb1d7ed4743b545
+===========  ==========  ================================  ================================
+
+The hand-off's GDS files have md5 ``d8a001bc05169dc68ce7e4ecadf91ecc``
+(grind_tile) and ``471c2a45f1d145eda162d2c22e1f9d46`` (madrone_fri). Both
+hand-off LEFs are byte for byte those of release 2.1 (tile md5
+``ff88ee10dc6aa817e163af2648e844f1``, top md5
+``59ca69ea32d6a8ceee22a0915eade9d2``), and ``check-abstract`` and
+``check-abstract-tile`` pass.
+
+=================================  ============  ============  ============  ============
+figure                             grind_tile    grind_tile    madrone_fri   madrone_fri
+                                   2.1           2.2           2.1           2.2
+=================================  ============  ============  ============  ============
+power on the workload at TT        23.11 mW      23.14 mW      224.4 mW      225.0 mW
+power goal                         24.0 mW       24.0 mW       235.0 mW      235.0 mW
+workload energy (31,471 ns)        727.2 nJ      728.3 nJ      7,063.3 nJ    7,079.9 nJ
+setup slack at SS                  +29.8 ps      +26.2 ps      +73.6 ps      +73.2 ps
+hold slack at FF                   +6.7 ps       +8.7 ps       +9.9 ps       +13.4 ps
+static IR drop (limit)             0.55% (0.8%)  0.57% (0.8%)  1.69% (2.2%)  1.69% (2.2%)
+synthesized cells                  21,351        21,351        14,266        14,349
+spare cells                                      120                         331
+=================================  ============  ============  ============  ============
+
+The flat skew over the flops of every level is 42.2 ps at SS and 38.0 ps at
+FF, the flat tile-to-tile setup +107.8 ps and hold +90.9 ps at FF. The SLVT
+share is 2.4% of the tile's cells and 14.5% of the top's, and the tile's hold
+buffers take 3.93% of its cell area. The grind rate is 833.4 million nonces a
+second. Every own check passed: the flat checks, the scan flush of every chain
+with its spare flops, the four-state reset runs, the cell, pin and abstract
+checks, the spare rules at both levels, the hand-off constraints check and
+the model check.
+
+Release 2.1 rebuilt
+-------------------
+
+In the same run, a fresh clone of commit e976b81 with an empty build folder
+rebuilt release 2.1's final databases with ``make tile-final top-final``. The
+tile's has the checksum of the 2.1 release notes,
+``87682bdd20a0a2a36fcd21a9ab04f593``. The top's is
+``36a11be94fbae4b014eea0da7f85f4c3``, not ``d207447d6566ce0898cb36529e85dda2``,
+the same checksum that another machine's release run of 2.1 gave. Its DEF and
+its sign-off figures are those of release 2.1. The router keeps a
+floating-point figure in the database at its first detailed route whose last
+digits follow the order in which its threads finish, and the run of release
+2.2 beside it took cores away from the rebuild. This lies in the router, and
+release 2.2's flow routes on one thread, which gave the same databases on 4
+and on 15 cores (runs record "Top route stage: one database checksum on every
+machine").
+
+What stays open in release 2.2
+------------------------------
+
+* The top's spares take 1.08% of release 2.1's placed cells, over the plan's
+  1%, because the 30 um reach needs 22 clusters there.
+* The top ECO's hold margin of 20 ps added hold buffers, because sign-off
+  counts the input budgets from a gated register that its tree clocks later
+  at FF than the flow's session reads.
+* The result stream's outputs bind on the reset pin's one-period bound,
+  +86.4 ps at SS at sign-off (``rst_n`` to ``gr_tuser[1]``).
+* A reset pulse shorter than the specified minimum opens the port gates for
+  one cycle while the logic behind them enters its reset.
+* Two survivors of the tile's mutant draw and four control survivors of the
+  top's lie in logic that the release did not change, as at 2.0.
+* Sign-off holds nets with a non-default rule to the LEF's spacing, so only
+  the extracted coupling shows the trunk's spacing.
+* The abort's latency bound rests on the request path's constraint, and the
+  testbench sees only its shorter end.
+* The SRAMs are fakeram views with no layout and a typical-only timing view.
+
 Release 2.1
 ===========
 

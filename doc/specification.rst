@@ -847,14 +847,15 @@ legalization moves the other cells round them.
 Amount and room
 ~~~~~~~~~~~~~~~
 
-=====================  ==================  ===================  ==============
-level                  clusters and flops  cells                 area
-=====================  ==================  ===================  ==============
-tile                   8, 8 on ``clk``     120, 0.49% of 24,547  11.55 um2
-top                    22, 22 on ``clk``   331, 1.08% of 30,529  32.11 um2
+=====================  ======================  ======================  ==========
+level                  clusters and flops      cells                   area
+=====================  ======================  ======================  ==========
+tile                   8, 8 on ``clk``         120, 0.49% of 24,547    11.55 um2
+top                    22, 22 on ``clk``       331, 1.08% of 30,529    32.11 um2
                        and 1 on ``reg_clk``
-block (8 tiles + top)                      1,291, 0.57%          124.5 um2
-=====================  ==================  ===================  ==============
+block (8 tiles + top)                          1,291, 0.57% of         124.5 um2
+                                               226,905
+=====================  ======================  ======================  ==========
 
 The percentages are of release 2.1's placed cells without taps and fill.
 
