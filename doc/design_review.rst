@@ -641,8 +641,10 @@ are as the request states them.
        through the scan flop's unconditional SI hold arc: it read the 2.1
        tile's +6.707 ps path with ``scan_en`` at 0 and free alike. What had
        been missing was a hold guard in the recovery.
-     - Sign-off's hold at FF in shift mode at both levels (runs record
-       "Release 2.2: spare cells").
+     - Sign-off's hold at FF in shift mode at both levels: +8.7 ps in the
+       tile and +13.4 ps at the top in the release run, and the tile's spare
+       flops' scan links at +13.4 ps or more (runs record "Release 2.2: spare
+       cells").
    * - Q2
      - Spare flops in the chains change each chain's length, so a bit leaves
        its scan output later, while the request kept the behaviour at the
