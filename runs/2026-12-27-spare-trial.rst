@@ -1,5 +1,5 @@
-Spare cells: a trial of a metal-only change
-===========================================
+Spare trial: a metal-only change at both levels
+===============================================
 
 Release 2.2 places clusters of spare cells in both levels, so that a logic fix
 found after the base layers are made can be done in metal and vias. Before a
