@@ -84,9 +84,9 @@ final DEF, keeping ``base_layers`` (the same cells in the same places, fill
 too), ``logic``, ``pins``, ``outline`` and ``netlist``, with ``except`` naming
 the spares that it used and the cells whose pins moved onto them. The runs
 record "Spare trial: a metal-only change at both levels" gives the procedure as
-it was tried on each level. There a spare buffer in one net of each level moved no
-cell and gave new wires to the three nets whose connections changed and to no
-other.
+it was tried on each level. There a spare buffer in one net of each level moved
+no cell and gave new wires to the three nets whose connections changed and to
+no other.
 
 Timing with the block's model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

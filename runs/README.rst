@@ -12,9 +12,9 @@ layouts at 0.800 ns (record "Release 2.2: spare cells"), and those of
 ``grind_tile_trial`` and ``madrone_fri_trial`` from the trials of a metal-only
 change on them (record "Spare trial: a metal-only change at both levels"). The
 rows of ``madrone_fri_eco`` are those of the release 1.1 change, whose
-configuration has left the tree. ``images/`` holds the layout
-picture of each level and release, and from release 2.2 each level's spare map
-(``make spare-maps``).
+configuration has left the tree. ``images/`` holds the layout picture of each
+level and release, and from release 2.2 each level's spare map (``make
+spare-maps``).
 
 .. csv-table::
    :file: runs.csv
