@@ -13,8 +13,8 @@ layouts at 0.800 ns (record "Release 2.2: spare cells"), and those of
 change on them (record "Spare trial: a metal-only change at both levels"). The
 rows of ``madrone_fri_eco`` are those of the release 1.1 change, whose
 configuration has left the tree. ``images/`` holds the layout picture of each
-level and release, and from release 2.2 each level's spare map (``make
-spare-maps``).
+level and release, and from release 2.2 each level's spare map
+(``make spare-maps``).
 
 .. csv-table::
    :file: runs.csv
