@@ -10,9 +10,10 @@ sign-off holds the result to the final layout with ``[frozen]``. The trial is
 not released. It writes only into ``build/LEVEL/trial`` and changes neither the
 final databases nor ``make signoff``.
 
-Both trials start from the final databases of the release 2.2 development
-build that the development tree's whole runs with ``--record`` signed off
-(tile setup +26.2 ps and hold +8.7 ps, top +73.2 ps and +13.4 ps).
+Both trials start from copies of the development build's final databases,
+which have the checksums of release 2.2's final databases in the release notes
+and which the development tree's whole runs with ``--record`` signed off (tile
+setup +26.2 ps and hold +8.7 ps, top +73.2 ps and +13.4 ps).
 
 =====  ====================================  ====================================
 level  final database (md5)                  final DEF (md5)
