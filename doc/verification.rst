@@ -1014,7 +1014,12 @@ from a fresh clone (release notes, Release 2.2).
      - The trial on a scratch copy of each level's routed database, signed
        off with ``[frozen]`` (runs record "Spare trial: a metal-only change at
        both levels").
-     - See the record.
+     - SIGNOFF PASS at both levels, with ``[frozen]`` keeping
+       ``base_layers``, ``logic``, ``netlist``, ``pins`` and ``outline`` and
+       excepting the spare used and the cell whose input moved to it: no cell
+       added, removed, moved or resized, and 3 nets routed again at each
+       level. Kept as the request first asked, without ``netlist``, the check
+       fails, since its ``except`` then names no change.
    * - The plain constraints in shift mode at FF
      - ``check-handoff-sdc`` with the sequential libraries' clock gate arc
        made unconditional in the check's run-time copies.

@@ -79,7 +79,7 @@ hand-off. The release is signed off in full, and signoff/pending is empty.
 Both hand-off LEFs are byte for byte release 2.1's, and a fresh clone of
 e976b81 rebuilt release 2.1's final databases with the checksums of its
 release notes ([doc/release.rst](doc/release.rst), with every stage's
-checksum at both levels). Later commits change documents only.
+checksum at both levels). Later commits change documents, and the trial stage's routing thread count, which `make signoff` does not run.
 
 Against release 2.1 the release changes these figures:
 
