@@ -986,10 +986,13 @@ from a fresh clone (release notes, Release 2.2).
    * - Coverage and the mutant draws on the unchanged RTL
      - Sign-off's coverage and mutant checks at both levels, with the
        design's own bench alone at a release.
-     - Coverage 98.9% of lines and 98.0% of branches in the tile, 97.7% and
-       96.0% at the top. Mutants 28 of 30 and 20 of 20 in control logic in
-       the tile, 30 of 30 and 16 of 20 at the top, with the survivors listed
-       at release 2.1 (section Release 2.1).
+     - Under ``--release`` in the release run, with the design's own bench
+       alone: coverage 98.9% of lines and 96.1% of branches in the tile,
+       97.7% and 96.0% at the top, and mutants 28 of 30 and 16 of 20 in
+       control logic in the tile, 30 of 30 and 16 of 20 at the top, the bars
+       met, with the survivors listed at release 2.1 (section Release 2.1).
+       The development runs with ``--record`` read 98.0% of the tile's
+       branches and 20 of 20 control mutants, since they count every bench.
    * - The four-state reset check at both levels
      - ``check-xreset`` on the RTL and on the synthesized top with the
        latest tile netlist.
