@@ -11,9 +11,11 @@ SHIFT_SDC := constraints/$(DESIGN).shift.sdc
 SETTINGS := flow/$(DESIGN)/settings.tcl
 
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-SLOW_LIBS := $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz \
+# $(call slow_libs,threshold voltages)
+slow_libs = $(foreach vt,$(1),$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz \
   INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
   SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(LIB_DIR)/asap7sc7p5t_$(group)))
+SLOW_LIBS := $(call slow_libs,LVT SLVT)
 
 export FLOW_SETTINGS := $(SETTINGS)
 export BUILD_DIR := $(TILE_BUILD)
@@ -165,9 +167,7 @@ tile-equivalence: $(TILE_BUILD)/place/$(DESIGN).odb
 # The final netlist, with the tree, repair, the power recovery and the spares. The
 # recovery leaves RVT cells in it.
 .PHONY: tile-equivalence-final
-tile-equivalence-final: private SLOW_LIBS = $(foreach vt,LVT SLVT RVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz \
-  INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
-  SEQ_$(vt)_SS_nldm_220123.lib,$(LIB_DIR)/asap7sc7p5t_$(group)))
+tile-equivalence-final: private SLOW_LIBS = $(call slow_libs,LVT SLVT RVT)
 tile-equivalence-final: $(TILE_BUILD)/final/$(DESIGN).odb
 	$(call equivalence,$(TILE_BUILD)/equivalence_final,$(TILE_BUILD)/final/$(DESIGN).v,$(TILE_BUILD)/synth/stages,$(TILE_RTL),$(EQUIVALENCE_JOBS)/$(DESIGN).yaml)
 
