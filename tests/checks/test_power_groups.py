@@ -58,13 +58,8 @@ def test_spares_have_a_section_of_their_own(tmp_path):
         lines.append("\t".join(fields))
     assert not renames
     (tmp_path / "spares.tsv").write_text("\n".join(lines) + "\n")
-    table = tmp_path / "groups.csv"
-    result = subprocess.run([sys.executable, str(SCRIPT), "grind_tile", str(CASES), "--instances",
-                             str(tmp_path / "spares.tsv"), "--report", str(CASES / "power_groups_tile.json"),
-                             "--out", str(table)], capture_output=True, text=True)
+    result, rows = tile(tmp_path, instances=tmp_path / "spares.tsv")
     assert result.returncode == 0, result.stderr
-    with open(table) as handle:
-        rows = {row["part"]: row for row in csv.DictReader(handle)}
     assert rows["spare flops"]["cells"] == "1"
     assert rows["spare gates and ties"]["cells"] == "1"
     assert rows["Keccak state flops"]["cells"] == "1"
