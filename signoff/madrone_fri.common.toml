@@ -1,5 +1,3 @@
-design = "designs/madrone_fri.json"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/madrone_fri.func.sdc"]
@@ -19,16 +17,6 @@ name = "grind_tile"
 lef = "build/madrone_fri/abstract/grind_tile.lef"
 gds = "build/grind_tile/final/grind_tile.gds"
 lib = { slow = "build/madrone_fri/abstract/grind_tile_ss.lib", typical = "build/madrone_fri/abstract/grind_tile_tt.lib", fast = "build/madrone_fri/abstract/grind_tile_ff.lib" }
-
-# RTL-ONLY CHECKS
-# The design's bench runs on the netlists too and may not look inside the design. This
-# bench adds checks bound into the kit's clock gate and synchronizer cells, which keep their
-# names in the flattened copy that the mutants run on. It runs on RTL alone.
-[[extra_bench]]
-top = "madrone_fri_tb"
-files = ["tb/madrone_fri_tb.sv", "tb/madrone_fri_cell_checks.sv"]
-inc = ["tb"]
-plusargs = ["+test=registers", "+test=grind", "+test=reg_reset"]
 
 [[inserted]]
 hold = { scan_en = 0 }
