@@ -13,7 +13,19 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--chains", required=True, help="the placement stage's chains description")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
+    parser.add_argument("--used", help="the spares that a metal change took, one name a line. An empty file "
+                        "means none, and without the option no spare is taken.")
     args = parser.parse_args()
+
+    used = None
+    if args.used:
+        try:
+            with open(args.used) as handle:
+                used = [line.strip() for line in handle if line.strip()]
+        except OSError as error:
+            print(f"FAIL cannot read the used list: {error}")
+            print("spare check: 1 failures")
+            return 1
 
     try:
         plan = Floorplan(args.def_path, args.lef)
@@ -22,7 +34,7 @@ def main():
         print(f"FAIL cannot read the layout or its settings: {error}")
         print("spare check: 1 failures")
         return 1
-    failures, notes = spare_rules.check(plan, settings, args.chains)
+    failures, notes = spare_rules.check(plan, settings, args.chains, used)
     for note in notes:
         print(note)
     for failure in failures[:40]:

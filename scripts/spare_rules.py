@@ -7,6 +7,7 @@ SETTINGS = ("spare_cells", "spare_tie_high", "spare_tie_low", "spare_high_inputs
             "spare_domains", "spare_core_domain", "spare_register_masters", "spare_reach", "spare_halo",
             "spare_keepouts")
 SPARE_NAME = re.compile(r"^spare_(\d+)_([A-Za-z0-9]+)_(\w+)$")
+TIE_NET = re.compile(r"^spare_\d+_(low|high)$")
 PASSING = ("BUF", "HB", "INV")   # cells that a tree, a scan enable tree or a hold repair puts into a path
 ROTATED = ("E", "W", "FE", "FW")
 TOLERANCE = 1e-6
@@ -127,8 +128,9 @@ def read_rules(settings):
     return rules
 
 
-def check(plan, settings, chains_path):
-    """Failures and notes of the spare rules on one layout."""
+def check(plan, settings, chains_path, used=None):
+    """Failures and notes of the spare rules on one layout, with the names of the spares
+    that a metal change took. No list means that no spare is taken."""
     failures = []
     notes = []
     try:
@@ -162,6 +164,16 @@ def check(plan, settings, chains_path):
     if not clusters:
         return failures + ["no spare cells in the layout"], notes
 
+    # USED LIST
+    taken = set(used or ())
+    spares = {name: base for cells in clusters.values() for name, (base, _) in cells.items()}
+    ties = (rules["spare_tie_high"], rules["spare_tie_low"])
+    for name in sorted(taken):
+        if name not in spares:
+            failures.append(f"the used list names {name}, which is no spare of the layout")
+        elif spares[name] in ties:
+            failures.append(f"the used list names {name}, a tie of its cluster, which no change takes")
+
     for k, cells in sorted(clusters.items()):
         gates = Counter(base for base, _ in cells.values() if base != flop)
         for base in sorted(set(gates) | set(rules["spare_cells"])):
@@ -183,23 +195,32 @@ def check(plan, settings, chains_path):
         failures.append(f"{len(loose)} spare cells are not FIXED")
 
     # TIES AND OUTPUTS
+    wired = set()
     for k, cells in sorted(clusters.items()):
         high, low = f"spare_{k}_high", f"spare_{k}_low"
         for name, (base, _) in sorted(cells.items()):
-            if base == flop:
-                wanted = [("D", low)]
-            elif base == rules["spare_tie_high"]:
+            pins = plan.directions.get(plan.components[name], {})
+            inputs = ["D"] if base == flop else sorted(p for p, direction in pins.items() if direction == "INPUT")
+            outputs = [] if base == flop else sorted(p for p, direction in pins.items() if direction == "OUTPUT")
+            if name in taken and base not in ties:
+                failures.extend(used_failures(wires, name, inputs, outputs))
+                continue
+            if base == rules["spare_tie_high"]:
                 wanted = [("H", high)]
             elif base == rules["spare_tie_low"]:
                 wanted = [("L", low)]
             else:
-                tie = high if matches_any(base, rules["spare_high_inputs"]) else low
-                pins = plan.directions.get(plan.components[name], {})
-                wanted = [(pin, tie) for pin, direction in sorted(pins.items()) if direction == "INPUT"]
-                for pin in sorted(p for p, direction in pins.items() if direction == "OUTPUT"):
+                tie = high if base != flop and matches_any(base, rules["spare_high_inputs"]) else low
+                wanted = [(pin, tie) for pin in inputs]
+                for pin in outputs:
                     net = wires.net_of(name, pin)
                     if net is not None and len(plan.nets.get(net, [])) != 1:
                         failures.append(f"{name} {pin} drives {net}, where a spare output stays open")
+                        wired.add(name)
+                for pin in inputs:
+                    net = wires.pin_net.get((name, pin))
+                    if net is not None and not TIE_NET.match(net):
+                        wired.add(name)
             for pin, tie in wanted:
                 net = wires.net_of(name, pin)
                 if net != tie:
@@ -223,6 +244,19 @@ def check(plan, settings, chains_path):
             elif inverted:
                 failures.append(f"{name} SE is on the inverted scan_en")
             failures.extend(chain_failures(wires, name, chains, lockups, positions))
+            logic = logic_loads(wires, name, next_stage(name, chains, lockups, positions))
+            if name in taken and not logic:
+                failures.append(f"{name} QN feeds its chain alone, though the used list names it")
+            elif name not in taken and logic:
+                inst, pin = logic[0]
+                failures.append(f"{name} QN drives {inst} {pin} beside its chain, where a spare flop feeds its "
+                                "chain alone")
+                wired.add(name)
+
+    # UNLISTED CHANGES
+    listed = "the used list does not name it" if used is not None else "no used list is given"
+    for name in sorted(wired):
+        failures.append(f"{name} is wired into the logic, but {listed}")
 
     # REACH
     boxes = {}
@@ -238,26 +272,42 @@ def check(plan, settings, chains_path):
             boxes[name] = (x, y, x + width, y + height)
     if unsized:
         failures.append(f"spare rules: no LEF size for {', '.join(sorted(unsized)[:5])}")
+    # A cluster counts while it keeps an unused spare beside its ties. Its centre stays
+    # that of all its cells, so a kind that no change took keeps the reach it had.
     centres = {}
     for k, cells in sorted(clusters.items()):
         points = [centre(boxes[name]) for name in cells if name in boxes]
         if points:
             centres[k] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+    kinds = defaultdict(set)
+    for k, cells in clusters.items():
+        for name, (base, suffix) in cells.items():
+            if name in taken or base in ties:
+                continue
+            if base != flop:
+                kinds[base].add(k)
+            elif suffix == rules["spare_core_domain"]:
+                kinds[f"{flop} on {suffix}"].add(k)
+    counted = {k: centres[k] for k in set().union(*kinds.values()) if k in centres}
     registers = [name for name, master in plan.components.items()
                  if matches_any(master, rules["spare_register_masters"]) and not name.startswith("spare_")]
     if not registers:
         failures.append("no register matches spare_register_masters")
     far = []
     worst = (0.0, None)
+    kind_worst = {kind: (0.0, None) for kind in kind_names(rules, ties)}
     for name in registers:
         if name not in boxes:
             failures.append(f"register {name} has no place")
             continue
         x, y = centre(boxes[name])
-        reach = min((abs(x - cx) + abs(y - cy) for cx, cy in centres.values()), default=float("inf"))
+        reach = nearest(x, y, counted.values())
         worst = max(worst, (reach, name))
         if reach > rules["spare_reach"] + TOLERANCE:
             far.append((reach, name))
+        for kind in kind_worst:
+            places = [centres[k] for k in kinds.get(kind, ()) if k in centres]
+            kind_worst[kind] = max(kind_worst[kind], (nearest(x, y, places), name))
     for reach, name in sorted(far, reverse=True)[:LISTED]:
         failures.append(f"register {name} lies {reach:.2f} um from the nearest cluster centre, over "
                         f"{rules['spare_reach']}")
@@ -291,9 +341,54 @@ def check(plan, settings, chains_path):
     cells = sum(len(c) for c in clusters.values())
     flops = sum(1 for c in clusters.values() for base, _ in c.values() if base == flop)
     notes.append(f"spares: {len(clusters)} clusters of {cells} cells with {flops} flops")
+    if used is not None:
+        named = ", ".join(sorted(taken)) if taken else "none"
+        notes.append(f"spares: {len(taken)} used ({named})")
     if worst[1]:
-        notes.append(f"spares: farthest register {worst[0]:.2f} um from a cluster centre ({worst[1]})")
+        notes.append(f"spares: farthest register {worst[0]:.2f} um from the centre of a cluster with unused spares "
+                     f"({worst[1]})")
+        notes.append(f"spares: reach left {reach_left(worst[0], kind_worst)}")
     return failures, notes
+
+
+def kind_names(rules, ties):
+    gates = [base for base in rules["spare_cells"] if base not in ties]
+    return sorted(gates) + [f"{rules['spare_flop']} on {rules['spare_core_domain']}"]
+
+
+def nearest(x, y, places):
+    return min((abs(x - cx) + abs(y - cy) for cx, cy in places), default=float("inf"))
+
+
+def reach_left(reach, kind_worst):
+    """The reach of each kind of unused spare, given once for the kinds that keep the
+    reach of the clusters."""
+    shorter = [(kind, figure) for kind, figure in sorted(kind_worst.items()) if figure[0] > reach + TOLERANCE]
+    same = len(kind_worst) - len(shorter)
+    parts = [f"{reach:.2f} um for {same} of {len(kind_worst)} kinds"]
+    for kind, (figure, register) in shorter:
+        parts.append(f"{kind} {figure:.2f} um ({register})" if figure != float("inf") else f"{kind} none left")
+    return ", ".join(parts)
+
+
+def used_failures(wires, name, inputs, outputs):
+    """A taken spare has every input off the ties and its output loaded. A taken flop
+    keeps its clock, enable and chain, which the flop rules hold, so only D moves."""
+    failures = []
+    for pin in inputs:
+        net = wires.pin_net.get((name, pin))
+        if net is None or TIE_NET.match(net):
+            failures.append(f"{name} {pin} is on {wires.net_of(name, pin) or 'no net'}, though the used list "
+                            "names it")
+    for pin in outputs:
+        net = wires.pin_net.get((name, pin))
+        if net is None:
+            failures.append(f"{name} {pin} is open, though the used list names it")
+        elif TIE_NET.match(net):
+            failures.append(f"{name} {pin} drives the tie net {net}, though the used list names it")
+        elif not wires.loads.get(net):
+            failures.append(f"{name} {pin} drives {net} without a load, though the used list names it")
+    return failures
 
 
 def centre(box):
@@ -314,6 +409,25 @@ def clock_failures(wires, name, domain):
     return [f"{name} CLK is driven by {inst} {pin}, not by the {domain} tree"]
 
 
+def next_stage(name, chains, lockups, positions):
+    """The pin that a chain flop's QN feeds in its chain, or None for a flop outside the chains."""
+    if name not in positions:
+        return None
+    k, i = positions[name]
+    order = chains[k]
+    if i + 1 < len(order):
+        return (order[i + 1], "SI")
+    if lockups.get(k, "none") != "none":
+        return (lockups[k], "D")
+    return ("PIN", f"scan_out[{k}]")
+
+
+def logic_loads(wires, name, following):
+    """The loads that a flop's QN reaches besides its chain's next stage."""
+    found = wires.reached(wires.pin_net.get((name, "QN")))
+    return sorted((inst, pin) for inst, pin, _ in found if (inst, pin) != following)
+
+
 def chain_failures(wires, name, chains, lockups, positions):
     if name not in positions:
         return [f"{name} is in no chain of the description"]
@@ -325,12 +439,7 @@ def chain_failures(wires, name, chains, lockups, positions):
     if driver != previous or inverted:
         failures.append(f"{name} SI is driven by {' '.join(driver or ['nothing'])}, not by chain {k}'s "
                         f"previous stage {' '.join(previous)}")
-    if i + 1 < len(order):
-        following = (order[i + 1], "SI")
-    elif lockups.get(k, "none") != "none":
-        following = (lockups[k], "D")
-    else:
-        following = ("PIN", f"scan_out[{k}]")
+    following = next_stage(name, chains, lockups, positions)
     if (*following, False) not in wires.reached(wires.pin_net.get((name, "QN"))):
         failures.append(f"{name} QN does not reach chain {k}'s next stage {' '.join(following)}")
     return failures

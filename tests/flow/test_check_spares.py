@@ -182,12 +182,20 @@ class Design:
         (folder / "settings.tcl").write_text(SETTINGS)
 
 
-def run_check(folder, design=None):
+def run_check(folder, design=None, used=None):
+    """The check on a drawn block. A used list of names is written beside it, and a path
+    is passed as it stands."""
     if design:
         design.write(folder)
+    options = []
+    if isinstance(used, list):
+        (folder / "used.txt").write_text("".join(f"{name}\n" for name in used))
+        options = ["--used", str(folder / "used.txt")]
+    elif used is not None:
+        options = ["--used", str(used)]
     return subprocess.run(
         [sys.executable, str(SCRIPT), "--def", str(folder / "block.def"), "--settings", str(folder / "settings.tcl"),
-         "--chains", str(folder / "block.chains"), "--lef", str(folder / "cells.lef")],
+         "--chains", str(folder / "block.chains"), "--lef", str(folder / "cells.lef"), *options],
         capture_output=True, text=True,
     )
 
@@ -196,7 +204,9 @@ def test_drawn_spares_pass(tmp_path):
     result = run_check(tmp_path, Design())
     assert result.returncode == 0, result.stdout + result.stderr
     assert "spares: 2 clusters of 15 cells with 3 flops" in result.stdout
-    assert "spares: farthest register 26.29 um from a cluster centre (f1)" in result.stdout
+    assert "spares: farthest register 26.29 um from the centre of a cluster with unused spares (f1)" in result.stdout
+    assert "spares: reach left 26.29 um for 4 of 4 kinds" in result.stdout
+    assert "used (" not in result.stdout
     assert result.stdout.endswith("spare check: pass\n")
 
 
@@ -400,3 +410,127 @@ def test_layout_without_spares_fails(tmp_path):
     result = run_check(tmp_path, design)
     assert result.returncode == 1
     assert "FAIL no spare cells in the layout" in result.stdout
+
+
+# SPARES IN USE
+# A metal change that took cluster 0's NAND2 as an inverter of g0's output into g0's D,
+# and cluster 1's clk flop, whose D then comes from that inverter and whose QN also
+# feeds f0's D.
+TAKEN = ["spare_0_NAND2xp5_0", "spare_1_SDFHx1_clk"]
+
+
+def take(design):
+    design.connect("fix_in", "g0", "QN")
+    design.connect("fix_in", "spare_0_NAND2xp5_0", "A")
+    design.connect("fix_in", "spare_0_NAND2xp5_0", "B")
+    design.connect("fix_out", "spare_0_NAND2xp5_0", "Y")
+    design.connect("fix_out", "g0", "D")
+    design.connect("fix_out", "spare_1_SDFHx1_clk", "D")
+    design.connect("spare_1_SDFHx1_clk_scan", "f0", "D")
+    return design
+
+
+def take_gate(design, name, index):
+    """Every input of a spare gate on fix_in, and its output into a new NAND2 of the logic."""
+    load = f"fix_load_{index}"
+    design.components[load] = [cell("NAND2xp5"), 30.0 + index, 5.0, "N", "PLACED"]
+    for pin, direction in PINS[design.components[name][0].split("_ASAP7")[0]]:
+        if direction == "INPUT":
+            design.connect("fix_in", name, pin)
+    design.connect(f"fix_net_{index}", name, "Y")
+    design.connect(f"fix_net_{index}", load, "A")
+
+
+def test_spares_in_use_pass(tmp_path):
+    result = run_check(tmp_path, take(Design()), TAKEN)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "spares: 2 used (spare_0_NAND2xp5_0, spare_1_SDFHx1_clk)" in result.stdout
+    # f0 now finds an unused NAND2 only in cluster 1, centred at (46.00, 25.00), and f2 an
+    # unused clk flop only in cluster 0, centred at (19.79, 24.93).
+    assert ("spares: reach left 26.29 um for 2 of 4 kinds, NAND2xp5 50.00 um (f0), SDFHx1 on clk 50.14 um (f2)"
+            in result.stdout), result.stdout
+    assert result.stdout.endswith("spare check: pass\n")
+
+
+def test_empty_used_list_passes(tmp_path):
+    result = run_check(tmp_path, Design(), [])
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "spares: 0 used (none)" in result.stdout
+
+
+def test_missing_used_list_fails(tmp_path):
+    result = run_check(tmp_path, take(Design()), tmp_path / "absent.txt")
+    assert result.returncode == 1
+    assert "FAIL cannot read the used list" in result.stdout
+
+
+def used_gate_on_tie(design):
+    design.connect("spare_0_low", "spare_0_NAND2xp5_0", "B")
+
+
+def used_flop_on_tie(design):
+    design.connect("spare_1_low", "spare_1_SDFHx1_clk", "D")
+
+
+def used_gate_unloaded(design):
+    design.connect("fix_out", "spare_1_NOR2xp33_0", "Y")
+    design.connect("fix_unloaded", "spare_0_NAND2xp5_0", "Y")
+
+
+def used_flop_in_chain_alone(design):
+    design.connect("f0_data", "f0", "D")
+
+
+def unused_gate_loaded(design):
+    design.connect("fix_side", "spare_1_INVx1_0", "Y")
+    design.connect("fix_side", "r0", "D")
+
+
+def unused_flop_loaded(design):
+    design.connect("spare_0_SDFHx1_clk_scan", "r0", "D")
+
+
+def unlisted_gate(design):
+    take_gate(design, "spare_1_NOR2xp33_0", 0)
+
+
+def all_of_cluster(design):
+    # Cluster 1 keeps its ties alone, so every register counts from cluster 0.
+    for index, name in enumerate(["spare_1_INVx1_0", "spare_1_INVx1_1", "spare_1_NAND2xp5_0", "spare_1_NOR2xp33_0"]):
+        take_gate(design, name, index)
+    design.connect("fix_out", "spare_1_SDFHx1_reg_clk", "D")
+    design.connect("scan_out[1]", "r0", "D")
+
+
+USED_CASES = [
+    (used_gate_on_tie, TAKEN, "spare_0_NAND2xp5_0 B is on spare_0_low, though the used list names it"),
+    (used_flop_on_tie, TAKEN, "spare_1_SDFHx1_clk D is on spare_1_low, though the used list names it"),
+    (used_gate_unloaded, TAKEN,
+     "spare_0_NAND2xp5_0 Y drives fix_unloaded without a load, though the used list names it"),
+    (used_flop_in_chain_alone, TAKEN, "spare_1_SDFHx1_clk QN feeds its chain alone, though the used list names it"),
+    (unused_gate_loaded, TAKEN, "spare_1_INVx1_0 Y drives fix_side, where a spare output stays open"),
+    (unused_flop_loaded, TAKEN, "spare_0_SDFHx1_clk QN drives r0 D beside its chain, where a spare flop feeds its "
+                                "chain alone"),
+    (unlisted_gate, TAKEN, "spare_1_NOR2xp33_0 is wired into the logic, but the used list does not name it"),
+    (lambda design: None, TAKEN[:1], "spare_1_SDFHx1_clk is wired into the logic, but the used list does not name it"),
+    (lambda design: None, None, "spare_0_NAND2xp5_0 is wired into the logic, but no used list is given"),
+    (lambda design: None, TAKEN + ["spare_0_XOR2xp5_0"],
+     "the used list names spare_0_XOR2xp5_0, which is no spare of the layout"),
+    (lambda design: None, TAKEN + ["spare_1_TIELOx1_0"],
+     "the used list names spare_1_TIELOx1_0, a tie of its cluster, which no change takes"),
+    (all_of_cluster, TAKEN + ["spare_1_INVx1_0", "spare_1_INVx1_1", "spare_1_NAND2xp5_0", "spare_1_NOR2xp33_0",
+                              "spare_1_SDFHx1_reg_clk"],
+     "register f2 lies 50.14 um from the nearest cluster centre, over 30.0"),
+]
+USED_IDS = ["used_gate_on_tie", "used_flop_on_tie", "used_gate_unloaded", "used_flop_in_chain_alone",
+            "unused_gate_loaded", "unused_flop_loaded", "unlisted_gate", "unlisted_flop", "no_list",
+            "name_of_no_spare", "tie_named", "cluster_used_up"]
+
+
+@pytest.mark.parametrize("spoil, used, message", USED_CASES, ids=USED_IDS)
+def test_broken_use_fails(tmp_path, spoil, used, message):
+    design = take(Design())
+    spoil(design)
+    result = run_check(tmp_path, design, used)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert f"FAIL {message}" in result.stdout, result.stdout
