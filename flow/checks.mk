@@ -9,7 +9,7 @@ TILE_ABSTRACT_LEF := build/madrone_fri/abstract/grind_tile.lef
 
 .PHONY: own-checks check-xreset check-scan-tile check-scan-top check-cells check-pins \
   check-skew check-skew-tile check-flat check-handoff-sdc check-handoff-model check-abstract check-abstract-tile \
-  check-spares-tile check-spares-top check-tests
+  check-spares-tile check-spares-top check-spares-metal check-tests
 
 own-checks: check-xreset check-scan-tile check-scan-top check-cells-grind_tile check-cells-madrone_fri \
   check-pins check-skew check-flat check-handoff-sdc check-handoff-model check-abstract check-abstract-tile \
@@ -129,6 +129,17 @@ check-spares-tile:
 check-spares-top:
 	python3 scripts/check_spares.py --def $(SPARES_TOP_DEF) --settings flow/madrone_fri/settings.tcl \
 	  --chains $(SPARES_TOP_CHAINS) --lef $(CELL_LEFS) $(SRAM_LEFS) $(TILE_ABSTRACT_LEF)
+
+# The metal change of release 2.3 keeps the top's settings and chains. The spares that
+# it took leave the ties and drive loads, and the reach counts the rest.
+METAL_BUILD ?= build/madrone_fri_metal
+SPARES_METAL_DEF ?= $(METAL_BUILD)/final/madrone_fri.def
+SPARES_METAL_USED ?= $(METAL_BUILD)/final/used_spares.txt
+
+check-spares-metal:
+	python3 scripts/check_spares.py --def $(SPARES_METAL_DEF) --used $(SPARES_METAL_USED) \
+	  --settings flow/madrone_fri/settings.tcl --chains $(SPARES_TOP_CHAINS) \
+	  --lef $(CELL_LEFS) $(SRAM_LEFS) $(TILE_ABSTRACT_LEF)
 
 # ABSTRACT PINS
 # A drop-in replacement keeps the released outline and every pin's layer and shape.

@@ -175,6 +175,7 @@ OpenSTA (`sta`, for the hand-off checks) and KLayout, and Python 3.11 with pytes
 | `make power-estimate` | a level's power by group from a sign-off run's inputs, or from a candidate's placed layout with the run's own workload activity |
 | `make tile-equivalence-final` | proves the tile's final netlist, with its spares, equal to its RTL |
 | `make check-spares-tile check-spares-top` | the spare rules on each level's final layout (part of the own checks of `make signoff`) |
+| `make check-spares-metal` | the spare rules on the metal change's final layout, with the list of the spares that it used |
 | `make spare-maps` | a picture of each level's registers, macros and spare clusters with their reach |
 | `make stage-checksums` | the md5 of each level's synthesized netlist and of every stage's database and DEF, for the release notes; `STAGE_BUILD` names another build folder |
 | `make tile-spare-trial top-spare-trial` | a metal-only change on a scratch copy of each level's final database, which is not released: a spare buffer goes into one net with slack and only the nets whose connections change are routed again, with DEF, netlist and GDS in build/LEVEL/trial (runs record "Spare trial: a metal-only change at both levels") |
