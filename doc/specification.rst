@@ -848,6 +848,29 @@ legalization moves the other cells round them.
   where the greedy cover alone took 27 on an earlier placement of the same
   netlist.
 
+Spares in use
+~~~~~~~~~~~~~
+
+A metal change lists the spares that it took, one instance name a line, and
+the spare check reads that list with the layout. A used gate has every input
+on a signal net of the design, none on a tie net, and its output drives at
+least one load. A used flop keeps its clock, its ``scan_en`` and its place in
+the chain, and only its D leaves ``spare_<k>_low``, while its QN drives logic
+beside the chain. Every spare that the list does not name keeps the rules
+above, so a spare that is wired into the logic without being listed fails as
+an unlisted change. A listed name that matches no spare fails, and so does a
+cluster's tie, since the cluster's other spares hang on it. An empty list
+means that no spare is used, and a list that is named but cannot be read
+fails the check.
+
+The reach rule then counts the unused spares alone. A cluster counts while it
+keeps an unused spare besides its ties, and its centre stays that of all its
+cells. The check also prints the reach left for each kind, which is the
+farthest register's distance to the nearest cluster that still holds an
+unused spare of that kind. That figure is recorded for the next change but
+not held to the 30 um, because a fix that takes a cluster's only BUFx2 would
+otherwise fail its own check.
+
 Amount and room
 ~~~~~~~~~~~~~~~
 
