@@ -692,3 +692,79 @@ are as the request states them.
      - The ECO stage's count of nets routed again: the top's first round
        routed 3,316 nets in the development tree, against 10,560 at 2.1.
        The trial's record.
+
+Review of the metal-only change request
+---------------------------------------
+
+Release 2.3 adds STATUS[4], the open grind search, made in metal alone with the
+spare cells on release 2.2's routed top. The request was reviewed before work
+began, against the requirements, the plan, the project as released at 2.2 (the
+RTL of the register core, arbiter and feeder, the interface specification, the
+sign-off configurations, the spare edit script, the spare rules and the trial's
+record) and the sign-off command's help on ``[frozen]``, ``equiv``, ``rtl`` and
+the lock, and fixed for the findings below. The review found sound the bit's
+timing against the run edge, the result's load edge, the decode-cycle sample,
+core reset and the abort's decision cycle, with or without a spare flop, that
+``[frozen]`` with ``clock_tree`` accepts a used spare flop, which is already a
+sink, that the scan trace and the four-state check accept a used spare flop,
+and that a repeated route over column 1 fits the 0.8 ns period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 33 23
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - S1
+     - The top's shared sign-off settings set ``design``, which names
+       ``rtl/`` and the locked bench, and an included ``design`` cannot be
+       set again. A metal configuration that includes them would compare the
+       2.3 netlist with 2.2's ``reg_core.sv``, where ``acknowledge_rdata[4]``
+       differs, and run the locked bench on it, which fails in
+       ``+test=grind`` on "STATUS ... has bits above 3 set" (0x00000018).
+       The shared extra bench fails the same way.
+     - high
+     - The shared settings hold nothing that names the RTL or a bench.
+       ``design`` and the extra bench move into each top configuration, and
+       ``signoff/madrone_fri_metal.toml`` names its own design file and an
+       extra bench from the patched bench.
+     - ``signoff validate`` of every top configuration, and the whole run of
+       the metal configuration.
+   * - S2
+     - A read of STATUS[4] high and the next abort's decision cycle are about
+       55 ``clk`` cycles apart. With a hit loading at L and a queued command
+       opening its search at L + 17, a read decoded at L - 30 sees 1, and its
+       abort, decided at about L + 25, ends the queued command with
+       GRIND_ABORTED and its start nonce, where the plan only said that the
+       abort could find the search closed.
+     - medium
+     - The interface specification says that STATUS[4] gives the state in
+       the read's decode cycle only, and that an abort acts on whichever
+       search is open in its own decision cycle, the next command's
+       included. The patched bench adds the queued-command case.
+     - The patched bench's abort cases on the RTL and both netlists.
+   * - S3
+     - ``[frozen]`` and the mask comparison start from a rebuild of 2.2 in
+       the same run. If the rebuild differs from the released 2.2 (the 2.1
+       top was once rebuilt as 36a11be9 against the released d207447d), both
+       pass while 2.3 would need new base layers. A setting or hook added to
+       the top's shared inputs for the stage reruns every 2.2 stage.
+     - medium
+     - Before the stage runs, the rebuilt stage checksums of both levels are
+       compared with release 2.2's notes, and any difference fails. The
+       stage's settings, hooks and scripts are inputs of no 2.2 stage.
+     - The checksum comparison in ``make signoff``, seen to fail once on a
+       changed checksum.
+   * - S4
+     - A mask comparison with a deny list (well, fin, active, gate, gate cut,
+       implants, LISD, LIG) leaves out SDT and V0, which every kit cell
+       draws, and the Vt layers, so a difference there would pass as
+       metal-only.
+     - low, since ``base_layers`` holds every cell
+     - An allow list: only M1 to M9 and V1 to V9 (drawing, pin and label)
+       may differ, and any other layer fails.
+     - The mask comparison, seen to fail once on a GDS with a changed cell
+       layer.

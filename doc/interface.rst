@@ -178,7 +178,7 @@ is the first ``clk`` edge after R and ``gr_tvalid`` rises at exactly the sixth.
 ``reg_ack`` for the write rises after ``gr_tvalid``. The acknowledge level
 rises at C1 + 3 and needs two ``reg_clk`` edges in the front end's synchronizer
 and a third to register it, so ``reg_ack`` rises at least 10 ns after C1 + 3,
-against the two ``clk`` cycles (1.8 ns) from C1 + 3 to C1 + 5. A master that has seen
+against the two ``clk`` cycles (1.6 ns) from C1 + 3 to C1 + 5. A master that has seen
 ``reg_ack`` therefore knows that the abort has acted or been dropped. Note that
 the port serves one access at a time, so an abort cannot be issued while a
 table access waits for a transform to end (up to one transform).
@@ -241,7 +241,8 @@ address         name     access  content
 ==============  =======  ======  ======================================================
 0x000           ID       RO      0x4D465249
 0x001           STATUS   RO      [0] transform running, [1] pair 0 holds a proof,
-                                 [2] pair 1 holds a proof, [3] grinder busy
+                                 [2] pair 1 holds a proof, [3] grinder busy,
+                                 [4] grind search open
 0x002           ERROR    RW1C    [0] frame length, [1] non-canonical limb,
                                  [2] bad grind command, sticky, write 1 to clear
 0x003           FRAMES   RO      [15:0] output frames completed, wrapping
@@ -264,6 +265,14 @@ The fields are defined as follows:
   beat from its input buffer (E + 1 in Result timing, one edge after the beat
   is accepted on ``gc_``) until its result has been accepted on ``gr_`` and
   the array is idle again.
+* STATUS[4] is high while the grind search is open, from the edge at which
+  the feeder enters its run state (E + 1 in Result timing) until the edge that
+  loads the search's result, L. A read returns the state of its decode cycle,
+  the cycle that ends at the edge at which the core decodes it (C1 + 3 in
+  Abort timing), as for the other STATUS bits. A read decoded at an edge from
+  E + 2 to L therefore returns 1, and every other read returns 0. A command
+  that gives GRIND_BAD_COMMAND never opens a search. STATUS[4] exists from
+  release 2.3 on, at a bit that release 2.2 read as zero.
 * ERROR[0] is set by a malformed codeword frame, ERROR[1] by a non-canonical
   limb and ERROR[2] by a bad grind command. Each bit is set no later than the
   edge that accepts the last beat of that frame's output (bits 0 and 1) or its
@@ -299,6 +308,14 @@ other cycle the abort is dropped. A dropped abort changes nothing and is not
 remembered for a later command. STATUS[3] is not the rule, because it rises
 with the search at E + 1 but stays high while a result waits and the chains
 drain, when the search is closed.
+
+From release 2.3 STATUS[4] shows the rule, but only for the read's decode
+cycle. The next write's decision cycle comes about 55 ``clk`` cycles after a
+read's decode cycle, and the abort acts on whichever search is open in its
+own decision cycle. That can be the search that the read saw, none at all if
+its result has loaded in between, or the search of a command queued behind
+it, which opens about 17 cycles after the previous result loads. Every
+command still gives exactly one result.
 
 When the abort acts, the arbiter loads a result with GRIND_ABORTED and the
 resume nonce at the end of the decision cycle. A slot with a hit, or the last
@@ -433,6 +450,22 @@ follows.
        falls is dropped with the rest of the grind. After the reset,
        including a write in its first cycle, the usual rule applies: the
        abort acts only on a search that is open in its decision cycle.
+   * - a read of STATUS in the cycle in which the search opens or its
+       result loads
+     - STATUS[4] gives the state of the read's decode cycle. A read decoded
+       at E + 1 returns 0 and one decoded at E + 2 returns 1. A read decoded
+       at the load edge L returns 1 and one decoded at L + 1 returns 0.
+   * - a read of STATUS[4] high and a following abort write
+     - The abort acts on the search that is open in its decision cycle. A
+       result that loads before that cycle, or at its end from a hit or the
+       last batch, stands, and the abort is dropped. If a command queued
+       behind that result has opened its search by then, the abort ends the
+       queued command with GRIND_ABORTED and its resume nonce, while the
+       first command keeps its own result.
+   * - a read of STATUS during a core reset or in its first cycle after it
+     - STATUS[4] reads 0, since the reset ends the search and clears the
+       arbiter. A read accepted before the reset returns the state of its
+       decode cycle.
    * - an abort write and a register reset
      - An abort write cut by ``reg_rst_n`` is performed once or not at all,
        and repeating it may end the next search (see Grind abort). A write
