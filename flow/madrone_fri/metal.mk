@@ -40,3 +40,11 @@ $(METAL_FINAL)/$(TOP).png: $(METAL_FINAL)/$(TOP).odb scripts/change_map.py scrip
 	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
 	  $(TOP_BUILD)/abstract/$(DESIGN).lef --nets $(METAL_FINAL)/rerouted.txt --used $(METAL_FINAL)/used_spares.txt \
 	  --scale 2 --out $@
+
+# SIGN-OFF OF RELEASE 2.3
+# The top's whole run of the metal layout, against the patched RTL and benches. Its
+# levels check reads the tile's own whole run, as the top's does.
+.PHONY: metal-signoff
+
+metal-signoff: $(METAL_FINAL)/$(TOP).gds $(METAL_FINAL)/$(TOP).png metal-source metal-synth
+	signoff run signoff/$(METAL).toml $(SIGNOFF_OPTIONS) --out $(SIGNOFF_DIR)/$(METAL) -j $(SIGNOFF_JOBS)
