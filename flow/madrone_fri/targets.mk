@@ -137,34 +137,57 @@ $(TOP_BUILD)/final/$(TOP).png: $(TOP_BUILD)/final/$(TOP).odb flow/$(TOP)/image.t
 	  > $(TOP_BUILD)/final/image.log 2>&1 || { tail -20 $(TOP_BUILD)/final/image.log; exit 1; }
 
 # TOP VIEWS
-# One session for each corner. The slow session also writes the abstract.
-TOP_VIEW_LIBS := $(TOP_BUILD)/views/$(TOP)_ss.lib $(TOP_BUILD)/views/$(TOP)_ff.lib
-TOP_VIEWS_INPUTS := $(TOP_BUILD)/final/$(TOP).odb $(TOP_BUILD)/views/$(TOP).spef flow/$(TOP)/views.tcl \
-  $(TOP_CORNER_COMMON) $(addprefix $(TOP_BUILD)/abstract/$(DESIGN),.lef _ss.lib _ff.lib) $(wildcard tools/hooks/$(TOP)_views/*.tcl)
+# One session for each corner. The slow session also writes the abstract. The views of
+# a layout come from its build folder, which holds its final database and the tile
+# abstract that it was built with.
+top_view_libs = $(1)/views/$(TOP)_ss.lib $(1)/views/$(TOP)_ff.lib
+top_views_inputs = $(1)/final/$(TOP).odb $(1)/views/$(TOP).spef flow/$(TOP)/views.tcl \
+  $(TOP_CORNER_COMMON) $(addprefix $(1)/abstract/$(DESIGN),.lef _ss.lib _ff.lib) $(wildcard tools/hooks/$(TOP)_views/*.tcl)
 
-$(eval $(call stamp,$(TOP_BUILD)/views/inputs.md5,$(TOP_VIEWS_INPUTS)))
+# $(call top_views,build_folder)
+define top_views
+$(1)/views/$(TOP)_ss.lib: private export VIEW_CORNER := ss
+$(1)/views/$(TOP)_ff.lib: private export VIEW_CORNER := ff
+$(call top_view_libs,$(1)): private export FLOW_SETTINGS := $(TOP_SETTINGS)
+$(call top_view_libs,$(1)): private export BUILD_DIR := $(1)
+$(call top_view_libs,$(1)): private export FUNC_SDC := $(TOP_FUNC_SDC)
+$(call top_view_libs,$(1)): private export SHIFT_SDC := $(TOP_SHIFT_SDC)
+
+$(1)/views/$(TOP).lef: $(1)/views/$(TOP)_ss.lib
+
+# The top is extracted as the tile is, with the tile's abstract.
+$(1)/views/$(TOP).spef: private export FLOW_SETTINGS := $(TOP_SETTINGS)
+$(1)/views/$(TOP).spef: private export BUILD_DIR := $(1)
+$(1)/views/$(TOP).spef: $(1)/final/$(TOP).odb $(1)/abstract/$(DESIGN).lef flow/extract.tcl
+	$$(call extract,$$@)
+
+$(call top_view_libs,$(1)): $(1)/views/inputs.md5
+	$$(call layout_stage,flow/$(TOP)/views.tcl,$$(basename $$@).log)
+endef
+
+$(eval $(call stamp,$(TOP_BUILD)/views/inputs.md5,$(call top_views_inputs,$(TOP_BUILD))))
+$(eval $(call top_views,$(TOP_BUILD)))
 
 .PHONY: top-views
 
-top-views: $(TOP_BUILD)/views/$(TOP).lef $(TOP_VIEW_LIBS)
+top-views: $(TOP_BUILD)/views/$(TOP).lef $(call top_view_libs,$(TOP_BUILD))
 
-$(TOP_BUILD)/views/$(TOP)_ss.lib: private export VIEW_CORNER := ss
-$(TOP_BUILD)/views/$(TOP)_ff.lib: private export VIEW_CORNER := ff
-$(TOP_VIEW_LIBS): private export FLOW_SETTINGS := $(TOP_SETTINGS)
-$(TOP_VIEW_LIBS): private export BUILD_DIR := $(TOP_BUILD)
-$(TOP_VIEW_LIBS): private export FUNC_SDC := $(TOP_FUNC_SDC)
-$(TOP_VIEW_LIBS): private export SHIFT_SDC := $(TOP_SHIFT_SDC)
+# METAL-ONLY LAYOUT VIEWS
+# The metal-only change of the routed top keeps the tile and its abstract, so its build
+# folder gets a copy of the abstract that the top was built with.
+METAL_BUILD := build/$(TOP)_metal
+METAL_TILE_VIEWS := $(patsubst $(TOP_BUILD)/%,$(METAL_BUILD)/%,$(TILE_VIEWS))
 
-$(TOP_BUILD)/views/$(TOP).lef: $(TOP_BUILD)/views/$(TOP)_ss.lib
+$(METAL_TILE_VIEWS): $(METAL_BUILD)/abstract/%: $(TOP_BUILD)/abstract/%
+	@mkdir -p $(@D)
+	cp $< $@
 
-# The top is extracted as the tile is, with the tile's abstract.
-$(TOP_BUILD)/views/$(TOP).spef: private export FLOW_SETTINGS := $(TOP_SETTINGS)
-$(TOP_BUILD)/views/$(TOP).spef: private export BUILD_DIR := $(TOP_BUILD)
-$(TOP_BUILD)/views/$(TOP).spef: $(TOP_BUILD)/final/$(TOP).odb $(TOP_BUILD)/abstract/$(DESIGN).lef flow/extract.tcl
-	$(call extract,$@)
+$(eval $(call stamp,$(METAL_BUILD)/views/inputs.md5,$(call top_views_inputs,$(METAL_BUILD))))
+$(eval $(call top_views,$(METAL_BUILD)))
 
-$(TOP_VIEW_LIBS): $(TOP_BUILD)/views/inputs.md5
-	$(call layout_stage,flow/$(TOP)/views.tcl,$(basename $@).log)
+.PHONY: metal-views
+
+metal-views: $(METAL_BUILD)/views/$(TOP).lef $(call top_view_libs,$(METAL_BUILD))
 
 # EQUIVALENCE
 # The final netlist against the RTL, with the tiles and SRAMs as boxes. The hints of
