@@ -45,6 +45,8 @@ def main():
     parser.add_argument("--tables", nargs="+", required=True, help="LEVEL.MODE.CORNER.txt, each beside its .log")
     parser.add_argument("--sdc-dir", required=True, help="folder of LEVEL/LEVEL.MODE.sdc")
     parser.add_argument("--signoff", required=True, help="folder of LEVEL/report.json")
+    parser.add_argument("--level-run", nargs="*", default=[], metavar="LEVEL:RUN",
+                        help="read LEVEL's figures from RUN/report.json instead")
     parser.add_argument("--tolerance", type=float, required=True, help="ps")
     parser.add_argument("--run", required=True)
     parser.add_argument("--report", required=True)
@@ -53,6 +55,9 @@ def main():
     lines = [f"Hand-off constraints against sign-off, {args.run}", "",
              f"{'level':<12} {'mode':<6} {'check':<6} {'corner':<6} {'session ps':>11} {'sign-off ps':>12} {'difference':>11}"]
     failures = []
+    if any(":" not in pair for pair in args.level_run):
+        parser.error("--level-run takes LEVEL:RUN")
+    runs = dict(pair.split(":", 1) for pair in args.level_run)
     for name in args.tables:
         path = Path(name)
         match = TABLE_NAME.match(path.name)
@@ -68,10 +73,11 @@ def main():
             check = JUDGED[corner]
             if check not in slacks:
                 raise InputError(f"{path} has no {check} slack")
-            figures = json.loads((Path(args.signoff) / level / "report.json").read_text())["figures"]
+            run = runs.get(level, level)
+            figures = json.loads((Path(args.signoff) / run / "report.json").read_text())["figures"]
             key = f"{check}_slack_{mode}_{corner}_ns"
             if key not in figures:
-                raise InputError(f"the sign-off report of {level} has no {key}")
+                raise InputError(f"the sign-off report of {run} has no {key}")
         except (OSError, ValueError, KeyError, InputError) as error:
             failures.append(str(error))
             continue
@@ -80,7 +86,9 @@ def main():
         lines.append(f"{level:<12} {mode:<6} {check:<6} {corner:<6} {slacks[check]:>11.3f} {signoff:>12.3f} {difference:>+11.3f}")
         if abs(difference) > args.tolerance:
             failures.append(f"{level} {mode} {check} at {corner} is {difference:+.3f} ps off sign-off")
-    lines += ["", f"tolerance {args.tolerance:.1f} ps", ""]
+    lines += ["", f"tolerance {args.tolerance:.1f} ps"]
+    lines += [f"{level} against the sign-off run {run}" for level, run in sorted(runs.items()) if run != level]
+    lines.append("")
     lines += [f"FAIL {failure}" for failure in failures]
     lines.append(f"hand-off constraints: {'fail' if failures else 'pass'}")
     Path(args.report).parent.mkdir(parents=True, exist_ok=True)

@@ -104,13 +104,13 @@ def time_block(folder):
     return table
 
 
-def judge(folder, table, setup_ns):
-    report = folder / "signoff" / "grind_tile" / "report.json"
+def judge(folder, table, setup_ns, run="grind_tile", options=()):
+    report = folder / "signoff" / run / "report.json"
     report.parent.mkdir(parents=True, exist_ok=True)
     report.write_text(json.dumps({"figures": {"setup_slack_func_SS_ns": setup_ns}}))
     return subprocess.run([sys.executable, str(REPORT), "--tables", str(table), "--sdc-dir", str(folder / "sdc"),
                            "--signoff", str(folder / "signoff"), "--tolerance", "2.0", "--run", "test",
-                           "--report", str(folder / "report.rpt")], capture_output=True, text=True)
+                           "--report", str(folder / "report.rpt"), *options], capture_output=True, text=True)
 
 
 def session_setup(table):
@@ -132,6 +132,23 @@ def test_slack_off_sign_off_fails(tmp_path):
     result = judge(tmp_path, table, session_setup(table) / 1000 + 0.0025)
     assert result.returncode == 1
     assert "FAIL grind_tile func setup at SS is -2.500 ps off sign-off" in result.stdout
+
+
+def test_level_read_from_another_run(tmp_path):
+    write_block(tmp_path)
+    table = time_block(tmp_path)
+    setup_ns = session_setup(table) / 1000
+    result = judge(tmp_path, table, setup_ns, run="grind_tile_metal", options=["--level-run", "grind_tile:grind_tile_metal"])
+    assert result.returncode == 0, result.stdout
+    assert "grind_tile against the sign-off run grind_tile_metal" in result.stdout
+
+
+def test_level_without_its_run_fails(tmp_path):
+    write_block(tmp_path)
+    table = time_block(tmp_path)
+    result = judge(tmp_path, table, session_setup(table) / 1000, run="grind_tile_metal")
+    assert result.returncode == 1
+    assert f"{tmp_path / 'signoff' / 'grind_tile' / 'report.json'}" in result.stdout
 
 
 def test_warning_fails(tmp_path):
