@@ -230,7 +230,11 @@ tile-trial-signoff: tile-spare-trial
 	signoff run signoff/$(DESIGN)_trial.toml $(SIGNOFF_OPTIONS) --out build/signoff/$(DESIGN)_trial -j $(SIGNOFF_JOBS)
 
 # TOP LEVEL
+# HANDOFF_TOP_BUILD names the top layout that the hand-off delivers, which is the
+# metal-only change of the routed top. With build/madrone_fri it is the routed top.
 -include flow/madrone_fri/targets.mk
+-include flow/madrone_fri/metal.mk
+HANDOFF_TOP_BUILD ?= $(METAL_BUILD)
 -include flow/checks.mk
 
 # CONTINUOUS INTEGRATION
@@ -306,51 +310,60 @@ stage-checksums:
 # HAND-OFF
 # Each level's layout, abstract, timing views, netlist, parasitics and plain constraints
 # of both modes, the top's flat tile-to-tile timing and pin offset reports, and their
-# checksums in MANIFEST.txt. The flat report reads the parasitics of the sign-off runs,
-# so the hand-off follows make signoff.
+# checksums in MANIFEST.txt. The top and its reports come from the layout in
+# HANDOFF_TOP_BUILD. The flat report reads the parasitics of the sign-off runs, so the
+# hand-off follows make signoff.
 HANDOFF_DIR := build/handoff
 HANDOFF_LEVELS := $(DESIGN) $(TOP)
 HANDOFF_MODES := func shift
-HANDOFF_REPORTS := $(REPORT_DIR)/flat_tile_to_tile.rpt $(REPORT_DIR)/pin_offsets.rpt
+HANDOFF_METAL := $(filter $(METAL_BUILD),$(HANDOFF_TOP_BUILD))
+HANDOFF_REPORT_DIR := $(if $(HANDOFF_METAL),$(METAL_REPORT_DIR),$(REPORT_DIR))
+HANDOFF_REPORTS := $(HANDOFF_REPORT_DIR)/flat_tile_to_tile.rpt $(HANDOFF_REPORT_DIR)/pin_offsets.rpt
 
-handoff_files = build/$(1)/final/$(1).gds build/$(1)/final/$(1).v \
-  $(addprefix build/$(1)/views/$(1),.lef _ss.lib _ff.lib .spef) \
-  $(foreach mode,$(HANDOFF_MODES),build/$(1)/handoff/$(1).$(mode).sdc)
+level_build = $(if $(filter $(TOP),$(1)),$(HANDOFF_TOP_BUILD),build/$(1))
+handoff_files = $(call level_build,$(1))/final/$(1).gds $(call level_build,$(1))/final/$(1).v \
+  $(addprefix $(call level_build,$(1))/views/$(1),.lef _ss.lib _ff.lib .spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(call level_build,$(1))/handoff/$(1).$(mode).sdc)
 
 # PLAIN CONSTRAINTS
 # The timer reads each mode's constraints on the final layout with the tree built and
 # writes them back, so that every port budget names its reference pin and no line
 # needs the sign-off's procedures. Both corners are loaded, so one pin serves both.
 # The pins are chosen among the registers that no clock gate drives.
-# $(call plain_sdc,level,mode)
+# $(call plain_sdc,level,mode,build_folder)
 define plain_sdc
-build/$(1)/handoff/$(1).$(2).sdc: private export FLOW_SETTINGS := flow/$(1)/settings.tcl
-build/$(1)/handoff/$(1).$(2).sdc: private export BUILD_DIR := build/$(1)
-build/$(1)/handoff/$(1).$(2).sdc: private export HANDOFF_MODE_SDC := constraints/$(1).$(2).sdc
-build/$(1)/handoff/$(1).$(2).sdc: private export HANDOFF_RAW_SDC := build/$(1)/handoff/$(1).$(2).raw.sdc
-build/$(1)/handoff/$(1).$(2).sdc: private export HANDOFF_REFERENCES := build/$(1)/handoff/$(1).$(2).references
-build/$(1)/handoff/$(1).$(2).sdc: build/$(1)/final/$(1).odb build/$(1)/views/$(1).spef constraints/$(1).$(2).sdc \
+$(3)/handoff/$(1).$(2).sdc: private export FLOW_SETTINGS := flow/$(1)/settings.tcl
+$(3)/handoff/$(1).$(2).sdc: private export BUILD_DIR := $(3)
+$(3)/handoff/$(1).$(2).sdc: private export HANDOFF_MODE_SDC := constraints/$(1).$(2).sdc
+$(3)/handoff/$(1).$(2).sdc: private export HANDOFF_RAW_SDC := $(3)/handoff/$(1).$(2).raw.sdc
+$(3)/handoff/$(1).$(2).sdc: private export HANDOFF_REFERENCES := $(3)/handoff/$(1).$(2).references
+$(3)/handoff/$(1).$(2).sdc: $(3)/final/$(1).odb $(3)/views/$(1).spef constraints/$(1).$(2).sdc \
     flow/handoff_sdc.tcl scripts/clean_sdc.py
-	$$(call layout_stage,flow/handoff_sdc.tcl,build/$(1)/handoff/$(1).$(2).log)
-	python3 scripts/clean_sdc.py build/$(1)/handoff/$(1).$(2).raw.sdc --references $$(HANDOFF_REFERENCES) --out $$@ \
-	  --title "$(1), $(2) mode: constraints/$(1).$(2).sdc resolved on the final layout, $$(RUN_LABEL)"
+	$$(call layout_stage,flow/handoff_sdc.tcl,$(3)/handoff/$(1).$(2).log)
+	python3 scripts/clean_sdc.py $(3)/handoff/$(1).$(2).raw.sdc --references $$(HANDOFF_REFERENCES) --out $$@ \
+	  --title "$(1), $(2) mode: constraints/$(1).$(2).sdc resolved on the final layout in $(3), $$(RUN_LABEL)"
 endef
 
-$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call plain_sdc,$(level),$(mode)))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call plain_sdc,$(level),$(mode),build/$(level)))))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call plain_sdc,$(TOP),$(mode),$(METAL_BUILD))))
 
 # REPORTS
-# The own checks write them, and run again when a layout that they read has changed.
-$(REPORT_DIR)/flat_tile_to_tile.rpt: build/grind_tile/final/grind_tile.odb build/madrone_fri/final/madrone_fri.odb \
-    $(foreach level,grind_tile madrone_fri,$(call flat_spef,$(level),SS) $(call flat_spef,$(level),FF))
-	$(MAKE) --no-print-directory check-flat
+# The own checks of the delivered layout write them, and run again when a layout that
+# they read has changed.
+HANDOFF_CHECK_SETTINGS := $(if $(HANDOFF_METAL),CHECK_METAL=1)
 
-$(REPORT_DIR)/pin_offsets.rpt: build/grind_tile/final/grind_tile.odb build/madrone_fri/final/madrone_fri.odb scripts/check_pins.py
-	$(MAKE) --no-print-directory check-pins
+$(HANDOFF_REPORT_DIR)/flat_tile_to_tile.rpt: build/grind_tile/final/grind_tile.odb $(HANDOFF_TOP_BUILD)/final/$(TOP).odb \
+    $(foreach run,grind_tile $(notdir $(HANDOFF_TOP_BUILD)),$(call flat_spef,$(run),SS) $(call flat_spef,$(run),FF))
+	$(MAKE) --no-print-directory $(HANDOFF_CHECK_SETTINGS) check-flat
+
+$(HANDOFF_REPORT_DIR)/pin_offsets.rpt: build/grind_tile/final/grind_tile.odb $(HANDOFF_TOP_BUILD)/final/$(TOP).odb \
+    scripts/check_pins.py
+	$(MAKE) --no-print-directory $(HANDOFF_CHECK_SETTINGS) check-pins
 
 .PHONY: handoff
 
-handoff: tile-views tile-final top-final top-views \
-    $(foreach level,$(HANDOFF_LEVELS),$(filter %.sdc,$(call handoff_files,$(level)))) $(HANDOFF_REPORTS)
+handoff: tile-views tile-final $(if $(HANDOFF_METAL),metal-views,top-final top-views) \
+    $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level))) $(HANDOFF_REPORTS)
 	rm -rf $(HANDOFF_DIR)
 	$(foreach level,$(HANDOFF_LEVELS),mkdir -p $(HANDOFF_DIR)/$(level) && cp $(call handoff_files,$(level)) $(HANDOFF_DIR)/$(level)/ &&) true
 	mkdir -p $(HANDOFF_DIR)/reports && cp $(HANDOFF_REPORTS) $(HANDOFF_DIR)/reports/

@@ -1,4 +1,31 @@
 # OWN CHECKS
+
+# METAL-ONLY LAYOUT
+# With CHECK_METAL=1 the checks of the top read the metal-only layout and write to
+# folders of their own. That layout keeps the tile, the tile abstract and the chains
+# of the routed top that it changed. The reset run takes the changed RTL where make has
+# patched a copy of it.
+METAL_SOURCE := $(METAL_BUILD)/source
+METAL_CHECK_BUILD := build/checks/$(notdir $(METAL_BUILD))
+METAL_REPORT_DIR := build/reports/$(notdir $(METAL_BUILD))
+
+ifneq ($(CHECK_METAL),)
+CHECK_BUILD := $(METAL_CHECK_BUILD)
+REPORT_DIR := $(METAL_REPORT_DIR)
+ifneq ($(wildcard $(METAL_SOURCE)/tb/bench.f),)
+XRESET_RTL := $(addprefix $(METAL_SOURCE)/,$(shell grep -E '^(rtl|tb/models)/' $(METAL_SOURCE)/tb/bench.f))
+endif
+XRESET_NETLIST := $(METAL_BUILD)/final/$(TOP).v
+SCAN_TOP_NETLIST := $(METAL_BUILD)/final/$(TOP).v
+SCAN_TOP_CHAIN_OPTIONS = --trace --tile-chains $(SCAN_TILE_CHAINS)
+CELLS_DEF = $(if $(filter $(TOP),$(LEVEL)),$(METAL_BUILD)/final/$(TOP).def,$(call latest_layout,$(LEVEL),def))
+PINS_TOP_DEF := $(METAL_BUILD)/final/$(TOP).def
+FLAT_TOP_NETLIST := $(METAL_BUILD)/final/$(TOP).v
+FLAT_TOP_SDC := $(METAL_BUILD)/handoff/$(TOP).func.sdc
+FLAT_TOP_RUN := $(notdir $(METAL_BUILD))
+ABSTRACT_LEF := $(METAL_BUILD)/views/$(TOP).lef
+endif
+
 CHECK_BUILD ?= build/checks
 REPORT_DIR ?= build/reports
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -11,9 +38,12 @@ TILE_ABSTRACT_LEF := build/madrone_fri/abstract/grind_tile.lef
   check-skew check-skew-tile check-flat check-handoff-sdc check-handoff-model check-abstract check-abstract-tile \
   check-spares-tile check-spares-top check-tests
 
+# The checks of the hand-off run with those of the top layout that it delivers.
+HANDOFF_CHECKS := check-handoff-sdc check-handoff-model
+
 own-checks: check-xreset check-scan-tile check-scan-top check-cells-grind_tile check-cells-madrone_fri \
-  check-pins check-skew check-flat check-handoff-sdc check-handoff-model check-abstract check-abstract-tile \
-  check-spares-tile check-spares-top
+  check-pins check-skew check-flat check-abstract check-abstract-tile check-spares-tile check-spares-top \
+  $(if $(filter $(TOP_BUILD),$(HANDOFF_TOP_BUILD)),$(HANDOFF_CHECKS))
 
 check-cells-%:
 	$(MAKE) --no-print-directory check-cells LEVEL=$*
@@ -75,7 +105,8 @@ SCAN_TILE_NETLIST ?= $(call latest_layout,grind_tile,v)
 SCAN_TILE_CHAINS ?= build/grind_tile/place/grind_tile.chains
 SCAN_TOP_NETLIST ?= $(call latest_layout,madrone_fri,v)
 SCAN_TOP_CHAINS ?= build/madrone_fri/place/madrone_fri.chains
-SCAN_TOP_CHAIN_OPTIONS ?= --chains $(SCAN_TOP_CHAINS) --tile-chains $(SCAN_TILE_CHAINS) --tile-rows 4
+SCAN_TOP_DESCRIBED = --chains $(SCAN_TOP_CHAINS) --tile-chains $(SCAN_TILE_CHAINS) --tile-rows 4
+SCAN_TOP_CHAIN_OPTIONS ?= $(SCAN_TOP_DESCRIBED)
 
 # $(call scan_flush,top,netlist,other_files,chain_options)
 define scan_flush
@@ -132,7 +163,9 @@ check-spares-top:
 
 # ABSTRACT PINS
 # A drop-in replacement keeps the released outline and every pin's layer and shape.
-check-abstract: $(TOP_BUILD)/views/$(TOP).lef
+ABSTRACT_LEF ?= $(TOP_BUILD)/views/$(TOP).lef
+
+check-abstract: $(ABSTRACT_LEF)
 	python3 scripts/lef_pins.py compare --table flow/$(TOP)/abstract_pins.txt --lef $< \
 	  --out $(REPORT_DIR)/abstract_pins.rpt
 
@@ -153,6 +186,7 @@ FLAT_SPEF_ROOT ?= build/signoff
 FLAT_TILE_NETLIST ?= build/grind_tile/final/grind_tile.v
 FLAT_TOP_NETLIST ?= build/madrone_fri/final/madrone_fri.v
 FLAT_TOP_SDC ?= build/madrone_fri/handoff/madrone_fri.func.sdc
+FLAT_TOP_RUN ?= madrone_fri
 flat_spef = $(FLAT_SPEF_ROOT)/$(1)/parasitics/$(2).spef
 
 # $(call cell_libs,SS|FF)
@@ -174,7 +208,7 @@ $(FLAT_DIR)/%.run: export FLAT_LIBS = $(call cell_libs,$(FLAT_CORNER)) $(SRAM_LI
 $(FLAT_DIR)/%.run: export FLAT_NETLISTS := $(FLAT_TILE_NETLIST) $(FLAT_TOP_NETLIST)
 $(FLAT_DIR)/%.run: export FLAT_TOP := madrone_fri
 $(FLAT_DIR)/%.run: export FLAT_SDC := $(FLAT_TOP_SDC)
-$(FLAT_DIR)/%.run: export FLAT_SPEF = $(call flat_spef,madrone_fri,$(FLAT_CORNER))
+$(FLAT_DIR)/%.run: export FLAT_SPEF = $(call flat_spef,$(FLAT_TOP_RUN),$(FLAT_CORNER))
 $(FLAT_DIR)/%.run: export FLAT_BLOCK_SPEFS = grind_tile $(call flat_spef,grind_tile,$(FLAT_CORNER))
 $(FLAT_DIR)/%.run: export FLAT_CLOCK := clk
 
@@ -284,8 +318,8 @@ $(HANDOFF_CHECK)/%.run: FORCE
 
 check-handoff-sdc: handoff
 	$(call judge,$(HANDOFF_TIMING_RUNS),python3 scripts/handoff_sdc_report.py --tables $(HANDOFF_TIMING_RUNS:.run=.txt) \
-	  --sdc-dir $(HANDOFF_SDC_DIR) --signoff $(SIGNOFF_DIR) --tolerance $(SDC_TOLERANCE) --run "$(RUN_LABEL)" \
-	  --report $(REPORT_DIR)/handoff_sdc.rpt)
+	  --sdc-dir $(HANDOFF_SDC_DIR) --signoff $(SIGNOFF_DIR) --level-run $(TOP):$(notdir $(HANDOFF_TOP_BUILD)) \
+	  --tolerance $(SDC_TOLERANCE) --run "$(RUN_LABEL)" --report $(REPORT_DIR)/handoff_sdc.rpt)
 
 # MODEL CORRELATION
 # The top's abstract and Liberty model stand as one cell in a wrapper, with the
@@ -361,6 +395,31 @@ check-handoff-model: handoff
 	  --arc-tables $(ARC_RUNS:.run=.txt) --netlist-arc-tables $(NETLIST_ARC_RUNS:.run=.txt) \
 	  --wrapper-report $(MODEL_DIR)/wrapper.txt --tolerance $(MODEL_TOLERANCE) --run "$(RUN_LABEL)" \
 	  --report $(REPORT_DIR)/model_correlation.rpt)
+
+# METAL-ONLY LAYOUT CHECKS
+# The top's own checks again, on the metal-only layout (CHECK_METAL above). A change in
+# metal alone keeps the abstract and every scan chain of the layout that it changed, so
+# its LEF must be that layout's byte for byte, and its traced chains must give the
+# flush harness that the placement's chain description gives.
+METAL_CHECKS := check-xreset check-scan-top check-scan-kept check-cells-$(TOP) check-pins check-skew check-flat \
+  check-abstract check-abstract-kept
+.PHONY: own-checks-metal check-abstract-kept check-scan-kept
+
+own-checks-metal:
+	@test -d $(METAL_SOURCE)/rtl || echo "four-state reset run: no patched RTL in $(METAL_SOURCE), the RTL run reads rtl/"
+	$(MAKE) --no-print-directory -k CHECK_METAL=1 $(METAL_CHECKS) \
+	  $(if $(filter $(METAL_BUILD),$(HANDOFF_TOP_BUILD)),$(HANDOFF_CHECKS))
+
+check-abstract-kept: $(METAL_BUILD)/views/$(TOP).lef $(TOP_BUILD)/views/$(TOP).lef
+	@cmp $^ || { echo "abstract changed: $< differs from $(word 2,$^)"; exit 1; }
+	@echo "abstract kept: $< is byte for byte $(word 2,$^)"
+
+check-scan-kept: check-scan-top
+	python3 scripts/scan_flush.py --netlist $(SCAN_TOP_NETLIST) --top $(TOP) $(SCAN_TOP_DESCRIBED) \
+	  --out $(CHECK_BUILD)/scan_$(TOP)/described_dut.sv
+	@cmp $(CHECK_BUILD)/scan_$(TOP)/scan_flush_dut.sv $(CHECK_BUILD)/scan_$(TOP)/described_dut.sv \
+	  || { echo "scan chains changed: the traced chains differ from $(SCAN_TOP_CHAINS)"; exit 1; }
+	@echo "scan chains kept: the traced chains match $(SCAN_TOP_CHAINS)"
 
 # TESTS OF THE CHECKS
 check-tests:
