@@ -269,17 +269,19 @@ test-early: tile-place top-synth
 	signoff run signoff/madrone_fri.toml --early $(TOP_BUILD)/synth/$(TOP).v -j $(SIGNOFF_JOBS) --out $(CI_DIR)/top_early
 
 # SIGN-OFF
-# Every level from its sources to GDS, the sign-off of the tile and then the top
-# (whose levels check reads the tile's run), and the project's own checks. Each part
-# runs even when an earlier one fails, and the target fails if any did. SIGNOFF_OPTIONS
-# passes --record or --release to both runs.
+# Every level from its sources to GDS, the sign-off of the tile, the top (whose levels
+# check reads the tile's run) and the top's metal-only change, and the project's own
+# checks on both top layouts. Each part runs even when an earlier one fails, and the
+# target fails if any did. SIGNOFF_OPTIONS passes --record or --release to every run.
 .PHONY: signoff
 
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory tile-signoff || status=1; \
 	$(MAKE) --no-print-directory top-signoff || status=1; \
+	$(MAKE) --no-print-directory metal-signoff || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory -k own-checks-metal || status=1; \
 	exit $$status
 
 # POWER ESTIMATE
