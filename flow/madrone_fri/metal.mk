@@ -4,7 +4,6 @@
 # database, which the release checksums must first find unchanged. Its settings and
 # hooks are inputs of no 2.2 stage.
 METAL := madrone_fri_metal
-METAL_BUILD := build/$(METAL)
 METAL_FINAL := $(METAL_BUILD)/final
 METAL_START_STAMP := $(METAL_BUILD)/start/release_2.2.ok
 METAL_INPUTS := $(TOP_BUILD)/final/$(TOP).odb $(TOP_BUILD)/final/$(TOP).v flow/metal_change.tcl flow/spare_edit.tcl \
