@@ -10,6 +10,10 @@ taken with the transcript digest, has d leading zero bits. The block runs at
 remains the 1.125 GHz (888.8 ps) release. The prover ASIC holds four copies,
 one for each proof pipeline.
 
+Release 2.3 adds STATUS[4], the open grind search, made in metal alone on
+release 2.2's routed top (section Open search status). Release 2.2 added spare
+cells to both levels for such a change.
+
 Release 2.1 keeps the grade and lowers the power on the workload. It is a
 drop-in replacement for release 2.0, with the same ports, registers and
 behaviour at the ports, cycle for cycle, and the same outlines, pins, supply
@@ -369,6 +373,32 @@ abort on the released layout"), and release 1.2 lays the top out afresh with
 it. The resume register sits in the arbiter strip's south rows over column 1,
 straight above the feeder's next base that it loads, so its bus runs north
 over the column and not through the centre channel.
+
+Open search status
+~~~~~~~~~~~~~~~~~~
+
+From release 2.3 STATUS[4] shows whether the grind search is open, so that
+firmware can tell whether an abort would find a search to end (interface
+specification, sections Register map and Grind abort). The bit is the
+arbiter's open term, the run state of the feeder and not the result-loaded
+register of the arbiter, which the abort's decision already uses. The register
+core takes it into bit 4 of its read data on a read of STATUS, in the decode
+cycle, as it takes the other STATUS bits, with no register on the way. A read
+decoded at an edge from E + 2 to the load edge therefore returns 1, where E
+is the edge that accepts the command's TLAST beat.
+
+Release 2.3 is made in metal and vias alone on release 2.2's routed top, with
+the spare cells that release 2.2 placed (section Spare cells). The arbiter
+strip lies at the north edge over column 1 and the register core at the south
+edge, 390 um of wire apart. Four spare buffers, in the three channels of
+column 1 and above the engine band, repeat the open term at most 100 um
+apart, and three spares of the cluster beside the register core merge it into
+bit 4's next state: an AND2 of two decode nets that select a read of STATUS,
+an AOI21 that adds the open term to the 2.2 next state, and an INV. The path
+keeps more than 200 ps of setup slack at SS (runs record "Release 2.3:
+STATUS[4] in metal"), so no spare flop is needed and the bit has no lag. The
+RTL of release 2.3 is release 2.2's with the patch in ``eco/`` applied, which
+adds the arbiter's output, the top's wire and the bit in the register core.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -775,7 +805,8 @@ From release 2.2 both levels carry clusters of spare cells, so that a logic fix
 found after the base layers are made can be done in metal and vias alone. A
 fix takes the spares beside the registers that it touches, and sign-off judges
 it with ``[frozen]`` from the released final DEF, keeping ``base_layers``,
-``logic``, ``pins``, ``outline`` and ``netlist``. Its ``except`` names the
+``logic``, ``pins``, ``outline`` and ``netlist`` (and ``clock_tree`` from
+release 2.3 on). Its ``except`` names the
 spares that it used and the cells whose pins it moved onto them, and for a
 change of function the registers whose next state it changes. A spare taken as
 a buffer changes neither the base layers nor the logic, and an exception that
