@@ -232,6 +232,7 @@ tile-trial-signoff: tile-spare-trial
 # TOP LEVEL
 -include flow/madrone_fri/targets.mk
 -include flow/checks.mk
+-include flow/madrone_fri/metal.mk
 
 # CONTINUOUS INTEGRATION
 # The landing test: model and own check tests, the benches, the sign-off's lock, design,

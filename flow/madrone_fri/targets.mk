@@ -16,7 +16,7 @@ TOP_RTL := rtl/madrone_pkg.sv rtl/reset_sync.sv rtl/port_open.sv rtl/sync_bit.sv
 # same views while the routed tile exists, so that runs of different targets do not
 # rebuild the top over each other's.
 TOP_ROUTED_GOALS := top-cts top-route top-eco top-final top-signoff top-quick top-views handoff check-abstract \
-  top-spare-trial top-trial-signoff
+  top-spare-trial top-trial-signoff metal-start
 TILE_ABSTRACT_STAGE ?= $(if $(or $(filter $(TOP_ROUTED_GOALS),$(MAKECMDGOALS)),\
   $(wildcard $(TILE_BUILD)/final/$(DESIGN).odb)),final,place)
 TILE_ABSTRACT_DB := $(TILE_BUILD)/$(TILE_ABSTRACT_STAGE)/$(DESIGN).odb
