@@ -56,7 +56,7 @@ def columns(rule, line):
 
 
 def checksum_table(section):
-    # The stage table is the one whose header starts with level and stage; a header
+    # The stage table is the one whose header starts with level and stage. Its header
     # may wrap over several lines.
     for rule, header_lines, body in simple_tables(section):
         header = [" ".join(words).strip() for words in zip(*(columns(rule, line) for line in header_lines))]
@@ -69,6 +69,8 @@ def checksum_table(section):
             level, stage, database, def_md5 = columns(rule, line)
             if not level or not stage:
                 raise NotesError(f"stage table row without level or stage: '{line.strip()}'")
+            if (level, stage) in rows:
+                raise NotesError(f"stage table holds {level} {stage} twice")
             rows[(level, stage)] = (database, def_md5)
         return rows
     raise NotesError("no stage checksum table")
