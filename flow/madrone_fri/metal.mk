@@ -1,11 +1,41 @@
+# RELEASED START
+# The metal-only change starts from release 2.2's final layouts, so every stage of both
+# levels must first have the checksum that the 2.2 release notes give it. The stamp is
+# written only when all are equal, and the change's stages depend on it.
+RELEASED := 2.2
+RELEASED_BUILD := build
+RELEASED_STAMP := $(METAL_BUILD)/start/release_$(RELEASED).ok
+
+.PHONY: metal-start
+
+metal-start: $(RELEASED_STAMP)
+
+$(RELEASED_STAMP): $(TILE_BUILD)/final/$(DESIGN).gds $(TOP_BUILD)/final/$(TOP).gds doc/release.rst \
+    scripts/release_checksums.py scripts/stage_checksums.py
+	python3 scripts/release_checksums.py $(RELEASED_BUILD) $(DESIGN) $(TOP) --notes doc/release.rst --release $(RELEASED) --stamp $@
+
+# MASK COMPARISON
+# A metal-only revision may differ from release 2.2's GDS on the metal and via layers
+# alone. The report lists every layer of both files and names the masks that changed.
+MASKS_OLD_GDS ?= $(TOP_BUILD)/final/$(TOP).gds
+MASKS_NEW_GDS ?= $(METAL_BUILD)/final/$(TOP).gds
+
+.PHONY: check-masks
+
+check-masks:
+	$(PYTHON_EXE) scripts/mask_compare.py $(MASKS_OLD_GDS) $(MASKS_NEW_GDS) --threads 4 \
+	  --layer-properties $(PLATFORM_DIR)/KLayout/asap7.lyp --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --title "$(TOP) masks, release $(RELEASED) against the metal-only revision, $(RUN_LABEL)" \
+	  --report $(REPORT_DIR)/mask_compare.rpt
+
 # METAL STAGE
 # Release 2.3 is made in metal alone on release 2.2's final top. The stage connects
 # spares and routes again only the nets whose connections change, on the released
-# database, which the release checksums must first find unchanged. Its settings and
-# hooks are inputs of no 2.2 stage.
+# database, which the release checksums must first find unchanged, so the stamp of
+# that comparison must stand before it runs. Its settings and hooks are inputs of no
+# 2.2 stage.
 METAL := madrone_fri_metal
 METAL_FINAL := $(METAL_BUILD)/final
-METAL_START_STAMP := $(METAL_BUILD)/start/release_2.2.ok
 METAL_INPUTS := $(TOP_BUILD)/final/$(TOP).odb $(TOP_BUILD)/final/$(TOP).v flow/metal_change.tcl flow/spare_edit.tcl \
   flow/$(TOP)/metal.tcl scripts/logic_query.py $(TOP_CORNER_COMMON) $(wildcard tools/hooks/$(TOP)_metal/*.tcl)
 
@@ -22,7 +52,7 @@ $(METAL_FINAL)/$(TOP).odb: private export SHIFT_SDC := $(TOP_SHIFT_SDC)
 $(METAL_FINAL)/$(TOP).odb: private export METAL_DIR := $(METAL_FINAL)
 $(METAL_FINAL)/$(TOP).odb: private export METAL_START := $(TOP_BUILD)/final/$(TOP).odb
 $(METAL_FINAL)/$(TOP).odb: private export METAL_START_NETLIST := $(TOP_BUILD)/final/$(TOP).v
-$(METAL_FINAL)/$(TOP).odb: $(METAL_BUILD)/stamps/final.md5 $(METAL_START_STAMP)
+$(METAL_FINAL)/$(TOP).odb: $(METAL_BUILD)/stamps/final.md5 | $(RELEASED_STAMP)
 	rm -rf $(METAL_FINAL) && mkdir -p $(METAL_FINAL)
 	$(call layout_stage,flow/metal_change.tcl,$(METAL_FINAL)/metal.log)
 	@grep "^metal change:" $(METAL_FINAL)/metal.log
