@@ -413,7 +413,7 @@ check-handoff-model: handoff
 # its LEF must be that layout's byte for byte, and its traced chains must give the
 # flush harness that the placement's chain description gives.
 METAL_CHECKS := check-xreset check-scan-top check-scan-kept check-cells-$(TOP) check-pins check-skew check-flat \
-  check-abstract check-abstract-kept
+  check-abstract check-abstract-kept check-spares-metal check-masks metal-equivalence
 .PHONY: own-checks-metal check-abstract-kept check-scan-kept
 
 own-checks-metal:

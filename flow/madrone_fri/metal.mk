@@ -77,3 +77,15 @@ $(METAL_FINAL)/$(TOP).png: $(METAL_FINAL)/$(TOP).odb scripts/change_map.py scrip
 
 metal-signoff: $(METAL_FINAL)/$(TOP).gds $(METAL_FINAL)/$(TOP).png metal-source metal-synth
 	signoff run signoff/$(METAL).toml $(SIGNOFF_OPTIONS) --out $(SIGNOFF_DIR)/$(METAL) -j $(SIGNOFF_JOBS)
+
+# EQUIVALENCE OF RELEASE 2.3
+# The final netlist of the change against the patched RTL, with the hints of the
+# patched RTL's synthesis for its inferred clock gates.
+METAL_RTL = $(addprefix $(METAL_BUILD)/source/,$(TOP_RTL))
+
+.PHONY: metal-equivalence
+
+metal-equivalence: private DESIGN := $(TOP)
+metal-equivalence: private SLOW_LIBS = $(TOP_EQUIVALENCE_LIBS) $(realpath $(firstword $(TILE_LIBS)))
+metal-equivalence: $(METAL_FINAL)/$(TOP).odb metal-synth
+	$(call equivalence,$(METAL_BUILD)/equivalence,$(METAL_FINAL)/$(TOP).v,$(METAL_BUILD)/synth/hints,$(METAL_RTL),$(EQUIVALENCE_JOBS)/$(TOP).yaml)
