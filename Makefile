@@ -307,7 +307,8 @@ STAGE_BUILD ?= build
 .PHONY: stage-checksums
 
 stage-checksums:
-	@python3 scripts/stage_checksums.py $(STAGE_BUILD) $(DESIGN) $(TOP)
+	@python3 scripts/stage_checksums.py $(STAGE_BUILD) $(DESIGN) $(TOP) \
+	  $(if $(wildcard $(STAGE_BUILD)/$(METAL)/final/$(TOP).odb),--metal $(METAL) $(TOP))
 
 # HAND-OFF
 # Each level's layout, abstract, timing views, netlist, parasitics and plain constraints

@@ -14,6 +14,7 @@ STAGE_NAMES = {
     "route": "route",
     "eco": "ECO",
     "final": "final",
+    "metal": "metal",
 }
 
 
@@ -25,14 +26,15 @@ def md5(path):
     return digest.hexdigest()
 
 
-def stage_rows(build, level):
+def stage_rows(build, level, stages=STAGES, design=None):
+    design = design or level
     rows = []
-    for stage in STAGES:
+    for stage in stages:
         folder = build / level / stage
         if stage == "synth":
-            files = [folder / f"{level}.v", None]
+            files = [folder / f"{design}.v", None]
         else:
-            files = [folder / f"{level}.odb", folder / f"{level}.def"]
+            files = [folder / f"{design}.odb", folder / f"{design}.def"]
         sums = []
         for path in files:
             if path is None:
@@ -59,11 +61,16 @@ def main():
     parser = argparse.ArgumentParser(description="md5 of every stage's database at each level")
     parser.add_argument("build", type=Path, help="build folder that holds one folder a level")
     parser.add_argument("levels", nargs="+")
+    parser.add_argument("--metal", nargs=2, action="append", default=[], metavar=("FOLDER", "DESIGN"),
+                        help="a metal-only change of DESIGN whose final stage alone is listed, as its metal stage")
     args = parser.parse_args()
 
     rows = []
     for level in args.levels:
         rows.extend(stage_rows(args.build, level))
+    for level, design in args.metal:
+        for row in stage_rows(args.build, level, ["final"], design):
+            rows.append([row[0], STAGE_NAMES["metal"], *row[2:]])
     header = ["level", "stage", "database md5 (netlist at synthesis)", "DEF md5"]
     print(table(header, rows))
 

@@ -39,3 +39,20 @@ def test_missing_database_fails(tmp_path):
     result = run(tmp_path, "grind_tile")
     assert result.returncode == 1
     assert "missing" in result.stderr and "eco" in result.stderr
+
+
+def test_metal_change_listed_as_its_own_stage(tmp_path):
+    build(tmp_path, "madrone_fri")
+    folder = tmp_path / "madrone_fri_metal" / "final"
+    folder.mkdir(parents=True)
+    (folder / "madrone_fri.odb").write_bytes(b"metal database")
+    (folder / "madrone_fri.def").write_text("DESIGN madrone_fri ; metal\n")
+    result = run(tmp_path, "madrone_fri", "--metal", "madrone_fri_metal", "madrone_fri")
+    assert result.returncode == 0, result.stderr
+    last = [line.split() for line in result.stdout.splitlines() if line.startswith("madrone_fri")][-1]
+    assert last[:3] == ["madrone_fri_metal", "metal", hashlib.md5(b"metal database").hexdigest()]
+
+    (folder / "madrone_fri.def").unlink()
+    result = run(tmp_path, "madrone_fri", "--metal", "madrone_fri_metal", "madrone_fri")
+    assert result.returncode == 1
+    assert "madrone_fri_metal/final/madrone_fri.def" in result.stderr
