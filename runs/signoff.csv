@@ -58,6 +58,22 @@ madrone_fri_eco,setup_slack_ns,0.067757
 madrone_fri_eco,synth_cells,15276
 madrone_fri_eco,timed_endpoints,19996
 madrone_fri_eco,wire_length_um,331027
+madrone_fri_metal,bench_final_layer_cycles,3908
+madrone_fri_metal,bench_grind_nonces_per_kcycle,666.7
+madrone_fri_metal,cell_area_um2,4103.79
+madrone_fri_metal,core_area_um2,94147.8
+madrone_fri_metal,die_area_um2,95536.6
+madrone_fri_metal,excepted_endpoints,888
+madrone_fri_metal,exceptions,22
+madrone_fri_metal,grind_mnonces_per_s,833.375
+madrone_fri_metal,hold_slack_ns,0.013374
+madrone_fri_metal,max_delays_ns,15.8
+madrone_fri_metal,period_ns,0.8
+madrone_fri_metal,power_mw,224.966
+madrone_fri_metal,setup_slack_ns,0.073217
+madrone_fri_metal,synth_cells,14317
+madrone_fri_metal,timed_endpoints,20882
+madrone_fri_metal,wire_length_um,327789
 madrone_fri_trial,bench_final_layer_cycles,3908
 madrone_fri_trial,bench_grind_nonces_per_kcycle,666.7
 madrone_fri_trial,cell_area_um2,4103.79
