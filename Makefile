@@ -350,6 +350,9 @@ endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call plain_sdc,$(level),$(mode),build/$(level)))))
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call plain_sdc,$(TOP),$(mode),$(METAL_BUILD))))
 
+# The metal layout's session reads the tile's views from its own build folder.
+$(foreach mode,$(HANDOFF_MODES),$(METAL_BUILD)/handoff/$(TOP).$(mode).sdc): $(METAL_TILE_VIEWS)
+
 # REPORTS
 # The own checks of the delivered layout write them, and run again when a layout that
 # they read has changed.

@@ -107,7 +107,7 @@ $(eval $(call stamp,$(METAL_BUILD)/stamps/final.md5,$(METAL_INPUTS)))
 
 .PHONY: metal-final
 
-metal-final: $(METAL_FINAL)/$(TOP).gds $(METAL_FINAL)/$(TOP).png
+metal-final: $(METAL_FINAL)/$(TOP).gds $(METAL_FINAL)/$(TOP).png $(METAL_FINAL)/$(TOP)_change.png
 
 $(METAL_FINAL)/$(TOP).odb: private export FLOW_SETTINGS := $(TOP_SETTINGS)
 $(METAL_FINAL)/$(TOP).odb: private export BUILD_DIR := $(TOP_BUILD)
@@ -128,18 +128,24 @@ $(METAL_FINAL)/$(TOP).gds: $(METAL_FINAL)/$(TOP).odb flow/$(TOP)/gds.py $(TILE_B
 
 # The change over the top's macros and registers: the nets routed again in yellow and
 # the spares taken in red.
-$(METAL_FINAL)/$(TOP).png: $(METAL_FINAL)/$(TOP).odb scripts/change_map.py scripts/spare_map.py
+$(METAL_FINAL)/$(TOP)_change.png: $(METAL_FINAL)/$(TOP).odb scripts/change_map.py scripts/spare_map.py
 	python3 scripts/change_map.py --def $(METAL_FINAL)/$(TOP).def --lef $(CELL_LEFS) \
 	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
 	  $(TOP_BUILD)/abstract/$(DESIGN).lef --nets $(METAL_FINAL)/rerouted.txt --used $(METAL_FINAL)/used_spares.txt \
 	  --scale 2 --out $@
+
+# The whole layout as the top's final stage draws it.
+$(METAL_FINAL)/$(TOP).png: $(METAL_FINAL)/$(TOP).odb flow/$(TOP)/image.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_SETTINGS=$(TOP_SETTINGS) BUILD_DIR=$(METAL_BUILD) IMAGE_STAGE=final \
+	  openroad -no_init -exit flow/$(TOP)/image.tcl > $(METAL_FINAL)/image.log 2>&1 \
+	  || { tail -20 $(METAL_FINAL)/image.log; exit 1; }
 
 # SIGN-OFF OF RELEASE 2.3
 # The top's whole run of the metal layout, against the patched RTL and benches. Its
 # levels check reads the tile's own whole run, as the top's does.
 .PHONY: metal-signoff
 
-metal-signoff: $(METAL_FINAL)/$(TOP).gds $(METAL_FINAL)/$(TOP).png metal-source metal-synth
+metal-signoff: metal-final metal-source metal-synth
 	signoff run signoff/$(METAL).toml $(SIGNOFF_OPTIONS) --out $(SIGNOFF_DIR)/$(METAL) -j $(SIGNOFF_JOBS)
 
 # EQUIVALENCE OF RELEASE 2.3
