@@ -231,6 +231,7 @@ tile-trial-signoff: tile-spare-trial
 
 # TOP LEVEL
 -include flow/madrone_fri/targets.mk
+-include flow/madrone_fri/metal.mk
 -include flow/checks.mk
 
 # CONTINUOUS INTEGRATION
