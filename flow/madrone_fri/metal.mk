@@ -11,7 +11,7 @@ METAL_BASE := $(shell find rtl model tb -type f ! -path '*/__pycache__/*')
 
 $(eval $(call stamp,$(METAL_BUILD)/source.md5,$(METAL_PATCH) $(METAL_BASE)))
 
-.PHONY: metal-source metal-synth metal-bench
+.PHONY: metal-source metal-synth metal-bench metal-bench-broken
 
 # PATCHED COPY
 # The patch applies without fuzz, so that a later change to a file that it touches stops
@@ -62,3 +62,22 @@ metal-bench: $(METAL_APPLIED)
 	bash $(METAL_BENCH)/tb/run_bench.sh
 	UNIT_BUILD_DIR=$(abspath $(METAL_BUILD))/reg_port TOOLS_MK=$(CURDIR)/tools/sim.mk \
 	  sh $(METAL_SOURCE)/tb/unit/run_reg_port.sh
+
+# BROKEN COPIES
+# Each patch in eco/broken/ breaks the patched copy in one way that the new test must
+# catch. Its copy runs the whole patched bench, and the target fails where the new test
+# passes.
+METAL_BROKEN := $(basename $(notdir $(wildcard eco/broken/*.patch)))
+
+metal-bench-broken: $(foreach name,$(METAL_BROKEN),$(METAL_BUILD)/broken/$(name)/verdict)
+
+$(METAL_BUILD)/broken/%/verdict: eco/broken/%.patch $(METAL_APPLIED)
+	rm -rf $(@D) && mkdir -p $(@D)/source
+	cp -r $(addprefix $(METAL_SOURCE)/,rtl model tb) $(@D)/source/
+	patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d $(@D)/source < $<
+	$(call metal_folder,$(@D)/bench,$(@D)/source)
+	bash $(@D)/bench/tb/run_bench.sh > $(@D)/bench.log 2>&1 || true
+	@grep -q '^FAIL test=grind_open ' $(@D)/bench.log \
+	  || { echo "$*: the grind_open run did not fail on the broken copy"; tail -20 $(@D)/bench.log; exit 1; }
+	grep '^FAIL' $(@D)/bench.log > $@
+	@cat $@
