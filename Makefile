@@ -236,14 +236,14 @@ tile-trial-signoff: tile-spare-trial
 
 # CONTINUOUS INTEGRATION
 # The landing test: model and own check tests, the benches, the sign-off's lock, design,
-# bench, coverage and mutant checks, the tile's flow through placement with its equivalence and floorplan
-# checks, and the early sign-off of both levels.
+# bench, coverage and mutant checks, the patched bench of release 2.3, the tile's flow through
+# placement with its equivalence and floorplan checks, and the early sign-off of both levels.
 CI_DIR := build/ci
 SIGNOFF_JOBS ?= 8
 
-.PHONY: test test-python test-benches test-function test-tile test-early
+.PHONY: test test-python test-benches test-function test-metal test-tile test-early
 
-test: test-python test-benches test-function test-tile test-early
+test: test-python test-benches test-function test-metal test-tile test-early
 
 test-python:
 	python3 -m pytest -q tests/model tests/flow tests/checks
@@ -258,6 +258,8 @@ test-benches:
 
 test-function:
 	signoff run signoff/madrone_fri.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function
+
+test-metal: metal-source metal-bench
 
 test-tile: tile-place tile-equivalence tile-check-floorplan
 
