@@ -1038,6 +1038,92 @@ from a fresh clone (release notes, Release 2.2).
      - Pass: 23.14 mW for the tile on an unchanged workload of 31,471 ns.
 
 
+Release 2.3: STATUS[4]
+----------------------
+
+Release 2.3 adds STATUS[4], high while the arbiter's search is open, made in
+metal on the routed top of release 2.2. The project's RTL and testbench stay
+as release 2.2 built them. The change to the RTL, the reference model and the
+testbench is ``eco/status_open.patch``, which ``make metal-source`` applies to
+a copy under ``build/madrone_fri_metal/source``. ``make metal-bench`` runs the
+copy's bench script and the register port's unit bench on it, and ``make
+test`` runs both.
+
+The patched testbench models the open search from the interface
+specification (Result timing, Abort timing):
+
+* The search is open from edge E + 1 up to the edge that loads its result,
+  which is E + 33 + 24b, or the edge after the decision cycle of an abort
+  that acts according to the model's outcome table.
+* A read returns STATUS[4] as it is in its decode cycle, which starts at
+  C1 + 2, so three ``clk`` edges after R in a simulation without delays.
+* The core reset clears the search at the third ``clk`` edge after ``rst_n``
+  falls. A read that meets the reset is accepted in the cycle that starts at
+  the fourth edge after ``rst_n`` rises, and decodes one edge later.
+
+Every STATUS read of every run is checked against this model wherever the
+read's decode cycle is known, which excludes only reads in the first
+``reg_clk`` cycles after a register reset. Bits 31 to 5 must read zero, and
+STATUS[4] high with STATUS[3] low fails.
+
+``+test=grind_open`` places STATUS reads at chosen edges of one search, a hit
+in batch 4 whose result loads at E + 129:
+
+* at every edge from before E to past the drain of the chains, with
+  ``gr_tready`` high and then held low around the load edge and for 120
+  cycles after it;
+* before a write of GRIND_ABORT whose decision cycle is steered onto
+  E + 127, E + 128 and E + 129, so that the first acts and in the second the
+  result loads at the end of the decision cycle and wins;
+* before an abort of a command queued behind the hit, decided in the queued
+  search's first batch, which must end it as GRIND_ABORTED with its start
+  nonce while the first command returns GRIND_FOUND;
+* across a core reset that falls in each of 14 cycles after the read's
+  request, and after the release, with a command and a read sent together.
+
+Sign-off takes twelve runs at most, so the abort run performs the same test
+after its own. The bench script runs it alone as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - run
+     - result
+   * - ``make metal-bench``
+     - The thirteen runs pass in 9.9 s and the four-state run passes. The bit
+       reads high from the decode cycle at E + 1 to the one at E + 128, and
+       low again at E + 129. The abort decided at E + 127 acts, those at
+       E + 128 and E + 129 leave GRIND_FOUND. The queued command's E came 16
+       edges after the first load edge, and its abort at E + 13 returned its
+       start nonce. ``grind_open`` checked 200 reads, 156 of them high. The
+       random runs checked 10 and 14 reads. The register port's unit bench
+       passes with all 32 STATUS patterns.
+   * - Sign-off function checks on the copy, with this design description
+       (``designs/madrone_fri_metal.json``), the top's limits and common
+       settings and no extra bench (``--only design,bench,coverage,mutants
+       -j 4 --out build/fn_metal``)
+     - Design 14 of 14 and bench 16 of 16. Coverage 97.7% of lines (637 of
+       652) and 96.0% of branches (314 of 327). Mutants 30 of 30 over all
+       modules and 16 of 20 in control logic, so both bars are met. The four
+       survivors are those of section At the 1.25 GHz grade, and no mutant
+       of this draw fell in the changed logic.
+   * - Sign-off gatesim on the copy's synthesized netlist
+       (``make metal-synth``, ``--only gatesim --out build/gates_metal``)
+     - All twelve runs pass from three random starts and from all ones. The
+       final netlist of release 2.3 did not exist yet, so that half of the
+       check could not run.
+   * - ``make metal-bench-broken``
+     - Two copies take STATUS[4] from ``grinding`` alone and from
+       ``~result_loaded`` alone, and the grind_open run fails on both. The
+       first differs in one cycle, the one that starts at the load edge, and
+       only the new reads catch it. A harmless patch made the target fail.
+
+The model's ``search_open`` gives the same span for the batch 4 hit (E + 1 to
+E + 128), and for an abort decided at E + 127 and at E + 128 it agrees with
+the bench.
+
+
 What is not verified
 --------------------
 
