@@ -262,10 +262,10 @@ index e2f21fb..2eff801 100644
      if (cw_queue.size() != 0 || gc_queue.size() != 0 || cw_busy || gc_busy)
        fail("test ended with stream traffic still queued");
 diff --git a/tb/madrone_fri_tb_tests.svh b/tb/madrone_fri_tb_tests.svh
-index 34cdeb8..8d86865 100644
+index 34cdeb8..79fe785 100644
 --- a/tb/madrone_fri_tb_tests.svh
 +++ b/tb/madrone_fri_tb_tests.svh
-@@ -1,7 +1,28 @@
+@@ -1,7 +1,27 @@
    // HELPERS
 +  // STATUS[4] of the last read against the model, where the read's decode cycle is known
 +  function automatic bit check_status_open(input logic [31:0] status, input string what);
@@ -285,7 +285,6 @@ index 34cdeb8..8d86865 100644
 +    return 1'b1;
 +  endfunction
 +
-+
    task automatic read_status(output logic [31:0] status);
 -    reg_read(REG_STATUS, status);
 -    if (status[31:4] != '0) fail($sformatf("STATUS 0x%08h has bits above 3 set", status));
@@ -296,7 +295,7 @@ index 34cdeb8..8d86865 100644
    endtask
  
    // a counter read lies between its values at the request and at the acknowledge
-@@ -169,7 +190,7 @@
+@@ -169,7 +189,7 @@
      wait_command_taken(200);
      wait_cycles(200);
      read_status(status);
@@ -305,7 +304,7 @@ index 34cdeb8..8d86865 100644
      wait_grinds(count + 1, 2000 + BATCH_CYCLES * int'(grind_batch(record)));
      wait_cycles(100);
      reg_expect(REG_STATUS, 32'h0, "STATUS after the search");
-@@ -929,8 +950,8 @@
+@@ -929,8 +949,8 @@
      #(drive_ns);
      if (cycle >= deadline) fail("random traffic did not drain");
      check_counts("after random traffic");
@@ -316,7 +315,7 @@ index 34cdeb8..8d86865 100644
    endtask
  
    // GRIND ABORT
-@@ -996,12 +1017,22 @@
+@@ -996,12 +1016,22 @@
    // is sampled at the reg_clk edge R that lies offset clk edges after E (before it when negative).
    longint placed_accept_edge = 0;
    longint placed_request_edge = 0;
@@ -340,7 +339,7 @@ index 34cdeb8..8d86865 100644
      wait_grinder_free();
      request_time = reg_edge_ns + REG_PERIOD_NS;
      forever begin
-@@ -1018,14 +1049,37 @@
+@@ -1018,14 +1048,37 @@
          end
          #(period_ns / 4.0);
          gc_queue.push_back(record);
@@ -381,7 +380,7 @@ index 34cdeb8..8d86865 100644
      if (placed_accept_edge != accept_target || placed_request_edge - placed_accept_edge != offset)
        fail($sformatf("access meant for %0d edges after E at edge %0d landed %0d edges after E at edge %0d", offset,
                       accept_target, placed_request_edge - placed_accept_edge, placed_accept_edge));
-@@ -1114,7 +1168,6 @@
+@@ -1114,7 +1167,6 @@
        stage = $sformatf("STATUS read %0d edges after E", offset);
        done_before = grinds_done;
        send_with_access(record, offset, 1'b0, REG_STATUS, random32(), status);
@@ -389,7 +388,7 @@ index 34cdeb8..8d86865 100644
        if (last_ack_edge <= placed_accept_edge && status[3] !== 1'b0)
          fail($sformatf("STATUS[3] read high by an access acknowledged at %s", edge_name(last_ack_edge - placed_accept_edge)));
        if (last_req_rise_edge >= placed_accept_edge && status[3] !== 1'b1)
-@@ -1250,7 +1303,7 @@
+@@ -1250,7 +1302,7 @@
      abort_write(32'h1);
      reg_expect(REG_GRIND_ABORT, 32'h0, "GRIND_ABORT with a result held");
      read_status(status);
@@ -398,7 +397,7 @@ index 34cdeb8..8d86865 100644
      reg_expect(REG_GRINDS, 32'(done_before % 65536), "GRINDS with a result held");
      if (grinds_done != done_before) fail("held result accepted while gr_tready was low");
      gr_ready_percent = 100;
-@@ -1269,7 +1322,7 @@
+@@ -1269,7 +1321,7 @@
      while (grind_rise_edge < 0) @(posedge clk);
      abort_write(32'h1);
      read_status(status);
@@ -407,7 +406,7 @@ index 34cdeb8..8d86865 100644
      check_counts("with an aborted result held");
      gr_ready_percent = 100;
      wait_result(done_before + 1);
-@@ -1455,3 +1508,267 @@
+@@ -1455,3 +1507,267 @@
      $display("abort: %0d aborts acted, %0d of them at exactly clk edge %0d after R, %0d acknowledged after their result",
               aborts_acted, aborts_timed, ABORT_EDGES, aborts_ordered);
    endtask
