@@ -310,9 +310,9 @@ with the search at E + 1 but stays high while a result waits and the chains
 drain, when the search is closed.
 
 From release 2.3 STATUS[4] shows the rule, but only for the read's decode
-cycle. The next write's decision cycle comes about 55 ``clk`` cycles after a
-read's decode cycle, and the abort acts on whichever search is open in its
-own decision cycle. That can be the search that the read saw, none at all if
+cycle. The next write's decision cycle comes some 55 to 75 ``clk`` cycles
+after a read's decode cycle (71 in the testbench), and the abort acts on
+whichever search is open in its own decision cycle. That can be the search that the read saw, none at all if
 its result has loaded in between, or the search of a command queued behind
 it, which opens about 17 cycles after the previous result loads. Every
 command still gives exactly one result.
@@ -462,10 +462,12 @@ follows.
        behind that result has opened its search by then, the abort ends the
        queued command with GRIND_ABORTED and its resume nonce, while the
        first command keeps its own result.
-   * - a read of STATUS during a core reset or in its first cycle after it
-     - STATUS[4] reads 0, since the reset ends the search and clears the
-       arbiter. A read accepted before the reset returns the state of its
-       decode cycle.
+   * - a read of STATUS and a core reset
+     - The reset ends the search at the third ``clk`` edge after ``rst_n``
+       falls. A read accepted before that returns the state of its decode
+       cycle, which can still be 1. A read that waits through the reset is
+       accepted in the cycle from the fourth edge after ``rst_n`` rises and
+       returns 0, as does every read until a new command opens a search.
    * - an abort write and a register reset
      - An abort write cut by ``reg_rst_n`` is performed once or not at all,
        and repeating it may end the next search (see Grind abort). A write
