@@ -6,11 +6,68 @@ takes the final codeword of a proof and returns its 32 low coefficients with a
 pass flag, and it searches grind nonces for the transcript. The prover ASIC
 holds four copies, one for each proof pipeline. Each copy runs on a 1.25 GHz
 core clock and a 200 MHz register clock, and is powered from M9 straps.
-Release 2.1 is the current release of that grade, release 2.0 its first, and
-release 1.2 remains the 1.125 GHz release.
+Release 2.3 is the current release of that grade and release 2.0 its first,
+and release 1.2 remains the 1.125 GHz release.
 
 The function, ports and registers are given in the specification and the
 interface specification.
+
+Changes in release 2.3
+----------------------
+
+Release 2.3 adds STATUS[4], which shows whether the grind search is open. It
+is a metal-only revision of release 2.2: the base layers, the tile and every
+cell of the top stay as they were, and only routing metal and vias change.
+
+* STATUS[4] is high while the search is open, from the edge at which the
+  feeder enters its run state (E + 1) until the edge that loads the result.
+  A read gives the state of its decode cycle only, so reads decoded from
+  E + 2 to the load edge return 1. An abort acts on whichever search is open
+  in its own decision cycle, some 55 to 75 ``clk`` cycles after the read,
+  which can be a queued command's, or on none (interface specification,
+  Grind abort and Where requests meet). Release 2.2 read the bit as zero.
+* Nothing else changes for the integrator. Every other register, port, pin,
+  port budget and constraint is release 2.2's, as are the outline, the supply
+  straps, the scan chains and the cycle counts. The top's LEF is byte for
+  byte release 2.2's (and so 2.1's), and so are the tile's views and GDS.
+* The top's netlist, GDS, SPEF, Liberty and plain constraints are delivered
+  anew from the changed layout. The Liberty views were written again, and
+  their entries move by at most 0.38 ps at SS and 0.30 ps at FF against
+  release 2.2's, in the development tree's build.
+
+Masks
+~~~~~
+
+The mask comparison of release 2.2's and 2.3's top GDS (``make check-masks``)
+finds 12 layers that differ, which are the revision's masks: M2 to M7 drawing
+and V1 to V6 drawing. M1, M8, M9, V7, V8, every pin and label layer and every
+base layer (well, fin, gate, gate cut, active, select, LIG, LISD, V0, SDT and
+the Vt layers) are unchanged. The comparison allows only M1 to M9 and V1 to
+V9 to differ and fails on any other layer.
+
+Spares used and left
+~~~~~~~~~~~~~~~~~~~~
+
+The change took seven of the top's 331 spares. Four buffers repeat the open
+term down column 1, and three gates beside the register core merge it into
+the read data.
+
+=======  ====================================  ================
+cluster  used                                  cells left
+=======  ====================================  ================
+5        AND2x2, AOI21xp5, one INVx1           12
+11       BUFx2                                 14
+16       BUFx2                                 14
+17       BUFx2                                 14
+18       BUFx2                                 14
+others   none                                  15 (16 in cluster 1)
+=======  ====================================  ================
+
+Every cluster keeps spares, so no register lies farther than 28.3 um from a
+cluster with unused spares, as at 2.2. A later change finds the nearest free
+BUFx2 up to 157 um from the feeder's registers and the nearest free AND2 or
+AOI21 up to 46 um from the register core (``check-spares-metal``). The tile's
+120 spares are all unused.
 
 Changes in release 2.2
 ----------------------
