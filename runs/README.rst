@@ -10,11 +10,13 @@ The DRC count is the router's own, and the cell area leaves out fill and taps.
 run with ``--record``. The rows of both levels come from the release 2.2
 layouts at 0.800 ns (record "Release 2.2: spare cells"), and those of
 ``grind_tile_trial`` and ``madrone_fri_trial`` from the trials of a metal-only
-change on them (record "Spare trial: a metal-only change at both levels"). The
+change on them (record "Spare trial: a metal-only change at both levels").
+Those of ``madrone_fri_metal`` come from release 2.3's metal layout of the top
+(record "Release 2.3: STATUS[4] in metal"). The
 rows of ``madrone_fri_eco`` are those of the release 1.1 change, whose
 configuration has left the tree. ``images/`` holds the layout picture of each
-level and release, and from release 2.2 each level's spare map
-(``make spare-maps``).
+level and release, from release 2.2 each level's spare map
+(``make spare-maps``), and from release 2.3 the picture of the metal change.
 
 .. csv-table::
    :file: runs.csv

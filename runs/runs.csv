@@ -72,3 +72,5 @@ date,level,run,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflo
 2026-12-27,top,spare cell layout with the ECO's 20 ps hold margin (224.97 mW),sign-off (record),+73.2,0,+13.4,,0,4104,2026-12-27-release-2.2-spares.rst
 2026-12-27,tile,spare trial: spare_1_BUFx2_0 into a round net (frozen to the final layout),sign-off (record),+26.2,0,+8.7,,0,3693,2026-12-27-spare-trial.rst
 2026-12-27,top,spare trial: spare_18_BUFx2_0 into an arbiter net (frozen to the final layout),sign-off (record),+73.2,0,+13.4,,0,4104,2026-12-27-spare-trial.rst
+2026-12-27,top,release 2.3 metal stage: STATUS[4] from seven spares on 2.2's final top (router's extraction),metal change,+68.1,0,+22.5,,0,4104,2026-12-27-release-2.3-status-open.rst
+2026-12-27,top,release 2.3 metal layout (frozen to 2.2's final layout),sign-off (record),+73.2,0,+13.4,,0,4104,2026-12-27-release-2.3-status-open.rst
