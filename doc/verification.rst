@@ -1123,6 +1123,17 @@ The model's ``search_open`` gives the same span for the batch 4 hit (E + 1 to
 E + 128), and for an abort decided at E + 127 and at E + 128 it agrees with
 the bench.
 
+On the metal layout itself, the whole sign-off of ``madrone_fri_metal`` in the
+development tree (with ``--record``) ran the patched bench's twelve runs on
+the copy's RTL and, in gatesim, on the copy's synthesized netlist and on the
+2.3 final netlist (bench 16 of 16, gatesim 24 of 24). Its ``rtl`` and
+``equiv`` checks compared the final netlist with the patched RTL and its
+synthesis register by register, and ``make metal-equivalence`` proved them
+equal with the equivalence checker, where the 2.2 final netlist against the
+same RTL gave no proof. Coverage (97.7% of lines, 96.0% of branches) and the
+mutant draw (all 100%, control 80%) met their bars. The release run repeated
+all of these from a fresh clone (release notes, Release 2.3).
+
 
 What is not verified
 --------------------
