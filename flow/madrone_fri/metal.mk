@@ -153,8 +153,9 @@ $(METAL_FINAL)/$(TOP)_change.png: $(METAL_FINAL)/$(TOP).odb scripts/change_map.p
 	  $(TOP_BUILD)/abstract/$(DESIGN).lef --nets $(METAL_FINAL)/rerouted.txt --used $(METAL_FINAL)/used_spares.txt \
 	  --scale 2 --out $@
 
-# The whole layout as the top's final stage draws it.
-$(METAL_FINAL)/$(TOP).png: $(METAL_FINAL)/$(TOP).odb flow/$(TOP)/image.tcl
+# The whole layout as the top's final stage draws it, with the tile abstract that
+# the metal folder holds.
+$(METAL_FINAL)/$(TOP).png: $(METAL_FINAL)/$(TOP).odb flow/$(TOP)/image.tcl $(METAL_TILE_VIEWS)
 	QT_QPA_PLATFORM=offscreen FLOW_SETTINGS=$(TOP_SETTINGS) BUILD_DIR=$(METAL_BUILD) IMAGE_STAGE=final \
 	  openroad -no_init -exit flow/$(TOP)/image.tcl > $(METAL_FINAL)/image.log 2>&1 \
 	  || { tail -20 $(METAL_FINAL)/image.log; exit 1; }
