@@ -147,3 +147,18 @@ What failed on the way
   output and clear that folder. It was restored from the release run's build
   with its released checksum (47a4907f), and the negative equivalence run was
   made by hand in a copy of the check's folder.
+* The first release run, of commit a3ad0d0 from a fresh clone, signed off the
+  tile and the 2.2 top and made the metal change, and then stopped at the
+  metal layout's picture:
+
+  .. code-block:: text
+
+     [ERROR ORD-0001] build/madrone_fri_metal/abstract/grind_tile.lef does not exist.
+     Error: image.tcl, 8 ORD-0001
+
+  The picture reads the tile abstract from the metal folder, which the views
+  copy there, and the development build had made those copies before. The
+  picture's rule now waits for them. The metal folder was then built again
+  from nothing in the development tree, which gave the same database, DEF and
+  GDS (9050f732, 4adbef8e, 998b98ca) and passed ``make own-checks-metal``,
+  and the release run was made again from commit b45dc77.
