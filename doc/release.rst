@@ -1,3 +1,126 @@
+Release 2.3
+===========
+
+Release 2.3 of Madrone-FRI is commit b45dc77. It adds STATUS[4], the open grind
+search, as the block's first metal-only revision: the top is release 2.2's
+final layout with seven of its spare cells connected and 16 nets routed again,
+and the tile, every cell of the top and every base layer are release 2.2's.
+The RTL and benches of the release are release 2.2's with the patch in
+``eco/`` applied (interface specification, Register map and Grind abort).
+
+Contents
+--------
+
+* ``eco/status_open.patch``: STATUS[4] in the register core, the arbiter's
+  output and the top's wire, the model's open search, and the bench's model
+  of it with the new test ``+test=grind_open`` (verification plan, Release
+  2.3: STATUS[4]).
+* ``make metal-start``: every stage of both rebuilt levels compared with the
+  release 2.2 table below, before the change runs.
+* ``make metal-final``: the metal stage on 2.2's final top, which finds its
+  nets by their truth tables and takes the spares on the way (runs record
+  "Release 2.3: STATUS[4] in metal").
+* ``signoff/madrone_fri_metal.toml`` with ``[frozen]`` from 2.2's final DEF,
+  the spare rules with the used list, the mask comparison and the
+  equivalence of the final netlist with the patched RTL.
+* The hand-off of the tile (release 2.2's) and of the 2.3 top (integration
+  notes, Changes in release 2.3).
+
+Release run
+-----------
+
+The release was built from a fresh clone of commit b45dc77 on 2026-12-27,
+beside the folder of locked limits of the release, with an empty build folder
+and 8 threads. ``make signoff SIGNOFF_OPTIONS=--release`` rebuilt both levels
+of release 2.2 to GDS, ran ``signoff run --release`` on the tile and on the
+2.2 top, compared every stage with release 2.2's notes, made the metal change,
+ran ``signoff run --release`` on it, and then every own check on both top
+layouts, and ``make handoff`` followed:
+
+===============================================  ======  ==========================
+step                                             time    result
+===============================================  ======  ==========================
+tile to GDS and its ``--release`` sign-off       19 min  SIGNOFF PASS
+top to GDS and its ``--release`` sign-off        33 min  SIGNOFF PASS
+stage checksums against release 2.2              12 s    every row equal
+metal change to GDS                              3 min   16 nets, 7 spares
+``madrone_fri_metal`` ``--release`` sign-off     30 min  SIGNOFF PASS
+own checks of both top layouts                   11 min  every one passes
+``make handoff``                                 4 s     18 files and MANIFEST.txt
+===============================================  ======  ==========================
+
+It took 96 minutes in all. ``make signoff`` ended with exit 0, and the
+pending list is empty, so the release is signed off in full. The three runs'
+lock checks passed, and their record checks compared every figure with
+``runs/signoff.csv``, written by the development tree's whole runs of the
+same layouts, and passed. A first release run, of commit a3ad0d0, was stopped
+when the metal layout's picture found no tile abstract in the metal folder, a
+dependency that the development build had met by chance. Commit b45dc77 adds
+that dependency and changes nothing else.
+
+Every stage's database has the checksum of release 2.2's notes, and the metal
+stage's those of the development tree's build (``make stage-checksums``):
+
+=================  ==========  ===================================  ================================
+level              stage       database md5 (netlist at synthesis)  DEF md5
+=================  ==========  ===================================  ================================
+grind_tile         synthesis   fdba86b83d4818e817cebcdbcc52b024
+grind_tile         floorplan   6bf4b6fea794aa9da5406d16ca14254b     0ca03ed15a2a083bf90896ccfe414438
+grind_tile         scan        31c67bb4957bdd534b46a72a54594200     0b256e1f9bd658c0c4c3dc447efbca0b
+grind_tile         placement   ddc8309ea0b0d2f83b3845ebd6c6d4eb     785a1b37e5f0f9b6d7cfdd312bfc08a3
+grind_tile         clock tree  334fc79a3b7c52e3d9d1769b2dd86002     3d09a72335f96ad79e79c06c612bb0be
+grind_tile         route       b477470454ebc9379a8ac36daedd8e7d     74bc28a851b565692d81a0393cb2a747
+grind_tile         ECO         c48cf8cdf08d94bdf82e0e055f21fc5f     5bfff23830b0bc66a4629cc810d66d76
+grind_tile         final       fe30e311508aee217284f357a8c2893a     44faddbebaedc61d2f49b89873f17332
+madrone_fri        synthesis   ef8e78810cd7abeae760c0a628957f1c
+madrone_fri        floorplan   f109bc88cd6998eaefc6e8fd60e7a103     7fc0a0ff7e12498fd7c16a06640a29db
+madrone_fri        scan        d02427ba40a056118299190732347bcc     ebb2099161bb8e3328844bf696729b3c
+madrone_fri        placement   f72ed5cd8f670bfb3e4b013b40f1fb52     2ced28bac9d565fb5ff2a64d0f9c4826
+madrone_fri        clock tree  3b66761ac303c038db402aa88a880747     c98d7fa3762e864a25f9cc5a944f58e9
+madrone_fri        route       cbd79b92415b97e58d5296313689eb9e     1b4af9604e31febc8aa33d4976c8b31d
+madrone_fri        ECO         113500ed35fb1de8c4ba292eb7082477     960fae594b5fcf46ac2bfa84a41db04c
+madrone_fri        final       47a4907f5fd1bb6f168e205cbd92c196     148117af57c8dc5d4fb1d7ed4743b545
+madrone_fri_metal  metal       9050f732e056a8353e2137b2a4bc8b5d     4adbef8e70044d79816796969b425a01
+=================  ==========  ===================================  ================================
+
+The hand-off's GDS files have md5 ``d8a001bc05169dc68ce7e4ecadf91ecc``
+(grind_tile, release 2.2's) and ``998b98ca2e1badf10b071735d67cecc3``
+(madrone_fri). Both hand-off LEFs are byte for byte those of release 2.2, and so of 2.1 (tile md5
+``ff88ee10dc6aa817e163af2648e844f1``, top md5
+``59ca69ea32d6a8ceee22a0915eade9d2``), and ``check-abstract`` and
+``check-abstract-kept`` pass.
+
+=================================  ============  ============
+figure                             madrone_fri   madrone_fri
+                                   2.2           2.3
+=================================  ============  ============
+setup slack at SS                  +73.2 ps      +73.2 ps
+hold slack at FF                   +13.4 ps      +13.4 ps
+power on the workload at TT        225.0 mW      225.0 mW
+static IR drop (limit)             1.69% (2.2%)  1.69% (2.2%)
+wire length                        327,387 um    327,789 um
+cells, spares used                 33,036, none  33,036, 7
+synthesized cells                  14,349        14,317
+=================================  ============  ============
+
+The flat skew over the flops of every level is 42.2 ps at SS and 38.0 ps at
+FF, the flat tile-to-tile setup +107.8 ps and hold +90.9 ps at FF. The SLVT
+share of the top is 14.5%. The mask comparison finds M2 to M7 and V1 to V6
+(drawing) changed and every other layer the same. Every own check
+passed on both top layouts: the flat checks, the scan flush of every chain
+(traced in the 2.3 netlist, and the same chains as the placement's
+description), the four-state reset runs on the patched RTL and the 2.3
+netlist, the cell, pin and abstract checks, the spare rules with the used
+list, the mask comparison, the equivalence of the 2.3 netlist with the
+patched RTL, the hand-off constraints check and the model check.
+
+What stays open in release 2.3
+------------------------------
+
+* The 2.2 top ECO's hold buffers (about 2,400 from the 20 ps margin) stay,
+  since a metal-only change keeps every cell; only a new layout recovers them.
+* Every item that stays open in release 2.2 (below).
+
 Release 2.2
 ===========
 
@@ -675,6 +798,8 @@ release  commit
 1.2      1561a50d5b9775bc4a45cbe510162a32b9e4509a
 2.0      2b1a507683b9bb3ba50a60131b2b1e47946562e6
 2.1      e976b81c635657ec4860c59902717bd00c03bf1a
+2.2      43fd4de3dabdb916c72e2386e55dc81d1cdf7066
+2.3      b45dc775918d7cfad2f4949f01436dfb8d7a6eb5
 =======  ==========================================
 
 .. code-block:: sh
@@ -688,5 +813,8 @@ release  commit
 At 1.0, ``make signoff`` builds both levels to GDS and signs off each. At 1.1
 it also rebuilds the 1.0 top and applies the abort change to its routed
 database, and ``make handoff`` hands off the changed top. The hand-off is in
-``build/handoff`` with its checksums in ``MANIFEST.txt``.
+``build/handoff`` with its checksums in ``MANIFEST.txt``. At 2.3 it rebuilds
+release 2.2's levels, compares their stage checksums with the 2.2 notes and
+makes the metal change on the 2.2 top, and ``make handoff`` hands off the
+changed top.
 

@@ -109,6 +109,18 @@ with ``--record`` gave SIGNOFF PASS in 31.6 minutes:
    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=16
    SIGNOFF PASS madrone_fri_metal: 30 passed; not applicable: antenna, rebuilt, faults, record
 
+The release run of commit b45dc77 from a fresh clone gave the same figures
+under ``--release``, with its record check passing against these:
+
+.. code-block:: text
+
+   SIGNOFF PASS grind_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS madrone_fri: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  frozen       7 of 7 items passed
+   PASS  ir           drop/VDD 1.6881 % (at most 2.2), drop/VSS 1.6927 % (at most 2.2)
+   PASS  record       bench_final_layer_cycles 3908, recorded as 3908 ...
+   SIGNOFF PASS madrone_fri_metal: 31 passed; not applicable: antenna, rebuilt, faults
+
 Against release 2.2's whole run of the top:
 
 =========================  ===============  ===============

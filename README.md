@@ -1,7 +1,7 @@
 # Madrone-FRI
 
 Madrone-FRI is a hard macro in ASAP7 that holds two engines of a STARK prover,
-running at 1.25 GHz at SS, 0.63 V, 100 C (release 2.2). The FRI final-layer
+running at 1.25 GHz at SS, 0.63 V, 100 C (release 2.3). The FRI final-layer
 engine loads a proof's last codeword (256 elements of BabyBear's quartic
 extension), runs an inverse NTT over it, checks that its degree is below 32 and
 streams out the 32 low coefficients. The grinder searches for the smallest nonce
@@ -9,30 +9,32 @@ whose SHA3-256 hash with the transcript digest has d leading zero bits, in eight
 identical tiles of two Keccak lanes. The block has five SRAMs and a register
 port on its own clock. The prover ASIC carries four copies.
 
-Release 2.2 adds spare cells to both levels, so that a logic fix found after
-the base layers are made can be done in metal alone. It is a drop-in
-replacement for release 2.1 with the same RTL, ports, registers, behaviour at
-the ports, outline, pins, supply straps, port budgets and constraints; only
-the scan chains are longer. Release 2.1 recovered power at the 1.25 GHz grade,
-release 2.0 is the grade's first release, and release 1.2 the block's
-1.125 GHz release. A write to GRIND_ABORT (0x005) ends a search and returns
-GRIND_ABORTED with the nonce to resume from.
+Release 2.3 adds STATUS[4], which shows whether the grind search is open, so
+that firmware can tell whether a write to GRIND_ABORT (0x005) would find a
+search to end. It is the block's first metal-only revision: on release 2.2's
+routed top, seven of the spare cells that 2.2 placed and new wires on 16 nets
+make the change, and every cell, the tile and the base layers stay release
+2.2's. Release 2.2 added those spares to both levels, release 2.1 recovered
+power at the 1.25 GHz grade, release 2.0 is the grade's first release, and
+release 1.2 the block's 1.125 GHz release. A write to GRIND_ABORT ends a search
+and returns GRIND_ABORTED with the nonce to resume from.
 
 The design is built at two levels: `grind_tile` (hardened once, placed eight
 times) and the top `madrone_fri`. The specification is in
 [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), and the runs in [runs/](runs/README.rst).
 
-![madrone_fri 2.2, routed: eight tiles in two columns, SRAMs and engine along the south edge](runs/images/madrone_fri_2.2.png)
+![madrone_fri 2.3, routed: eight tiles in two columns, SRAMs and engine along the south edge](runs/images/madrone_fri_2.3.png)
 
 ## Targets and results
 
-The figures come from the release run of commit 43fd4de: both levels' whole
-sign-off runs under `--release` and the project's own checks on the same
-layouts ([doc/release.rst](doc/release.rst)). They equal those of the
-development tree's whole runs with `--record`, which wrote runs/signoff.csv
-(runs record "Release 2.2: spare cells"). The source column names the check
-that measured it.
+The figures come from the release run of commit b45dc77: the whole sign-off
+runs under `--release` of the tile and of the 2.3 top's metal layout
+(`madrone_fri_metal`), and the project's own checks on the same layouts
+([doc/release.rst](doc/release.rst)). The tile and every figure of the top but
+its new path are those of release 2.2, which the metal change leaves as they
+were (runs record "Release 2.3: STATUS[4] in metal"). The source column names
+the check that measured it.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
@@ -57,7 +59,9 @@ that measured it.
 | starting utilization of the tile | 52% | 54.8% at the floorplan, 57.0% placed, 56.9% routed | floorplan, own checks |
 | tile layers, M6 share kept free | M1 to M6, a third of M6 | M1 to M6, three bands that keep 22.6 um of the 67.77 um height free | sign-off routing |
 | top layers | M1 to M7, M8 and M9 for power | as stated, 0 DRC markers judged | sign-off routing, drc |
-| cells | tile 52,000, top 32,000 (ceilings) | 21,351 and 14,349 synthesized | sign-off size |
+| cells | tile 52,000, top 32,000 (ceilings) | 21,351 and 14,317 synthesized (14,349 at 2.2) | sign-off size |
+| spare cells of the top used by the metal change | | 7 of 331, no cell added, moved or resized, 16 nets routed again | sign-off frozen, goals |
+| layers that a metal-only change may alter | M1 to M9, V1 to V9 | M2 to M7 and V1 to V6 differ | own mask comparison |
 
 The plan estimated 26,000 cells a tile and 224,000 over the block. Two lanes a
 tile are the most that the design takes, and they synthesize to 21,351 cells at
@@ -71,61 +75,75 @@ its Liberty's charge on every clock edge plus the specification's assumed
 
 ## Status
 
-Release 2.2 is commit 43fd4de. From a fresh clone of it beside the locked
-limits, `make signoff SIGNOFF_OPTIONS=--release` rebuilt both levels to GDS,
-passed the lock check, gave SIGNOFF PASS under `--release` at both levels with
-their record checks, and every own check passed, and `make handoff` built the
-hand-off. The release is signed off in full, and signoff/pending is empty.
-Both hand-off LEFs are byte for byte release 2.1's, and a fresh clone of
-e976b81 rebuilt release 2.1's final databases with the checksums of its
-release notes ([doc/release.rst](doc/release.rst), with every stage's
-checksum at both levels). Later commits change documents, and the trial stage's routing thread count, which `make signoff` does not run.
+Release 2.3 is commit b45dc77. From a fresh clone of it beside the locked
+limits, `make signoff SIGNOFF_OPTIONS=--release` rebuilt both levels of
+release 2.2 to GDS, found every stage's checksum equal to release 2.2's notes,
+made the metal change, gave SIGNOFF PASS under `--release` for the tile, the
+2.2 top and the 2.3 top (`madrone_fri_metal`) with their lock and record
+checks, and every own check passed on both top layouts, and `make handoff`
+built the 2.3 hand-off (96 minutes; [doc/release.rst](doc/release.rst) gives every step and stage checksum). The release is signed off in
+full, and signoff/pending is empty. Later commits change documents alone.
 
-Against release 2.1 the release changes these figures:
+Against release 2.2 the release changes these figures (runs record
+"Release 2.3: STATUS[4] in metal"):
 
-| figure | 2.1 | 2.2 |
+| figure | 2.2 | 2.3 |
 |---|---|---|
-| spare cells, tile / top | none | 120 / 331, in 8 / 22 clusters |
-| power on the workload at TT, tile | 23.11 mW | 23.14 mW |
-| power on the workload at TT, block | 224.4 mW | 225.0 mW |
-| workload energy, tile / block (31,471 ns both) | 727.2 / 7,063.3 nJ | 728.3 / 7,079.9 nJ |
-| tile setup / hold slack | +29.8 / +6.7 ps | +26.2 / +8.7 ps |
-| top setup / hold slack | +73.6 / +9.9 ps | +73.2 / +13.4 ps |
-| flat skew over all levels, SS / FF | 56.6 / 41.2 ps | 42.2 / 38.0 ps |
-| flat tile-to-tile hold at FF | +92.8 ps | +90.9 ps |
-| static drop, tile / top | 0.55% / 1.69% | 0.57% / 1.69% |
-| SLVT share, tile / top | 2.1% / 17.3% | 2.4% / 14.5% |
-| scan chains, tile / top core / top `reg_clk` | 980 / 1,542 / 79 flops | 982 / 1,553 / 80 flops |
+| STATUS[4] | reads 0 | the open grind search |
+| top cells, spares used | 33,036, none of 331 | the same 33,036, 7 of 331 |
+| nets of the top with new wires | | 16, of which 7 new, 390 um for the open term |
+| masks that differ | | M2 to M7 and V1 to V6, drawing only |
+| top wire length | 327,387 um | 327,789 um |
+| top setup / hold slack | +73.2 / +13.4 ps | +73.2 / +13.4 ps |
+| new path, open term to the read data, setup at SS / hold at FF | | +222.7 / +191.9 ps (stage's extraction) |
+| power on the workload at TT, block | 225.0 mW | 225.0 mW |
+| synthesized cells of the top's RTL | 14,349 | 14,317 (the patched RTL) |
+| reach of spares, all kinds / nearest free BUFx2 | 28.3 um / 28.3 um | 28.3 um / 157.1 um |
 
-What the release changes (runs record "Release 2.2: spare cells"):
+What the release changes:
 
-* The placement stage of each level places clusters of 15 spare cells (ties,
-  INV, BUF, NAND, NOR, AND, OR, XOR, XNOR, AOI, OAI, AO22 and a scan flop)
-  beside the registers, fixed, with their inputs on the cluster's own ties and
-  their flops on the domain's free-running clock, `scan_en` and a chain
-  (specification, Spare cells). The placed and final checks hold both levels
-  to the spare rules, and a trial of a metal-only change passed sign-off with
-  `[frozen]` (runs record "Spare trial: a metal-only change at both levels").
-* The ECO stages compare every instance whatever its status, so fixed cells
-  keep their wires; the power recovery and hold repair guard hold with the
-  chains timed as in shift mode; the top's ECO keeps 20 ps of hold.
-* The plain constraints check reads the clock gates' shift arc as sign-off
-  does, and the top's views time each gate input alone, so both checks that
-  failed at 2.1 pass. Detailed routing runs on one thread, so that every
-  machine gives the same databases, and the GDS carries no time stamps.
+* The RTL, model and bench change is a patch in `eco/` that make applies to a
+  copy under build/madrone_fri_metal; the project's rtl/ and tb/ stay
+  release 2.2's, and the locked bench keeps judging the 2.2 database.
+* `make metal-start` compares every stage of both rebuilt levels with release
+  2.2's notes before the metal stage runs. The metal stage finds the
+  arbiter's open term and the STATUS read decode by their truth tables, and
+  takes four spare buffers of column 1 and three gates beside the register
+  core (specification, Open search status).
+* Sign-off holds the change to 2.2's final layout with `[frozen]` (base
+  layers, netlist, logic, clock tree, pins, outline), with the seven spares and
+  the read-data register of bit 4 as its exceptions, no cell added, removed,
+  moved or resized, and 16 nets routed again. The spare rules take the list of
+  used spares, and a mask comparison allows only metal and via layers to
+  differ.
 
-Release 2.1 is commit e976b81, release 2.0 commit 2b1a507, release 1.2 commit
-1561a50, release 1.1 commit 180f11c and release 1.0 commit ba252a7.
-[doc/release.rst](doc/release.rst) gives each release's run and the commands
-that rebuild it from a fresh clone of its commit.
+Release 2.2 is commit 43fd4de, release 2.1 commit e976b81, release 2.0 commit
+2b1a507, release 1.2 commit 1561a50, release 1.1 commit 180f11c and release
+1.0 commit ba252a7. [doc/release.rst](doc/release.rst) gives each release's
+run and the commands that rebuild it from a fresh clone of its commit.
 
 Open and weak points:
 
 * The top's spares take 1.08% of release 2.1's placed cells, over the plan's
   1%, since its registers lie in 22 groups that the 30 um reach must each
-  cover. The top's ECO hold margin of 20 ps added hold buffers to reach the
-  +5 ps floor at an input port, whose budget sign-off counts from a gated
-  register.
+  cover.
+* The 2.2 top ECO's hold margin of 20 ps added about 2,400 hold buffers (the
+  top's placed cells rose from 30,655 to 33,036, +0.25 mW) to reach the +5 ps
+  floor at an input port, whose budget sign-off counts from a gated register.
+  Release 2.3 keeps every cell of 2.2, so only a new layout can recover them.
+* STATUS[4] gives the state of the read's decode cycle only. An abort written
+  after a read that saw it high acts on whichever search is open in its own
+  decision cycle, some 55 to 75 `clk` cycles later, which can be a queued
+  command's (interface specification, Grind abort).
+* The metal change used the BUFx2 of four clusters of column 1, so a later
+  change that needs a buffer near the feeder's registers finds the nearest
+  free one 157 um away, and the nearest free AND2 or AOI21 lies 46 um from the
+  register core. The other kinds keep the 28.3 um reach.
+* The new path's slack at SS and FF is the metal stage's, from the router's
+  extraction; sign-off times it among all paths and reports the worst alone.
+* The Liberty views of the top are written again from the 2.3 layout, and
+  their entries move by up to 0.38 ps against 2.2's, so the ASIC takes the
+  2.3 views; the LEF is byte for byte 2.2's.
 * The result stream's outputs bind on the reset pin's one-period bound:
   `rst_n` enters at the south edge and must reach the gate at the north-east
   corner, about 440 um, within the 400 ps that the output budget leaves. At
@@ -165,11 +183,11 @@ OpenSTA (`sta`, for the hand-off checks) and KLayout, and Python 3.11 with pytes
 
 | command | what it does |
 |---|---|
-| `make test` | the landing test: model and check tests, the benches, the sign-off's lock, design, bench, coverage and mutant checks, the tile's flow through placement with equivalence and floorplan checks, and the early sign-off of both levels |
+| `make test` | the landing test: model and check tests, the benches, the patched bench of release 2.3, the sign-off's lock, design, bench, coverage and mutant checks, the tile's flow through placement with equivalence and floorplan checks, and the early sign-off of both levels |
 | `make tile-final tile-views` | the tile to GDS, LEF and timing views |
 | `make top-final` | the top to GDS |
-| `make handoff` | after `make signoff`, the hand-off of both levels (GDS, LEF, Liberty at SS and FF, netlist, SPEF, plain SDC of each mode) and the flat tile-to-tile timing and pin offset reports in build/handoff, with a manifest; see [doc/integration.rst](doc/integration.rst) |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off of each, and the project's own checks; `SIGNOFF_OPTIONS=--record` or `--release` is passed to both sign-off runs |
+| `make handoff` | after `make signoff`, the hand-off of the tile and of the 2.3 top (GDS, LEF, Liberty at SS and FF, netlist, SPEF, plain SDC of each mode) and the flat tile-to-tile timing and pin offset reports in build/handoff, with a manifest; see [doc/integration.rst](doc/integration.rst) |
+| `make signoff` | both levels of release 2.2 from a clean checkout to GDS, the checksum comparison and the metal change of release 2.3, the sign-off of the tile, the 2.2 top and the 2.3 top, and the project's own checks on both top layouts; `SIGNOFF_OPTIONS=--record` or `--release` is passed to every sign-off run |
 | `make tile-equivalence-release` | proves the synthesized tile equal to release 2.0's RTL, register by register (needs the repository's history) |
 | `make top-equivalence` | proves the top's final netlist equal to its RTL, with synthesis's hints for the inferred clock gates |
 | `make power-estimate` | a level's power by group from a sign-off run's inputs, or from a candidate's placed layout with the run's own workload activity |
@@ -178,6 +196,11 @@ OpenSTA (`sta`, for the hand-off checks) and KLayout, and Python 3.11 with pytes
 | `make check-spares-metal` | the spare rules on the metal change's final layout, with the list of the spares that it used |
 | `make spare-maps` | a picture of each level's registers, macros and spare clusters with their reach |
 | `make stage-checksums` | the md5 of each level's synthesized netlist and of every stage's database and DEF, for the release notes; `STAGE_BUILD` names another build folder |
+| `make metal-source metal-bench` | the patched copy of RTL, model and bench (release 2.3) and the patched bench's runs; `metal-bench-broken` shows that the new test fails on broken copies |
+| `make metal-start` | compares every stage of both rebuilt levels with release 2.2's notes, and fails on any difference |
+| `make metal-final` | the metal-only change on release 2.2's final top, to GDS, with the list of spares used and a picture of the change |
+| `make metal-signoff` | the whole sign-off of the 2.3 layout (signoff/madrone_fri_metal.toml) |
+| `make own-checks-metal` | the top's own checks on the 2.3 layout, with the spare rules for used spares, the mask comparison against 2.2 and the final netlist's equivalence with the patched RTL |
 | `make tile-spare-trial top-spare-trial` | a metal-only change on a scratch copy of each level's final database, which is not released: a spare buffer goes into one net with slack and only the nets whose connections change are routed again, with DEF, netlist and GDS in build/LEVEL/trial (runs record "Spare trial: a metal-only change at both levels") |
 | `make tile-trial-signoff top-trial-signoff` | the sign-off of each trial (signoff/LEVEL_trial.toml), held to the level's final layout by `[frozen]`; the top's needs the tile's own whole run |
 
