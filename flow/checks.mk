@@ -4,8 +4,7 @@
 # With CHECK_METAL=1 the checks of the top read the metal-only layout and write to
 # folders of their own. That layout keeps the tile, the tile abstract and the chains
 # of the routed top that it changed. The reset run takes the changed RTL where make has
-# patched a copy of it.
-METAL_SOURCE := $(METAL_BUILD)/source
+# patched a copy of it (METAL_SOURCE, in the metal change's make file).
 METAL_CHECK_BUILD := build/checks/$(notdir $(METAL_BUILD))
 METAL_REPORT_DIR := build/reports/$(notdir $(METAL_BUILD))
 
@@ -163,7 +162,6 @@ check-spares-top:
 
 # The metal change of release 2.3 keeps the top's settings and chains. The spares that
 # it took leave the ties and drive loads, and the reach counts the rest.
-METAL_BUILD ?= build/madrone_fri_metal
 SPARES_METAL_DEF ?= $(METAL_BUILD)/final/madrone_fri.def
 SPARES_METAL_USED ?= $(METAL_BUILD)/final/used_spares.txt
 
