@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 
-from spare_map import lef_sizes, read_def, write_png
+from spare_map import canvas, lef_sizes, read_def, write_png
 
 POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
 
@@ -62,14 +62,7 @@ def main():
     if missing:
         print(f"change map: no wires for {', '.join(missing)}", file=sys.stderr)
         return 1
-    width, height = int(die[0] * args.scale) + 1, int(die[1] * args.scale) + 1
-    pixels = bytearray([16, 16, 24] * width * height)
-
-    def paint(x0, y0, x1, y1, colour):
-        for py in range(max(0, int(y0 * args.scale)), min(height, int(y1 * args.scale) + 1)):
-            row = (height - 1 - py) * width
-            for px in range(max(0, int(x0 * args.scale)), min(width, int(x1 * args.scale) + 1)):
-                pixels[(row + px) * 3:(row + px) * 3 + 3] = bytes(colour)
+    pixels, width, height, paint = canvas(die, args.scale)
 
     found = set()
     for name, master, x, y, w, h in cells:

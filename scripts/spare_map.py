@@ -66,6 +66,20 @@ def write_png(path, pixels, width, height):
         handle.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(rows, 9)) + chunk(b"IEND", b""))
 
 
+def canvas(die, scale):
+    """A blank picture of the die and the routine that fills a box of it in um."""
+    width, height = int(die[0] * scale) + 1, int(die[1] * scale) + 1
+    pixels = bytearray([16, 16, 24] * width * height)
+
+    def paint(x0, y0, x1, y1, colour):
+        for py in range(max(0, int(y0 * scale)), min(height, int(y1 * scale) + 1)):
+            row = (height - 1 - py) * width
+            for px in range(max(0, int(x0 * scale)), min(width, int(x1 * scale) + 1)):
+                pixels[(row + px) * 3:(row + px) * 3 + 3] = bytes(colour)
+
+    return pixels, width, height, paint
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
@@ -76,14 +90,7 @@ def main():
     args = parser.parse_args()
 
     die, cells = read_def(args.def_path, lef_sizes(args.lef))
-    width, height = int(die[0] * args.scale) + 1, int(die[1] * args.scale) + 1
-    pixels = bytearray([16, 16, 24] * width * height)
-
-    def paint(x0, y0, x1, y1, colour):
-        for py in range(max(0, int(y0 * args.scale)), min(height, int(y1 * args.scale) + 1)):
-            row = (height - 1 - py) * width
-            for px in range(max(0, int(x0 * args.scale)), min(width, int(x1 * args.scale) + 1)):
-                pixels[(row + px) * 3:(row + px) * 3 + 3] = bytes(colour)
+    pixels, width, height, paint = canvas(die, args.scale)
 
     clusters = defaultdict(list)
     for name, master, x, y, w, h in cells:
