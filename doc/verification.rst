@@ -1134,6 +1134,12 @@ same RTL gave no proof. Coverage (97.7% of lines, 96.0% of branches) and the
 mutant draw (all 100%, control 80%) met their bars. The release run repeated
 all of these from a fresh clone (release notes, Release 2.3).
 
+The two own checks that hold the metal layout to its start were each seen to
+fail once by hand, not by a test: ``check-abstract-kept`` on a copy of the
+LEF with its height changed, and ``check-scan-kept`` on a netlist with one
+spare flop taken out of chain 8, which the traced flush still passed with
+1,552 flops.
+
 
 What is not verified
 --------------------

@@ -82,7 +82,10 @@ made the metal change, gave SIGNOFF PASS under `--release` for the tile, the
 2.2 top and the 2.3 top (`madrone_fri_metal`) with their lock and record
 checks, and every own check passed on both top layouts, and `make handoff`
 built the 2.3 hand-off (96 minutes; [doc/release.rst](doc/release.rst) gives every step and stage checksum). The release is signed off in
-full, and signoff/pending is empty. Later commits change documents alone.
+full, and signoff/pending is empty. Later commits change documents, name two
+make variables of the own checks once, and let the two picture scripts share
+their drawing routine; every check reads the same files and both pictures are
+byte for byte as before.
 
 Against release 2.2 the release changes these figures (runs record
 "Release 2.3: STATUS[4] in metal"):
