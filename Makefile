@@ -230,23 +230,21 @@ tile-trial-signoff: tile-spare-trial
 	signoff run signoff/$(DESIGN)_trial.toml $(SIGNOFF_OPTIONS) --out build/signoff/$(DESIGN)_trial -j $(SIGNOFF_JOBS)
 
 # TOP LEVEL
-# HANDOFF_TOP_BUILD names the top layout that the hand-off delivers, which is the
-# metal-only change of the routed top. With build/madrone_fri it is the routed top.
+# HANDOFF_TOP_BUILD names the top layout that the hand-off delivers.
 -include flow/madrone_fri/targets.mk
--include flow/madrone_fri/metal.mk
-HANDOFF_TOP_BUILD ?= $(METAL_BUILD)
+HANDOFF_TOP_BUILD := $(TOP_BUILD)
 -include flow/checks.mk
 
 # CONTINUOUS INTEGRATION
 # The landing test: model and own check tests, the benches, the sign-off's lock, design,
-# bench, coverage and mutant checks, the patched bench of release 2.3, the tile's flow through
-# placement with its equivalence and floorplan checks, and the early sign-off of both levels.
+# bench, coverage and mutant checks, the tile's flow through placement with its equivalence
+# and floorplan checks, and the early sign-off of both levels.
 CI_DIR := build/ci
 SIGNOFF_JOBS ?= 8
 
-.PHONY: test test-python test-benches test-function test-metal test-tile test-early
+.PHONY: test test-python test-benches test-function test-tile test-early
 
-test: test-python test-benches test-function test-metal test-tile test-early
+test: test-python test-benches test-function test-tile test-early
 
 test-python:
 	python3 -m pytest -q tests/model tests/flow tests/checks
@@ -262,28 +260,49 @@ test-benches:
 test-function:
 	signoff run signoff/madrone_fri.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function
 
-test-metal: metal-source metal-bench
-
 test-tile: tile-place tile-equivalence tile-check-floorplan
 
 test-early: tile-place top-synth
 	signoff run signoff/grind_tile.toml --early $(TILE_BUILD)/place/$(DESIGN).def -j $(SIGNOFF_JOBS) --out $(CI_DIR)/tile_early
 	signoff run signoff/madrone_fri.toml --early $(TOP_BUILD)/synth/$(TOP).v -j $(SIGNOFF_JOBS) --out $(CI_DIR)/top_early
 
+# BROKEN COPIES
+# Each patch in eco/broken/ breaks STATUS[4] in one way that +test=grind_open must
+# catch. It applies to a copy of rtl/, model/ and tb/, beside links to the project's
+# tests/ and tools/, and the copy runs the top-level bench. The target fails where the
+# grind_open run passes. The patch applies without --batch, so one that is stale or
+# already applied stops the copy instead of being reversed.
+BROKEN_DIR := build/broken
+BROKEN := $(basename $(notdir $(wildcard eco/broken/*.patch)))
+BROKEN_SOURCES := $(shell find rtl model tb tests/cases -type f ! -path '*/__pycache__/*')
+.PHONY: bench-broken
+
+bench-broken: $(foreach name,$(BROKEN),$(BROKEN_DIR)/$(name)/verdict)
+
+$(BROKEN_DIR)/%/verdict: eco/broken/%.patch $(BROKEN_SOURCES)
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp -r rtl model tb $(@D)/
+	rm -rf $(@D)/model/__pycache__
+	ln -s $(CURDIR)/tests $(CURDIR)/tools $(@D)/
+	patch -p1 --fuzz=0 --forward --no-backup-if-mismatch -d $(@D) < $<
+	bash $(@D)/tb/run_bench.sh > $(@D)/bench.log 2>&1 || true
+	@grep -q '^FAIL test=grind_open ' $(@D)/bench.log \
+	  || { echo "$*: the grind_open run did not fail on the broken copy"; tail -20 $(@D)/bench.log; exit 1; }
+	grep '^FAIL' $(@D)/bench.log > $@
+	@cat $@
+
 # SIGN-OFF
-# Every level from its sources to GDS, the sign-off of the tile, the top (whose levels
-# check reads the tile's run) and the top's metal-only change, and the project's own
-# checks on both top layouts. Each part runs even when an earlier one fails, and the
-# target fails if any did. SIGNOFF_OPTIONS passes --record or --release to every run.
+# Every level from its sources to GDS, the sign-off of the tile and of the top (whose
+# levels check reads the tile's run), and the project's own checks. Each part runs even
+# when an earlier one fails, and the target fails if any did. SIGNOFF_OPTIONS passes
+# --record or --release to every run.
 .PHONY: signoff
 
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory tile-signoff || status=1; \
 	$(MAKE) --no-print-directory top-signoff || status=1; \
-	$(MAKE) --no-print-directory metal-signoff || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	$(MAKE) --no-print-directory -k own-checks-metal || status=1; \
 	exit $$status
 
 # POWER ESTIMATE
@@ -309,8 +328,7 @@ STAGE_BUILD ?= build
 .PHONY: stage-checksums
 
 stage-checksums:
-	@python3 scripts/stage_checksums.py $(STAGE_BUILD) $(DESIGN) $(TOP) \
-	  $(if $(wildcard $(STAGE_BUILD)/$(METAL)/final/$(TOP).odb),--metal $(METAL) $(TOP))
+	@python3 scripts/stage_checksums.py $(STAGE_BUILD) $(DESIGN) $(TOP)
 
 # HAND-OFF
 # Each level's layout, abstract, timing views, netlist, parasitics and plain constraints
@@ -321,9 +339,7 @@ stage-checksums:
 HANDOFF_DIR := build/handoff
 HANDOFF_LEVELS := $(DESIGN) $(TOP)
 HANDOFF_MODES := func shift
-HANDOFF_METAL := $(filter $(METAL_BUILD),$(HANDOFF_TOP_BUILD))
-HANDOFF_REPORT_DIR := $(if $(HANDOFF_METAL),$(METAL_REPORT_DIR),$(REPORT_DIR))
-HANDOFF_REPORTS := $(HANDOFF_REPORT_DIR)/flat_tile_to_tile.rpt $(HANDOFF_REPORT_DIR)/pin_offsets.rpt
+HANDOFF_REPORTS := $(REPORT_DIR)/flat_tile_to_tile.rpt $(REPORT_DIR)/pin_offsets.rpt
 
 level_build = $(if $(filter $(TOP),$(1)),$(HANDOFF_TOP_BUILD),build/$(1))
 handoff_files = $(call level_build,$(1))/final/$(1).gds $(call level_build,$(1))/final/$(1).v \
@@ -350,27 +366,21 @@ $(3)/handoff/$(1).$(2).sdc: $(3)/final/$(1).odb $(3)/views/$(1).spef constraints
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call plain_sdc,$(level),$(mode),build/$(level)))))
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call plain_sdc,$(TOP),$(mode),$(METAL_BUILD))))
-
-# The metal layout's session reads the tile's views from its own build folder.
-$(foreach mode,$(HANDOFF_MODES),$(METAL_BUILD)/handoff/$(TOP).$(mode).sdc): $(METAL_TILE_VIEWS)
 
 # REPORTS
 # The own checks of the delivered layout write them, and run again when a layout that
 # they read has changed.
-HANDOFF_CHECK_SETTINGS := $(if $(HANDOFF_METAL),CHECK_METAL=1)
-
-$(HANDOFF_REPORT_DIR)/flat_tile_to_tile.rpt: build/grind_tile/final/grind_tile.odb $(HANDOFF_TOP_BUILD)/final/$(TOP).odb \
+$(REPORT_DIR)/flat_tile_to_tile.rpt: build/grind_tile/final/grind_tile.odb $(HANDOFF_TOP_BUILD)/final/$(TOP).odb \
     $(foreach run,grind_tile $(notdir $(HANDOFF_TOP_BUILD)),$(call flat_spef,$(run),SS) $(call flat_spef,$(run),FF))
-	$(MAKE) --no-print-directory $(HANDOFF_CHECK_SETTINGS) check-flat
+	$(MAKE) --no-print-directory check-flat
 
-$(HANDOFF_REPORT_DIR)/pin_offsets.rpt: build/grind_tile/final/grind_tile.odb $(HANDOFF_TOP_BUILD)/final/$(TOP).odb \
+$(REPORT_DIR)/pin_offsets.rpt: build/grind_tile/final/grind_tile.odb $(HANDOFF_TOP_BUILD)/final/$(TOP).odb \
     scripts/check_pins.py
-	$(MAKE) --no-print-directory $(HANDOFF_CHECK_SETTINGS) check-pins
+	$(MAKE) --no-print-directory check-pins
 
 .PHONY: handoff
 
-handoff: tile-views tile-final $(if $(HANDOFF_METAL),metal-views,top-final top-views) \
+handoff: tile-views tile-final top-final top-views \
     $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level))) $(HANDOFF_REPORTS)
 	rm -rf $(HANDOFF_DIR)
 	$(foreach level,$(HANDOFF_LEVELS),mkdir -p $(HANDOFF_DIR)/$(level) && cp $(call handoff_files,$(level)) $(HANDOFF_DIR)/$(level)/ &&) true

@@ -1,30 +1,5 @@
 # OWN CHECKS
 
-# METAL-ONLY LAYOUT
-# With CHECK_METAL=1 the checks of the top read the metal-only layout and write to
-# folders of their own. That layout keeps the tile, the tile abstract and the chains
-# of the routed top that it changed. The reset run takes the changed RTL where make has
-# patched a copy of it (METAL_SOURCE, in the metal change's make file).
-METAL_CHECK_BUILD := build/checks/$(notdir $(METAL_BUILD))
-METAL_REPORT_DIR := build/reports/$(notdir $(METAL_BUILD))
-
-ifneq ($(CHECK_METAL),)
-CHECK_BUILD := $(METAL_CHECK_BUILD)
-REPORT_DIR := $(METAL_REPORT_DIR)
-ifneq ($(wildcard $(METAL_SOURCE)/tb/bench.f),)
-XRESET_RTL := $(addprefix $(METAL_SOURCE)/,$(shell grep -E '^(rtl|tb/models)/' $(METAL_SOURCE)/tb/bench.f))
-endif
-XRESET_NETLIST := $(METAL_BUILD)/final/$(TOP).v
-SCAN_TOP_NETLIST := $(METAL_BUILD)/final/$(TOP).v
-SCAN_TOP_CHAIN_OPTIONS = --trace --tile-chains $(SCAN_TILE_CHAINS)
-CELLS_DEF = $(if $(filter $(TOP),$(LEVEL)),$(METAL_BUILD)/final/$(TOP).def,$(call latest_layout,$(LEVEL),def))
-PINS_TOP_DEF := $(METAL_BUILD)/final/$(TOP).def
-FLAT_TOP_NETLIST := $(METAL_BUILD)/final/$(TOP).v
-FLAT_TOP_SDC := $(METAL_BUILD)/handoff/$(TOP).func.sdc
-FLAT_TOP_RUN := $(notdir $(METAL_BUILD))
-ABSTRACT_LEF := $(METAL_BUILD)/views/$(TOP).lef
-endif
-
 CHECK_BUILD ?= build/checks
 REPORT_DIR ?= build/reports
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -35,14 +10,14 @@ TILE_ABSTRACT_LEF := build/madrone_fri/abstract/grind_tile.lef
 
 .PHONY: own-checks check-xreset check-scan-tile check-scan-top check-cells check-pins \
   check-skew check-skew-tile check-flat check-handoff-sdc check-handoff-model check-abstract check-abstract-tile \
-  check-spares-tile check-spares-top check-spares-metal check-tests
+  check-spares-tile check-spares-top check-spares-metal check-masks check-tests
 
 # The checks of the hand-off run with those of the top layout that it delivers.
 HANDOFF_CHECKS := check-handoff-sdc check-handoff-model
 
 own-checks: check-xreset check-scan-tile check-scan-top check-cells-grind_tile check-cells-madrone_fri \
   check-pins check-skew check-flat check-abstract check-abstract-tile check-spares-tile check-spares-top \
-  $(if $(filter $(TOP_BUILD),$(HANDOFF_TOP_BUILD)),$(HANDOFF_CHECKS))
+  $(HANDOFF_CHECKS)
 
 check-cells-%:
 	$(MAKE) --no-print-directory check-cells LEVEL=$*
@@ -97,15 +72,14 @@ endif
 # SCAN FLUSH
 # The top's column chains run through four tiles, so their lengths come from the tile's
 # chain description. A netlist that was changed after its scan stage has no description
-# of its own, so its chains are traced in the netlist (--trace), through the tiles'
-# described chains. The descriptions are the placement stage's, because that stage
-# splices the spare flops into the chains.
+# of its own, and SCAN_TOP_CHAIN_OPTIONS="--trace --tile-chains ..." traces its chains
+# in the netlist, through the tiles' described chains. The descriptions are the
+# placement stage's, because that stage splices the spare flops into the chains.
 SCAN_TILE_NETLIST ?= $(call latest_layout,grind_tile,v)
 SCAN_TILE_CHAINS ?= build/grind_tile/place/grind_tile.chains
 SCAN_TOP_NETLIST ?= $(call latest_layout,madrone_fri,v)
 SCAN_TOP_CHAINS ?= build/madrone_fri/place/madrone_fri.chains
-SCAN_TOP_DESCRIBED = --chains $(SCAN_TOP_CHAINS) --tile-chains $(SCAN_TILE_CHAINS) --tile-rows 4
-SCAN_TOP_CHAIN_OPTIONS ?= $(SCAN_TOP_DESCRIBED)
+SCAN_TOP_CHAIN_OPTIONS ?= --chains $(SCAN_TOP_CHAINS) --tile-chains $(SCAN_TILE_CHAINS) --tile-rows 4
 
 # $(call scan_flush,top,netlist,other_files,chain_options)
 define scan_flush
@@ -160,15 +134,27 @@ check-spares-top:
 	python3 scripts/check_spares.py --def $(SPARES_TOP_DEF) --settings flow/madrone_fri/settings.tcl \
 	  --chains $(SPARES_TOP_CHAINS) --lef $(CELL_LEFS) $(SRAM_LEFS) $(TILE_ABSTRACT_LEF)
 
-# The metal change of release 2.3 keeps the top's settings and chains. The spares that
-# it took leave the ties and drive loads, and the reach counts the rest.
-SPARES_METAL_DEF ?= $(METAL_BUILD)/final/madrone_fri.def
-SPARES_METAL_USED ?= $(METAL_BUILD)/final/used_spares.txt
-
+# A metal-only change of the top keeps its settings and chains. The spares that it took
+# leave the ties and drive loads, and the reach counts the rest. The change's final DEF
+# and its list of used spares must be given.
 check-spares-metal:
+	@test -n "$(SPARES_METAL_DEF)" -a -n "$(SPARES_METAL_USED)" \
+	  || { echo "check-spares-metal needs SPARES_METAL_DEF (the change's final DEF) and SPARES_METAL_USED (its used spares)"; exit 1; }
 	python3 scripts/check_spares.py --def $(SPARES_METAL_DEF) --used $(SPARES_METAL_USED) \
 	  --settings flow/madrone_fri/settings.tcl --chains $(SPARES_TOP_CHAINS) \
 	  --lef $(CELL_LEFS) $(SRAM_LEFS) $(TILE_ABSTRACT_LEF)
+
+# MASK COMPARISON
+# A metal-only revision may differ from the GDS that it changed on the metal and via
+# layers alone. The report lists every layer of both files and names the masks that
+# changed. Both files must be given.
+check-masks:
+	@test -n "$(MASKS_OLD_GDS)" -a -n "$(MASKS_NEW_GDS)" \
+	  || { echo "check-masks needs MASKS_OLD_GDS (the released GDS) and MASKS_NEW_GDS (the revision's)"; exit 1; }
+	$(PYTHON_EXE) scripts/mask_compare.py $(MASKS_OLD_GDS) $(MASKS_NEW_GDS) --threads 4 \
+	  --layer-properties $(PLATFORM_DIR)/KLayout/asap7.lyp --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --title "$(TOP) masks, $(MASKS_OLD_GDS) against $(MASKS_NEW_GDS), $(RUN_LABEL)" \
+	  --report $(REPORT_DIR)/mask_compare.rpt
 
 # ABSTRACT PINS
 # A drop-in replacement keeps the released outline and every pin's layer and shape.
@@ -404,31 +390,6 @@ check-handoff-model: handoff
 	  --arc-tables $(ARC_RUNS:.run=.txt) --netlist-arc-tables $(NETLIST_ARC_RUNS:.run=.txt) \
 	  --wrapper-report $(MODEL_DIR)/wrapper.txt --tolerance $(MODEL_TOLERANCE) --run "$(RUN_LABEL)" \
 	  --report $(REPORT_DIR)/model_correlation.rpt)
-
-# METAL-ONLY LAYOUT CHECKS
-# The top's own checks again, on the metal-only layout (CHECK_METAL above). A change in
-# metal alone keeps the abstract and every scan chain of the layout that it changed, so
-# its LEF must be that layout's byte for byte, and its traced chains must give the
-# flush harness that the placement's chain description gives.
-METAL_CHECKS := check-xreset check-scan-top check-scan-kept check-cells-$(TOP) check-pins check-skew check-flat \
-  check-abstract check-abstract-kept check-spares-metal check-masks metal-equivalence
-.PHONY: own-checks-metal check-abstract-kept check-scan-kept
-
-own-checks-metal:
-	@test -d $(METAL_SOURCE)/rtl || echo "four-state reset run: no patched RTL in $(METAL_SOURCE), the RTL run reads rtl/"
-	$(MAKE) --no-print-directory -k CHECK_METAL=1 $(METAL_CHECKS) \
-	  $(if $(filter $(METAL_BUILD),$(HANDOFF_TOP_BUILD)),$(HANDOFF_CHECKS))
-
-check-abstract-kept: $(METAL_BUILD)/views/$(TOP).lef $(TOP_BUILD)/views/$(TOP).lef
-	@cmp $^ || { echo "abstract changed: $< differs from $(word 2,$^)"; exit 1; }
-	@echo "abstract kept: $< is byte for byte $(word 2,$^)"
-
-check-scan-kept: check-scan-top
-	python3 scripts/scan_flush.py --netlist $(SCAN_TOP_NETLIST) --top $(TOP) $(SCAN_TOP_DESCRIBED) \
-	  --out $(CHECK_BUILD)/scan_$(TOP)/described_dut.sv
-	@cmp $(CHECK_BUILD)/scan_$(TOP)/scan_flush_dut.sv $(CHECK_BUILD)/scan_$(TOP)/described_dut.sv \
-	  || { echo "scan chains changed: the traced chains differ from $(SCAN_TOP_CHAINS)"; exit 1; }
-	@echo "scan chains kept: the traced chains match $(SCAN_TOP_CHAINS)"
 
 # TESTS OF THE CHECKS
 check-tests:

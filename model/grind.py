@@ -316,6 +316,23 @@ def abort_outcome(command, E, D, L=2, max_batches=None):
     return AbortOutcome(judged, edge > D, False, result, edge)
 
 
+def search_open(command, E, C, aborts=(), L=2):
+    """STATUS[4] in the cycle from edge C to C + 1, for a command accepted at E.
+
+    aborts holds the edges that start the decision cycles of writes to GRIND_ABORT.
+    The search opens at E + 1 and closes at the edge that loads its result: its own
+    result edge, or the edge after the decision cycle of the first abort that acts.
+    A read returns the value of its decode cycle, which starts at C1 + 2.
+    """
+    if isinstance(command, BadCommand) or C < E + RUN_STATE_LATENCY:
+        return False
+    for D in sorted(aborts):
+        if abort_outcome(command, E, D, L).acted:
+            return C <= D
+    result = run_command(command, L)
+    return C < result_edge(E, result.batch)
+
+
 # CASE GENERATION
 
 def _difficulty_for(distance):

@@ -28,7 +28,8 @@ module grind_arbiter
   output logic                  gr_tlast,
   output logic [1:0]            gr_tuser,
 
-  output logic                  grind_done          // one cycle per accepted result
+  output logic                  grind_done,         // one cycle per accepted result
+  output logic                  search_open         // to STATUS[4]
 );
 
   localparam logic [1:0] GRIND_ABORTED = 2'd3;
@@ -115,6 +116,7 @@ module grind_arbiter
   assign exhausted = open & slot_valid[0] & ~hit0 & ~hit1 & last_batch_issued & (outstanding == 2'd1);
   assign aborted = open & abort_request & ~found & ~exhausted & ~bad_command;
   assign load = found | exhausted | bad_command | aborted;
+  assign search_open = open;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -150,6 +150,7 @@ module madrone_fri
   logic                       feeder_idle;
   logic                       grind_bad_command;
   logic                       grind_busy;
+  logic                       grind_open;
   logic                       arbiter_stop;
   logic                       result_taken;
   logic                       grind_done;
@@ -433,7 +434,8 @@ module madrone_fri
     .gr_tready(gr_tready),
     .gr_tlast(arbiter_gr_tlast),
     .gr_tuser(arbiter_gr_tuser),
-    .grind_done(grind_done)
+    .grind_done(grind_done),
+    .search_open(grind_open)
   );
 
   // FRI FINAL-LAYER ENGINE
@@ -538,6 +540,7 @@ module madrone_fri
     .transform_running(transform_running),
     .pair_full(pair_full),
     .grind_busy(grind_busy),
+    .grind_open(grind_open),
     .frame_length_error(frame_length_error),
     .frame_canonical_error(frame_canonical_error),
     .grind_bad_command(grind_bad_command),

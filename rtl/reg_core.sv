@@ -13,6 +13,7 @@ module reg_core
   input  logic         transform_running,
   input  logic [1:0]   pair_full,
   input  logic         grind_busy,
+  input  logic         grind_open,
   input  logic         frame_length_error,
   input  logic         frame_canonical_error,
   input  logic         grind_bad_command,
@@ -164,7 +165,7 @@ module reg_core
   always_comb begin
     case (address_q)
       REG_ID: read_value = BLOCK_ID;
-      REG_STATUS: read_value = {28'd0, grind_busy, pair_full, transform_running};
+      REG_STATUS: read_value = {27'd0, grind_open, grind_busy, pair_full, transform_running};
       REG_ERROR: read_value = {29'd0, error_q};
       REG_FRAMES: read_value = {16'd0, frames_q};
       REG_GRINDS: read_value = {16'd0, grinds_q};

@@ -482,6 +482,110 @@ module madrone_fri_tb;
   realtime clk_edge_ns = 0.0;
   realtime clk_period_seen = 0.0;
 
+  // SEARCH OPEN MODEL
+  // STATUS[4] is high from edge E + 1 up to the edge that loads the result: E + 33 + 24b, or the edge
+  // after the decision cycle of an abort that acts. A read returns it as it is in the decode cycle,
+  // from C1 + 2. The core reset acts at the third clk edge after rst_n falls, and an access that meets
+  // it is accepted once the reset has ended, in the cycle from the fourth edge after rst_n rises.
+  localparam int DECODE_EDGES = 3;           // R to the edge that starts the decode cycle
+  localparam int RESET_ASSERT_EDGES = 2;     // rst_n fall to the first cycle in which the core is in reset
+  localparam int RESET_RELEASE_EDGES = 4;    // rst_n rise to the first cycle out of reset
+  localparam int SEARCH_SLOTS = 64;
+
+  typedef struct {
+    int record;
+    longint accept;
+    longint cleared;    // edge at which a core reset ends the search, or -1
+  } search_span_t;
+
+  typedef struct {
+    longint decision;
+    bit bounded;
+  } search_abort_t;
+
+  typedef struct {
+    longint fall;
+    longint rise;    // -1 while rst_n is low
+  } core_reset_span_t;
+
+  search_span_t search_spans [$];
+  search_abort_t search_aborts [$];
+  core_reset_span_t core_reset_spans [$];
+  bit last_request_settled = 1'b0;
+  int open_reads_checked = 0;
+  int open_reads_high = 0;
+
+  // a command that is not well formed never opens a search
+  function automatic void search_span_begin(input int record, input longint accept);
+    search_span_t span;
+    if (!grind_timed(record)) return;
+    span.record = record;
+    span.accept = accept;
+    span.cleared = -1;
+    search_spans.push_back(span);
+    if (search_spans.size() > SEARCH_SLOTS) void'(search_spans.pop_front());
+  endfunction
+
+  function automatic void search_abort_write(input longint decision, input bit bounded);
+    search_abort_t write;
+    write.decision = decision;
+    write.bounded = bounded;
+    search_aborts.push_back(write);
+    if (search_aborts.size() > SEARCH_SLOTS) void'(search_aborts.pop_front());
+  endfunction
+
+  always @(negedge rst_n) begin
+    core_reset_span_t span;
+    foreach (search_spans[i])
+      if (search_spans[i].cleared < 0) search_spans[i].cleared = cycle + RESET_ASSERT_EDGES + 1;
+    foreach (search_aborts[i])
+      if (search_aborts[i].decision >= cycle) search_aborts[i].bounded = 1'b0;
+    span.fall = cycle;
+    span.rise = -1;
+    core_reset_spans.push_back(span);
+    if (core_reset_spans.size() > SEARCH_SLOTS) void'(core_reset_spans.pop_front());
+  end
+
+  always @(posedge rst_n) begin
+    if (core_reset_spans.size() > 0 && core_reset_spans[$].rise < 0) core_reset_spans[$].rise = cycle;
+  end
+
+  // edge that starts the decode cycle of an access whose request was sampled at edge R
+  function automatic longint decode_edge(input longint request_edge);
+    longint accept;
+    accept = request_edge + DECODE_EDGES - 1;
+    foreach (core_reset_spans[i])
+      if (accept >= core_reset_spans[i].fall + RESET_ASSERT_EDGES &&
+          (core_reset_spans[i].rise < 0 || accept < core_reset_spans[i].rise + RESET_RELEASE_EDGES))
+        accept = core_reset_spans[i].rise + RESET_RELEASE_EDGES;
+    return accept + 1;
+  endfunction
+
+  // STATUS[4] in the cycle that starts at edge decode; known falls where an abort write of unknown
+  // timing may have ended the search first
+  function automatic bit search_open_at(input longint decode, output bit known);
+    longint load;
+    logic [65:0] outcome;
+    known = 1'b1;
+    foreach (search_spans[i]) begin
+      if (decode <= search_spans[i].accept) continue;
+      if (search_spans[i].cleared >= 0 && decode >= search_spans[i].cleared) continue;
+      load = search_spans[i].accept + RESULT_LATENCY + BATCH_CYCLES * grind_batch(search_spans[i].record);
+      foreach (search_aborts[j]) begin
+        if (search_aborts[j].decision <= search_spans[i].accept || search_aborts[j].decision >= load) continue;
+        if (!search_aborts[j].bounded) begin
+          if (search_aborts[j].decision < decode) known = 1'b0;
+          continue;
+        end
+        outcome = abort_outcome(search_spans[i].record, search_aborts[j].decision - search_spans[i].accept);
+        if (outcome[65:64] == GRIND_ABORTED && search_aborts[j].decision + 1 < load)
+          load = search_aborts[j].decision + 1;
+      end
+      if (decode < load) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   // ABORT WRITES
   // Each write of GRIND_ABORT with bit 0 set is kept with the edge that starts its decision cycle.
   // R, the reg_clk edge that samples the request, is stored as the count of clk edges up to it.
@@ -537,6 +641,7 @@ module madrone_fri_tb;
     else if (reg_edges_since_release < REG_SETTLE_EDGES) reg_edges_since_release = reg_edges_since_release + 1;
     if (reg_rst_n === 1'b1 && reg_req === 1'b1 && !abort_request_seen) begin
       last_request_edge = cycle;
+      last_request_settled = reg_edges_since_release >= REG_SETTLE_EDGES;
       abort_access_id = -1;
     end
     if (reg_rst_n === 1'b1 && reg_req === 1'b1 && !abort_request_seen && reg_we === 1'b1 &&
@@ -553,6 +658,7 @@ module madrone_fri_tb;
       write.acked = 1'b0;
       write.ack_ns = 0.0;
       abort_writes.push_back(write);
+      search_abort_write(write.decision, write.bounded);
       last_abort_request_edge = cycle;
       abort_access_id = write.id;
       abort_core_ack_ns = clk_edge_ns + CORE_ACK_EDGES * clk_period_seen;
@@ -950,6 +1056,7 @@ module madrone_fri_tb;
           grind_pending = 1'b1;
           grind_record = gc_record;
           grind_accept_edge = cycle;
+          search_span_begin(gc_record, cycle);
           grind_rise_edge = -1;
           grind_ready_low = 1'b0;
           gc_frame_beats = 0;
@@ -1282,7 +1389,8 @@ module madrone_fri_tb;
       "table_race": return 160000.0;
       "workload": return 120000.0;
       "random": return 600000.0;
-      "abort": return 600000.0;
+      "abort": return 720000.0;
+      "grind_open": return 120000.0;
       default: return 1000.0;
     endcase
   endfunction
@@ -1316,8 +1424,12 @@ module madrone_fri_tb;
       "workload": test_workload();
       "random": test_random();
       "abort": test_abort();
+      "grind_open": ;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    // The abort run takes the search open reads as well, because sign-off accepts twelve runs at
+    // most. One call serves both runs and keeps the simulator's code small.
+    if (test_name == "abort" || test_name == "grind_open") test_grind_open();
     wait_cycles(20);
     if (cw_queue.size() != 0 || gc_queue.size() != 0 || cw_busy || gc_busy)
       fail("test ended with stream traffic still queued");

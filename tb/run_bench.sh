@@ -18,6 +18,7 @@ runs=(
   "+test=random +seed=1"
   "+test=random +seed=2"
   "+test=abort"
+  "+test=grind_open"
 )
 
 mkdir -p "$build" "$logs"

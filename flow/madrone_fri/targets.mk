@@ -16,7 +16,7 @@ TOP_RTL := rtl/madrone_pkg.sv rtl/reset_sync.sv rtl/port_open.sv rtl/sync_bit.sv
 # same views while the routed tile exists, so that runs of different targets do not
 # rebuild the top over each other's.
 TOP_ROUTED_GOALS := top-cts top-route top-eco top-final top-signoff top-quick top-views handoff check-abstract \
-  top-spare-trial top-trial-signoff metal-start metal-final metal-signoff metal-views check-masks own-checks-metal
+  top-spare-trial top-trial-signoff
 TILE_ABSTRACT_STAGE ?= $(if $(or $(filter $(TOP_ROUTED_GOALS),$(MAKECMDGOALS)),\
   $(wildcard $(TILE_BUILD)/final/$(DESIGN).odb)),final,place)
 TILE_ABSTRACT_DB := $(TILE_BUILD)/$(TILE_ABSTRACT_STAGE)/$(DESIGN).odb
@@ -171,23 +171,6 @@ $(eval $(call top_views,$(TOP_BUILD)))
 .PHONY: top-views
 
 top-views: $(TOP_BUILD)/views/$(TOP).lef $(call top_view_libs,$(TOP_BUILD))
-
-# METAL-ONLY LAYOUT VIEWS
-# The metal-only change of the routed top keeps the tile and its abstract, so its build
-# folder gets a copy of the abstract that the top was built with.
-METAL_BUILD := build/$(TOP)_metal
-METAL_TILE_VIEWS := $(patsubst $(TOP_BUILD)/%,$(METAL_BUILD)/%,$(TILE_VIEWS))
-
-$(METAL_TILE_VIEWS): $(METAL_BUILD)/abstract/%: $(TOP_BUILD)/abstract/%
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(eval $(call stamp,$(METAL_BUILD)/views/inputs.md5,$(call top_views_inputs,$(METAL_BUILD))))
-$(eval $(call top_views,$(METAL_BUILD)))
-
-.PHONY: metal-views
-
-metal-views: $(METAL_BUILD)/views/$(TOP).lef $(call top_view_libs,$(METAL_BUILD))
 
 # EQUIVALENCE
 # The final netlist against the RTL, with the tiles and SRAMs as boxes. The hints of

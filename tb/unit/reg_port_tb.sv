@@ -44,6 +44,7 @@ module reg_port_tb;
   logic transform_running;
   logic [1:0] pair_full;
   logic grind_busy;
+  logic grind_open;
   logic frame_length_error;
   logic frame_canonical_error;
   logic grind_bad_command;
@@ -119,6 +120,7 @@ module reg_port_tb;
     .transform_running(transform_running),
     .pair_full(pair_full),
     .grind_busy(grind_busy),
+    .grind_open(grind_open),
     .frame_length_error(frame_length_error),
     .frame_canonical_error(frame_canonical_error),
     .grind_bad_command(grind_bad_command | (collide_clear & u_core.register_write)),
@@ -465,6 +467,7 @@ module reg_port_tb;
     transform_running = 1'b0;
     pair_full = 2'b00;
     grind_busy = 1'b0;
+    grind_open = 1'b0;
     frame_length_error = 1'b0;
     frame_canonical_error = 1'b0;
     grind_bad_command = 1'b0;
@@ -477,10 +480,11 @@ module reg_port_tb;
 
     reg_expect(REG_ID, BLOCK_ID);
 
-    for (int pattern = 0; pattern < 16; pattern++) begin
+    for (int pattern = 0; pattern < 32; pattern++) begin
       transform_running = pattern[0];
       pair_full = pattern[2:1];
       grind_busy = pattern[3];
+      grind_open = pattern[4];
       reg_expect(REG_STATUS, 32'(pattern));
     end
     idle_status();

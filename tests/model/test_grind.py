@@ -394,3 +394,50 @@ def test_abort_on_bad_command_is_dropped():
     assert not outcome.search_open and not outcome.acted
     assert (outcome.result.status, outcome.result.nonce) == (grind.GRIND_BAD_COMMAND, 0)
     assert outcome.edge is None
+
+
+# OPEN SEARCH
+# STATUS[4] per cycle, from the interface specification's edges: open from E + 1 up to
+# the result's load edge E + 33 + 24b, or up to the decision cycle of an abort that acts.
+
+def open_cycles(command, aborts=()):
+    return [C - EDGE for C in range(EDGE - 4, EDGE + 240) if grind.search_open(command, EDGE, C, aborts)]
+
+
+@pytest.fixture(scope="module")
+def batch_four_hit():
+    case = grind.find_first_hit(4, 3, 1, lane=0)
+    return grind.Command(case.digest_bytes, case.start, case.difficulty)
+
+
+def test_search_open_until_result_edge(batch_four_hit):
+    assert open_cycles(batch_four_hit) == list(range(1, 129))
+
+
+def test_search_open_until_exhaustion():
+    case = grind.find_exhausted(53)
+    command = grind.Command(case.digest_bytes, case.start, case.difficulty)
+    assert open_cycles(command) == list(range(1, 33 + 24 * 3))
+
+
+@pytest.mark.parametrize("decision", [1, 2, 60, 126, 127])
+def test_search_open_until_abort_that_acts(batch_four_hit, decision):
+    assert open_cycles(batch_four_hit, [EDGE + decision]) == list(range(1, decision + 1))
+
+
+# An abort decided in the cycle that judges the hit's slots, or later, loses to the
+# result, and one decided before the run state is dropped.
+@pytest.mark.parametrize("decision", [-3, 0, 128, 129, 140])
+def test_search_open_ignores_abort_that_does_not_act(batch_four_hit, decision):
+    assert open_cycles(batch_four_hit, [EDGE + decision]) == list(range(1, 129))
+
+
+def test_search_open_closes_at_first_abort_that_acts(batch_four_hit):
+    aborts = [EDGE + 128, EDGE + 90, EDGE, EDGE + 100]
+    assert open_cycles(batch_four_hit, aborts) == list(range(1, 91))
+
+
+def test_search_open_never_for_bad_command():
+    command = grind.BadCommand("frame of 5 beats")
+    assert open_cycles(command) == []
+    assert open_cycles(command, [EDGE + 2]) == []
