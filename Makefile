@@ -205,6 +205,24 @@ tile-check-floorplan: $(TILE_BUILD)/place/$(DESIGN).odb
 	  --settings $(SETTINGS) --chains $(TILE_BUILD)/place/$(DESIGN).chains \
 	  --lef $(foreach vt,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
+# TILE RELEASE CHECK
+# The tile is release 2.2's. Its synthesized netlist and every stage's database and DEF
+# must have the checksums of that release's notes, and the stamp is written only when
+# all are equal. The top's rows of the notes are not compared here. make signoff sets
+# TILE_GATE, which makes the stamp an order-only prerequisite of the top's tile
+# abstract, so that no top stage starts there without it. Top stages built by hand
+# for development do not wait for it.
+TILE_RELEASED := 2.2
+TILE_RELEASED_STAMP := $(TILE_BUILD)/released/release_$(TILE_RELEASED).ok
+TILE_STAGE_FILES := $(TILE_BUILD)/synth/$(DESIGN).v \
+  $(foreach stage,floorplan scan place cts route eco final,$(TILE_BUILD)/$(stage)/$(DESIGN).odb)
+.PHONY: tile-released
+
+tile-released: $(TILE_RELEASED_STAMP)
+
+$(TILE_RELEASED_STAMP): $(TILE_STAGE_FILES) doc/release.rst scripts/release_checksums.py scripts/stage_checksums.py
+	python3 scripts/release_checksums.py build $(DESIGN) --notes doc/release.rst --release $(TILE_RELEASED) --stamp $@
+
 # SPARE TRIAL
 # A metal-only change on a scratch copy of the final database, which is not released:
 # a spare buffer goes into one net with slack, and only the nets whose connections
@@ -292,17 +310,19 @@ $(BROKEN_DIR)/%/verdict: eco/broken/%.patch $(BROKEN_SOURCES)
 	@cat $@
 
 # SIGN-OFF
-# Every level from its sources to GDS, the sign-off of the tile and of the top (whose
-# levels check reads the tile's run), and the project's own checks. Each part runs even
-# when an earlier one fails, and the target fails if any did. SIGNOFF_OPTIONS passes
-# --record or --release to every run.
+# Every level from its sources to GDS, the sign-off of the tile, the tile's stages
+# against its release notes, the sign-off of the top (whose levels check reads the
+# tile's run) and the project's own checks. The top's stages wait for the tile's
+# release stamp (TILE_GATE). Each part runs even when an earlier one fails, and the
+# target fails if any did. SIGNOFF_OPTIONS passes --record or --release to every run.
 .PHONY: signoff
 
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory tile-signoff || status=1; \
-	$(MAKE) --no-print-directory top-signoff || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory tile-released || status=1; \
+	$(MAKE) --no-print-directory TILE_GATE=1 top-signoff || status=1; \
+	$(MAKE) --no-print-directory -k TILE_GATE=1 own-checks || status=1; \
 	exit $$status
 
 # POWER ESTIMATE

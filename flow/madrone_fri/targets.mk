@@ -89,6 +89,12 @@ $(TOP_BUILD)/abstract/$(DESIGN).lef: $(TOP_BUILD)/abstract/$(DESIGN)_ss.lib
 $(TILE_LIBS): $(TOP_BUILD)/abstract/inputs.md5
 	$(call layout_stage,flow/$(TOP)/abstract.tcl,$(basename $@).log)
 
+# Every top stage reads the tile abstract, so in make signoff they all wait for the
+# tile's release stamp.
+ifneq ($(TILE_GATE),)
+$(TILE_LIBS): | $(TILE_RELEASED_STAMP)
+endif
+
 # TOP STAGES
 $(TOP_BUILD)/synth/$(TOP).v: $(TOP_BUILD)/synth/inputs.md5
 	$(call synthesize,$(TOP_BUILD)/synth,$(TOP_FUNC_SDC),$(TOP_RTL))

@@ -1,4 +1,5 @@
 import hashlib
+import shutil
 import subprocess
 import sys
 
@@ -52,8 +53,8 @@ def notes(root, build_root, leave_out=None):
     return path
 
 
-def run(build_root, notes_path, stamp):
-    return subprocess.run([sys.executable, str(SCRIPT), str(build_root), *LEVELS, "--notes", str(notes_path),
+def run(build_root, notes_path, stamp, levels=LEVELS):
+    return subprocess.run([sys.executable, str(SCRIPT), str(build_root), *levels, "--notes", str(notes_path),
                            "--release", "2.2", "--stamp", str(stamp)], capture_output=True, text=True)
 
 
@@ -109,6 +110,39 @@ def test_section_missing_fails(tmp_path):
     result = run(tmp_path / "build", notes_path, tmp_path / "stamp.ok")
     assert result.returncode == 1
     assert "no section 'Release 2.2'" in result.stderr
+
+
+# TILE ALONE
+# make signoff compares the tile's stages alone, so the top's rows of the notes must
+# neither be needed nor judged.
+
+def test_tile_alone_ignores_top_rows(tmp_path):
+    build(tmp_path / "build")
+    notes_path = notes(tmp_path, tmp_path / "build")
+    shutil.rmtree(tmp_path / "build" / "madrone_fri")
+    stamp = tmp_path / "released" / "release_2.2.ok"
+    result = run(tmp_path / "build", notes_path, stamp, ["grind_tile"])
+    assert result.returncode == 0, result.stderr
+    assert verdicts(result) == ["equal"] * 8
+    assert "madrone_fri" not in result.stdout
+    assert stamp.is_file()
+
+
+def test_tile_alone_fails_on_one_changed_def_byte(tmp_path):
+    build(tmp_path / "build")
+    notes_path = notes(tmp_path, tmp_path / "build")
+    shutil.copytree(tmp_path / "build", tmp_path / "copy")
+    tile_def = tmp_path / "copy" / "grind_tile" / "final" / "grind_tile.def"
+    data = bytearray(tile_def.read_bytes())
+    data[0] ^= 0x01
+    tile_def.write_bytes(bytes(data))
+    stamp = tmp_path / "released" / "release_2.2.ok"
+    assert run(tmp_path / "build", notes_path, stamp, ["grind_tile"]).returncode == 0
+    result = run(tmp_path / "copy", notes_path, stamp, ["grind_tile"])
+    assert result.returncode == 1
+    assert verdicts(result) == ["equal"] * 7 + ["DIFFERS"]
+    assert "grind_tile final: build" in result.stderr
+    assert not stamp.exists()
 
 
 def test_project_notes_hold_every_stage_of_release_2_2():
