@@ -14,9 +14,9 @@ what it does not measure.
 Everything below exists and runs in the landing test (``make test``, which CI
 calls) or in ``make signoff``. Both levels passed the whole sign-off in one
 run, and the own checks pass on the same layouts (runs record "Closing
-sign-off of both levels"). The two equivalence targets of release 2.1 and the
-power estimate are make targets that run by hand (sections Equivalence and
-Power scripts).
+sign-off of both levels"). The two equivalence targets of release 2.1, the
+broken copies of STATUS[4] and the power estimate are make targets that run
+by hand (sections Equivalence, Open search status and Power scripts).
 
 Reference model
 ---------------
@@ -152,6 +152,9 @@ run below passes in Verilator, in the landing test and in sign-off.
      - GRIND_ABORT writes in every cycle of a search and around it, with
        each aborted search sent again from its resume nonce, as described
        under Grind abort below.
+   * - ``+test=grind_open``
+     - STATUS reads at chosen edges of one search, around aborts, a queued
+       command and a core reset, as described under Open search status.
 
 Each reset is tested at its minimum length, alone and together with the
 other, and in each cycle of a transfer between the clocks. Every well-formed
@@ -758,6 +761,16 @@ each is given in parentheses.
        than the netlist, and the check fails on three arcs of the
        coefficient stream (runs record "Model check: the reset pin's arcs on
        the release 2.0 hand-off").
+   * - tile release check (``tile-released``)
+     - Compares the md5 of the tile's synthesized netlist and of every
+       stage's database and DEF with the release 2.2 table of the release
+       notes, and writes its stamp only when all eight rows are equal. In
+       ``make signoff`` it runs after the tile's sign-off, and every top
+       stage waits for its stamp. Its tests pass on a build folder of the
+       tile alone, with the top's rows of the notes left unjudged, and fail
+       on a copy of that folder with one byte of the final DEF changed. A
+       scratch tree with stand-in tile databases stopped at the comparison,
+       and no top stage started.
    * - floorplan checks (``tile-check-floorplan``, ``top-check-floorplan``)
      - Run on the placed design and the flow's settings, the tile's in CI.
        They check utilization, keep-outs, pin sides, macro orientation, scan
@@ -1038,19 +1051,20 @@ from a fresh clone (release notes, Release 2.2).
      - Pass: 23.14 mW for the tile on an unchanged workload of 31,471 ns.
 
 
-Release 2.3: STATUS[4]
-----------------------
+Open search status
+------------------
 
-Release 2.3 adds STATUS[4], high while the arbiter's search is open, made in
-metal on the routed top of release 2.2. The project's RTL and testbench stay
-as release 2.2 built them. The change to the RTL, the reference model and the
-testbench is ``eco/status_open.patch``, which ``make metal-source`` applies to
-a copy under ``build/madrone_fri_metal/source``. ``make metal-bench`` runs the
-copy's bench script and the register port's unit bench on it, and ``make
-test`` runs both.
+STATUS[4] is high while the arbiter's search is open. Release 2.3 made it in
+metal on the routed top of release 2.2 and kept the change to the RTL, the
+reference model and the testbench as a patch that make applied to a copy.
+The change is now part of ``rtl/``, ``model/`` and ``tb/``, which are byte
+for byte the copy that release 2.3 patched: the patch applied to commit
+b45dc77's sources without fuzz gives files that ``diff -r`` finds equal to
+the tree's. The locked testbench is that copy's, and the lock check passes
+on it.
 
-The patched testbench models the open search from the interface
-specification (Result timing, Abort timing):
+The testbench models the open search from the interface specification
+(Result timing, Abort timing):
 
 * The search is open from edge E + 1 up to the edge that loads its result,
   which is E + 33 + 24b, or the edge after the decision cycle of an abort
@@ -1062,9 +1076,11 @@ specification (Result timing, Abort timing):
   the fourth edge after ``rst_n`` rises, and decodes one edge later.
 
 Every STATUS read of every run is checked against this model wherever the
-read's decode cycle is known, which excludes only reads in the first
-``reg_clk`` cycles after a register reset. Bits 31 to 5 must read zero, and
-STATUS[4] high with STATUS[3] low fails.
+bench knows the read's decode cycle. It does not know it for a read whose
+request is sampled in the first eight ``reg_clk`` edges after ``reg_rst_n``
+rises, or for a read decoded after an abort write whose decision cycle it
+cannot bound, and it skips those reads (section What is not verified). Bits
+31 to 5 must read zero, and STATUS[4] high with STATUS[3] low fails.
 
 ``+test=grind_open`` places STATUS reads at chosen edges of one search, a hit
 in batch 4 whose result loads at E + 129:
@@ -1082,7 +1098,18 @@ in batch 4 whose result loads at E + 129:
   request, and after the release, with a command and a read sent together.
 
 Sign-off takes twelve runs at most, so the abort run performs the same test
-after its own. The bench script runs it alone as well.
+after its own, and the design description keeps release 2.3's twelve runs.
+The bench script runs ``+test=grind_open`` alone as well. The register port's
+unit bench reads all 32 STATUS patterns.
+
+The model's ``search_open`` has unit tests of its own, with the edges taken
+from the interface specification: a batch 4 hit open from E + 1 to E + 128,
+an exhausted search open to its last slot edge, aborts that act at E + 1 to
+E + 127 and close the search after their decision cycle, aborts that are
+dropped before the run state or lose to the result at E + 128 and later, the
+first abort that acts among several, and a bad command that never opens a
+search. They failed on a copy of the function with both closing edges one
+cycle late (13 of 14) and on one that took every abort as acting (4 of 14).
 
 .. list-table::
    :header-rows: 1
@@ -1090,55 +1117,42 @@ after its own. The bench script runs it alone as well.
 
    * - run
      - result
-   * - ``make metal-bench``
-     - The thirteen runs pass in 9.9 s and the four-state run passes. The bit
+   * - ``make test-benches``
+     - The thirteen runs pass in 8.1 s and the four-state run passes. The bit
        reads high from the decode cycle at E + 1 to the one at E + 128, and
-       low again at E + 129. The abort decided at E + 127 acts, those at
-       E + 128 and E + 129 leave GRIND_FOUND. The queued command's E came 16
-       edges after the first load edge, and its abort at E + 13 returned its
-       start nonce. ``grind_open`` checked 200 reads, 156 of them high. The
-       random runs checked 10 and 14 reads. The register port's unit bench
-       passes with all 32 STATUS patterns.
-   * - Sign-off function checks on the copy, with this design description
-       (``designs/madrone_fri_metal.json``), the top's limits and common
-       settings and no extra bench (``--only design,bench,coverage,mutants
-       -j 4 --out build/fn_metal``)
-     - Design 14 of 14 and bench 16 of 16. Coverage 97.7% of lines (637 of
-       652) and 96.0% of branches (314 of 327). Mutants 30 of 30 over all
-       modules and 16 of 20 in control logic, so both bars are met. The four
-       survivors are those of section At the 1.25 GHz grade, and no mutant
-       of this draw fell in the changed logic.
-   * - Sign-off gatesim on the copy's synthesized netlist
-       (``make metal-synth``, ``--only gatesim --out build/gates_metal``)
-     - All twelve runs pass from three random starts and from all ones. The
-       final netlist of release 2.3 did not exist yet, so that half of the
-       check could not run.
-   * - ``make metal-bench-broken``
+       low again at E + 129. ``grind_open`` checked 200 reads, 156 of them
+       high, and the abort run's repeat of it 230, 165 high. The random runs
+       checked 10 and 14 reads. The register port's unit bench passes with
+       every seed.
+   * - Sign-off function checks on the folded RTL
+       (``--only lock,design,bench,coverage,mutants -j 4 --out build/fn``)
+     - Lock 3 of 3, design 14 of 14 and bench 16 of 16. Coverage 97.7% of
+       lines (637 of 652) and 96.0% of branches (314 of 327). Mutants 30 of
+       30 over all modules (one more proved equivalent, one set aside) and
+       16 of 20 in control logic, so both bars are met. The four survivors
+       are those of section At the 1.25 GHz grade, and no mutant of this
+       draw fell in STATUS[4]'s logic.
+   * - ``make bench-broken``
      - Two copies take STATUS[4] from ``grinding`` alone and from
-       ``~result_loaded`` alone, and the grind_open run fails on both. The
-       first differs in one cycle, the one that starts at the load edge, and
-       only the new reads catch it. A harmless patch made the target fail.
+       ``~result_loaded`` alone. The grind_open run fails on both, the first
+       at the read 126 edges after E, which only the new reads catch, and
+       the second in nine runs. Each patch applies to a copy of the sources
+       with ``--fuzz=0 --forward`` and without batch mode, so a stale or
+       already applied patch stops the target: with the first patch already
+       in ``rtl/``, patch reported a reversed patch and the target failed.
 
-The model's ``search_open`` gives the same span for the batch 4 hit (E + 1 to
-E + 128), and for an abort decided at E + 127 and at E + 128 it agrees with
-the bench.
-
-On the metal layout itself, the whole sign-off of ``madrone_fri_metal`` in the
-development tree (with ``--record``) ran the patched bench's twelve runs on
-the copy's RTL and, in gatesim, on the copy's synthesized netlist and on the
-2.3 final netlist (bench 16 of 16, gatesim 24 of 24). Its ``rtl`` and
-``equiv`` checks compared the final netlist with the patched RTL and its
-synthesis register by register, and ``make metal-equivalence`` proved them
-equal with the equivalence checker, where the 2.2 final netlist against the
-same RTL gave no proof. Coverage (97.7% of lines, 96.0% of branches) and the
-mutant draw (all 100%, control 80%) met their bars. The release run repeated
-all of these from a fresh clone (release notes, Release 2.3).
-
-The two own checks that hold the metal layout to its start were each seen to
-fail once by hand, not by a test: ``check-abstract-kept`` on a copy of the
-LEF with its height changed, and ``check-scan-kept`` on a netlist with one
-spare flop taken out of chain 8, which the traced flush still passed with
-1,552 flops.
+At release 2.3 (commit b45dc77) the whole sign-off of the metal layout ran
+the patched bench's twelve runs on the patched copy's RTL and, in gatesim,
+on the copy's synthesized netlist and on the 2.3 final netlist (bench 16 of
+16, gatesim 24 of 24). Its ``rtl`` and ``equiv`` checks compared the final
+netlist with the patched RTL and its synthesis register by register, and
+the equivalence checker proved them equal, where the 2.2 final netlist
+against the same RTL gave no proof. Coverage (97.7% of lines, 96.0% of
+branches) and the mutant draw (all 100%, control 80%) met their bars. The
+release run repeated all of these from a fresh clone (release notes,
+Release 2.3). Two own checks of that commit held the metal layout's
+abstract and scan chains to the layout that it changed, and each was seen
+to fail once by hand, not by a test.
 
 
 What is not verified
@@ -1170,3 +1184,8 @@ What is not verified
   glitches or crossings.
 * The power estimate has no test of its own. It also refuses a change of Vt
   or size alone, though activity without delays does not depend on it.
+* STATUS[4] is not checked on a read whose request is sampled in the first
+  eight ``reg_clk`` edges after a register reset, or on a read decoded after
+  an abort write whose decision cycle the testbench cannot bound, because
+  the bench does not know such a read's decode cycle. The locked testbench
+  is not edited in this release, so the skip stays.
