@@ -8,13 +8,25 @@ and the tile, every cell of the top and every base layer are release 2.2's.
 The RTL and benches of the release are release 2.2's with the patch in
 ``eco/`` applied (interface specification, Register map and Grind abort).
 
+The later tree folds that patch into the sources and no longer holds the
+metal stage, the patched copy or their make targets, so release 2.3 is
+rebuilt from its commit, as in Rebuilding earlier releases:
+
+.. code-block:: sh
+
+   git clone <repository> madrone-fri-2.3
+   cd madrone-fri-2.3
+   git checkout --detach b45dc77
+   make signoff SIGNOFF_OPTIONS=--release LAYOUT_THREADS=8 SIGNOFF_JOBS=8
+   make handoff
+
 Contents
 --------
 
 * ``eco/status_open.patch``: STATUS[4] in the register core, the arbiter's
   output and the top's wire, the model's open search, and the bench's model
-  of it with the new test ``+test=grind_open`` (verification plan, Release
-  2.3: STATUS[4]).
+  of it with the new test ``+test=grind_open`` (verification plan, Open
+  search status).
 * ``make metal-start``: every stage of both rebuilt levels compared with the
   release 2.2 table below, before the change runs.
 * ``make metal-final``: the metal stage on 2.2's final top, which finds its

@@ -85,7 +85,10 @@ built the 2.3 hand-off (96 minutes; [doc/release.rst](doc/release.rst) gives eve
 full, and signoff/pending is empty. Later commits change documents, name two
 make variables of the own checks once, and let the two picture scripts share
 their drawing routine; every check reads the same files and both pictures are
-byte for byte as before.
+byte for byte as before. After them the release's change is folded into rtl/,
+model/ and tb/ and the metal stage leaves the flow, ahead of a new layout of
+the top, so this tree no longer builds release 2.3; it is rebuilt from its
+commit ([doc/release.rst](doc/release.rst), Rebuilding earlier releases).
 
 Against release 2.2 the release changes these figures (runs record
 "Release 2.3: STATUS[4] in metal"):
@@ -105,11 +108,11 @@ Against release 2.2 the release changes these figures (runs record
 
 What the release changes:
 
-* The RTL, model and bench change is a patch in `eco/` that make applies to a
-  copy under build/madrone_fri_metal; the project's rtl/ and tb/ stay
-  release 2.2's, and the locked bench keeps judging the 2.2 database.
-* `make metal-start` compares every stage of both rebuilt levels with release
-  2.2's notes before the metal stage runs. The metal stage finds the
+* The RTL, model and bench change was a patch in `eco/` that make applied to
+  a copy under build/madrone_fri_metal; the release's rtl/ and tb/ stayed
+  release 2.2's, and the locked bench kept judging the 2.2 database.
+* Every stage of both rebuilt levels was compared with release 2.2's notes
+  before the metal stage ran. The metal stage finds the
   arbiter's open term and the STATUS read decode by their truth tables, and
   takes four spare buffers of column 1 and three gates beside the register
   core (specification, Open search status).
@@ -186,24 +189,22 @@ OpenSTA (`sta`, for the hand-off checks) and KLayout, and Python 3.11 with pytes
 
 | command | what it does |
 |---|---|
-| `make test` | the landing test: model and check tests, the benches, the patched bench of release 2.3, the sign-off's lock, design, bench, coverage and mutant checks, the tile's flow through placement with equivalence and floorplan checks, and the early sign-off of both levels |
+| `make test` | the landing test: model and check tests, the benches, the sign-off's lock, design, bench, coverage and mutant checks, the tile's flow through placement with equivalence and floorplan checks, and the early sign-off of both levels |
 | `make tile-final tile-views` | the tile to GDS, LEF and timing views |
 | `make top-final` | the top to GDS |
-| `make handoff` | after `make signoff`, the hand-off of the tile and of the 2.3 top (GDS, LEF, Liberty at SS and FF, netlist, SPEF, plain SDC of each mode) and the flat tile-to-tile timing and pin offset reports in build/handoff, with a manifest; see [doc/integration.rst](doc/integration.rst) |
-| `make signoff` | both levels of release 2.2 from a clean checkout to GDS, the checksum comparison and the metal change of release 2.3, the sign-off of the tile, the 2.2 top and the 2.3 top, and the project's own checks on both top layouts; `SIGNOFF_OPTIONS=--record` or `--release` is passed to every sign-off run |
+| `make handoff` | after `make signoff`, the hand-off of the tile and of the top (GDS, LEF, Liberty at SS and FF, netlist, SPEF, plain SDC of each mode) and the flat tile-to-tile timing and pin offset reports in build/handoff, with a manifest; see [doc/integration.rst](doc/integration.rst) |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off of the tile, the comparison of every tile stage with release 2.2's notes (`make tile-released`), which the top's stages wait for, the sign-off of the top, and the project's own checks; `SIGNOFF_OPTIONS=--record` or `--release` is passed to every sign-off run |
 | `make tile-equivalence-release` | proves the synthesized tile equal to release 2.0's RTL, register by register (needs the repository's history) |
 | `make top-equivalence` | proves the top's final netlist equal to its RTL, with synthesis's hints for the inferred clock gates |
 | `make power-estimate` | a level's power by group from a sign-off run's inputs, or from a candidate's placed layout with the run's own workload activity |
 | `make tile-equivalence-final` | proves the tile's final netlist, with its spares, equal to its RTL |
 | `make check-spares-tile check-spares-top` | the spare rules on each level's final layout (part of the own checks of `make signoff`) |
-| `make check-spares-metal` | the spare rules on the metal change's final layout, with the list of the spares that it used |
+| `make check-spares-metal` | the spare rules on a metal-only change of the top, with the list of the spares that it used (`SPARES_METAL_DEF` and `SPARES_METAL_USED` must be given) |
+| `make check-masks` | the mask comparison of a metal-only revision against the GDS that it changed, which allows only metal and via layers to differ (`MASKS_OLD_GDS` and `MASKS_NEW_GDS` must be given) |
 | `make spare-maps` | a picture of each level's registers, macros and spare clusters with their reach |
 | `make stage-checksums` | the md5 of each level's synthesized netlist and of every stage's database and DEF, for the release notes; `STAGE_BUILD` names another build folder |
-| `make metal-source metal-bench` | the patched copy of RTL, model and bench (release 2.3) and the patched bench's runs; `metal-bench-broken` shows that the new test fails on broken copies |
-| `make metal-start` | compares every stage of both rebuilt levels with release 2.2's notes, and fails on any difference |
-| `make metal-final` | the metal-only change on release 2.2's final top, to GDS, with the list of spares used and a picture of the change |
-| `make metal-signoff` | the whole sign-off of the 2.3 layout (signoff/madrone_fri_metal.toml) |
-| `make own-checks-metal` | the top's own checks on the 2.3 layout, with the spare rules for used spares, the mask comparison against 2.2 and the final netlist's equivalence with the patched RTL |
+| `make bench-broken` | applies each broken copy of STATUS[4] in eco/broken/ to a copy of the sources and runs the top-level bench on it, and fails unless `+test=grind_open` fails on each |
+| `make tile-released` | compares the tile's synthesized netlist and every stage's database and DEF with release 2.2's notes, and fails on any difference |
 | `make tile-spare-trial top-spare-trial` | a metal-only change on a scratch copy of each level's final database, which is not released: a spare buffer goes into one net with slack and only the nets whose connections change are routed again, with DEF, netlist and GDS in build/LEVEL/trial (runs record "Spare trial: a metal-only change at both levels") |
 | `make tile-trial-signoff top-trial-signoff` | the sign-off of each trial (signoff/LEVEL_trial.toml), held to the level's final layout by `[frozen]`; the top's needs the tile's own whole run |
 
