@@ -1,6 +1,39 @@
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    fail "no instance $name in the database"
+  }
+  return $inst
+}
+
+proc find_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    fail "no net $name in the database"
+  }
+  return $net
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  fail "net [$net getName] has no driving cell"
+}
+
 proc inst_centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc centre_microns {inst} {
+  return [lmap value [inst_centre $inst] {microns $value}]
+}
+
+proc distance {first second} {
+  return [expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}]
 }
 
 proc pin_name {iterm} {
@@ -47,13 +80,27 @@ proc unused_spares {base} {
   return $spares
 }
 
+proc cluster_of {inst} {
+  regexp {^spare_(\d+)_} [$inst getName] -> cluster
+  return $cluster
+}
+
+# The unused spares of one kind by cluster.
+proc free_spares {base} {
+  set spares [dict create]
+  foreach inst [unused_spares $base] {
+    dict set spares [cluster_of $inst] $inst
+  }
+  return $spares
+}
+
 # CANDIDATE NETS
 # One core cell drives the net and core cells load it at data pins alone, so no port,
 # macro, clock, chain or tie net is taken.
 proc candidate_loads {spares reach excluded_masters} {
   set block [ord::get_db_block]
   set reach [dbu $reach]
-  set places [lmap spare $spares {list $spare {*}[inst_centre $spare]}]
+  set places [lmap spare $spares {list $spare [inst_centre $spare]}]
   set found {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]] > 0
@@ -83,14 +130,14 @@ proc candidate_loads {spares reach excluded_masters} {
       continue
     }
     set driver [lindex $drivers 0]
-    lassign [inst_centre [$driver getInst]] driver_x driver_y
+    set driver_place [inst_centre [$driver getInst]]
     foreach load $loads {
-      lassign [inst_centre [$load getInst]] load_x load_y
+      set load_place [inst_centre [$load getInst]]
       foreach place $places {
-        lassign $place spare x y
-        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y) + abs($x - $load_x) + abs($y - $load_y)}]
-        if {$distance <= $reach} {
-          lappend found [list $distance [$net getName] [pin_name $load] $net $driver $load $spare]
+        lassign $place spare centre
+        set span [expr {[distance $centre $driver_place] + [distance $centre $load_place]}]
+        if {$span <= $reach} {
+          lappend found [list $span [$net getName] [pin_name $load] $net $driver $load $spare]
         }
       }
     }
@@ -127,6 +174,41 @@ proc choose_trial_load {candidates setup_floor hold_floor} {
     }
   }
   fail "no net within reach of a spare keeps $setup_floor ps of setup and $hold_floor ps of hold slack"
+}
+
+# FUNCTION SOURCES
+# Of the nets that the logic query gives for a function (query_exact and query_pairs),
+# the one whose driver lies nearest the anchor. A function that no net carries is
+# taken from the AND of a pair of nets, the pair whose drivers lie nearest it.
+proc function_source {name anchor} {
+  set exact $::query_exact($name)
+  if {[llength $exact] > 0} {
+    set best {}
+    foreach net_name $exact {
+      set net [find_net $net_name]
+      set place [centre_microns [[net_driver $net] getInst]]
+      set span [distance $place $anchor]
+      if {$best eq {} || $span < [lindex $best 0]} {
+        set best [list $span [list $net]]
+      }
+    }
+    return [lindex $best 1]
+  }
+  set best {}
+  foreach pair $::query_pairs($name) {
+    set nets [lmap net_name $pair {find_net $net_name}]
+    set span 0.0
+    foreach net $nets {
+      set span [expr {$span + [distance [centre_microns [[net_driver $net] getInst]] $anchor]}]
+    }
+    if {$best eq {} || $span < [lindex $best 0]} {
+      set best [list $span $nets]
+    }
+  }
+  if {$best eq {}} {
+    fail "no net or pair of nets carries $name"
+  }
+  return [lindex $best 1]
 }
 
 # BUFFER INSERTION
