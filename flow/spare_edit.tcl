@@ -211,27 +211,73 @@ proc function_source {name anchor} {
   return [lindex $best 1]
 }
 
-# BUFFER INSERTION
-# The placement stage holds every spare and tie net against repair, so the hold is
-# lifted for the edit and set again after it.
-proc insert_spare_buffer {spare net load} {
+# SPARE CONNECTION
+# The inputs named in the dictionary leave their tie nets for the nets given with them,
+# and the others stay tied. The output drives the named net, which is created unless
+# the block already holds it without a driver, and the loads move onto that net. The
+# placement stage holds every spare and tie net against repair, so the hold is lifted
+# for the edit and set again after it.
+proc take_spare {spare inputs output {loads {}}} {
   set block [ord::get_db_block]
-  set input [lindex [signal_iterms $spare input] 0]
-  set output [lindex [signal_iterms $spare output] 0]
-  set tie [$input getNet]
+  set output_iterm [lindex [signal_iterms $spare output] 0]
+  if {[$output_iterm getNet] ne "NULL"} {
+    fail "spare [$spare getName] already drives [[$output_iterm getNet] getName]"
+  }
+  set input_iterms [dict create]
+  foreach iterm [signal_iterms $spare input] {
+    dict set input_iterms [[$iterm getMTerm] getName] $iterm
+  }
+  dict for {pin net} $inputs {
+    if {![dict exists $input_iterms $pin]} {
+      fail "spare [$spare getName] has no input $pin"
+    }
+  }
+  set driven [$block findNet $output]
+  if {$driven ne "NULL"} {
+    foreach iterm [$driven getITerms] {
+      if {[$iterm isOutputSignal]} {
+        fail "net $output is driven by [pin_name $iterm]"
+      }
+    }
+    foreach bterm [$driven getBTerms] {
+      if {[$bterm getIoType] in {INPUT INOUT}} {
+        fail "net $output is driven by port [$bterm getName]"
+      }
+    }
+  }
+
   $spare setDoNotTouch 0
-  $tie setDoNotTouch 0
-
-  $input disconnect
-  $input connect $net
-  set driven [odb::dbNet_create $block "[$spare getName]_out"]
-  $load disconnect
-  $load connect $driven
-  $output connect $driven
-
-  $tie setDoNotTouch 1
+  set changed {}
+  dict for {pin net} $inputs {
+    set iterm [dict get $input_iterms $pin]
+    set tie [$iterm getNet]
+    $tie setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $tie setDoNotTouch 1
+    lappend changed $net $tie
+  }
+  if {$driven eq "NULL"} {
+    set driven [odb::dbNet_create $block $output]
+  }
+  foreach load $loads {
+    if {[$load getNet] ne "NULL"} {
+      lappend changed [$load getNet]
+    }
+    $load disconnect
+    $load connect $driven
+  }
+  $output_iterm connect $driven
   $spare setDoNotTouch 1
-  return [list $net $tie $driven]
+  lappend changed $driven
+
+  set unique {}
+  foreach net $changed {
+    if {$net ni $unique} {
+      lappend unique $net
+    }
+  }
+  return [list $driven $unique]
 }
 
 # SNAPSHOTS

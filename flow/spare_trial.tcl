@@ -30,7 +30,7 @@ puts [format "spare trial: net %s from %s to %s, spare %s, %.2f um of wire reach
 set cells_before [cell_snapshot]
 set wires_before [wire_snapshot]
 global_route -start_incremental
-set changed [insert_spare_buffer $spare $net $load]
+lassign [take_spare $spare [dict create A $net] [$spare getName]_out [list $load]] driven changed
 route_changed_nets $changed [file join $trial_dir drc.rpt]
 
 set moved [changed_names $cells_before [cell_snapshot]]
@@ -57,7 +57,7 @@ set handle [open [file join $trial_dir rerouted.txt] w]
 puts $handle [join $rerouted "\n"]
 close $handle
 lappend figures trial_net [$net getName] trial_driver [pin_name $driver] trial_load [pin_name $load] \
-  trial_spare [$spare getName] trial_new_net [[lindex $changed 2] getName] \
+  trial_spare [$spare getName] trial_new_net [$driven getName] \
   load_setup_before $load_setup_before load_setup_after $load_setup \
   load_hold_before $load_hold_before load_hold_after $load_hold \
   setup_wns_ss_before [dict get $before_figures setup_wns_ss] hold_wns_ff_before [dict get $before_figures hold_wns_ff] \
