@@ -321,6 +321,34 @@ proc changed_names {before after} {
   return [lsort $changed]
 }
 
+proc layout_snapshot {} {
+  return [list [cell_snapshot] [wire_snapshot]]
+}
+
+# WHAT CHANGED
+# A metal-only change moves no cell, and only the nets that it connected anew may get
+# new wires. The rerouted nets are listed before the check, for the diagnosis.
+proc check_change {before changed prefix rerouted_file} {
+  lassign $before cells_before wires_before
+  set moved [changed_names $cells_before [cell_snapshot]]
+  if {[llength $moved] > 0} {
+    fail "the change moved or replaced [llength $moved] cells: [lrange $moved 0 9]"
+  }
+  set rerouted [changed_names $wires_before [wire_snapshot]]
+  set connected [lsort [lmap net $changed {$net getName}]]
+  set others [lmap name $rerouted {expr {$name in $connected ? [continue] : $name}}]
+  puts "$prefix: nets connected anew: [join $connected {, }]"
+  puts "$prefix: [llength $rerouted] nets with new wires, [llength $others] of them not connected anew"
+
+  set handle [open $rerouted_file w]
+  puts $handle [join $rerouted "\n"]
+  close $handle
+  if {[llength $others] > 0} {
+    fail "the router changed the wires of nets that the change did not connect: [lrange $others 0 9]"
+  }
+  return [list nets_connected [llength $changed] nets_rerouted [llength $rerouted] nets_rerouted_other [llength $others]]
+}
+
 # ROUTING OF CHANGES
 # Only the nets whose connections changed lose their wires.
 proc route_changed_nets {nets drc_report} {

@@ -27,21 +27,11 @@ puts [format "spare trial: net %s from %s to %s, spare %s, %.2f um of wire reach
   [$net getName] [pin_name $driver] [pin_name $load] [$spare getName] $distance $setup $hold $looked [llength $candidates]]
 
 # CHANGE
-set cells_before [cell_snapshot]
-set wires_before [wire_snapshot]
+set before [layout_snapshot]
 global_route -start_incremental
 lassign [take_spare $spare [dict create A $net] [$spare getName]_out [list $load]] driven changed
 route_changed_nets $changed [file join $trial_dir drc.rpt]
-
-set moved [changed_names $cells_before [cell_snapshot]]
-if {[llength $moved] > 0} {
-  fail "the change moved or replaced [llength $moved] cells: [lrange $moved 0 9]"
-}
-set rerouted [changed_names $wires_before [wire_snapshot]]
-set connected [lsort [lmap changed_net $changed {$changed_net getName}]]
-set others [lmap name $rerouted {expr {$name in $connected ? [continue] : $name}}]
-puts "spare trial: nets connected anew: [join $connected {, }]"
-puts "spare trial: [llength $rerouted] nets with new wires, [llength $others] of them not connected anew"
+set change_figures [check_change $before $changed "spare trial" [file join $trial_dir rerouted.txt]]
 
 # EXTRACTED TIMING
 extract_both_corners [file join $trial_dir $design.spef]
@@ -53,15 +43,12 @@ report_checks -path_delay max -scenes slow -through [sta::db_to_sta_pin $load] -
 report_checks -path_delay min -scenes fast -through [sta::db_to_sta_pin $load] -format full_clock_expanded \
   -digits 1 > [file join $trial_dir hold.rpt]
 
-set handle [open [file join $trial_dir rerouted.txt] w]
-puts $handle [join $rerouted "\n"]
-close $handle
 lappend figures trial_net [$net getName] trial_driver [pin_name $driver] trial_load [pin_name $load] \
   trial_spare [$spare getName] trial_new_net [$driven getName] \
   load_setup_before $load_setup_before load_setup_after $load_setup \
   load_hold_before $load_hold_before load_hold_after $load_hold \
   setup_wns_ss_before [dict get $before_figures setup_wns_ss] hold_wns_ff_before [dict get $before_figures hold_wns_ff] \
-  nets_connected [llength $changed] nets_rerouted [llength $rerouted] nets_rerouted_other [llength $others]
+  {*}$change_figures
 write_summary [file join $trial_dir summary.rpt] $figures
 puts [format "spare trial: setup WNS %.1f ps at SS (%.1f before), hold WNS %.1f at FF (%.1f before), load pin %.1f ps setup (%.1f before)" \
   [dict get $figures setup_wns_ss] [dict get $before_figures setup_wns_ss] \
