@@ -1,6 +1,39 @@
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    fail "no instance $name in the database"
+  }
+  return $inst
+}
+
+proc find_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    fail "no net $name in the database"
+  }
+  return $net
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  fail "net [$net getName] has no driving cell"
+}
+
 proc inst_centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc centre_microns {inst} {
+  return [lmap value [inst_centre $inst] {microns $value}]
+}
+
+proc distance {first second} {
+  return [expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}]
 }
 
 proc pin_name {iterm} {
@@ -47,13 +80,27 @@ proc unused_spares {base} {
   return $spares
 }
 
+proc cluster_of {inst} {
+  regexp {^spare_(\d+)_} [$inst getName] -> cluster
+  return $cluster
+}
+
+# The unused spares of one kind by cluster.
+proc free_spares {base} {
+  set spares [dict create]
+  foreach inst [unused_spares $base] {
+    dict set spares [cluster_of $inst] $inst
+  }
+  return $spares
+}
+
 # CANDIDATE NETS
 # One core cell drives the net and core cells load it at data pins alone, so no port,
 # macro, clock, chain or tie net is taken.
 proc candidate_loads {spares reach excluded_masters} {
   set block [ord::get_db_block]
   set reach [dbu $reach]
-  set places [lmap spare $spares {list $spare {*}[inst_centre $spare]}]
+  set places [lmap spare $spares {list $spare [inst_centre $spare]}]
   set found {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]] > 0
@@ -83,14 +130,14 @@ proc candidate_loads {spares reach excluded_masters} {
       continue
     }
     set driver [lindex $drivers 0]
-    lassign [inst_centre [$driver getInst]] driver_x driver_y
+    set driver_place [inst_centre [$driver getInst]]
     foreach load $loads {
-      lassign [inst_centre [$load getInst]] load_x load_y
+      set load_place [inst_centre [$load getInst]]
       foreach place $places {
-        lassign $place spare x y
-        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y) + abs($x - $load_x) + abs($y - $load_y)}]
-        if {$distance <= $reach} {
-          lappend found [list $distance [$net getName] [pin_name $load] $net $driver $load $spare]
+        lassign $place spare centre
+        set span [expr {[distance $centre $driver_place] + [distance $centre $load_place]}]
+        if {$span <= $reach} {
+          lappend found [list $span [$net getName] [pin_name $load] $net $driver $load $spare]
         }
       }
     }
@@ -129,27 +176,108 @@ proc choose_trial_load {candidates setup_floor hold_floor} {
   fail "no net within reach of a spare keeps $setup_floor ps of setup and $hold_floor ps of hold slack"
 }
 
-# BUFFER INSERTION
-# The placement stage holds every spare and tie net against repair, so the hold is
-# lifted for the edit and set again after it.
-proc insert_spare_buffer {spare net load} {
+# FUNCTION SOURCES
+# Of the nets that the logic query gives for a function (query_exact and query_pairs),
+# the one whose driver lies nearest the anchor. A function that no net carries is
+# taken from the AND of a pair of nets, the pair whose drivers lie nearest it.
+proc function_source {name anchor} {
+  set exact $::query_exact($name)
+  if {[llength $exact] > 0} {
+    set best {}
+    foreach net_name $exact {
+      set net [find_net $net_name]
+      set place [centre_microns [[net_driver $net] getInst]]
+      set span [distance $place $anchor]
+      if {$best eq {} || $span < [lindex $best 0]} {
+        set best [list $span [list $net]]
+      }
+    }
+    return [lindex $best 1]
+  }
+  set best {}
+  foreach pair $::query_pairs($name) {
+    set nets [lmap net_name $pair {find_net $net_name}]
+    set span 0.0
+    foreach net $nets {
+      set span [expr {$span + [distance [centre_microns [[net_driver $net] getInst]] $anchor]}]
+    }
+    if {$best eq {} || $span < [lindex $best 0]} {
+      set best [list $span $nets]
+    }
+  }
+  if {$best eq {}} {
+    fail "no net or pair of nets carries $name"
+  }
+  return [lindex $best 1]
+}
+
+# SPARE CONNECTION
+# The inputs named in the dictionary leave their tie nets for the nets given with them,
+# and the others stay tied. The output drives the named net, which is created unless
+# the block already holds it without a driver, and the loads move onto that net. The
+# placement stage holds every spare and tie net against repair, so the hold is lifted
+# for the edit and set again after it.
+proc take_spare {spare inputs output {loads {}}} {
   set block [ord::get_db_block]
-  set input [lindex [signal_iterms $spare input] 0]
-  set output [lindex [signal_iterms $spare output] 0]
-  set tie [$input getNet]
+  set output_iterm [lindex [signal_iterms $spare output] 0]
+  if {[$output_iterm getNet] ne "NULL"} {
+    fail "spare [$spare getName] already drives [[$output_iterm getNet] getName]"
+  }
+  set input_iterms [dict create]
+  foreach iterm [signal_iterms $spare input] {
+    dict set input_iterms [[$iterm getMTerm] getName] $iterm
+  }
+  dict for {pin net} $inputs {
+    if {![dict exists $input_iterms $pin]} {
+      fail "spare [$spare getName] has no input $pin"
+    }
+  }
+  set driven [$block findNet $output]
+  if {$driven ne "NULL"} {
+    foreach iterm [$driven getITerms] {
+      if {[$iterm isOutputSignal]} {
+        fail "net $output is driven by [pin_name $iterm]"
+      }
+    }
+    foreach bterm [$driven getBTerms] {
+      if {[$bterm getIoType] in {INPUT INOUT}} {
+        fail "net $output is driven by port [$bterm getName]"
+      }
+    }
+  }
+
   $spare setDoNotTouch 0
-  $tie setDoNotTouch 0
-
-  $input disconnect
-  $input connect $net
-  set driven [odb::dbNet_create $block "[$spare getName]_out"]
-  $load disconnect
-  $load connect $driven
-  $output connect $driven
-
-  $tie setDoNotTouch 1
+  set changed {}
+  dict for {pin net} $inputs {
+    set iterm [dict get $input_iterms $pin]
+    set tie [$iterm getNet]
+    $tie setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $tie setDoNotTouch 1
+    lappend changed $net $tie
+  }
+  if {$driven eq "NULL"} {
+    set driven [odb::dbNet_create $block $output]
+  }
+  foreach load $loads {
+    if {[$load getNet] ne "NULL"} {
+      lappend changed [$load getNet]
+    }
+    $load disconnect
+    $load connect $driven
+  }
+  $output_iterm connect $driven
   $spare setDoNotTouch 1
-  return [list $net $tie $driven]
+  lappend changed $driven
+
+  set unique {}
+  foreach net $changed {
+    if {$net ni $unique} {
+      lappend unique $net
+    }
+  }
+  return [list $driven $unique]
 }
 
 # SNAPSHOTS
@@ -191,6 +319,34 @@ proc changed_names {before after} {
     }
   }
   return [lsort $changed]
+}
+
+proc layout_snapshot {} {
+  return [list [cell_snapshot] [wire_snapshot]]
+}
+
+# WHAT CHANGED
+# A metal-only change moves no cell, and only the nets that it connected anew may get
+# new wires. The rerouted nets are listed before the check, for the diagnosis.
+proc check_change {before changed prefix rerouted_file} {
+  lassign $before cells_before wires_before
+  set moved [changed_names $cells_before [cell_snapshot]]
+  if {[llength $moved] > 0} {
+    fail "the change moved or replaced [llength $moved] cells: [lrange $moved 0 9]"
+  }
+  set rerouted [changed_names $wires_before [wire_snapshot]]
+  set connected [lsort [lmap net $changed {$net getName}]]
+  set others [lmap name $rerouted {expr {$name in $connected ? [continue] : $name}}]
+  puts "$prefix: nets connected anew: [join $connected {, }]"
+  puts "$prefix: [llength $rerouted] nets with new wires, [llength $others] of them not connected anew"
+
+  set handle [open $rerouted_file w]
+  puts $handle [join $rerouted "\n"]
+  close $handle
+  if {[llength $others] > 0} {
+    fail "the router changed the wires of nets that the change did not connect: [lrange $others 0 9]"
+  }
+  return [list nets_connected [llength $changed] nets_rerouted [llength $rerouted] nets_rerouted_other [llength $others]]
 }
 
 # ROUTING OF CHANGES
