@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] .. corners.tcl]
 source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] budgets.tcl]
 source [file join [file dirname [info script]] channel.tcl]
 
 set report_dir [stage_dir cts]
@@ -214,7 +215,9 @@ clock_tree_synthesis -clk_nets [list $top_tap_net $register_tap_net] -root_buf $
   -buf_list $clock_buffers {*}$clock_tree_options
 report_cts -out_file [file join $report_dir cts.rpt]
 
-read_built_constraints $::env(FUNC_SDC)
+# The port budgets are read once the tree is complete, ahead of repair.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # TOP DELAY
@@ -353,6 +356,7 @@ block_channel
 # REPAIR
 # Setup goes first, then hold at both corners. The hold cells are counted as the
 # instances that the hold repair adds.
+read_port_budgets $::env(FUNC_SDC) {estimate_parasitics -placement}
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 set before [dict create]

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] .. corners.tcl]
 source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] budgets.tcl]
 source [file join [file dirname [info script]] channel.tcl]
 
 set report_dir [stage_dir eco]
@@ -8,8 +9,6 @@ set report_dir [stage_dir eco]
 run_hook madrone_fri/checks
 
 load_corner_stage route
-read_built_constraints $::env(FUNC_SDC)
-free_scan_enable
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 run_hook madrone_fri/eco_start
@@ -36,6 +35,9 @@ proc read_parasitics {} {
   }
 }
 
+read_port_budgets $::env(FUNC_SDC) read_parasitics
+free_scan_enable
+
 # Hold counts as failing below the ECO's margin, since sign-off reads the top's input
 # port paths a few picoseconds worse than this extraction does.
 proc violations {} {
@@ -57,7 +59,6 @@ proc failing {found} {
   return 0
 }
 
-read_parasitics
 set before_figures [top_figures]
 set found [violations]
 puts "before ECO: $found"

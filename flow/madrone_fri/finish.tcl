@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] .. corners.tcl]
 source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] budgets.tcl]
 source [file join [file dirname [info script]] channel.tcl]
 
 set final_dir [stage_dir final]
@@ -8,7 +9,6 @@ set final_dir [stage_dir final]
 run_hook madrone_fri/checks
 
 load_corner_stage eco
-read_built_constraints $::env(FUNC_SDC)
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 run_hook madrone_fri/finish_start
@@ -36,8 +36,10 @@ foreach {layer resistance} $upper_layer_resistance {
 set spef [file join $final_dir $design.spef]
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+read_port_budgets $::env(FUNC_SDC) {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
 }
 set_pdnsim_net_voltage -net VDD -voltage $slow_supply
 foreach net {VDD VSS} {

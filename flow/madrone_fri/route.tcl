@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] .. corners.tcl]
 source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] budgets.tcl]
 source [file join [file dirname [info script]] channel.tcl]
 
 set report_dir [stage_dir route]
@@ -8,7 +9,6 @@ set report_dir [stage_dir route]
 run_hook madrone_fri/checks
 
 load_corner_stage cts
-read_built_constraints $::env(FUNC_SDC)
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
@@ -24,7 +24,7 @@ foreach {layer share} $routing_adjustment {
 set congestion_report [file join $report_dir congestion.rpt]
 file delete $congestion_report
 global_route -congestion_report_file $congestion_report
-estimate_parasitics -global_routing
+read_port_budgets $::env(FUNC_SDC) {estimate_parasitics -global_routing}
 
 # The report is written only where some gcell edge is over its capacity.
 set overflow_edges 0
@@ -67,7 +67,8 @@ set antennas [check_antennas -report_file [file join $report_dir antenna.rpt]]
 check_supplies
 
 # EXTRACTED TIMING
-# The kit has one set of extraction rules, read for both corners.
+# The kit has one set of extraction rules, read for both corners. The port budgets
+# keep the reference registers found on the global routes.
 set spef [file join $report_dir $design.spef]
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $spef

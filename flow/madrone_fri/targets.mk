@@ -46,7 +46,7 @@ TOP_FLOORPLAN_INPUTS := $(TOP_BUILD)/synth/$(TOP).v $(TOP_COMMON) $(TILE_VIEWS) 
   $(addprefix flow/$(TOP)/,floorplan.tcl macros.tcl power.tcl pins.tcl regions.tcl)
 TOP_SCAN_INPUTS := $(TOP_BUILD)/floorplan/$(TOP).odb flow/$(TOP)/scan.tcl $(TOP_COMMON)
 TOP_PLACE_INPUTS := $(TOP_BUILD)/scan/$(TOP).odb flow/$(TOP)/place.tcl flow/spares.tcl flow/spares.py $(TOP_COMMON)
-TOP_CORNER_COMMON := $(TOP_COMMON) flow/corners.tcl flow/clocks.tcl flow/$(TOP)/reports.tcl
+TOP_CORNER_COMMON := $(TOP_COMMON) flow/corners.tcl flow/clocks.tcl flow/$(TOP)/reports.tcl flow/$(TOP)/budgets.tcl
 TOP_CTS_INPUTS := $(TOP_BUILD)/place/$(TOP).odb flow/$(TOP)/cts.tcl $(TOP_CORNER_COMMON)
 TOP_ROUTE_INPUTS := $(TOP_BUILD)/cts/$(TOP).odb flow/$(TOP)/route.tcl $(TOP_CORNER_COMMON)
 TOP_ECO_INPUTS := $(TOP_BUILD)/route/$(TOP).odb flow/$(TOP)/eco.tcl $(TOP_CORNER_COMMON)
