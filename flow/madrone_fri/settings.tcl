@@ -186,13 +186,14 @@ set sram_clock_buffer BUFx4_ASAP7_75t_L
 set port_buffer BUFx2_ASAP7_75t_L
 set sram_clock_lead 30          ;# ps that the SRAM clock pins lead their registers at FF
 set sram_delay_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
-# Repair after the tree and on global routes aims 50 ps above a met setup. The
-# multiplier's paths moved by 5 ps between two placements. With clock gates the top's
-# own registers spread by about 45 ps, and this flow, which times both corners in one
-# session, then counts the port budgets from a register about 15 ps earlier than the
-# mean at SS, so it reads the input port paths that much better than sign-off. An aim
-# of 70 ps spent SLVT up to 23% of the cells, near the 25% limit.
-set setup_margin 50
+# Repair after the tree and on global routes aims 35 ps above a met setup. The
+# multiplier's paths moved by 5 ps between two placements, and the aim of 70 ps that
+# release 2.1 tried spent SLVT up to 23% of the cells, near the 25% limit. The port
+# budgets are now read as sign-off reads them at SS (see budgets.tcl): on release
+# 2.2's routed top the input port paths read within 1.5 ps of sign-off, where the
+# aim of 50 ps carried 15 ps for a reference register taken before the wires were
+# known. The output paths read 24 ps worse than sign-off, which only adds margin.
+set setup_margin 35
 set hold_margin 10
 set slvt_share_limit 0.25
 
@@ -221,8 +222,9 @@ set slow_supply 0.63            ;# V; the SRAMs' typical view gives 0.7
 # ECO
 set eco_rounds 2
 set eco_setup_margin 5
-# Sign-off counts the input budgets from a register that the tree clocks later at FF
-# than the one this flow's two-corner session takes. At release 2.2 it read the
-# worst input port hold 8.7 ps under this flow's figure (+4.7 against +13.4 ps, on
-# cw_tdata[39]), so the ECO keeps 20 ps by its own figure.
-set eco_hold_margin 20
+# The sign-off floor of 5 ps and 3 ps more. On release 2.2's routed top this flow's
+# own extraction read the 20 worst input port hold paths at FF 1.5 to 2.9 ps above
+# sign-off, and the constraints alone, read on sign-off's parasitics, 0.3 to 0.6 ps
+# below it. Release 2.2 kept 20 ps, because the reference register was then taken
+# before the wires were known and read these paths 9 ps above sign-off.
+set eco_hold_margin 8
