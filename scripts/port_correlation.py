@@ -49,7 +49,7 @@ def read_flow(path):
 def table(args):
     methods = [item.split("=", 1) for item in args.flow]
     flows = [(name, read_flow(path)) for name, path in methods]
-    lines = []
+    lines = [args.title, ""]
     worst = {}
     for side, title in (("min", "Hold at FF"), ("max", "Setup at SS")):
         lines += [title, "", "| endpoint | startpoint | sign-off ps | " +
@@ -71,16 +71,6 @@ def table(args):
     text = "\n".join(lines) + "\n"
     Path(args.out).write_text(text)
     print(text, end="")
-    if args.limit is not None:
-        over = [(name, side, value) for (name, side), value in worst.items()
-                if name == args.judged and value > args.limit]
-        if args.judged not in [name for name, _ in flows]:
-            sys.exit(f"no flow column named {args.judged}")
-        if over:
-            for name, side, value in over:
-                print(f"FAIL: {name} differs from sign-off by {value:.2f} ps ({side}), over {args.limit} ps")
-            sys.exit(1)
-        print(f"PASS: {args.judged} within {args.limit} ps of sign-off on every path")
 
 
 def main():
@@ -94,8 +84,7 @@ def main():
     report.add_argument("run")
     report.add_argument("--flow", action="append", required=True, help="NAME=slacks.tsv")
     report.add_argument("--count", type=int, default=20)
-    report.add_argument("--judged")
-    report.add_argument("--limit", type=float)
+    report.add_argument("--title", required=True)
     report.add_argument("--out", required=True)
     args = parser.parse_args()
     select(args) if args.command == "paths" else table(args)

@@ -248,3 +248,38 @@ top-check-floorplan: $(TOP_BUILD)/place/$(TOP).odb
 	  --lef $(foreach vt,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
 	  $(TOP_BUILD)/abstract/$(DESIGN).lef
+
+# PORT CORRELATION
+# The 20 worst port paths of a sign-off run of the top, hold at FF and setup at SS,
+# beside the router's slack on the same layout and sign-off's own parasitics: read with
+# one reference register for both corners, as the flow read them up to release 2.3,
+# and with each corner's budgets, as it reads them now. CORRELATION_RUN and
+# CORRELATION_DB name another run and its layout.
+CORRELATION_RUN ?= $(SIGNOFF_DIR)/$(TOP)
+CORRELATION_DB ?= $(TOP_BUILD)/final/$(TOP).odb
+CORRELATION_DIR ?= build/checks/correlation
+CORRELATION_METHODS := shared corner
+CORRELATION_SLACKS := $(foreach method,$(CORRELATION_METHODS),$(CORRELATION_DIR)/$(method).tsv)
+.PHONY: port-correlation
+
+$(foreach method,$(CORRELATION_METHODS),$(eval $(CORRELATION_DIR)/$(method).tsv: private export CORRELATION_METHOD := $(method)))
+$(CORRELATION_SLACKS): private export FLOW_SETTINGS := $(TOP_SETTINGS)
+$(CORRELATION_SLACKS): private export BUILD_DIR := $(TOP_BUILD)
+$(CORRELATION_SLACKS): private export FUNC_SDC := $(TOP_FUNC_SDC)
+$(CORRELATION_SLACKS): private export CORRELATION_DB := $(CORRELATION_DB)
+$(CORRELATION_SLACKS): private export CORRELATION_SPEF_DIR := $(CORRELATION_RUN)/parasitics
+$(CORRELATION_SLACKS): private export CORRELATION_PATHS := $(CORRELATION_DIR)/paths.tsv
+$(CORRELATION_SLACKS): private export CORRELATION_OUT = $@
+
+$(CORRELATION_DIR)/paths.tsv: FORCE
+	mkdir -p $(@D)
+	python3 scripts/port_correlation.py paths $(CORRELATION_RUN) --out $@
+
+$(CORRELATION_SLACKS): $(CORRELATION_DIR)/paths.tsv
+	$(call layout_stage,scripts/port_correlation.tcl,$(basename $@).log)
+
+port-correlation: $(CORRELATION_SLACKS)
+	mkdir -p $(REPORT_DIR)
+	python3 scripts/port_correlation.py table $(CORRELATION_RUN) --flow "shared=$(CORRELATION_DIR)/shared.tsv" \
+	  --flow "per corner=$(CORRELATION_DIR)/corner.tsv" --title "$(TOP) port paths, $(CORRELATION_RUN), $(RUN_LABEL)" \
+	  --out $(REPORT_DIR)/port_correlation.rpt
