@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] .. flow corners.tcl]
 source [file join [file dirname [info script]] .. flow madrone_fri budgets.tcl]
 
 run_hook madrone_fri/checks
-run_hook madrone_fri/correlation
+run_hook madrone_fri_correlation/start
 
 read_corner_libraries
 read_db $::env(CORRELATION_DB)
