@@ -507,10 +507,37 @@ enables" tried the other orders:
 
 On that record's last layout the flat skew over the flops of all levels is
 49.5 ps at SS and 37.0 ps at FF (35.3 and 28.1 ps at release 2.0), and the
-tile-to-tile hold at FF is +73.3 ps. With the wider spread of the top's own
-registers the flow, which times both corners in one session, reads the input
-port paths about 15 ps better than sign-off, so repair after the tree and on
-global routes aims 50 ps above a met setup instead of 30 ps.
+tile-to-tile hold at FF is +73.3 ps.
+
+Sign-off counts each port budget from the register nearest the mean clock
+arrival, chosen at each corner in a session of its own. Up to release 2.3 the
+flow's repair sessions chose one register for both corners, and chose it
+before the session's parasitics were read, so on arrivals without the tree's
+wires. On release 2.2's routed top that register read the 20 worst input port
+hold paths at FF 9.0 to 9.3 ps better than sign-off, and the worst input setup
+paths at SS 13.7 ps worse. The flow therefore aimed 50 ps above a met setup
+after the tree and on global routes, and its ECO kept 20 ps of hold.
+
+From release 2.4 the top's flow reads the budgets once its parasitics stand.
+It takes sign-off's register of the slow corner, where setup binds, and moves
+every early delay by the fast corner's difference between that register and
+sign-off's register of the fast corner. On the same layout and parasitics the
+input paths then read within 0.6 ps of sign-off for hold at FF and within
+1.5 ps for setup at SS (runs record "Release 2.4: the top laid out afresh").
+The margins follow from those figures:
+
+* The setup aim after the tree and on global routes is 35 ps. It keeps 30 ps
+  for the moves between placement and routing (the multiplier's paths moved by
+  5 ps between two placements) and drops the 15 ps that covered the shared
+  register.
+* The ECO keeps 8 ps of hold, the sign-off floor of 5 ps and 3 ps for its own
+  extraction, which read the same 20 paths 1.5 to 2.9 ps above sign-off's.
+
+The router times an output budget from the reference register's early
+arrival with credit for the clock path that it shares with the launching
+register, where sign-off times it from the late arrival without credit. The
+flow therefore reads the output paths at SS 24 to 27 ps worse than sign-off,
+which only adds margin.
 
 Inside the tile the tree is built with a skew bound of 30 ps, and the tile's
 sign-off measured a mean latency of 183.7 ps at SS and 107.4 ps at FF with
