@@ -768,3 +768,77 @@ and that a repeated route over column 1 fits the 0.8 ns period.
        may differ, and any other layer fails.
      - The mask comparison, seen to fail once on a GDS with a changed cell
        layer.
+
+Review of the next base-layer revision request
+----------------------------------------------
+
+Release 2.4 folds STATUS[4] into the RTL and lays out the top afresh, with the
+flow timing the top's port budgets at each corner as sign-off counts them, so
+that the hold buffers that release 2.2's ECO margin of 20 ps added are
+recovered. The request was reviewed before work began, against the
+requirements, the plan, the lock with its new bench, the project as released at
+2.3 (README, release notes, the interface specification's register map and
+abort, the records of releases 2.1 to 2.3 and of the top's clock gates, the
+patch, the top's settings and ECO, the corner script, the constraints, the make
+files and the sign-off configurations) and the sign-off command's help on the
+lock and on port budgets, and fixed for the findings below. The review found
+sound the folded RTL against the 2.3 metal change and its equivalence proof, a
+lower setup aim, and the reference register as the cause of the margin. Work
+on the layout later showed that the register was off mostly because the flow
+chose it before its parasitics were read, not because one register served both
+corners (runs record "Release 2.4: the top laid out afresh").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 33 23
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - T1
+     - A better STATUS[4] check of the reads just after a register reset
+       would edit ``tb/madrone_fri_tb.sv`` and
+       ``tb/madrone_fri_tb_tests.svh``, which are now locked as the 2.3
+       bench, so the lock check would fail in CI and in every sign-off run.
+     - high
+     - The locked bench files are not edited in this release. The skipped
+       reads stay a listed weakness of the verification plan.
+     - The lock check in CI and in the release run.
+   * - T2
+     - The per-corner reference belongs in the corner script, which is an
+       input of the tile's tree, route, ECO, final and views stages, and the
+       tile's chain budgets count from the mean arrival too. The tile would
+       be laid out again and leave release 2.2's final checksum, and with the
+       checksum gate gone nothing would catch it, since the top's levels check
+       compares with the tile's new run and the tile's LEF is written with
+       its occupied layers bloated.
+     - high
+     - The change is made in the top's own flow files
+       (``flow/madrone_fri/budgets.tcl``). The tile's half of the checksum
+       gate stays in ``make signoff``, ahead of the top's stages, and every
+       tile stage must equal release 2.2's notes.
+     - ``make signoff`` in the release run, and the gate seen to fail once on
+       a changed tile stage.
+   * - T3
+     - ``make test`` applied the 2.3 patch in batch mode to a copy of
+       ``rtl/``, ``model/`` and ``tb/``. Once ``rtl/`` holds the change, the
+       patch is taken as reversed and undone, so CI would run release 2.2's
+       bench on 2.2's RTL under 2.3's name and pass.
+     - medium
+     - The patch steps leave ``make test`` in the commit that folds the
+       patch. The broken copies are rebased onto ``rtl/`` and applied without
+       batch mode, so that a reversed or stale patch fails.
+     - CI, and each broken copy seen to fail the new test.
+   * - T4
+     - The bound on the top's hold buffers used 2,518 as release 2.1's
+       count, which is release 2.0's. Release 2.1 added 143 clock gates and
+       release 2.2 began timing the shift links in the ECO, so the bound
+       could be out of reach for other reasons than the margin.
+     - low to medium
+     - The hold buffers are counted by the power breakdown's class on the
+       sign-off runs of releases 2.1, 2.2 and 2.4, and 2.4's bound is 2.1's
+       measured count plus a tenth.
+     - Runs record "Release 2.4: the top laid out afresh", with the three
+       counts and the power breakdowns that gave them.
