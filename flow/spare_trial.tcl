@@ -10,12 +10,10 @@ foreach hook $trial_hooks {
 
 read_corner_libraries
 read_db [file join $trial_dir start.odb]
-read_built_constraints $::env(FUNC_SDC)
-free_scan_enable
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
-
-extract_both_corners [file join $trial_dir start.spef]
+read_trial_constraints [file join $trial_dir start.spef]
+free_scan_enable
 set before_figures [$trial_figures]
 
 # TRIAL NET

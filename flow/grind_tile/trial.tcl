@@ -9,4 +9,11 @@ set trial_hold_floor 20
 set trial_excluded_masters {ICG* DLL* DHL* TIE* BUF* HB*}
 
 set trial_figures timing_figures
+
+# CONSTRAINTS
+# As the tile's own stages read them, on the start layout's extraction.
+proc read_trial_constraints {spef} {
+  read_built_constraints $::env(FUNC_SDC)
+  extract_both_corners $spef
+}
 set trial_hooks {spare_trial_start}

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] budgets.tcl]
 
 # TRIAL NET
 # As in the tile. The macros' pins are left out with the other non-core cells.
@@ -10,3 +11,9 @@ set trial_excluded_masters {ICG* DLL* DHL* TIE* BUF* HB*}
 
 set trial_figures top_figures
 set trial_hooks {madrone_fri/checks madrone_fri_trial/start}
+
+# CONSTRAINTS
+# The port budgets as the top's own stages read them, on the start layout's extraction.
+proc read_trial_constraints {spef} {
+  read_port_budgets $::env(FUNC_SDC) [list extract_both_corners $spef]
+}
