@@ -29,20 +29,20 @@ grind_tile_trial,timed_endpoints,16504
 grind_tile_trial,wire_length_um,224492
 madrone_fri,bench_final_layer_cycles,3908
 madrone_fri,bench_grind_nonces_per_kcycle,666.7
-madrone_fri,cell_area_um2,4103.79
+madrone_fri,cell_area_um2,3869.04
 madrone_fri,core_area_um2,94147.8
 madrone_fri,die_area_um2,95536.6
 madrone_fri,excepted_endpoints,888
 madrone_fri,exceptions,22
 madrone_fri,grind_mnonces_per_s,833.375
-madrone_fri,hold_slack_ns,0.013375
+madrone_fri,hold_slack_ns,0.00924
 madrone_fri,max_delays_ns,15.8
 madrone_fri,period_ns,0.8
-madrone_fri,power_mw,224.965
-madrone_fri,setup_slack_ns,0.073218
-madrone_fri,synth_cells,14349
+madrone_fri,power_mw,224.683
+madrone_fri,setup_slack_ns,0.049793
+madrone_fri,synth_cells,14317
 madrone_fri,timed_endpoints,20882
-madrone_fri,wire_length_um,327387
+madrone_fri,wire_length_um,329227
 madrone_fri_eco,bench_final_layer_cycles,3908
 madrone_fri_eco,bench_grind_nonces_per_kcycle,666.7
 madrone_fri_eco,cell_area_um2,3646.34
