@@ -74,3 +74,6 @@ date,level,run,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflo
 2026-12-27,top,spare trial: spare_18_BUFx2_0 into an arbiter net (frozen to the final layout),sign-off (record),+73.2,0,+13.4,,0,4104,2026-12-27-spare-trial.rst
 2026-12-27,top,release 2.3 metal stage: STATUS[4] from seven spares on 2.2's final top (router's extraction),metal change,+68.1,0,+22.5,,0,4104,2026-12-27-release-2.3-status-open.rst
 2026-12-27,top,release 2.3 metal layout (frozen to 2.2's final layout),sign-off (record),+73.2,0,+13.4,,0,4104,2026-12-27-release-2.3-status-open.rst
+2026-12-27,top,release 2.4 layout with budgets read per corner: tree stage (router's estimate),clock tree,+19.9,0,+10.0,,,3127,2026-12-27-release-2.4-top-afresh.rst
+2026-12-27,top,release 2.4 layout: routed and final (router's extraction; no ECO round needed),final,+47.7,0,+9.5,0,0,3869,2026-12-27-release-2.4-top-afresh.rst
+2026-12-27,top,release 2.4 layout (224.68 mW),sign-off (record),+49.8,0,+9.2,,0,3869,2026-12-27-release-2.4-top-afresh.rst
