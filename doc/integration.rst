@@ -6,11 +6,76 @@ takes the final codeword of a proof and returns its 32 low coefficients with a
 pass flag, and it searches grind nonces for the transcript. The prover ASIC
 holds four copies, one for each proof pipeline. Each copy runs on a 1.25 GHz
 core clock and a 200 MHz register clock, and is powered from M9 straps.
-Release 2.3 is the current release of that grade and release 2.0 its first,
+Release 2.4 is the current release of that grade and release 2.0 its first,
 and release 1.2 remains the 1.125 GHz release.
 
 The function, ports and registers are given in the specification and the
 interface specification.
+
+Changes in release 2.4
+----------------------
+
+Release 2.4 is a drop-in replacement for release 2.3. STATUS[4] is now part of
+the RTL, and the top is laid out afresh from its floorplan, so its base layers
+are new. The tile is release 2.2's.
+
+* STATUS[4] behaves as at release 2.3, cycle for cycle: it is high while the
+  grind search is open, and a read gives the state of its decode cycle only
+  (interface specification, Grind abort and Where requests meet). Every other
+  register and port, and the behaviour at the ports in functional mode, are
+  release 2.3's, as are the cycle counts.
+* The outline, every pin, the supply straps, every port budget and every
+  constraint are release 2.3's. Both hand-off LEFs are byte for byte release
+  2.3's, and so are the tile's GDS, netlist and views.
+* The top's netlist, GDS, SPEF, Liberty and plain constraints are new. The
+  ASIC takes the 2.4 top views with the 2.4 layout.
+* The scan chains keep their lengths (below), but the order of the flops in
+  each top chain is new, so test patterns are generated again from the 2.4
+  netlist.
+
+Scan chains
+~~~~~~~~~~~
+
+=============================  ==================  ==================
+chain                          release 2.3 flops   release 2.4 flops
+=============================  ==================  ==================
+tile chain 0, 1, 2             982 each            982 each
+tile chain 3                   981                 981
+column chains 0 to 2, 4 to 6   3,928               3,928
+column chains 3 and 7          3,924               3,924
+top chain 8                    1,553               1,553
+top chain 9                    1,552               1,552
+top chain 10 (``reg_clk``)     80                  80
+=============================  ==================  ==================
+
+Timing views
+~~~~~~~~~~~~
+
+The top's Liberty views were written again from the new layout. Against release
+2.3's (``scripts/liberty_compare.py``, each 2.3 table at its own points inside
+the 2.4 table's range) they hold the same 3,048 tables, and the largest changes
+are:
+
+====================================  ===========================================  ===========================================
+tables                                SS                                           FF
+====================================  ===========================================  ===========================================
+delay (cell rise and fall)            163.7 ps, ``rst_n`` to ``cw_tready``          92.2 ps, ``clk`` to ``scan_out[9]``
+output transition                     244.3 ps, ``reg_clk`` to ``reg_rdata[31]``    85.4 ps, ``reg_clk`` to ``reg_rdata[31]``
+setup, hold and period constraints    58.3 ps, hold of ``scan_in[2]``              39.5 ps, ``reg_clk`` minimum period
+====================================  ===========================================  ===========================================
+
+These maxima lie at the tables' largest loads and slews, where the new port
+nets and their repair differ most. At the ports' own load the views are held to
+the final netlist by the model check, which finds every port group within
+0.73 ps of it at SS and FF.
+
+What stays
+~~~~~~~~~~
+
+The spares are placed again by release 2.2's rules and are all unused: 331
+cells in 22 clusters, with no register farther than 27.6 um from a cluster's
+centre. The block's power on the workload is 224.68 mW (224.97 mW at release
+2.3), with 2,597 hold buffers in the top against 5,858.
 
 Changes in release 2.3
 ----------------------
