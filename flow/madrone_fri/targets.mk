@@ -247,6 +247,7 @@ top-check-floorplan: $(TOP_BUILD)/place/$(TOP).odb
 CORRELATION_RUN ?= $(SIGNOFF_DIR)/$(TOP)
 CORRELATION_DB ?= $(TOP_BUILD)/final/$(TOP).odb
 CORRELATION_DIR ?= build/checks/correlation
+CORRELATION_LABEL ?= $(CORRELATION_RUN)
 CORRELATION_METHODS := shared corner
 CORRELATION_SLACKS := $(foreach method,$(CORRELATION_METHODS),$(CORRELATION_DIR)/$(method).tsv)
 .PHONY: port-correlation
@@ -270,5 +271,5 @@ $(CORRELATION_SLACKS): $(CORRELATION_DIR)/paths.tsv
 port-correlation: $(CORRELATION_SLACKS)
 	mkdir -p $(REPORT_DIR)
 	python3 scripts/port_correlation.py table $(CORRELATION_RUN) --flow "shared=$(CORRELATION_DIR)/shared.tsv" \
-	  --flow "per corner=$(CORRELATION_DIR)/corner.tsv" --title "$(TOP) port paths, $(CORRELATION_RUN), $(RUN_LABEL)" \
+	  --flow "per corner=$(CORRELATION_DIR)/corner.tsv" --title "make port-correlation: $(TOP) port paths, $(CORRELATION_LABEL), $(RUN_LABEL)" \
 	  --out $(REPORT_DIR)/port_correlation.rpt
