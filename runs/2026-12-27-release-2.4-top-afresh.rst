@@ -195,3 +195,27 @@ IR drop, top               1.69%            1.69%
 The workload is the same 31,471 ns. The worst setup path is now an input,
 ``cf_tready`` to ``count_q[0]`` (+49.8 ps), and the worst hold path the register
 port's ``reg_addr[2]`` (+9.2 ps at FF).
+
+Spare trial
+-----------
+
+With the spare edit procedures merged into one set, the trial at both levels
+was run again on the final layouts. The tile's trial gave the same database,
+DEF and netlist as before (``4e9f0096…``, ``9ed97aee…``, ``88b7748f…``) and
+SIGNOFF PASS for ``grind_tile_trial``. The top's trial now reads its port
+budgets as the top's stages do. Read the old way, it found the layout's hold
+at FF at +0.4 ps, and now at +9.5 ps, the ECO stage's figure. On the 2.4 top
+it took ``spare_4_BUFx2_0`` in front of ``_28784_/A1`` on net ``_17801_``,
+west of the SRAM row:
+
+.. code-block:: text
+
+   spare trial: net _17801_ from _28783_/Y to _28784_/A1, spare spare_4_BUFx2_0, 1.49 um of wire reach, net slack 517.7 ps setup and 80.1 ps hold
+   spare trial: 3 nets with new wires, 0 of them not connected anew
+   PASS  frozen       6 of 6 items passed, 138 s
+   PASS  goals        10 of 10 items passed, 0 s
+   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=3
+   SIGNOFF PASS madrone_fri_trial: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The trial's configuration names the new spare and load cell under
+``[frozen]``'s ``except``, and its record rows are this run's.
