@@ -397,8 +397,10 @@ bit 4's next state: an AND2 of two decode nets that select a read of STATUS,
 an AOI21 that adds the open term to the 2.2 next state, and an INV. The path
 keeps more than 200 ps of setup slack at SS (runs record "Release 2.3:
 STATUS[4] in metal"), so no spare flop is needed and the bit has no lag. The
-RTL of release 2.3 is release 2.2's with the patch in ``eco/`` applied, which
-adds the arbiter's output, the top's wire and the bit in the register core.
+RTL of release 2.3 was release 2.2's with a patch applied, which added the
+arbiter's output, the top's wire and the bit in the register core. From
+release 2.4 that change is part of the RTL, and the top is laid out afresh
+with it, so the bit comes from synthesis like the other STATUS bits.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
