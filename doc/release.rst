@@ -1,3 +1,122 @@
+Release 2.4
+===========
+
+Release 2.4 of Madrone-FRI is commit 9729605. It is the next full-mask
+revision after release 2.3 and a drop-in replacement for it: STATUS[4] is part
+of the RTL, and the top is laid out afresh from its floorplan with the flow
+reading its port budgets as sign-off reads them. The tile is release 2.2's,
+and every tile stage has the checksum of release 2.2's notes.
+
+Contents
+--------
+
+* ``rtl/``, ``model/`` and ``tb/`` hold release 2.3's change, byte for byte
+  the copy that its patch made (verification plan, Open search status). The
+  patch, the metal stage and their make targets have left the tree.
+* ``flow/madrone_fri/budgets.tcl``: the top's port budgets read on the
+  session's parasitics and each corner's reference, in the tree, route, ECO
+  and final stages and the top's spare trial, with the setup aim of 35 ps and
+  the ECO hold margin of 8 ps that the correlation gives (specification, Clock
+  tree, and runs record "Release 2.4: the top laid out afresh").
+* ``make tile-released``: every tile stage compared with the release 2.2
+  table below. ``make signoff`` runs it after the tile's sign-off, and the
+  top's stages wait for it.
+* ``make port-correlation``: the top's worst port paths of a sign-off run
+  beside the router's reading of them.
+* The spare edit procedures in one set (``flow/spare_edit.tcl``), and the
+  hand-off of the tile (release 2.2's) and of the 2.4 top (integration
+  notes, Changes in release 2.4).
+
+Release run
+-----------
+
+The release was built from a fresh clone of commit 9729605 on 2026-12-27,
+beside the folder of locked limits of the release, with an empty build folder
+and 8 threads:
+
+.. code-block:: sh
+
+   git clone <repository> madrone-fri-2.4
+   cd madrone-fri-2.4
+   git checkout --detach 9729605
+   make signoff SIGNOFF_OPTIONS=--release
+   make handoff
+
+===============================================  ======  ==========================
+step                                             time    result
+===============================================  ======  ==========================
+tile to GDS and its ``--release`` sign-off       17 min  SIGNOFF PASS
+tile stages against release 2.2's notes          5 s     every row equal
+top to GDS and its ``--release`` sign-off        22 min  SIGNOFF PASS
+own checks                                       5 min   every one passes
+``make handoff``                                 3 s     18 files and MANIFEST.txt
+===============================================  ======  ==========================
+
+It took 44 minutes in all. ``make signoff`` ended with exit 0, and the pending
+list is empty, so the release is signed off in full. Both runs' lock checks
+passed, and their record checks compared every figure with
+``runs/signoff.csv``, written by the development tree's whole runs of the same
+layouts, and passed.
+
+Every stage's database and DEF has the checksum of the development tree's
+build, and the tile's those of release 2.2's notes (``make stage-checksums``):
+
+=================  ==========  ===================================  ================================
+level              stage       database md5 (netlist at synthesis)  DEF md5
+=================  ==========  ===================================  ================================
+grind_tile         synthesis   fdba86b83d4818e817cebcdbcc52b024
+grind_tile         floorplan   6bf4b6fea794aa9da5406d16ca14254b     0ca03ed15a2a083bf90896ccfe414438
+grind_tile         scan        31c67bb4957bdd534b46a72a54594200     0b256e1f9bd658c0c4c3dc447efbca0b
+grind_tile         placement   ddc8309ea0b0d2f83b3845ebd6c6d4eb     785a1b37e5f0f9b6d7cfdd312bfc08a3
+grind_tile         clock tree  334fc79a3b7c52e3d9d1769b2dd86002     3d09a72335f96ad79e79c06c612bb0be
+grind_tile         route       b477470454ebc9379a8ac36daedd8e7d     74bc28a851b565692d81a0393cb2a747
+grind_tile         ECO         c48cf8cdf08d94bdf82e0e055f21fc5f     5bfff23830b0bc66a4629cc810d66d76
+grind_tile         final       fe30e311508aee217284f357a8c2893a     44faddbebaedc61d2f49b89873f17332
+madrone_fri        synthesis   62aaa5c2fea219d881e5a5a69e621c04
+madrone_fri        floorplan   b7ffc404ce9e108d684446f5e93e324c     9c11b2cc7c7b11ed786dedd896b3e324
+madrone_fri        scan        31fa4af9c289bd91b9b1f8e6be1f3ce5     b84871f6c8395ac9b4517fc029d738ef
+madrone_fri        placement   4bcb36fb6c5391200d1b0767f86f180a     f4364705e9b6a40e00202359184e90fa
+madrone_fri        clock tree  7b586862473ec7349e14f8011dbef7cc     62bb0ddd781eb56c3dcb9f85f5b1bbe6
+madrone_fri        route       de10e2aeaabd4ab3ac7b7bdf9df8cc7d     4802c6ccf75cd0263450f69e8ea807f3
+madrone_fri        ECO         72ee3ca6e93b3abe34844e1d0be10ff4     4802c6ccf75cd0263450f69e8ea807f3
+madrone_fri        final       9b5645fc0730345ff5d47ca397ea2ae2     90ea62dbc7168537d4c0872691493967
+=================  ==========  ===================================  ================================
+
+The hand-off's GDS files have md5 ``d8a001bc05169dc68ce7e4ecadf91ecc``
+(grind_tile, release 2.2's) and ``9885d2f1cd6efdffaee2c1691bbb632a``
+(madrone_fri). Both hand-off LEFs are byte for byte those of release 2.3 (tile
+md5 ``ff88ee10dc6aa817e163af2648e844f1``, top md5
+``59ca69ea32d6a8ceee22a0915eade9d2``), and ``check-abstract`` finds the
+top's 508 pins and the tile's 805 as the pin tables give them.
+
+=================================  ============  ============
+figure                             madrone_fri   madrone_fri
+                                   2.3           2.4
+=================================  ============  ============
+setup slack at SS                  +73.2 ps      +49.8 ps
+hold slack at FF                   +13.4 ps      +9.2 ps
+power on the workload at TT        225.0 mW      224.7 mW
+static IR drop (limit)             1.69% (2.2%)  1.69% (2.2%)
+wire length                        327,789 um    329,227 um
+placed cells, hold buffers         33,036, 5858  30,094, 2597
+synthesized cells                  14,317        14,317
+=================================  ============  ============
+
+The flat skew over the flops of every level is 50.9 ps at SS and 53.9 ps at
+FF, the flat tile-to-tile setup +110.0 ps and hold +91.0 ps at FF. The SLVT
+share of the top is 17.1%. Every own check passed: the flat checks, the scan
+flush of every chain, the four-state reset runs on the RTL and the 2.4
+netlist, the cell, pin, abstract and spare checks, and the hand-off
+constraints and model checks. ``make port-correlation`` on the release
+build's top read every listed hold path at FF within 0.24 ps of sign-off.
+
+What stays open in release 2.4
+------------------------------
+
+Nothing is pending at sign-off. The README lists the weak points: the router
+reads the output budgets and a few input paths worse than sign-off, the top's
+hold floor is now kept by 4.2 ps, and the flat skew rose to 54 ps.
+
 Release 2.3
 ===========
 
@@ -812,6 +931,7 @@ release  commit
 2.1      e976b81c635657ec4860c59902717bd00c03bf1a
 2.2      43fd4de3dabdb916c72e2386e55dc81d1cdf7066
 2.3      b45dc775918d7cfad2f4949f01436dfb8d7a6eb5
+2.4      9729605ca9106711da4a166eb1f9ccb591afc6e5
 =======  ==========================================
 
 .. code-block:: sh
@@ -828,5 +948,6 @@ database, and ``make handoff`` hands off the changed top. The hand-off is in
 ``build/handoff`` with its checksums in ``MANIFEST.txt``. At 2.3 it rebuilds
 release 2.2's levels, compares their stage checksums with the 2.2 notes and
 makes the metal change on the 2.2 top, and ``make handoff`` hands off the
-changed top.
+changed top. At 2.4 it builds both levels, compares every tile stage with the
+2.2 notes before the top's stages, and signs off each level.
 
