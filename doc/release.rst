@@ -98,7 +98,8 @@ hold slack at FF                   +13.4 ps      +9.2 ps
 power on the workload at TT        225.0 mW      224.7 mW
 static IR drop (limit)             1.69% (2.2%)  1.69% (2.2%)
 wire length                        327,789 um    329,227 um
-placed cells, hold buffers         33,036, 5858  30,094, 2597
+placed cells                       33,036        30,094
+hold buffers                       5,858         2,597
 synthesized cells                  14,317        14,317
 =================================  ============  ============
 
