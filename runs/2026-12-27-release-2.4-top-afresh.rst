@@ -190,6 +190,9 @@ cell area                  4,103.79 um2     3,869.04 um2
 wire length                327,789 um       329,227 um
 synthesized cells          14,317           14,317
 IR drop, top               1.69%            1.69%
+SLVT share, top            14.5%            17.1%
+flat skew, SS / FF         42.2 / 38.0 ps   50.9 / 53.9 ps
+tile-to-tile setup / hold  +107.8 / +90.9   +110.0 / +91.0 ps
 =========================  ===============  ===============
 
 The workload is the same 31,471 ns. The worst setup path is now an input,
@@ -219,3 +222,14 @@ west of the SRAM row:
 
 The trial's configuration names the new spare and load cell under
 ``[frozen]``'s ``except``, and its record rows are this run's.
+
+Release run
+-----------
+
+The release run of commit 9729605 from a fresh clone rebuilt both levels with
+the checksums above at every stage, found every tile stage equal to release
+2.2's notes, and gave SIGNOFF PASS under ``--release`` for both levels with
+their lock and record checks, and every own check passed (release notes,
+Release 2.4). ``make port-correlation`` on that build gave the table in
+``reports/port_correlation_2.4.rpt``, the same as the development tree's, and
+``reports/port_correlation_2.2.rpt`` holds the table on release 2.2's top.
