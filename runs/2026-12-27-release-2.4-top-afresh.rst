@@ -180,20 +180,20 @@ SIGNOFF PASS in about 19 minutes:
    figures: setup_slack_ns=0.049793 hold_slack_ns=0.00924 power_mw=224.68 wire_length_um=3.2923e+05
    SIGNOFF PASS madrone_fri: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-=========================  ===============  ===============
-figure                     2.3 top          2.4 top
-=========================  ===============  ===============
-setup slack, func at SS    +73.2 ps         +49.8 ps
-hold slack at FF           +13.4 ps         +9.2 ps
-power on the workload      224.97 mW        224.68 mW
-cell area                  4,103.79 um2     3,869.04 um2
-wire length                327,789 um       329,227 um
-synthesized cells          14,317           14,317
-IR drop, top               1.69%            1.69%
-SLVT share, top            14.5%            17.1%
-flat skew, SS / FF         42.2 / 38.0 ps   50.9 / 53.9 ps
-tile-to-tile setup / hold  +107.8 / +90.9   +110.0 / +91.0 ps
-=========================  ===============  ===============
+=========================  =================  =================
+figure                     2.3 top            2.4 top
+=========================  =================  =================
+setup slack, func at SS    +73.2 ps           +49.8 ps
+hold slack at FF           +13.4 ps           +9.2 ps
+power on the workload      224.97 mW          224.68 mW
+cell area                  4,103.79 um2       3,869.04 um2
+wire length                327,789 um         329,227 um
+synthesized cells          14,317             14,317
+IR drop, top               1.69%              1.69%
+SLVT share, top            14.5%              17.1%
+flat skew, SS / FF         42.2 / 38.0 ps     50.9 / 53.9 ps
+tile-to-tile setup / hold  +107.8 / +90.9 ps  +110.0 / +91.0 ps
+=========================  =================  =================
 
 The workload is the same 31,471 ns. The worst setup path is now an input,
 ``cf_tready`` to ``count_q[0]`` (+49.8 ps), and the worst hold path the register
