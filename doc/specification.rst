@@ -528,10 +528,10 @@ input paths then read within 0.6 ps of sign-off for hold at FF and within
 1.5 ps for setup at SS (runs record "Release 2.4: the top laid out afresh").
 The margins follow from those figures:
 
-* The setup aim after the tree and on global routes is 35 ps. It keeps 30 ps
-  for the moves between placement and routing (the multiplier's paths moved by
-  5 ps between two placements) and drops the 15 ps that covered the shared
-  register.
+* The setup aim after the tree and on global routes is 35 ps: the 30 ps that
+  the flow aimed at before the top's clock gates, and 5 ps for the multiplier's
+  paths, which moved by that much between two placements. The 15 ps that
+  covered the shared register go.
 * The ECO keeps 8 ps of hold, the sign-off floor of 5 ps and 3 ps for its own
   extraction, which read the same 20 paths 1.5 to 2.9 ps above sign-off's.
 
