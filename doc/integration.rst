@@ -26,7 +26,8 @@ are new. The tile is release 2.2's.
   release 2.3's, as are the cycle counts.
 * The outline, every pin, the supply straps, every port budget and every
   constraint are release 2.3's. Both hand-off LEFs are byte for byte release
-  2.3's, and so are the tile's GDS, netlist and views.
+  2.3's, and so are the tile's GDS, netlist and Liberty. The tile's SPEF and
+  plain constraints differ in their date and title lines alone.
 * The top's netlist, GDS, SPEF, Liberty and plain constraints are new. The
   ASIC takes the 2.4 top views with the 2.4 layout.
 * The scan chains keep their lengths (below), but the order of the flops in
