@@ -1,12 +1,13 @@
 # PORT BUDGETS AT EACH CORNER
 # Sign-off times each corner in a session of its own and counts the port budgets from
 # the register nearest that corner's mean clock arrival. A session with both corners
-# names one reference register for both. The flow takes sign-off's register of the
-# slow corner, where setup is judged, and moves the early delays, which hold at FF
-# reads, by the fast corner's difference between that register and sign-off's
-# register of the fast corner. The reference also sets the common clock path that
-# an output path is credited with, so it must be sign-off's register and not merely
-# one with the same arrival. Output hold at FF keeps the slow register's common path.
+# names one reference register for both. The flow takes the register nearest the
+# slow corner's mean, where setup is judged, and moves the early delays, which hold
+# at FF reads, by the fast corner's difference between that register and the one
+# nearest the fast corner's mean. The router credits an output path with the clock
+# path that it shares with the reference, so the register is chosen as sign-off
+# chooses it and not merely by its arrival. Output hold at FF keeps the slow
+# register's shared path.
 set budget_corners {max slow min fast}
 
 # {corner {pin latency}} of the clock's rising-edge registers, as the SDC's helper
