@@ -521,9 +521,9 @@ paths at SS 13.7 ps worse. The flow therefore aimed 50 ps above a met setup
 after the tree and on global routes, and its ECO kept 20 ps of hold.
 
 From release 2.4 the top's flow reads the budgets once its parasitics stand.
-It takes sign-off's register of the slow corner, where setup binds, and moves
-every early delay by the fast corner's difference between that register and
-sign-off's register of the fast corner. On the same layout and parasitics the
+It takes the register nearest the slow corner's mean, where setup binds, as
+sign-off chooses it, and moves every early delay by the fast corner's
+difference between that register and the one nearest the fast corner's mean. On the same layout and parasitics the
 input paths then read within 0.6 ps of sign-off for hold at FF and within
 1.5 ps for setup at SS (runs record "Release 2.4: the top laid out afresh").
 The margins follow from those figures:

@@ -64,8 +64,10 @@ Fix
 ``flow/madrone_fri/budgets.tcl`` reads the constraints once without reference
 registers, reads the session's parasitics, measures the tree's arrivals and
 reads the constraints again. Each budget that names a reference register takes
-sign-off's register of the slow corner, the one nearest the mean at SS, because
-an output's credit depends on the register and setup binds at SS. Each early
+the register nearest the mean at SS, chosen as sign-off chooses it, because an
+output's credit depends on the register and setup binds at SS. The router's
+arrivals differ from sign-off's by a fraction of a picosecond, so the two may
+pick neighbouring registers (below). Each early
 delay is moved by the fast corner's difference between that register and the
 register nearest the mean at FF. The tree, route, ECO and final stages and the
 top's spare trial read the budgets this way. The shared scripts (``flow/corners.tcl``

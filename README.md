@@ -104,8 +104,8 @@ What the release changes:
   made in its copy, and the patch, the metal stage and their make targets have
   left the flow. Release 2.3 is rebuilt from its commit.
 * The top's flow reads its port budgets once its parasitics stand, on
-  sign-off's reference register of the slow corner, with each early delay moved
-  by the fast corner's difference (`flow/madrone_fri/budgets.tcl`). Release
+  the register nearest the slow corner's mean, chosen as sign-off chooses it,
+  with each early delay moved by the fast corner's difference (`flow/madrone_fri/budgets.tcl`). Release
   2.2's flow took the register before the wires were known and read the worst
   input hold paths at FF 9.3 ps above sign-off; the new reading agrees within
   0.6 ps there and within 0.24 ps on the 2.4 layout (`make port-correlation`).
