@@ -12,9 +12,9 @@ port on its own clock. The prover ASIC carries four copies.
 Release 2.4 is the next full-mask revision after release 2.3, and a drop-in
 replacement for it. STATUS[4], which shows whether the grind search is open and
 which release 2.3 made in metal alone, is now part of the RTL, and the top is
-laid out afresh. The flow now reads the top's port budgets as sign-off reads
-them, which let the top's ECO keep 8 ps of hold instead of 20 ps and removed
-3,261 of its hold buffers. The tile, the outline, the pins, the port budgets
+laid out afresh. The flow now chooses the port budgets' reference registers
+as sign-off does, once its parasitics are read, which let the top's ECO keep
+8 ps of hold instead of 20 ps and removed 3,261 of its hold buffers. The tile, the outline, the pins, the port budgets
 and both LEFs stay release 2.3's. Release 2.3 was a metal-only revision on
 release 2.2's spares, release 2.1 recovered power at the 1.25 GHz grade,
 release 2.0 is the grade's first release, and release 1.2 the block's 1.125 GHz
