@@ -122,6 +122,14 @@ checksum at every stage.
 
 .. image:: images/madrone_fri_2.4.png
 
+The spares were placed again by release 2.2's rules on the new placement, 331
+cells in 22 clusters, all unused. ``check-spares-top`` finds no register
+farther than 27.58 um from a cluster's centre (``u_feeder.column_valid[1]``),
+within the 30 um reach for all 12 kinds. The map (``make spare-maps``) shows
+the registers in grey, the clusters in red and each cluster's reach:
+
+.. image:: images/madrone_fri_2.4_spares.png
+
 Correlation after the change
 ----------------------------
 
