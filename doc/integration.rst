@@ -53,9 +53,9 @@ Timing views
 ~~~~~~~~~~~~
 
 The top's Liberty views were written again from the new layout. Against release
-2.3's (``scripts/liberty_compare.py``, each 2.3 table at its own points inside
-the 2.4 table's range) they hold the same 3,048 tables, and the largest changes
-are:
+2.3's (``scripts/liberty_compare.py`` on the hand-offs of the release runs of
+b45dc77 and 9729605, each 2.3 table at its own points inside the 2.4 table's
+range) they hold the same 3,048 tables, and the largest changes are:
 
 ====================================  ===========================================  ===========================================
 tables                                SS                                           FF
