@@ -28,7 +28,8 @@ module fri_engine (
   logic       load_pair_q;        // pair that the next frame fills
   logic       transform_pair_q;   // pair that the next transform uses
   logic       output_pair_q;      // pair whose frame leaves next
-  logic [1:0] full_q;
+  logic [1:0] full_q;             // pairs that hold a whole frame
+  logic       loading_q;          // the load pair has taken a frame's first beat, not its last
   logic [1:0] fault_q;
   logic [1:0] transformed_q;
   logic [1:0] pass_q;
@@ -153,6 +154,7 @@ module fri_engine (
       transform_pair_q <= 1'b0;
       output_pair_q <= 1'b0;
       full_q <= '0;
+      loading_q <= 1'b0;
       fault_q <= '0;
       transformed_q <= '0;
       pass_q <= '0;
@@ -161,6 +163,11 @@ module fri_engine (
       request_q <= 1'b0;
     end else begin
       full_q <= full_next;
+      if (frame_end) begin
+        loading_q <= 1'b0;
+      end else if (load_write) begin
+        loading_q <= 1'b1;
+      end
       block_q <= frames_in_next[1];
       frames_in_q <= frames_in_next;
       if (frame_end) begin
@@ -186,7 +193,10 @@ module fri_engine (
 
   assign transform_request = request_q;
   assign transform_running = running;
-  assign pair_full = full_q;
+  // A pair is taken from the edge that writes a frame's first beat into it: the load pair
+  // shows as taken while its frame arrives, and full_q takes over at the frame's end. The
+  // loader's own flow control reads full_q alone.
+  assign pair_full = full_q | {loading_q & load_pair_q, loading_q & ~load_pair_q};
 
   // TRANSFORM
   fri_ntt_control u_control (

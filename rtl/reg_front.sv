@@ -19,6 +19,7 @@ module reg_front (
 
   logic rst_async_n;
   logic rst_sync_n;
+  logic rst_early_n;
   logic acknowledge_sync;
   logic request_q;
   logic acknowledge_q;
@@ -32,7 +33,7 @@ module reg_front (
     .test_mode(test_mode),
     .rst_async_n(rst_async_n),
     .rst_sync_n(rst_sync_n),
-    .rst_early_n()
+    .rst_early_n(rst_early_n)
   );
 
   sync_bit u_acknowledge_sync (
@@ -45,7 +46,9 @@ module reg_front (
   // HANDSHAKE
   // A new request also waits for the core's acknowledge to be seen low. After a reset of
   // this domain alone, that keeps the late acknowledge of an old access from ending a new one.
-  assign capture = reg_req & ~request_q & ~acknowledge_q & ~acknowledge_sync;
+  // No request is taken once a reset has begun: rst_early_n falls one edge before rst_sync_n,
+  // so request_q never rises at the edge at which rst_sync_n falls.
+  assign capture = reg_req & ~request_q & ~acknowledge_q & ~acknowledge_sync & rst_early_n;
   assign complete = request_q & ~acknowledge_q & acknowledge_sync;
 
   always_ff @(posedge reg_clk) begin
@@ -85,7 +88,9 @@ module reg_front (
   // RESET GATING
   // The request is gated by the synchronous reset, one edge before request_q clears, so at
   // power-up the core sees it low in time for its own reset to idle the access logic.
-  // request_q is always low when rst_sync_n rises, so the gate cannot glitch.
+  // The gate's inputs never move against each other at one edge: request_q is low while
+  // rst_sync_n is low, so it is low when rst_sync_n rises, and it rises only at an edge at
+  // which rst_early_n was high, so rst_sync_n stays high there. The gate cannot glitch.
   assign reg_ack = acknowledge_q & rst_async_n;
   assign request_level = request_q & rst_sync_n;
 
