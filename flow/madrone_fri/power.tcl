@@ -23,32 +23,17 @@ stripe core M8 $m8_strap
 # Sign-off feeds the grid at the M9 pins and draws each tile's current at the middle
 # of the tile's M6 supply straps, so the drop grows with the distance from there to
 # the nearest stack. The M9 pairs are laid out from one centred over column 0, at a
-# pitch that puts another over column 1 too.
+# pitch that divides the span between the columns' centres, so another lies centred
+# over column 1 too.
 set pair_offset [expr {([dict get $m9_strap width] + [dict get $m9_strap spacing]) / 2}]
 set core_west [microns [[$block getCoreArea] xMin]]
 set centres [lmap x $column_x {expr {[microns $x] + $tile_width / 2}}]
 set span [expr {[lindex $centres 1] - [lindex $centres 0]}]
-set m9_pitch [expr {$span / round($span / [dict get $m9_strap pitch])}]
+set m9_pitch [expr {$span / $m9_pitches_per_span}]
 set m9_offset [expr {fmod([lindex $centres 0] - $pair_offset - $core_west, $m9_pitch)}]
 add_pdn_stripe -grid core -layer M9 -width [dict get $m9_strap width] -spacing [dict get $m9_strap spacing] \
   -pitch $m9_pitch -offset $m9_offset
 puts [format "M9 pairs: pitch %.3f um, centred on the tile columns at %.3f and %.3f um" $m9_pitch {*}$centres]
-
-# Sign-off draws each tile's current at the middle of its M6 supply straps, so the
-# drop in those straps grows with the distance from the middle to the nearest stack.
-# The M9 pairs are laid out from one centred over column 0, and column 1, whose
-# middle falls between two pairs, gets a pair of its own.
-set pair_offset [expr {([dict get $m9_strap width] + [dict get $m9_strap spacing]) / 2}]
-set core_west [microns [[$block getCoreArea] xMin]]
-set centres [lmap x $column_x {expr {[microns $x] + $tile_width / 2}}]
-set m9_offset [expr {fmod([lindex $centres 0] - $pair_offset - $core_west, [dict get $m9_strap pitch])}]
-add_pdn_stripe -grid core -layer M9 -width [dict get $m9_strap width] -spacing [dict get $m9_strap spacing] \
-  -pitch [dict get $m9_strap pitch] -offset $m9_offset
-set column_gap [expr {fmod([lindex $centres 1] - [lindex $centres 0], [dict get $m9_strap pitch])}]
-if {$column_gap > 2 * $pair_offset + 2.0 && [dict get $m9_strap pitch] - $column_gap > 2 * $pair_offset + 2.0} {
-  add_pdn_stripe -grid core -layer M9 -width [dict get $m9_strap width] -spacing [dict get $m9_strap spacing] \
-    -pitch [dict get $m9_strap pitch] -number_of_straps 1 -offset [expr {[lindex $centres 1] - $pair_offset - $core_west}]
-}
 
 # M6 STRAPS
 # M6 straps run wherever the top has cells: between the tile rows, in the centre

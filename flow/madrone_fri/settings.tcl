@@ -104,7 +104,8 @@ set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4}
 set m8_strap {width 1.6 spacing 1.0 pitch 21.6 offset 2.0}
-set m9_strap {width 0.6 spacing 0.5 pitch 10.8}
+set m9_strap {width 0.6 spacing 0.5}
+set m9_pitches_per_span 11       ;# M9 pitches between the tile columns' centres
 set stack_cut_pitch {0.34 0.114}  ;# um, across and along the M6 straps
 set upper_cut_pitch 0.114
 
