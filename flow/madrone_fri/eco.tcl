@@ -15,9 +15,10 @@ run_hook madrone_fri/eco_start
 
 # PARASITICS
 # The sign-off run's own SPEF files are read where ECO_SPEF_DIR names them. They
-# must be of this layout, so the default is a fresh extraction.
-proc read_parasitics {} {
-  if {[info exists ::env(ECO_SPEF_DIR)]} {
+# must be of this layout, so the default is a fresh extraction, and every round
+# extracts its own result.
+proc read_parasitics {from_signoff} {
+  if {$from_signoff} {
     foreach corner {slow fast} spef_corner {SS FF} {
       set spef [file join $::env(ECO_SPEF_DIR) $spef_corner.spef]
       if {![file exists $spef]} {
@@ -35,7 +36,7 @@ proc read_parasitics {} {
   }
 }
 
-read_port_budgets $::env(FUNC_SDC) read_parasitics
+read_port_budgets $::env(FUNC_SDC) [list read_parasitics [info exists ::env(ECO_SPEF_DIR)]]
 free_scan_enable
 
 # Hold counts as failing below the ECO's margin, since sign-off reads the top's input
@@ -127,7 +128,7 @@ while {[failing $found] && $rounds < $eco_rounds} {
   set_thread_count $route_threads
   detailed_route -output_drc [file join $report_dir drc.rpt] -verbose 1
 
-  read_parasitics
+  read_parasitics 0
   set found [violations]
   puts "after ECO round $rounds: $found"
 }
