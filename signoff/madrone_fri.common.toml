@@ -69,7 +69,7 @@ reason = "register port reset pin, asserted asynchronously into its synchronizer
 scheme = "synchroniser"
 from = ["u_reg_front.request_q", "u_reg_core.acknowledge_level"]
 gated_by = ["u_reg_front.u_reset_sync.late_second_q"]
-reason = "four-phase request and acknowledge levels; the request is gated by the register domain's synchronous reset, which is high whenever the request is"
+reason = "four-phase request and acknowledge levels; the request is gated by the register domain's synchronous reset, which is low while the request register is cleared, and the front takes no new request once the reset's first late stage has fallen, one edge before the gating stage falls; the gate's two inputs never change in opposite directions at one reg_clk edge, so it cannot glitch"
 
 [[crossing]]
 scheme = "reset"
