@@ -524,6 +524,9 @@ reg_clk     200 MHz         the ASIC's register bus clock, asynchronous to ``clk
 both        100 MHz         the tester's shift clock in scan shift
 ==========  ==============  ============================================================
 
+``clk`` may run at up to 1.25 GHz and ``reg_clk`` at up to 200 MHz, with
+``reg_clk`` always slower than ``clk``.
+
 The block's Liberty carries the insertion delay from each clock pin to the
 registers, and the ASIC's tree is balanced against it. The ASIC's own logic on
 each port may take at most the outside delay that the specification gives
@@ -851,5 +854,5 @@ toward its folding stage.
 The four copies can share ``clk`` and ``reg_clk``, and each has its own
 resets, register port and streams, so one copy can be reset or idle while the others
 run. In scan the ASIC's test controller drives ``scan_en``, ``test_mode`` and
-the eleven chains of each copy. The column chains are about 3,920 flops long,
-the top's core chains 1,442 and 1,441 and the ``reg_clk`` chain 79.
+the eleven chains of each copy, whose lengths the specification gives under
+Test.

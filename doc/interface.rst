@@ -69,7 +69,9 @@ A frame is 256 beats, one extension element a beat, with ``cw_tlast`` on beat
 256. Limb j of a beat occupies bits 32j+30 to 32j and bit 32j+31 is zero. The
 handling of malformed frames and non-canonical limbs is given in the
 specification, section Codeword load. The rule for ``cw_tready`` while both
-ping-pong pairs are taken is given in Where requests meet.
+ping-pong pairs are taken is given in Where requests meet. Outside a core reset
+and the 16 ``clk`` cycles after it, ``cw_tready`` is low only while both pairs
+are taken.
 
 Coefficients (cf\_)
 ~~~~~~~~~~~~~~~~~~~
@@ -125,7 +127,8 @@ Result timing
 -------------
 
 Let E be the clock edge that accepts the sixth (TLAST) beat of a valid
-command, and let ``gr_tready`` be high. The pipeline is:
+command, and let ``gr_tready`` be high. ``gr_tready`` does not move these
+edges. The pipeline is:
 
 =================  =========================================================
 edge               event
@@ -223,6 +226,8 @@ and outputs are sampled and driven on the rising edge of ``reg_clk``.
    then drops ``reg_ack``.
 #. The master raises ``reg_req`` again only after it sees ``reg_ack`` low.
 
+``reg_clk`` may stop between accesses. The streams do not depend on it.
+
 The latency from ``reg_req`` to ``reg_ack`` is not fixed. It includes two
 synchronizer stages in each direction. Outside a core reset, a register
 access waits for no other unit. A table access also waits until a running transform ends, at most one
@@ -264,7 +269,8 @@ The fields are defined as follows:
 * STATUS[3] is high from the edge at which the feeder takes a command's TLAST
   beat from its input buffer (E + 1 in Result timing, one edge after the beat
   is accepted on ``gc_``) until its result has been accepted on ``gr_`` and
-  the array is idle again.
+  the array is idle again. This holds for every frame on ``gc_``, one that
+  gives GRIND_BAD_COMMAND included.
 * STATUS[4] is high while the grind search is open, from the edge at which
   the feeder enters its run state (E + 1 in Result timing) until the edge that
   loads the search's result, L. A read returns the state of its decode cycle,
@@ -400,7 +406,8 @@ follows.
        between its value before ``reg_req`` rose and its value when
        ``reg_ack`` rose.
    * - an ERROR clear and a new error of the same bit in the same cycle
-     - The new error wins and the bit stays set.
+     - A register write acts at its decode edge (C1 + 3 in Abort timing), and
+       an error set at that edge wins. The bit stays set.
    * - a register access and a core reset
      - An access that the core has accepted completes exactly once, and its
        acknowledge is held until the synchronized request falls. A request
@@ -497,7 +504,8 @@ While the core is in reset no new register access is accepted, and a pending
 request is accepted after the reset ends. After the reset the next beat
 accepted on ``cw_`` starts a codeword frame and the next beat on ``gc_``
 starts a command, so a source resends from its first beat any frame that the
-reset cut.
+reset cut. A source may hold ``tvalid`` high through a core reset. The beat
+that it holds is then the first beat of a frame or command.
 
 When ``reg_rst_n`` falls, ``reg_ack`` falls at once and stays low while the
 register domain is in reset. The front end returns to idle and withdraws its

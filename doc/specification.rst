@@ -76,7 +76,8 @@ Every input frame gives exactly one output frame, in input order. A frame is
 malformed when its TLAST is not on beat 256 (early, or missing so that the
 frame runs past 256 beats). A frame that ends early stops at its TLAST beat.
 A frame that runs long has its beats after the 256th consumed and dropped up
-to and including its TLAST. A limb is non-canonical when its 31-bit value is p
+to and including its TLAST. The limbs of the dropped beats are checked as
+well. A limb is non-canonical when its 31-bit value is p
 or more, or when bit 32j+31 is set. A malformed frame, or one with a
 non-canonical limb, still gives its 32-beat output frame, with the pass flag
 low and the matching bit set in the ERROR register. The coefficient data of
@@ -1008,8 +1009,9 @@ channel and at the die's edges. They start at the lower edge of the SRAM row,
 because the strip under that row carries the SRAM pins east to the register
 port. Over the tiles the free M6 bands stay open.
 
-M8 and M9 straps on a 21.6 um pitch form a mesh over the die, except that the
-tiles get no M8 straps. A stack from M6 to M9 cannot pass beside a wide M8
+M8 straps on a 21.6 um pitch and M9 straps on a 10.72 um pitch, the span
+between the tile columns' centres over 11, form a mesh over the die, except
+that the tiles get no M8 straps. A stack from M6 to M9 cannot pass beside a wide M8
 strap, and with M8 over them half of each tile's M6 straps had no via. Every
 M6 strap of every tile is now reached from the M9 straps by stacked vias at
 each crossing, and the SRAMs' M4 supply rows meet the M5 straps that run over
