@@ -90,7 +90,6 @@ module fri_engine_tb;
   int   finish_cycle;
   int   last_in_edge [MAX_FRAMES + 3];
   int   last_out_edge [MAX_FRAMES + 1];
-  logic [1:0]   full_previous;
   logic         cf_held;
   logic [129:0] cf_previous;
   logic         running_previous;
@@ -99,6 +98,20 @@ module fri_engine_tb;
   logic         reset_previous;
   logic         request_dropped;     // the request fell since the last transform start
   logic         finished;
+
+  // LOADER MODEL STATE
+  // Each skid entry is {first beat of a frame, TLAST}. A pair is taken from the edge after the
+  // loader takes its frame's first beat until the edge after its output's last beat is accepted.
+  // It is whole from the edge after the loader takes the frame's TLAST beat.
+  logic [1:0]   skid [$];
+  logic [1:0]   pair_taken;
+  logic [1:0]   pair_whole;
+  logic         load_pair;
+  logic         release_pair;
+  logic         release_pending;     // the last output beat was accepted at the last edge
+  logic         port_first;          // the next beat accepted on cw_ starts a frame
+  logic         end_previous;        // the loader took a TLAST beat in the last cycle
+  int           first_waits;         // cycles in which a first beat waited on its pair
 
   fri_engine dut (.*);
 
@@ -196,6 +209,9 @@ module fri_engine_tb;
     logic accept_out;
     logic may_send;
     logic reset_now;
+    logic take;
+    logic [1:0] head;
+    int   waiting;
     int   frame;
     int   out_frame;
 
@@ -252,11 +268,17 @@ module fri_engine_tb;
         request_dropped = 1'b1;
       end
 
+      // PAIR STATUS
+      if (pair_full !== pair_taken) begin
+        fail($sformatf("pair_full %b, expected %b from the beats that the loader took", pair_full,
+                       pair_taken));
+      end
+
       // INPUT FLOW CONTROL
-      if (pair_full == 2'b11) begin
+      if (pair_whole == 2'b11) begin
         both_full_cycles++;
         if (cw_tready) begin
-          fail("cw_tready high while both pairs hold proofs");
+          fail("cw_tready high while both pairs hold whole frames");
         end
         if (cw_tvalid) begin
           blocked_cycles++;
@@ -288,11 +310,11 @@ module fri_engine_tb;
       end
 
       // ERROR AND DONE PULSES
-      // A pair fills at the same edge that registers the frame's error pulses.
+      // The pulses come in the cycle after the loader takes the frame's TLAST beat.
       length_pulses += int'(frame_length_error);
       canonical_pulses += int'(frame_canonical_error);
       done_pulses += int'(frame_done);
-      if ((pair_full & ~full_previous) != 2'b00) begin
+      if (end_previous) begin
         frame = in_order[loaded_position];
         if (frame_length_error !== info_length(frame) || frame_canonical_error !== info_canonical(frame)) begin
           fail($sformatf("frame %0d error pulses %b/%b, expected %b/%b", frame, frame_length_error,
@@ -300,12 +322,47 @@ module fri_engine_tb;
         end
         loaded_position++;
       end else if (frame_length_error || frame_canonical_error) begin
-        fail("error pulse without a frame end");
+        fail("error pulse without a TLAST beat taken in the cycle before");
       end
       if (frame_done !== accept_previous) begin
         fail("frame_done is not the cycle after the last output beat");
       end
       accept_previous = accept_out & cf_tlast;
+
+      // LOADER MODEL
+      // The state after this edge. A beat accepted on cw_ is taken in a later cycle, when it is at
+      // the head of the skid buffer and the load pair holds no whole frame. Only a first beat can
+      // wait on the pair, because the pair stays free while its own frame loads.
+      waiting = skid.size();
+      take = waiting > 0 && !pair_whole[load_pair];
+      if (waiting > 0 && !take) begin
+        first_waits++;
+      end
+      end_previous = 1'b0;
+      if (take) begin
+        head = skid.pop_front();
+        if (head[1]) begin
+          pair_taken[load_pair] = 1'b1;
+        end
+        if (head[0]) begin
+          pair_whole[load_pair] = 1'b1;
+          load_pair = ~load_pair;
+          end_previous = 1'b1;
+        end
+      end
+      if (release_pending) begin
+        pair_taken[release_pair] = 1'b0;
+        pair_whole[release_pair] = 1'b0;
+        release_pair = ~release_pair;
+      end
+      release_pending = accept_out & cf_tlast;
+      if (accept_in) begin
+        if (waiting == 2) begin
+          fail("cw_ accepted a beat with two beats waiting in the skid buffer");
+        end
+        skid.push_back({port_first, cw_tlast});
+        port_first = cw_tlast;
+      end
     end else begin
       cf_held = 1'b0;
       accept_previous = 1'b0;
@@ -313,8 +370,15 @@ module fri_engine_tb;
       held_frames = 0;
       release_edges = 0;
       slice_hold_phase = 0;
+      skid.delete();
+      pair_taken = 2'b00;
+      pair_whole = 2'b00;
+      load_pair = 1'b0;
+      release_pair = 1'b0;
+      release_pending = 1'b0;
+      port_first = 1'b1;
+      end_previous = 1'b0;
     end
-    full_previous = rst_n ? pair_full : 2'b00;
     running_previous = transform_running;
     grant_previous = transform_grant;
 
@@ -496,7 +560,7 @@ module fri_engine_tb;
       fail($sformatf("%0d frames loaded of %0d", loaded_position, in_total));
     end
     if (both_full_cycles == 0 || blocked_cycles == 0) begin
-      fail("both pairs were never full with input waiting");
+      fail("both pairs never held whole frames with input waiting");
     end
     if (stalled_beats == 0) begin
       fail("cf_tready never held an output beat");
@@ -515,6 +579,7 @@ module fri_engine_tb;
     end
     $display("%0d output frames, %0d length and %0d limb error pulses, %0d cycles with both pairs full",
              out_position, length_pulses, canonical_pulses, both_full_cycles);
+    $display("%0d cycles in which a first beat waited on its pair", first_waits);
     $display("%0d stalled output beats, grant held off %0d cycles, reset at cycle %0d", stalled_beats,
              hold_cycles, reset_start);
     $display("%0d last beats held in the slice with both pairs taken, %0d pair releases timed", slice_cases,
@@ -552,7 +617,14 @@ module fri_engine_tb;
     slice_hold_full = 1'b0;
     slice_cases = 0;
     finish_cycle = 0;
-    full_previous = 2'b00;
+    pair_taken = 2'b00;
+    pair_whole = 2'b00;
+    load_pair = 1'b0;
+    release_pair = 1'b0;
+    release_pending = 1'b0;
+    port_first = 1'b1;
+    end_previous = 1'b0;
+    first_waits = 0;
     cf_held = 1'b0;
     running_previous = 1'b0;
     grant_previous = 1'b0;
