@@ -274,6 +274,7 @@ test-benches:
 	bash tb/unit/run_fri_engine.sh
 	bash tb/unit/run_reg_port.sh
 	bash tb/unit/run_core_reset.sh
+	bash tb/unit/run_status_load.sh
 
 test-function:
 	signoff run signoff/madrone_fri.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function
