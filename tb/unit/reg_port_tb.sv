@@ -300,6 +300,30 @@ module reg_port_tb;
     last_reg_req = reg_req;
   end
 
+  // request gate inputs
+  // request_level is request_q AND rst_sync_n. If the two move in opposite directions at one
+  // reg_clk edge, the gate can put a runt pulse on the core's synchronizer, which zero-delay
+  // simulation never shows at the ports, so the front's own signals are checked here.
+  logic last_request_q;
+  logic last_rst_sync_n;
+  logic last_capture_open;   // reg_req would be taken, the reset aside
+  int pending_at_reset_edge;
+
+  always @(negedge reg_clk) begin
+    if (last_rst_sync_n === 1'b1 && u_front.rst_sync_n === 1'b0) begin
+      check(last_request_q === 1'b1 || u_front.request_q !== 1'b1, "request_q rose at the reg_clk edge at which rst_sync_n fell, expected no request taken once a register reset has begun");
+      if (last_capture_open === 1'b1) begin
+        pending_at_reset_edge++;
+      end
+    end
+    if (last_rst_sync_n === 1'b0 && u_front.rst_sync_n === 1'b1) begin
+      check(last_request_q === 1'b0 && u_front.request_q === 1'b0, "request_q high at the reg_clk edge at which rst_sync_n rose, expected low");
+    end
+    last_request_q = u_front.request_q;
+    last_rst_sync_n = u_front.rst_sync_n;
+    last_capture_open = reg_req === 1'b1 && u_front.request_q === 1'b0 && u_front.acknowledge_q === 1'b0 && u_front.acknowledge_sync === 1'b0;
+  end
+
   always @(negedge reg_rst_n) begin
     #1;
     check(reg_ack === 1'b0, "reg_ack still high after reg_rst_n fell");
@@ -783,6 +807,115 @@ module reg_port_tb;
     reg_write(REG_ERROR, 32'd1);
   endtask
 
+  // reg_rst_n alone with a GRIND_ABORT write pending at the edge at which rst_sync_n falls
+  // The write either waited for the old acknowledge to fall or is raised one edge after
+  // reg_rst_n fell. The master does not share reg_rst_n here: it holds the request through
+  // the reset, or drops it while the reset is low.
+  task automatic test_reg_reset_with_pending_request(input bit after_old_acknowledge, input bit held_through_reset);
+    int waited;
+    int pending_before;
+    int captures_before;
+    int pulses_before;
+    int captures_at_release;
+    int pulses_at_release;
+    realtime reset_fall;
+    bit idle;
+
+    pending_before = pending_at_reset_edge;
+
+    // old read, acknowledged while the core clock stops
+    if (after_old_acknowledge) begin
+      next_reg_clk();
+      reg_we <= 1'b0;
+      reg_addr <= REG_ID;
+      reg_req <= 1'b1;
+      waited = 0;
+      do begin
+        next_clk();
+        waited++;
+      end while (acknowledge_level !== 1'b1 && waited < 1000);
+      clk_running = 1'b0;
+      pulse_reg_reset();
+      next_reg_clk();
+    end
+    captures_before = captures;
+    pulses_before = abort_pulses;
+
+    // reg_rst_n falls one cycle before the write could first be taken
+    if (after_old_acknowledge) begin
+      reg_we <= 1'b1;
+      reg_addr <= REG_GRIND_ABORT;
+      reg_wdata <= 32'h1;
+      reg_req <= 1'b1;
+      repeat ($urandom_range(3, 1)) begin
+        next_reg_clk();
+      end
+      clk_running = 1'b1;
+      waited = 0;
+      do begin
+        next_reg_clk();
+        waited++;
+      end while (u_front.u_acknowledge_sync.first_qn !== 1'b1 && waited < 100);
+      check(u_front.u_acknowledge_sync.first_qn === 1'b1, "old acknowledge never fell");
+    end else begin
+      next_reg_clk();
+    end
+    #($urandom_range(int'(REG_CLK_PERIOD) - 3, 0));
+    reg_rst_n = 1'b0;
+    reset_fall = $realtime;
+    next_reg_clk();
+    if (!after_old_acknowledge) begin
+      reg_we <= 1'b1;
+      reg_addr <= REG_GRIND_ABORT;
+      reg_wdata <= 32'h1;
+      reg_req <= 1'b1;
+    end
+
+    // rst_sync_n falls at the next edge
+    next_reg_clk();
+    if (!held_through_reset) begin
+      repeat ($urandom_range(1, 0)) begin
+        next_reg_clk();
+      end
+      reg_req <= 1'b0;
+    end
+    #(reset_fall + REG_RESET_CYCLES * REG_CLK_PERIOD - $realtime);
+    reg_rst_n = 1'b1;
+    captures_at_release = captures;
+    pulses_at_release = abort_pulses;
+
+    if (held_through_reset) begin
+      waited = 0;
+      do begin
+        next_reg_clk();
+        waited++;
+      end while (reg_ack !== 1'b1 && waited < TIMEOUT_CYCLES);
+      check(reg_ack === 1'b1, "no acknowledge for a write held through a register reset");
+      reg_req <= 1'b0;
+      waited = 0;
+      do begin
+        next_reg_clk();
+        waited++;
+      end while (reg_ack !== 1'b0 && waited < TIMEOUT_CYCLES);
+      check(reg_ack === 1'b0, "acknowledge never fell");
+      check(captures == captures_at_release + 1, $sformatf("write held through a register reset taken %0d times after it, expected once", captures - captures_at_release));
+      check(abort_pulses == pulses_at_release + 1, $sformatf("write held through a register reset performed %0d times after it, expected once", abort_pulses - pulses_at_release));
+    end else begin
+      idle = 1'b1;
+      repeat (12) begin
+        next_reg_clk();
+        idle &= reg_ack === 1'b0 && request_level === 1'b0;
+      end
+      check(idle, "port busy after a register reset cut the write, expected reg_ack and request_level low");
+      check(captures == captures_at_release, $sformatf("write cut by a register reset taken %0d times after it, expected never", captures - captures_at_release));
+      check(abort_pulses == pulses_at_release, $sformatf("write cut by a register reset performed %0d times after it, expected never", abort_pulses - pulses_at_release));
+    end
+    check(captures_at_release <= captures_before + 1, $sformatf("write cut by a register reset taken %0d times, expected at most once", captures_at_release - captures_before));
+    check(pulses_at_release <= pulses_before + 1, $sformatf("write cut by a register reset performed %0d times, expected at most once", pulses_at_release - pulses_before));
+    check(pending_at_reset_edge == pending_before + 1, "write not pending at the edge at which rst_sync_n fell, expected it pending there");
+    reg_expect(REG_ID, BLOCK_ID);
+  endtask
+
   // rst_n alone, asserted in each core cycle of an access
   task automatic test_core_reset_sweep(input int kind);
     int length;
@@ -890,6 +1023,7 @@ module reg_port_tb;
     table_writes = 0;
     collisions = 0;
     first_cycle_accepts = 0;
+    pending_at_reset_edge = 0;
     x_check_enabled = 1'b0;
     collide_clear = 1'b0;
     for (int word = 0; word < 256; word++) begin
@@ -927,6 +1061,12 @@ module reg_port_tb;
       test_reg_reset_during_acknowledge();
     end
     test_reg_reset_with_core_clock_stopped();
+    repeat (4) begin
+      test_reg_reset_with_pending_request(1'b0, 1'b0);
+      test_reg_reset_with_pending_request(1'b0, 1'b1);
+      test_reg_reset_with_pending_request(1'b1, 1'b0);
+      test_reg_reset_with_pending_request(1'b1, 1'b1);
+    end
     test_core_reset_sweep(0);
     test_core_reset_sweep(1);
     test_core_reset_sweep(2);
