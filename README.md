@@ -121,7 +121,11 @@ Release 2.3 is commit b45dc77, release 2.2 commit 43fd4de, release 2.1 commit
 e976b81, release 2.0 commit 2b1a507, release 1.2 commit 1561a50, release 1.1
 commit 180f11c and release 1.0 commit ba252a7.
 [doc/release.rst](doc/release.rst) gives each release's run and the commands
-that rebuild it from a fresh clone of its commit.
+that rebuild it from a fresh clone of its commit. Release 2.3's metal change
+(its patch, stage scripts, make include, sign-off configuration and design
+file) is kept in eco/release_2.3/ with the paths that it has at commit
+b45dc77, where it runs; in this tree it is outside the build and CI, and its
+layout tool hook stays in tools/hooks/madrone_fri_metal/.
 
 Open and weak points:
 
