@@ -14,8 +14,8 @@ gds = "build/madrone_fri/trial/madrone_fri.gds"
 [frozen]
 start = "build/madrone_fri/final/madrone_fri.def"
 keep = ["base_layers", "logic", "pins", "outline", "netlist"]
-except = ["spare_4_BUFx2_0", "_28784_"]
-reason = "the trial takes the spare buffer of cluster 4 into net _17801_, west of the SRAM row, in front of input A1 of the AO32 _28784_; the buffer's input leaves the cluster's tie net"
+except = ["spare_3_BUFx2_0", "u_reg_core.acknowledge_rdata[25]$_DFFE_PP_"]
+reason = "the trial takes the spare buffer of cluster 3 into net _16885_, beside the register core, in front of input D of the read data flop u_reg_core.acknowledge_rdata[25]; the buffer's input leaves the cluster's tie net"
 
 # The change's own size: no cell added, removed, moved or resized, and new wires on
 # the three nets whose connections change alone.
