@@ -6,11 +6,49 @@ takes the final codeword of a proof and returns its 32 low coefficients with a
 pass flag, and it searches grind nonces for the transcript. The prover ASIC
 holds four copies, one for each proof pipeline. Each copy runs on a 1.25 GHz
 core clock and a 200 MHz register clock, and is powered from M9 straps.
-Release 2.4 is the current release of that grade and release 2.0 its first,
+Release 2.5 is the current release of that grade and release 2.0 its first,
 and release 1.2 remains the 1.125 GHz release.
 
 The function, ports and registers are given in the specification and the
 interface specification.
+
+Changes in release 2.5
+----------------------
+
+Release 2.5 is a drop-in replacement for release 2.4. Two rules of the
+register port are now kept by the RTL, and the top is laid out afresh. The
+tile is release 2.2's.
+
+* STATUS[1] and STATUS[2] are high from the edge that writes a frame's first
+  beat into the pair, as the interface specification gives under Register
+  map. Up to release 2.4 they rose only when the loader took the frame's
+  TLAST beat, so a pair read free while its frame arrived, and the table
+  change under Register programming could rewrite the table under that
+  frame. ``cw_tready``, the order of the pairs and every cycle count are
+  release 2.4's.
+* The register front takes no new request once a register reset has begun,
+  so the request level that the core samples cannot glitch as the reset
+  falls. At the port nothing changes: an access cut by ``reg_rst_n`` is
+  performed once or not at all, and a request held through the reset is
+  taken after it.
+* The outline, every pin, the supply straps, every port budget and every
+  constraint are release 2.4's. Both hand-off LEFs are byte for byte release
+  2.4's (and 2.3's), and so are the tile's GDS, netlist and Liberty.
+* The top's netlist, GDS, SPEF, Liberty and plain constraints are new. The
+  top's chain 8 holds 1,552 flops, one fewer than at 2.4, since the placed
+  registers now need 20 spare clusters where 2.4 had 22. Chains 9 and 10 keep
+  1,552 and 80 flops, and the order in every top chain is new, so test
+  patterns are generated again from the 2.5 netlist. The specification gives
+  every chain's length under Test.
+* The top's Liberty views hold the same 3,048 tables as 2.4's. Their largest
+  changes lie at the tables' largest loads and slews: 177.4 ps of delay and
+  331.0 ps of output transition on the register read data at SS, and
+  59.9 ps on the hold of ``scan_in[2]`` (``scripts/liberty_compare.py``). At
+  the ports' own load the model check finds every port group within 0.67 ps
+  of the final netlist at SS and FF.
+* The block's power on the workload is 225.08 mW (224.68 mW at 2.4). The
+  top has 3,059 hold buffers against 2,597, and its 301 spares are all
+  unused, with no register farther than 27.9 um from a cluster's centre.
 
 Changes in release 2.4
 ----------------------

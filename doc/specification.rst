@@ -781,20 +781,20 @@ flops and the port gate registers aside. Each tile has four chains that run
 south to north with the command chain, with a lockup latch at each scan
 output. From release 2.2 the tile's chains hold 982, 982, 982 and 981 flops,
 two spare flops each, so a column forms four chains of about 3,928 flops. The
-top's own core flops form two chains of 1,553 and 1,552 flops, and the ``reg_clk``
+top's own core flops form two chains of 1,552 flops each, and the ``reg_clk``
 flops one of 80. At release 2.1 these were 980, 980, 980 and 979 in the tile,
 and 1,542, 1,541 and 79 at the top. The ASIC's test controller shifts each
-chain for its new length.
+chain for its length in the table.
 
 =======  ==================  ==================  =================
-chain    release 2.1 flops   release 2.2 flops   spare flops in it
+chain    release 2.1 flops   release 2.5 flops   spare flops in it
 =======  ==================  ==================  =================
 tile 0   980                 982                 2
 tile 1   980                 982                 2
 tile 2   980                 982                 2
 tile 3   979                 981                 2
-8        1,542               1,553               11
-9        1,541               1,552               11
+8        1,542               1,552               10
+9        1,541               1,552               10
 10       79                  80                  1
 =======  ==================  ==================  =================
 
@@ -905,9 +905,9 @@ legalization moves the other cells round them.
   the reach for the moves after placement. A greedy cover takes, one at a
   time, the free place that reaches the most registers not yet reached, and
   a cluster is then dropped wherever a neighbour can move to a free place
-  that reaches the registers of both. The release 2.2 layout has 22 clusters,
-  where the greedy cover alone took 27 on an earlier placement of the same
-  netlist.
+  that reaches the registers of both. The release 2.5 layout has 20 clusters,
+  where the greedy cover alone took 27 on an earlier placement of release
+  2.2's netlist.
 
 Spares in use
 ~~~~~~~~~~~~~
@@ -939,9 +939,9 @@ Amount and room
 level                  clusters and flops      cells                   area
 =====================  ======================  ======================  ==========
 tile                   8, 8 on ``clk``         120, 0.49% of 24,547    11.55 um2
-top                    22, 22 on ``clk``       331, 1.08% of 30,529    32.11 um2
+top                    20, 20 on ``clk``       301, 0.99% of 30,529    29.22 um2
                        and 1 on ``reg_clk``
-block (8 tiles + top)                          1,291, 0.57% of         124.5 um2
+block (8 tiles + top)                          1,261, 0.56% of         121.6 um2
                                                226,905
 =====================  ======================  ======================  ==========
 
@@ -986,14 +986,14 @@ reports.
 =======================  ==============  ==============
 figure                   tile            top
 =======================  ==============  ==============
-area                     11.55 um2       32.11 um2
-clock power, predicted   8 x 1.83 uW     23 x 1.83 uW
-                         = 0.015 mW      = 0.042 mW
-leakage, predicted       0.07 uW         0.19 uW
+area                     11.55 um2       29.22 um2
+clock power, predicted   8 x 1.83 uW     21 x 1.83 uW
+                         = 0.015 mW      = 0.038 mW
+leakage, predicted       0.07 uW         0.18 uW
 =======================  ==============  ==============
 
 The spares thus cost about 0.16 mW a block
-(8 x 0.015 + 0.042), 0.07% of release 2.1's 224.4 mW. The measured figures
+(8 x 0.015 + 0.038), 0.07% of release 2.1's 224.4 mW. The measured figures
 stand in the runs record "Release 2.2: spare cells".
 
 Power

@@ -1155,6 +1155,74 @@ abstract and scan chains to the layout that it changed, and each was seen
 to fail once by hand, not by a test.
 
 
+Pair status and the register request
+------------------------------------
+
+STATUS[1] and STATUS[2] are high from the edge that writes a frame's first
+beat into the pair until the edge after its output's last beat is accepted
+(interface specification, Register map). Three benches check it:
+
+* The engine's unit bench models the loader's take of every beat from the
+  ports (a two-entry skid queue, and a take only while the load pair holds no
+  whole frame) and checks ``pair_full`` against that model in every cycle.
+  It also checks that the error pulses come in the cycle after the TLAST beat
+  is taken and never elsewhere, and that ``cw_tready`` is low while both pairs
+  hold whole frames.
+* ``tb/status_load_tb.sv`` runs the top on its RTL at 800 ps and 5 ns. After
+  100 beats of a frame, with the rest held back, seven reads of STATUS must
+  return 0x2, and the frame's output is then checked. A second frame is
+  arriving when the stream is told to stop, and the source finishes it with
+  gaps while firmware polls STATUS[2:0] to zero and loads a second table
+  (integration notes, Register programming). The frame in flight must give
+  the first table's coefficients and pass flag, and the next frame the
+  second's. The vectors come from the reference model
+  (``tests/cases/gen_status_load_cases.py``).
+* The locked testbench's reads of STATUS pass unchanged.
+
+The register front takes no new request once its reset has begun, so the
+request level that the core samples is the AND of two register outputs that
+never change in opposite directions at one ``reg_clk`` edge. A runt on that
+gate would be one gate delay wide, which a simulation without delays cannot
+show at the ports. The register port's unit bench therefore checks the
+front's ``request_q`` and ``rst_sync_n`` directly at every edge, with 16
+directed cases of a request pending at the edge at which ``rst_sync_n`` falls
+(one that waited for the old acknowledge to fall, and a plain new one, held
+through the reset or cut). At the ports it checks that the cut access is
+performed at most once and a held request exactly once after the reset.
+
+Each check was run on the RTL of release 2.4 and failed there:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - bench
+     - result on release 2.4's RTL
+   * - engine unit bench
+     - 6,002 errors, the first "pair_full 00, expected 01 from the beats
+       that the loader took" at cycle 304.
+   * - ``status_load_tb``
+     - 69 errors: STATUS reads 0x0 with 100 beats in, the polls end after
+       one read, and the frame in flight gives the second table's
+       coefficients (30 of 32 differ) with its pass flag low.
+   * - register port unit bench
+     - Fails on every seed, 16 to 18 times: "request_q rose at the reg_clk
+       edge at which rst_sync_n fell". Its port checks pass on that RTL too,
+       as expected.
+
+The error pulse and flow control checks of the engine bench and the rising
+half of the gate check cannot fail on release 2.4's RTL, since that logic did
+not change. They failed on scratch copies with a sticky error pulse, with a
+skid buffer that ignores its block input, and with a request register kept
+through the reset.
+
+On the mended RTL every bench passes, and the sign-off's function checks
+(``--only lock,design,bench,coverage,mutants -j 4``) give lock 3 of 3, design
+14 of 14, bench 16 of 16, coverage 97.7% of lines and 96.1% of branches, and
+mutants 100% over all modules and 80% (16 of 20) in control logic, with the
+four survivors of section At the 1.25 GHz grade.
+
+
 What is not verified
 --------------------
 
@@ -1184,6 +1252,12 @@ What is not verified
   glitches or crossings.
 * The power estimate has no test of its own. It also refuses a change of Vt
   or size alone, though activity without delays does not depend on it.
+* The register request gate is checked on the front's own signals only. At
+  the ports a runt and its absence look the same in simulation.
+* A STATUS read decoded in the two edges between a frame's first beat on
+  ``cw_`` and its write into the pair reads the pair free. The table change
+  procedure therefore relies on the stream having stopped before the polls
+  start, and no bench races a poll against a first beat.
 * STATUS[4] is not checked on a read whose request is sampled in the first
   eight ``reg_clk`` edges after a register reset, or on a read decoded after
   an abort write whose decision cycle the testbench cannot bound, because
