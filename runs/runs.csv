@@ -78,3 +78,6 @@ date,level,run,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflo
 2026-12-27,top,release 2.4 layout: routed and final (router's extraction; no ECO round needed),final,+47.7,0,+9.5,0,0,3869,2026-12-27-release-2.4-top-afresh.rst
 2026-12-27,top,release 2.4 layout (224.68 mW),sign-off (record),+49.8,0,+9.2,,0,3869,2026-12-27-release-2.4-top-afresh.rst
 2026-12-27,top,spare trial on the 2.4 top: spare_4_BUFx2_0 in front of _28784_/A1 (frozen to the final layout),sign-off (record),+49.8,0,+9.2,,0,3869,2026-12-27-release-2.4-top-afresh.rst
+2026-12-28,top,release 2.5 layout (pair status from the first beat): tree stage (router's estimate),clock tree,+37.4,0,+10.0,,,3144,2026-12-28-release-2.5-pair-status.rst
+2026-12-28,top,release 2.5 layout: routed and final (router's extraction; no ECO round needed),final,+53.2,0,+9.7,0,0,3926,2026-12-28-release-2.5-pair-status.rst
+2026-12-28,top,release 2.5 layout (225.08 mW),sign-off (record),+56.8,0,+9.3,,0,3926,2026-12-28-release-2.5-pair-status.rst
