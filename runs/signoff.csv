@@ -29,20 +29,20 @@ grind_tile_trial,timed_endpoints,16504
 grind_tile_trial,wire_length_um,224492
 madrone_fri,bench_final_layer_cycles,3908
 madrone_fri,bench_grind_nonces_per_kcycle,666.7
-madrone_fri,cell_area_um2,3869.04
+madrone_fri,cell_area_um2,3926.41
 madrone_fri,core_area_um2,94147.8
 madrone_fri,die_area_um2,95536.6
-madrone_fri,excepted_endpoints,888
+madrone_fri,excepted_endpoints,890
 madrone_fri,exceptions,22
 madrone_fri,grind_mnonces_per_s,833.375
-madrone_fri,hold_slack_ns,0.00924
+madrone_fri,hold_slack_ns,0.00933
 madrone_fri,max_delays_ns,15.8
 madrone_fri,period_ns,0.8
-madrone_fri,power_mw,224.683
-madrone_fri,setup_slack_ns,0.049793
-madrone_fri,synth_cells,14317
+madrone_fri,power_mw,225.08
+madrone_fri,setup_slack_ns,0.056789
+madrone_fri,synth_cells,14213
 madrone_fri,timed_endpoints,20882
-madrone_fri,wire_length_um,329227
+madrone_fri,wire_length_um,330183
 madrone_fri_eco,bench_final_layer_cycles,3908
 madrone_fri_eco,bench_grind_nonces_per_kcycle,666.7
 madrone_fri_eco,cell_area_um2,3646.34
@@ -76,17 +76,17 @@ madrone_fri_metal,timed_endpoints,20882
 madrone_fri_metal,wire_length_um,327789
 madrone_fri_trial,bench_final_layer_cycles,3908
 madrone_fri_trial,bench_grind_nonces_per_kcycle,666.7
-madrone_fri_trial,cell_area_um2,3869.04
+madrone_fri_trial,cell_area_um2,3926.41
 madrone_fri_trial,core_area_um2,94147.8
 madrone_fri_trial,die_area_um2,95536.6
-madrone_fri_trial,excepted_endpoints,888
+madrone_fri_trial,excepted_endpoints,890
 madrone_fri_trial,exceptions,22
 madrone_fri_trial,grind_mnonces_per_s,833.375
-madrone_fri_trial,hold_slack_ns,0.00924
+madrone_fri_trial,hold_slack_ns,0.00933
 madrone_fri_trial,max_delays_ns,15.8
 madrone_fri_trial,period_ns,0.8
-madrone_fri_trial,power_mw,224.683
-madrone_fri_trial,setup_slack_ns,0.049793
-madrone_fri_trial,synth_cells,14317
+madrone_fri_trial,power_mw,225.08
+madrone_fri_trial,setup_slack_ns,0.056789
+madrone_fri_trial,synth_cells,14213
 madrone_fri_trial,timed_endpoints,20882
-madrone_fri_trial,wire_length_um,329228
+madrone_fri_trial,wire_length_um,330183
