@@ -1,3 +1,128 @@
+Release 2.5
+===========
+
+Release 2.5 of Madrone-FRI is commit a6d12a4. It is the next full-mask
+revision after release 2.4 and a drop-in replacement for it: STATUS[1] and
+STATUS[2] rise with the first beat written into a pair, the register front
+takes no request once its reset has begun, and the top is laid out afresh
+from its floorplan. The tile is release 2.2's, and every tile stage has the
+checksum of release 2.2's notes.
+
+Contents
+--------
+
+* ``rtl/fri_engine.sv`` and ``rtl/reg_front.sv``: the two rules (integration
+  notes, Changes in release 2.5), with the register request crossing's
+  reason in ``signoff/madrone_fri.common.toml``.
+* The engine's and the register port's unit benches, and
+  ``tb/status_load_tb.sv`` with its vectors from the reference model, which
+  ``make test-benches`` runs (verification plan, Pair status and the
+  register request).
+* ``flow/madrone_fri/power.tcl``: one set of M9 pairs. ``flow/madrone_fri/eco.tcl``:
+  its own extraction after each round.
+* ``eco/release_2.3/``: release 2.3's metal change, which runs at commit
+  b45dc77 and is outside the build and CI here.
+
+Release run
+-----------
+
+The release was built from a fresh clone of commit a6d12a4 on 2026-12-28,
+beside the folder of locked limits of the release, with an empty build folder
+and 8 threads:
+
+.. code-block:: sh
+
+   git clone <repository> madrone-fri-2.5
+   cd madrone-fri-2.5
+   git checkout --detach a6d12a4
+   make signoff SIGNOFF_OPTIONS=--release
+   make handoff
+
+===============================================  ======  ==========================
+step                                             time    result
+===============================================  ======  ==========================
+tile to GDS and its ``--release`` sign-off       18 min  SIGNOFF PASS
+tile stages against release 2.2's notes          5 s     every row equal
+top to GDS and its ``--release`` sign-off        28 min  SIGNOFF PASS
+own checks                                       6 min   every one passes
+``make handoff``                                 3 s     18 files and MANIFEST.txt
+===============================================  ======  ==========================
+
+It took 52 minutes in all. ``make signoff`` ended with exit 0, and the pending
+list is empty, so the release is signed off in full. Both runs' lock checks
+passed, and their record checks compared every figure with
+``runs/signoff.csv``, written by the development tree's whole runs of the same
+layouts, and passed.
+
+Every stage's database and DEF has the checksum of the development tree's
+build, and the tile's those of release 2.2's notes (``make stage-checksums``):
+
+=================  ==========  ===================================  ================================
+level              stage       database md5 (netlist at synthesis)  DEF md5
+=================  ==========  ===================================  ================================
+grind_tile         synthesis   fdba86b83d4818e817cebcdbcc52b024
+grind_tile         floorplan   6bf4b6fea794aa9da5406d16ca14254b     0ca03ed15a2a083bf90896ccfe414438
+grind_tile         scan        31c67bb4957bdd534b46a72a54594200     0b256e1f9bd658c0c4c3dc447efbca0b
+grind_tile         placement   ddc8309ea0b0d2f83b3845ebd6c6d4eb     785a1b37e5f0f9b6d7cfdd312bfc08a3
+grind_tile         clock tree  334fc79a3b7c52e3d9d1769b2dd86002     3d09a72335f96ad79e79c06c612bb0be
+grind_tile         route       b477470454ebc9379a8ac36daedd8e7d     74bc28a851b565692d81a0393cb2a747
+grind_tile         ECO         c48cf8cdf08d94bdf82e0e055f21fc5f     5bfff23830b0bc66a4629cc810d66d76
+grind_tile         final       fe30e311508aee217284f357a8c2893a     44faddbebaedc61d2f49b89873f17332
+madrone_fri        synthesis   c8cd0ab572037996b8a3672d74e95931
+madrone_fri        floorplan   4652c9e687499b479c43e00db27953b6     52d2156a91b4e4c3886e1ce36104e663
+madrone_fri        scan        beb1b36829c938d8c1cbb24d847b613e     9d0b9c966116ab992ec29a36976c1a2a
+madrone_fri        placement   446e648cc1e5398dbabd88271f670ba1     257a2883c07c7b0c3c7100b3f7a57362
+madrone_fri        clock tree  3374ae831eaef0c719061a98198a4d45     1be8ba7ea70035ff5ec818d5563ebf62
+madrone_fri        route       cf474bdfaeb3f81d7119a174a916f465     6908877b9ee27cba1347b26de19fed9b
+madrone_fri        ECO         6fe7635168a17f79e04cc8de877d0c98     6908877b9ee27cba1347b26de19fed9b
+madrone_fri        final       359cbb05bf615cc110be371ed60a983e     ef308189b1900b273260901a30e0debf
+=================  ==========  ===================================  ================================
+
+The hand-off's GDS files have md5 ``d8a001bc05169dc68ce7e4ecadf91ecc``
+(grind_tile, release 2.2's) and ``ce1dd2b2f6f6538b3b8f60f52dc8e353``
+(madrone_fri). Both hand-off LEFs are byte for byte those of release 2.4 (tile
+md5 ``ff88ee10dc6aa817e163af2648e844f1``, top md5
+``59ca69ea32d6a8ceee22a0915eade9d2``), and ``check-abstract`` finds the
+top's 508 pins and the tile's 805 as the pin tables give them.
+
+=================================  ============  ============
+figure                             madrone_fri   madrone_fri
+                                   2.4           2.5
+=================================  ============  ============
+setup slack at SS                  +49.8 ps      +56.8 ps
+hold slack at FF                   +9.2 ps       +9.3 ps
+power on the workload at TT        224.7 mW      225.1 mW
+static IR drop (limit)             1.69% (2.2%)  1.69% (2.2%)
+wire length                        329,227 um    330,183 um
+placed cells                       30,094        30,878
+hold buffers                       2,597         3,059
+synthesized cells                  14,317        14,213
+=================================  ============  ============
+
+The flat skew over the flops of every level is 54.1 ps at SS and 55.5 ps at
+FF, the flat tile-to-tile setup +106.0 ps and hold +90.8 ps at FF. The SLVT
+share of the top is 18.0%. Every own check passed: the flat checks, the scan
+flush of every chain, the four-state reset runs on the RTL and the 2.5
+netlist, the cell, pin, abstract and spare checks, and the hand-off
+constraints and model checks.
+
+Release 2.4 rebuilt
+-------------------
+
+On the machine of this release, a worktree of commit 9729605 with a copy of
+the tile's build rebuilt release 2.4's top with ``make top-final top-views``
+in 6 minutes. Its final database has the checksum of release 2.4's notes
+(``9b5645fc0730345ff5d47ca397ea2ae2``) and its LEF is ``59ca69ea…``. Its
+Liberty views are the 2.4 side of the comparison in the integration notes,
+Changes in release 2.5.
+
+What stays open in release 2.5
+------------------------------
+
+Nothing is pending at sign-off. The README lists the weak points, among them
+the two edges in which a STATUS read does not yet see a frame's first beat,
+and the ECO's sign-off SPEF path, which no run has taken.
+
 Release 2.4
 ===========
 
@@ -12,7 +137,7 @@ Contents
 
 * ``rtl/``, ``model/`` and ``tb/`` hold release 2.3's change, byte for byte
   the copy that its patch made (verification plan, Open search status). The
-  patch, the metal stage and their make targets have left the tree.
+  patch, the metal stage and their make targets have left the flow.
 * ``flow/madrone_fri/budgets.tcl``: the top's port budgets read on the
   session's parasitics and each corner's reference, in the tree, route, ECO
   and final stages and the top's spare trial, with the setup aim of 35 ps and
