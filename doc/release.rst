@@ -121,7 +121,8 @@ What stays open in release 2.5
 
 Nothing is pending at sign-off. The README lists the weak points, among them
 the two edges in which a STATUS read does not yet see a frame's first beat,
-and the ECO's sign-off SPEF path, which no run has taken.
+and the ECO's sign-off SPEF path, which has run once, by hand, on a scratch
+copy.
 
 Release 2.4
 ===========

@@ -33,8 +33,9 @@ Faults and fixes
   (``59ca69ea…``), so the grid is unchanged.
 * The top's ECO read sign-off's SPEF again after each round when
   ``ECO_SPEF_DIR`` was set. It now extracts its own result after each round,
-  as the tile's ECO does. No make target sets the variable, and this run
-  needed no ECO round, so that path was not run.
+  as the tile's ECO does. No make target sets the variable, and this layout
+  needed no ECO round, so the path was run once by hand on a scratch copy of
+  the routed top (below).
 
 The benches that check the two rules, each run on release 2.4's RTL first:
 
@@ -139,10 +140,28 @@ The top's trial on the 2.5 layout took ``spare_3_BUFx2_0`` in front of
 router). Its whole sign-off with ``[frozen]`` to the final layout is in
 ``signoff.csv`` under ``madrone_fri_trial``.
 
+ECO with sign-off SPEF
+----------------------
+
+The ECO stage was run by hand on a copy of the routed top in a scratch build
+folder, with ``ECO_SPEF_DIR`` naming this run's sign-off SPEF and a settings
+file that sources the top's and raises the ECO hold margin to 12 ps, so that
+one round must run. The stage read the sign-off SPEF before the round, found
+the same hold slack as sign-off, and extracted its own result after it:
+
+.. code-block:: text
+
+   before ECO: setup 0 hold_ss 0 hold_ff 1 slew 0 capacitance 0 fanout 0
+   ECO round 1: 3692 nets routed again
+   [INFO RCX-0045] Extract 36314 nets, 399673 pieces of metal, 263459 ccs
+   after ECO round 1: setup 0 hold_ss 0 hold_ff 0 slew 0 capacitance 0 fanout 0
+   ECO: 1 rounds, setup WNS 53.0 ps at SS (55.6 before), hold WNS 13.6 at FF (9.3 before)
+
+That layout was not signed off and is not part of the release.
+
 Not run
 -------
 
-* The ECO's path with ``ECO_SPEF_DIR`` set, as above.
 * A STATUS poll raced against a frame's first beat: a read decoded in the two
   edges between the beat's acceptance on ``cw_`` and its write reads the pair
   free, so the table change procedure relies on the stream having stopped

@@ -138,8 +138,9 @@ Open and weak points:
 * The request gate at a register reset is checked on the register front's own
   signals only, since a runt of one gate delay looks the same as none in a
   simulation without delays.
-* The top's ECO path with a sign-off SPEF (`ECO_SPEF_DIR`) has not been run,
-  since no make target sets it and this layout needed no ECO round.
+* The top's ECO path with a sign-off SPEF (`ECO_SPEF_DIR`) has run only once,
+  by hand on a scratch copy with a raised hold margin, since no make target
+  sets it and this layout needed no ECO round (runs record).
 * The router times an output budget from the reference register's early arrival
   with credit for the shared clock path, where sign-off times it from the late
   arrival without credit, so the flow reads the coefficient outputs at SS
