@@ -300,7 +300,7 @@ module reg_port_tb;
     last_reg_req = reg_req;
   end
 
-  // request gate inputs
+  // REQUEST GATE INPUTS
   // request_level is request_q AND rst_sync_n. If the two move in opposite directions at one
   // reg_clk edge, the gate can put a runt pulse on the core's synchronizer, which zero-delay
   // simulation never shows at the ports, so the front's own signals are checked here.
