@@ -115,6 +115,18 @@ module fri_engine_tb;
 
   fri_engine dut (.*);
 
+  // The loader model's state at a core reset: no beat waiting and both pairs free.
+  function automatic void clear_loader_model();
+    skid.delete();
+    pair_taken = 2'b00;
+    pair_whole = 2'b00;
+    load_pair = 1'b0;
+    release_pair = 1'b0;
+    release_pending = 1'b0;
+    port_first = 1'b1;
+    end_previous = 1'b0;
+  endfunction
+
   // CLOCK
   initial begin
     clk = 1'b0;
@@ -370,14 +382,7 @@ module fri_engine_tb;
       held_frames = 0;
       release_edges = 0;
       slice_hold_phase = 0;
-      skid.delete();
-      pair_taken = 2'b00;
-      pair_whole = 2'b00;
-      load_pair = 1'b0;
-      release_pair = 1'b0;
-      release_pending = 1'b0;
-      port_first = 1'b1;
-      end_previous = 1'b0;
+      clear_loader_model();
     end
     running_previous = transform_running;
     grant_previous = transform_grant;
@@ -617,13 +622,7 @@ module fri_engine_tb;
     slice_hold_full = 1'b0;
     slice_cases = 0;
     finish_cycle = 0;
-    pair_taken = 2'b00;
-    pair_whole = 2'b00;
-    load_pair = 1'b0;
-    release_pair = 1'b0;
-    release_pending = 1'b0;
-    port_first = 1'b1;
-    end_previous = 1'b0;
+    clear_loader_model();
     first_waits = 0;
     cf_held = 1'b0;
     running_previous = 1'b0;

@@ -771,15 +771,10 @@ module reg_port_tb;
     reg_expect(REG_ID, BLOCK_ID);
   endtask
 
-  // reg_rst_n alone while a stopped core clock holds an old acknowledge high
-  task automatic test_reg_reset_with_core_clock_stopped();
+  // A read of ID that the core acknowledges, then the core clock stops and reg_rst_n
+  // pulses, so the old acknowledge stays high in the core while the front leaves reset.
+  task automatic stop_core_after_read_acknowledge();
     int waited;
-    bit early_acknowledge;
-
-    next_clk();
-    frame_length_error <= 1'b1;
-    next_clk();
-    frame_length_error <= 1'b0;
     next_reg_clk();
     reg_we <= 1'b0;
     reg_addr <= REG_ID;
@@ -792,6 +787,17 @@ module reg_port_tb;
     clk_running = 1'b0;
     pulse_reg_reset();
     next_reg_clk();
+  endtask
+
+  // reg_rst_n alone while a stopped core clock holds an old acknowledge high
+  task automatic test_reg_reset_with_core_clock_stopped();
+    bit early_acknowledge;
+
+    next_clk();
+    frame_length_error <= 1'b1;
+    next_clk();
+    frame_length_error <= 1'b0;
+    stop_core_after_read_acknowledge();
     early_acknowledge = 1'b0;
     fork
       reg_expect(REG_ERROR, 32'd1);
@@ -825,18 +831,7 @@ module reg_port_tb;
 
     // old read, acknowledged while the core clock stops
     if (after_old_acknowledge) begin
-      next_reg_clk();
-      reg_we <= 1'b0;
-      reg_addr <= REG_ID;
-      reg_req <= 1'b1;
-      waited = 0;
-      do begin
-        next_clk();
-        waited++;
-      end while (acknowledge_level !== 1'b1 && waited < 1000);
-      clk_running = 1'b0;
-      pulse_reg_reset();
-      next_reg_clk();
+      stop_core_after_read_acknowledge();
     end
     captures_before = captures;
     pulses_before = abort_pulses;
