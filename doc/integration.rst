@@ -43,10 +43,13 @@ tile is release 2.2's.
 * The top's Liberty views hold the same 3,048 tables as 2.4's. Their largest
   changes lie at the tables' largest loads and slews: 177.4 ps of delay and
   331.0 ps of output transition on the register read data at SS, and
-  59.9 ps on the hold of ``scan_in[2]`` (``scripts/liberty_compare.py``). At
+  59.9 ps on the hold of ``scan_in[2]`` (``scripts/liberty_compare.py`` on the
+  development tree's 2.5 hand-off, whose checksums the release run repeated,
+  against release 2.4 rebuilt, release notes). At
   the ports' own load the model check finds every port group within 0.67 ps
   of the final netlist at SS and FF.
-* The block's power on the workload is 225.08 mW (224.68 mW at 2.4). The
+* In the release run of a6d12a4 (release notes, Release 2.5), the block's
+  power on the workload is 225.08 mW (224.68 mW at 2.4). The
   top has 3,059 hold buffers against 2,597, and its 301 spares are all
   unused, with no register farther than 27.9 um from a cluster's centre.
 

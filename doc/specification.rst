@@ -945,7 +945,10 @@ block (8 tiles + top)                          1,261, 0.56% of         121.6 um2
                                                226,905
 =====================  ======================  ======================  ==========
 
-The percentages are of release 2.1's placed cells without taps and fill.
+The percentages are of release 2.1's placed cells without taps and fill. The
+top's row and its chain lengths under Test are those of the release 2.5 layout
+(runs record "Release 2.5: pair status from the first beat, the top laid out
+afresh"), and the tile's those of release 2.2.
 
 The tile's placed check holds its utilization to the band of 0.47 to 0.58.
 At release 2.1 the placed tile stood at 0.568 (3,709.1 of 6,529.6 um2), and
